@@ -1,0 +1,429 @@
+Grodno specification
+====================
+
+Grodno is the plot extractor and automatic target tracker of a marine navigation radar processor. It takes thresholded range cells from the radar's video FPGA, joins hit cells into connected components across range and across sweeps, reduces each closed component to a plot in Cartesian coordinates, associates the plots with up to 256 tracks, updates the tracks with a fixed-gain alpha-beta filter and sends a report for every change of a track. A host reads status, counters and memories over SPI and starts the memory self-test.
+
+The chip is one flat IHP SG13G2 design with a 72-pad ring, nine single-port SRAMs and about 31,000 standard cells, clocked at 115.2 MHz. The pins, the SPI frame, the registers and the report format are given in the interface description. The floorplan and the derivation of its sizes are in the floorplan chapter.
+
+Data flow
+---------
+
+Range cells enter on the west edge, become labeled components, then plots, then track updates, and leave as reports on the east edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Module
+     - Clock
+     - Macros
+     - Function
+   * - Video receiver
+     - ``video_rx``
+     - vid_clk, clk
+     - none
+     - captures the bus, 8-entry FIFO with Gray pointers, range count and drop rules
+   * - Labeler
+     - ``labeler``
+     - clk
+     - u_lb0, u_lb1, u_mt
+     - connected-component labeling, line buffer, merge table, closure
+   * - Moment accumulator
+     - ``moment_acc``
+     - clk
+     - u_ma0, u_ma1
+     - sums and extents of each open component, merges, closed records
+   * - Centroid
+     - ``centroid``
+     - clk
+     - none
+     - division of the sums and conversion to x and y (CORDIC)
+   * - Plot queue
+     - ``plot_queue``
+     - clk
+     - u_pf
+     - FIFO of plots and end-of-sweep markers
+   * - Association
+     - ``assoc``, ``gate_lane``
+     - clk
+     - none
+     - rounds and batches, candidate stream, gate test, conflicts
+   * - Track filter
+     - ``track_filter``
+     - clk
+     - u_tt0, u_tt1
+     - alpha-beta update, track table port and scoreboard
+   * - Track manager
+     - ``track_mgr``
+     - clk
+     - none
+     - initiation, coasting, deletion, sector moves
+   * - Report queue
+     - ``report_queue``
+     - clk
+     - u_rf
+     - FIFO of report words
+   * - Report transmitter
+     - ``report_tx``
+     - clk, rpt_launch
+     - none
+     - forwarded clock and 12-bit transfers
+   * - Host interface
+     - ``spi_slave``, ``host_regs``
+     - spi_sclk, clk
+     - none
+     - SPI mode 0 slave, registers, counters, interrupt, posted memory reads
+   * - Memory BIST
+     - ``mbist``
+     - clk
+     - all nine
+     - March C- through each macro's BIST port
+   * - Clock and reset
+     - ``clock_reset``
+     - all
+     - none
+     - test clock muxes, reset synchronizers, soft reset, initialization walk
+
+The SRAMs, clock gates, clock muxes, synchronizers and pads sit behind wrappers (``sram_512x64``, ``sram_512x16``, ``sram_256x48``, ``sram_512x32``, ``clock_gate``, ``clock_mux``, ``sync_2ff``, ``reset_sync`` and the pad wrappers). No other module names a kit cell.
+
+Range cells
+-----------
+
+A sweep is one radial line of video. It begins with a sweep word, which carries the azimuth (12 bits, 4,096 counts a turn, clockwise from north), and continues with range cells. The n-th cell after a sweep word has range n, counting from 0. A cell carries a hit flag and an 8-bit amplitude. Cells of range 2,048 and more are dropped and counted. Cells that arrive before the first sweep word after a reset are dropped and counted. The video receiver assigns the range in the vid_clk domain, so a word lost at a full FIFO does not shift the ranges of the words after it.
+
+A cell arrives every four core cycles on average. vid_clk and clk come from different oscillators. The labeler takes one FIFO word (sweep word or cell) in each slot of four core cycles, so the FIFO absorbs the difference. vid_clk may run at most 1,000 ppm faster than a quarter of clk. A 2,048-cell sweep then builds a backlog of at most 3 words, and the FPGA's 16 idle video cycles between sweeps drain it. A word that finds the FIFO full is lost, and the next word that is written carries a flag that is counted as a video overflow.
+
+Labeling
+--------
+
+Two hit cells belong to one component if they are in one sweep at adjacent ranges, or in consecutive sweeps at the same range. A run is a maximal group of hit cells at consecutive ranges in one sweep.
+
+Labels are 9-bit numbers from 0 to 511. A new label is the lowest-numbered free label. A hit cell whose left neighbour (same sweep, range minus one) is not a hit and whose previous-sweep neighbour (same range) belongs to no live component takes a new label. If no label is free, the cell is dropped as if it were no hit and counted as a label exhaustion. Every other hit cell joins the component of its neighbours.
+
+The parent of each label is kept in u_mt. A root points to itself. A label issued in the current sweep has its u_mt entry written once, with the root of the first previous-sweep component that its run touches. When a cell joins two different roots, the root with the lower label number survives and the other is absorbed. A merge of two roots that are both older than the current run goes into the current sweep's merge file, a table of 32 entries in flops from absorbed root to survivor. The file is kept flat: when a survivor is itself absorbed, every entry that names it is repointed in the same cycle. The previous sweep's file is kept beside it. The root of a label read from the line buffer is then found by one u_mt read, one lookup in the previous sweep's file and one in the current sweep's file, and no chain is walked. A 33rd root merge in one sweep is not made. The cell then stays with the root of its left neighbour, the two components close as separate plots, and a refused merge is counted.
+
+The line buffer holds the labels of the previous sweep. It is a pair of 512x64 macros (u_lb0, u_lb1), four 16-bit cells a word, swapped at every sweep word. Cell r of a sweep lies in word r / 4, bits 16 (r mod 4) + 15 down to 16 (r mod 4). A cell entry is the hit flag in bit 15 and the label in bits 8 to 0, and the empty value is 0. Labels are written as resolved at the time of writing. Each buffer has a written-length register, cleared by every reset, and reads beyond it return no hit. So a change of range scale or a reset never reads stale labels.
+
+A component closes at the end of a sweep in which no cell touched it, if it was alive at the end of the sweep before. The end of sweep t is the moment the sweep word of sweep t+1 is taken. A component whose azimuth extent (see moment record) reaches 512 counts is closed at the end of the sweep in which it reached that extent, and counted as a forced close. Its labels are retired, so a cell of the next sweep that touches one of them sees no previous-sweep neighbour.
+
+The roots that close at the end of a sweep are handed to the moment accumulator in ascending label order, and an end-of-sweep marker follows the last of them. Every label that stops being a live root during sweep t (absorbed in sweep t, or closed or force-closed at its end) is free again from the first cell of sweep t+2, once no line buffer can refer to it. If the closures of sweep t have not all been read out when sweep t+1 ends, the labeler waits, and video words meanwhile collect in the FIFO.
+
+Cycle budget of a cell slot: one line-buffer read and one line-buffer write every 16 cycles (four cells a word), at most one u_mt read and one u_mt write, and at most two moment reads and one moment write. The loop that labels a cell from its registered neighbours and issues a new label is split over the four cycles of the slot with registered results, so no path spans more than one cycle and no multicycle exception is needed.
+
+Moment record
+-------------
+
+Each live root owns a 128-bit record, u_ma1 holding bits 127 to 64 and u_ma0 bits 63 to 0 at the label's address.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 127:116
+     - first_az
+     - azimuth of the component's first sweep
+   * - 115:106
+     - az_hi
+     - largest azimuth offset of a cell, 0 to 1,023
+   * - 105:96
+     - az_lo
+     - magnitude of the smallest (most negative) azimuth offset, 0 to 1,023
+   * - 95:85
+     - rmin
+     - smallest range
+   * - 84:74
+     - rmax
+     - largest range
+   * - 73:70
+     - exp
+     - shared exponent of the three sums
+   * - 69:54
+     - sum_w
+     - sum of weights, unsigned
+   * - 53:27
+     - sum_wr
+     - sum of weight times range, unsigned
+   * - 26:0
+     - sum_wz
+     - sum of weight times azimuth offset, two's complement
+
+The weight of a cell is its amplitude plus one (1 to 256). Its azimuth offset is the sweep azimuth minus first_az modulo 4,096, read as a signed number from -2,048 to 2,047. The azimuth extent is az_hi plus az_lo.
+
+The first cell of a new label writes the record afresh: first_az is the cell's azimuth, az_hi and az_lo are 0, rmin and rmax are its range, exp is 0, sum_w is w, sum_wr is w times r and sum_wz is 0. So a record never needs clearing.
+
+A later cell at exponent e contributes w >> e, (w r) >> e and (w z) >>> e (an arithmetic shift, rounding towards minus infinity). Before it is added, if any of the three sums would leave its field (sum_w above 65,535, sum_wr above 2^27 - 1, sum_wz outside -2^26 to 2^26 - 1), all three sums are shifted right by one (arithmetically for sum_wz), exp is increased by one, the contribution is formed again at the new exponent, and the test is repeated. rmin, rmax, az_hi and az_lo follow the cell, with az_hi and az_lo limited to 1,023.
+
+When root a is absorbed into root s, d is first_az(a) minus first_az(s) modulo 4,096, read as signed. sum_wz(a) becomes sum_wz(a) + d sum_w(a). The record with the smaller exponent has its sums shifted right (arithmetically for sum_wz) by the difference of the exponents. The sums are then added, renormalizing as above until all three fit. az_hi becomes the larger of az_hi(s) and az_hi(a) + d, az_lo the larger of az_lo(s) and az_lo(a) - d (each limited to 0 to 1,023), rmin and rmax the smaller and larger of the two. first_az stays that of s. The absorbed record is left as it is.
+
+Centroid and conversion
+-----------------------
+
+For each closed record the centroid unit computes the range and azimuth of the centre of mass in sixteenths of a count, using an iterative divider.
+
+- range16 = floor(16 sum_wr / sum_w), 15 bits.
+- offset16 = the sign of sum_wz times floor(16 |sum_wz| / sum_w), rounded towards zero.
+- theta16 = (16 first_az + offset16) modulo 65,536, 16 bits, 65,536 counts a turn.
+- If sum_w is 0, range16 is 16 rmin and offset16 is 0.
+- The plot's sector is theta16 >> 12 (16 sectors of 22.5 degrees).
+
+The Cartesian position (x east, y north, signed 16 bits in eighths of a cell) comes from an iterative CORDIC in rotation mode.
+
+1. q = ((theta16 + 8,192) >> 14) modulo 4 and phi = theta16 - 16,384 q, read as a signed 16-bit number (-8,192 to 8,191).
+2. X = (64 range16 * 39,797) >> 16, Y = 0, Z = phi. 39,797 is the reciprocal of the CORDIC gain in 16 fractional bits. X and Y are signed 20-bit numbers in units of 1/256 of a cell.
+3. For i from 0 to 13: if Z is 0 or positive, X, Y, Z become X - (Y >>> i), Y + (X >>> i), Z - A(i), else X + (Y >>> i), Y - (X >>> i), Z + A(i). A(i) is the integer nearest to 65,536 atan(2^-i) / (2 pi): 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
+4. c = X >>> 5 and s = Y >>> 5 (eighths of a cell). For q = 0, 1, 2, 3 the position (x, y) is (s, c), (c, -s), (-s, -c), (-c, s).
+
+Plot queue
+----------
+
+Plots and markers go into u_pf (512 words of 32 bits). A plot is two words, a marker one.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+   * - plot, first word
+     - 31:30 = 01, 29:26 sector, 25:23 = 0, 22:12 range16 >> 4, 11:0 theta16 >> 4
+   * - plot, second word
+     - 31:16 x, 15:0 y
+   * - marker
+     - 31:30 = 10, 29:12 = 0, 11:0 azimuth of the sweep that ended
+
+The centroid unit waits while the queue is full. Association reads the queue in rounds. A round is the run of plots that starts at the head of the queue and ends at the next marker, which the round consumes, or after 64 plots if no marker comes first. A round starts once all its words are in the queue. So a cluttered sweep that fills the queue before its marker is still drained, and the marker can enter.
+
+Association
+-----------
+
+Track slots are numbered 0 to 255. Slot 16 k + i belongs to sector k (i from 0 to 15), so a sector holds at most 16 tracks. A plot of sector s is tested against the live tracks in the 48 slots of sectors s - 1, s and s + 1 (modulo 16).
+
+Within a round, sectors are taken in ascending order 0 to 15, and the plots of one sector in queue order, in batches of LANES consecutive plots (the last batch of a sector may be shorter). LANES is 6. Each batch streams its 48 candidate records, one a cycle (96 bits, both track macros at one address), past all lanes.
+
+For each candidate the lane forms the prediction px = x + (vx >>> 2), py = y + (vy >>> 2), and the squared distance d2 = (plot x - px)^2 + (plot y - py)^2. A candidate is in the gate if d2 is at most the GATE register. Each lane keeps the nearest and the second-nearest candidate in the gate, ordered by d2 and then by lower slot number.
+
+Conflicts are resolved once per batch, in lane order.
+
+1. A track claimed as nearest by several lanes goes to the lane with the smaller d2, the lower lane on a tie (lane j holds the j-th plot of the batch). Each conflict costs 2 cycles.
+2. A losing lane takes its second choice if that exists and no lane won it in step 1. If several losing lanes take one second choice, it goes by the same rule and the others stay unassociated.
+3. A lane with no candidate in the gate, or without a track after step 2, is unassociated.
+
+A batch's candidate reads start only after the winners of the batch before it are in the scoreboard. Candidates whose update is still in flight are streamed last, after their writes have landed. So a later plot always sees the update of an earlier one.
+
+Track filter
+------------
+
+A track record is 96 bits, u_tt1 holding bits 95 to 48 and u_tt0 bits 47 to 0 at the slot's address. The empty value is 0.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Bits
+     - Field
+     - Meaning
+   * - 95:80
+     - x
+     - position east, eighths of a cell, signed
+   * - 79:64
+     - y
+     - position north, eighths of a cell, signed
+   * - 63:52
+     - vx
+     - velocity east, 1/32 of a cell an update, signed
+   * - 51:40
+     - vy
+     - velocity north, 1/32 of a cell an update, signed
+   * - 39:36
+     - quality
+     - 0 to 15
+   * - 35:33
+     - age
+     - maintenance visits without an update, 0 to 7
+   * - 32
+     - confirmed
+     - quality has reached 3
+   * - 31
+     - updated
+     - updated since the last maintenance visit
+   * - 30
+     - valid
+     - the slot holds a track
+   * - 29:0
+     - reserved
+     - 0
+
+An associated plot (px0, py0) updates its track with the fixed gains alpha = 1/2 and beta = 1/8. With p = x + (vx >>> 2) and r = px0 - p (17 bits), the new x is p + (r >>> 1) and the new vx is vx + (r >>> 1), each saturated to its field, and likewise for y. Quality rises by one up to 15, confirmed is set once quality reaches 3, age becomes 0 and updated becomes 1. A report of type UPDATE follows.
+
+The filter reads the winning track, updates it and writes it back within 9 cycles of that read. Its writes take the port ahead of candidate reads. The updates of a batch are made in lane order.
+
+Track manager
+-------------
+
+After each batch the unassociated plots of the batch start tracks, in lane order. A plot of sector s takes the lowest free slot of sector s, with its position, zero velocity, quality 1, age 0, updated 1 and valid 1, and a report of type NEW follows. If sector s is full, the initiation is refused and counted.
+
+A maintenance visit is made when a round that consumed a marker ends and the marker's sector (azimuth >> 8) differs from that of the marker before it (after a reset, sector 0 counts as the one before). The visit covers the 16 slots of the sector opposite, m = (marker sector + 8) modulo 16, in slot order. For each valid track:
+
+1. If updated is set, it is cleared.
+2. Otherwise age rises by one. A track that is not confirmed, or whose age reaches 4, is deleted (valid cleared) with a report of type DELETE. Any other gives a report of type COAST.
+3. A track that stays is checked against the sector of its position, ps. If ps is m nothing happens. If ps is m - 1 or m + 1 (modulo 16) and sector ps has a free slot, the track moves to the lowest free slot of ps, its old slot is cleared, and a report of type MOVE follows with the new slot. If ps is adjacent but full, the track keeps its slot and a blocked move is counted. If ps is not adjacent, the track has left its 48-candidate window and is deleted, with a report of type DELETE and a count of a lost track.
+
+The sector of a position (x, y) is found without trigonometry. The quadrant q is 0 for x >= 0 and y > 0, 1 for x > 0 and y <= 0, 2 for x <= 0 and y < 0, and 3 for x < 0 and y >= 0. (0, 0) lies in sector 0. Within the quadrant, (u, v) is (y, x), (x, -y), (-y, -x) or (-x, y) for q = 0 to 3. The sector is 4 q + k, where k counts how many of the three tests 256 v >= 106 u, v >= u and 106 v >= 256 u hold.
+
+Reports
+-------
+
+Each report is a record of three 32-bit words in u_rf.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Word
+     - Bits
+   * - 0
+     - 31:28 type, 27:20 slot, 19 confirmed, 18:15 quality, 14:12 age, 11:0 sequence number
+   * - 1
+     - 31:16 x, 15:0 y
+   * - 2
+     - 31:20 vx, 19:8 vy, 7:0 round number
+
+Types are 1 NEW, 2 UPDATE, 3 COAST, 4 DELETE and 5 MOVE. The fields are those of the record as written (for DELETE, as it stood before deletion). The sequence number counts every report made since reset, modulo 4,096, including reports that are dropped. The round number counts rounds since reset, modulo 256.
+
+Reports are made in this order within a round: for each batch the updates in lane order and then the initiations in lane order, and after the last batch the maintenance visit in slot order. A report that finds fewer than three free words in u_rf is dropped and counted.
+
+Association time
+----------------
+
+The association time of a round runs from the first candidate read of its first batch to the last track write of the round, maintenance included. A round of 64 plots in two sectors, with 32 conflicts, must finish within 1,000 cycles. ASSOC_LAST and ASSOC_MAX hold the time of the last round and the longest since reset.
+
+With B batches, C conflicts, W cycles between a batch's last candidate read and its winners reaching the scoreboard, and M cycles of the track manager's port time, the time is about B (48 + W) + 2 C + 64 + M. For 64 plots split 31 and 33 between two sectors, LANES = 5 needs 14 batches and LANES = 6 needs 12.
+
+Memories
+--------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Instance
+     - Macro
+     - Number
+     - Use
+   * - u_lb0, u_lb1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 1, 2
+     - line buffer
+   * - u_mt
+     - RM_IHPSG13_1P_512x16_c2_bm_bist
+     - 3
+     - label parent and state
+   * - u_ma0, u_ma1
+     - RM_IHPSG13_1P_512x64_c2_bm_bist
+     - 4, 5
+     - moment record
+   * - u_tt0, u_tt1
+     - RM_IHPSG13_1P_256x48_c2_bm_bist
+     - 6, 7
+     - track record
+   * - u_pf
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 8
+     - plot FIFO
+   * - u_rf
+     - RM_IHPSG13_1P_512x32_c2_bm_bist
+     - 9
+     - report FIFO
+
+The read access of these macros is 5.3 to 6.6 ns at the slow corner against an 8.68 ns period. Every read data bit therefore goes straight into a capture register in the wrapper, with no logic in between, and read data is valid two cycles after the request. A_MEN is asserted only in a cycle that accesses the macro, so no chip select is active in an idle cycle except for a host access. A_DLY is tied to 1. In shift mode every macro is disabled.
+
+No macro's contents are trusted after a reset or a BIST run. After rst_n, a soft reset and BIST, an initialization walk writes 0 into every word of u_lb0, u_lb1, u_mt, u_ma0, u_ma1, u_tt0 and u_tt1 in 512 cycles, and the pipeline stays in reset until it ends. The FIFOs u_pf and u_rf need no walk, because their pointers are reset.
+
+Memory BIST
+-----------
+
+The host starts BIST by CONTROL. BIST holds the pipeline in soft reset and runs March C- with solid backgrounds on all nine macros at once, through their BIST ports, at 115.2 MHz: write 0 ascending; read 0 and write 1 ascending; read 1 and write 0 ascending; read 0 and write 1 descending; read 1 and write 0 descending; read 0. A_MEN and A_BIST_MEN stay low for one cycle on each side of a change of A_BIST_EN, as the macro datasheet requires. A local stage at each macro registers the BIST controls and compares the read data. A macro fails if any read differs from its background. The result stands in BIST_RESULT, and STATUS and IRQ_STATUS show the end. The initialization walk then runs.
+
+For a test of the test logic, CONTROL can name one macro whose writes have bit 0 inverted during the second march element. That macro must then fail and every other pass.
+
+Clocks
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Source
+     - Period
+     - Domain
+   * - clk
+     - pad clk
+     - 8.68 ns (40 ns in shift)
+     - core
+   * - vid_clk
+     - pad vid_clk
+     - 34.72 ns, asynchronous
+     - video capture and FIFO write side
+   * - spi_sclk
+     - pad spi_sclk
+     - 40 ns, asynchronous
+     - SPI shift logic
+   * - rpt_clk
+     - clk divided by 2 on the rising edge, port rpt_clk
+     - 17.36 ns
+     - forwarded report clock
+   * - rpt_launch
+     - clk divided by 2 on the falling edge
+     - 17.36 ns
+     - the 13 report output registers
+
+Crossings are the video FIFO (Gray pointers, two-flop synchronizers), SPI to core and core to SPI (toggle handshakes with held data), and the asynchronous pins rst_n and irq. Each has a maximum delay of at most 8.68 ns and no hold check.
+
+Modes
+-----
+
+The modes are func, shift and bist. In func and bist, test_mode and scan_en are 0, and bist is func with the BIST controller driving the macros. In shift, test_mode and scan_en are 1, clk runs at 25 MHz, and every flop, the video, SPI and report domains included, is clocked from clk through a clock mux. Full scan has four chains of equal length that share the video and report pads: scan_in[3:0] is vid_d[3:0] and scan_out[3:0] is rpt_d[3:0]. A lockup latch stands at each change of clock domain in a chain, and no chain ends on a synchronizer's first stage. Clock gates pass the clock while scan_en is 1.
+
+The capture cycle of a scan test (test_mode 1, scan_en 0) is timed as well: the shift-mode constraints leave scan_en free and omit the crossing exceptions, so that both shift and capture paths are checked at 25 MHz.
+
+Resets
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset
+     - Minimum length
+     - Clears
+     - Leaves
+   * - rst_n low
+     - 140 ns
+     - everything: every domain, host registers, counters, SPI frame logic and handshakes; the initialization walk follows
+     - nothing
+   * - spi_cs_n high
+     - 40 ns
+     - the SPI frame logic (bit count, shift register, command)
+     - handshake toggles and held data, host registers, pipeline
+   * - soft reset
+     - 16 cycles, made internally
+     - the processing pipeline from the video FIFO's read side to the report transmitter; the initialization walk follows
+     - host registers, counters, SPI, the video FIFO's write side
+
+rst_n is asserted asynchronously and released through reset synchronizers in the clk and vid_clk domains. 140 ns is 16 clk periods and 4 vid_clk periods, which is enough for the report transmitter, which takes its reset on a clk edge, to finish the high phase of rpt_clk and the hold of its data. The SPI frame logic is reset asynchronously by rst_n low or spi_cs_n high and released by the fall of spi_cs_n while spi_sclk is low. A frame in progress when rst_n is released is ignored until spi_cs_n rises.
+
+While a domain is in reset or in its initialization walk, its port accepts nothing. The video receiver drops words (uncounted), rpt_valid stays low and rpt_clk is held low, and SPI returns zeros while rst_n is low. After a soft reset the first sweep starts at the next sweep word, and cells before it are dropped and counted.
+
+Power
+-----
+
+Every register group sits behind a clock gate whose enable follows the unit's work, so that at least 92% of flops are gated. An idle core (no video, host polling only) leaves only the clock trunk, the gate enables, the synchronizers and the SPI logic toggling. Standard-cell idle power must be at most 15% of full load, and partial-load power (cells and SRAMs together) at most 40% of full load.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Workload
+     - Definition
+   * - full load
+     - 2,048 cells a sweep, 64 plots and 256 live tracks a sweep, 32 conflicts a sweep
+   * - partial load
+     - 512 cells a sweep at the same sweep rate, 16 plots a sweep
+   * - idle
+     - vid_clk running with no valid cell, host polling over SPI
