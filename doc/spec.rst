@@ -100,7 +100,7 @@ Two hit cells belong to one component if they are in one sweep at adjacent range
 
 Labels are 9-bit numbers from 0 to 511. A new label is the lowest-numbered free label. A hit cell whose left neighbour (same sweep, range minus one) is not a hit and whose previous-sweep neighbour (same range) belongs to no live component takes a new label. If no label is free, the cell is dropped as if it were no hit and counted as a label exhaustion. Every other hit cell joins the component of its neighbours.
 
-The parent of each label is kept in u_mt. A root points to itself. A label issued in the current sweep has its u_mt entry written once, with the root of the first previous-sweep component that its run touches. When a cell joins two different roots, the root with the lower label number survives and the other is absorbed. A merge of two roots that are both older than the current run goes into the current sweep's merge file, a table of 32 entries in flops from absorbed root to survivor. The file is kept flat: when a survivor is itself absorbed, every entry that names it is repointed in the same cycle. The previous sweep's file is kept beside it. The root of a label read from the line buffer is then found by one u_mt read, one lookup in the previous sweep's file and one in the current sweep's file, and no chain is walked. A 33rd root merge in one sweep is not made. The cell then stays with the root of its left neighbour, the two components close as separate plots, and a refused merge is counted.
+The parent of each label is kept in u_mt. A root points to itself. A label issued in the current sweep has its u_mt entry written once, with the root of the first previous-sweep component that its run touches, and it is absorbed into that root whatever their numbers. This takes no merge-file entry. When a cell joins two other different roots, the root with the lower label number survives and the other is absorbed. A merge of two roots that are both older than the current run goes into the current sweep's merge file, a table of 32 entries in flops from absorbed root to survivor. The file is kept flat: when a survivor is itself absorbed, every entry that names it is repointed in the same cycle. The previous sweep's file is kept beside it. The root of a label read from the line buffer is then found by one u_mt read, one lookup in the previous sweep's file and one in the current sweep's file, and no chain is walked. A 33rd root merge in one sweep is not made. The cell then stays with the root of its left neighbour, the previous-sweep root still counts as touched, the two components close as separate plots, and every cell that meets a refused merge is counted once. Where a cell both merges two roots and adds to a record, the merge is made first and the cell is then added to the survivor.
 
 The line buffer holds the labels of the previous sweep. It is a pair of 512x64 macros (u_lb0, u_lb1), four 16-bit cells a word, swapped at every sweep word. Cell r of a sweep lies in word r / 4, bits 16 (r mod 4) + 15 down to 16 (r mod 4). A cell entry is the hit flag in bit 15 and the label in bits 8 to 0, and the empty value is 0. Labels are written as resolved at the time of writing. Each buffer has a written-length register, cleared by every reset, and reads beyond it return no hit. So a change of range scale or a reset never reads stale labels.
 
@@ -171,7 +171,7 @@ For each closed record the centroid unit computes the range and azimuth of the c
 The Cartesian position (x east, y north, signed 16 bits in eighths of a cell) comes from an iterative CORDIC in rotation mode.
 
 1. q = ((theta16 + 8,192) >> 14) modulo 4 and phi = theta16 - 16,384 q, read as a signed 16-bit number (-8,192 to 8,191).
-2. X = (64 range16 * 39,797) >> 16, Y = 0, Z = phi. 39,797 is the reciprocal of the CORDIC gain in 16 fractional bits. X and Y are signed 20-bit numbers in units of 1/256 of a cell.
+2. X = (16 range16 * 39,797) >> 16, Y = 0, Z = phi. 39,797 is the reciprocal of the CORDIC gain in 16 fractional bits. X and Y are signed 20-bit numbers in units of 1/256 of a cell.
 3. For i from 0 to 13: if Z is 0 or positive, X, Y, Z become X - (Y >>> i), Y + (X >>> i), Z - A(i), else X + (Y >>> i), Y - (X >>> i), Z + A(i). A(i) is the integer nearest to 65,536 atan(2^-i) / (2 pi): 8192, 4836, 2555, 1297, 651, 326, 163, 81, 41, 20, 10, 5, 3, 1.
 4. c = X >>> 5 and s = Y >>> 5 (eighths of a cell). For q = 0, 1, 2, 3 the position (x, y) is (s, c), (c, -s), (-s, -c), (-c, s).
 
@@ -192,7 +192,7 @@ Plots and markers go into u_pf (512 words of 32 bits). A plot is two words, a ma
    * - marker
      - 31:30 = 10, 29:12 = 0, 11:0 azimuth of the sweep that ended
 
-The centroid unit waits while the queue is full. Association reads the queue in rounds. A round is the run of plots that starts at the head of the queue and ends at the next marker, which the round consumes, or after 64 plots if no marker comes first. A round starts once all its words are in the queue. So a cluttered sweep that fills the queue before its marker is still drained, and the marker can enter.
+The centroid unit waits while the queue is full. Association reads the queue in rounds. A round is the run of plots that starts at the head of the queue and ends at the next marker, which the round consumes, or after 64 plots. A marker that directly follows the 64th plot is consumed by that round. A marker with no plot before it is a round of no plots. Rounds are numbered from 0 after a reset, and report sequence numbers start at 0. A round starts once all its words are in the queue. So a cluttered sweep that fills the queue before its marker is still drained, and the marker can enter.
 
 Association
 -----------
@@ -287,7 +287,7 @@ Each report is a record of three 32-bit words in u_rf.
    * - 2
      - 31:20 vx, 19:8 vy, 7:0 round number
 
-Types are 1 NEW, 2 UPDATE, 3 COAST, 4 DELETE and 5 MOVE. The fields are those of the record as written (for DELETE, as it stood before deletion). The sequence number counts every report made since reset, modulo 4,096, including reports that are dropped. The round number counts rounds since reset, modulo 256.
+Types are 1 NEW, 2 UPDATE, 3 COAST, 4 DELETE and 5 MOVE. The fields are those of the record as written. A DELETE carries the record as it stood before valid was cleared, with its age already raised by the visit. A track that coasts and then moves or is lost in one visit gives two reports, COAST and then MOVE or DELETE. The sequence number counts every report made since reset, modulo 4,096, including reports that are dropped. The round number counts rounds since reset, modulo 256.
 
 Reports are made in this order within a round: for each batch the updates in lane order and then the initiations in lane order, and after the last batch the maintenance visit in slot order. A report that finds fewer than three free words in u_rf is dropped and counted.
 

@@ -1,0 +1,96 @@
+Design review
+=============
+
+The plan was reviewed against the requirements by reviewers who had no part in it. Each fault below was shown with a failing case, and the specification now carries the fix. The last column names the testbench run (``+test=NAME``), sign-off check or project script that covers it.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A single cell bridges two merged groups of the previous sweep, so keeping u_mt flat needs several writes in one slot. A comb of 200 new labels needs 201 writes at the next merge, and a stale root double-counts a moment record.
+     - high
+     - Parent pointers in u_mt written once per new label. Root merges in a flat 32-entry merge file per sweep in flops, current and previous. Lookup is one u_mt read and two file lookups. The 33rd root merge is refused and counted.
+     - ``test=shapes`` (U, W and comb echoes, over 32 root merges in a sweep) against the reference model
+   * - After power-up, a soft reset or BIST the line buffer, u_mt, u_ma and u_tt hold random or March data, which the pipeline reads as labels, records and tracks. BIST started over SPI can meet an active A_MEN when A_BIST_EN changes.
+     - high
+     - An initialization walk writes 0 to every table after each reset and BIST, with the ports held as in reset. BIST holds the pipeline in soft reset and keeps both enables low one cycle around A_BIST_EN changes.
+     - ``test=reset_rst``, ``test=reset_soft``, ``test=bist`` (traffic right after), gate simulation from random starts, the four-state reset simulation
+   * - Falling-edge clk registers give only 4.34 ns before the receiver's rpt_clk edge, about -4.4 ns of setup after the pad delay. 10 pF is above the output pads' capacitance limit.
+     - high
+     - The output registers run on rpt_launch, a falling-edge divide-by-two, so the true relation is timed without an exception. One drive strength for all 14 report pads, whose outside pins are listed as macro pins.
+     - sign-off slack on the report outputs in func and bist at both corners, and the electrical check on the report pads
+   * - The west side needs 19 pad positions (15 video, VDD, VSS and an I/O pair) of 18.
+     - high
+     - A per-side table with one I/O supply pad on the west side and the other I/O pairs on the north and south sides.
+     - the floorplan check in CI (pin sides and counts against the committed pin order)
+   * - 64 plots split 31 and 33 between two sectors need 17 batches at 4 lanes, 1,036 cycles. Batches formed in queue order or before the centroid has finished shrink towards one plot each.
+     - medium-high
+     - LANES from 5 to 8. Plots carry their centroid's sector, a marker follows a sweep's last plot, and batches are formed by sector after it. The count includes the track manager's port time.
+     - ``test=workload`` prints ``FIGURE assoc_cycles N``, held to 1,000 by the goal
+   * - After a soft reset the first sweep reads stale labels. A short sweep after a long one leaves labels beyond its end never closed, and a later long sweep reads labels two sweeps old.
+     - medium
+     - A written-length register per line buffer, cleared by every reset, with reads beyond it empty. Closure by label. Cells before the first sweep word or past range 2,047 are dropped and counted.
+     - ``test=video_errors`` (range-scale change both ways, two sweep words in a row, over 2,048 cells, cells before any sweep word), ``test=reset_soft``
+   * - The SPI reset released through a synchronizer on spi_sclk misses the first two bits of the first frame after rst_n, which can then write soft reset or BIST start.
+     - medium
+     - The frame logic is reset asynchronously by rst_n low or spi_cs_n high and released by the fall of spi_cs_n. spi_cs_n never clears the handshake toggles or their held data.
+     - ``test=reset_spi`` (a write and a read in the first frame after each reset)
+   * - With 16 fixed slots a sector, 256 tracks fit only at exactly 16 in each sector. A track that must change sector finds no slot.
+     - medium
+     - At most 16 tracks a sector is part of the specification. A refused initiation and a blocked move have defined outcomes and are counted.
+     - ``test=tracks`` (full sector, refused initiation, blocked move, lost track)
+   * - 64 closures a sweep with components open for 8 sweeps keep all 512 labels live.
+     - medium
+     - A hit that finds no free label is dropped and counted. Absorbed labels are free again two sweeps later.
+     - ``test=shapes`` (label exhaustion)
+   * - u_lb0, u_mt and u_tt0 on the south edge take 1,698 of 1,742 um, and the clock entry falls behind u_mt.
+     - medium
+     - u_mt moves up beside u_lb1 with its pins into the labeler channel, and the south centre stays free. Utilization is the project's own figure, core less keep-out.
+     - the floorplan check in CI (utilization, macro positions and orientation, keep-out)
+   * - A register read's first data bit can be due three sclk edges after the address. A read of u_tt cannot be served while association holds the port.
+     - low
+     - A dummy byte in each read frame. Posted memory reads with a ready flag. Host access to u_tt between batches.
+     - ``test=spi_regs`` (every register, every macro, u_tt during association)
+   * - rst_n asserted just after rpt_clk rises cuts its high phase and changes rpt_d inside the receiver's hold window.
+     - low
+     - report_tx takes its reset on a clk edge.
+     - ``test=reset_rst`` (rst_n in mid-record, with the receiver checking every transfer)
+   * - A component from azimuth 4,090 to 5 sums the two as they are, so its centroid lands near 2,048.
+     - low
+     - Azimuth sums are kept relative to the component's first azimuth.
+     - ``test=shapes`` (an echo straddling azimuth 0)
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Rain gives 512 isolated hits in one sweep and none in the next. The 512 plots and the marker need more words than u_pf holds, the centroid stalls with the marker behind it, and association waits for the marker for ever.
+     - high
+     - A round ends at a marker or after 64 plots, whichever comes first, so a full queue is always drained and the marker can enter.
+     - ``test=tracks`` with the clutter case
+   * - Batch 1 wins the first candidate it read, but its winners are known only about six cycles after its last read. Batch 2 of the same sector starts at once and reads the old track before the scoreboard marks it.
+     - high
+     - A batch's candidate reads start only after the previous batch's winners are in the scoreboard. The wait is part of the cycle formula, and LANES is chosen from the corrected figure.
+     - ``test=tracks`` (the scoreboard case) against the model, and ``test=workload`` for the time
+   * - A coast of 200 by 200 cells at full amplitude needs 135 bits of sums and extents, and sea clutter that touches every sweep never closes and wraps its azimuth offset.
+     - medium
+     - Field widths are specified, the three sums share an exponent and are scaled together before one overflows, and a component closes when its azimuth extent reaches 512 counts.
+     - ``test=shapes`` (renormalization and forced close)
+   * - No mode times the scan capture cycle, in which video, SPI and core flops share clk through the clock muxes but have different trees, so a short crossing path can fail hold.
+     - medium
+     - The shift-mode constraints leave scan_en free and omit the crossing exceptions, so shift and capture paths are both timed at 25 MHz.
+     - sign-off slack in mode shift at both corners
