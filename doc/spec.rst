@@ -93,6 +93,8 @@ A sweep is one radial line of video. It begins with a sweep word, which carries 
 
 A cell arrives every four core cycles on average. vid_clk and clk come from different oscillators. The labeler takes one FIFO word (sweep word or cell) in each slot of four core cycles, so the FIFO absorbs the difference. vid_clk may run at most 1,000 ppm faster than a quarter of clk. A 2,048-cell sweep then builds a backlog of at most 3 words, and the FPGA's 16 idle video cycles between sweeps drain it. A word that finds the FIFO full is lost, and the next word that is written carries a flag that is counted as a video overflow.
 
+The centroid unit takes 55 cycles for a plot (21 when its weight sum is 0), and the labeler ends a sweep only once the closures of the sweep before it have been read out. The video source must therefore leave at least max(4 N, 56 P) + 64 core cycles from one sweep word to the next, where N is the number of cells of the sweep and P the number of plots that close at its first sweep word. A full-load sweep (2,048 cells, 64 plots) needs 8,260 cycles, which is the sweep period at the longest range scale. A source that breaks the rule makes the labeler wait, and the FIFO loses words (counted).
+
 Labeling
 --------
 
@@ -199,7 +201,7 @@ Association
 
 Track slots are numbered 0 to 255. Slot 16 k + i belongs to sector k (i from 0 to 15), so a sector holds at most 16 tracks. A plot of sector s is tested against the live tracks in the 48 slots of sectors s - 1, s and s + 1 (modulo 16).
 
-Within a round, sectors are taken in ascending order 0 to 15, and the plots of one sector in queue order, in batches of LANES consecutive plots (the last batch of a sector may be shorter). LANES is 6. Each batch streams its 48 candidate records, one a cycle (96 bits, both track macros at one address), past all lanes.
+Within a round, sectors are taken in ascending order 0 to 15, and the plots of one sector in queue order, in batches of LANES consecutive plots (the last batch of a sector may be shorter). LANES is 5. The first synthesis of the whole core, at LANES = 6, gave about 74,000 cells, far above the estimate of 31,000, with about 2,750 cells a lane, so the lowest lane count that meets the association bound comes nearest to the estimate. Each batch streams its 48 candidate records, one a cycle (96 bits, both track macros at one address), past all lanes.
 
 For each candidate the lane forms the prediction px = x + (vx >>> 2), py = y + (vy >>> 2), and the squared distance d2 = (plot x - px)^2 + (plot y - py)^2. A candidate is in the gate if d2 is at most the GATE register. Each lane keeps the nearest and the second-nearest candidate in the gate, ordered by d2 and then by lower slot number.
 
