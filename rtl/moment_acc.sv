@@ -1,0 +1,777 @@
+module moment_acc (
+  input  logic         clk,
+  input  logic         rst_n,
+  input  logic         scan_en,
+  input  logic         init_walk,
+  input  logic [8:0]   init_addr,
+
+  input  logic         cmd_valid,
+  input  logic         cmd_new,
+  input  logic         cmd_read,
+  input  logic         cmd_merge,
+  input  logic         cmd_keep_previous,
+  input  logic [8:0]   cmd_label,
+  input  logic [8:0]   cmd_read_label,
+  input  logic [10:0]  cmd_range,
+  input  logic [7:0]   cmd_amp,
+  input  logic [11:0]  cmd_az,
+  input  logic         cmd_parity,
+
+  output logic         forced_valid,
+  output logic [8:0]   forced_label,
+  output logic         forced_parity,
+
+  input  logic         close_valid,
+  input  logic         close_marker,
+  input  logic [8:0]   close_label,
+  input  logic [11:0]  close_az,
+  output logic         close_ready,
+
+  output logic         rec_valid,
+  output logic         rec_marker,
+  output logic [127:0] rec_data,
+  output logic [11:0]  rec_az,
+  input  logic         rec_ready,
+
+  input  logic         host_rd_req,
+  input  logic [3:0]   host_rd_macro,
+  input  logic [8:0]   host_rd_addr,
+  output logic         host_rd_done,
+  output logic [63:0]  host_rd_data,
+
+  input  logic [15:0]  bist_cmd_ma0,
+  input  logic [15:0]  bist_cmd_ma1,
+  output logic         bist_fail_ma0,
+  output logic         bist_fail_ma1,
+
+  output logic         ev_forced_close
+);
+
+  logic [63:0]  ma0_rdata;
+  logic [63:0]  ma1_rdata;
+  logic [127:0] read_record;
+
+  assign read_record = {ma1_rdata, ma0_rdata};
+
+  // control flops
+  logic        control_clk;
+  logic        busy;
+  logic        p1_valid;
+  logic        p2_valid;
+  logic        p3_valid;
+  logic        p4_valid;
+  logic        p5_valid;
+  logic        result_valid;
+  logic        write_pending;
+  logic        host_pending;
+  logic        host_issue_1;
+  logic        host_issue_2;
+  logic        host_high_1;
+  logic        host_high_2;
+  logic        close_issue_1;
+  logic        close_issue_2;
+  logic        forced_close_extent;
+
+  logic        cell_read;
+  logic        write_issue;
+  logic        host_issue;
+  logic        close_issue;
+  logic        marker_issue;
+  logic        host_request;
+  logic        host_rd_macro_high;
+  logic [8:0]  host_address;
+  logic        forced_next;
+
+  assign host_request = host_rd_req && !host_pending && (host_rd_macro == 4'd4 || host_rd_macro == 4'd5);
+
+  assign cell_read = cmd_valid && cmd_read;
+  assign write_issue = !init_walk && !cell_read && write_pending;
+  assign host_issue = !init_walk && !cell_read && !write_pending && host_pending;
+  assign close_issue = !init_walk && !cell_read && !write_pending && !host_pending
+                     && close_valid && !close_marker && !rec_valid && !close_issue_1 && !close_issue_2;
+  assign marker_issue = close_valid && close_marker && !rec_valid && !close_issue_1 && !close_issue_2;
+  assign close_ready = close_issue || marker_issue;
+
+  assign busy = cmd_valid | p1_valid | p2_valid | p3_valid | p4_valid | p5_valid | write_pending
+              | host_request | host_pending | host_issue_1 | host_issue_2
+              | close_valid | close_issue_1 | close_issue_2 | rec_valid | forced_valid | ev_forced_close;
+
+  clock_gate gate_control (.clk(clk), .enable(busy), .test_enable(scan_en), .gated_clk(control_clk));
+
+  always_ff @(posedge control_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_valid <= 1'b0;
+      p2_valid <= 1'b0;
+      p3_valid <= 1'b0;
+      p4_valid <= 1'b0;
+      p5_valid <= 1'b0;
+      result_valid <= 1'b0;
+      write_pending <= 1'b0;
+      host_pending <= 1'b0;
+      host_issue_1 <= 1'b0;
+      host_issue_2 <= 1'b0;
+      host_high_1 <= 1'b0;
+      host_high_2 <= 1'b0;
+      close_issue_1 <= 1'b0;
+      close_issue_2 <= 1'b0;
+      rec_valid <= 1'b0;
+      forced_valid <= 1'b0;
+      ev_forced_close <= 1'b0;
+    end else begin
+      p1_valid <= cmd_valid;
+      p2_valid <= p1_valid;
+      p3_valid <= p2_valid;
+      p4_valid <= p3_valid;
+      p5_valid <= p4_valid;
+      if (p5_valid) begin
+        result_valid <= 1'b1;
+      end
+      write_pending <= p5_valid || (write_pending && !write_issue);
+      if (host_request) begin
+        host_pending <= 1'b1;
+      end else if (host_issue) begin
+        host_pending <= 1'b0;
+      end
+      host_issue_1 <= host_issue;
+      host_issue_2 <= host_issue_1;
+      host_high_1 <= host_rd_macro_high;
+      host_high_2 <= host_high_1;
+      close_issue_1 <= close_issue;
+      close_issue_2 <= close_issue_1;
+      if (close_issue_2 || marker_issue) begin
+        rec_valid <= 1'b1;
+      end else if (rec_ready) begin
+        rec_valid <= 1'b0;
+      end
+      forced_valid <= p5_valid && forced_next;
+      ev_forced_close <= close_issue_2 && forced_close_extent;
+    end
+  end
+
+  // stage 1: command
+  logic        p1_clk;
+  logic        p1_new;
+  logic        p1_read;
+  logic        p1_merge;
+  logic        p1_keep_previous;
+  logic [8:0]  p1_label;
+  logic [8:0]  p1_read_label;
+  logic [10:0] p1_range;
+  logic [7:0]  p1_amp;
+  logic [11:0] p1_az;
+  logic        p1_parity;
+
+  clock_gate gate_p1 (.clk(clk), .enable(cmd_valid), .test_enable(scan_en), .gated_clk(p1_clk));
+
+  always_ff @(posedge p1_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p1_new <= 1'b0;
+      p1_read <= 1'b0;
+      p1_merge <= 1'b0;
+      p1_keep_previous <= 1'b0;
+      p1_label <= 9'd0;
+      p1_read_label <= 9'd0;
+      p1_range <= 11'd0;
+      p1_amp <= 8'd0;
+      p1_az <= 12'd0;
+      p1_parity <= 1'b0;
+    end else begin
+      p1_new <= cmd_new;
+      p1_read <= cmd_read;
+      p1_merge <= cmd_merge;
+      p1_keep_previous <= cmd_keep_previous;
+      p1_label <= cmd_label;
+      p1_read_label <= cmd_read_label;
+      p1_range <= cmd_range;
+      p1_amp <= cmd_amp;
+      p1_az <= cmd_az;
+      p1_parity <= cmd_parity;
+    end
+  end
+
+  // stage 2: cell weight and weight times range
+  logic        p2_clk;
+  logic        p2_new;
+  logic        p2_read;
+  logic        p2_merge;
+  logic        p2_keep_previous;
+  logic [8:0]  p2_label;
+  logic [8:0]  p2_read_label;
+  logic [10:0] p2_range;
+  logic [8:0]  p2_weight;
+  logic [18:0] p2_weight_range;
+  logic [11:0] p2_az;
+  logic        p2_parity;
+  logic [8:0]  weight;
+
+  assign weight = {1'b0, p1_amp} + 9'd1;
+
+  clock_gate gate_p2 (.clk(clk), .enable(p1_valid), .test_enable(scan_en), .gated_clk(p2_clk));
+
+  always_ff @(posedge p2_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p2_new <= 1'b0;
+      p2_read <= 1'b0;
+      p2_merge <= 1'b0;
+      p2_keep_previous <= 1'b0;
+      p2_label <= 9'd0;
+      p2_read_label <= 9'd0;
+      p2_range <= 11'd0;
+      p2_weight <= 9'd0;
+      p2_weight_range <= 19'd0;
+      p2_az <= 12'd0;
+      p2_parity <= 1'b0;
+    end else begin
+      p2_new <= p1_new;
+      p2_read <= p1_read;
+      p2_merge <= p1_merge;
+      p2_keep_previous <= p1_keep_previous;
+      p2_label <= p1_label;
+      p2_read_label <= p1_read_label;
+      p2_range <= p1_range;
+      p2_weight <= weight;
+      p2_weight_range <= 19'(weight * p1_range);
+      p2_az <= p1_az;
+      p2_parity <= p1_parity;
+    end
+  end
+
+  // stage 3: operands, offsets and alignment to the larger exponent
+  logic [127:0] result_record;
+  logic [8:0]   result_label;
+  logic [127:0] read_operand;
+  logic [127:0] survivor;
+  logic [127:0] absorbed;
+  logic [11:0]  survivor_az;
+  logic [3:0]   survivor_exp;
+  logic [3:0]   absorbed_exp;
+  logic [3:0]   common_exp;
+  logic [3:0]   survivor_shift;
+  logic [3:0]   absorbed_shift;
+  logic signed [12:0] absorbed_high;
+  logic signed [12:0] absorbed_low;
+  logic [9:0]   absorbed_high_clamped;
+  logic [9:0]   absorbed_low_clamped;
+  logic [11:0]  offset;
+  logic [11:0]  delta;
+
+  assign read_operand = (result_valid && result_label == p2_read_label) ? result_record : read_record;
+  assign survivor = (p2_read && !(p2_merge && p2_keep_previous)) ? read_operand : result_record;
+  assign absorbed = p2_keep_previous ? read_operand : result_record;
+  assign survivor_az = survivor[127:116];
+  assign survivor_exp = survivor[73:70];
+  assign absorbed_exp = absorbed[73:70];
+  assign common_exp = (p2_merge && absorbed_exp > survivor_exp) ? absorbed_exp : survivor_exp;
+  assign survivor_shift = common_exp - survivor_exp;
+  assign absorbed_shift = common_exp - absorbed_exp;
+  assign offset = p2_az - survivor_az;
+  assign delta = absorbed[127:116] - survivor_az;
+  assign absorbed_high = $signed({3'b000, absorbed[115:106]}) + $signed({delta[11], delta});
+  assign absorbed_low = $signed({3'b000, absorbed[105:96]}) - $signed({delta[11], delta});
+
+  always_comb begin
+    if (absorbed_high < 0) begin
+      absorbed_high_clamped = 10'd0;
+    end else if (absorbed_high > 13'sd1023) begin
+      absorbed_high_clamped = 10'd1023;
+    end else begin
+      absorbed_high_clamped = absorbed_high[9:0];
+    end
+    if (absorbed_low < 0) begin
+      absorbed_low_clamped = 10'd0;
+    end else if (absorbed_low > 13'sd1023) begin
+      absorbed_low_clamped = 10'd1023;
+    end else begin
+      absorbed_low_clamped = absorbed_low[9:0];
+    end
+  end
+
+  logic         p3_clk;
+  logic         p3_new;
+  logic         p3_merge;
+  logic [8:0]   p3_label;
+  logic         p3_parity;
+  logic [10:0]  p3_range;
+  logic [8:0]   p3_weight;
+  logic [18:0]  p3_weight_range;
+  logic [11:0]  p3_az;
+  logic [11:0]  p3_offset;
+  logic [11:0]  p3_delta;
+  logic [11:0]  p3_first_az;
+  logic [3:0]   p3_common_exp;
+  logic [3:0]   p3_absorbed_shift;
+  logic [15:0]  p3_survivor_w;
+  logic [26:0]  p3_survivor_wr;
+  logic [26:0]  p3_survivor_wz;
+  logic [15:0]  p3_absorbed_w;
+  logic [15:0]  p3_absorbed_w_raw;
+  logic [26:0]  p3_absorbed_wr;
+  logic [26:0]  p3_absorbed_wz;
+  logic [9:0]   p3_high;
+  logic [9:0]   p3_low;
+  logic [10:0]  p3_rmin;
+  logic [10:0]  p3_rmax;
+
+  clock_gate gate_p3 (.clk(clk), .enable(p2_valid), .test_enable(scan_en), .gated_clk(p3_clk));
+
+  always_ff @(posedge p3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p3_new <= 1'b0;
+      p3_merge <= 1'b0;
+      p3_label <= 9'd0;
+      p3_parity <= 1'b0;
+      p3_range <= 11'd0;
+      p3_weight <= 9'd0;
+      p3_weight_range <= 19'd0;
+      p3_az <= 12'd0;
+      p3_offset <= 12'd0;
+      p3_delta <= 12'd0;
+      p3_first_az <= 12'd0;
+      p3_common_exp <= 4'd0;
+      p3_absorbed_shift <= 4'd0;
+      p3_survivor_w <= 16'd0;
+      p3_survivor_wr <= 27'd0;
+      p3_survivor_wz <= 27'd0;
+      p3_absorbed_w <= 16'd0;
+      p3_absorbed_w_raw <= 16'd0;
+      p3_absorbed_wr <= 27'd0;
+      p3_absorbed_wz <= 27'd0;
+      p3_high <= 10'd0;
+      p3_low <= 10'd0;
+      p3_rmin <= 11'd0;
+      p3_rmax <= 11'd0;
+    end else begin
+      p3_new <= p2_new;
+      p3_merge <= p2_merge;
+      p3_label <= p2_label;
+      p3_parity <= p2_parity;
+      p3_range <= p2_range;
+      p3_weight <= p2_weight;
+      p3_weight_range <= p2_weight_range;
+      p3_az <= p2_az;
+      p3_offset <= offset;
+      p3_delta <= delta;
+      p3_first_az <= survivor_az;
+      p3_common_exp <= common_exp;
+      p3_absorbed_shift <= absorbed_shift;
+      p3_survivor_w <= survivor[69:54] >> survivor_shift;
+      p3_survivor_wr <= survivor[53:27] >> survivor_shift;
+      p3_survivor_wz <= 27'($signed(survivor[26:0]) >>> survivor_shift);
+      p3_absorbed_w <= p2_merge ? absorbed[69:54] >> absorbed_shift : 16'd0;
+      p3_absorbed_w_raw <= p2_merge ? absorbed[69:54] : 16'd0;
+      p3_absorbed_wr <= p2_merge ? absorbed[53:27] >> absorbed_shift : 27'd0;
+      p3_absorbed_wz <= p2_merge ? absorbed[26:0] : 27'd0;
+      p3_high <= (p2_merge && absorbed_high_clamped > survivor[115:106]) ? absorbed_high_clamped : survivor[115:106];
+      p3_low <= (p2_merge && absorbed_low_clamped > survivor[105:96]) ? absorbed_low_clamped : survivor[105:96];
+      p3_rmin <= (p2_merge && absorbed[95:85] < survivor[95:85]) ? absorbed[95:85] : survivor[95:85];
+      p3_rmax <= (p2_merge && absorbed[84:74] > survivor[84:74]) ? absorbed[84:74] : survivor[84:74];
+    end
+  end
+
+  // stage 4: products, merged weight sums and the cell extents
+  logic signed [19:0] product_high;
+  logic signed [19:0] product_low;
+  logic signed [21:0] cell_wz;
+  logic [2:0][16:0]   merged_w;
+  logic [2:0][27:0]   merged_wr;
+  logic [1:0]         fit_w;
+  logic [1:0]         fit_wr;
+  logic [9:0]         cell_high;
+  logic [9:0]         cell_low;
+  logic signed [12:0] negative_offset;
+
+  // delta times the absorbed weight sum, in two halves to keep the multiplier within a cycle
+  assign product_high = $signed(p3_delta) * $signed({1'b0, p3_absorbed_w_raw[15:8]});
+  assign product_low = $signed(p3_delta) * $signed({1'b0, p3_absorbed_w_raw[7:0]});
+  assign cell_wz = $signed({1'b0, p3_weight}) * $signed(p3_offset);
+  assign negative_offset = -$signed({p3_offset[11], p3_offset});
+
+  always_comb begin
+    for (int k = 0; k < 3; k++) begin
+      merged_w[k] = {1'b0, p3_survivor_w >> k} + {1'b0, p3_absorbed_w >> k};
+      merged_wr[k] = {1'b0, p3_survivor_wr >> k} + {1'b0, p3_absorbed_wr >> k};
+    end
+    for (int k = 0; k < 2; k++) begin
+      fit_w[k] = merged_w[k][16] == 1'b0;
+      fit_wr[k] = merged_wr[k][27] == 1'b0;
+    end
+    if (p3_offset[11]) begin
+      cell_high = 10'd0;
+    end else if (p3_offset[10]) begin
+      cell_high = 10'd1023;
+    end else begin
+      cell_high = p3_offset[9:0];
+    end
+    if (negative_offset < 0) begin
+      cell_low = 10'd0;
+    end else if (negative_offset > 13'sd1023) begin
+      cell_low = 10'd1023;
+    end else begin
+      cell_low = negative_offset[9:0];
+    end
+  end
+
+  logic               p4_clk;
+  logic               p4_new;
+  logic               p4_merge;
+  logic [8:0]         p4_label;
+  logic               p4_parity;
+  logic [10:0]        p4_range;
+  logic [8:0]         p4_weight;
+  logic [18:0]        p4_weight_range;
+  logic [11:0]        p4_az;
+  logic [11:0]        p4_first_az;
+  logic [3:0]         p4_common_exp;
+  logic [3:0]         p4_absorbed_shift;
+  logic [26:0]        p4_survivor_wz;
+  logic [26:0]        p4_absorbed_wz;
+  logic signed [19:0] p4_product_high;
+  logic signed [19:0] p4_product_low;
+  logic signed [21:0] p4_cell_wz;
+  logic [2:0][16:0]   p4_merged_w;
+  logic [2:0][27:0]   p4_merged_wr;
+  logic [1:0]         p4_fit_w;
+  logic [1:0]         p4_fit_wr;
+  logic [8:0]         p4_cell_w;
+  logic [18:0]        p4_cell_wr;
+  logic [9:0]         p4_high;
+  logic [9:0]         p4_low;
+  logic [10:0]        p4_rmin;
+  logic [10:0]        p4_rmax;
+
+  clock_gate gate_p4 (.clk(clk), .enable(p3_valid), .test_enable(scan_en), .gated_clk(p4_clk));
+
+  always_ff @(posedge p4_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p4_new <= 1'b0;
+      p4_merge <= 1'b0;
+      p4_label <= 9'd0;
+      p4_parity <= 1'b0;
+      p4_range <= 11'd0;
+      p4_weight <= 9'd0;
+      p4_weight_range <= 19'd0;
+      p4_az <= 12'd0;
+      p4_first_az <= 12'd0;
+      p4_common_exp <= 4'd0;
+      p4_absorbed_shift <= 4'd0;
+      p4_survivor_wz <= 27'd0;
+      p4_absorbed_wz <= 27'd0;
+      p4_product_high <= 20'sd0;
+      p4_product_low <= 20'sd0;
+      p4_cell_wz <= 22'sd0;
+      p4_merged_w <= '0;
+      p4_merged_wr <= '0;
+      p4_fit_w <= 2'd0;
+      p4_fit_wr <= 2'd0;
+      p4_cell_w <= 9'd0;
+      p4_cell_wr <= 19'd0;
+      p4_high <= 10'd0;
+      p4_low <= 10'd0;
+      p4_rmin <= 11'd0;
+      p4_rmax <= 11'd0;
+    end else begin
+      p4_new <= p3_new;
+      p4_merge <= p3_merge;
+      p4_label <= p3_label;
+      p4_parity <= p3_parity;
+      p4_range <= p3_range;
+      p4_weight <= p3_weight;
+      p4_weight_range <= p3_weight_range;
+      p4_az <= p3_az;
+      p4_first_az <= p3_first_az;
+      p4_common_exp <= p3_common_exp;
+      p4_absorbed_shift <= p3_absorbed_shift;
+      p4_survivor_wz <= p3_survivor_wz;
+      p4_absorbed_wz <= p3_absorbed_wz;
+      p4_product_high <= product_high;
+      p4_product_low <= product_low;
+      p4_cell_wz <= cell_wz;
+      p4_merged_w <= merged_w;
+      p4_merged_wr <= merged_wr;
+      p4_fit_w <= fit_w;
+      p4_fit_wr <= fit_wr;
+      p4_cell_w <= p3_weight >> p3_common_exp;
+      p4_cell_wr <= p3_weight_range >> p3_common_exp;
+      p4_high <= cell_high > p3_high ? cell_high : p3_high;
+      p4_low <= cell_low > p3_low ? cell_low : p3_low;
+      p4_rmin <= p3_range < p3_rmin ? p3_range : p3_rmin;
+      p4_rmax <= p3_range > p3_rmax ? p3_range : p3_rmax;
+    end
+  end
+
+  // stage 5: absorbed azimuth sum rebased to the survivor and aligned
+  logic signed [28:0] absorbed_wz_full;
+  logic signed [28:0] absorbed_wz_aligned;
+
+  assign absorbed_wz_full = 29'($signed(p4_absorbed_wz)) + 29'(p4_product_high <<< 8) + 29'(p4_product_low);
+  assign absorbed_wz_aligned = p4_merge ? absorbed_wz_full >>> p4_absorbed_shift : 29'sd0;
+
+  logic               p5_clk;
+  logic               p5_new;
+  logic [8:0]         p5_label;
+  logic               p5_parity;
+  logic [10:0]        p5_range;
+  logic [8:0]         p5_weight;
+  logic [18:0]        p5_weight_range;
+  logic [11:0]        p5_az;
+  logic [11:0]        p5_first_az;
+  logic [3:0]         p5_common_exp;
+  logic [2:0][16:0]   p5_merged_w;
+  logic [2:0][27:0]   p5_merged_wr;
+  logic [26:0]        p5_survivor_wz;
+  logic [28:0]        p5_absorbed_wz;
+  logic [1:0]         p5_fit_w;
+  logic [1:0]         p5_fit_wr;
+  logic [8:0]         p5_cell_w;
+  logic [18:0]        p5_cell_wr;
+  logic signed [21:0] p5_cell_wz;
+  logic [9:0]         p5_high;
+  logic [9:0]         p5_low;
+  logic [10:0]        p5_rmin;
+  logic [10:0]        p5_rmax;
+
+  clock_gate gate_p5 (.clk(clk), .enable(p4_valid), .test_enable(scan_en), .gated_clk(p5_clk));
+
+  always_ff @(posedge p5_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p5_new <= 1'b0;
+      p5_label <= 9'd0;
+      p5_parity <= 1'b0;
+      p5_range <= 11'd0;
+      p5_weight <= 9'd0;
+      p5_weight_range <= 19'd0;
+      p5_az <= 12'd0;
+      p5_first_az <= 12'd0;
+      p5_common_exp <= 4'd0;
+      p5_merged_w <= '0;
+      p5_merged_wr <= '0;
+      p5_survivor_wz <= 27'd0;
+      p5_absorbed_wz <= 29'd0;
+      p5_fit_w <= 2'd0;
+      p5_fit_wr <= 2'd0;
+      p5_cell_w <= 9'd0;
+      p5_cell_wr <= 19'd0;
+      p5_cell_wz <= 22'sd0;
+      p5_high <= 10'd0;
+      p5_low <= 10'd0;
+      p5_rmin <= 11'd0;
+      p5_rmax <= 11'd0;
+    end else begin
+      p5_new <= p4_new;
+      p5_label <= p4_label;
+      p5_parity <= p4_parity;
+      p5_range <= p4_range;
+      p5_weight <= p4_weight;
+      p5_weight_range <= p4_weight_range;
+      p5_az <= p4_az;
+      p5_first_az <= p4_first_az;
+      p5_common_exp <= p4_common_exp;
+      p5_merged_w <= p4_merged_w;
+      p5_merged_wr <= p4_merged_wr;
+      p5_survivor_wz <= p4_survivor_wz;
+      p5_absorbed_wz <= absorbed_wz_aligned;
+      p5_fit_w <= p4_fit_w;
+      p5_fit_wr <= p4_fit_wr;
+      p5_cell_w <= p4_cell_w;
+      p5_cell_wr <= p4_cell_wr;
+      p5_cell_wz <= p4_cell_wz >>> p4_common_exp;
+      p5_high <= p4_high;
+      p5_low <= p4_low;
+      p5_rmin <= p4_rmin;
+      p5_rmax <= p4_rmax;
+    end
+  end
+
+  // stage 6: renormalization and the cell's contribution. Every candidate
+  // pair of extra shifts (merge k, cell j) is summed in parallel and the
+  // first that fits is taken, to keep the selection off the adder path. Two
+  // extra merge shifts always fit, because each operand fits its own field.
+  // The azimuth sums are formed from the two aligned operands and the cell
+  // in one three-input add, using floor((x + y) / 2) + c = floor((x + y + 2c) / 2).
+  logic [1:0]         fit_wz;
+  logic [1:0]         fit_merge;
+  logic [1:0]         merge_shift;
+  logic [2:0][1:0][17:0] sum_w;
+  logic [2:0][1:0][28:0] sum_wr;
+  logic [2:0][1:0][30:0] sum_wz;
+  logic [1:0][29:0]   merged_wz;
+  logic [2:0][1:0]    fit_sum;
+  logic               cell_shift;
+  logic [4:0]         final_exp;
+  logic [127:0]       record_next;
+  logic [10:0]        extent;
+  logic signed [31:0] cell_wz_wide;
+
+  assign cell_wz_wide = {{10{p5_cell_wz[21]}}, p5_cell_wz};
+
+  always_comb begin
+    for (int k = 0; k < 2; k++) begin
+      merged_wz[k] = 30'($signed(p5_survivor_wz) >>> k) + 30'($signed(p5_absorbed_wz) >>> k);
+      fit_wz[k] = $signed(merged_wz[k]) >= -30'sd67108864 && $signed(merged_wz[k]) <= 30'sd67108863;
+      fit_merge[k] = p5_fit_w[k] && p5_fit_wr[k] && fit_wz[k];
+    end
+    for (int k = 0; k < 3; k++) begin
+      logic signed [31:0] pair_wz;
+      pair_wz = 32'($signed(p5_survivor_wz) >>> k) + 32'($signed(p5_absorbed_wz) >>> k);
+      sum_wz[k][0] = 31'(pair_wz + (cell_wz_wide >>> k));
+      sum_wz[k][1] = 31'((pair_wz + ((cell_wz_wide >>> (k + 1)) <<< 1)) >>> 1);
+      for (int j = 0; j < 2; j++) begin
+        sum_w[k][j] = 18'(p5_merged_w[k] >> j) + 18'(p5_cell_w >> (k + j));
+        sum_wr[k][j] = 29'(p5_merged_wr[k] >> j) + 29'(p5_cell_wr >> (k + j));
+        fit_sum[k][j] = sum_w[k][j] <= 18'd65535 && sum_wr[k][j] <= 29'd134217727
+                     && $signed(sum_wz[k][j]) >= -31'sd67108864 && $signed(sum_wz[k][j]) <= 31'sd67108863;
+      end
+    end
+    if (fit_merge[0]) begin
+      merge_shift = 2'd0;
+    end else if (fit_merge[1]) begin
+      merge_shift = 2'd1;
+    end else begin
+      merge_shift = 2'd2;
+    end
+    cell_shift = !fit_sum[merge_shift][0];
+    final_exp = {1'b0, p5_common_exp} + {3'd0, merge_shift} + {4'd0, cell_shift};
+    extent = {1'b0, p5_high} + {1'b0, p5_low};
+    if (p5_new) begin
+      record_next = {p5_az, 10'd0, 10'd0, p5_range, p5_range, 4'd0, {7'd0, p5_weight},
+                     {8'd0, p5_weight_range}, 27'd0};
+    end else begin
+      record_next = {p5_first_az, p5_high, p5_low, p5_rmin, p5_rmax,
+                     final_exp > 5'd15 ? 4'd15 : final_exp[3:0],
+                     sum_w[merge_shift][cell_shift][15:0],
+                     sum_wr[merge_shift][cell_shift][26:0],
+                     sum_wz[merge_shift][cell_shift][26:0]};
+    end
+    forced_next = !p5_new && extent >= 11'd512;
+  end
+
+  // result register, also the forwarding source for the next command
+  logic result_clk;
+
+  clock_gate gate_result (.clk(clk), .enable(p5_valid), .test_enable(scan_en), .gated_clk(result_clk));
+
+  always_ff @(posedge result_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      result_record <= 128'd0;
+      result_label <= 9'd0;
+      forced_parity <= 1'b0;
+    end else begin
+      result_record <= record_next;
+      result_label <= p5_label;
+      forced_parity <= p5_parity;
+    end
+  end
+
+  assign forced_label = result_label;
+
+  // closed records and markers towards the centroid
+  logic output_clk;
+  logic [10:0] read_extent;
+
+  assign read_extent = {1'b0, read_record[115:106]} + {1'b0, read_record[105:96]};
+  assign forced_close_extent = read_extent >= 11'd512;
+
+  clock_gate gate_output (.clk(clk), .enable(close_issue_2 || marker_issue), .test_enable(scan_en),
+                          .gated_clk(output_clk));
+
+  always_ff @(posedge output_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      rec_marker <= 1'b0;
+      rec_data <= 128'd0;
+      rec_az <= 12'd0;
+    end else if (marker_issue) begin
+      rec_marker <= 1'b1;
+      rec_data <= 128'd0;
+      rec_az <= close_az;
+    end else begin
+      rec_marker <= 1'b0;
+      rec_data <= read_record;
+      rec_az <= 12'd0;
+    end
+  end
+
+  // host reads
+  logic host_clk;
+
+  clock_gate gate_host (.clk(clk), .enable(host_request), .test_enable(scan_en), .gated_clk(host_clk));
+
+  always_ff @(posedge host_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      host_rd_macro_high <= 1'b0;
+      host_address <= 9'd0;
+    end else begin
+      host_rd_macro_high <= host_rd_macro == 4'd5;
+      host_address <= host_rd_addr;
+    end
+  end
+
+  assign host_rd_done = host_issue_2;
+  assign host_rd_data = host_issue_2 ? (host_high_2 ? ma1_rdata : ma0_rdata) : 64'd0;
+
+  // macro port
+  logic         ma0_men;
+  logic         ma1_men;
+  logic         ma_wen;
+  logic [8:0]   ma_addr;
+  logic [127:0] ma_wdata;
+
+  always_comb begin
+    ma0_men = 1'b0;
+    ma1_men = 1'b0;
+    ma_wen = 1'b0;
+    ma_addr = close_label;
+    ma_wdata = 128'd0;
+    if (init_walk) begin
+      ma0_men = 1'b1;
+      ma1_men = 1'b1;
+      ma_wen = 1'b1;
+      ma_addr = init_addr;
+    end else if (cell_read) begin
+      ma0_men = 1'b1;
+      ma1_men = 1'b1;
+      ma_addr = cmd_read_label;
+    end else if (write_issue) begin
+      ma0_men = 1'b1;
+      ma1_men = 1'b1;
+      ma_wen = 1'b1;
+      ma_addr = result_label;
+      ma_wdata = result_record;
+    end else if (host_issue) begin
+      ma0_men = !host_rd_macro_high;
+      ma1_men = host_rd_macro_high;
+      ma_addr = host_address;
+    end else if (close_issue) begin
+      ma0_men = 1'b1;
+      ma1_men = 1'b1;
+    end
+  end
+
+  sram_512x64 u_ma0 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .men(ma0_men),
+    .wen(ma_wen),
+    .addr(ma_addr),
+    .wdata(ma_wdata[63:0]),
+    .wmask({64{1'b1}}),
+    .rdata(ma0_rdata),
+    .bist_cmd(bist_cmd_ma0),
+    .bist_fail(bist_fail_ma0)
+  );
+
+  sram_512x64 u_ma1 (
+    .clk(clk),
+    .rst_n(rst_n),
+    .scan_en(scan_en),
+    .men(ma1_men),
+    .wen(ma_wen),
+    .addr(ma_addr),
+    .wdata(ma_wdata[127:64]),
+    .wmask({64{1'b1}}),
+    .rdata(ma1_rdata),
+    .bist_cmd(bist_cmd_ma1),
+    .bist_fail(bist_fail_ma1)
+  );
+
+endmodule
