@@ -292,6 +292,6 @@ Addresses are 7 bits. Unused addresses read 0 and ignore writes. Read-only regis
 
 Counters at 0x10 to 0x1C are 16 bits, saturate at 65,535 and are cleared only by rst_n. The counters at 0x11 to 0x17, 0x19, 0x1A, 0x1B and 0x1C are error counters, and a rise of any sets IRQ_STATUS bit 1. irq is high while any bit of IRQ_STATUS is set together with its bit in IRQ_ENABLE. Writing 1 to an IRQ_STATUS bit clears it. If an event sets a bit in the cycle of the write that clears it, the bit stays set.
 
-Writing 1 to CONTROL bit 0 starts a soft reset, and the bit reads 1 until the reset and the initialization walk have ended. Writing 1 to CONTROL bit 1 starts BIST with the fault injection of bits 7 to 4, and is ignored while BIST or a soft reset is in progress. Bit 1 reads 1 while BIST runs. If both bits are written as 1 together, BIST is started. STATUS bit 0 is 1 while the pipeline runs, and 0 during any reset, BIST and initialization walk.
+Writing 1 to CONTROL bit 0 starts a soft reset, and the bit reads 1 until the reset and the initialization walk have ended. Writing 1 to CONTROL bit 1 starts BIST with the fault injection of bits 7 to 4, and is ignored while BIST or a soft reset is in progress. Bit 1 reads 1 while BIST runs. If both bits are written as 1 together, BIST is started. A soft reset written during BIST is ignored. STATUS bit 2 is cleared when BIST starts. STATUS bit 0 is 1 while the pipeline runs, and 0 during any reset, BIST and initialization walk.
 
-A write of MEM_ADDR with bit 31 set posts a read of one macro word. The owning unit serves it at the next cycle in which its macro is free, a host read of u_tt0 or u_tt1 between batches. STATUS bit 5 is then 1 until the data lands in MEM_DATA_LO and MEM_DATA_HI, and bit 4 is set when it lands and cleared by the next posted read. A read posted while one is pending is ignored. Macro numbers are those of doc/spec.rst, Memories, and a number outside 1 to 9 returns 0 at once.
+A write of MEM_ADDR with bit 31 set posts a read of one macro word. The owning unit serves it at the next cycle in which its macro is free, a host read of u_tt0 or u_tt1 between batches. STATUS bit 5 is then 1 until the data lands in MEM_DATA_LO and MEM_DATA_HI, and bit 4 is set when it lands and cleared by the next posted read. A read posted while one is pending is ignored. A read posted while the pipeline is in reset, BIST or its initialization walk waits and is served after the walk. Macro numbers are those of doc/spec.rst, Memories, and a number outside 1 to 9 returns 0 at once.
