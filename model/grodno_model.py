@@ -9,7 +9,7 @@ keeps its reset value unless another is given.
 import heapq
 import sys
 
-LANES = 6
+LANES = 5
 GATE_RESET = 0x1000
 LABELS = 512
 MERGE_FILE = 32

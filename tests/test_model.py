@@ -4,6 +4,7 @@ import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
 import grodno_model as gm  # noqa: E402
+import gen_cases  # noqa: E402
 
 
 def check_cordic(table=gm.ATAN_TABLE, gain=gm.CORDIC_GAIN):
@@ -65,6 +66,27 @@ def check_centroid(centroid=gm.centroid):
     assert centroid(record(0, 0, 0, 0, rmin=7)) == (112, 0)
 
 
+def check_batches(lanes=gm.LANES):
+    # a full round split 31/33 over sectors 2 and 3
+    model = gm.Grodno(lanes=lanes)
+    plots = [gm.Plot(gm.Moment(256 * sector + 128, 100 + 4 * index, 100), 0)
+             for sector, count in ((2, 31), (3, 33)) for index in range(count)]
+    assert [plot.sector for plot in plots] == [2] * 31 + [3] * 33
+    model.associate(plots, None)
+    stats = model.rounds[-1]
+    assert stats.sectors == {2: 31, 3: 33}, stats.sectors
+    assert stats.batches == 14, stats.batches
+
+
+def check_sweep_spacing(spacing=gen_cases.sweep_spacing):
+    # a full-load sweep fits the sweep period of 2,065 vid_clk cycles
+    assert spacing(2048, 64) == 2064
+    assert spacing(0, 0) == 16
+    assert spacing(0, 10) == 170
+    assert spacing(0, 512) == 7901
+    assert spacing(2048, 0, 1000) == 2067
+
+
 def test_cordic():
     check_cordic()
 
@@ -83,6 +105,14 @@ def test_renormalization():
 
 def test_centroid():
     check_centroid()
+
+
+def test_batches():
+    check_batches()
+
+
+def test_sweep_spacing():
+    check_sweep_spacing()
 
 
 if __name__ == "__main__":
