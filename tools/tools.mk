@@ -1,0 +1,16 @@
+GATESYN ?= gatesyn
+LAYPNR ?= /usr/local/bin/laypnr
+THREADS ?= 6
+
+# synthesis: out folder, constraints, then the sources
+SYNTHESIZE = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(GATESYN) tools/synth.tcl
+
+# the router runs the stock flow's steps on the synthesized netlist
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+       WORK_HOME=$(CURDIR)/build/flow/orfs OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+
+# a database as DEF, for the tools that can't read the router's own
+WRITE_DEF = $(LAYPNR) -threads $(THREADS) -exit tools/write_def.tcl
+
+# supply connectivity of a database
+CHECK_GRID = $(LAYPNR) -threads $(THREADS) -exit flow/check_grid.tcl
