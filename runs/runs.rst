@@ -1,0 +1,50 @@
+Runs
+====
+
+Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty, with ideal clocks, after detailed placement. Hold is before any hold repair. Area is the standard-cell area in the placed DEF (macros take 946,859 um2 more). Overflow is from global routing where it was run, else from the placer's estimate.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold (ns)
+     - Overflow
+     - DRC count
+     - Area (um2)
+   * - :doc:`flow_on_stand_in`
+     - detailed placement
+     - not judged
+     - not judged
+     - not judged
+     - not run
+     - not run
+     - 613,841
+   * - :doc:`first_placement` (LANES = 6)
+     - detailed placement
+     - -5.135
+     - -2,680.9
+     - -0.441
+     - not run (estimate: top 1% of bins at 0.992)
+     - not run
+     - 1,410,936
+   * - :doc:`timing_driven_placement` with :doc:`scan_chain_order` (LANES = 6)
+     - detailed placement
+     - -0.768
+     - -4.062
+     - -0.480
+     - not run
+     - not run
+     - 1,373,082
+   * - :doc:`five_lane_placement` (LANES = 5)
+     - detailed placement, global route as a check
+     - -0.831 (report pins, ideal clocks)
+     - -4.261
+     - -0.548
+     - 1 edge over adjusted capacity, 0 over real
+     - not run
+     - 1,332,327
+
+:doc:`floorplan_check_case` records the floorplan check failing on a bad input.
