@@ -1,0 +1,1412 @@
+`timescale 1ns / 1ps
+
+module grodno_tb;
+
+  localparam logic [6:0] ID          = 7'h00;
+  localparam logic [6:0] CONTROL     = 7'h01;
+  localparam logic [6:0] STATUS      = 7'h02;
+  localparam logic [6:0] GATE        = 7'h03;
+  localparam logic [6:0] IRQ_STATUS  = 7'h04;
+  localparam logic [6:0] IRQ_ENABLE  = 7'h05;
+  localparam logic [6:0] BIST_RESULT = 7'h06;
+  localparam logic [6:0] MEM_ADDR    = 7'h08;
+  localparam logic [6:0] MEM_DATA_LO = 7'h09;
+  localparam logic [6:0] MEM_DATA_HI = 7'h0a;
+  localparam logic [6:0] COUNTERS    = 7'h10;
+  localparam logic [6:0] ASSOC_LAST  = 7'h1d;
+  localparam logic [6:0] ASSOC_MAX   = 7'h1e;
+  localparam logic [6:0] TRACKS_LIVE = 7'h1f;
+
+  localparam logic [31:0] ID_VALUE   = 32'h4752_4f31;
+  localparam logic [31:0] GATE_RESET = 32'h0000_1000;
+  localparam logic [31:0] MEM_ADDR_MASK = 32'h0f00_01ff;
+  localparam logic [35:0] EMPTY      = 36'hf_0000_0000;
+  localparam real RESET_NS   = 140.0;
+  localparam int  ASSOC_BOUND = 1000;
+
+  // video words of the bench's own
+  localparam logic [15:0] SWEEP_WORD = 16'h2000;
+  localparam logic [15:0] HIT_CELL   = 16'h11ff;
+
+  string counter_names [0:15] = '{
+    "SWEEPS", "CELLS_EARLY", "CELLS_LATE", "VIDEO_OVERFLOW", "MALFORMED", "LABELS_EXHAUSTED",
+    "MERGES_REFUSED", "FORCED_CLOSES", "PLOTS", "INIT_REFUSED", "MOVES_BLOCKED", "TRACKS_LOST",
+    "REPORTS_DROPPED", "ASSOC_LAST", "ASSOC_MAX", "TRACKS_LIVE"};
+
+  // settings
+  real   period_ns     = 8.68;
+  real   ppm           = 0.0;
+  real   vid_phase_ns  = 3.1;
+  real   vid_period_ns = 34.72;
+  real   poll_interval_ns = 20000.0;
+  real   quiet_ns      = 20000.0;
+  string test          = "";
+  string cases_dir     = "tests/cases";
+  int    seed          = 1;
+  int    iterations    = 6;
+  int    max_errors    = 25;
+  bit    trace         = 0;
+
+  // pins
+  logic        clk       = 1'b0;
+  logic        rst_n     = 1'b0;
+  logic        vid_clk   = 1'b0;
+  logic        test_mode = 1'b0;
+  logic        scan_en   = 1'b0;
+  wire         vid_valid;
+  wire         vid_sweep;
+  wire  [11:0] vid_d;
+  wire         rpt_clk;
+  wire         rpt_valid;
+  wire  [11:0] rpt_d;
+  wire         spi_sclk;
+  wire         spi_cs_n;
+  wire         spi_mosi;
+  wire         spi_miso;
+  wire         irq;
+
+  grodno dut (
+    .clk       (clk),
+    .rst_n     (rst_n),
+    .vid_clk   (vid_clk),
+    .vid_valid (vid_valid),
+    .vid_sweep (vid_sweep),
+    .vid_d     (vid_d),
+    .rpt_clk   (rpt_clk),
+    .rpt_valid (rpt_valid),
+    .rpt_d     (rpt_d),
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso),
+    .irq       (irq),
+    .test_mode (test_mode),
+    .scan_en   (scan_en)
+  );
+
+  video_source video (
+    .vid_clk   (vid_clk),
+    .vid_valid (vid_valid),
+    .vid_sweep (vid_sweep),
+    .vid_d     (vid_d)
+  );
+
+  report_receiver receiver (
+    .rpt_clk   (rpt_clk),
+    .rpt_valid (rpt_valid),
+    .rpt_d     (rpt_d),
+    .rst_n     (rst_n)
+  );
+
+  spi_master spi (
+    .spi_sclk  (spi_sclk),
+    .spi_cs_n  (spi_cs_n),
+    .spi_mosi  (spi_mosi),
+    .spi_miso  (spi_miso)
+  );
+
+  // run state
+  int    errors       = 0;
+  string first_error  = "";
+  bit    finishing    = 0;
+  bit    checks_on    = 0;
+  bit    irq_allowed  = 0;
+  real   deadline_ns  = 5.0e6;
+  real   vid_next_rise_ns = 0.0;
+  int unsigned random_state = 32'h1234_5678;
+
+  logic [35:0] meta [0:17];
+  string case_name     = "";
+  logic [31:0] baseline [0:12];
+  logic [31:0] counter_values [0:15];
+  logic [31:0] scratch = 32'h0;
+
+  int    slot_first [0:255];
+  int    slot_last [0:255];
+  int    next_same_slot [0:(1 << 17) - 1];
+  logic [31:0] fork_value = 32'h0;
+  bit    fork_done    = 1;
+  bit    noise_on     = 0;
+  bit    fresh        = 0;
+
+  bit    poll_on      = 0;
+  bit    poll_active  = 0;
+  bit    poll_tt      = 0;
+  int    polls        = 0;
+  int    tt_checks    = 0;
+
+  // errors and the end of a run
+  task automatic error(input string message);
+    errors++;
+    if (errors == 1)
+      first_error = message;
+    $display("ERROR %0.3f ns %s: %s", $realtime, test, message);
+  endtask
+
+  task automatic fatal(input string message);
+    error(message);
+    finish_run();
+  endtask
+
+  function automatic int error_count();
+    return errors + spi.errors + video.errors + receiver.errors;
+  endfunction
+
+  function automatic string first_message();
+    if (errors > 0)
+      return first_error;
+    if (receiver.errors > 0)
+      return {"report: ", receiver.first_error};
+    if (spi.errors > 0)
+      return {"spi: ", spi.first_error};
+    if (video.errors > 0)
+      return {"video: ", video.first_error};
+    return "";
+  endfunction
+
+  task automatic finish_run();
+    int count;
+    if (finishing)
+      return;
+    finishing = 1;
+    count = error_count();
+    if (count == 0)
+      $display("BENCH PASS");
+    else begin
+      $display("BENCH FAIL %s: %0d errors, first: %s", test, count, first_message());
+      $error("%s failed", test);
+    end
+    $finish;
+  endtask
+
+  task automatic extend_watchdog(input real ns);
+    if ($realtime + ns > deadline_ns)
+      deadline_ns = $realtime + ns;
+  endtask
+
+  // random numbers of the bench's own, so that +seed alone sets a run
+  function automatic int unsigned random32();
+    random_state ^= random_state << 13;
+    random_state ^= random_state >> 17;
+    random_state ^= random_state << 5;
+    return random_state;
+  endfunction
+
+  function automatic int random_below(input int limit);
+    return (limit <= 1) ? 0 : int'(random32() % limit);
+  endfunction
+
+  function automatic real random_fraction();
+    return real'(random32() % 1000000) / 1000000.0;
+  endfunction
+
+  function automatic logic [31:0] saturate(input logic [31:0] a, input logic [31:0] b);
+    longint sum;
+    sum = longint'(a) + longint'(b);
+    return (sum > 65535) ? 32'd65535 : sum[31:0];
+  endfunction
+
+  // clocks
+  task automatic run_clk();
+    forever begin
+      #(period_ns / 2.0);
+      clk = ~clk;
+    end
+  endtask
+
+  // edges are placed on an absolute grid, so that the ppm offset does not drift with rounding
+  task automatic run_vid_clk();
+    real rise;
+    rise = vid_phase_ns;
+    forever begin
+      vid_next_rise_ns = rise;
+      #(rise - $realtime);
+      vid_clk = 1'b1;
+      #(rise + vid_period_ns / 2.0 - $realtime);
+      vid_clk = 1'b0;
+      rise += vid_period_ns;
+    end
+  endtask
+
+  function automatic real vid_edge_after(input real t);
+    real edge_ns;
+    edge_ns = vid_next_rise_ns;
+    while (edge_ns <= t + 0.001)
+      edge_ns += vid_period_ns;
+    return edge_ns;
+  endfunction
+
+  task automatic run_watchdog();
+    forever begin
+      #2000;
+      if ($realtime > deadline_ns)
+        fatal($sformatf("watchdog expired at %0.0f ns", $realtime));
+      if (error_count() >= max_errors)
+        fatal($sformatf("stopped after %0d errors", max_errors));
+    end
+  endtask
+
+  // pins that must stay quiet
+  always @(posedge irq)
+    if (checks_on && !irq_allowed)
+      error("irq rose while no interrupt is enabled");
+
+  always @(spi_miso)
+    if (checks_on && spi_cs_n === 1'b1 && spi_miso !== 1'b0)
+      error("spi_miso is not 0 while spi_cs_n is high");
+
+  // register access
+  task automatic expect_reg(input logic [6:0] address, input logic [31:0] want, input string what);
+    logic [31:0] value;
+    spi.read(address, value);
+    if (value !== want)
+      error($sformatf("%s: register %02h reads %08h, expected %08h", what, address, value, want));
+  endtask
+
+  task automatic expect_bits(input logic [6:0] address, input logic [31:0] mask, input logic [31:0] want,
+                             input string what);
+    logic [31:0] value;
+    spi.read(address, value);
+    if ((value & mask) !== (want & mask))
+      error($sformatf("%s: register %02h reads %08h, expected %08h under mask %08h", what, address, value,
+                      want, mask));
+  endtask
+
+  task automatic wait_ready(input real timeout_ns, input string what);
+    logic [31:0] status;
+    real limit;
+    limit = $realtime + timeout_ns;
+    extend_watchdog(timeout_ns + 1.0e5);
+    status = 32'h0;
+    while (!status[0] && $realtime < limit)
+      spi.read(STATUS, status);
+    if (!status[0])
+      error({what, ": STATUS.ready did not rise"});
+  endtask
+
+  task automatic expect_irq(input logic level, input string what);
+    #(4.0 * period_ns);
+    if (irq !== level)
+      error($sformatf("%s: irq is %b, expected %b", what, irq, level));
+  endtask
+
+  // counters
+  task automatic clear_baseline();
+    for (int i = 0; i <= 12; i++)
+      baseline[i] = 32'h0;
+  endtask
+
+  // counters that survive a reset other than rst_n must not have fallen
+  task automatic read_baseline(input string what);
+    logic [31:0] value;
+    for (int i = 0; i <= 12; i++) begin
+      spi.read(COUNTERS + 7'(i), value);
+      if (value < baseline[i])
+        error($sformatf("%s: %s fell from %0d to %0d", what, counter_names[i], baseline[i], value));
+      baseline[i] = value;
+    end
+  endtask
+
+  task automatic check_counters(input string what);
+    logic [31:0] value;
+    logic [31:0] want;
+    for (int i = 0; i < 16; i++) begin
+      spi.read(COUNTERS + 7'(i), value);
+      counter_values[i] = value;
+      if (meta[2 + i][31:0] != 32'hffff_ffff) begin
+        want = (i <= 12) ? saturate(baseline[i], meta[2 + i][31:0]) : meta[2 + i][31:0];
+        if (value !== want)
+          error($sformatf("%s: %s is %0d, expected %0d", what, counter_names[i], value, want));
+      end
+    end
+    for (int i = 0; i <= 12; i++)
+      baseline[i] = counter_values[i];
+  endtask
+
+  // test vectors
+  task automatic load_case(input string name);
+    string path;
+    int fd;
+    bit ok;
+    path = {cases_dir, "/", name, "/"};
+    fd = $fopen({path, "meta.hex"}, "r");
+    if (fd == 0)
+      fatal({"missing ", path, "meta.hex"});
+    $fclose(fd);
+    for (int i = 0; i < 18; i++)
+      meta[i] = EMPTY;
+    $readmemh({path, "meta.hex"}, meta);
+    for (int i = 0; i < 18; i++)
+      if (meta[i][35:32] != 4'h0)
+        fatal($sformatf("%smeta.hex has no line %0d", path, i));
+    video.load({path, "video.hex"}, int'(meta[0][31:0]), ok);
+    if (!ok)
+      fatal({"cannot use ", path, "video.hex"});
+    receiver.load({path, "reports.hex"}, int'(meta[1][31:0]), ok);
+    if (!ok)
+      fatal({"cannot use ", path, "reports.hex"});
+    case_name = name;
+    index_slots();
+    $display("%0.3f ns case %s: %0d video lines, %0d records", $realtime, name, meta[0][31:0],
+             receiver.expected_records);
+  endtask
+
+  task automatic index_slots();
+    int slot;
+    if (receiver.expected_records > (1 << 17))
+      fatal("too many records for the slot index");
+    for (int i = 0; i < 256; i++) begin
+      slot_first[i] = -1;
+      slot_last[i] = -1;
+    end
+    for (int r = 0; r < receiver.expected_records; r++) begin
+      slot = int'(receiver.expected[3 * r][27:20]);
+      next_same_slot[r] = -1;
+      if (slot_last[slot] >= 0)
+        next_same_slot[slot_last[slot]] = r;
+      else
+        slot_first[slot] = r;
+      slot_last[slot] = r;
+    end
+  endtask
+
+  // track record as a report shows it, with the updated flag left 0
+  function automatic logic [95:0] track_of(input int r);
+    logic [31:0] w0;
+    logic [31:0] w1;
+    logic [31:0] w2;
+    w0 = receiver.expected[3 * r][31:0];
+    w1 = receiver.expected[3 * r + 1][31:0];
+    w2 = receiver.expected[3 * r + 2][31:0];
+    return {w1[31:16], w1[15:0], w2[31:20], w2[19:8], w0[18:15], w0[14:12], w0[19], 1'b0,
+            w0[31:28] != 4'd4, 30'h0};
+  endfunction
+
+  // host polling during traffic
+  initial begin
+    logic [31:0] status;
+    forever begin
+      while (!poll_on)
+        #1000;
+      #(poll_interval_ns);
+      if (poll_on) begin
+        poll_active = 1;
+        spi.read(STATUS, status);
+        if (status[1:0] != 2'b01)
+          error($sformatf("STATUS %08h during traffic", status));
+        polls++;
+        if (trace)
+          trace_counters();
+        if (poll_tt && polls % 3 == 0)
+          check_tt_live(6 + random_below(2), -1);
+        poll_active = 0;
+      end
+    end
+  end
+
+  // progress of the pipeline for debugging
+  task automatic trace_counters();
+    logic [31:0] sweeps;
+    logic [31:0] overflow;
+    logic [31:0] plots;
+    spi.read(COUNTERS + 7'd0, sweeps);
+    spi.read(COUNTERS + 7'd3, overflow);
+    spi.read(COUNTERS + 7'd8, plots);
+    $display("%0.3f ns trace: video line %0d, SWEEPS %0d, VIDEO_OVERFLOW %0d, PLOTS %0d, records %0d", $realtime,
+             video.index, sweeps, overflow, plots, receiver.received);
+  endtask
+
+  task automatic poll_start(input bit tracks);
+    poll_tt = tracks;
+    poll_on = 1;
+  endtask
+
+  task automatic poll_stop();
+    poll_on = 0;
+    while (poll_active)
+      #100;
+  endtask
+
+  // posted memory reads
+  task automatic posted_read(input int macro, input int address, output logic [63:0] data);
+    logic [31:0] status;
+    logic [31:0] low;
+    logic [31:0] high;
+    bit landed;
+    spi.write(MEM_ADDR, {1'b1, 3'b000, 4'(macro), 15'h0, 9'(address)});
+    landed = 0;
+    for (int i = 0; i < 60 && !landed; i++) begin
+      spi.read(STATUS, status);
+      if (status[5:4] == 2'b11)
+        error("STATUS shows a memory read pending and landed together");
+      landed = status[4];
+    end
+    if (!landed)
+      error($sformatf("posted read of macro %0d word %0d did not land", macro, address));
+    spi.read(MEM_DATA_LO, low);
+    spi.read(MEM_DATA_HI, high);
+    data = {high, low};
+    check_width(macro, address, data);
+  endtask
+
+  // a posted read on an idle pipeline lands long before the next frame, so STATUS is not polled
+  task automatic posted_read_idle(input int macro, input int address, input bit both, output logic [63:0] data);
+    logic [31:0] low;
+    logic [31:0] high;
+    spi.write(MEM_ADDR, {1'b1, 3'b000, 4'(macro), 15'h0, 9'(address)});
+    spi.read(MEM_DATA_LO, low);
+    high = 32'h0;
+    if (both)
+      spi.read(MEM_DATA_HI, high);
+    data = {high, low};
+    check_width(macro, address, data);
+  endtask
+
+  task automatic check_width(input int macro, input int address, input logic [63:0] data);
+    logic [63:0] mask;
+    case (macro)
+      1, 2, 4, 5: mask = 64'h0;
+      3:          mask = 64'hffff_ffff_ffff_0000;
+      6, 7:       mask = 64'hffff_0000_0000_0000;
+      8, 9:       mask = 64'hffff_ffff_0000_0000;
+      default:    mask = 64'hffff_ffff_ffff_ffff;
+    endcase
+    if ((data & mask) != 64'h0)
+      error($sformatf("posted read of macro %0d word %0d gives %016h, set above the macro's width", macro,
+                      address, data));
+    if ((macro == 1 || macro == 2) && (data & 64'h7e00_7e00_7e00_7e00) != 64'h0)
+      error($sformatf("line buffer word %0d holds %016h, with bits outside hit and label", address, data));
+  endtask
+
+  // a u_tt word read in traffic must be empty or a state of that slot that the reports show
+  task automatic check_tt_live(input int macro, input int slot_choice);
+    logic [63:0] data;
+    logic [47:0] word;
+    int slot;
+    int r;
+    bit matched;
+    slot = slot_choice;
+    if (slot < 0) begin
+      r = (receiver.expected_records > 0) ? random_below(receiver.expected_records) : -1;
+      slot = (r >= 0) ? int'(receiver.expected[3 * r][27:20]) : random_below(256);
+    end
+    posted_read(macro, slot, data);
+    word = data[47:0];
+    tt_checks++;
+    matched = (word == 48'h0);
+    if (macro == 6) begin
+      if (word[29:0] != 30'h0)
+        error($sformatf("u_tt0 slot %0d holds %012h with reserved bits set", slot, word));
+      if (!word[30])
+        matched = 1;
+    end
+    r = slot_first[slot];
+    while (!matched && r >= 0) begin
+      logic [95:0] track;
+      track = track_of(r);
+      if (macro == 6)
+        matched = (word & ~48'h8000_0000) == track[47:0];
+      else
+        matched = word == track[95:48];
+      r = next_same_slot[r];
+    end
+    if (!matched)
+      error($sformatf("u_tt%0d slot %0d holds %012h, which no report of that slot shows", macro - 6, slot, word));
+  endtask
+
+  // the slots that the reports name and a few others, against the last report of each slot
+  task automatic check_track_table(input string what);
+    logic [63:0] data;
+    logic [95:0] track;
+    logic [95:0] want;
+    logic [95:0] other;
+    logic [31:0] high;
+    int live;
+    int last;
+    bit moved;
+    live = 0;
+    for (int s = 0; s < 256; s++) begin
+      if (slot_last[s] < 0 && random_below(16) != 0)
+        continue;
+      last = slot_last[s];
+      want = (last >= 0) ? track_of(last) : 96'h0;
+      posted_read_idle(6, s, 0, data);
+      if (data[29:0] != 30'h0)
+        error($sformatf("%s: u_tt0 slot %0d has reserved bits set (%08h)", what, s, data[31:0]));
+      if (data[30]) begin
+        live++;
+        spi.read(MEM_DATA_HI, high);
+        track[47:0] = {high[15:0], data[31:0]} & ~48'h8000_0000;
+        posted_read_idle(7, s, 1, data);
+        track[95:48] = data[47:0];
+        if (last < 0 || track != want)
+          error($sformatf("%s: slot %0d holds %024h, its last report shows %024h", what, s, track, want));
+      end else if (want[30]) begin
+        // the track must have moved out, shown by a later report of another slot
+        moved = 0;
+        for (int r = last + 1; r < receiver.expected_records && !moved; r++) begin
+          other = track_of(r);
+          if (receiver.expected[3 * r][31:28] == 4'd5 && other[95:40] == want[95:40])
+            moved = 1;
+        end
+        if (!moved)
+          error($sformatf("%s: slot %0d is empty, but its last report shows a live track", what, s));
+      end
+    end
+    $display("%0.3f ns %s: track table read, %0d valid slots", $realtime, what, live);
+  endtask
+
+  // playing a case
+  task automatic start_case(input string name);
+    load_case(name);
+    extend_watchdog(real'(meta[0][31:0]) * vid_period_ns * 1.5 + 4.0e6);
+    receiver.expect_case();
+    video.start();
+  endtask
+
+  // records may trail the video by a few rounds, so the wait ends 300 us after the last one
+  task automatic wait_reports(input string what);
+    real limit;
+    int seen;
+    seen = receiver.received;
+    limit = $realtime + 3.0e5;
+    while (receiver.received < receiver.expected_records && $realtime < limit) begin
+      #1000;
+      if (receiver.received != seen) begin
+        seen = receiver.received;
+        limit = $realtime + 3.0e5;
+      end
+    end
+    if (receiver.received < receiver.expected_records)
+      error($sformatf("%s: %0d of %0d records received", what, receiver.received, receiver.expected_records));
+    #(quiet_ns);
+    while (receiver.in_record())
+      #100;
+  endtask
+
+  task automatic finish_case(input string what);
+    video.wait_done();
+    wait_reports(what);
+    poll_stop();
+    check_counters(what);
+  endtask
+
+  task automatic play_case(input string name, input bit tracks);
+    start_case(name);
+    poll_start(tracks);
+    finish_case(name);
+  endtask
+
+  // resets
+  task automatic power_on();
+    rst_n = 1'b0;
+    #(RESET_NS + 10.0);
+    receiver.enabled = 1;
+    checks_on = 1;
+    if (irq !== 1'b0)
+      error("irq is not low in reset");
+    #50;
+    rst_n = 1'b1;
+    clear_baseline();
+    scratch = 32'h0;
+    wait_ready(2.0e5, "power-on");
+    expect_reg(STATUS, 32'h1, "STATUS after power-on");
+  endtask
+
+  // rst_n at its minimum length, with a video word and a frame in the first cycle after it
+  task automatic pulse_rst(input bit first_frame);
+    real release_ns;
+    receiver.allow_short = 1;
+    rst_n = 1'b0;
+    $display("%0.3f ns rst_n asserted for %0.0f ns", $realtime, RESET_NS);
+    release_ns = $realtime + RESET_NS;
+    video.send_at(SWEEP_WORD, HIT_CELL, vid_edge_after(release_ns));
+    #(RESET_NS);
+    rst_n = 1'b1;
+    video.abort();
+    clear_baseline();
+    scratch = 32'h0;
+    if (first_frame) begin
+      #(period_ns / 2.0);
+      expect_reg(ID, ID_VALUE, "first frame after rst_n");
+    end
+  endtask
+
+  // waits until three to six transfers of a record are in while a sweep is in progress
+  task automatic wait_mid_traffic(output bit found);
+    int target;
+    found = 0;
+    target = 3 + random_below(4);
+    while (!found && video.playing) begin
+      @(posedge clk);
+      if (receiver.transfer >= target && receiver.transfer <= 6 && video.mid_sweep())
+        found = 1;
+    end
+    if (!found)
+      error({case_name, ": no moment with a record and a sweep in progress"});
+  endtask
+
+  task automatic hold_frame_at(input int edge_number);
+    spi.hold_edge = edge_number;
+    while (!(spi.in_frame && spi.edges == edge_number - 1))
+      #1;
+  endtask
+
+  task automatic write_control_held(input logic [31:0] value);
+    fork
+      spi.write(CONTROL, value);
+    join_none
+    hold_frame_at(40);
+  endtask
+
+  task automatic wait_spi_idle();
+    while (spi.busy)
+      #10;
+  endtask
+
+  // runs
+  task automatic test_workload();
+    logic [31:0] longest;
+    logic [31:0] last;
+    power_on();
+    play_case("workload", 1);
+    spi.read(ASSOC_MAX, longest);
+    spi.read(ASSOC_LAST, last);
+    $display("FIGURE assoc_cycles %0d", longest);
+    if (longest > ASSOC_BOUND)
+      error($sformatf("ASSOC_MAX %0d is above the bound of %0d cycles", longest, ASSOC_BOUND));
+    if (longest == 0)
+      error("ASSOC_MAX is 0 after the workload");
+    if (last > longest)
+      error($sformatf("ASSOC_LAST %0d is above ASSOC_MAX %0d", last, longest));
+    $display("%0.3f ns %0d STATUS polls, %0d track words read in traffic", $realtime, polls, tt_checks);
+  endtask
+
+  task automatic test_plain(input string name, input bit tracks);
+    power_on();
+    play_case(name, tracks);
+  endtask
+
+  task automatic test_idle();
+    power_on();
+    play_case("idle", 0);
+    if (receiver.total != 0 || receiver.edges != 0)
+      error($sformatf("idle: %0d records and %0d rpt_clk edges", receiver.total, receiver.edges));
+  endtask
+
+  task automatic test_tracks();
+    power_on();
+    play_case("tracks", 0);
+    check_track_table("tracks");
+    pulse_rst(1);
+    wait_ready(2.0e5, "tracks");
+    receiver.allow_short = 0;
+    play_case("clutter", 0);
+  endtask
+
+  task automatic test_reset_rst();
+    bit found;
+    int transfers;
+    logic [31:0] status;
+    power_on();
+    spi.write(IRQ_ENABLE, 32'h7);
+    irq_allowed = 1;
+    spi.write(GATE, 32'h0000_1000);
+    start_case("short_a");
+    wait_mid_traffic(found);
+    #(random_fraction() * 2.0 * period_ns);
+    transfers = receiver.transfer;
+    fork
+      begin
+        #(3.0 * 2.0 * period_ns);
+        receiver.expect_nothing();
+      end
+    join_none
+    pulse_rst(1);
+    spi.read(STATUS, status);
+    if (status != 32'h0)
+      error($sformatf("STATUS %08h during the initialization walk", status));
+    spi.write(GATE, 32'h00ab_cdef);
+    expect_reg(GATE, 32'h00ab_cdef, "GATE written in the walk");
+    spi.write(GATE, GATE_RESET);
+    expect_reg(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_n");
+    expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS after rst_n");
+    irq_allowed = 0;
+    if (irq !== 1'b0)
+      error("irq is high after rst_n");
+    wait_ready(2.0e5, "reset_rst");
+    expect_reg(STATUS, 32'h1, "STATUS after the walk");
+    if (receiver.discarded != 1)
+      error($sformatf("%0d records discarded at the reset, expected 1", receiver.discarded));
+    else if (receiver.last_discard_length < transfers || receiver.last_discard_length > transfers + 1)
+      error($sformatf("record cut after %0d transfers, %0d were received when rst_n fell",
+                      receiver.last_discard_length, transfers));
+    receiver.allow_short = 0;
+    play_case("short_b", 0);
+  endtask
+
+  task automatic test_reset_soft();
+    bit found;
+    int transfers;
+    int early;
+    logic [31:0] value;
+    logic [31:0] interrupts;
+    power_on();
+    spi.write(IRQ_ENABLE, 32'h6);
+    irq_allowed = 1;
+    scratch = 32'h0300_0155;
+    spi.write(MEM_ADDR, scratch);
+    start_case("short_a");
+    read_baseline("before soft reset");
+
+    // the write's last data edge is held until a record and a sweep are both in progress
+    spi.read(IRQ_STATUS, interrupts);
+    write_control_held(32'h1);
+    wait_mid_traffic(found);
+    transfers = receiver.transfer;
+    receiver.allow_short = 1;
+    spi.hold_edge = 0;
+    wait_spi_idle();
+    video.stop_at_sweep = 1;
+    expect_bits(CONTROL, 32'h1, 32'h1, "CONTROL in the soft reset");
+    expect_bits(STATUS, 32'h1, 32'h0, "STATUS in the soft reset");
+    wait_ready(2.0e5, "reset_soft");
+    receiver.expect_nothing();
+    expect_reg(CONTROL, 32'h0, "CONTROL after the soft reset");
+    expect_bits(IRQ_STATUS, interrupts, interrupts, "IRQ_STATUS after the soft reset");
+    video.wait_done();
+    if (receiver.discarded != 1)
+      error($sformatf("%0d records discarded at the soft reset, expected 1", receiver.discarded));
+    else if (receiver.last_discard_length < transfers)
+      error($sformatf("record cut after %0d transfers, %0d were received before the reset",
+                      receiver.last_discard_length, transfers));
+
+    // cells before the first sweep word after the walk are counted
+    read_baseline("after soft reset");
+    early = (video.cells_since_sweep + 5 <= 2048);
+    for (int i = 0; i < 5; i++)
+      video.send(HIT_CELL);
+    #2000;
+    spi.read(COUNTERS + 7'd1, value);
+    if (early && value != baseline[1] + 5)
+      error($sformatf("CELLS_EARLY is %0d after 5 cells, expected %0d", value, baseline[1] + 5));
+    read_baseline("after early cells");
+
+    expect_reg(GATE, GATE_RESET, "GATE after soft reset");
+    expect_reg(IRQ_ENABLE, 32'h6, "IRQ_ENABLE after soft reset");
+    expect_reg(MEM_ADDR, scratch, "MEM_ADDR after soft reset");
+    expect_bits(IRQ_STATUS, 32'h2, 32'h2, "IRQ_STATUS after early cells");
+    receiver.allow_short = 0;
+    play_case("short_b", 0);
+  endtask
+
+  task automatic test_reset_spi();
+    logic [31:0] value;
+    logic [31:0] want;
+    power_on();
+    start_case("short_a");
+
+    // write frames cut after every number of edges, in traffic
+    for (int stop = 0; stop <= 47; stop++) begin
+      want = (32'h0a00_0000 | (32'(stop) << 24) | 32'(stop * 11 + 1)) & MEM_ADDR_MASK;
+      if (want == scratch)
+        want ^= 32'h0000_0100;
+      if (stop <= 40)
+        spi.write_cut(MEM_ADDR, want, stop);
+      else
+        spi.write_long(MEM_ADDR, want, 24'(random32()), stop - 40);
+      if (stop >= 40)
+        scratch = want;
+      expect_reg(MEM_ADDR, scratch, $sformatf("MEM_ADDR after a write cut at edge %0d", stop));
+    end
+
+    // bits after the last data byte of a read are ignored and give 0
+    spi.read_long(ID, 16, value);
+    if (value != ID_VALUE)
+      error($sformatf("read of ID with trailing bits gives %08h", value));
+
+    // read frames cut short, and the frame after each
+    for (int stop = 1; stop <= 47; stop += 3) begin
+      spi.read_cut(ID, stop, value);
+      if (stop > 16) begin
+        want = ID_VALUE & ~((33'h1_0000_0000 >> (stop - 16)) - 1);
+        if (value != want)
+          error($sformatf("read of ID cut at edge %0d gives %08h, expected %08h", stop, value, want));
+      end
+      expect_reg(ID, ID_VALUE, $sformatf("ID after a read cut at edge %0d", stop));
+    end
+    finish_case("short_a under spi_cs_n resets");
+    expect_reg(MEM_ADDR, scratch, "MEM_ADDR after traffic");
+
+    // frames in rst_n
+    receiver.allow_short = 1;
+    rst_n = 1'b0;
+    spi.write(MEM_ADDR, 32'h0100_0011);
+    spi.read(ID, value);
+    if (value != 32'h0)
+      error($sformatf("read in rst_n gives %08h", value));
+    #(RESET_NS);
+    rst_n = 1'b1;
+    scratch = 32'h0;
+    expect_reg(MEM_ADDR, 32'h0, "MEM_ADDR after a write in rst_n");
+
+    // a write in progress when rst_n rises is ignored
+    rst_n = 1'b0;
+    #(RESET_NS / 2.0);
+    fork
+      spi.write(MEM_ADDR, 32'h0200_0022);
+    join_none
+    #(RESET_NS / 2.0);
+    rst_n = 1'b1;
+    wait_spi_idle();
+    expect_reg(MEM_ADDR, 32'h0, "MEM_ADDR after a write across the end of rst_n");
+
+    // a read in progress when rst_n rises is ignored, from a frame that began before rst_n
+    fork
+      spi.read(ID, fork_value);
+    join_none
+    #100;
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    wait_spi_idle();
+    if (fork_value != 32'h0)
+      error($sformatf("read across rst_n gives %08h", fork_value));
+    expect_reg(ID, ID_VALUE, "ID after a read across rst_n");
+
+    // first frame after rst_n, a write and then a read
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    #(period_ns / 2.0);
+    spi.write(MEM_ADDR, 32'h0500_0155);
+    expect_reg(MEM_ADDR, 32'h0500_0155, "MEM_ADDR written in the first frame after rst_n");
+    scratch = 32'h0500_0155;
+
+    // first frame after rst_n, a read
+    pulse_rst(1);
+    expect_reg(MEM_ADDR, 32'h0, "MEM_ADDR after rst_n");
+    wait_ready(2.0e5, "reset_spi");
+    receiver.allow_short = 0;
+    receiver.expect_nothing();
+    play_case("short_b", 0);
+  endtask
+
+  // a reset in one short case, followed by the other one played exactly
+  task automatic combo_iteration(input int iteration, input int kind);
+    string background;
+    string follow;
+    bit with_rst;
+    bit with_soft;
+    bit with_cs;
+    int target;
+    int stop;
+    int cycles;
+    logic [31:0] value;
+    background = (iteration % 2 == 0) ? "short_a" : "short_b";
+    follow = (iteration % 2 == 0) ? "short_b" : "short_a";
+    with_rst = kind inside {0, 1, 4, 5, 7};
+    with_soft = kind inside {2, 5, 6, 7};
+    with_cs = kind inside {3, 4, 6, 7};
+
+    // every case starts from a reset
+    if (!fresh) begin
+      pulse_rst(1);
+      wait_ready(2.0e5, "combo");
+      receiver.allow_short = 0;
+      receiver.expect_nothing();
+    end
+    fresh = 0;
+    start_case(background);
+    target = 1 + random_below(int'(meta[0][31:0]) * 7 / 10);
+    while (video.index < target && video.playing)
+      @(posedge vid_clk);
+    $display("%0.3f ns combo %0d: kind %0d (rst_n %0d, soft %0d, spi_cs_n %0d) at line %0d of %s", $realtime,
+             iteration, kind, with_rst, with_soft, with_cs, video.index, background);
+
+    case (kind)
+      0: begin
+        // phase against a video word on its way into the core
+        @(video.driven);
+        #(random_fraction() * (vid_period_ns + 3.0 * period_ns));
+        pulse_rst(1);
+      end
+      1: begin
+        // one of the cycles of an SPI handshake
+        cycles = random_below(12);
+        if (random_below(2) == 0) begin
+          value = {4'h0, 4'(random_below(16)), 15'h0, 9'(random32())} & MEM_ADDR_MASK;
+          fork
+            spi.write(MEM_ADDR, value);
+          join_none
+          hold_frame_at(40);
+          spi.hold_edge = 0;
+          #(1.0 + real'(cycles) * period_ns + random_fraction() * period_ns);
+        end else begin
+          fork
+            spi.read(ID, fork_value);
+          join_none
+          hold_frame_at(9 + random_below(8));
+          spi.hold_edge = 0;
+          #(1.0 + real'(cycles) * period_ns + random_fraction() * period_ns);
+        end
+        pulse_rst(0);
+        wait_spi_idle();
+        expect_reg(ID, ID_VALUE, "ID after rst_n in a frame");
+      end
+      2: begin
+        write_control_held(32'h1);
+        @(video.driven);
+        #(random_fraction() * vid_period_ns);
+        receiver.allow_short = 1;
+        spi.hold_edge = 0;
+        wait_spi_idle();
+      end
+      3: begin
+        stop = 1 + random_below(47);
+        value = {4'h0, 4'(random_below(16)), 15'h0, 9'(random32())} & MEM_ADDR_MASK;
+        if (value == scratch)
+          value ^= 32'h1;
+        if (stop <= 40)
+          spi.write_cut(MEM_ADDR, value, stop);
+        else
+          spi.write_long(MEM_ADDR, value, 24'(random32()), stop - 40);
+        if (stop >= 40)
+          scratch = value;
+        expect_reg(MEM_ADDR, scratch, $sformatf("MEM_ADDR after a write cut at edge %0d", stop));
+      end
+      4: begin
+        stop = 1 + random_below(39);
+        fork
+          spi.write_cut(MEM_ADDR, 32'h0700_0077, stop);
+        join_none
+        hold_frame_at(stop);
+        spi.hold_edge = 0;
+        #(5.0 + random_fraction() * period_ns);
+        pulse_rst(0);
+        wait_spi_idle();
+        expect_reg(ID, ID_VALUE, "ID after rst_n and spi_cs_n");
+      end
+      5, 7: begin
+        write_control_held(32'h1);
+        receiver.allow_short = 1;
+        spi.hold_edge = 0;
+        cycles = random_below(16);
+        #(1.0 + real'(cycles) * period_ns + random_fraction() * period_ns);
+        if (kind == 7) begin
+          fork
+            begin
+              wait_spi_idle();
+              spi.write_cut(MEM_ADDR, 32'h0600_0066, 1);
+            end
+          join_none
+        end
+        pulse_rst(0);
+        wait_spi_idle();
+        expect_reg(ID, ID_VALUE, "ID after rst_n in a soft reset");
+      end
+      6: begin
+        stop = 1 + random_below(47);
+        value = {4'h0, 4'(random_below(16)), 15'h0, 9'(random32())} & MEM_ADDR_MASK;
+        if (value == scratch)
+          value ^= 32'h1;
+        receiver.allow_short = 1;
+        spi.write(CONTROL, 32'h1);
+        if (stop <= 40)
+          spi.write_cut(MEM_ADDR, value, stop);
+        else
+          spi.write_long(MEM_ADDR, value, 24'(random32()), stop - 40);
+        if (stop >= 40)
+          scratch = value;
+      end
+      default: ;
+    endcase
+
+    if (with_rst) begin
+      video.abort();
+      wait_ready(2.0e5, "combo");
+      receiver.expect_nothing();
+      expect_reg(GATE, GATE_RESET, "GATE after rst_n");
+      expect_reg(IRQ_ENABLE, 32'h0, "IRQ_ENABLE after rst_n");
+    end else if (with_soft) begin
+      video.stop_at_sweep = 1;
+      wait_ready(2.0e5, "combo");
+      receiver.expect_nothing();
+      video.wait_done();
+      read_baseline("combo soft reset");
+    end else begin
+      finish_case({background, " under spi_cs_n"});
+      expect_reg(MEM_ADDR, scratch, "MEM_ADDR after the case");
+      return;
+    end
+    expect_reg(MEM_ADDR, scratch, "MEM_ADDR after the reset");
+    receiver.allow_short = 0;
+    play_case(follow, 0);
+  endtask
+
+  // random video, random frames and a random rst_n before the first iteration
+  task automatic random_start();
+    logic [31:0] value;
+    receiver.ignore = 1;
+    receiver.allow_short = 1;
+    irq_allowed = 1;
+    noise_on = 1;
+    fork
+      begin
+        while (noise_on)
+          video.send(16'(random32()) & 16'h3fff);
+      end
+    join_none
+    for (int i = 0; i < 6; i++) begin
+      value = random32();
+      if (random_below(2) == 0)
+        spi.write_cut(7'(random32()), value, 1 + random_below(40));
+      else
+        spi.write(7'(random_below(16)), value);
+    end
+    #(random_fraction() * 5000.0);
+    noise_on = 0;
+    #(2.0 * vid_period_ns);
+    pulse_rst(1);
+    irq_allowed = 0;
+    wait_ready(2.0e5, "random start");
+    if (irq !== 1'b0)
+      error("irq is high after rst_n");
+    receiver.ignore = 0;
+    receiver.expect_nothing();
+    receiver.allow_short = 0;
+  endtask
+
+  // rst_n alone is placed against video words and SPI handshakes, the rest in combinations
+  task automatic test_reset_combo();
+    int kinds [0:5] = '{0, 1, 4, 5, 6, 7};
+    power_on();
+    random_start();
+    fresh = 1;
+    for (int i = 0; i < iterations; i++)
+      combo_iteration(i, kinds[(i + seed) % 6]);
+  endtask
+
+  task automatic run_bist(input logic [31:0] control, input logic [31:0] result, input string what);
+    logic [31:0] status;
+    real limit;
+    spi.write(IRQ_STATUS, 32'h7);
+    spi.write(CONTROL, control);
+    expect_bits(CONTROL, 32'h2, 32'h2, {what, ": CONTROL while BIST runs"});
+    spi.read(STATUS, status);
+    if (status[2:0] != 3'b010)
+      error($sformatf("%s: STATUS %08h after the start", what, status));
+    limit = $realtime + 1.0e6;
+    extend_watchdog(1.2e6);
+    while (!status[2] && $realtime < limit) begin
+      spi.read(STATUS, status);
+      if (!status[2] && status[1:0] != 2'b10)
+        error($sformatf("%s: STATUS %08h while BIST runs", what, status));
+    end
+    if (!status[2])
+      error({what, ": BIST did not end"});
+    if (status[1])
+      error({what, ": BIST busy and done together"});
+    if (status[3] != (result == 32'h0))
+      error($sformatf("%s: STATUS %08h, pass should be %0d", what, status, result == 32'h0));
+    expect_reg(BIST_RESULT, result, {what, ": BIST_RESULT"});
+    expect_bits(IRQ_STATUS, 32'h1, 32'h1, {what, ": IRQ_STATUS after BIST"});
+    expect_irq(1'b1, {what, ": irq after BIST"});
+    spi.write(IRQ_STATUS, 32'h1);
+    expect_bits(IRQ_STATUS, 32'h1, 32'h0, {what, ": IRQ_STATUS cleared"});
+    expect_irq(1'b0, {what, ": irq cleared"});
+    wait_ready(2.0e5, what);
+    expect_bits(STATUS, 32'h0f, {28'h0, result == 32'h0, 3'b101}, {what, ": STATUS after the walk"});
+    expect_bits(CONTROL, 32'h3, 32'h0, {what, ": CONTROL after BIST"});
+  endtask
+
+  task automatic test_bist();
+    int injected [0:3] = '{1, 3, 7, 9};
+    bit found;
+    logic [63:0] data;
+    logic [31:0] status;
+    power_on();
+    spi.write(IRQ_ENABLE, 32'h1);
+    irq_allowed = 1;
+    run_bist(32'h2, 32'h0, "BIST");
+    foreach (injected[i])
+      run_bist(32'h2 | (32'(injected[i]) << 4), 32'h1 << (injected[i] - 1),
+               $sformatf("BIST injecting into macro %0d", injected[i]));
+    run_bist(32'h3, 32'h0, "BIST with soft reset written too");
+
+    // BIST start in a soft reset is ignored
+    run_bist(32'h62, 32'h20, "BIST injecting into macro 6");
+    spi.write(CONTROL, 32'h1);
+    spi.write(CONTROL, 32'h2);
+    for (int i = 0; i < 8; i++) begin
+      spi.read(STATUS, status);
+      if (status[1])
+        error("BIST started in a soft reset");
+    end
+    wait_ready(2.0e5, "soft reset");
+    expect_reg(BIST_RESULT, 32'h20, "BIST_RESULT after a start in a soft reset");
+
+    // BIST in traffic
+    start_case("short_b");
+    wait_mid_traffic(found);
+    receiver.allow_short = 1;
+    video.stop_at_sweep = 1;
+    run_bist(32'h2, 32'h0, "BIST in traffic");
+    receiver.expect_nothing();
+    video.wait_done();
+
+    // every macro is 0 after March C- and the walk
+    for (int macro = 1; macro <= 9; macro++)
+      for (int i = 0; i < 3; i++) begin
+        int address;
+        address = (i == 0) ? 0 : (i == 1) ? 1 + random_below(200) : ((macro == 6 || macro == 7) ? 255 : 511);
+        posted_read(macro, address, data);
+        if (data != 64'h0)
+          error($sformatf("macro %0d word %0d holds %016h after BIST", macro, address, data));
+      end
+
+    // rst_n in the middle of a BIST run
+    spi.write(CONTROL, 32'h2);
+    #(10000.0 + random_fraction() * 20000.0);
+    pulse_rst(1);
+    wait_ready(2.0e5, "rst_n in BIST");
+    expect_reg(STATUS, 32'h1, "STATUS after rst_n in BIST");
+    expect_reg(BIST_RESULT, 32'h0, "BIST_RESULT after rst_n in BIST");
+    expect_reg(CONTROL, 32'h0, "CONTROL after rst_n in BIST");
+    irq_allowed = 0;
+    receiver.allow_short = 0;
+    play_case("short_a", 0);
+  endtask
+
+  // every address up to 0x1f, and one in eight above with both ends
+  function automatic bit address_sampled(input int address);
+    return address < 32 || address == 127 || address % 8 == 5;
+  endfunction
+
+  task automatic test_spi_regs();
+    logic [31:0] value;
+    logic [31:0] want;
+    logic [63:0] data;
+    logic [95:0] track;
+    int live_slot;
+    power_on();
+
+    // reset values
+    for (int a = 0; a < 128; a++) begin
+      if (!address_sampled(a))
+        continue;
+      case (a)
+        ID:      want = ID_VALUE;
+        STATUS:  want = 32'h1;
+        GATE:    want = GATE_RESET;
+        default: want = 32'h0;
+      endcase
+      expect_reg(7'(a), want, "reset value");
+    end
+
+    // read-only and unused addresses ignore writes
+    for (int a = 0; a < 128; a++)
+      if (address_sampled(a) && !(a inside {CONTROL, GATE, IRQ_STATUS, IRQ_ENABLE, MEM_ADDR}))
+        spi.write(7'(a), 32'hffff_ffff);
+    for (int a = 0; a < 128; a++) begin
+      if (!address_sampled(a))
+        continue;
+      case (a)
+        ID:      want = ID_VALUE;
+        STATUS:  want = 32'h1;
+        GATE:    want = GATE_RESET;
+        default: want = 32'h0;
+      endcase
+      expect_reg(7'(a), want, "after writes of ones");
+    end
+
+    // read-write registers
+    for (int i = 0; i < 4; i++) begin
+      want = (i == 0) ? 32'hffff_ffff : (i == 1) ? 32'h0 : (i == 2) ? 32'h5a5a_a5a5 : 32'ha5a5_5a5a;
+      spi.write(GATE, want);
+      expect_reg(GATE, want, "GATE");
+    end
+    spi.write(GATE, GATE_RESET);
+    for (int i = 0; i < 8; i++) begin
+      spi.write(IRQ_ENABLE, 32'(i));
+      expect_reg(IRQ_ENABLE, 32'(i), "IRQ_ENABLE");
+    end
+    spi.write(IRQ_ENABLE, 32'h0);
+    for (int i = 0; i < 3; i++) begin
+      want = (i == 0) ? MEM_ADDR_MASK : (i == 1) ? 32'h0500_00aa : 32'h0a00_0155;
+      spi.write(MEM_ADDR, want);
+      expect_reg(MEM_ADDR, want, "MEM_ADDR");
+    end
+    spi.write(MEM_ADDR, 32'h0);
+    spi.write(CONTROL, 32'h0000_00f0);
+    expect_reg(CONTROL, 32'h0000_00f0, "CONTROL injection field");
+    spi.write(CONTROL, 32'h0);
+    expect_reg(CONTROL, 32'h0, "CONTROL");
+    spi.write(IRQ_STATUS, 32'hffff_ffff);
+    expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS");
+    expect_reg(STATUS, 32'h1, "STATUS after register writes");
+
+    // interrupt from an error counter
+    irq_allowed = 1;
+    spi.write(IRQ_ENABLE, 32'h2);
+    video.send(HIT_CELL);
+    #1000;
+    expect_reg(COUNTERS + 7'd1, 32'h1, "CELLS_EARLY after a cell before any sweep word");
+    expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after an error count");
+    expect_irq(1'b1, "irq with bit 1 enabled");
+    spi.write(IRQ_STATUS, 32'h5);
+    expect_reg(IRQ_STATUS, 32'h2, "IRQ_STATUS after clearing other bits");
+    spi.write(IRQ_ENABLE, 32'h5);
+    expect_irq(1'b0, "irq with bit 1 disabled");
+    spi.write(IRQ_ENABLE, 32'h2);
+    expect_irq(1'b1, "irq enabled again");
+    spi.write(IRQ_STATUS, 32'h2);
+    expect_reg(IRQ_STATUS, 32'h0, "IRQ_STATUS cleared");
+    expect_irq(1'b0, "irq cleared");
+    baseline[1] = 32'h1;
+
+    // posted reads after the walk
+    for (int macro = 1; macro <= 9; macro++) begin
+      posted_read(macro, 0, data);
+      if (macro <= 7 && data != 64'h0)
+        error($sformatf("macro %0d word 0 holds %016h after the walk", macro, data));
+      posted_read(macro, (macro == 6 || macro == 7) ? 255 : 511, data);
+      if (macro <= 7 && data != 64'h0)
+        error($sformatf("macro %0d last word holds %016h after the walk", macro, data));
+    end
+    expect_bits(STATUS, 32'h30, 32'h10, "STATUS after posted reads");
+
+    // traffic with the round interrupt, and track reads while association runs
+    spi.write(IRQ_ENABLE, 32'h4);
+    start_case("short_a");
+    poll_start(1);
+    fork_done = 0;
+    fork
+      begin
+        for (int i = 0; i < 8 && video.playing; i++) begin
+          while (!receiver.in_record() && video.playing)
+            @(posedge clk);
+          if (video.playing && receiver.received < receiver.expected_records) begin
+            poll_stop();
+            check_tt_live(6 + i % 2, int'(receiver.expected[3 * receiver.received][27:20]));
+            poll_start(1);
+          end
+          while (receiver.in_record())
+            @(posedge clk);
+        end
+        fork_done = 1;
+      end
+    join_none
+    video.wait_done();
+    while (!fork_done)
+      #1000;
+    finish_case("short_a");
+    wait_spi_idle();
+    if (receiver.expected_records > 0) begin
+      expect_bits(IRQ_STATUS, 32'h4, 32'h4, "IRQ_STATUS after rounds");
+      expect_irq(1'b1, "irq after rounds");
+    end
+    spi.write(IRQ_STATUS, 32'h4);
+    expect_bits(IRQ_STATUS, 32'h4, 32'h0, "IRQ_STATUS round bit cleared");
+    spi.write(IRQ_ENABLE, 32'h0);
+    expect_irq(1'b0, "irq disabled");
+    irq_allowed = 0;
+    check_track_table("short_a");
+
+    // an invalid macro number clears the data at once
+    live_slot = -1;
+    for (int s = 0; s < 256 && live_slot < 0; s++)
+      if (slot_last[s] >= 0) begin
+        track = track_of(slot_last[s]);
+        if (track[30])
+          live_slot = s;
+      end
+    for (int n = 0; n < 16; n++)
+      if (n == 0 || n >= 10) begin
+        if (live_slot >= 0)
+          posted_read(7, live_slot, data);
+        posted_read(n, 5, data);
+        if (data != 64'h0)
+          error($sformatf("posted read of macro number %0d gives %016h", n, data));
+      end
+
+    // every macro after traffic
+    for (int macro = 1; macro <= 9; macro++)
+      posted_read(macro, 1 + random_below(250), data);
+
+    // read-only counters after traffic
+    for (int i = 0; i < 16; i++)
+      spi.write(COUNTERS + 7'(i), 32'h0);
+    for (int i = 0; i < 16; i++)
+      expect_reg(COUNTERS + 7'(i), counter_values[i], {counter_names[i], " after a write"});
+    expect_reg(ID, ID_VALUE, "ID at the end");
+    expect_reg(7'h7f, 32'h0, "unused address at the end");
+  endtask
+
+  // sequencer
+  initial begin
+    string name;
+    if ($value$plusargs("period_ns=%f", period_ns) == 0)
+      period_ns = 8.68;
+    if ($value$plusargs("test=%s", test) == 0)
+      test = "workload";
+    if ($value$plusargs("seed=%d", seed) == 0)
+      seed = 1;
+    if ($value$plusargs("cases=%s", cases_dir) == 0)
+      cases_dir = "tests/cases";
+    if ($value$plusargs("iterations=%d", iterations) == 0)
+      iterations = 6;
+    if ($value$plusargs("max_errors=%d", max_errors) == 0)
+      max_errors = 25;
+    trace = $test$plusargs("trace");
+    random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0dcd);
+    if (random_state == 0)
+      random_state = 1;
+
+    // vid_clk runs fast by the largest offset in the workload, slow or near nominal elsewhere
+    case (test)
+      "workload": ppm = 1000.0;
+      "partial":  ppm = -700.0;
+      "shapes":   ppm = 250.0;
+      "tracks":   ppm = -150.0;
+      default:    ppm = 400.0 - real'(random_below(800));
+    endcase
+    if ($value$plusargs("ppm=%f", ppm) == 0)
+      ;
+    vid_period_ns = 4.0 * period_ns / (1.0 + ppm * 1.0e-6);
+    vid_phase_ns = 1.0 + random_fraction() * vid_period_ns;
+    receiver.period_ns = period_ns;
+    video.period_ns = vid_period_ns;
+    $display("grodno_tb %s: clk %0.3f ns, vid_clk %0.4f ns (%0.0f ppm), seed %0d", test, period_ns,
+             vid_period_ns, ppm, seed);
+
+    fork
+      run_clk();
+      run_vid_clk();
+      run_watchdog();
+    join_none
+
+    case (test)
+      "workload":     test_workload();
+      "partial":      test_plain("partial", 1);
+      "idle":         test_idle();
+      "reset_rst":    test_reset_rst();
+      "reset_soft":   test_reset_soft();
+      "reset_spi":    test_reset_spi();
+      "reset_combo":  test_reset_combo();
+      "spi_regs":     test_spi_regs();
+      "bist":         test_bist();
+      "video_errors": test_plain("video_errors", 0);
+      "shapes":       test_plain("shapes", 0);
+      "tracks":       test_tracks();
+      default:        error({"unknown test ", test});
+    endcase
+
+    receiver.final_check();
+    if (irq_allowed == 0 && irq !== 1'b0)
+      error("irq is high at the end");
+    $display("%0.3f ns %s done: %0d records, %0d discarded", $realtime, test, receiver.total, receiver.discarded);
+    finish_run();
+  end
+
+endmodule
