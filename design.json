@@ -34,18 +34,54 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk", "period_ns": 8.68, "target_ns": 8.68},
-    {"port": "vid_clk", "period_ns": 34.72, "target_ns": 34.72},
-    {"port": "spi_sclk", "period_ns": 40.0, "target_ns": 40.0}
+    {
+      "port": "clk",
+      "period_ns": 8.68,
+      "target_ns": 8.68
+    },
+    {
+      "port": "vid_clk",
+      "period_ns": 34.72,
+      "target_ns": 34.72
+    },
+    {
+      "port": "spi_sclk",
+      "period_ns": 40.0,
+      "target_ns": 40.0
+    }
   ],
-  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_n",
+    "active": "low",
+    "sync": false
+  },
   "bench": {
     "top": "grodno_tb",
-    "files": ["tb/video_source.sv", "tb/report_receiver.sv", "tb/spi_master.sv", "tb/grodno_tb.sv"],
+    "files": [
+      "tb/video_source.sv",
+      "tb/report_receiver.sv",
+      "tb/spi_master.sv",
+      "tb/grodno_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=partial",
+      "+test=idle",
+      "+test=reset_rst",
+      "+test=reset_soft",
+      "+test=reset_spi",
+      "+test=reset_combo +seed=1",
+      "+test=spi_regs",
+      "+test=bist",
+      "+test=video_errors",
+      "+test=shapes",
+      "+test=tracks"
+    ]
   },
   "spec": "doc/spec.rst",
   "model": "model/grodno_model.py",
@@ -56,7 +92,18 @@
     "RM_IHPSG13_1P_512x32_c2_bm_bist"
   ],
   "platform": "ihp-sg13g2",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
-  "goal": {"figure": "bench_assoc_cycles", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_assoc_cycles",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }
