@@ -32,7 +32,7 @@ set_clock_gating -off
 
 read_sdc -read_dir [file dirname $sdc] $sdc
 
-synthesize
+synthesize -stages $out_dir/stages
 report_results
 report_cell_usage > $out_dir/cells.rpt
 report_design_area > $out_dir/area.rpt
