@@ -1,0 +1,124 @@
+Floorplan
+=========
+
+Grodno is a square die with 18 pad positions a side, a square core, nine SRAMs placed around logic channels, and the analog group's keep-out in the north-east corner of the core. The scripts in ``flow/`` build it from the synthesized netlist and the committed pin order, and find every object by query.
+
+Core and die size
+-----------------
+
+The core is sized once from the synthesized netlist so that standard cells, counted as their scan flops, and macros fill 52% of the core area less the 300 um keep-out. The utilization is the project's own figure. The sign-off command counts the keep-out as core, so its figure is about 1.1 points lower.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Quantity
+     - Value
+     - Source
+   * - Standard cells, flops as scan flops
+     - 1,262,291 um2
+     - floorplan log, LANES = 5 (run five_lane_placement)
+   * - Macros (four 512x64, one 512x16, two 256x48, two 512x32)
+     - 946,859 um2
+     - macro LEFs
+   * - Keep-out
+     - 90,000 um2
+     - 300 um square
+   * - Core side, sqrt((cells + macros) / 0.52 + keep-out), rounded up to rows and sites
+     - 2,086.56 um
+     - floorplan log
+   * - Utilization less keep-out
+     - 51.81%
+     - floorplan log
+   * - Pad ring and core ring between die and core edge
+     - 362.88 um a side
+     - ``CORE_OFFSET``
+   * - Die side
+     - 2,812.32 um
+     - floorplan log
+
+The plan's estimate was 585,000 um2 of cells, a core of about 1,740 um and a die of about 2,460 um. The first synthesis gave more than twice the estimated cell area, mostly in the labeler's per-label state and merge files and in the association unit, so the core came out at 2,086.56 um. The side is fixed at RTL freeze.
+
+Pads
+----
+
+The ring has 18 positions a side, numbered counter-clockwise from the west end of the south side. ``flow/pin_order.csv`` is the committed pin order, and ``flow/pads.tcl`` places the ring from it.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Side
+     - Positions
+     - Signals
+     - Core supply
+     - I/O supply
+     - No-connect
+   * - South
+     - 1 to 18
+     - clk, rst_n, spi_sclk, spi_cs_n, spi_mosi, spi_miso, irq, test_mode, scan_en
+     - VDD, VSS
+     - two pairs, one at each end
+     - 3
+   * - East
+     - 19 to 36
+     - rpt_d[11:0], rpt_valid, rpt_clk
+     - VDD, VSS
+     - IOVDD at the south end, IOVSS at the north end
+     - 0
+   * - North
+     - 37 to 54
+     - none
+     - two VDD, two VSS
+     - two pairs, one at the east end
+     - 10
+   * - West
+     - 55 to 72
+     - vid_d[11:0], vid_valid, vid_sweep, vid_clk
+     - VDD, VSS
+     - IOVDD
+     - 0
+
+Inputs use sg13g2_IOPadIn and all 16 outputs sg13g2_IOPadOut16mA, so the 14 report pads share one drive strength. The I/O supply rails run through every pad, filler and corner cell by abutment, so the west inputs are fed from the ring. A no-connect position holds I/O filler.
+
+Macros
+------
+
+Every macro has its pin edge towards the logic that reads it, R0 or MX only, and a halo of at least 20 um.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Group
+     - Placement
+     - Channel
+   * - Line buffer
+     - u_lb0 (MX) at the south-west corner, u_lb1 (R0) above it, pins facing
+     - labeler and video FIFO
+   * - Merge table
+     - u_mt (R0) east of u_lb1, pins down into the labeler channel
+     - shared with the labeler
+   * - Moment
+     - u_ma0 (MX) back to back with u_lb1, u_ma1 (R0) above it, on the west edge
+     - moment accumulator, centroid at its east mouth
+   * - Track table
+     - u_tt0 (MX) on the south edge at the east corner, u_tt1 (R0) above it, pins facing
+     - capture registers along both pin edges, gate lanes and filter
+   * - FIFOs
+     - u_pf (R0) and u_rf (R0) on the north edge, u_rf west of the keep-out
+     - plot and report queue control under each
+
+The south edge between u_lb0 and u_tt0 is free of macros for the clock root, the reset synchronizers and the SPI logic near their pads. The macro positions were set for the planned 1,740 um core and have not yet been moved out for the larger core, so the channels are wider than planned.
+
+Keep-out
+--------
+
+The 300 um square at the north-east corner of the core holds the analog group's temperature sensor and process monitor. ``flow/keepout.tcl`` puts a placement blockage, a power-grid blockage and a routing blockage on every layer over it. Rows are not cut inside it.
+
+Power grid
+----------
+
+A core ring on TopMetal1 and TopMetal2 is fed from the ten core supply pads. TopMetal1 and TopMetal2 straps cross the core, Metal5 straps cross the SRAMs' Metal4 supply pins, and the standard-cell rails are on Metal1. Nothing of the grid enters the keep-out. The static drop is to stay under 2% at 1.25 times full-load power, which is 1.6% at full load. Signals route on Metal2 to TopMetal1, with no signal on TopMetal2.
+
+Clocks
+------
+
+The core clock enters at the south centre and runs on a trunk to each channel, with clock gates as the last level above the flops. The SRAM clock pins hang on an earlier tap to give the read paths margin. The video and SPI trees are local to their pads and FIFOs.
