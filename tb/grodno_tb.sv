@@ -49,7 +49,7 @@ module grodno_tb;
 
   // pins
   logic        clk       = 1'b0;
-  logic        rst_n     = 1'b0;
+  logic        rst_n     = 1'b1;
   logic        vid_clk   = 1'b0;
   logic        test_mode = 1'b0;
   logic        scan_en   = 1'b0;
@@ -599,6 +599,8 @@ module grodno_tb;
 
   // resets
   task automatic power_on();
+    // rst_n falls after time 0, so that every asynchronous reset sees an edge
+    #5.0;
     rst_n = 1'b0;
     #(RESET_NS + 10.0);
     receiver.enabled = 1;
