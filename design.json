@@ -4,6 +4,7 @@
     "rtl/clock_gate.sv",
     "rtl/clock_mux.sv",
     "rtl/sync_2ff.sv",
+    "rtl/reset_mux.sv",
     "rtl/reset_sync.sv",
     "rtl/sram_512x64.sv",
     "rtl/sram_512x16.sv",

@@ -130,7 +130,13 @@ module clock_reset (
   end
 
   // scan test drives the pipeline reset from the pin
-  assign pipe_rst_n = test_mode ? rst_n : pipe_rst_q;
+  reset_mux u_pipe_bypass (
+    .functional_rst_n (pipe_rst_q),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_out_n        (pipe_rst_n)
+  );
+
   assign pipe_ready = running;
 
 endmodule

@@ -75,7 +75,12 @@ module report_tx (
   end
   /* verilator lint_on SYNCASYNCNET */
 
-  assign tx_rst_n = test_mode ? rst_n : tx_rst_q;
+  reset_mux u_reset_bypass (
+    .functional_rst_n (tx_rst_q),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_out_n        (tx_rst_n)
+  );
 
   // rpt_clk and rpt_launch dividers
   always_ff @(posedge clk or negedge rst_n) begin

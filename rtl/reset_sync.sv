@@ -19,6 +19,11 @@ module reset_sync (
   end
 
   // scan test drives the reset straight from the pin
-  assign rst_sync_n = test_mode ? rst_n : released;
+  reset_mux u_bypass (
+    .functional_rst_n (released),
+    .test_rst_n       (rst_n),
+    .test_mode        (test_mode),
+    .rst_out_n        (rst_sync_n)
+  );
 
 endmodule

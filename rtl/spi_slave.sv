@@ -38,6 +38,8 @@ module spi_slave (
   logic [4:0]  read_bit;
   logic        read_phase;
 
+  logic        frame_select_n;
+  logic        select_n;
   logic        toggle;
   logic        held_write;
   logic        toggle_sync;
@@ -47,8 +49,22 @@ module spi_slave (
   // frame resets
   // the frame logic is reset by rst_n low or spi_cs_n high and released by the fall of
   // spi_cs_n. spi_sclk runs only inside a frame, so it gets no reset synchronizer.
-  assign frame_rst_n  = test_mode ? spi_rst_n : (spi_rst_n & ~spi_cs_n);
-  assign select_rst_n = test_mode ? spi_rst_n : ~spi_cs_n;
+  assign frame_select_n = spi_rst_n & ~spi_cs_n;
+  assign select_n = ~spi_cs_n;
+
+  reset_mux u_frame_bypass (
+    .functional_rst_n (frame_select_n),
+    .test_rst_n       (spi_rst_n),
+    .test_mode        (test_mode),
+    .rst_out_n        (frame_rst_n)
+  );
+
+  reset_mux u_select_bypass (
+    .functional_rst_n (select_n),
+    .test_rst_n       (spi_rst_n),
+    .test_mode        (test_mode),
+    .rst_out_n        (select_rst_n)
+  );
 
   // frame start and reset release
   // a frame that rst_n releases in its middle saw an edge before armed rose, and it is
