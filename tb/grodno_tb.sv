@@ -23,6 +23,9 @@ module grodno_tb;
   localparam logic [35:0] EMPTY      = 36'hf_0000_0000;
   localparam real RESET_NS   = 140.0;
   localparam int  ASSOC_BOUND = 1000;
+  localparam int  CANDIDATES = 48;
+  localparam int  MAX_ROUNDS = 4096;
+  localparam logic [67:0] ROUND_EMPTY = 68'hf_0000_0000_0000_0000;
 
   // video words of the bench's own
   localparam logic [15:0] SWEEP_WORD = 16'h2000;
@@ -116,6 +119,8 @@ module grodno_tb;
   int unsigned random_state = 32'h1234_5678;
 
   logic [35:0] meta [0:17];
+  logic [67:0] rounds [0:MAX_ROUNDS + 1];
+  int    round_count  = 0;
   string case_name     = "";
   logic [31:0] baseline [0:12];
   logic [31:0] counter_values [0:15];
@@ -134,6 +139,14 @@ module grodno_tb;
   bit    poll_tt      = 0;
   int    polls        = 0;
   int    tt_checks    = 0;
+
+  bit    assoc_watch  = 0;
+  bit    watching     = 0;
+  bit    watch_active = 0;
+  int    assoc_checks = 0;
+  int    assoc_rounds = 0;
+  int    assoc_checks_run = 0;
+  int    assoc_rounds_run = 0;
 
   // errors and the end of a run
   task automatic error(input string message);
@@ -345,10 +358,28 @@ module grodno_tb;
     receiver.load({path, "reports.hex"}, int'(meta[1][31:0]), ok);
     if (!ok)
       fatal({"cannot use ", path, "reports.hex"});
+    load_rounds({path, "rounds.hex"});
     case_name = name;
     index_slots();
     $display("%0.3f ns case %s: %0d video lines, %0d records", $realtime, name, meta[0][31:0],
              receiver.expected_records);
+  endtask
+
+  task automatic load_rounds(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal({"missing ", path});
+    $fclose(fd);
+    for (int i = 0; i <= MAX_ROUNDS + 1; i++)
+      rounds[i] = ROUND_EMPTY;
+    $readmemh(path, rounds);
+    round_count = int'(rounds[0][31:0]);
+    if (rounds[0][67:32] != 36'h0 || round_count >= MAX_ROUNDS)
+      fatal({path, " has no valid round count"});
+    for (int r = 1; r <= round_count + 1; r++)
+      if ((rounds[r] === ROUND_EMPTY) != (r > round_count))
+        fatal($sformatf("%s does not hold exactly %0d rounds", path, round_count));
   endtask
 
   task automatic index_slots();
@@ -556,12 +587,86 @@ module grodno_tb;
     $display("%0.3f ns %s: track table read, %0d valid slots", $realtime, what, live);
   endtask
 
+  // association time of each round with records, read after its last record and before the
+  // sweep word that starts the next round. Every batch streams its 48 candidates.
+  task automatic watch_rounds();
+    logic [31:0] last;
+    logic [31:0] longest;
+    logic [31:0] longest_before;
+    int following;
+    int made;
+    int made_before;
+    int batches;
+    watch_active = 1;
+    made_before = 0;
+    longest_before = 32'h0;
+    for (int r = 0; r < round_count && watching; r++) begin
+      following = int'(rounds[r + 1][63:40]);
+      made = int'(rounds[r + 1][39:24]);
+      batches = int'(rounds[r + 1][23:16]);
+      if (rounds[r + 1][15:8] == 8'h0 || made == made_before) begin
+        made_before = made;
+        continue;
+      end
+      made_before = made;
+      assoc_rounds++;
+      while (watching && receiver.received < made)
+        #200;
+      if (!watching)
+        break;
+
+      // a visit that makes no record can still be running when the last record arrives
+      #2000;
+      if (video.index >= following)
+        continue;
+      spi.read(ASSOC_LAST, last);
+      spi.read(ASSOC_MAX, longest);
+      if (video.index >= following)
+        continue;
+      assoc_checks++;
+      if (last < CANDIDATES * batches)
+        error($sformatf("round %0d: ASSOC_LAST %0d is below %0d cycles for %0d batches", r, last,
+                        CANDIDATES * batches, batches));
+      if (last > longest)
+        error($sformatf("round %0d: ASSOC_LAST %0d is above ASSOC_MAX %0d", r, last, longest));
+      if (longest < longest_before)
+        error($sformatf("round %0d: ASSOC_MAX fell from %0d to %0d", r, longest_before, longest));
+      longest_before = longest;
+    end
+    watch_active = 0;
+  endtask
+
+  task automatic watch_start();
+    if (!assoc_watch)
+      return;
+    assoc_checks = 0;
+    assoc_rounds = 0;
+    watching = 1;
+    fork
+      watch_rounds();
+    join_none
+    #0;
+  endtask
+
+  task automatic watch_stop(input string what);
+    if (!assoc_watch)
+      return;
+    watching = 0;
+    while (watch_active)
+      #100;
+    $display("%0.3f ns %s: association time read after %0d of %0d rounds with records", $realtime, what,
+             assoc_checks, assoc_rounds);
+    assoc_checks_run += assoc_checks;
+    assoc_rounds_run += assoc_rounds;
+  endtask
+
   // playing a case
   task automatic start_case(input string name);
     load_case(name);
     extend_watchdog(real'(meta[0][31:0]) * vid_period_ns * 1.5 + 4.0e6);
     receiver.expect_case();
     video.start();
+    watch_start();
   endtask
 
   // records may trail the video by a few rounds, so the wait ends 300 us after the last one
@@ -587,6 +692,7 @@ module grodno_tb;
   task automatic finish_case(input string what);
     video.wait_done();
     wait_reports(what);
+    watch_stop(what);
     poll_stop();
     check_counters(what);
   endtask
@@ -875,6 +981,33 @@ module grodno_tb;
     if (fork_value != 32'h0)
       error($sformatf("read across rst_n gives %08h", fork_value));
     expect_reg(ID, ID_VALUE, "ID after a read across rst_n");
+
+    // rst_n rises after each of the first seven edges of a read frame, which runs whole or ends
+    // in the data bytes that the rest of it seems to have. The bits after that edge form a read
+    // of GATE, which must not be served, and the next frames must read ID and GATE as they are.
+    for (int edge_number = 1; edge_number <= 7; edge_number++)
+      for (int cut = 0; cut < 3; cut++) begin
+        logic [47:0] bits;
+        int stop;
+        bits = 48'h8000_0000_0000;
+        bits[47 - edge_number -: 8] = {1'b1, GATE};
+        stop = (cut == 0) ? 48 : edge_number + 12 + 4 * cut;
+        rst_n = 1'b0;
+        #(RESET_NS / 2.0);
+        fork
+          spi.read_bits(bits, stop, fork_value);
+        join_none
+        hold_frame_at(edge_number + 1);
+        #(RESET_NS);
+        rst_n = 1'b1;
+        spi.hold_edge = 0;
+        wait_spi_idle();
+        if (fork_value != 32'h0)
+          error($sformatf("read with rst_n rising after edge %0d, cut at %0d, gives %08h", edge_number, stop,
+                          fork_value));
+        expect_reg(ID, ID_VALUE, $sformatf("ID after rst_n rose at edge %0d of a frame", edge_number));
+        expect_reg(GATE, GATE_RESET, $sformatf("GATE after rst_n rose at edge %0d of a frame", edge_number));
+      end
 
     // first frame after rst_n, a write and then a read
     rst_n = 1'b0;
@@ -1388,6 +1521,7 @@ module grodno_tb;
       run_watchdog();
     join_none
 
+    assoc_watch = test inside {"workload", "partial", "shapes", "tracks"};
     case (test)
       "workload":     test_workload();
       "partial":      test_plain("partial", 1);
@@ -1404,6 +1538,8 @@ module grodno_tb;
       default:        error({"unknown test ", test});
     endcase
 
+    if (assoc_watch && assoc_checks_run == 0)
+      error($sformatf("association time read after none of %0d rounds with records", assoc_rounds_run));
     receiver.final_check();
     if (irq_allowed == 0 && irq !== 1'b0)
       error("irq is high at the end");

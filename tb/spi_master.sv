@@ -112,6 +112,15 @@ module spi_master (
     release_bus();
   endtask
 
+  // read frame of free bits, so that a slave that starts counting at a later edge sees a command
+  task automatic read_bits(input logic [47:0] bits, input int stop, output logic [31:0] data);
+    logic [63:0] in;
+    acquire();
+    shift({bits, 16'h0}, 48, stop, 16, 47, in);
+    data = in[47:16];
+    release_bus();
+  endtask
+
   // frames cut short by spi_cs_n after a given number of rising edges
   task automatic write_cut(input logic [6:0] address, input logic [31:0] data, input int stop);
     logic [63:0] in;

@@ -105,19 +105,22 @@ class Video:
 
 
 def replay(words, lanes, gate):
-    """Fresh model run over the words as written, with the closures at each sweep word."""
+    """Fresh model run over the words as written, with the closures at each sweep word and the
+    line of the sweep word that started each round."""
     model = gm.Grodno(lanes=lanes, gate=gate)
     sweeps = []
+    round_lines = []
     for line, word in enumerate(words):
         closed = len(model.closed)
         model.word(word)
         if is_sweep(word):
             sweeps.append((line, len(model.closed) - closed))
-    return model, sweeps
+        round_lines.extend([line] * (len(model.rounds) - len(round_lines)))
+    return model, sweeps, round_lines
 
 
 def check_video(name, words, model):
-    again, sweeps = replay(words, model.lanes, model.gate)
+    again, sweeps, round_lines = replay(words, model.lanes, model.gate)
     check(again.reports == model.reports and again.registers() == model.registers(),
           "%s: video replay differs from the model" % name)
     first = next((line for line, word in enumerate(words) if word), len(words))
@@ -130,6 +133,7 @@ def check_video(name, words, model):
         least = sweep_spacing(cells, plots)
         check(following - line >= least, "%s: sweep word at line %d, %d cells and %d plots, is %d cycles "
               "from the next, needs %d" % (name, line, cells, plots, following - line, least))
+    return round_lines
 
 
 def line_of(length, hits):
@@ -141,19 +145,37 @@ def line_of(length, hits):
     return words
 
 
-def plot_of(cells):
-    """Plot of a component given as (azimuth, range, amplitude) cells in arrival order."""
+def record_of(cells):
+    """Moment record of a component given as (azimuth, range, amplitude) cells in arrival order."""
     rec = None
     for azimuth, rng, amplitude in cells:
         if rec is None:
             rec = gm.Moment(azimuth, rng, amplitude + 1)
         else:
             gm.add_cell(rec, azimuth, rng, amplitude + 1)
-    return gm.Plot(rec, 0)
+    return rec
+
+
+def plot_of(cells):
+    return gm.Plot(record_of(cells), 0)
+
+
+# one line a round: the line of the sweep word that starts the next round (ffffff for none),
+# the records made up to the end of the round, its batches, plots and conflicts
+def round_lines_of(model, round_lines):
+    check(len(round_lines) == len(model.rounds), "rounds of the replay and the model differ")
+    lines = ["%08x" % len(model.rounds)]
+    made = 0
+    for index, stats in enumerate(model.rounds):
+        made += stats.reports
+        following = round_lines[index + 1] if index + 1 < len(round_lines) else 0xFFFFFF
+        check(made < 1 << 16 and stats.batches < 256 and stats.conflicts < 256, "round %d too large" % index)
+        lines.append("%06x%04x%02x%02x%02x" % (following, made, stats.batches, stats.plots, stats.conflicts))
+    return lines
 
 
 def write_case(root, name, words, model, summary):
-    check_video(name, words, model)
+    round_lines = check_video(name, words, model)
     directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
     reports = model.report_words()
@@ -167,6 +189,9 @@ def write_case(root, name, words, model, summary):
         handle.write(HEADER + "\n")
         handle.write("%08x\n%08x\n" % (len(words), len(reports)))
         handle.writelines("%08x\n" % value for value in model.registers())
+    with open(os.path.join(directory, "rounds.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.writelines(line + "\n" for line in round_lines_of(model, round_lines))
     rounds = len(model.rounds)
     summary.append((name, len(words), len(model.reports), model.counters["PLOTS"], rounds))
 
@@ -627,6 +652,46 @@ def build_shapes(root, summary, lanes):
     scene.sweep(3000, 16)
     scene.sweep(3010, 16)
 
+    # bright pairs with sums near the top of their fields merge at different exponents, the
+    # survivor at the higher exponent in the first pair and at the lower in the second, with the
+    # sweeps turning either way
+    arms = ((10, 60, 0), (80, 60, 6), (160, 12, 0), (180, 100, 3))
+    for base, step in ((1500, 40), (2600, -40)):
+        azimuths = [(base + step * sweep) % 4096 for sweep in range(14)]
+        for sweep, azimuth in enumerate(azimuths):
+            hits = {}
+            for start, count, first in arms:
+                if first <= sweep < 12:
+                    run_of(hits, start, count, 255)
+            if sweep == 12:
+                run_of(run_of(hits, 10, 130, 255), 160, 120, 255)
+            scene.sweep(azimuth, 300, hits)
+        for survivor, absorbed in ((arms[0], arms[1]), (arms[2], arms[3])):
+            records = [record_of([(azimuths[sweep], rng, 255) for sweep in range(first, 12)
+                                  for rng in range(start, start + count)])
+                       for start, count, first in (survivor, absorbed)]
+            check(records[0].exp != records[1].exp, "shapes: merged records share an exponent")
+            check(min(abs(record.wz) for record in records) >= 1 << 22, "shapes: merged sum_wz too small")
+            merged = copy.copy(records[0])
+            gm.merge_moments(merged, records[1])
+            check(merged.exp > max(record.exp for record in records), "shapes: merge does not renormalize")
+    scene.sweep(3020, 16)
+
+    # a long first run meets a bright component after a jump of 2,000 counts, so the merge
+    # shifts its sums by two
+    azimuths = (3040, 3520, 944)
+    scene.sweep(azimuths[0], 1240, {1000: 0})
+    scene.sweep(azimuths[1], 1240, run_of({}, 1000, 240, 255))
+    scene.sweep(azimuths[2], 1240, run_of({}, 0, 1001, 255))
+    survivor = record_of([(azimuths[0], 1000, 0)] + [(azimuths[1], rng, 255) for rng in range(1000, 1240)])
+    absorbed = record_of([(azimuths[2], rng, 255) for rng in range(1000)])
+    merged = copy.copy(survivor)
+    gm.merge_moments(merged, absorbed)
+    check(survivor.exp != absorbed.exp and merged.exp == max(survivor.exp, absorbed.exp) + 2,
+          "shapes: jump merge does not shift by two")
+    scene.sweep(3030, 16)
+    scene.sweep(3035, 16)
+
     # first contacts in one sweep use up every label
     length = 1560
     scene.sweep(3100, length, run_of({}, 0, length, 0))
@@ -706,7 +771,36 @@ def build_tracks(root, summary, lanes):
     scene.sweep(1666, 16)
     scene.sweep(1672, 16, cells(0))
     scene.sweep(1668, 16)
+
+    # the second plot of each pair loses the track between them and has three more in its gate.
+    # Its second choice is the nearest of the three and has the lowest slot, so a lane that lets
+    # a later and farther candidate replace its second takes the wrong track.
+    groups = ((100, 105, 107, 109), (140, 145, 147, 149))
+    scene.sweep(3200, 160, cells(*groups[0]))
+    scene.sweep(3201, 160, cells(*groups[1]))
+    scene.sweep(3202, 160)
+    pairs = {}
+    for tracked in groups:
+        pairs.update({tracked[0] - 1: 0, tracked[0]: 255, tracked[0] + 2: 255})
+    scene.sweep(3203, 160, pairs)
+    slots = {}
+    for slot, track in enumerate(model.tracks):
+        if track.valid:
+            slots[slot] = track.predicted()
+    scene.sweep(3204, 160)
     scene.sweep(3700, 16)
+    final = model.rounds[-1]
+    check(final.conflicts == 2 and final.second_choices == 2, "tracks: pairs without second choices")
+    updated = [(record[0] >> 20) & 0xFF for record in model.reports[-final.reports:]
+               if record[0] >> 28 == gm.UPDATE]
+    for index, tracked in enumerate(groups):
+        loser = plot_of([(3203, tracked[0] + 2, 255)])
+        found = sorted(((loser.x - x) ** 2 + (loser.y - y) ** 2, slot) for slot, (x, y) in slots.items()
+                       if (loser.x - x) ** 2 + (loser.y - y) ** 2 <= model.gate)
+        check(len(found) >= 4, "tracks: loser with %d candidates in the gate" % len(found))
+        second = found[1][1]
+        check(second == updated[2 * index + 1] and all(second < slot for _, slot in found[2:]),
+              "tracks: second choice is not the lowest farther slot")
     scene.sweep(3710, 16)
     check(model.counters["INIT_REFUSED"] >= 2, "tracks: no refused initiation")
     check(model.counters["MOVES_BLOCKED"] == 1, "tracks: no blocked move")
