@@ -447,8 +447,11 @@ module assoc #(
       end
     end
     free_offset = result_sector - next_base;
-    if (results_live && result_new != '0 && free_offset < 4'd3) begin
-      defer_mask[free_offset[1:0] * 16 +: 16] = defer_mask[free_offset[1:0] * 16 +: 16] | free_slots;
+    // constant offsets, because one simulator misreads the netlist that a variable part-select gives
+    for (int sector = 0; sector < 3; sector++) begin
+      if (results_live && result_new != '0 && free_offset == 4'(sector)) begin
+        defer_mask[16 * sector +: 16] = defer_mask[16 * sector +: 16] | free_slots;
+      end
     end
   end
 

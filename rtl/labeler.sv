@@ -709,9 +709,16 @@ module labeler (
   assign flush_old = asm_valid && asm_index != commit_index;
   assign commit_length = {1'b0, dec_range} + 12'd1;
 
+  // write each slot at a constant offset. The netlist reader turns a select at
+  // 16*commit_slot into one at a negative offset, which the simulator reads as
+  // offset 0, so every entry outside slot 0 would be lost in that netlist.
   always_comb begin
     merged_word = (asm_valid && !flush_old) ? asm_word : 64'd0;
-    merged_word[16*commit_slot +: 16] = commit_entry;
+    for (int slot = 0; slot < 4; slot++) begin
+      if (commit_slot == 2'(slot)) begin
+        merged_word[16*slot +: 16] = commit_entry;
+      end
+    end
   end
 
   always_comb begin
@@ -763,8 +770,11 @@ module labeler (
         asm_index <= commit_index;
         asm_valid <= 1'b1;
       end
-      if (commit_index == 9'd0) begin
-        head_word[16*commit_slot +: 16] <= commit_entry;
+      // constant offsets, as for merged_word
+      for (int slot = 0; slot < 4; slot++) begin
+        if (commit_index == 9'd0 && commit_slot == 2'(slot)) begin
+          head_word[16*slot +: 16] <= commit_entry;
+        end
       end
       if (!write_select && commit_length > length0) begin
         length0 <= commit_length;
