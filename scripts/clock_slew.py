@@ -1,0 +1,101 @@
+#!/usr/bin/env python3
+import argparse
+import os
+import re
+import subprocess
+import sys
+
+import pending
+
+CORNERS = ("slow", "typical", "fast")
+
+
+def sdc_text(path, depth=0):
+    """An SDC with the files that it sources, as far as their paths can be read."""
+    text = open(path).read()
+    if depth < 5:
+        for source in re.findall(r"^\s*source\s+(\S+)", text, re.M):
+            if os.path.exists(source):
+                text += "\n" + sdc_text(source, depth + 1)
+    return text
+
+
+def clock_path_limit(text):
+    limits = []
+    for line in text.splitlines():
+        line = line.split("#", 1)[0]
+        if "set_max_transition" in line and "-clock_path" in line:
+            words = line.split()
+            for index, word in enumerate(words[1:], 1):
+                if re.fullmatch(r"[\d.]+", word) and not words[index - 1].startswith("-"):
+                    limits.append(float(word))
+                    break
+    return min(limits) if limits else None
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--def", dest="def_file", required=True)
+    parser.add_argument("--spef")
+    parser.add_argument("--sdc", nargs="+", default=["constraints/func.sdc", "constraints/shift.sdc",
+                                                     "constraints/bist.sdc"])
+    parser.add_argument("--source", required=True, help="what the layout is, for the figure")
+    parser.add_argument("--work", required=True)
+    args = parser.parse_args()
+
+    name = "own_clock_slew"
+    try:
+        limits = {sdc: clock_path_limit(sdc_text(sdc)) for sdc in args.sdc}
+    except OSError as error:
+        print("CHECK clock_slew: FAIL did not run: %s" % error)
+        pending.update(name, "clock slew did not run: %s" % error)
+        return 1
+    if all(limit is None for limit in limits.values()):
+        print("CHECK clock_slew: N/A no SDC (%s) sets set_max_transition -clock_path, so there is no clock slew "
+              "limit to hold; this is not a pass of a limit" % ", ".join(args.sdc))
+        pending.clear(name)
+        return 0
+
+    results = []
+    ok = True
+    try:
+        os.makedirs(args.work, exist_ok=True)
+        for sdc, limit in limits.items():
+            if limit is None:
+                results.append("%s sets no clock-path limit" % os.path.basename(sdc))
+                continue
+            for corner in CORNERS:
+                log = os.path.join(args.work, "%s_%s.log" % (os.path.basename(sdc), corner))
+                environment = dict(os.environ, CHECK_DEF=args.def_file, CHECK_SPEF=args.spef or "",
+                                   CHECK_SDC=sdc, CHECK_CORNER=corner, CHECK_LIMIT=str(limit))
+                with open(log, "w") as out:
+                    status = subprocess.run(["openroad", "-no_init", "-threads", "1", "-exit",
+                                             "scripts/clock_slew.tcl"], stdout=out, stderr=subprocess.STDOUT,
+                                            env=environment, timeout=1800).returncode
+                match = re.search(r"SLEW pins (\d+) over (\d+) worst ([\d.]+) at (\S*)", open(log).read())
+                if status != 0 or not match or int(match.group(1)) == 0:
+                    raise RuntimeError("slew report for %s at %s ended with exit %d or without figures, see %s" %
+                                       (sdc, corner, status, log))
+                over = int(match.group(2))
+                ok = ok and over == 0
+                results.append("%s %s: %s of %s clock pins over %.3f ns, worst %s ns at %s" % (
+                    os.path.basename(sdc), corner, match.group(2), match.group(1), limit, match.group(3),
+                    match.group(4)))
+                print(results[-1])
+    except (OSError, RuntimeError, subprocess.TimeoutExpired) as error:
+        print("CHECK clock_slew: FAIL did not run: %s" % error)
+        pending.update(name, "clock slew did not run: %s" % error)
+        return 1
+    basis = "extracted SPEF" if args.spef else "estimated wires"
+    worst = [r for r in results if " 0 of " not in r and "no clock-path" not in r]
+    figure = "%s (%s, %s)" % ("; ".join(worst or results[:1]), args.source, basis)
+    print("CHECK clock_slew: %s %s" % ("PASS" if ok else "FAIL", figure))
+    if ok:
+        pending.clear(name)
+        return 0
+    pending.update(name, "clock slew " + figure)
+    return 1
+
+
+if __name__ == "__main__":
+    sys.exit(main())
