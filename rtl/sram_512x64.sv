@@ -89,7 +89,7 @@ module sram_512x64 (
     .A_CLK       (clk),
     .A_MEN       (men & ~scan_en),
     .A_WEN       (wen),
-    .A_REN       (~wen),
+    .A_REN       (men & ~wen),
     .A_ADDR      (addr),
     .A_DIN       (wdata),
     .A_DLY       (1'b1),
@@ -99,7 +99,7 @@ module sram_512x64 (
     .A_BIST_EN   (stage_enable),
     .A_BIST_MEN  (bist_access & ~scan_en),
     .A_BIST_WEN  (stage_write),
-    .A_BIST_REN  (~stage_write),
+    .A_BIST_REN  (bist_access & ~stage_write),
     .A_BIST_ADDR (stage_addr),
     .A_BIST_DIN  (bist_din),
     .A_BIST_BM   ({WIDTH{1'b1}})
