@@ -1,6 +1,6 @@
 GATESYN ?= gatesyn
 LAYPNR ?= /usr/local/bin/laypnr
-THREADS ?= 6
+THREADS ?= 8
 
 # synthesis: out folder, constraints, then the sources
 SYNTHESIZE = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(GATESYN) tools/synth.tcl
@@ -14,3 +14,9 @@ WRITE_DEF = $(LAYPNR) -threads $(THREADS) -exit tools/write_def.tcl
 
 # supply connectivity of a database
 CHECK_GRID = $(LAYPNR) -threads $(THREADS) -exit flow/check_grid.tcl
+
+# repair on the routed database, with the router's own routed repair
+ROUTE_ECO = tools/route_eco.tcl
+
+# final netlist and DEF, with timing on the router's extraction
+FINAL_REPORT = tools/final_report.tcl
