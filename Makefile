@@ -4,10 +4,12 @@ BUILD = build/flow
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/grodno/base
 RTL ?= $(wildcard rtl/*.sv)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
+FINAL = $(BUILD)/final
 FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.csv flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
-                   flow/keepout.tcl flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/scan_cells.tcl
+                   flow/keepout.tcl flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/scan_cells.tcl flow/tracks.tcl
 
-.PHONY: all synth floorplan global_place detailed_place placed placed_timing check_floorplan check_grid early ci clean FORCE
+.PHONY: all synth floorplan global_place detailed_place placed placed_timing check_floorplan check_grid early ci clean FORCE \
+        cts global_route detailed_route eco final gds signoff picture
 .DELETE_ON_ERROR:
 
 all: placed
@@ -17,6 +19,12 @@ floorplan: $(RESULTS)/2_floorplan.odb
 global_place: $(RESULTS)/3_3_place_gp.odb
 detailed_place: $(RESULTS)/3_place.odb
 placed: $(BUILD)/placed.def
+cts: $(RESULTS)/4_cts.odb
+global_route: $(RESULTS)/5_1_grt.odb
+detailed_route: $(RESULTS)/5_2_route.odb
+eco: $(RESULTS)/5_2_eco.odb
+final: $(FINAL)/grodno.def
+gds: $(FINAL)/grodno.gds
 
 # a stage reruns only when the content of its inputs changes
 define stamp
@@ -31,6 +39,12 @@ $(eval $(call stamp,floorplan,$(BUILD)/synth/grodno.v $(CONSTRAINTS) $(FLOORPLAN
 $(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl))
 $(eval $(call stamp,detailed_place,$(RESULTS)/3_3_place_gp.odb))
 $(eval $(call stamp,placed,$(RESULTS)/3_place.odb))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route.mk flow/clock_tree.tcl flow/clock_balance.tcl tools/post_cts.tcl))
+$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb flow/global_route.tcl))
+$(eval $(call stamp,detailed_route,$(RESULTS)/5_1_grt.odb))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb $(CONSTRAINTS) $(ROUTE_ECO) flow/route.mk))
+$(eval $(call stamp,final,$(RESULTS)/5_2_eco.odb flow/fill_cells.tcl $(FINAL_REPORT)))
+$(eval $(call stamp,gds,$(FINAL)/grodno.def flow/finish_gds.sh flow/activ_fill.py))
 
 $(BUILD)/synth/grodno.v: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(@D)
@@ -48,6 +62,41 @@ $(RESULTS)/3_place.odb: $(BUILD)/stamps/detailed_place.sha
 $(BUILD)/placed.def: $(BUILD)/stamps/placed.sha
 	DEF_FROM=$(RESULTS)/3_place.odb DEF_TO=$@ $(WRITE_DEF)
 
+# own trunk and taps, trees below them, then repair at both corners
+$(RESULTS)/4_cts.odb: $(BUILD)/stamps/cts.sha
+	$(ORFS) do-4_1_cts do-4_cts
+
+# global route with timing repair at both corners and antenna repair
+$(RESULTS)/5_1_grt.odb: $(BUILD)/stamps/global_route.sha
+	$(ORFS) do-5_1_grt
+
+$(RESULTS)/5_2_route.odb: $(BUILD)/stamps/detailed_route.sha
+	$(ORFS) do-5_2_route
+
+# last timing fixes on the routed database: func, then shift for the hold of scan and tester paths, then func
+# again for what the shift round cost
+ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_ECO)
+$(RESULTS)/5_2_eco.odb: $(BUILD)/stamps/eco.sha
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_func ECO_FROM=5_2_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_TO=5_2_eco_func.odb \
+	  ECO_LIMITS=1
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_shift ECO_FROM=5_2_eco_func.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_TO=5_2_eco_shift.odb \
+	  ECO_STATIC_INPUTS=rst_n
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco ECO_FROM=5_2_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_TO=5_2_eco.odb
+
+# fill cells, then the netlist, DEF and an extracted timing report
+$(FINAL)/grodno.def: $(BUILD)/stamps/final.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/fill_cells.tcl RUN_LOG_NAME_STEM=5_3_fillcell
+	$(ORFS) do-5_route do-5_route.sdc do-6_1_fill do-6_1_fill.sdc do-6_final.sdc
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(FINAL_REPORT) RUN_LOG_NAME_STEM=6_report
+	@mkdir -p $(FINAL)
+	cp $(RESULTS)/6_final.v $(FINAL)/grodno.v
+	cp $(RESULTS)/6_final.def $@
+
+# merged GDS, then seal ring, metal fill and Activ and GatPoly fill in the top cell
+$(FINAL)/grodno.gds: $(BUILD)/stamps/gds.sha
+	$(ORFS) do-gds
+	flow/finish_gds.sh $(RESULTS)/6_final.gds $@ $(FINAL)
+
 check_floorplan: $(BUILD)/placed.def
 	python3 scripts/check_floorplan.py --def $(BUILD)/placed.def --config flow/config.mk --pin-order flow/pin_order.csv
 
@@ -59,12 +108,20 @@ early: $(BUILD)/placed.def
 	signoff run signoff/grodno.toml --early $(BUILD)/placed.def --out $(BUILD)/early -j $(THREADS)
 
 # landing checks: sources and bench, the flow through placement with its own checks, early sign-off
-ci:
-	signoff run signoff/grodno.toml --only lock,design,bench -j $(THREADS)
-	$(MAKE) placed check_floorplan check_grid early
 
 clean:
-	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/placed.def
+	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/placed.def $(FINAL)
+
+# the whole sign-off on the final layout; it runs for over an hour
+signoff: $(FINAL)/grodno.gds
+	signoff run signoff/grodno.toml -j $(THREADS) --out build/signoff/full
+	$(MAKE) own_checks CHECK_DEF=$(FINAL)/grodno.def CHECK_SPEF=build/signoff/full/parasitics/typ_1p20V_25C.spef \
+	  CHECK_SOURCE="final netlist" CHECK_WORK=build/checks/final
+
+# picture of the final layout for the run records
+picture: $(FINAL)/grodno.def
+	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=runs/grodno_layout.png \
+	  openroad -no_init -threads $(THREADS) -exit scripts/layout_picture.tcl
 
 # placed timing at the slow corner, one report for each mode
 placed_timing: $(BUILD)/placed.def
@@ -72,3 +129,6 @@ placed_timing: $(BUILD)/placed.def
 	  MODE=$$mode PLACED_DEF=$(BUILD)/placed.def openroad -no_init -threads $(THREADS) -exit flow/placed_timing.tcl \
 	    > $(BUILD)/placed_timing_$$mode.rpt 2>&1 || exit 1; \
 	done
+
+include ci.mk
+include checks.mk

@@ -28,6 +28,7 @@ export FOOTPRINT_TCL = $(PROJECT)/flow/pads.tcl
 export PIN_ORDER = $(PROJECT)/flow/pin_order.csv
 export DONT_BUFFER_PORTS = 1
 export POST_FLOORPLAN_TCL = $(PROJECT)/flow/scan_replace.tcl
+export MAKE_TRACKS = $(PROJECT)/flow/tracks.tcl
 
 # macros, rows, keep-out and grid
 export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
@@ -43,6 +44,9 @@ export GPL_ROUTABILITY_DRIVEN = 1
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/scan_stitch.tcl
 export SCAN_CHAINS = 4
 
-# routing
+# routing layers, read from the floorplan on
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = TopMetal1
+
+# clock tree, routing and finishing; kept apart so that a change there reruns only those stages
+include $(PROJECT)/flow/route.mk

@@ -66,4 +66,16 @@ connect_by_abutment
 
 place_bondpad -bond $::env(IO_BONDPAD_NAME) -offset [list 5.0 [expr {-1.0 * $::env(IO_BONDPAD_SIZE)}]] {*}[dict values $pad_of_name]
 place_io_terminals -allow_non_top_layer [lmap inst [dict values $pad_of_port] { format "%s/pad" $inst }]
+
+# one port shape for each signal, on TopMetal1 over the pad's own pin, since no signal may stand on TopMetal2
+# and the router takes a single pin for each port
+set top_signal [[[ord::get_db] getTech] findLayer $::env(MAX_ROUTING_LAYER)]
+dict for {port inst} $pad_of_port {
+  set bterm [$block findBTerm $port]
+  set box [[[$block findInst $inst] findITerm pad] getBBox]
+  foreach bpin [$bterm getBPins] { odb::dbBPin_destroy $bpin }
+  set bpin [odb::dbBPin_create $bterm]
+  odb::dbBox_create $bpin $top_signal [$box xMin] [$box yMin] [$box xMax] [$box yMax]
+  $bpin setPlacementStatus FIRM
+}
 remove_io_rows

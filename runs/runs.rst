@@ -1,7 +1,7 @@
 Runs
 ====
 
-Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty, with ideal clocks, after detailed placement. Hold is before any hold repair. Area is the standard-cell area in the placed DEF (macros take 946,859 um2 more). Overflow is from global routing where it was run, else from the placer's estimate.
+Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty. Up to detailed placement it is read with ideal clocks and hold is before any hold repair. From the clock tree on, clocks are propagated, hold is after repair, and each row names the parasitics. Area is the standard-cell area in the placed or final DEF (macros take 946,859 um2 more). Overflow is from global routing where it was run, else from the placer's estimate.
 
 .. list-table::
    :header-rows: 1
@@ -46,5 +46,31 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 1 edge over adjusted capacity, 0 over real
      - not run
      - 1,332,327
+
+   * - :doc:`clock_trunk`
+     - clock tree and repair
+     - +1.003 (placement parasitics)
+     - 0
+     - +0.100
+     - not run
+     - not run
+     - not read
+   * - :doc:`first_route`
+     - routed, repaired, GDS with seal ring and fill
+     - +0.464 (router's extraction)
+     - 0
+     - +0.105
+     - 96 edges over adjusted capacity by 110 tracks, 0 over real
+     - 0 (router)
+     - 1,413,833
+
+   * - :doc:`signoff_full` (RTL with the kept reset mux)
+     - GDS, whole sign-off
+     - +0.423 (sign-off, slow corner); shift removal -2.248
+     - 0 in func
+     - met in func and bist
+     - 179 edges over adjusted capacity by 195 tracks, 0 over real
+     - 69 (deck, main rules); 0 (router)
+     - 1,411,077
 
 :doc:`floorplan_check_case` records the floorplan check failing on a bad input.

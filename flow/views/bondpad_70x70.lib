@@ -1,0 +1,25 @@
+library (bondpad_70x70) {
+  delay_model : table_lookup;
+  time_unit : "1ns";
+  voltage_unit : "1V";
+  current_unit : "1mA";
+  pulling_resistance_unit : "1kohm";
+  leakage_power_unit : "1nW";
+  capacitive_load_unit (1, pf);
+  nom_process : 1.0;
+  nom_voltage : 1.2;
+  nom_temperature : 25.0;
+
+  /* a bare bond pad: metal only, no device and no timing arc */
+  cell (bondpad_70x70) {
+    area : 4900.0;
+    dont_use : true;
+    dont_touch : true;
+    pad_cell : true;
+    pin (pad) {
+      direction : input;
+      is_pad : true;
+      capacitance : 0.0;
+    }
+  }
+}

@@ -1,0 +1,55 @@
+Whole sign-off on the final layout
+==================================
+
+The RTL changed while the first routed layout was being signed off: the reset selects of ``clock_reset`` and ``reset_sync`` became a kept mux cell (``reset_mux``). The flow was run again from synthesis on that RTL with the settings of :doc:`first_route`, and ``signoff run signoff/grodno.toml -j 8 --out build/signoff/full`` was run on the result. The configuration now runs the deck's main rules only (``[decks] extra_rules = false``), because the extra rules take over an hour on this die.
+
+The rebuild gave 70,831 cells after synthesis. The balance step put 954 cells in front of 214 groups, and the register groups of clk ended within 2.642 to 2.691 ns at the slow corner, with the SRAM clock pins at 2.273 to 2.333 ns. Global routing left 179 gcell edges over the reserved capacity by 195 tracks, none over the real capacity, and detailed routing ended with no violation. Before repair the routed design read +1.180 ns of setup, since the long path from rst_n through the reset select into every pipeline reset is gone. The repair brought hold to +0.108 ns, and the shift session cost func setup 0.57 ns, which left +0.609 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (func unless named)
+     - First routed layout
+     - Final layout (sign-off)
+   * - Setup slack, slow corner
+     - +0.339 ns (tl5)
+     - +0.423 ns
+   * - Hold slack, func and bist, all corners
+     - met
+     - met
+   * - Removal in shift, rst_n, slow corner
+     - -1.733 ns
+     - -2.248 ns
+   * - Hold in shift, rst_n to a clock gate enable
+     - -0.229 ns
+     - met
+   * - Crossings
+     - reset/rst_n fails (11,033 resets reached)
+     - 14 of 14
+   * - Report port at the receiver, setup (slow) and hold (fast)
+     - not read
+     - +3.304 ns, +3.006 ns
+   * - Global Activ and GatPoly density
+     - 36.29%, 16.25% (own count)
+     - no Activ or GatPoly density marker
+   * - DRC markers (main rules)
+     - not run
+     - 69
+   * - Static drop, power
+     - not run
+     - 0.093% (1.12 mV), 13.28 mW
+
+The run ended with SIGNOFF FAIL: 25 checks passed, and mutants, drc and record failed, with design and slack open. LVS passed all 27 items, routing found no marker and no open, and power, IR drop, gate simulation, equivalence and crossings passed.
+
+::
+
+  FAIL  drc          3 of 12 items passed, 2435 s
+  PASS  lvs          27 of 27 items passed, 3014 s
+  OPEN  slack        60 of 63 items passed, 646 s
+  SIGNOFF FAIL grodno (not signed off): 25 passed; failed: mutants, drc, record; open: design, slack
+
+The 69 DRC markers are of two kinds. Fourteen are Activ and GatPoly fill squares too close to the seal ring at the die corners, where the ring's chamfer crosses the 38 um margin of ``flow/activ_fill.py``; the fill must keep clear of the ring's own shapes, not of a fixed margin. The rest are metal density: global Metal2 is under 35%, and 54 windows of 800 um have under 25% of Metal1 to Metal5, because the kit's metal fill adds nothing inside the rows of the core. A metal fill of our own inside the core (or the flow's ``density_fill`` before the fill cells) is the next step. Removal of rst_n in shift still misses (see :doc:`first_route`). Trying to repair it in the shift session broke func setup by 5.3 ns, and the func session that followed undid most of the repair (-0.687 ns again). Mutants (23 of 30 caught) concern the bench, and record needs a whole run with ``--record``. Each miss has its row in ``signoff/pending``.
+
+The layout was synthesized from the RTL with the kept reset mux (a6bbce2). Two later RTL changes are not, or not fully, in it (faa53a6, line-buffer slots and deferred sectors, of which the labeler part was built; 7862030, SRAM read enables), so the layout and this run must be made again on them.
+
+Not checked or left out: the deck's extra rules, glitch power (the activity comes from a run without cell delays), antennas at the inputs of the output pads and bond pads (their LEF has no gate area), and the scan chains, which sign-off does not trace.
