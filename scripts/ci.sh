@@ -1,0 +1,35 @@
+#!/bin/bash
+# landing checks: each step counts once, and the last line sums them up
+set -u
+threads=${THREADS:-6}
+passed=0
+failed=0
+failures=()
+
+step() {
+  local name=$1
+  shift
+  echo "== $name: $*"
+  if "$@"; then
+    passed=$((passed + 1))
+    echo "-- $name: pass"
+  else
+    failed=$((failed + 1))
+    failures+=("$name")
+    echo "-- $name: FAIL"
+  fi
+}
+
+step model python3 tests/test_model.py
+step function signoff run signoff/grodno.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
+step placement make placed
+step floorplan make check_floorplan
+step grid make check_grid
+step equivalence make equivalence
+step early make early
+
+if [ "$failed" -ne 0 ]; then
+  echo "failed steps: ${failures[*]}"
+fi
+echo "$passed passed, $failed failed"
+[ "$failed" -eq 0 ]
