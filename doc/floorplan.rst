@@ -6,7 +6,7 @@ Grodno is a square die with 18 pad positions a side, a square core, nine SRAMs p
 Core and die size
 -----------------
 
-The core is sized once from the synthesized netlist so that standard cells, counted as their scan flops, and macros fill 52% of the core area less the 300 um keep-out. The utilization is the project's own figure. The sign-off command counts the keep-out as core, so its figure is about 1.1 points lower.
+The core is sized once from the synthesized netlist so that standard cells, counted as their scan flops, and macros fill 52% of the core area less the 300 um keep-out. The utilization is the project's own figure. The sign-off command counts the keep-out as core, so its figure is higher, because it also counts the clock tree, repair buffers and fill it finds in the final layout (54.3% in runs/signoff_full.rst).
 
 .. list-table::
    :header-rows: 1
@@ -15,28 +15,28 @@ The core is sized once from the synthesized netlist so that standard cells, coun
      - Value
      - Source
    * - Standard cells, flops as scan flops
-     - 1,262,291 um2
-     - floorplan log, LANES = 5 (run five_lane_placement)
+     - 1,261,180 um2
+     - floorplan log at RTL freeze (commit 7862030)
    * - Macros (four 512x64, one 512x16, two 256x48, two 512x32)
      - 946,859 um2
      - macro LEFs
    * - Keep-out
      - 90,000 um2
      - 300 um square
-   * - Core side, sqrt((cells + macros) / 0.52 + keep-out), rounded up to rows and sites
-     - 2,086.56 um
+   * - Core, sqrt((cells + macros) / 0.52 + keep-out), rounded up to rows and sites
+     - 2,083.20 by 2,082.78 um
      - floorplan log
    * - Utilization less keep-out
-     - 51.81%
+     - 51.97%
      - floorplan log
    * - Pad ring and core ring between die and core edge
      - 362.88 um a side
      - ``CORE_OFFSET``
-   * - Die side
-     - 2,812.32 um
+   * - Die
+     - 2,808.96 by 2,808.54 um
      - floorplan log
 
-The plan's estimate was 585,000 um2 of cells, a core of about 1,740 um and a die of about 2,460 um. The first synthesis gave more than twice the estimated cell area, mostly in the labeler's per-label state and merge files and in the association unit, so the core came out at 2,086.56 um. The side is fixed at RTL freeze.
+The plan's estimate was 585,000 um2 of cells, a core of about 1,740 um and a die of about 2,460 um. The first synthesis gave more than twice the estimated cell area, mostly in the labeler's per-label state and merge files and in the association unit, so the core came out at 2,083.20 by 2,082.78 um (rows and sites round the two sides differently). The outline was fixed at RTL freeze, commit 7862030.
 
 Pads
 ----

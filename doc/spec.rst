@@ -429,3 +429,8 @@ Every register group sits behind a clock gate whose enable follows the unit's wo
      - 512 cells a sweep at the same sweep rate, 16 plots a sweep
    * - idle
      - vid_clk running with no valid cell, host polling over SPI
+
+RTL freeze
+----------
+
+The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/.
