@@ -26,6 +26,8 @@ module grodno_tb;
   localparam int  CANDIDATES = 48;
   localparam int  MAX_ROUNDS = 4096;
   localparam logic [67:0] ROUND_EMPTY = 68'hf_0000_0000_0000_0000;
+  localparam int  MAX_PROBES = 16;
+  localparam logic [131:0] PROBE_EMPTY = {4'hf, 128'h0};
 
   // video words of the bench's own
   localparam logic [15:0] SWEEP_WORD = 16'h2000;
@@ -121,6 +123,12 @@ module grodno_tb;
   logic [35:0] meta [0:17];
   logic [67:0] rounds [0:MAX_ROUNDS + 1];
   int    round_count  = 0;
+  logic [131:0] probes [0:MAX_PROBES + 1];
+  int    probe_count  = 0;
+  bit    probing      = 0;
+  bit    probe_active = 0;
+  int    probe_reads  = 0;
+  int    probe_windows = 0;
   string case_name     = "";
   logic [31:0] baseline [0:12];
   logic [31:0] counter_values [0:15];
@@ -359,6 +367,7 @@ module grodno_tb;
     if (!ok)
       fatal({"cannot use ", path, "reports.hex"});
     load_rounds({path, "rounds.hex"});
+    load_probes({path, "probes.hex"});
     case_name = name;
     index_slots();
     $display("%0.3f ns case %s: %0d video lines, %0d records", $realtime, name, meta[0][31:0],
@@ -380,6 +389,23 @@ module grodno_tb;
     for (int r = 1; r <= round_count + 1; r++)
       if ((rounds[r] === ROUND_EMPTY) != (r > round_count))
         fatal($sformatf("%s does not hold exactly %0d rounds", path, round_count));
+  endtask
+
+  task automatic load_probes(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal({"missing ", path});
+    $fclose(fd);
+    for (int i = 0; i <= MAX_PROBES + 1; i++)
+      probes[i] = PROBE_EMPTY;
+    $readmemh(path, probes);
+    probe_count = int'(probes[0][31:0]);
+    if (probes[0][131:32] != 100'h0 || probe_count > MAX_PROBES)
+      fatal({path, " has no valid probe count"});
+    for (int p = 1; p <= probe_count + 1; p++)
+      if ((probes[p] === PROBE_EMPTY) != (p > probe_count))
+        fatal($sformatf("%s does not hold exactly %0d probes", path, probe_count));
   endtask
 
   task automatic index_slots();
@@ -545,6 +571,77 @@ module grodno_tb;
       error($sformatf("u_tt%0d slot %0d holds %012h, which no report of that slot shows", macro - 6, slot, word));
   endtask
 
+  // a line-buffer word that holds one value in both buffers over a window of the video is read
+  // from u_lb0 and u_lb1 in turn while cells stream through the labeler
+  task automatic probe_line_buffer();
+    logic [63:0] data;
+    logic [31:0] status;
+    logic [63:0] want;
+    int first;
+    int stop;
+    int address;
+    int macro;
+    int reads;
+    real start_ns;
+    for (int p = 1; p <= probe_count && probing; p++) begin
+      first = int'(probes[p][127:104]);
+      stop = int'(probes[p][103:80]);
+      address = int'(probes[p][79:64]);
+      want = probes[p][63:0];
+      while (probing && video.playing && video.index < first)
+        #500;
+      reads = 0;
+      macro = 1;
+      start_ns = $realtime;
+      while (probing && video.playing && video.index < stop) begin
+        spi.write(MEM_ADDR, {1'b1, 3'b000, 4'(macro), 15'h0, 9'(address)});
+        spi.read(MEM_DATA_LO, data[31:0]);
+        data[63:32] = 32'h0;
+        if (want[63:32] != 32'h0)
+          spi.read(MEM_DATA_HI, data[63:32]);
+        spi.read(STATUS, status);
+        if (status[5:4] != 2'b01)
+          error($sformatf("STATUS %08h after a line-buffer read in traffic", status));
+        if (data !== want)
+          error($sformatf("line buffer %0d word %0d reads %016h in traffic, expected %016h", macro - 1, address,
+                          data, want));
+        reads++;
+        macro = 3 - macro;
+      end
+      if (!probing)
+        break;
+      if (reads < int'(($realtime - start_ns) / 20000.0))
+        error($sformatf("only %0d line-buffer reads in %0.0f ns of traffic", reads, $realtime - start_ns));
+      probe_reads += reads;
+      probe_windows++;
+    end
+    probe_active = 0;
+  endtask
+
+  task automatic probe_start();
+    probe_reads = 0;
+    probe_windows = 0;
+    if (probe_count == 0)
+      return;
+    probing = 1;
+    probe_active = 1;
+    fork
+      probe_line_buffer();
+    join_none
+    #0;
+  endtask
+
+  task automatic probe_stop(input string what);
+    if (probe_count == 0)
+      return;
+    while (probe_active)
+      #100;
+    probing = 0;
+    if (probe_windows != probe_count)
+      error($sformatf("%s: %0d of %0d line-buffer windows read", what, probe_windows, probe_count));
+    $display("%0.3f ns %s: %0d line-buffer words read in traffic", $realtime, what, probe_reads);
+  endtask
+
   // the slots that the reports name and a few others, against the last report of each slot
   task automatic check_track_table(input string what);
     logic [63:0] data;
@@ -667,6 +764,7 @@ module grodno_tb;
     receiver.expect_case();
     video.start();
     watch_start();
+    probe_start();
   endtask
 
   // records may trail the video by a few rounds, so the wait ends 300 us after the last one
@@ -691,6 +789,7 @@ module grodno_tb;
 
   task automatic finish_case(input string what);
     video.wait_done();
+    probe_stop(what);
     wait_reports(what);
     watch_stop(what);
     poll_stop();

@@ -174,7 +174,17 @@ def round_lines_of(model, round_lines):
     return lines
 
 
-def write_case(root, name, words, model, summary):
+# one line a window of the video in which a line-buffer word must read the same from both
+# buffers: first line, end line, word address and its value
+def probe_lines(probes):
+    lines = ["%08x" % len(probes)]
+    for first, end, address, value in probes:
+        check(first < end < 1 << 24 and address < 512, "probe window out of range")
+        lines.append("%06x%06x%04x%016x" % (first, end, address, value))
+    return lines
+
+
+def write_case(root, name, words, model, summary, probes=()):
     round_lines = check_video(name, words, model)
     directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
@@ -192,6 +202,9 @@ def write_case(root, name, words, model, summary):
     with open(os.path.join(directory, "rounds.hex"), "w") as handle:
         handle.write(HEADER + "\n")
         handle.writelines(line + "\n" for line in round_lines_of(model, round_lines))
+    with open(os.path.join(directory, "probes.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.writelines(line + "\n" for line in probe_lines(probes))
     rounds = len(model.rounds)
     summary.append((name, len(words), len(model.reports), model.counters["PLOTS"], rounds))
 
@@ -537,6 +550,7 @@ class Scenario:
     def __init__(self, lanes):
         self.model = gm.Grodno(lanes=lanes)
         self.video = Video(self.model)
+        self.probes = []
 
     def sweep(self, azimuth, length, hits=None, period=None):
         self.video.sweep(azimuth, line_of(length, hits or {}), period)
@@ -545,7 +559,7 @@ class Scenario:
         self.video.end()
         print_rounds(name, self.model)
         no_hazards(name, self.model)
-        write_case(root, name, self.video.words, self.model, summary)
+        write_case(root, name, self.video.words, self.model, summary, self.probes)
 
 
 def run_of(hits, start, count, amplitude):
@@ -702,6 +716,70 @@ def build_shapes(root, summary, lanes):
     scene.sweep(3102, length, hits)
     scene.sweep(3103, 16)
     scene.sweep(3104, 16)
+
+    # a new run meets an older component late, and the next sweep touches only its early cells,
+    # which the line buffer holds under the new label
+    scene.sweep(3400, 80, run_of({}, 40, 3, 80))
+    scene.sweep(3401, 80, run_of({}, 20, 26, 80))
+    check(model.line[20] != model.line[40], "shapes: early cells of the late contact share its root")
+    scene.sweep(3402, 80, run_of({}, 20, 4, 80))
+    scene.sweep(3403, 16)
+    scene.sweep(3404, 16)
+    scene.sweep(3405, 16)
+
+    # in each of three chains one run absorbs b into a and then a into c, which fills six merge
+    # file entries in one sweep, and the next sweep reaches every c through its b alone
+    bases = (30, 90, 150)
+    hits = {}
+    for arm in (40, 20, 0):
+        for base in bases:
+            run_of(hits, base + arm, 3, 70)
+        scene.sweep(3460 - arm, 200, hits)
+    check(all(model.line[base] > model.line[base + 20] > model.line[base + 40] for base in bases),
+          "shapes: chain labels out of order")
+    hits = {}
+    for base in bases:
+        run_of(hits, base, 43, 70)
+    scene.sweep(3461, 200, hits)
+    check(len(model.file) == 2 * len(bases), "shapes: chains fill %d merge file entries" % len(model.file))
+    scene.sweep(3462, 200, {base + step: 70 for base in bases for step in range(3)})
+    scene.sweep(3463, 16)
+    scene.sweep(3464, 16)
+    scene.sweep(3465, 16)
+
+    # label 511 is live and untouched in a sweep that runs out of labels, so it must close
+    length = 1710
+    scene.sweep(3600, length, run_of({}, 0, 1536, 20))
+    scene.sweep(3601, length, {3 * k + 1: 20 for k in range(510)})
+    hits = {1600: 200}
+    for k in range(510):
+        run_of(hits, 3 * k, 2, 20)
+    scene.sweep(3602, length, hits)
+    check(model.line[1600] == gm.LABELS - 1, "shapes: lone echo has label %s" % model.line[1600])
+    exhausted = model.counters["LABELS_EXHAUSTED"]
+    closed = len(model.closed)
+    scene.sweep(3603, length, {1700: 200})
+    scene.sweep(3604, 16)
+    check(model.counters["LABELS_EXHAUSTED"] == exhausted + 1 and len(model.closed) == closed + 2,
+          "shapes: label 511 does not close in the exhausted sweep")
+    scene.sweep(3605, 16)
+    scene.sweep(3606, 16)
+
+    # a lone echo keeps one label across full sweeps, so that both line buffers hold it in one
+    # word, which the host reads during traffic. The window opens at the third sweep, once both
+    # buffers hold the echo, and keeps 64 lines from its ends for the lag of the video FIFO.
+    echo = 401
+    lines = []
+    for sweep in range(7):
+        scene.sweep(3850 + sweep, CELLS_FULL, {echo: 150})
+        lines.append(scene.video.sweeps[-1][0])
+        if sweep == 0:
+            label = model.line[echo]
+        check(model.line[echo] == label, "shapes: lone echo changes label")
+    scene.sweep(3860, 16)
+    lines.append(scene.video.sweeps[-1][0])
+    scene.sweep(3861, 16)
+    scene.probes.append((lines[2] + 64, lines[-1] - 64, echo // 4, (0x8000 | label) << (16 * (echo % 4))))
 
     check(model.counters["LABELS_EXHAUSTED"] > 0, "shapes: no label exhaustion")
     check(max(exp for _, _, exp in model.closed) >= 2, "shapes: no renormalized record")
