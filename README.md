@@ -24,7 +24,7 @@ Figures come from the whole sign-off run of `runs/signoff_full.rst` (flow of com
 | DRC | no marker | 69 markers: fill near the seal-ring corners, metal density | open |
 | LVS, routing, antennas | clean | clean | met |
 | Coverage | 90% lines and branches | 98.8% lines, 96.6% branches | met |
-| Mutants | 85% of 30, 70% of 20 in control | 76.7%, 75% | open |
+| Mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20), tests of commit c3dfdf8 | open |
 | Scan shift, BIST and four-state runs on the netlist | pass | pass (placed netlist) | met |
 
 ## Status
@@ -37,7 +37,7 @@ Open:
 
 - Shift-mode removal from rst_n: the 0 ns input delay of rst_n in shift meets about 2.7 ns of clock insertion, and the repair that would fix it broke func setup.
 - DRC: Activ and GatPoly fill within the rule distance of the seal ring's corner shapes, and metal density under 35% globally on Metal2 and under 25% in some windows on Metal1 to Metal5, because the kit's metal fill leaves the core rows empty.
-- Mutants: 23 of 30 caught over all modules. Survivors that only act in test mode or are hidden by the initialization walk cannot be reached at the pins; others need better tests.
+- Mutants: 24 of 30 caught over all modules. Survivors that only act in test mode or are hidden by the initialization walk cannot be reached at the pins; others need better tests.
 - Power: idle and partial-load ratios miss by the placed-design estimate, mostly clock-tree power into 156 clock gates that run at idle. A second level of gating per unit is the planned fix.
 - Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit. At RTL freeze the core is 2,083.20 by 2,082.78 um and the die 2,808.96 by 2,808.54 um.
 - The deck's extra DRC rules were not run (`[decks] extra_rules = false`).
