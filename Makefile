@@ -9,7 +9,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.csv flow/floorplan.tcl flow/pad
                    flow/keepout.tcl flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/scan_cells.tcl flow/tracks.tcl
 
 .PHONY: all synth floorplan global_place detailed_place placed placed_timing check_floorplan check_grid early ci clean FORCE \
-        cts global_route detailed_route eco final gds signoff picture
+        cts global_route detailed_route eco final gds signoff picture handoff
 .DELETE_ON_ERROR:
 
 all: placed
@@ -132,3 +132,10 @@ placed_timing: $(BUILD)/placed.def
 
 include ci.mk
 include checks.mk
+
+# hand-off views: GDS with seal ring and fill, netlist, SPEF, SDC, abstract LEF and Liberty
+handoff: $(FINAL)/grodno.gds
+	@mkdir -p build/handoff
+	cp $(FINAL)/grodno.gds build/handoff/grodno.gds
+	HANDOFF_DIR=build/handoff FINAL_DEF=$(FINAL)/grodno.def openroad -no_init -threads $(THREADS) -exit scripts/handoff.tcl \
+	  > build/handoff/handoff.log 2>&1 || (tail -20 build/handoff/handoff.log; exit 1)
