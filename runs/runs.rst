@@ -72,5 +72,13 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 179 edges over adjusted capacity by 195 tracks, 0 over real
      - 69 (deck, main rules); 0 (router)
      - 1,411,077
+   * - :doc:`signoff_full` (second run, RTL freeze 7862030)
+     - GDS and whole sign-off
+     - +0.747 (sign-off, slow corner)
+     - 0
+     - +0.097 (fast corner)
+     - 0 over real capacity
+     - 0 (router), 68 (DRC deck, main rules)
+     - 1,405,436
 
 :doc:`floorplan_check_case` records the floorplan check failing on a bad input.

@@ -53,3 +53,44 @@ The 69 DRC markers are of two kinds. Fourteen are Activ and GatPoly fill squares
 The layout was synthesized from the RTL with the kept reset mux (a6bbce2). Two later RTL changes are not, or not fully, in it (faa53a6, line-buffer slots and deferred sectors, of which the labeler part was built; 7862030, SRAM read enables), so the layout and this run must be made again on them.
 
 Not checked or left out: the deck's extra rules, glitch power (the activity comes from a run without cell delays), antennas at the inputs of the output pads and bond pads (their LEF has no gate area), and the scan chains, which sign-off does not trace.
+
+Second whole run, on the RTL freeze
+-----------------------------------
+
+The layout was built again from a clean clone of commit 0b834fe (RTL frozen at 7862030, which adds the constant-offset writes of the labeler and association and the SRAM read enables gated by the chip select) with ``make gds``, and ``signoff run signoff/grodno.toml -j 8 --out build/signoff/full`` was run on it. While it ran, the clone was moved to the tests of commit c3dfdf8 (no RTL or flow change), after its bench and mutant checks had been built, so those two checks used the tests of 0b834fe. The verdict was SIGNOFF FAIL, with 25 checks passed, electrical failed, and mutants, drc, slack and record open (runs/signoff_excerpt.txt).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - First run (RTL a6bbce2)
+     - Second run (RTL 7862030)
+   * - Setup slack, func and bist, slow corner
+     - +0.423 ns
+     - +0.747 ns
+   * - Hold slack, func and bist, fast corner
+     - met
+     - +0.097 ns
+   * - Removal of rst_n in shift, slow corner
+     - -2.248 ns
+     - -2.560 ns
+   * - Slew at the slow corner
+     - met
+     - 3 pins of one net at 2.873 ns against 2.507 ns
+   * - Workload power
+     - 13.28 mW (macros 2.81 mW)
+     - 10.21 mW (macros 0.16 mW)
+   * - Static IR drop
+     - 0.093%
+     - 0.068%
+   * - DRC markers (main rules)
+     - 69
+     - 68
+   * - LVS
+     - 27 of 27
+     - 27 of 27
+   * - Mutants over all modules
+     - 23 of 30
+     - 23 of 30 (tests of 0b834fe); 24 of 30 with the tests of c3dfdf8 in CI
+
+The fall in macro power comes from A_REN, which no longer stands high in idle cycles. The slew miss is a net that the routed repair left after its first session, and needs the next ECO round.
