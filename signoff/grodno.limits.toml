@@ -100,3 +100,8 @@ load_ff = 10000
 [[goal]]
 figure = "bench_assoc_cycles"
 max = 1000
+
+# outline fixed at RTL freeze: 52% of the core less the keep-out, die 2,808.96 x 2,808.54 um
+[[goal]]
+figure = "die_area_um2"
+max = 7889100
