@@ -26,7 +26,13 @@ set_timing_derate -late 1.05
 # drivers, loads and limits
 set_driving_cell -lib_cell sg13g2_buf_4 -pin X [all_inputs]
 set_load 10.0 [all_outputs]
-set_max_fanout 8 [current_design]
+
+# clock edges at every clock pin stay within 0.65 ns, which is 7.5% of the 8.68 ns period and the 0.64 ns
+# point of the clock gates' tables, below which their delays are characterized densely
+set_max_transition -clock_path 0.65 [all_clocks]
+
+# fanout is left to the library's own limit of 8 on every output (default_max_fanout), which timing applies
+# whatever the constraints say. Capacitance and slew keep their library limits.
 
 set video_inputs [get_ports {vid_valid vid_sweep vid_d[*]}]
 set report_outputs [get_ports {rpt_valid rpt_d[*]}]

@@ -3,3 +3,7 @@ source constraints/grodno.sdc
 
 # scan test clocks every register from clk through the clock muxes; scan_en stays free so that capture is timed too
 set_case_analysis 1 [get_ports test_mode]
+
+# the tester holds rst_n high through every shift and capture cycle and changes it only while clk is stopped,
+# at least one shift period from an edge, so rst_n has no recovery or removal relation to clk in this mode
+set_case_analysis 1 [get_ports rst_n]
