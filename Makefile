@@ -9,7 +9,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.csv flow/floorplan.tcl flow/pad
                    flow/keepout.tcl flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/scan_cells.tcl flow/tracks.tcl
 
 .PHONY: all synth floorplan global_place detailed_place placed placed_timing check_floorplan check_grid early ci clean FORCE \
-        cts global_route detailed_route eco final gds signoff picture handoff
+        cts global_route detailed_route eco limits final gds signoff picture handoff
 .DELETE_ON_ERROR:
 
 all: placed
@@ -22,7 +22,8 @@ placed: $(BUILD)/placed.def
 cts: $(RESULTS)/4_cts.odb
 global_route: $(RESULTS)/5_1_grt.odb
 detailed_route: $(RESULTS)/5_2_route.odb
-eco: $(RESULTS)/5_2_eco.odb
+eco: $(RESULTS)/5_2_eco_timing.odb
+limits: $(RESULTS)/5_2_eco.odb
 final: $(FINAL)/grodno.def
 gds: $(FINAL)/grodno.gds
 
@@ -39,10 +40,11 @@ $(eval $(call stamp,floorplan,$(BUILD)/synth/grodno.v $(CONSTRAINTS) $(FLOORPLAN
 $(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb flow/scan_stitch.tcl))
 $(eval $(call stamp,detailed_place,$(RESULTS)/3_3_place_gp.odb))
 $(eval $(call stamp,placed,$(RESULTS)/3_place.odb))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route.mk flow/clock_tree.tcl flow/clock_balance.tcl tools/post_cts.tcl))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route.mk flow/clock_tree.tcl tools/post_cts.tcl))
 $(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb flow/global_route.tcl))
 $(eval $(call stamp,detailed_route,$(RESULTS)/5_1_grt.odb))
 $(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb $(CONSTRAINTS) $(ROUTE_ECO) flow/route.mk))
+$(eval $(call stamp,limits,$(RESULTS)/5_2_eco_timing.odb $(CONSTRAINTS) flow/eco_limits.tcl flow/route.mk))
 $(eval $(call stamp,final,$(RESULTS)/5_2_eco.odb flow/fill_cells.tcl $(FINAL_REPORT)))
 $(eval $(call stamp,gds,$(FINAL)/grodno.def flow/finish_gds.sh flow/activ_fill.py))
 
@@ -76,12 +78,21 @@ $(RESULTS)/5_2_route.odb: $(BUILD)/stamps/detailed_route.sha
 # last timing fixes on the routed database: func, then shift for the hold of scan and tester paths, then func
 # again for what the shift round cost
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_ECO)
-$(RESULTS)/5_2_eco.odb: $(BUILD)/stamps/eco.sha
+$(RESULTS)/5_2_eco_timing.odb: $(BUILD)/stamps/eco.sha
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_func ECO_FROM=5_2_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_TO=5_2_eco_func.odb \
 	  ECO_LIMITS=1
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_shift ECO_FROM=5_2_eco_func.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_TO=5_2_eco_shift.odb \
-	  ECO_STATIC_INPUTS=rst_n
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco ECO_FROM=5_2_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_TO=5_2_eco.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_shift ECO_FROM=5_2_eco_func.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_TO=5_2_eco_shift.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_timing ECO_FROM=5_2_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_TO=5_2_eco_timing.odb
+
+# every slew, capacitance and fanout violation left, in each mode at both corners; fails while one is left
+LIMITS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_limits.tcl
+$(RESULTS)/5_2_eco.odb: $(BUILD)/stamps/limits.sha
+	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_func ECO_FROM=5_2_eco_timing.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	  ECO_TO=5_2_limits_func.odb
+	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_shift ECO_FROM=5_2_limits_func.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc \
+	  ECO_TO=5_2_limits_shift.odb
+	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_bist ECO_FROM=5_2_limits_shift.odb ECO_SDC=$(CURDIR)/constraints/bist.sdc \
+	  ECO_TO=5_2_eco.odb
 
 # fill cells, then the netlist, DEF and an extracted timing report
 $(FINAL)/grodno.def: $(BUILD)/stamps/final.sha
