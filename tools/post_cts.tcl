@@ -5,9 +5,6 @@ set_propagated_clock [all_clocks]
 estimate_parasitics -placement
 report_clock_skew -setup -digits 3
 
-source $::env(PROJECT_FLOW)/clock_balance.tcl
-detailed_placement
-estimate_parasitics -placement
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 
