@@ -295,3 +295,132 @@ Counters at 0x10 to 0x1C are 16 bits, saturate at 65,535 and are cleared only by
 Writing 1 to CONTROL bit 0 starts a soft reset, and the bit reads 1 until the reset and the initialization walk have ended. Writing 1 to CONTROL bit 1 starts BIST with the fault injection of bits 7 to 4, and is ignored while BIST or a soft reset is in progress. Bit 1 reads 1 while BIST runs. If both bits are written as 1 together, BIST is started. A soft reset written during BIST is ignored. STATUS bit 2 is cleared when BIST starts. STATUS bit 0 is 1 while the pipeline runs, and 0 during any reset, BIST and initialization walk.
 
 A write of MEM_ADDR with bit 31 set posts a read of one macro word. The owning unit serves it at the next cycle in which its macro is free, a host read of u_tt0 or u_tt1 between batches. STATUS bit 5 is then 1 until the data lands in MEM_DATA_LO and MEM_DATA_HI, and bit 4 is set when it lands and cleared by the next posted read. A read posted while one is pending is ignored. A read posted while the pipeline is in reset, BIST or its initialization walk waits and is served after the walk. Macro numbers are those of doc/spec.rst, Memories, and a number outside 1 to 9 returns 0 at once.
+
+Test mode and reset timing at the pins
+--------------------------------------
+
+This section gives the behaviour after a reset and in the capture cycles of scan test, counted in rising edges of the pins' clocks. After rst_n, clk edge 1 is the first rising edge of clk after rst_n rises, with recovery met at that edge. If rst_n rises within the recovery window of a clk edge in func mode, the reset synchronizer may release one edge later, and every number of the rst_n func column moves by one. After a soft reset, clk edge 1 is the first rising edge of clk after the rising edge of spi_sclk that samples the 32nd data bit of the CONTROL write. The SPI handshake synchronizer can take one edge more in silicon, which delays every soft reset number by one edge. An event "after edge n" is set by edge n and is seen from there on.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Event
+     - rst_n, func mode
+     - Soft reset, func mode
+     - rst_n, test mode
+   * - pipeline in reset, STATUS bit 0 cleared
+     - while rst_n is low
+     - after edge 5
+     - while rst_n is low
+   * - pipeline out of reset, initialization walk starts
+     - after edge 3
+     - after edge 21
+     - after edge 1
+   * - walk ends, STATUS bit 0 set
+     - after edge 515
+     - after edge 533
+     - after edge 513
+   * - first video word taken
+     - the first written after clk edge 513
+     - the first written after clk edge 531
+     - the one sampled on clk edge 510
+   * - rpt_clk rises on
+     - even edges
+     - even edges
+     - odd edges
+   * - rpt_valid and rpt_d change on
+     - the falling clk edge after rpt_clk rises
+     - the falling clk edge after rpt_clk rises
+     - the rising clk edge on which rpt_clk falls
+   * - rpt_clk low from
+     - the first edge after rst_n falls
+     - edge 6
+     - the fall of rst_n
+   * - rpt_valid and rpt_d cleared
+     - on the third edge after rst_n falls
+     - on edge 8
+     - at the fall of rst_n
+   * - first SPI frame served
+     - the first whose first spi_sclk edge follows the rise of rst_n
+     - SPI is not reset
+     - bits sampled on clk edges 1 to 48
+
+The numbers of this section were read from the RTL at the freeze. The edge numbers of the table and the vid_clk counts were also confirmed in an RTL simulation of the chip with the kit's cell models and clocks at their nominal periods, in a harness that is not part of the testbench. The following were derived from the RTL only and not simulated: a frame ignored for a spi_sclk edge in rst_n, the synchronizer windows, the one-edge shifts in silicon and the scan protocol.
+
+Reset release
+~~~~~~~~~~~~~
+
+In func mode the two-flop synchronizer releases the core reset after edge 2, one edge before the reset sequencer releases the pipeline and starts the initialization walk of 512 edges. A soft reset holds the pipeline in reset for 16 edges before its walk, and CONTROL bit 0 reads 1 from the start of the soft reset until its walk ends.
+
+While the pipeline is in reset or in its walk, the video FIFO is read on every clk edge on which it holds a word, and the word is dropped. No counter sees a dropped word, and the FIFO cannot fill.
+
+Video after a reset
+~~~~~~~~~~~~~~~~~~~
+
+A video word is written into the FIFO on the vid_clk edge after the one that samples it. Its write pointer crosses to clk through a two-flop synchronizer, so the word is read on the second clk edge after the first clk edge that follows the write. The word is therefore taken if its write falls after the clk edge that the table gives and dropped if it falls before. Within the synchronizer's setup and hold window around that edge either outcome is correct. The words after it are taken in order. With nominal clocks, and counting the first rising edge of vid_clk after rst_n rises as vid_clk edge 1, the first word taken is the one sampled on vid_clk edge 128 or 129. After a soft reset it is the word sampled on vid_clk edge 132 or 133, with vid_clk edge 1 the first rising edge of vid_clk after the spi_sclk edge that numbers the clk edges. Cells taken before the first sweep word are counted in CELLS_EARLY.
+
+Report clock phase
+~~~~~~~~~~~~~~~~~~
+
+rpt_clk and rpt_launch are paced by a divide-by-two on clk, which the pipeline reset clears and which toggles on every edge from the first edge after the pipeline leaves reset (edge 4 after rst_n and edge 22 after a soft reset). A record starts on an odd edge and rpt_clk is set only on an edge at which the divider is low, so in func mode rpt_clk rises on even edges and falls on odd ones. rpt_launch rises on the falling clk edge that follows, where rpt_valid and rpt_d change. Because each reset clears the divider, this phase is the same after any reset, whatever the phase of rpt_clk before it.
+
+When rst_n falls in func mode, the transmitter's sequencer is cleared at once, so rpt_clk ends a high phase on the next clk edge and then stays low. The output registers take their reset through three flops on clk that carry no reset, so rpt_valid and rpt_d hold their values until the reset reaches them. A soft reset acts the same way from the edge on which it resets the pipeline.
+
+SPI after a reset
+~~~~~~~~~~~~~~~~~
+
+The SPI frame logic is reset by rst_n and spi_cs_n directly, without a synchronizer. A frame whose first rising spi_sclk edge follows the rise of rst_n is served in full, whether spi_cs_n fell before or after rst_n rose. A frame with a rising spi_sclk edge while rst_n is low is ignored until spi_cs_n rises. A write in it has no effect and spi_miso stays 0. The host registers are out of reset from edge 3, long before a frame's request reaches them, so the first frame is served during the walk. A register write takes effect on the fourth clk edge after the spi_sclk edge that samples its last data bit (edge 4 in the numbering of a soft reset).
+
+Capture in test mode
+~~~~~~~~~~~~~~~~~~~~
+
+With test_mode at 1 and scan_en at 0 the functional logic runs on clk alone. The clock muxes put the video capture and FIFO write registers and the SPI frame logic on clk, and the vid_clk and spi_sclk pins are not used. In the report transmitter the divider for rpt_launch runs on the rising edge of clk in place of the falling edge, and the launch mux clocks the output registers of rpt_valid and rpt_d from clk in place of rpt_launch. rpt_clk is made as in func mode.
+
+Each reset mux selects rst_n. This bypasses the core and video reset synchronizers, the pipeline reset of the sequencer, the three-edge reset delay of the report output registers, and the SPI frame and select resets. rst_n then acts on all registers directly and all domains leave reset together, on edge 1. The test-mode column of the table follows from this.
+
+- Video words are sampled on rising edges of clk from edge 1, written into the FIFO on the next edge and read three edges after the write. Words sampled before the first one taken are read during the walk and dropped, uncounted.
+- spi_cs_n has no effect. The frame logic counts clk edges from edge 1, so bit i of a frame (i from 1 to 48) is sampled on clk edge i, as if spi_cs_n had fallen with rst_n. A write frame takes effect on edge 44. A read frame puts data bit 31 on spi_miso after edge 16 and bit 0 after edge 47, and spi_miso is 0 before edge 16 and from edge 48 on. The bit count stops at 48, so exactly one frame is taken after each release of rst_n. With spi_mosi held at 0 that frame is a write to the read-only ID register, which has no effect.
+- rpt_clk rises on odd edges, and rpt_valid and rpt_d change on the next rising edge of clk, on which rpt_clk falls. A receiver that samples on the rising edge of rpt_clk sees the same nine transfers of a record as in func mode, with about one clk period of setup and of hold.
+- rst_n low clears rpt_clk, rpt_valid and rpt_d at once.
+- A soft reset or a BIST run does not clear the pipeline registers, because the pipeline reset follows rst_n. The walk still follows it, and video words are dropped while the walk runs.
+
+Scan protocol
+~~~~~~~~~~~~~
+
+Scan test runs at 25 MHz with the pins below. The shift-mode constraints time the chip for a tester that changes its inputs between 0 and 10 ns after a rising edge of clk and strobes the outputs in the 10 ns before the next rising edge. test_mode stays at 1 for the whole test.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Pin
+     - Shift
+     - Capture
+   * - test_mode
+     - 1
+     - 1
+   * - scan_en
+     - 1
+     - 0
+   * - rst_n
+     - 1
+     - 1
+   * - clk
+     - 25 MHz
+     - 25 MHz
+   * - vid_clk, spi_sclk, spi_cs_n
+     - unused, held
+     - unused, held
+   * - vid_d[3:0]
+     - scan_in[3:0]
+     - pattern data
+   * - vid_d[11:4], vid_valid, vid_sweep, spi_mosi
+     - held
+     - pattern data
+   * - rpt_d[3:0]
+     - scan_out[3:0]
+     - pattern response
+   * - rpt_d[11:4], rpt_valid, rpt_clk, spi_miso, irq
+     - not strobed
+     - pattern response
+
+rst_n is held high through every clocked shift and capture cycle. It may change only while clk is stopped, at least 40 ns (one shift period) after the last edge of clk and at least 40 ns before the next one. A pulse of rst_n low then resets every register at once, and with scan_en at 0 the chip continues as the test-mode column of the table gives.
