@@ -2,18 +2,22 @@
 # and fanout violation at both corners is mended by sizing and buffering and routed incrementally, and the
 # stage fails while one is left
 source $::env(SCRIPTS_DIR)/load.tcl
+source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_FROM)
 read_sdc $::env(ECO_SDC)
 source $::env(PLATFORM_DIR)/setRC.tcl
 set_propagated_clock [all_clocks]
 
-# the output pads drive the board's 10 pF, above their Liberty limit but inside their delay tables; sign-off
-# lists the same pins, and no repair inside the chip changes them
-set ::board_pins {u_pad_rpt_*/pad u_pad_spi_miso*/pad u_pad_irq*/pad}
+# the board side of the pads is left to the board: the output pads drive its 10 pF, above their Liberty limit
+# but inside their delay tables, and at the ports, bond pads and input pads the edge is that of the board's
+# driver into the pad. No repair inside the chip changes either.
+set ::board_pins {u_pad_*/pad IO_BOND_*/pad}
 set pad_nets [get_nets -of_objects [get_ports *]]
 set_dont_touch $pad_nets
 
-set extraction [list -ext_model_file $::env(RCX_RULES)]
+# the pad pins meet their bond pads by overlap with no wire, which the extraction takes for opens without
+# -for_timing
+set extraction [list -ext_model_file $::env(RCX_RULES) -for_timing]
 
 proc limit_violations {label} {
   set file $::env(REPORTS_DIR)/eco_limits_[file rootname [file tail $::env(ECO_SDC)]]_$label.rpt
@@ -22,7 +26,7 @@ proc limit_violations {label} {
   foreach line [split [read [set channel [open $file]]] \n] {
     if {![string match "*(VIOLATED)*" $line]} continue
     set pin [lindex $line 0]
-    set excused 0
+    set excused [expr {[string first / $pin] < 0}]
     foreach pattern $::board_pins {
       if {[string match $pattern $pin]} { set excused 1 }
     }
@@ -36,7 +40,9 @@ proc limit_violations {label} {
 extract_parasitics {*}$extraction
 set found [limit_violations before]
 
-for {set round 1} {$round <= 2 && [llength $found]} {incr round} {
+# the first round always runs, since sign-off extracts the slow corner with about 12% more capacitance and
+# the margin catches the pins just inside a limit here
+for {set round 1} {$round == 1 || ($round <= 2 && [llength $found])} {incr round} {
   global_route -start_incremental
   repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
   detailed_placement
