@@ -64,6 +64,10 @@ $(RESULTS)/3_place.odb: $(BUILD)/stamps/detailed_place.sha
 $(BUILD)/placed.def: $(BUILD)/stamps/placed.sha
 	DEF_FROM=$(RESULTS)/3_place.odb DEF_TO=$@ $(WRITE_DEF)
 
+# the floorplan with the scan flops in, whose utilization is the target's
+$(BUILD)/floorplan.def: $(RESULTS)/2_floorplan.odb
+	DEF_FROM=$< DEF_TO=$@ $(WRITE_DEF)
+
 # own trunk and taps, trees below them, then repair at both corners
 $(RESULTS)/4_cts.odb: $(BUILD)/stamps/cts.sha
 	$(ORFS) do-4_1_cts do-4_cts

@@ -3,6 +3,7 @@
 #   make own_checks CHECK_DEF=build/flow/final/grodno.def CHECK_SPEF=... CHECK_SOURCE="final netlist" CHECK_WORK=build/checks/final
 
 CHECK_DEF ?= build/flow/placed.def
+CHECK_FLOORPLAN_DEF ?= build/flow/floorplan.def
 CHECK_SPEF ?=
 CHECK_SOURCE ?= placed design
 CHECK_WORK ?= build/checks/placed
@@ -69,7 +70,9 @@ check_sram_idle_select:
 	python3 scripts/sram_idle_select.py --binary $(CHECK_PROBE) --work $(CHECK_WORK)/sram_idle_select --source "$(CHECK_SOURCE)"
 
 check_layout_figures:
-	python3 scripts/layout_figures.py --def $(CHECK_DEF) $(SPEF_OPTION) --work $(CHECK_WORK)/layout --source "$(CHECK_SOURCE)"
+	@$(CHECK_MAKE) $(CHECK_FLOORPLAN_DEF) || true
+	python3 scripts/layout_figures.py --def $(CHECK_DEF) --floorplan-def $(CHECK_FLOORPLAN_DEF) $(SPEF_OPTION) \
+	  --work $(CHECK_WORK)/layout --source "$(CHECK_SOURCE)"
 
 check_clock_slew:
 	python3 scripts/clock_slew.py --def $(CHECK_DEF) $(SPEF_OPTION) --work $(CHECK_WORK)/clock_slew --source "$(CHECK_SOURCE)"

@@ -15,23 +15,48 @@ read_def $::env(CHECK_DEF)
 # utilization: cells and macros over the core less the keep-out; fill and decap cells only take up space
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
+set core [$block getCoreArea]
+set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
+set keepout [expr {$::env(KEEPOUT_SIZE) * $::env(KEEPOUT_SIZE)}]
+
+# classes of added cells, by the names that the tree builder, the repairs and the scan scripts give them
+set classes {
+  balance_cells {^clock_balance}
+  clock_tree {^(clkbuf|clkload|clock_|cts_)}
+  hold_buffers {^hold}
+  scan_en_tree {^scan_en_buffer}
+  lockup_latches {^scan_lockup}
+  repair {^(rebuffer|fanout|load_slew|max_cap|max_length|wire|split|remap|input|output|gate_clone|place)[0-9_]}
+  antenna_diodes {^ANTENNA}
+  taps {^TAP}
+}
 set cells 0.0
 set blocks 0.0
+set by_class {}
 foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set name [$master getName]
   set area [expr {double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
   if {[$master getType] eq "BLOCK"} {
     set blocks [expr {$blocks + $area}]
-  } elseif {[string match CORE* [$master getType]] && ![regexp {^sg13g2_(fill|decap)} $name]} {
-    set cells [expr {$cells + $area}]
+    continue
   }
+  if {![string match CORE* [$master getType]] || [regexp {^sg13g2_(fill|decap)} $name]} continue
+  set cells [expr {$cells + $area}]
+  set class logic
+  foreach {candidate pattern} $classes {
+    if {[regexp $pattern [$inst getName]]} { set class $candidate; break }
+  }
+  dict incr count $class
+  if {![dict exists $by_class $class]} { dict set by_class $class 0.0 }
+  dict set by_class $class [expr {[dict get $by_class $class] + $area}]
 }
-set core [$block getCoreArea]
-set core_area [expr {double([$core dx]) * [$core dy] / $dbu / $dbu}]
-set keepout [expr {$::env(KEEPOUT_SIZE) * $::env(KEEPOUT_SIZE)}]
 puts [format "LAYOUT utilization %.2f cells %.0f macros %.0f core %.0f keepout %.0f" \
   [expr {100.0 * ($cells + $blocks) / ($core_area - $keepout)}] $cells $blocks $core_area $keepout]
+dict for {class area} $by_class {
+  puts [format "LAYOUT class %s cells %d area %.0f points %.2f" $class [dict get $count $class] $area \
+    [expr {100.0 * $area / ($core_area - $keepout)}]]
+}
 
 # a tree: most register clock pins are driven through buffers or inverters, not straight from a gate, mux or pad
 set sinks 0
@@ -53,7 +78,7 @@ foreach inst [$block getInsts] {
 }
 puts "LAYOUT clock_sinks $sinks buffered $buffered"
 
-if {$sinks > 0 && $buffered >= 0.5 * $sinks} {
+if {$sinks > 0 && $buffered >= 0.5 * $sinks && ![info exists ::env(CHECK_AREA_ONLY)]} {
   read_sdc constraints/func.sdc
   set_propagated_clock [all_clocks]
   if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
@@ -61,6 +86,26 @@ if {$sinks > 0 && $buffered >= 0.5 * $sinks} {
   } else {
     source $platform/setRC.tcl
     estimate_parasitics -placement
+  }
+
+  # register clock arrivals for each clock, registers on its rising edge only; gate pins are left out, since their
+  # early clock is the gating check and not skew between registers
+  foreach clock [all_clocks] {
+    set arrivals {}
+    foreach reg [all_registers -rise_clock $clock -edge_triggered] {
+      set pin [get_pins -quiet [get_full_name $reg]/CLK]
+      if {$pin eq ""} continue
+      lappend arrivals [get_property $pin arrival_max_rise]
+    }
+    if {![llength $arrivals]} continue
+    set arrivals [lsort -real $arrivals]
+    set n [llength $arrivals]
+    puts [format "LAYOUT arrivals %s registers %d min %.3f p5 %.3f median %.3f p95 %.3f max %.3f" \
+      [get_name $clock] $n [lindex $arrivals 0] [lindex $arrivals [expr {$n / 20}]] [lindex $arrivals [expr {$n / 2}]] \
+      [lindex $arrivals [expr {$n * 19 / 20}]] [lindex $arrivals end]]
+  }
+  foreach pin [get_pins -hierarchical */A_CLK] {
+    puts [format "LAYOUT sram %s %.3f" [get_full_name $pin] [get_property $pin arrival_max_rise]]
   }
   puts "LAYOUT skew"
   report_clock_skew -setup -digits 3
