@@ -83,15 +83,15 @@ $(RESULTS)/5_2_route.odb: $(BUILD)/stamps/detailed_route.sha
 # again for what the shift round cost
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_ECO)
 $(RESULTS)/5_2_eco_timing.odb: $(BUILD)/stamps/eco.sha
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_func ECO_FROM=5_2_route.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_TO=5_2_eco_func.odb \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_func ECO_FROM=5_2_route.odb ECO_SDC=$(CURDIR)/constraints/func_flow.sdc ECO_TO=5_2_eco_func.odb \
 	  ECO_LIMITS=1
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_shift ECO_FROM=5_2_eco_func.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_TO=5_2_eco_shift.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_timing ECO_FROM=5_2_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func.sdc ECO_TO=5_2_eco_timing.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_timing ECO_FROM=5_2_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func_flow.sdc ECO_TO=5_2_eco_timing.odb
 
 # every slew, capacitance and fanout violation left, in each mode at both corners; fails while one is left
 LIMITS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_limits.tcl
 $(RESULTS)/5_2_eco.odb: $(BUILD)/stamps/limits.sha
-	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_func ECO_FROM=5_2_eco_timing.odb ECO_SDC=$(CURDIR)/constraints/func.sdc \
+	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_func ECO_FROM=5_2_eco_timing.odb ECO_SDC=$(CURDIR)/constraints/func_flow.sdc \
 	  ECO_TO=5_2_limits_func.odb
 	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_shift ECO_FROM=5_2_limits_func.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc \
 	  ECO_TO=5_2_limits_shift.odb

@@ -8,7 +8,7 @@ export DESIGN_NAME = grodno
 export DESIGN_NICKNAME = grodno
 export PLATFORM = ihp-sg13g2
 export SYNTH_NETLIST_FILES = $(PROJECT)/build/flow/synth/grodno.v
-export SDC_FILE = $(PROJECT)/constraints/func.sdc
+export SDC_FILE = $(PROJECT)/constraints/func_flow.sdc
 export CORNERS = slow fast
 
 # macros

@@ -6,7 +6,7 @@ export CTS_MAX_SKEW = 0.15
 # timing repair after the tree, at both corners, with the constraints read again
 export SKIP_CTS_REPAIR_TIMING = 1
 export POST_CTS_TCL = $(PROJECT)/tools/post_cts.tcl
-export TIMING_SDC = $(PROJECT)/constraints/func.sdc
+export TIMING_SDC = $(PROJECT)/constraints/func_flow.sdc
 export HOLD_SLACK_MARGIN = 0.1
 
 # routing
