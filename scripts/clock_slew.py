@@ -8,6 +8,7 @@ import sys
 import pending
 
 CORNERS = ("slow", "typical", "fast")
+EXTRACTED = {"slow": "slow_1p08V_125C", "typical": "typ_1p20V_25C", "fast": "fast_1p32V_m40C"}
 
 
 def sdc_text(path, depth=0):
@@ -21,22 +22,29 @@ def sdc_text(path, depth=0):
 
 
 def clock_path_limit(text):
+    """The clock-path limit and the clocks it names (None for all), from the set_max_transition lines."""
     limits = []
+    clocks = None
     for line in text.splitlines():
         line = line.split("#", 1)[0]
         if "set_max_transition" in line and "-clock_path" in line:
-            words = line.split()
-            for index, word in enumerate(words[1:], 1):
-                if re.fullmatch(r"[\d.]+", word) and not words[index - 1].startswith("-"):
+            # every option of set_max_transition is a flag, so the first number is the limit
+            for word in line.split()[1:]:
+                if re.fullmatch(r"[\d.]+", word):
                     limits.append(float(word))
                     break
-    return min(limits) if limits else None
+            named = re.search(r"get_clocks\s+(?:-quiet\s+)?\{([^}]*)\}", line)
+            if named:
+                clocks = (clocks or set()) | set(named.group(1).split())
+            elif "all_clocks" in line:
+                clocks = None
+    return (min(limits), clocks) if limits else None
 
 
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
-    parser.add_argument("--spef")
+    parser.add_argument("--spef", help="typical SPEF; the slow and fast ones are read from its folder by corner name")
     parser.add_argument("--sdc", nargs="+", default=["constraints/func.sdc", "constraints/shift.sdc",
                                                      "constraints/bist.sdc"])
     parser.add_argument("--source", required=True, help="what the layout is, for the figure")
@@ -45,16 +53,18 @@ def main():
 
     name = "own_clock_slew"
     try:
-        limits = {sdc: clock_path_limit(sdc_text(sdc)) for sdc in args.sdc}
+        found = {sdc: clock_path_limit(sdc_text(sdc)) for sdc in args.sdc}
+        limits = {sdc: value[0] if value else None for sdc, value in found.items()}
+        named = {sdc: value[1] if value else None for sdc, value in found.items()}
     except OSError as error:
         print("CHECK clock_slew: FAIL did not run: %s" % error)
         pending.update(name, "clock slew did not run: %s" % error)
         return 1
-    if all(limit is None for limit in limits.values()):
-        print("CHECK clock_slew: N/A no SDC (%s) sets set_max_transition -clock_path, so there is no clock slew "
-              "limit to hold; this is not a pass of a limit" % ", ".join(args.sdc))
-        pending.clear(name)
-        return 0
+    if any(limit is None for limit in limits.values()):
+        missing = ", ".join(sdc for sdc, limit in limits.items() if limit is None)
+        print("CHECK clock_slew: FAIL no clock-path limit (set_max_transition -clock_path) in %s" % missing)
+        pending.update(name, "clock slew: no clock-path limit in %s" % missing)
+        return 1
 
     results = []
     ok = True
@@ -66,7 +76,13 @@ def main():
                 continue
             for corner in CORNERS:
                 log = os.path.join(args.work, "%s_%s.log" % (os.path.basename(sdc), corner))
-                environment = dict(os.environ, CHECK_DEF=args.def_file, CHECK_SPEF=args.spef or "",
+                spef = ""
+                if args.spef:
+                    spef = os.path.join(os.path.dirname(args.spef), EXTRACTED[corner] + ".spef")
+                    if not os.path.exists(spef):
+                        raise RuntimeError("no extracted parasitics for the %s corner: %s" % (corner, spef))
+                environment = dict(os.environ, CHECK_DEF=args.def_file, CHECK_SPEF=spef,
+                                   CHECK_CLOCKS=" ".join(sorted(named[sdc])) if named[sdc] else "",
                                    CHECK_SDC=sdc, CHECK_CORNER=corner, CHECK_LIMIT=str(limit))
                 with open(log, "w") as out:
                     status = subprocess.run(["openroad", "-no_init", "-threads", "1", "-exit",

@@ -31,6 +31,7 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 set block [ord::get_db_block]
 set queue {}
 foreach clock [all_clocks] {
+  if {$::env(CHECK_CLOCKS) ne "" && [get_name $clock] ni $::env(CHECK_CLOCKS)} continue
   foreach source [get_property $clock sources] {
     set name [get_full_name $source]
     set term [$block findBTerm $name]
@@ -53,7 +54,8 @@ while {[llength $queue]} {
     set inst [$pin getInst]
     set master [[$inst getMaster] getName]
 
-    # pads are passed through but not measured, because their slew is set by the board load on the port
+    # pads and bond pads are passed through but not measured, because their slew is set by the board
+    if {$master eq "bondpad_70x70"} continue
     if {[string match sg13g2_IOPad* $master]} {
       if {[[$pin getMTerm] getName] eq "pad" && [$inst findITerm p2c] ne "NULL"} {
         lappend queue [[$inst findITerm p2c] getNet]
