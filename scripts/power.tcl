@@ -30,3 +30,12 @@ if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
 read_saif -scope $::env(CHECK_SCOPE) $::env(CHECK_SAIF)
 report_activity_annotation
 report_power -digits 6
+
+# every instance's power and master, for the split by clock-network level
+report_power -instances [get_cells *] -digits 9 > $::env(CHECK_INSTANCES)
+set masters [open $::env(CHECK_MASTERS) w]
+foreach inst [[ord::get_db_block] getInsts] {
+  puts $masters "[$inst getName] [[$inst getMaster] getName]"
+}
+close $masters
+puts "POWER instances [llength [get_cells *]]"
