@@ -136,6 +136,12 @@ Each check was run once on an input made to fail, with its rows written to a scr
   CHECK sram_idle_select: FAIL 3429 selects in 79992 idle cycles of the idle run; workload run did not pass (exit 1, 0 selects counted before its end, see build/checks/bad/sram_idle_select/workload.log) (placed netlist with u_mt A_MEN driven from spi_sclk, no host read pending)
   CHECK clock_slew: FAIL func_slew.sdc slow: 11271 of 11447 clock pins over 0.500 ns, worst 21.357 ns at u_core.u_labeler.files.current_absorbed\[255\]$_DFFE_PP0P_/CLK; ...
 
+The power check now also splits each workload's power by clock-network level and holds each window to the workload that the specification defines (Power by clock-network level). Its classification was run once on a copy of the final netlist of the RTL freeze, edited with sed so that the tree inverter ``clkbuf_leaf_0__000457_`` (``sg13g2_inv_8``, below a register-group gate) became a ``sg13g2_nor2_1``, with its rows written to a scratch pending file. It failed before any simulation:
+
+::
+
+  CHECK power: FAIL did not run: clock net clknet_leaf_0__000457_ is driven by clkbuf_leaf_0__000457_ (sg13g2_nor2_1), which is no pad, buffer, inverter, mux, clock gate or register
+
 Limits of these checks
 ----------------------
 
