@@ -143,9 +143,9 @@ class ClockNetwork:
         self.cells = {}
         self.dividers = set()
 
-    def clock_net(self, cell, pin=None):
+    def clock_net(self, cell):
         master, pins = self.design.cells[cell]
-        pin = pin or self.library.clocks[master][0]
+        pin = self.library.clocks[master][0]
         if not pins.get(pin):
             raise ValueError("clock pin %s/%s is not connected" % (cell, pin))
         return pins[pin]
