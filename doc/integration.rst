@@ -1,39 +1,287 @@
 Integration notes
 =================
 
-Grodno is delivered as a complete chip with its pad ring, seal ring and fill. These notes give what the board and the system around it must provide.
+Grodno is delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, a seal ring and fill. It takes range cells from the radar's video FPGA on the west side, sends track reports to a receiver on the east side, and is controlled by a host over SPI on the south side. These notes give what the chip integrator, the board designer and the test engineer need beyond the specification and the interface description (Grodno interface).
 
-Supplies and pads
------------------
+Views
+-----
 
-The core runs at 1.2 V nominal (1.08 V to 1.32 V) and the pad ring at 3.3 V. Five core VDD and five core VSS pads are spread over the four sides, and every one must be connected, because the static-drop target of 2% at 1.25 times full-load power assumes all ten feeds. The I/O supply pads are listed in doc/floorplan.rst. The pin order is the inherited 72-pad order of ``flow/pin_order.csv``. No-connect positions hold I/O filler and may be left open on the board.
+``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes.
 
-Clocks
-------
+.. list-table::
+   :header-rows: 1
 
-clk must be 115.2 MHz, four times the range-cell rate. vid_clk is the FPGA's forwarded 28.8 MHz clock and may run up to 1,000 ppm faster than a quarter of clk. spi_sclk may run up to 25 MHz and only needs to toggle inside a frame. rpt_clk is generated on the chip and runs only while a record is sent.
+   * - File
+     - Contents
+   * - ``grodno.gds``
+     - the layout with seal ring and fill, the file that sign-off's DRC and LVS read (``sources.txt`` tells whether a whole run has judged it)
+   * - ``grodno.v``
+     - netlist for timing: logic, SRAMs and pad cells, without fill, decap, antenna diodes, I/O filler, corner cells and bond pads
+   * - ``grodno_lvs.v``
+     - netlist for LVS: every cell of the layout, with the supply ports VDD, VSS, IOVDD and IOVSS and the supply pins of every cell
+   * - ``grodno_slow_1p08V_125C.spef``, ``grodno_typ_1p20V_25C.spef``, ``grodno_fast_1p32V_m40C.spef``
+     - sign-off's extracted parasitics, one file for each sign-off corner
+   * - ``grodno_func.sdc``, ``grodno_shift.sdc``, ``grodno_bist.sdc``, ``grodno_common.sdc``
+     - the project's constraints for each mode, each headed by a note of what the mode assumes at the pins; the mode files source the common one
+   * - ``grodno.lef``
+     - abstract of the die, with every port's bond pad as a pin on TopMetal2
+   * - ``grodno_slow_1p08V_125C.lib``, ``grodno_typ_1p20V_25C.lib``, ``grodno_fast_1p32V_m40C.lib``
+     - timing model of the chip's pins in func mode, one file for each corner
+   * - ``sources.txt``
+     - the SHA-256 sums of the DEF, GDS and SPEF files that the views were made from
 
-Video source
+The timing models are written one corner per session, without the constraints' driving cell, derates and clock uncertainty, which the user adds. Each output edge has one delay table, for the latest arrival. The models leave out the report port (see Known limitations), which must be timed from the figures under Board timing instead.
+
+Pads
+----
+
+The ring has 18 positions a side, numbered counter-clockwise from the west end of the south side. Inputs use sg13g2_IOPadIn and outputs sg13g2_IOPadOut16mA. A no-connect position holds I/O filler and has no bond pad. The table is written from the pin order and the placed layout by ``make pad_table``, and ``make check_pad_table`` holds it to the layout.
+
+.. include:: pad_table.rst
+
+Supplies and power
+------------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Pads
+     - Voltage
+   * - VDD
+     - 5
+     - 1.2 V core supply, 1.08 to 1.32 V
+   * - VSS
+     - 5
+     - core ground
+   * - IOVDD
+     - 6
+     - 3.3 V pad ring supply, 3.0 to 3.6 V
+   * - IOVSS
+     - 5
+     - pad ring ground
+
+Every supply pad must be bonded. The I/O rails run through every pad, filler and corner cell by abutment, and the core ring on TopMetal1 and TopMetal2 is fed from all ten core pads, which sign-off's drop analysis takes as its sources. The static drop target is derived in the Floorplan chapter, Power grid.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second whole sign-off run
+     - Release run
+   * - Static drop at full load
+     - 0.068% (0.82 mV) at 10.21 mW
+     - *[release figure]*
+   * - Power at full load, sign-off's workload (cells, SRAMs and pads)
+     - 10.21 mW
+     - *[release figure]*
+   * - Standard cells at full load
+     - 9.065 mW (estimate)
+     - *[release figure]*
+   * - Standard cells and SRAMs at full load
+     - 11.731 mW (estimate)
+     - *[release figure]*
+   * - Standard cells and SRAMs at partial load
+     - 6.013 mW (estimate)
+     - *[release figure]*
+   * - Standard cells when idle
+     - 4.201 mW (estimate)
+     - *[release figure]*
+
+The sign-off figures come from the second whole run of Whole sign-off on the final layout. The cell and SRAM figures come from the project's power check on the final netlist of the same layout (README, Targets and results). Both rest on simulated activity and the typical Liberty. The two checks simulate different windows of the workload, and the project's check counts SRAM energy from access counts, so their totals differ. The workloads are defined in the Grodno specification, Power.
+
+Board timing
 ------------
 
-The FPGA must leave at least 16 idle vid_clk cycles before each sweep word, and must keep sweep words far enough apart for the plots that close at them, as doc/spec.rst (Range cells) gives. At the longest range scale the radar's sweep period of 2,065 vid_clk cycles meets the rule for up to 64 plots a sweep.
+Every output drives the board's 10 pF. The figures below are the chip's own requirement at its pins, from full timing of the final layout at each corner with sign-off's parasitics, without derates and clock uncertainty and with sharp input edges (Hand-off views). The board must meet the budget in the second column. The last column is sign-off's worst margin against that budget, with the 5% derates, the 0.26 ns (setup) and 0.05 ns (hold) of clock uncertainty and the sg13g2_buf_4 driver of the constraints, from the second whole run of Whole sign-off on the final layout.
 
-Report receiver
+.. list-table::
+   :header-rows: 1
+
+   * - Inputs
+     - Budget at the pins
+     - Setup needed before the edge, slow, typical, fast
+     - Hold needed after the edge, slow, typical, fast
+     - Sign-off margin, setup (slow), hold (fast)
+   * - vid_valid, vid_sweep, vid_d[11:0], rising vid_clk
+     - change 2 to 14 ns after the edge
+     - 7.30, 4.52, 2.98 ns
+     - -5.92, -3.71, -2.49 ns
+     - +12.48, +4.20 ns
+   * - spi_mosi, spi_cs_n, rising spi_sclk
+     - change 0 to 18 ns after the edge
+     - 3.74, 2.25, 1.43 ns
+     - -1.94, -1.16, -0.72 ns
+     - +17.48, +0.57 ns
+
+A negative hold means that the input may change that long before the edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Outputs
+     - Budget at the pins
+     - Delay at 10 pF, slow, typical, fast
+     - Sign-off margin, setup (slow), hold (fast)
+   * - spi_miso, from rising spi_sclk
+     - sampled by the host on the next rising edge with 20 ns setup and 0 ns hold
+     - 8.38, 5.13, 3.47 ns (earliest 2.94 ns, fast)
+     - +10.63, +2.83 ns
+   * - irq, from rising clk
+     - asynchronous level, its path from the register bounded to 8.68 ns
+     - 8.33, 5.18, 3.56 ns
+     - +2.22 ns
+   * - rpt_clk, from rising clk
+     - forwarded clock
+     - 7.82, 4.81, 3.27 ns
+     - not a data output
+   * - rpt_valid, rpt_d[11:0], after rising rpt_clk at the pins
+     - sampled by the receiver on the next rising edge of rpt_clk with 8 ns setup and 1 ns hold
+     - change 4.75 to 5.15, 4.43 to 4.88, 4.29 to 4.69 ns after rpt_clk rises
+     - +3.18, +3.01 ns
+
+rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.29 to 5.15 ns across the corners, because the two clocks reach their pads through different trees. A record is nine transfers at one a rpt_clk period of 17.36 ns, and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
+
+clk must be 115.2 MHz, four times the range-cell rate. vid_clk is the FPGA's forwarded 28.8 MHz clock and may run up to 1,000 ppm faster than a quarter of clk. spi_sclk may run up to 25 MHz and only needs to toggle inside a frame. The FPGA must leave at least 16 idle vid_clk cycles before each sweep word and must keep sweep words as far apart as the Grodno specification, Range cells, requires.
+
+Reset sequence
+--------------
+
+rst_n is asserted asynchronously and released through the reset synchronizers of clk and vid_clk. clk must run while rst_n is low, because the report transmitter takes its reset on a clk edge, and both clocks must run for their domains to leave reset.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Step
+     - Minimum
+     - What follows
+   * - rst_n low, with clk and vid_clk running
+     - 140 ns (16 clk and 4 vid_clk periods)
+     - every domain in reset; rpt_clk low, spi_miso 0
+   * - rst_n high
+     - none
+     - initialization walk of 512 clk cycles, then STATUS bit 0 reads 1 and video words are taken
+   * - spi_cs_n high between SPI frames
+     - 40 ns
+     - SPI frame logic cleared
+   * - soft reset, CONTROL bit 0 written as 1
+     - 16 clk cycles, made on the chip
+     - pipeline reset, then the walk; host registers and counters kept
+
+The host must wait for STATUS bit 0 before it sends video. Words that arrive during a reset or the walk are dropped. The edge-by-edge sequence after each reset is given in the Grodno interface, Test mode and reset timing at the pins.
+
+Scan test
+---------
+
+Full scan has four chains, each entering on a vid_d pad and leaving on the rpt_d pad of the same bit. A chain shifts one bit a clk cycle, and its length in cycles is its number of flops. The 17 lockup latches at the changes of clock domain add no cycle.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Chain
+     - Scan in
+     - Scan out
+     - Flops
+   * - 0
+     - vid_d[0]
+     - rpt_d[0]
+     - 2,772
+   * - 1
+     - vid_d[1]
+     - rpt_d[1]
+     - 2,773
+   * - 2
+     - vid_d[2]
+     - rpt_d[2]
+     - 2,772
+   * - 3
+     - vid_d[3]
+     - rpt_d[3]
+     - 2,772
+
+test_mode is 1 for the whole test, scan_en is 1 to shift and 0 to capture, and clk runs at 25 MHz for both. The tester changes its inputs 0 to 10 ns after a rising edge of clk and strobes rpt_d[3:0] in the 10 ns before the next rising edge. rst_n is held high through every clocked shift and capture cycle and changes only while clk is stopped. The pins of each phase and the behaviour of capture are given in the Grodno interface, Scan protocol. The chain lengths are those of the project's scan check on the final netlist of the second whole run, which flushed every chain in simulation without cell delays.
+
+Memory BIST
+-----------
+
+The host runs the self-test of all nine SRAMs over SPI.
+
+1. Write CONTROL (0x01) with bit 1 set and bits 7 to 4 at 0. A macro number 1 to 9 in bits 7 to 4 instead inverts bit 0 of that macro's writes, and that macro must then fail.
+2. STATUS (0x02) bit 1 reads 1 while BIST runs, and the pipeline is held in reset.
+3. At the end STATUS bit 2 (done) is set, bit 3 tells pass, and IRQ_STATUS bit 0 is set, which raises irq if IRQ_ENABLE bit 0 is set.
+4. BIST_RESULT (0x06) has bit n - 1 set for each failing macro n. The macro numbers are those of the Grodno specification, Memories.
+
+A run takes 5,142 clk cycles (44.6 us) from the start to done: March C- makes ten accesses to each of 512 words, and the controller adds 22 cycles to enter and leave. The initialization walk of 512 cycles (4.4 us) follows before STATUS bit 0 returns. These times were counted from the RTL of the BIST controller and were not measured at the pins.
+
+Analog keep-out
 ---------------
 
-The receiver samples rpt_d and rpt_valid on the rising edge of rpt_clk, with 8 ns of setup and 1 ns of hold into 10 pF. It must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to detect records dropped at a full report queue.
+The 300 um square at the north-east corner of the core, from (2,146.08, 2,145.66) to (2,446.08, 2,445.66) um in die coordinates, is reserved for the analog group's temperature sensor and process monitor. Its north and east edges are the core's edges.
 
-Host
-----
+.. list-table::
+   :header-rows: 1
 
-The host uses SPI mode 0 and the register map of doc/interface.rst. It must hold rst_n low for at least 140 ns, and wait for STATUS bit 0 before sending video. BIST and a soft reset each end with an initialization walk of 512 cycles, during which video is dropped.
+   * - Layer
+     - Blockage
+   * - Standard cells and macros
+     - hard placement blockage; rows are not cut inside it
+   * - Metal1 to TopMetal2
+     - routing obstruction over the whole square, made before the power grid, which stops at its edges; missing from the final database (see Known limitations)
+   * - Activ, GatPoly and metal fill
+     - none in the layout of the second whole run, which has fill inside (see Known limitations)
 
-Test
-----
+.. list-table::
+   :header-rows: 1
 
-test_mode and scan_en must be tied low in the application. In scan test, test_mode is 1, clk runs at up to 25 MHz, scan_in[3:0] enter on vid_d[3:0] and scan_out[3:0] leave on rpt_d[3:0]. The four chains are balanced at about 2,772 flops each.
+   * - Edge
+     - Supply shapes at the edge
+   * - North
+     - the core ring: VSS 4.5 um outside the edge and VDD 2 um beyond it, each 10 um wide on TopMetal2; TopMetal1 strap stubs between the edge and the ring
+   * - East
+     - the same ring on TopMetal1; TopMetal2 strap stubs and Metal1 rail stubs between the edge and the ring
+   * - South
+     - ends of the TopMetal1 straps, 3.2 um wide: VDD at x = 2,162.16, 2,222.64, 2,283.12, 2,343.60 and 2,404.08 um, VSS at x = 2,192.40, 2,252.88, 2,313.36, 2,373.84 and 2,434.32 um
+   * - West
+     - ends of the TopMetal2 straps, 3.2 um wide: VDD at y = 2,162.16, 2,222.64, 2,283.12, 2,343.60 and 2,404.08 um, VSS at y = 2,192.40, 2,252.88, 2,313.36, 2,373.84 and 2,434.32 um; ends of the Metal1 rails of the rows up to about y = 2,232 um
 
-Keep-out
---------
+The analog block may take its supplies from the ring on the north and east and from the TopMetal1 and TopMetal2 strap ends on the south and west. The Metal1 rails carry only their rows' current and must not feed it. These positions were read from the final DEF of the second whole run (Hand-off views).
 
-The 300 um square at the north-east corner of the core is empty of cells, macros, power straps and routing, and is reserved for the analog group's temperature sensor and process monitor.
+Known limitations
+-----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Limitation
+     - Figure
+     - Run
+   * - Fill inside the analog keep-out
+     - Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 fill, 31,000 to 43,000 um2 of each layer in the 90,000 um2 square
+     - Hand-off views, on the layout of the second whole run
+   * - The keep-out's routing obstructions are missing from the final database
+     - present in the placed DEF, absent from the final DEF; no wire or via lies inside
+     - Hand-off views
+   * - Timing models without the report port
+     - no arc for rpt_valid and rpt_d[11:0]; rpt_clk related to itself; one table for each output edge, up to 29 ps above the earliest arrival; func mode only
+     - Hand-off views
+   * - Removal of rst_n in shift mode
+     - -2.560 ns (slow) against clk at 0 ns of input delay, at up to 450 of 11,086 reset pins; the shift constraints now hold rst_n high, as the scan protocol does
+     - second whole run of Whole sign-off on the final layout
+   * - Slew at the slow corner
+     - 3 pins of one net at 2.873 ns against 2.507 ns
+     - second whole run
+   * - DRC, main rules
+     - 68 markers: Activ and GatPoly fill near the seal ring's corners, and metal density under 35% globally on Metal2 and under 25% in windows on Metal1 to Metal5
+     - second whole run
+   * - The deck's extra DRC rules
+     - not run
+     - every whole run
+   * - Idle and partial-load power
+     - idle cells 46.3% of full load (limit 15%), partial-load cells and SRAMs 51.3% (limit 40%), estimates
+     - the project's power check on the final netlist of the second whole run
+   * - Antennas at the inputs of the output pads and at the bond pads
+     - not checked, because their LEF has no gate area
+     - first whole run of Whole sign-off on the final layout
+   * - Equivalence
+     - proved in func mode only; scan paths and test mode rest on the scan simulation
+     - Equivalence of the placed netlist
