@@ -1,0 +1,111 @@
+Grodno release notes
+====================
+
+Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock. This release is built from the RTL frozen at commit 7862030.
+
+Places marked *[release run]* take a figure of the release run, once it has been made.
+
+Delivered
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Contents
+   * - Layout
+     - ``grodno.gds`` with seal ring and fill, and the abstract ``grodno.lef``
+   * - Netlists
+     - ``grodno.v`` for timing and ``grodno_lvs.v`` with supplies and every cell for LVS
+   * - Timing
+     - SPEF for the slow, typical and fast sign-off corners, SDC for the modes func, shift and bist, and a Liberty model of the pins for each corner
+   * - Documents
+     - Grodno specification, Grodno interface, Floorplan, Integration notes and these notes
+   * - Records
+     - the run records of the runs folder, among them Whole sign-off on the final layout and Hand-off views
+
+The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release commit: *[release run]*. SHA-256 of ``grodno.gds``: *[release run]*.
+
+Sign-off
+--------
+
+Only a run that ends in SIGNOFF PASS is signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Verdict
+   * - Second whole run of Whole sign-off on the final layout, RTL 7862030
+     - SIGNOFF FAIL: 25 checks passed; electrical failed; mutants, drc, slack and record open
+   * - Release run (``signoff run --release``)
+     - *[release run]*
+
+Targets
+-------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Limit
+     - Second whole run
+     - Release run
+   * - Core clock, slow corner with 5% OCV, func and bist
+     - 8.68 ns
+     - setup +0.747 ns; hold +0.097 ns (fast)
+     - *[release run]*
+   * - Shift mode at 25 MHz, setup and hold
+     - 40 ns
+     - setup +16.28 ns; removal of rst_n -2.560 ns (slow)
+     - *[release run]*
+   * - Report port at the receiver
+     - 8 ns setup, 1 ns hold
+     - met at every corner
+     - *[release run]*
+   * - Slew, capacitance, fanout
+     - Liberty and SDC limits
+     - 3 pins of one net at 2.873 ns against 2.507 ns (slow)
+     - *[release run]*
+   * - Association time, 64 plots and 32 conflicts
+     - 1,000 cycles
+     - 993
+     - *[release run]*
+   * - Static drop at full load
+     - 1.6%
+     - 0.068% at 10.21 mW
+     - *[release run]*
+   * - Idle standard-cell power
+     - 15% of full load
+     - 46.3% (estimate)
+     - *[release run]*
+   * - Partial-load power, cells and SRAMs
+     - 40% of full load
+     - 51.3% (estimate)
+     - *[release run]*
+   * - DRC, main rules
+     - no marker
+     - 68 markers
+     - *[release run]*
+   * - LVS, routing, antennas, crossings, equivalence
+     - clean
+     - clean
+     - *[release run]*
+   * - Mutants
+     - 85% of 30, 70% of 20 in control logic
+     - 80% (24 of 30), 90% (18 of 20), in CI on commit c3dfdf8
+     - *[release run]*
+   * - Analog keep-out empty in the GDS
+     - no shape
+     - fill on nine layers (Hand-off views)
+     - *[release run]*
+
+Known limitations
+-----------------
+
+- The netlist has 70,863 cells after synthesis, 2.3 times the specification's estimate of about 31,000. The locked cell limit of 62,000 is twice that estimate, so sign-off's size check, at 1.5 times the limit, passes a netlist far above the estimate. The labeler's per-label state and merge files and the association unit take most of the difference.
+- Equivalence with the RTL is proved in func mode only, with scan_en and test_mode at 0. Scan paths and test mode rest on the simulated scan shift of the final netlist, which runs without cell delays.
+- The DRC deck's extra rules are left out, as sign-off does at a release of over 10,000 cells. Only the main rules have been run.
+- Power figures rest on the typical Liberty and on simulated activity, and are estimates. Glitch power is not counted, because the activity comes from runs without cell delays, and the project's power check counts SRAM energy at the clock edge of each access state only.
+- The timing models have no arc for the report port (rpt_valid and rpt_d[11:0]), relate the arc of rpt_clk to rpt_clk itself, and give the latest arrival only. The report port is specified at the pins in the Integration notes, Board timing.
+- The other limitations, each with its figure and run, are listed in the Integration notes, Known limitations.
