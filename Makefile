@@ -148,9 +148,5 @@ placed_timing: $(BUILD)/placed.def
 include ci.mk
 include checks.mk
 
-# hand-off views: GDS with seal ring and fill, netlist, SPEF, SDC, abstract LEF and Liberty
-handoff: $(FINAL)/grodno.gds
-	@mkdir -p build/handoff
-	cp $(FINAL)/grodno.gds build/handoff/grodno.gds
-	HANDOFF_DIR=build/handoff FINAL_DEF=$(FINAL)/grodno.def openroad -no_init -threads $(THREADS) -exit scripts/handoff.tcl \
-	  > build/handoff/handoff.log 2>&1 || (tail -20 build/handoff/handoff.log; exit 1)
+include handoff.mk
+include records.mk

@@ -23,6 +23,7 @@ step() {
 step model python3 tests/test_model.py
 step function signoff run signoff/grodno.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step placement make placed
+step pad_table make check_pad_table
 step floorplan make check_floorplan
 step grid make check_grid
 step equivalence make equivalence
