@@ -946,9 +946,23 @@ def build_short_b(root, summary, lanes):
     scene.finish("short_b", root, summary)
 
 
+# two plots in one sweep, whose NEW records follow each other soon after a reset
+def build_quick(root, summary, lanes):
+    scene = Scenario(lanes)
+    hits = run_of({}, 4, 2, 180)
+    run_of(hits, 11, 3, 90)
+    scene.sweep(2100, 16, hits)
+    scene.sweep(2101, 16)
+    scene.sweep(2102, 160)
+    scene.sweep(2103, 16)
+    check(report_kinds(scene.model) == [gm.NEW, gm.NEW], "quick: not two NEW records")
+    scene.finish("quick", root, summary)
+
+
 CASES = {"workload": build_workload, "partial": build_partial, "idle": build_idle,
          "shapes": build_shapes, "video_errors": build_video_errors, "tracks": build_tracks,
-         "clutter": build_clutter, "short_a": build_short_a, "short_b": build_short_b}
+         "clutter": build_clutter, "short_a": build_short_a, "short_b": build_short_b,
+         "quick": build_quick}
 
 
 def main(argv):
