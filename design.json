@@ -73,13 +73,13 @@
       "+test=workload",
       "+test=partial",
       "+test=idle",
-      "+test=reset_rst",
-      "+test=reset_soft",
-      "+test=reset_spi",
-      "+test=reset_combo +seed=1",
-      "+test=spi_regs",
-      "+test=bist",
-      "+test=video_errors",
+      "+test=reset_rst,reset_alone,reset_first",
+      "+test=reset_soft,reset_traffic",
+      "+test=reset_spi,reset_cycles",
+      "+test=reset_random,reset_combo +seed=1 +verilator+rand+reset+2",
+      "+test=spi_regs,reset_min",
+      "+test=bist,test_mode",
+      "+test=video_errors,reset_phase",
       "+test=shapes",
       "+test=tracks"
     ]

@@ -89,8 +89,11 @@ module grodno_tb;
     .scan_en   (scan_en)
   );
 
+  // in test mode the chip samples the video pins on clk
+  wire video_clock = test_mode ? clk : vid_clk;
+
   video_source video (
-    .vid_clk   (vid_clk),
+    .vid_clk   (video_clock),
     .vid_valid (vid_valid),
     .vid_sweep (vid_sweep),
     .vid_d     (vid_d)
@@ -147,6 +150,28 @@ module grodno_tb;
   bit    poll_tt      = 0;
   int    polls        = 0;
   int    tt_checks    = 0;
+
+  string broken       = "";
+  bit    clk_stop     = 0;
+  int    clk_total    = 0;
+  int    reset_edge   = 0;
+  real   clk_rise_ns  = -1.0;
+  real   clk_fall_ns  = -1.0;
+  int    mark_edge    = -1;
+  real   mark_ns      = -1.0;
+  event  clk_counted;
+  int    phase_watch  = 0;
+  int    phase_rises  = 0;
+  int    rpt_rises    = 0;
+  real   rpt_fall_ns  = -1.0;
+  real   cell_ns [$];
+  bit    cell_log     = 0;
+  bit    noise_sweep  = 0;
+  bit    rpt_quiet    = 0;
+  // A forked process reads module variables only. One that reads a local of its parent makes the
+  // sign-off's simulator keep the bench as a class of its own, whose build takes many minutes.
+  logic [31:0] fork_data = 32'h0;
+  logic [31:0] registers [0:31];
 
   bit    assoc_watch  = 0;
   bit    watching     = 0;
@@ -231,6 +256,8 @@ module grodno_tb;
   task automatic run_clk();
     forever begin
       #(period_ns / 2.0);
+      while (!clk && clk_stop)
+        #1;
       clk = ~clk;
     end
   endtask
@@ -273,7 +300,7 @@ module grodno_tb;
       error("irq rose while no interrupt is enabled");
 
   always @(spi_miso)
-    if (checks_on && spi_cs_n === 1'b1 && spi_miso !== 1'b0)
+    if (checks_on && !test_mode && spi_cs_n === 1'b1 && spi_miso !== 1'b0)
       error("spi_miso is not 0 while spi_cs_n is high");
 
   // register access
@@ -814,6 +841,7 @@ module grodno_tb;
       error("irq is not low in reset");
     #50;
     rst_n = 1'b1;
+    irq_allowed = 0;
     clear_baseline();
     scratch = 32'h0;
     wait_ready(2.0e5, "power-on");
@@ -856,6 +884,13 @@ module grodno_tb;
   task automatic hold_frame_at(input int edge_number);
     spi.hold_edge = edge_number;
     while (!(spi.in_frame && spi.edges == edge_number - 1))
+      #1;
+  endtask
+
+  // returns once the frame waits before the edge
+  task automatic hold_frame_until(input int edge_number);
+    hold_frame_at(edge_number);
+    while (!spi.holding)
       #1;
   endtask
 
@@ -1577,8 +1612,941 @@ module grodno_tb;
     expect_reg(7'h7f, 32'h0, "unused address at the end");
   endtask
 
+  // reset runs
+  function automatic logic [63:0] expected(input string id, input logic [63:0] value);
+    return (broken == id) ? value ^ 64'h1 : value;
+  endfunction
+
+  function automatic int expected_int(input string id, input int value);
+    return (broken == id) ? value + 1 : value;
+  endfunction
+
+  function automatic bit bad(input bit failed, input string id);
+    return failed ^ (broken == id);
+  endfunction
+
+  function automatic logic [31:0] reset_value(input int address);
+    case (address)
+      ID:      return ID_VALUE;
+      STATUS:  return 32'h1;
+      GATE:    return GATE_RESET;
+      default: return 32'h0;
+    endcase
+  endfunction
+
+  task automatic snapshot();
+    for (int a = 0; a < 32; a++)
+      spi.read(7'(a), registers[a]);
+  endtask
+
+  task automatic expect_reset_values(input string id, input string what);
+    for (int a = 0; a < 32; a++)
+      expect_reg(7'(a), expected(id, reset_value(a)), what);
+  endtask
+
+  // transfer index of a record on rpt_d
+  function automatic logic [11:0] transfer_of(input int record, input int index);
+    logic [31:0] word;
+    int w;
+    w = index / 3;
+    word = receiver.expected[3 * record + w][31:0];
+    case (index % 3)
+      0:       return {w == 0, 2'(w), 1'b0, word[31:24]};
+      1:       return word[23:12];
+      default: return word[11:0];
+    endcase
+  endfunction
+
+  always @(posedge rpt_clk)
+    if (bad(rpt_quiet, "quiet_clk"))
+      error("rpt_clk rose in reset or in the initialization walk");
+
+  always @(posedge rpt_valid)
+    if (bad(rpt_quiet, "quiet_valid"))
+      error("rpt_valid rose in reset or in the initialization walk");
+
+  always @(rpt_d)
+    if (bad(rpt_quiet && rpt_d !== 12'h0, "quiet_data"))
+      error("rpt_d is not 0 in reset or in the initialization walk");
+
+  // clk edges, numbered from the release of the last reset as the interface chapter counts them
+  always @(posedge clk) begin
+    clk_total++;
+    reset_edge++;
+    clk_rise_ns = $realtime;
+    if (reset_edge == mark_edge)
+      mark_ns = $realtime;
+    -> clk_counted;
+  end
+
+  always @(negedge clk)
+    clk_fall_ns = $realtime;
+
+  task automatic count_edges_from_here(input int mark);
+    reset_edge = 0;
+    mark_edge = mark;
+    mark_ns = -1.0;
+  endtask
+
+  task automatic wait_edge(input int number);
+    while (reset_edge < number)
+      @(clk_counted);
+  endtask
+
+  // rpt_clk rises on even edges in func mode and on odd ones in test mode. rpt_valid and rpt_d
+  // change on the falling clk edge while rpt_clk is high in func mode, and on the rising clk edge
+  // on which rpt_clk falls in test mode.
+  always @(posedge rpt_clk) begin
+    rpt_rises++;
+    if (phase_watch != 0) begin
+      phase_rises++;
+      if (bad($realtime != clk_rise_ns, "phase_edge"))
+        error($sformatf("rpt_clk rose %0.3f ns after a rising clk edge", $realtime - clk_rise_ns));
+      else if (reset_edge % 2 != expected_int("phase", (phase_watch == 1) ? 0 : 1) % 2)
+        error($sformatf("rpt_clk rose on clk edge %0d after the reset, in %s mode", reset_edge,
+                        (phase_watch == 1) ? "func" : "test"));
+    end
+  end
+
+  always @(negedge rpt_clk)
+    rpt_fall_ns = $realtime;
+
+  always @(rpt_valid or rpt_d) begin
+    if (phase_watch == 1 && bad($realtime != clk_fall_ns || rpt_clk !== 1'b1, "phase_launch"))
+      error($sformatf("rpt_valid or rpt_d changed %0.3f ns after a falling clk edge, rpt_clk %b",
+                      $realtime - clk_fall_ns, rpt_clk));
+    if (phase_watch == 2) begin
+      #0.001;
+      if (bad(clk_rise_ns != rpt_fall_ns || $realtime - rpt_fall_ns > 0.002, "mode_launch"))
+        error("rpt_valid or rpt_d changed away from a rising clk edge on which rpt_clk fell");
+    end
+  end
+
+  // video cells as the chip samples them
+  always @(posedge video_clock)
+    if (cell_log && vid_valid === 1'b1 && vid_sweep === 1'b0)
+      cell_ns.push_back($realtime);
+
+  task automatic start_cells(input bit sweep);
+    noise_sweep = sweep;
+    noise_on = 1;
+    fork
+      begin
+        if (noise_sweep)
+          video.send(SWEEP_WORD);
+        while (noise_on)
+          video.send(16'h1000);
+      end
+    join_none
+  endtask
+
+  task automatic stop_cells();
+    noise_on = 0;
+    #(3.0 * vid_period_ns);
+    cell_log = 0;
+  endtask
+
+  // a logged cell is taken if its write into the FIFO, on the vid_clk edge after the one that
+  // samples it, falls after the marked clk edge; a write within 50 ps of that edge may go either way
+  task automatic expect_cells_taken(input string id, input int counted, input string what);
+    int least;
+    int most;
+    real write_ns;
+    least = 0;
+    most = 0;
+    if (mark_ns < 0.0)
+      error($sformatf("%s: clk edge %0d was not reached", what, mark_edge));
+    foreach (cell_ns[i]) begin
+      write_ns = cell_ns[i] + vid_period_ns;
+      if (write_ns > mark_ns + 0.05)
+        least++;
+      if (write_ns > mark_ns - 0.05)
+        most++;
+    end
+    if (counted < expected_int(id, least) || counted > most)
+      error($sformatf("%s: %0d cells taken, expected %0d to %0d of %0d sampled", what, counted, least, most,
+                      cell_ns.size()));
+    else
+      $display("%0.3f ns %s: %0d of %0d cells taken, the first of them cell %0d of the log", $realtime, what, counted,
+               cell_ns.size(), cell_ns.size() - counted + 1);
+  endtask
+
+  // the transfers of a cut record against the record that was due
+  task automatic check_cut(input string id, input string what, input int discarded, input int record);
+    if (receiver.discarded == discarded)
+      return;
+    if (bad(receiver.discarded > discarded + 1, "cut_count"))
+      error($sformatf("%s: %0d records cut", what, receiver.discarded - discarded));
+    for (int i = 0; i < receiver.last_discard_length; i++)
+      if (receiver.parts[i] !== 12'(expected(id, 32'(transfer_of(record, i)))))
+        error($sformatf("%s: transfer %0d of the cut record %0d is %03h, expected %03h", what, i, record,
+                        receiver.parts[i], transfer_of(record, i)));
+  endtask
+
+  // rst_n at its minimum length during a record. No rpt_clk edge follows, rpt_clk is low from the
+  // next clk edge, and rpt_valid and rpt_d hold until the third edge clears them.
+  task automatic cut_by_rst(input string id, input string what);
+    int rises;
+    int discarded;
+    int record;
+    real fall_ns;
+    logic        valid;
+    logic [11:0] data;
+    rises = rpt_rises;
+    discarded = receiver.discarded;
+    record = receiver.received;
+    receiver.allow_short = 1;
+    rst_n = 1'b0;
+    fall_ns = $realtime;
+    valid = rpt_valid;
+    data = rpt_d;
+    count_edges_from_here(-1);
+    for (int edge_number = 1; edge_number <= 3; edge_number++) begin
+      wait_edge(edge_number);
+      #1.0;
+      if (bad(rpt_clk !== 1'b0, {id, "_clk"}))
+        error($sformatf("%s: rpt_clk is %b after clk edge %0d in rst_n", what, rpt_clk, edge_number));
+      if (edge_number < 3 && bad(rpt_valid !== valid || rpt_d !== data, {id, "_hold"}))
+        error($sformatf("%s: rpt_valid %b and rpt_d %03h changed before clk edge 3 in rst_n, from %b and %03h", what,
+                        rpt_valid, rpt_d, valid, data));
+      if (edge_number == 3 && (rpt_valid !== 1'b0 || rpt_d !== 12'(expected({id, "_pins"}, 64'h0))))
+        error($sformatf("%s: rpt_valid %b and rpt_d %03h after clk edge 3 in rst_n", what, rpt_valid, rpt_d));
+    end
+    if (bad(irq !== 1'b0, {id, "_irq"}))
+      error($sformatf("%s: irq is %b in rst_n", what, irq));
+    rpt_quiet = 1;
+    #(fall_ns + RESET_NS - $realtime);
+    rst_n = 1'b1;
+    video.abort();
+    clear_baseline();
+    scratch = 32'h0;
+    if (rpt_rises - rises != expected_int({id, "_edges"}, 0))
+      error($sformatf("%s: rpt_clk rose %0d times after rst_n fell", what, rpt_rises - rises));
+    if (bad(receiver.received != record, {id, "_record"}))
+      error($sformatf("%s: a record ended after rst_n fell", what));
+    check_cut({id, "_data"}, what, discarded, record);
+  endtask
+
+  // the whole video of a case is played after each reset, so a wait for the walk comes first
+  task automatic restart_case(input string name, input string what);
+    wait_ready(2.0e5, what);
+    rpt_quiet = 0;
+    receiver.allow_short = 0;
+    receiver.expect_nothing();
+    start_case(name);
+  endtask
+
+  // registers away from their reset values, a BIST result, live tracks and a landed posted read
+  task automatic make_state(input string what);
+    logic [63:0] data;
+    spi.write(IRQ_ENABLE, 32'h1);
+    irq_allowed = 1;
+    run_bist(32'h32, 32'h4, {what, ": BIST injecting into macro 3"});
+    play_case("quick", 0);
+    posted_read_idle(6, 128, 1, data);
+    spi.write(GATE, 32'h0002_4681);
+    spi.write(IRQ_ENABLE, 32'h6);
+    spi.write(MEM_ADDR, 32'h0700_0012);
+    spi.write(CONTROL, 32'h0000_0090);
+    snapshot();
+    if (bad(registers[STATUS] != 32'h15 || registers[MEM_DATA_LO] == 32'h0 || registers[COUNTERS] == 32'h0
+            || registers[TRACKS_LIVE] != 32'h2 || irq !== 1'b1, "alone_state"))
+      error($sformatf("%s: STATUS %08h, MEM_DATA_LO %08h, SWEEPS %0d, TRACKS_LIVE %0d, irq %b before the reset",
+                      what, registers[STATUS], registers[MEM_DATA_LO], registers[COUNTERS],
+                      registers[TRACKS_LIVE], irq));
+  endtask
+
+  task automatic expect_tracks_empty(input string id, input string what);
+    logic [63:0] data;
+    for (int slot = 128; slot < 130; slot++)
+      for (int macro = 6; macro <= 7; macro++) begin
+        posted_read_idle(macro, slot, 1, data);
+        if (data != expected(id, 64'h0))
+          error($sformatf("%s: u_tt%0d slot %0d holds %012h", what, macro - 6, slot, data));
+      end
+  endtask
+
+  task automatic test_reset_alone();
+    logic [63:0] data;
+    logic [31:0] want;
+    logic [95:0] track;
+    power_on();
+
+    // rst_n at its minimum length clears every register and the track table
+    make_state("rst_n alone");
+    rst_n = 1'b0;
+    #(RESET_NS / 2.0);
+    if (bad(irq !== 1'b0 || rpt_clk !== 1'b0 || rpt_valid !== 1'b0 || spi_miso !== 1'b0, "alone_rst_pins"))
+      error($sformatf("irq %b, rpt_clk %b, rpt_valid %b, spi_miso %b in rst_n", irq, rpt_clk, rpt_valid, spi_miso));
+    #(RESET_NS / 2.0);
+    rst_n = 1'b1;
+    clear_baseline();
+    scratch = 32'h0;
+    expect_bits(STATUS, 32'h3f, expected("alone_rst_walk", 32'h0), "STATUS in the walk after rst_n");
+    wait_ready(2.0e5, "rst_n alone");
+    irq_allowed = 0;
+    expect_reset_values("alone_rst", "after rst_n alone");
+    expect_tracks_empty("alone_rst_tracks", "after rst_n alone");
+    play_case("quick", 0);
+
+    // soft reset clears the pipeline and leaves the host registers and counters
+    make_state("soft reset alone");
+    spi.write(CONTROL, 32'h0000_0091);
+    expect_bits(CONTROL, 32'h1, expected("alone_soft_during", 32'h1), "CONTROL in the soft reset");
+    expect_bits(STATUS, 32'h1, expected("alone_soft_during", 32'h0), "STATUS in the soft reset");
+    wait_ready(2.0e5, "soft reset alone");
+    for (int a = 0; a < 32; a++) begin
+      if (a == ASSOC_LAST || a == ASSOC_MAX)
+        continue;
+      want = (a == CONTROL) ? 32'h0000_0090 : (a == TRACKS_LIVE) ? 32'h0 : registers[a];
+      expect_reg(7'(a), expected("alone_soft", want), "after soft reset alone");
+    end
+    if (bad(irq !== 1'b1, "alone_soft_irq"))
+      error("irq fell at the soft reset");
+    expect_tracks_empty("alone_soft_tracks", "after soft reset alone");
+    for (int i = 0; i <= 12; i++)
+      baseline[i] = registers[COUNTERS + i];
+    play_case("quick", 0);
+
+    // spi_cs_n cuts frames and leaves everything else
+    make_state("spi_cs_n alone");
+    spi.write_cut(CONTROL, 32'h1, 39);
+    spi.write_cut(GATE, 32'h0000_0fff, 1);
+    spi.write_cut(GATE, 32'h0000_0fff, 8);
+    spi.write_cut(IRQ_STATUS, 32'h4, 9);
+    spi.write_cut(IRQ_ENABLE, 32'h0, 39);
+    spi.write_cut(MEM_ADDR, 32'h8100_0001, 20);
+    spi.read_cut(MEM_DATA_LO, 30, want);
+    spi.read_cut(ID, 8, want);
+    for (int a = 0; a < 32; a++)
+      expect_reg(7'(a), expected("alone_cs", registers[a]), "after spi_cs_n alone");
+    for (int slot = 128; slot < 130; slot++) begin
+      track = track_of(slot_last[slot]);
+      posted_read_idle(6, slot, 1, data);
+      if (bad(data[47:0] != (track[47:0] | 48'h8000_0000), "alone_cs_tracks"))
+        error($sformatf("u_tt0 slot %0d holds %012h after spi_cs_n alone", slot, data[47:0]));
+      posted_read_idle(7, slot, 1, data);
+      if (data[47:0] != 48'(expected("alone_cs_tracks", 64'(track[95:48]))))
+        error($sformatf("u_tt1 slot %0d holds %012h after spi_cs_n alone", slot, data[47:0]));
+    end
+    spi.write(IRQ_ENABLE, 32'h0);
+    irq_allowed = 0;
+  endtask
+
+  // each reset with a video sweep, a record and a frame in flight
+  task automatic test_reset_traffic();
+    bit found;
+    int transfers;
+    int discarded;
+    int record;
+    int rises;
+    logic        valid;
+    logic [11:0] data;
+    power_on();
+
+    // rst_n: the held frame is ignored, the record is cut, everything is cleared
+    spi.write(MEM_ADDR, 32'h0600_0061);
+    start_case("quick");
+    fork
+      spi.write(MEM_ADDR, 32'h0500_0052);
+    join_none
+    hold_frame_at(24);
+    wait_mid_traffic(found);
+    #1.0;
+    cut_by_rst("traffic_rst", "rst_n in traffic");
+    spi.hold_edge = 0;
+    wait_spi_idle();
+    expect_reg(MEM_ADDR, expected("traffic_rst_frame", 32'h0), "MEM_ADDR after rst_n in a frame");
+    restart_case("quick", "rst_n in traffic");
+    finish_case("quick after rst_n in traffic");
+
+    // soft reset: the frame after the one that starts it is served
+    pulse_rst(0);
+    wait_ready(2.0e5, "before soft reset in traffic");
+    receiver.allow_short = 0;
+    scratch = 32'h0300_0033;
+    spi.write(MEM_ADDR, scratch);
+    read_baseline("before soft reset in traffic");
+    start_case("quick");
+    write_control_held(32'h1);
+    wait_mid_traffic(found);
+    #1.0;
+    transfers = receiver.transfer;
+    discarded = receiver.discarded;
+    record = receiver.received;
+    receiver.allow_short = 1;
+    spi.hold_edge = 0;
+    video.stop_at_sweep = 1;
+
+    // rpt_clk is low from edge 6, and rpt_valid and rpt_d hold from edge 5 until edge 8 clears them
+    @(spi.rising);
+    count_edges_from_here(-1);
+    wait_edge(5);
+    #1.0;
+    valid = rpt_valid;
+    data = rpt_d;
+    rises = rpt_rises;
+    for (int edge_number = 6; edge_number <= 8; edge_number++) begin
+      wait_edge(edge_number);
+      #1.0;
+      if (bad(rpt_clk !== 1'b0, "traffic_soft_clk"))
+        error($sformatf("rpt_clk is %b after edge %0d of a soft reset", rpt_clk, edge_number));
+      if (edge_number < 8 && bad(rpt_valid !== valid || rpt_d !== data, "traffic_soft_hold"))
+        error($sformatf("rpt_valid %b and rpt_d %03h changed after edge 5 of a soft reset, from %b and %03h",
+                        rpt_valid, rpt_d, valid, data));
+      if (edge_number == 8 && (rpt_valid !== 1'b0 || rpt_d !== 12'(expected("traffic_soft_pins", 64'h0))))
+        error($sformatf("rpt_valid %b and rpt_d %03h after edge 8 of a soft reset", rpt_valid, rpt_d));
+    end
+    rpt_quiet = 1;
+    wait_spi_idle();
+    spi.write(MEM_ADDR, 32'h0400_0044);
+    expect_reg(MEM_ADDR, expected("traffic_soft_frame", 32'h0400_0044), "MEM_ADDR written in the soft reset");
+    scratch = 32'h0400_0044;
+    wait_ready(2.0e5, "soft reset in traffic");
+    rpt_quiet = 0;
+    if (bad(rpt_rises != rises, "traffic_soft_edges"))
+      error($sformatf("rpt_clk rose %0d times after edge 5 of a soft reset", rpt_rises - rises));
+    video.wait_done();
+    if (bad(receiver.discarded != discarded + 1 || receiver.last_discard_length < transfers, "traffic_soft_cut"))
+      error($sformatf("soft reset in traffic: %0d records cut, the last after %0d transfers, %0d were in",
+                      receiver.discarded - discarded, receiver.last_discard_length, transfers));
+    check_cut("traffic_soft_data", "soft reset in traffic", discarded, record);
+    read_baseline("after soft reset in traffic");
+    receiver.allow_short = 0;
+    receiver.expect_nothing();
+    play_case("quick", 0);
+    expect_reg(MEM_ADDR, expected("traffic_soft_after", scratch), "MEM_ADDR after soft reset in traffic");
+
+    // spi_cs_n: the cut frame leaves the record and the video alone
+    pulse_rst(0);
+    wait_ready(2.0e5, "before spi_cs_n in traffic");
+    receiver.allow_short = 0;
+    receiver.expect_nothing();
+    start_case("quick");
+    fork
+      spi.write_cut(MEM_ADDR, 32'h0700_0077, 23);
+    join_none
+    hold_frame_at(23);
+    wait_mid_traffic(found);
+    spi.hold_edge = 0;
+    wait_spi_idle();
+    expect_reg(MEM_ADDR, expected("traffic_cs", scratch), "MEM_ADDR after a frame cut in traffic");
+    finish_case("quick under a cut frame");
+  endtask
+
+  // video, frames and reports at the first chance after each reset
+  task automatic test_reset_first();
+    logic [31:0] value;
+    power_on();
+
+    // rst_n: words at the first vid_clk edge are dropped uncounted, and a frame whose spi_cs_n
+    // falls in rst_n is served if its first spi_sclk edge follows the rise
+    receiver.allow_short = 1;
+    rst_n = 1'b0;
+    video.send_at(16'h3123, HIT_CELL, vid_edge_after($realtime + RESET_NS));
+    #(RESET_NS - 15.0);
+    fork
+      spi.write(MEM_ADDR, 32'h0400_0044);
+    join_none
+    #15.0;
+    rst_n = 1'b1;
+    clear_baseline();
+    wait_spi_idle();
+    expect_reg(MEM_ADDR, expected("first_rst_frame", 32'h0400_0044), "MEM_ADDR written by a frame that began in rst_n");
+    spi.write(MEM_ADDR, 32'h0500_0055);
+    expect_reg(MEM_ADDR, expected("first_rst_next", 32'h0500_0055), "MEM_ADDR written straight after");
+    scratch = 32'h0500_0055;
+    wait_ready(2.0e5, "first after rst_n");
+    for (int i = 0; i < 5; i++)
+      expect_reg(COUNTERS + 7'(i), expected("first_rst_video", 32'h0), "video counter after words in the walk");
+    receiver.allow_short = 0;
+    play_case("quick", 0);
+
+    // soft reset: the next frame follows after 40 ns, and cells run through the reset and the walk
+    start_cells(1);
+    #(20.0 * vid_period_ns);
+    read_baseline("before soft reset with cells");
+    fork
+      spi.write(CONTROL, 32'h1);
+    join_none
+    hold_frame_until(40);
+    @(clk_counted);
+    #1.0;
+    cell_ns.delete();
+    cell_log = 1;
+    spi.hold_edge = 0;
+    @(spi.rising);
+    count_edges_from_here(531);
+    spi.write(MEM_ADDR, 32'h0600_0066);
+    scratch = 32'h0600_0066;
+    expect_bits(CONTROL, 32'h1, expected("first_soft_control", 32'h1), "CONTROL straight after the soft reset write");
+    expect_reg(MEM_ADDR, expected("first_soft_frame", scratch), "MEM_ADDR written in the soft reset");
+    wait_ready(2.0e5, "first after soft reset");
+    #(30.0 * vid_period_ns);
+    stop_cells();
+    spi.read(COUNTERS + 7'd1, value);
+    expect_cells_taken("first_soft_video", int'(value - baseline[1]), "cells after a soft reset");
+    read_baseline("after soft reset with cells");
+    play_case("quick", 0);
+
+    // spi_cs_n: the frame after a cut one, 40 ns later
+    spi.read_cut(ID, 20, value);
+    expect_reg(GATE, expected("first_cs_read", GATE_RESET), "GATE straight after a cut read");
+    spi.write_cut(MEM_ADDR, 32'h0700_0077, 39);
+    expect_reg(MEM_ADDR, expected("first_cs_write", scratch), "MEM_ADDR straight after a cut write");
+  endtask
+
+  // the first video word and the phase of rpt_clk after resets released at both parities of clk
+  task automatic test_reset_phase();
+    logic [31:0] value;
+    power_on();
+
+    // rst_n released early or late in a clk period, after an even or odd count of clk edges
+    for (int i = 0; i < 4; i++) begin
+      receiver.allow_short = 1;
+      start_cells(0);
+      rst_n = 1'b0;
+      #(RESET_NS);
+      @(clk_counted);
+      if (clk_total % 2 != i % 2)
+        @(clk_counted);
+      #(period_ns * ((i < 2) ? 0.2 : 0.7));
+      cell_ns.delete();
+      cell_log = 1;
+      rst_n = 1'b1;
+      count_edges_from_here(513);
+      clear_baseline();
+      scratch = 32'h0;
+      $display("%0.3f ns rst_n released after clk edge %0d", $realtime, clk_total);
+      wait_ready(2.0e5, "rst_n with cells");
+      #(20.0 * vid_period_ns);
+      stop_cells();
+      spi.read(COUNTERS + 7'd1, value);
+      expect_cells_taken("phase_rst_video", int'(value), "cells after rst_n");
+      baseline[1] = value;
+      receiver.allow_short = 0;
+      receiver.expect_nothing();
+      phase_rises = 0;
+      phase_watch = 1;
+      play_case("quick", 0);
+      phase_watch = 0;
+      if (bad(phase_rises == 0, "phase_records"))
+        error("no rpt_clk edge after rst_n");
+    end
+
+    // soft reset, with the 32nd data bit of its write sampled after an even or odd count of edges
+    for (int i = 0; i < 2; i++) begin
+      start_cells(1);
+      #(10.0 * vid_period_ns);
+      read_baseline("before soft reset with cells");
+      fork
+        spi.write(CONTROL, 32'h1);
+      join_none
+      hold_frame_until(40);
+      @(clk_counted);
+      if (clk_total % 2 != i % 2)
+        @(clk_counted);
+      #1.0;
+      cell_ns.delete();
+      cell_log = 1;
+      spi.hold_edge = 0;
+      @(spi.rising);
+      count_edges_from_here(531);
+      $display("%0.3f ns soft reset written after clk edge %0d", $realtime, clk_total);
+      wait_spi_idle();
+      wait_ready(2.0e5, "soft reset with cells");
+      #(20.0 * vid_period_ns);
+      stop_cells();
+      spi.read(COUNTERS + 7'd1, value);
+      expect_cells_taken("phase_soft_video", int'(value - baseline[1]), "cells after a soft reset");
+      read_baseline("after soft reset with cells");
+      phase_rises = 0;
+      phase_watch = 1;
+      play_case("quick", 0);
+      phase_watch = 0;
+      if (bad(phase_rises == 0, "phase_records"))
+        error("no rpt_clk edge after a soft reset");
+    end
+  endtask
+
+  // capture in test mode at 25 MHz, where rst_n changes only while clk is stopped
+  task automatic test_mode_reset();
+    clk_stop = 1;
+    while (clk !== 1'b0 || $realtime - clk_fall_ns < 40.0)
+      #1;
+    rst_n = 1'b0;
+    #0.01;
+    if (rpt_clk !== 1'b0 || rpt_valid !== 1'b0 || rpt_d !== 12'(expected("mode_clear", 64'h0)))
+      error($sformatf("rpt_clk %b, rpt_valid %b, rpt_d %03h as rst_n falls in test mode", rpt_clk, rpt_valid, rpt_d));
+    #(RESET_NS);
+    rst_n = 1'b1;
+    count_edges_from_here(-1);
+    #40.0;
+  endtask
+
+  // one frame from edge 1, bit i of the frame sampled on clk edge i
+  task automatic test_mode_frame(input logic [47:0] bits, input logic [31:0] data, input bit read);
+    logic want;
+    spi.drive_mosi(bits[47]);
+    clk_stop = 0;
+    for (int edge_number = 1; edge_number <= 60; edge_number++) begin
+      wait_edge(edge_number);
+      #2.0;
+      spi.drive_mosi((edge_number < 48) ? bits[47 - edge_number] : 1'b0);
+      want = (read && edge_number >= 16 && edge_number <= 47) ? data[47 - edge_number] : 1'b0;
+      if (spi_miso !== (want ^ (broken == "mode_frame" && edge_number == 20)))
+        error($sformatf("spi_miso is %b after clk edge %0d of a test-mode frame, expected %b", spi_miso, edge_number,
+                        want));
+    end
+  endtask
+
+  task automatic test_mode_pins();
+    real func_period_ns;
+    power_on();
+    func_period_ns = period_ns;
+    clk_stop = 1;
+    while (clk !== 1'b0)
+      #1;
+    test_mode = 1'b1;
+    scan_en = 1'b0;
+    period_ns = 40.0;
+    receiver.period_ns = period_ns;
+    video.stride = 4;
+    irq_allowed = 0;
+    receiver.allow_short = 1;
+
+    // a read of ID with spi_cs_n high, served from edge 1
+    test_mode_reset();
+    test_mode_frame({1'b1, ID, 40'h0}, ID_VALUE, 1);
+
+    // a write of IRQ_ENABLE bit 1 and a cell sampled on edge 509, which is dropped. The source
+    // drives a word 5 ns after the edge before the one that samples it.
+    test_mode_reset();
+    test_mode_frame({1'b0, IRQ_ENABLE, 32'h2, 8'h0}, 32'h0, 0);
+    wait_edge(508);
+    #1.0;
+    video.send(HIT_CELL);
+    wait_edge(700);
+    if (bad(irq !== 1'b0, "mode_early"))
+      error("irq rose after a cell sampled on edge 509 in test mode");
+
+    // the same with the cell on edge 510, which is taken and counted as early
+    test_mode_reset();
+    test_mode_frame({1'b0, IRQ_ENABLE, 32'h2, 8'h0}, 32'h0, 0);
+    irq_allowed = 1;
+    wait_edge((broken == "mode_video") ? 508 : 509);
+    #1.0;
+    video.send(HIT_CELL);
+    wait_edge(700);
+    if (irq !== 1'b1)
+      error("irq did not rise after a cell sampled on edge 510 in test mode");
+    irq_allowed = 0;
+
+    // a case from edge 521, with rpt_clk and the launch at the pins
+    test_mode_reset();
+    irq_allowed = 1;
+    test_mode_frame(48'h0, 32'h0, 0);
+    wait_edge(520);
+    #1.0;
+    receiver.allow_short = 0;
+    receiver.expect_case();
+    phase_rises = 0;
+    phase_watch = 2;
+    start_case("quick");
+    while (receiver.received < 1 || receiver.transfer < 4)
+      @(clk_counted);
+    phase_watch = 0;
+    if (bad(phase_rises == 0, "mode_records"))
+      error("no rpt_clk edge in test mode");
+
+    // rst_n clears the report pins at once, with clk stopped in the record
+    receiver.allow_short = 1;
+    video.abort();
+    test_mode_reset();
+
+    // back to func mode
+    clk_stop = 1;
+    while (clk !== 1'b0)
+      #1;
+    rst_n = 1'b0;
+    test_mode = 1'b0;
+    period_ns = func_period_ns;
+    receiver.period_ns = period_ns;
+    video.stride = 1;
+    #(RESET_NS);
+    clk_stop = 0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    irq_allowed = 0;
+    clear_baseline();
+    scratch = 32'h0;
+    wait_ready(2.0e5, "after test mode");
+    expect_reset_values("mode_exit", "after test mode");
+    receiver.allow_short = 0;
+    receiver.expect_nothing();
+    play_case("quick", 0);
+  endtask
+
+  // resets at their minimum lengths together
+  task automatic test_reset_min();
+    logic [31:0] value;
+    power_on();
+
+    // rst_n falls as spi_cs_n rises after a write, and the next frame starts in rst_n
+    spi.write(MEM_ADDR, 32'h0100_0011);
+    fork
+      begin
+        spi.write(MEM_ADDR, 32'h0200_0022);
+        spi.read(ID, fork_value);
+      end
+    join_none
+    @(posedge spi_cs_n);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    clear_baseline();
+    wait_spi_idle();
+    if (fork_value != expected("min_rst_cs", 32'h0))
+      error($sformatf("read that started in rst_n gives %08h", fork_value));
+    expect_reg(ID, expected("min_rst_cs_next", ID_VALUE), "ID after rst_n and spi_cs_n");
+    expect_reg(MEM_ADDR, expected("min_rst_cs_write", 32'h0), "MEM_ADDR after rst_n and spi_cs_n");
+    wait_ready(2.0e5, "rst_n with spi_cs_n");
+
+    // rst_n in each part of a soft reset
+    for (int delay = 0; delay < 24; delay += 5) begin
+      receiver.allow_short = 1;
+      spi.write(GATE, 32'h0000_2000);
+      fork
+        spi.write(CONTROL, 32'h1);
+      join_none
+      hold_frame_at(40);
+      spi.hold_edge = 0;
+      @(spi.rising);
+      repeat (delay)
+        @(posedge clk);
+      #1.0;
+      rst_n = 1'b0;
+      #(RESET_NS);
+      rst_n = 1'b1;
+      clear_baseline();
+      wait_spi_idle();
+      expect_reg(GATE, expected("min_rst_soft", GATE_RESET), "GATE after rst_n in a soft reset");
+      wait_ready(2.0e5, "rst_n in a soft reset");
+      expect_reg(CONTROL, expected("min_rst_soft_after", 32'h0), "CONTROL after rst_n in a soft reset");
+      expect_reg(STATUS, expected("min_rst_soft_after", 32'h1), "STATUS after rst_n in a soft reset");
+    end
+
+    // all three: rst_n falls as the soft reset write's spi_cs_n rises, the next frame starts in it
+    fork
+      begin
+        spi.write(CONTROL, 32'h1);
+        spi.write(MEM_ADDR, 32'h0300_0033);
+      end
+    join_none
+    @(posedge spi_cs_n);
+    rst_n = 1'b0;
+    #(RESET_NS);
+    rst_n = 1'b1;
+    clear_baseline();
+    wait_spi_idle();
+    expect_reg(MEM_ADDR, expected("min_all", 32'h0), "MEM_ADDR after all three resets");
+    wait_ready(2.0e5, "all three resets");
+    expect_reset_values("min_all_regs", "after all three resets");
+    receiver.allow_short = 0;
+    receiver.expect_nothing();
+    play_case("quick", 0);
+  endtask
+
+  // rst_n in each half of each clk cycle of two records, and in each cycle of SPI frames
+  task automatic test_reset_cycles();
+    power_on();
+    for (int half = 0; half < 48; half++) begin
+      restart_case("quick", "rst_n in a record");
+      @(posedge rpt_clk);
+      #(real'(half) * period_ns / 2.0 + 1.0);
+      cut_by_rst("cycles_report", $sformatf("rst_n %0d half cycles into a record", half));
+    end
+    restart_case("quick", "after rst_n in records");
+    finish_case("quick after rst_n in records");
+
+    // write frames, with rst_n after each edge and in the clk cycles after the last
+    for (int point = 0; point < 40 + 16; point++) begin
+      fork_data = 32'h0003_0000 | 32'(point);
+      fork
+        spi.write(GATE, fork_data);
+      join_none
+      while (!spi.in_frame)
+        #1;
+      if (point <= 40) begin
+        while (spi.edges < point)
+          @(spi.rising);
+        #((point % 2 == 0) ? 10.0 : 30.0);
+      end else begin
+        while (spi.edges < 40)
+          @(spi.rising);
+        repeat (point - 40)
+          @(posedge clk);
+        #1.0;
+      end
+      rst_n = 1'b0;
+      #(RESET_NS);
+      rst_n = 1'b1;
+      wait_spi_idle();
+      expect_reg(GATE, expected("cycles_write", GATE_RESET), $sformatf("GATE after rst_n at point %0d of a write", point));
+    end
+
+    // read frames, with rst_n after each edge and in the clk cycles after the command byte
+    for (int point = 0; point < 48 + 16; point++) begin
+      logic [31:0] want;
+      int kept;
+      fork
+        spi.read(ID, fork_value);
+      join_none
+      while (!spi.in_frame)
+        #1;
+      if (point <= 48) begin
+        while (spi.edges < point)
+          @(spi.rising);
+        #((point % 2 == 0) ? 10.0 : 30.0);
+        kept = (point <= 16) ? 0 : point - 16;
+      end else begin
+        while (spi.edges < 8)
+          @(spi.rising);
+        repeat (point - 48)
+          @(posedge clk);
+        #1.0;
+        kept = 0;
+      end
+      want = (kept == 0) ? 32'h0 : ID_VALUE & ~((33'h1_0000_0000 >> kept) - 1);
+      rst_n = 1'b0;
+      #(RESET_NS);
+      rst_n = 1'b1;
+      wait_spi_idle();
+      if (fork_value != expected("cycles_read", want))
+        error($sformatf("read of ID with rst_n at point %0d gives %08h, expected %08h", point, fork_value, want));
+      expect_reg(GATE, expected("cycles_read_next", GATE_RESET), $sformatf("GATE after rst_n at point %0d of a read", point));
+    end
+    wait_ready(2.0e5, "after rst_n in frames");
+    clear_baseline();
+    receiver.expect_nothing();
+    play_case("quick", 0);
+  endtask
+
+  // the design starts from the simulator's random state, and only a reset of minimum length follows
+  task automatic test_reset_random();
+    logic [63:0] data;
+    #5.0;
+    rst_n = 1'b0;
+    #(RESET_NS - 0.01);
+    if (bad(rpt_clk !== 1'b0 || rpt_valid !== 1'b0 || irq !== 1'b0 || spi_miso !== 1'b0, "random_pins"))
+      error($sformatf("rpt_clk %b, rpt_valid %b, irq %b, spi_miso %b at the end of rst_n", rpt_clk, rpt_valid, irq,
+                      spi_miso));
+    rpt_quiet = 1;
+    #0.01;
+    rst_n = 1'b1;
+    receiver.enabled = 1;
+    checks_on = 1;
+    clear_baseline();
+    expect_bits(STATUS, 32'h3f, expected("random_walk", 32'h0), "STATUS in the walk from a random start");
+    wait_ready(2.0e5, "random start");
+    expect_reset_values("random_regs", "after rst_n from a random start");
+    for (int macro = 1; macro <= 7; macro++)
+      for (int i = 0; i < 2; i++) begin
+        posted_read_idle(macro, (i == 0) ? 0 : (macro == 6 || macro == 7) ? 255 : 511, 1, data);
+        if (data != expected("random_walk_macros", 64'h0))
+          error($sformatf("macro %0d word %0d holds %016h after a random start", macro, i, data));
+      end
+    rpt_quiet = 0;
+    play_case("quick", 0);
+  endtask
+
+  // These runs start from processes of their own. The sign-off's simulator inlines every task
+  // into the process that calls it, and the sequencer's process would take many minutes to compile.
+  int apart = 0;
+
+  task automatic run_apart(input int number);
+    apart = number;
+    while (apart != 0)
+      #100;
+  endtask
+
+  initial begin
+    while (apart != 1)
+      #100;
+    test_reset_alone();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 2)
+      #100;
+    test_reset_traffic();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 3)
+      #100;
+    test_reset_first();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 4)
+      #100;
+    test_reset_min();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 5)
+      #100;
+    test_reset_cycles();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 6)
+      #100;
+    test_reset_random();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 7)
+      #100;
+    test_reset_phase();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 8)
+      #100;
+    test_mode_pins();
+    apart = 0;
+  end
+
+  // a run that follows another in the same simulation starts from quiet pins
+  task automatic settle();
+    poll_stop();
+    spi.hold_edge = 0;
+    wait_spi_idle();
+    video.abort();
+    video.stop_at_sweep = 0;
+    while (receiver.in_record())
+      #100;
+    #(4.0 * period_ns);
+    receiver.allow_short = 0;
+    receiver.expect_nothing();
+    irq_allowed = 1;
+    rpt_quiet = 0;
+    fresh = 0;
+  endtask
+
   // sequencer
   initial begin
+    string names [$];
+    int    start;
     string name;
     if ($value$plusargs("period_ns=%f", period_ns) == 0)
       period_ns = 8.68;
@@ -1592,6 +2560,8 @@ module grodno_tb;
       iterations = 6;
     if ($value$plusargs("max_errors=%d", max_errors) == 0)
       max_errors = 25;
+    if ($value$plusargs("break=%s", broken) == 0)
+      broken = "";
     trace = $test$plusargs("trace");
     random_state = 32'h9e37_79b9 ^ (32'(seed) * 32'h0001_0dcd);
     if (random_state == 0)
@@ -1620,29 +2590,51 @@ module grodno_tb;
       run_watchdog();
     join_none
 
-    assoc_watch = test inside {"workload", "partial", "shapes", "tracks"};
-    case (test)
-      "workload":     test_workload();
-      "partial":      test_plain("partial", 1);
-      "idle":         test_idle();
-      "reset_rst":    test_reset_rst();
-      "reset_soft":   test_reset_soft();
-      "reset_spi":    test_reset_spi();
-      "reset_combo":  test_reset_combo();
-      "spi_regs":     test_spi_regs();
-      "bist":         test_bist();
-      "video_errors": test_plain("video_errors", 0);
-      "shapes":       test_plain("shapes", 0);
-      "tracks":       test_tracks();
-      default:        error({"unknown test ", test});
-    endcase
-
-    if (assoc_watch && assoc_checks_run == 0)
-      error($sformatf("association time read after none of %0d rounds with records", assoc_rounds_run));
-    receiver.final_check();
+    // +test= may name several runs, played one after the other
+    start = 0;
+    for (int i = 0; i <= test.len(); i++)
+      if (i == test.len() || test[i] == ",") begin
+        names.push_back(test.substr(start, i - 1));
+        start = i + 1;
+      end
+    foreach (names[n]) begin
+      test = names[n];
+      if (n > 0)
+        settle();
+      assoc_watch = test inside {"workload", "partial", "shapes", "tracks"};
+      assoc_checks_run = 0;
+      assoc_rounds_run = 0;
+      case (test)
+        "workload":      test_workload();
+        "partial":       test_plain("partial", 1);
+        "idle":          test_idle();
+        "reset_rst":     test_reset_rst();
+        "reset_soft":    test_reset_soft();
+        "reset_spi":     test_reset_spi();
+        "reset_combo":   test_reset_combo();
+        "spi_regs":      test_spi_regs();
+        "bist":          test_bist();
+        "video_errors":  test_plain("video_errors", 0);
+        "shapes":        test_plain("shapes", 0);
+        "tracks":        test_tracks();
+        "reset_alone":   run_apart(1);
+        "reset_traffic": run_apart(2);
+        "reset_first":   run_apart(3);
+        "reset_min":     run_apart(4);
+        "reset_cycles":  run_apart(5);
+        "reset_random":  run_apart(6);
+        "reset_phase":   run_apart(7);
+        "test_mode":     run_apart(8);
+        default:         error({"unknown test ", test});
+      endcase
+      if (assoc_watch && assoc_checks_run == 0)
+        error($sformatf("association time read after none of %0d rounds with records", assoc_rounds_run));
+      receiver.final_check();
+      $display("%0.3f ns %s done: %0d records, %0d discarded", $realtime, test, receiver.total,
+               receiver.discarded);
+    end
     if (irq_allowed == 0 && irq !== 1'b0)
       error("irq is high at the end");
-    $display("%0.3f ns %s done: %0d records, %0d discarded", $realtime, test, receiver.total, receiver.discarded);
     finish_run();
   end
 

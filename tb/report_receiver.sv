@@ -30,6 +30,7 @@ module report_receiver (
   int    total       = 0;
   int    last_discard_length = 0;
   int    transfer    = 0;
+  int    transfers_seen = 0;
   logic [11:0] parts [0:8];
   logic [31:0] last_words [0:2];
   event  record_start;
@@ -168,6 +169,7 @@ module report_receiver (
         end
         parts[transfer] = rpt_d;
         transfer++;
+        transfers_seen++;
         if (transfer == 9) begin
           complete_record();
           transfer = 0;

@@ -17,6 +17,7 @@ module spi_master (
   int    edges      = 0;
   int    hold_edge  = 0;
   bit    in_frame   = 0;
+  bit    holding    = 0;
   event  rising;
 
   initial begin
@@ -56,8 +57,11 @@ module spi_master (
       #(half_ns);
 
       // a test can stretch the low phase to place this edge
-      while (hold_edge == i + 1)
+      while (hold_edge == i + 1) begin
+        holding = 1;
         #1;
+      end
+      holding = 0;
 
       in[63 - i] = spi_miso;
       if (check_miso && (i < data_first || i > data_last) && spi_miso !== 1'b0)
@@ -77,6 +81,11 @@ module spi_master (
     if (check_miso && spi_miso !== 1'b0)
       error($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
     #(cs_high_ns / 2);
+  endtask
+
+  // test mode takes spi_mosi on clk, without spi_cs_n or spi_sclk
+  task automatic drive_mosi(input logic value);
+    spi_mosi = value;
   endtask
 
   // register frames

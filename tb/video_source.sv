@@ -16,6 +16,8 @@ module video_source (
   bit    playing        = 0;
   bit    stop_at_sweep  = 0;
   real   drive_delay_ns = 5.0;
+  int    stride         = 1;
+  int    idle_left      = 0;
   real   period_ns      = 34.72;
   int    errors         = 0;
   string first_error    = "";
@@ -130,7 +132,10 @@ module video_source (
         queue[i - 1] = queue[i];
       queue_count--;
       queue_edge_ns = -1.0;
-    end else if (playing) begin
+    end else if (playing && idle_left > 0)
+      idle_left--;
+    else if (playing) begin
+      idle_left = stride - 1;
       if (index >= count || (stop_at_sweep && lines[index][13]))
         playing = 0;
       else begin
