@@ -88,13 +88,28 @@ if {$sinks > 0 && $buffered >= 0.5 * $sinks && ![info exists ::env(CHECK_AREA_ON
     estimate_parasitics -placement
   }
 
-  # register clock arrivals for each clock, registers on its rising edge only; gate pins are left out, since their
-  # early clock is the gating check and not skew between registers
+  # register clock arrivals for each clock, registers on its rising edge only. Gate pins are left out, since their
+  # early clock is the gating check and not skew between registers. A register that several clocks reach is
+  # counted under one of them: a generated clock first, then the video and host clocks, which clk reaches only
+  # through the test muxes.
+  set rank {}
   foreach clock [all_clocks] {
+    set level [expr {[get_property $clock is_generated] ? 2 : ([get_name $clock] eq "clk" ? 0 : 1)}]
+    foreach reg [all_registers -rise_clock $clock -edge_triggered] {
+      set name [get_full_name $reg]
+      if {![dict exists $rank $name] || [dict get $rank $name] < $level} { dict set rank $name $level }
+    }
+  }
+  foreach clock [all_clocks] {
+    set level [expr {[get_property $clock is_generated] ? 2 : ([get_name $clock] eq "clk" ? 0 : 1)}]
     set arrivals {}
     foreach reg [all_registers -rise_clock $clock -edge_triggered] {
+      if {[dict get $rank [get_full_name $reg]] > $level} continue
       set pin [get_pins -quiet [get_full_name $reg]/CLK]
       if {$pin eq ""} continue
+
+      # a pin whose rising edge comes from the clock's fall (the report divider behind its inverter) is left out
+      if {[get_property $pin arrival_max_rise] > [get_property $pin arrival_max_fall]} continue
       lappend arrivals [get_property $pin arrival_max_rise]
     }
     if {![llength $arrivals]} continue
