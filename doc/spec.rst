@@ -379,6 +379,8 @@ Clocks
 
 Crossings are the video FIFO (Gray pointers, two-flop synchronizers), SPI to core and core to SPI (toggle handshakes with held data), and the asynchronous pins rst_n and irq. Each has a maximum delay of at most 8.68 ns and no hold check.
 
+clk reaches the registers and SRAMs of the core through the branch gate of their unit group and, for nearly every register, a register-group gate below it, as the clock gating structure under Power describes. Only the synchronizers, the reset logic of ``clock_reset`` and the report clock dividers take clk ungated.
+
 Modes
 -----
 
@@ -416,7 +418,7 @@ While a domain is in reset or in its initialization walk, its port accepts nothi
 Power
 -----
 
-Every register group sits behind a clock gate whose enable follows the unit's work, so that at least 92% of flops are gated. An idle core (no video, host polling only) leaves only the clock trunk, the gate enables, the synchronizers and the SPI logic toggling. Standard-cell idle power must be at most 15% of full load, and partial-load power (cells and SRAMs together) at most 40% of full load.
+The core clock is gated at two levels, so that a unit group with no work takes no clock at all and a busy group clocks only the registers that change. At least 92% of flops must sit behind a clock gate. Standard-cell idle power must be at most 15% of full load, and partial-load power (cells and SRAMs together) at most 40% of full load.
 
 .. list-table::
    :header-rows: 1
@@ -430,7 +432,43 @@ Every register group sits behind a clock gate whose enable follows the unit's wo
    * - idle
      - vid_clk running with no valid cell, host polling over SPI
 
+Clock gating structure
+~~~~~~~~~~~~~~~~~~~~~~
+
+Every clock gate is a ``clock_gate`` wrapper around the kit's latch-based gate, with scan_en as its test enable, so that every gate passes the clock in shift. A branch gate ``u_core.u_<group>_branch_gate`` stands at the root of each unit group's clock tree and is clocked by clk. The register-group gates of the group's units hang below it, and so do the group's SRAMs. A register-group gate opens only in the cycles in which its registers load. The association's round state registers and the irq register have no gate of their own and run on their branch clock.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Branch gate
+     - Units and macros
+     - Branch enable is 1 while
+   * - u_labeler_branch_gate
+     - video receiver read side, labeler with its label state and merge file, moment accumulator, u_lb0, u_lb1, u_mt, u_ma0, u_ma1
+     - a word is in the video FIFO or a cell or event stands at its output, the labeler or the moment accumulator is busy (a cell in its pipeline, a sweep boundary, the closure scan, a forced close, a parent write, a record or a host read in flight), the free-label search runs after a change, the initialization walk runs, or a wrapper has a read or a BIST step in flight
+   * - u_centroid_branch_gate
+     - centroid
+     - the centroid is out of IDLE, or a record or marker is offered to it
+   * - u_assoc_branch_gate
+     - association with its gate lanes
+     - the round state is not SCAN, a scan starts or reads, a round has been found, a plot queue read is in flight, a candidate waits or is in the prediction and compare pipeline, the association time runs, or a round-end or maintenance pulse is high
+   * - u_track_branch_gate
+     - track filter, track manager, u_tt0, u_tt1
+     - a round's results start, the filter walks the lanes or has an update in flight, a report waits in its queue, a round ends, a candidate is requested, a host read is pending, the initialization walk runs, the manager initiates, visits or moves a track or raises an event, or a wrapper has a read or a BIST step in flight
+   * - u_queue_branch_gate
+     - plot queue, report queue, report transmitter, u_pf, u_rf
+     - a plot word waits to be written or read, a round releases its plots, a record is offered or staged, an unread word is in the report FIFO, a fetch, pop or host read is in flight, a record was dropped, the transmitter sends or holds a word or rpt_clk is high, or a wrapper has a read or a BIST step in flight
+   * - u_host_branch_gate
+     - SPI slave core side, host registers, memory BIST
+     - an SPI request is seen or passed on, the core is in reset, a soft reset or BIST starts, BIST runs or ends, a counted event or round end arrives, irq is about to change, or a posted memory read is pending
+
+Each branch enable is the OR of the clock requests of the units below it. A unit's clock request must be 1 in every cycle in which the enable of any of its register-group gates, or A_MEN or A_BIST_EN of any of its SRAMs, can be 1, and in every cycle in which a register on the branch clock itself would change, so that no register or macro loses an edge. An SRAM does nothing on an edge with A_MEN and A_BIST_EN low, so it needs no gate of its own. The requests are taken from register outputs and shallow logic, because the branch gate sits earlier in the clock tree than the gates below it and its enable has less of the period.
+
+The two-flop synchronizers of the video write pointer and the SPI request toggle, the reset synchronizers of ``clock_reset`` and the gate of its reset sequencer, the report transmitter's divide-by-two of rpt_clk and rpt_launch, and its three-flop reset delay run on the ungated clk. A branch gate would hold up a synchronizer, move the phase of rpt_clk or delay the reset of the report output registers. The report output registers have their own gate on rpt_launch. The video write side and the SPI frame logic are clocked by vid_clk and spi_sclk.
+
+In idle, every branch gate but the host's stays closed. The clk network then toggles only up to the six branch gates and into the ungated logic above, and the host branch opens for a few cycles for each register access over SPI. No SRAM is clocked in idle except for a host read.
+
 RTL freeze
 ----------
 
-The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/.
+The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The branch gates were added after the freeze, because the power report of the final layout put idle standard-cell power at 46.3% and partial-load power at 51.3% of full load, against limits of 15% and 40%.

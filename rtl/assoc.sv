@@ -41,7 +41,9 @@ module assoc #(
   output logic [3:0]             maintenance_sector,
 
   output logic                   ev_round_done,
-  output logic [15:0]            assoc_cycles
+  output logic [15:0]            assoc_cycles,
+
+  output logic                   clock_request
 );
 
   typedef enum logic [3:0] {
@@ -728,9 +730,15 @@ module assoc #(
   logic maintenance_due;
   logic more_batches;
 
+  logic state_active;
+
   assign maintenance_due = round_marker && round_marker_sector != last_marker_sector;
   assign more_batches = next_valid || form_busy || !forms_done;
   assign batch_load = state == NEXT && next_valid;
+
+  // these registers run on the branch clock itself, and none of them changes while
+  // state_active is 0, that is in SCAN with no round ready and no pulse high
+  assign state_active = state != SCAN || round_ready || maintenance_start || ev_round_done || pq_release;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -813,5 +821,11 @@ module assoc #(
       endcase
     end
   end
+
+  // branch clock request. Every enable above that is not listed here needs a state other than
+  // SCAN, a register listed here or a grant, which needs candidate_valid.
+  assign clock_request = state_active || round_found || scan_start || scan_request || request_valid || tag1_valid
+                         || tag2_valid || candidate_valid || read1_valid || read2_valid || cast_valid || predict_valid
+                         || stage1_valid || stage2_valid || stage3_valid || timing;
 
 endmodule

@@ -16,7 +16,9 @@ module centroid (
   output logic [31:0]  pq_wr_word,
   input  logic         pq_wr_ready,
 
-  output logic         ev_plot
+  output logic         ev_plot,
+
+  output logic         clock_request
 );
 
   typedef enum logic [3:0] {
@@ -90,6 +92,9 @@ module centroid (
   assign result_enable = state == SETUP || state == OFFSET_LOAD || state == SIGN || state == ANGLE;
   assign product_enable = state == ANGLE;
   assign rotate_enable = state == SCALE || state == ROTATE || state == FINISH;
+
+  // every other enable needs a state other than IDLE or, for the record, rec_valid
+  assign clock_request = control_enable;
 
   clock_gate u_control_gate (.clk(clk), .enable(control_enable), .test_enable(scan_en), .gated_clk(control_clk));
   clock_gate u_record_gate (.clk(clk), .enable(record_enable), .test_enable(scan_en), .gated_clk(record_clk));

@@ -188,6 +188,27 @@ module grodno_core #(
   logic                   bist_fail_pf;
   logic                   bist_fail_rf;
 
+  // branch clocks
+  logic                   labeler_clk;
+  logic                   centroid_clk;
+  logic                   assoc_clk;
+  logic                   track_clk;
+  logic                   queue_clk;
+  logic                   host_clk;
+  logic                   video_request;
+  logic                   labeler_request;
+  logic                   moment_request;
+  logic                   centroid_request;
+  logic                   assoc_request;
+  logic                   filter_request;
+  logic                   manager_request;
+  logic                   plot_request;
+  logic                   report_request;
+  logic                   tx_request;
+  logic                   spi_request;
+  logic                   regs_request;
+  logic                   bist_request;
+
   clock_reset u_clock_reset (
     .clk              (clk),
     .vid_clk          (vid_clk),
@@ -208,8 +229,53 @@ module grodno_core #(
     .soft_busy        (soft_busy)
   );
 
+  // branch gates, one for each unit group. A unit's clock request covers the enables of all
+  // its own gates, so every register keeps its edges.
+  clock_gate u_labeler_branch_gate (
+    .clk         (clk),
+    .enable      (video_request | labeler_request | moment_request),
+    .test_enable (scan_en),
+    .gated_clk   (labeler_clk)
+  );
+
+  clock_gate u_centroid_branch_gate (
+    .clk         (clk),
+    .enable      (centroid_request),
+    .test_enable (scan_en),
+    .gated_clk   (centroid_clk)
+  );
+
+  clock_gate u_assoc_branch_gate (
+    .clk         (clk),
+    .enable      (assoc_request),
+    .test_enable (scan_en),
+    .gated_clk   (assoc_clk)
+  );
+
+  clock_gate u_track_branch_gate (
+    .clk         (clk),
+    .enable      (filter_request | manager_request),
+    .test_enable (scan_en),
+    .gated_clk   (track_clk)
+  );
+
+  clock_gate u_queue_branch_gate (
+    .clk         (clk),
+    .enable      (plot_request | report_request | tx_request),
+    .test_enable (scan_en),
+    .gated_clk   (queue_clk)
+  );
+
+  clock_gate u_host_branch_gate (
+    .clk         (clk),
+    .enable      (spi_request | regs_request | bist_request),
+    .test_enable (scan_en),
+    .gated_clk   (host_clk)
+  );
+
   video_rx u_video_rx (
-    .clk               (clk),
+    .clk               (labeler_clk),
+    .free_clk          (clk),
     .rst_n             (pipe_rst_n),
     .core_rst_n        (core_rst_n),
     .scan_en           (scan_en),
@@ -230,11 +296,12 @@ module grodno_core #(
     .ev_cell_early     (ev_cell_early),
     .ev_cell_late      (ev_cell_late),
     .ev_video_overflow (ev_video_overflow),
-    .ev_malformed      (ev_malformed)
+    .ev_malformed      (ev_malformed),
+    .clock_request     (video_request)
   );
 
   labeler u_labeler (
-    .clk                (clk),
+    .clk                (labeler_clk),
     .rst_n              (pipe_rst_n),
     .scan_en            (scan_en),
     .init_walk          (init_walk),
@@ -277,11 +344,12 @@ module grodno_core #(
     .bist_fail_lb1      (bist_fail_lb1),
     .bist_fail_mt       (bist_fail_mt),
     .ev_label_exhausted (ev_label_exhausted),
-    .ev_merge_refused   (ev_merge_refused)
+    .ev_merge_refused   (ev_merge_refused),
+    .clock_request      (labeler_request)
   );
 
   moment_acc u_moment_acc (
-    .clk               (clk),
+    .clk               (labeler_clk),
     .rst_n             (pipe_rst_n),
     .scan_en           (scan_en),
     .init_walk         (init_walk),
@@ -319,26 +387,28 @@ module grodno_core #(
     .bist_cmd_ma1      (bist_cmd_ma1),
     .bist_fail_ma0     (bist_fail_ma0),
     .bist_fail_ma1     (bist_fail_ma1),
-    .ev_forced_close   (ev_forced_close)
+    .ev_forced_close   (ev_forced_close),
+    .clock_request     (moment_request)
   );
 
   centroid u_centroid (
-    .clk         (clk),
-    .rst_n       (pipe_rst_n),
-    .scan_en     (scan_en),
-    .rec_valid   (rec_valid),
-    .rec_ready   (rec_ready),
-    .rec_marker  (rec_marker),
-    .rec_data    (rec_data),
-    .rec_az      (rec_az),
-    .pq_wr_valid (pq_wr_valid),
-    .pq_wr_word  (pq_wr_word),
-    .pq_wr_ready (pq_wr_ready),
-    .ev_plot     (ev_plot)
+    .clk           (centroid_clk),
+    .rst_n         (pipe_rst_n),
+    .scan_en       (scan_en),
+    .rec_valid     (rec_valid),
+    .rec_ready     (rec_ready),
+    .rec_marker    (rec_marker),
+    .rec_data      (rec_data),
+    .rec_az        (rec_az),
+    .pq_wr_valid   (pq_wr_valid),
+    .pq_wr_word    (pq_wr_word),
+    .pq_wr_ready   (pq_wr_ready),
+    .ev_plot       (ev_plot),
+    .clock_request (centroid_request)
   );
 
   plot_queue u_plot_queue (
-    .clk              (clk),
+    .clk              (queue_clk),
     .rst_n            (pipe_rst_n),
     .scan_en          (scan_en),
     .pq_wr_valid      (pq_wr_valid),
@@ -357,13 +427,14 @@ module grodno_core #(
     .host_rd_done     (plot_rd_done),
     .host_rd_data     (plot_rd_data),
     .bist_cmd_pf      (bist_cmd_pf),
-    .bist_fail_pf     (bist_fail_pf)
+    .bist_fail_pf     (bist_fail_pf),
+    .clock_request    (plot_request)
   );
 
   assoc #(
     .LANES (LANES)
   ) u_assoc (
-    .clk                (clk),
+    .clk                (assoc_clk),
     .rst_n              (pipe_rst_n),
     .scan_en            (scan_en),
     .init_walk          (init_walk),
@@ -395,13 +466,14 @@ module grodno_core #(
     .maintenance_start  (maintenance_start),
     .maintenance_sector (maintenance_sector),
     .ev_round_done      (ev_round_done),
-    .assoc_cycles       (assoc_cycles)
+    .assoc_cycles       (assoc_cycles),
+    .clock_request      (assoc_request)
   );
 
   track_filter #(
     .LANES (LANES)
   ) u_track_filter (
-    .clk                 (clk),
+    .clk                 (track_clk),
     .rst_n               (pipe_rst_n),
     .scan_en             (scan_en),
     .init_walk           (init_walk),
@@ -439,13 +511,14 @@ module grodno_core #(
     .bist_cmd_tt0        (bist_cmd_tt0),
     .bist_fail_tt0       (bist_fail_tt0),
     .bist_cmd_tt1        (bist_cmd_tt1),
-    .bist_fail_tt1       (bist_fail_tt1)
+    .bist_fail_tt1       (bist_fail_tt1),
+    .clock_request       (filter_request)
   );
 
   track_mgr #(
     .LANES (LANES)
   ) u_track_mgr (
-    .clk                 (clk),
+    .clk                 (track_clk),
     .rst_n               (pipe_rst_n),
     .scan_en             (scan_en),
     .init_walk           (init_walk),
@@ -471,11 +544,12 @@ module grodno_core #(
     .ev_init_refused     (ev_init_refused),
     .ev_move_blocked     (ev_move_blocked),
     .ev_track_lost       (ev_track_lost),
-    .tracks_live         (tracks_live)
+    .tracks_live         (tracks_live),
+    .clock_request       (manager_request)
   );
 
   report_queue u_report_queue (
-    .clk               (clk),
+    .clk               (queue_clk),
     .rst_n             (pipe_rst_n),
     .scan_en           (scan_en),
     .rep_valid         (rep_valid),
@@ -492,40 +566,45 @@ module grodno_core #(
     .host_rd_done      (report_rd_done),
     .host_rd_data      (report_rd_data),
     .bist_cmd_rf       (bist_cmd_rf),
-    .bist_fail_rf      (bist_fail_rf)
+    .bist_fail_rf      (bist_fail_rf),
+    .clock_request     (report_request)
   );
 
   report_tx u_report_tx (
-    .clk       (clk),
-    .rst_n     (pipe_rst_n),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .init_walk (init_walk),
-    .rq_valid  (rq_valid),
-    .rq_word   (rq_word),
-    .rq_first  (rq_first),
-    .rq_pop    (rq_pop),
-    .rpt_clk   (rpt_clk),
-    .rpt_valid (rpt_valid),
-    .rpt_d     (rpt_d)
+    .clk           (queue_clk),
+    .free_clk      (clk),
+    .rst_n         (pipe_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .init_walk     (init_walk),
+    .rq_valid      (rq_valid),
+    .rq_word       (rq_word),
+    .rq_first      (rq_first),
+    .rq_pop        (rq_pop),
+    .rpt_clk       (rpt_clk),
+    .rpt_valid     (rpt_valid),
+    .rpt_d         (rpt_d),
+    .clock_request (tx_request)
   );
 
   // host interface
   spi_slave u_spi_slave (
-    .clk       (clk),
-    .rst_n     (core_rst_n),
-    .scan_en   (scan_en),
-    .test_mode (test_mode),
-    .spi_clk   (spi_clk_muxed),
-    .spi_rst_n (rst_n),
-    .spi_cs_n  (spi_cs_n),
-    .spi_mosi  (spi_mosi),
-    .spi_miso  (spi_miso),
-    .reg_write (reg_write),
-    .reg_read  (reg_read),
-    .reg_addr  (reg_addr),
-    .reg_wdata (reg_wdata),
-    .reg_rdata (reg_rdata)
+    .clk           (host_clk),
+    .free_clk      (clk),
+    .rst_n         (core_rst_n),
+    .scan_en       (scan_en),
+    .test_mode     (test_mode),
+    .spi_clk       (spi_clk_muxed),
+    .spi_rst_n     (rst_n),
+    .spi_cs_n      (spi_cs_n),
+    .spi_mosi      (spi_mosi),
+    .spi_miso      (spi_miso),
+    .reg_write     (reg_write),
+    .reg_read      (reg_read),
+    .reg_addr      (reg_addr),
+    .reg_wdata     (reg_wdata),
+    .reg_rdata     (reg_rdata),
+    .clock_request (spi_request)
   );
 
   // the owners answer only for their own macros, so the read bus is an or
@@ -533,7 +612,7 @@ module grodno_core #(
   assign host_rd_data = labeler_rd_data | moment_rd_data | plot_rd_data | track_rd_data | report_rd_data;
 
   host_regs u_host_regs (
-    .clk                (clk),
+    .clk                (host_clk),
     .rst_n              (core_rst_n),
     .scan_en            (scan_en),
     .reg_write          (reg_write),
@@ -571,11 +650,12 @@ module grodno_core #(
     .host_rd_macro      (host_rd_macro),
     .host_rd_addr       (host_rd_addr),
     .host_rd_done       (host_rd_done),
-    .host_rd_data       (host_rd_data)
+    .host_rd_data       (host_rd_data),
+    .clock_request      (regs_request)
   );
 
   mbist u_mbist (
-    .clk           (clk),
+    .clk           (host_clk),
     .rst_n         (core_rst_n),
     .scan_en       (scan_en),
     .start         (bist_start),
@@ -600,7 +680,8 @@ module grodno_core #(
     .bist_fail_tt0 (bist_fail_tt0),
     .bist_fail_tt1 (bist_fail_tt1),
     .bist_fail_pf  (bist_fail_pf),
-    .bist_fail_rf  (bist_fail_rf)
+    .bist_fail_rf  (bist_fail_rf),
+    .clock_request (bist_request)
   );
 
 endmodule

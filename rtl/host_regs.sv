@@ -41,7 +41,9 @@ module host_regs (
   output logic [3:0]  host_rd_macro,
   output logic [8:0]  host_rd_addr,
   input  logic        host_rd_done,
-  input  logic [63:0] host_rd_data
+  input  logic [63:0] host_rd_data,
+
+  output logic        clock_request
 );
 
   localparam logic [31:0] CHIP_ID    = 32'h4752_4F31;
@@ -89,6 +91,8 @@ module host_regs (
   logic [2:0]          irq_status;
   logic [2:0]          irq_enable;
   logic [2:0]          irq_set;
+  logic                irq_level;
+  logic                irq_change;
   logic                error_rise;
   logic                bist_finished;
   logic                memory_pending;
@@ -267,11 +271,15 @@ module host_regs (
     end
   end
 
+  // the pin register runs on the branch clock itself, which irq_change keeps open
+  assign irq_level  = |(irq_status & irq_enable);
+  assign irq_change = irq ^ irq_level;
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       irq <= 1'b0;
     end else begin
-      irq <= |(irq_status & irq_enable);
+      irq <= irq_level;
     end
   end
 
@@ -373,5 +381,10 @@ module host_regs (
       reg_rdata <= read_value;
     end
   end
+
+  // branch clock request. reg_write covers the decoded writes, and the counters and the
+  // interrupt need one of their events.
+  assign clock_request = reg_write | reg_read | ~rst_n | soft_reset_start | bist_start | bist_done | ev_round_done
+                       | (|counter_event) | irq_change | memory_pending | host_rd_req;
 
 endmodule

@@ -18,7 +18,9 @@ module label_state (
   output logic [31:0] closing_bits,
 
   output logic        free_any,
-  output logic [8:0]  free_label
+  output logic [8:0]  free_label,
+
+  output logic        clock_request
 );
 
   // state of a label, bit 2 set for a live root:
@@ -183,5 +185,8 @@ module label_state (
       free_label <= {group_index, group_low[group_index]};
     end
   end
+
+  // branch clock request, where touch, update and boundary stand for the sixteen group enables
+  assign clock_request = boundary | touch | update | changed_1 | changed_2;
 
 endmodule

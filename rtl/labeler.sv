@@ -49,7 +49,9 @@ module labeler (
   output logic        bist_fail_mt,
 
   output logic        ev_label_exhausted,
-  output logic        ev_merge_refused
+  output logic        ev_merge_refused,
+
+  output logic        clock_request
 );
 
   // u_mt entry: bit 15 set means bits 8:0 hold the parent given at the
@@ -412,6 +414,8 @@ module labeler (
     end
   end
 
+  logic        file_request;
+
   merge_file files (
     .clk(clk),
     .rst_n(rst_n),
@@ -424,7 +428,8 @@ module labeler (
     .previous_label(parent),
     .previous_root(previous_root),
     .current_label(st4_root),
-    .current_root(current_root)
+    .current_root(current_root),
+    .clock_request(file_request)
   );
 
   // decision
@@ -672,6 +677,8 @@ module labeler (
     end
   end
 
+  logic        label_request;
+
   label_state labels (
     .clk(clk),
     .rst_n(rst_n),
@@ -688,7 +695,8 @@ module labeler (
     .closing_group(scan_group),
     .closing_bits(closing_bits),
     .free_any(free_any),
-    .free_label(free_label)
+    .free_label(free_label),
+    .clock_request(label_request)
   );
 
   // line buffer assembly, one macro write per four cells
@@ -869,6 +877,9 @@ module labeler (
   logic        host_lb0;
   logic        host_lb1;
   logic        host_mt;
+  logic        lb0_active;
+  logic        lb1_active;
+  logic        mt_active;
 
   assign host_lb0 = host_issue && host_pending_target == 2'd0;
   assign host_lb1 = host_issue && host_pending_target == 2'd1;
@@ -949,7 +960,8 @@ module labeler (
     .wmask({64{1'b1}}),
     .rdata(lb0_rdata),
     .bist_cmd(bist_cmd_lb0),
-    .bist_fail(bist_fail_lb0)
+    .bist_fail(bist_fail_lb0),
+    .active(lb0_active)
   );
 
   sram_512x64 u_lb1 (
@@ -963,7 +975,8 @@ module labeler (
     .wmask({64{1'b1}}),
     .rdata(lb1_rdata),
     .bist_cmd(bist_cmd_lb1),
-    .bist_fail(bist_fail_lb1)
+    .bist_fail(bist_fail_lb1),
+    .active(lb1_active)
   );
 
   sram_512x16 u_mt (
@@ -977,7 +990,12 @@ module labeler (
     .wmask({16{1'b1}}),
     .rdata(mt_rdata),
     .bist_cmd(bist_cmd_mt),
-    .bist_fail(bist_fail_mt)
+    .bist_fail(bist_fail_mt),
+    .active(mt_active)
   );
+
+  // branch clock request. busy holds every other enable of the pipeline and the host port,
+  // and init_walk the macro selects of the walk.
+  assign clock_request = busy | init_walk | label_request | file_request | lb0_active | lb1_active | mt_active;
 
 endmodule

@@ -26,7 +26,9 @@ module mbist (
   input  logic        bist_fail_tt0,
   input  logic        bist_fail_tt1,
   input  logic        bist_fail_pf,
-  input  logic        bist_fail_rf
+  input  logic        bist_fail_rf,
+
+  output logic        clock_request
 );
 
   typedef enum logic [2:0] {
@@ -96,9 +98,11 @@ module mbist (
     endcase
   end
 
+  assign clock_request = busy | start | done;
+
   clock_gate u_gate (
     .clk         (clk),
-    .enable      (busy | start | done),
+    .enable      (clock_request),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );

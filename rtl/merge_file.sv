@@ -12,7 +12,9 @@ module merge_file (
   input  logic [8:0] previous_label,
   output logic [8:0] previous_root,
   input  logic [8:0] current_label,
-  output logic [8:0] current_root
+  output logic [8:0] current_root,
+
+  output logic       clock_request
 );
 
   logic [31:0]      current_valid;
@@ -26,6 +28,7 @@ module merge_file (
   logic             previous_clk;
 
   assign full = current_valid[31];
+  assign clock_request = add | swap;
 
   clock_gate gate_current (.clk(clk), .enable(add | swap), .test_enable(scan_en), .gated_clk(current_clk));
   clock_gate gate_previous (.clk(clk), .enable(swap), .test_enable(scan_en), .gated_clk(previous_clk));

@@ -44,7 +44,9 @@ module moment_acc (
   output logic         bist_fail_ma0,
   output logic         bist_fail_ma1,
 
-  output logic         ev_forced_close
+  output logic         ev_forced_close,
+
+  output logic         clock_request
 );
 
   logic [63:0]  ma0_rdata;
@@ -714,6 +716,8 @@ module moment_acc (
   logic         ma_wen;
   logic [8:0]   ma_addr;
   logic [127:0] ma_wdata;
+  logic         ma0_active;
+  logic         ma1_active;
 
   always_comb begin
     ma0_men = 1'b0;
@@ -757,7 +761,8 @@ module moment_acc (
     .wmask({64{1'b1}}),
     .rdata(ma0_rdata),
     .bist_cmd(bist_cmd_ma0),
-    .bist_fail(bist_fail_ma0)
+    .bist_fail(bist_fail_ma0),
+    .active(ma0_active)
   );
 
   sram_512x64 u_ma1 (
@@ -771,7 +776,11 @@ module moment_acc (
     .wmask({64{1'b1}}),
     .rdata(ma1_rdata),
     .bist_cmd(bist_cmd_ma1),
-    .bist_fail(bist_fail_ma1)
+    .bist_fail(bist_fail_ma1),
+    .active(ma1_active)
   );
+
+  // branch clock request. busy holds every other enable, and init_walk the macro selects of the walk.
+  assign clock_request = busy | init_walk | ma0_active | ma1_active;
 
 endmodule

@@ -22,7 +22,9 @@ module plot_queue (
   output logic [63:0] host_rd_data,
 
   input  logic [15:0] bist_cmd_pf,
-  output logic        bist_fail_pf
+  output logic        bist_fail_pf,
+
+  output logic        clock_request
 );
 
   localparam logic [3:0] MACRO_NUMBER = 4'd8;
@@ -51,6 +53,7 @@ module plot_queue (
   logic wen;
   logic [8:0] addr;
   logic [31:0] rdata;
+  logic pf_active;
 
   assign host_request = host_rd_req && host_rd_macro == MACRO_NUMBER;
   assign host_serve = host_pending && !pq_rd_req;
@@ -80,7 +83,8 @@ module plot_queue (
     .wmask(32'hffff_ffff),
     .rdata(rdata),
     .bist_cmd(bist_cmd_pf),
-    .bist_fail(bist_fail_pf)
+    .bist_fail(bist_fail_pf),
+    .active(pf_active)
   );
 
   // clock gates
@@ -97,6 +101,8 @@ module plot_queue (
   assign buffer_enable = pq_wr_valid || drain;
   assign host_enable = host_request || host_serve;
   assign tag_enable = pq_rd_req || host_serve || read_issued || read_landing || host_issued || host_landing;
+  assign clock_request = buffer_count != 2'd0 || pq_release || pq_wr_valid || host_request || host_pending || pq_rd_req
+                         || read_issued || read_landing || host_issued || host_landing || pf_active;
 
   clock_gate u_pointer_gate (.clk(clk), .enable(pointer_enable), .test_enable(scan_en), .gated_clk(pointer_clk));
   clock_gate u_buffer_gate (.clk(clk), .enable(buffer_enable), .test_enable(scan_en), .gated_clk(buffer_clk));

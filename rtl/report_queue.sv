@@ -20,7 +20,9 @@ module report_queue (
   output logic [63:0] host_rd_data,
 
   input  logic [15:0] bist_cmd_rf,
-  output logic        bist_fail_rf
+  output logic        bist_fail_rf,
+
+  output logic        clock_request
 );
 
   localparam logic [3:0] MACRO_NUMBER = 4'd9;
@@ -60,6 +62,7 @@ module report_queue (
   logic [8:0]  addr;
   logic [31:0] wdata;
   logic [31:0] rdata;
+  logic        rf_active;
 
   assign occupied = {1'b0, buffer_count} + {2'b00, fetch_issued} + {2'b00, fetch_landing};
   assign fetch = read_pointer != filled && occupied < 3'd2;
@@ -98,7 +101,8 @@ module report_queue (
     .wmask(32'hffff_ffff),
     .rdata(rdata),
     .bist_cmd(bist_cmd_rf),
-    .bist_fail(bist_fail_rf)
+    .bist_fail(bist_fail_rf),
+    .active(rf_active)
   );
 
   // record admission
@@ -130,6 +134,11 @@ module report_queue (
   assign fetch_enable = fetch || host_serve || fetch_issued || fetch_landing || host_issued || host_landing;
   assign buffer_enable = pop || fetch_landing;
   assign host_enable = host_request || host_serve;
+
+  // a store or an accept needs rep_valid, a pop rq_pop and a fetch an unread word
+  assign clock_request = rep_valid || stage_left != 2'd0 || rq_pop || dropped || read_pointer != filled
+                         || fetch_issued || fetch_landing || host_issued || host_landing || host_request || host_pending
+                         || rf_active;
 
   clock_gate u_stage_gate (.clk(clk), .enable(stage_enable), .test_enable(scan_en), .gated_clk(stage_clk));
   clock_gate u_control_gate (.clk(clk), .enable(control_enable), .test_enable(scan_en), .gated_clk(control_clk));

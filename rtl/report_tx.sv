@@ -1,5 +1,6 @@
 module report_tx (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        test_mode,
@@ -12,7 +13,9 @@ module report_tx (
 
   output logic        rpt_clk,
   output logic        rpt_valid,
-  output logic [11:0] rpt_d
+  output logic [11:0] rpt_d,
+
+  output logic        clock_request
 );
 
   logic        clk_inverted;
@@ -47,18 +50,20 @@ module report_tx (
   logic        launch_active;
 
   // test clocks
-  assign clk_inverted = ~clk;
+  // the dividers and the reset delay stay on the free-running clock, because a gate would
+  // move the phase of rpt_clk and hold up the reset of the output registers
+  assign clk_inverted = ~free_clk;
 
   clock_mux u_divider_mux (
     .clk0    (clk_inverted),
-    .clk1    (clk),
+    .clk1    (free_clk),
     .select  (test_mode),
     .clk_out (divider_clk)
   );
 
   clock_mux u_launch_mux (
     .clk0    (rpt_launch),
-    .clk1    (clk),
+    .clk1    (free_clk),
     .select  (test_mode),
     .clk_out (launch_clk)
   );
@@ -68,7 +73,7 @@ module report_tx (
   // phase and stay low. the output registers follow three edges later through these
   // flops, which carry no reset so that the delay also holds while rst_n is low.
   /* verilator lint_off SYNCASYNCNET */
-  always_ff @(posedge clk) begin
+  always_ff @(posedge free_clk) begin
     request_meta <= rst_n;
     request_sync <= request_meta;
     tx_rst_q     <= request_sync;
@@ -83,7 +88,7 @@ module report_tx (
   );
 
   // rpt_clk and rpt_launch dividers
-  always_ff @(posedge clk or negedge rst_n) begin
+  always_ff @(posedge free_clk or negedge rst_n) begin
     if (!rst_n) begin
       parity <= 1'b0;
     end else begin
@@ -115,6 +120,7 @@ module report_tx (
   end
 
   assign control_active = clock_on | rq_valid | rq_pop | rpt_clk | next_valid;
+  assign clock_request  = control_active;
 
   clock_gate u_control_gate (
     .clk         (clk),

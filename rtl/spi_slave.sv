@@ -1,5 +1,6 @@
 module spi_slave (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   input  logic        scan_en,
   input  logic        test_mode,
@@ -14,7 +15,9 @@ module spi_slave (
   output logic        reg_read,
   output logic [6:0]  reg_addr,
   output logic [31:0] reg_wdata,
-  input  logic [31:0] reg_rdata
+  input  logic [31:0] reg_rdata,
+
+  output logic        clock_request
 );
 
   logic        frame_rst_n;
@@ -170,17 +173,18 @@ module spi_slave (
 
   // core side
   sync_2ff u_toggle_sync (
-    .clk   (clk),
+    .clk   (free_clk),
     .rst_n (rst_n),
     .d     (toggle),
     .q     (toggle_sync)
   );
 
-  assign event_seen = toggle_sync ^ toggle_seen;
+  assign event_seen    = toggle_sync ^ toggle_seen;
+  assign clock_request = event_seen | reg_write | reg_read;
 
   clock_gate u_core_gate (
     .clk         (clk),
-    .enable      (event_seen | reg_write | reg_read),
+    .enable      (clock_request),
     .test_enable (scan_en),
     .gated_clk   (core_clk)
   );

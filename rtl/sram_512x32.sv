@@ -12,7 +12,8 @@ module sram_512x32 (
   /* verilator lint_off UNUSEDSIGNAL */
   input  logic [15:0] bist_cmd,
   /* verilator lint_on UNUSEDSIGNAL */
-  output logic        bist_fail
+  output logic        bist_fail,
+  output logic        active
 );
 
   localparam int WIDTH = 32;
@@ -45,7 +46,10 @@ module sram_512x32 (
   assign bist_access = stage_access;
   assign bist_din    = {WIDTH{stage_background}} ^ {{(WIDTH - 1){1'b0}}, stage_invert};
 
-  assign control_active = men | read_pending | bist_cmd[15] | stage_enable | bist_read_pending | bist_compare | bist_fail;
+  // clock request apart from men, which the owner covers. The macro acts only on an edge
+  // with men or stage_enable high, so it can share the branch clock.
+  assign active         = read_pending | bist_cmd[15] | stage_enable | bist_read_pending | bist_compare | bist_fail;
+  assign control_active = men | active;
 
   clock_gate u_control_gate (
     .clk         (clk),

@@ -51,7 +51,9 @@ module track_filter #(
   input  logic [15:0]            bist_cmd_tt0,
   output logic                   bist_fail_tt0,
   input  logic [15:0]            bist_cmd_tt1,
-  output logic                   bist_fail_tt1
+  output logic                   bist_fail_tt1,
+
+  output logic                   clock_request
 );
 
   localparam logic [3:0] TYPE_UPDATE = 4'd2;
@@ -149,6 +151,8 @@ module track_filter #(
   logic [7:0] addr;
   logic [95:0] wdata;
   logic [95:0] write_record;
+  logic        tt0_active;
+  logic        tt1_active;
 
   assign lane_ready = busy && lane < 4'(LANES) && result_decided[lane[2:0]];
   assign filter_read = lane_ready && result_update[lane[2:0]] && {1'b0, report_free} > {1'b0, in_flight} && !write_valid
@@ -219,7 +223,8 @@ module track_filter #(
     .wmask     ({48{1'b1}}),
     .rdata     (table_rdata[47:0]),
     .bist_cmd  (bist_cmd_tt0),
-    .bist_fail (bist_fail_tt0)
+    .bist_fail (bist_fail_tt0),
+    .active    (tt0_active)
   );
 
   sram_256x48 u_tt1 (
@@ -233,7 +238,8 @@ module track_filter #(
     .wmask     ({48{1'b1}}),
     .rdata     (table_rdata[95:48]),
     .bist_cmd  (bist_cmd_tt1),
-    .bist_fail (bist_fail_tt1)
+    .bist_fail (bist_fail_tt1),
+    .active    (tt1_active)
   );
 
   // update arithmetic
@@ -462,5 +468,11 @@ module track_filter #(
 
   assign host_rd_done = host2_valid;
   assign host_rd_data = !host2_valid ? 64'd0 : host2_high ? {16'd0, table_rdata[95:48]} : {16'd0, table_rdata[47:0]};
+
+  // branch clock request. The grants to the table port are covered by their requests, and the
+  // manager's requests and reports by the manager's own clock request.
+  assign clock_request = result_start | busy | read1_valid | read2_valid | predict_valid | residual_valid | write_valid
+                       | rep_valid | round_done | host_request | host_pending | host1_valid | host2_valid
+                       | init_walk | candidate_req | tt0_active | tt1_active;
 
 endmodule

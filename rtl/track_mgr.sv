@@ -33,7 +33,9 @@ module track_mgr #(
   output logic                   ev_init_refused,
   output logic                   ev_move_blocked,
   output logic                   ev_track_lost,
-  output logic [8:0]             tracks_live
+  output logic [8:0]             tracks_live,
+
+  output logic                   clock_request
 );
 
   localparam logic [3:0] TYPE_NEW = 4'd1;
@@ -599,5 +601,10 @@ module track_mgr #(
   end
 
   assign manager_idle = !init_busy && !visit_busy;
+
+  // branch clock request. An initiation's write, report or refusal needs init_chosen, a visit's
+  // port request visit_busy or act_valid, and a move or a loss sector_valid.
+  assign clock_request = result_start | init_busy | init_chosen | maintenance_start | visit_busy | sector_valid | act_valid
+                       | init_walk | ev_init_refused | ev_move_blocked | ev_track_lost;
 
 endmodule

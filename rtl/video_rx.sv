@@ -1,5 +1,6 @@
 module video_rx (
   input  logic        clk,
+  input  logic        free_clk,
   input  logic        rst_n,
   input  logic        core_rst_n,
   input  logic        scan_en,
@@ -23,7 +24,9 @@ module video_rx (
   output logic        ev_cell_early,
   output logic        ev_cell_late,
   output logic        ev_video_overflow,
-  output logic        ev_malformed
+  output logic        ev_malformed,
+
+  output logic        clock_request
 );
 
   localparam int DEPTH = 8;
@@ -158,7 +161,7 @@ module video_rx (
   // pointer crossings
   for (genvar i = 0; i < 4; i++) begin : g_sync
     sync_2ff u_wr_sync (
-      .clk   (clk),
+      .clk   (free_clk),
       .rst_n (core_rst_n),
       .d     (wr_gray[i]),
       .q     (wr_gray_sync[i])
@@ -204,6 +207,9 @@ module video_rx (
   // cell output and events
   assign events        = ev_sweep | ev_cell_early | ev_cell_late | ev_video_overflow | ev_malformed;
   assign output_active = ~empty | cell_valid | events;
+
+  // take needs a word in the fifo, so this covers the pointer gate as well
+  assign clock_request = output_active;
 
   clock_gate u_output_gate (
     .clk         (clk),
