@@ -16,6 +16,6 @@ export PRE_GLOBAL_ROUTE_TCL = $(PROJECT)/flow/global_route.tcl
 export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # repair on the routed and extracted design keeps this much in hand for the sign-off extraction (ns, %)
-export ECO_SETUP_MARGIN = 0.4
+export ECO_SETUP_MARGIN = 0.6
 export ECO_HOLD_MARGIN = 0.05
 export ECO_LIMIT_MARGIN = 15
