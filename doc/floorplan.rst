@@ -121,4 +121,4 @@ A core ring on TopMetal1 and TopMetal2 is fed from the ten core supply pads. Top
 Clocks
 ------
 
-The core clock enters at the south centre and runs on a trunk to each channel, with clock gates as the last level above the flops. The SRAM clock pins hang on an earlier tap to give the read paths margin. The video and SPI trees are local to their pads and FIFOs.
+The core clock enters at the south centre. Before the tree is built, every clock gate is moved to the middle of the pins that it clocks, so that each branch gate stands in the middle of its unit group and each register-group gate next to its registers. The tree builder then builds one tree from the clock pads and balances it through both levels of gates, with at most eight sinks to a driver, the library's fanout limit. The SRAM clock pins are ordinary sinks of their group's branch, with no lead; the read paths meet the period without one. The video and SPI trees are local to their pads and FIFOs.
