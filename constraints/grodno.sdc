@@ -16,10 +16,10 @@ if {$mode ne "shift"} {
   create_generated_clock -name rpt_clk -source [get_ports clk] -edges {1 3 5} [get_ports rpt_clk]
 }
 
-# clock edges at every clock pin stay within 0.65 ns, which is 7.5% of the 8.68 ns period and the 0.64 ns
+# clock edges at every clock pin stay within 0.64 ns, about 7.5% of the 8.68 ns period and the 0.64 ns
 # point of the clock gates' tables, below which their delays are characterized densely. The forwarded rpt_clk
 # is left out, since its only clock path is the output pad into the board's 10 pF.
-set_max_transition -clock_path 0.65 [get_clocks -quiet {clk vid_clk spi_sclk rpt_launch}]
+set_max_transition -clock_path 0.64 [get_clocks -quiet {clk vid_clk spi_sclk rpt_launch}]
 
 set_clock_uncertainty -setup 0.26 [all_clocks]
 set_clock_uncertainty -hold 0.05 [all_clocks]

@@ -379,7 +379,7 @@ Clocks
 
 Crossings are the video FIFO (Gray pointers, two-flop synchronizers), SPI to core and core to SPI (toggle handshakes with held data), and the asynchronous pins rst_n and irq. Each has a maximum delay of at most 8.68 ns and no hold check.
 
-Clock edges must reach every clock pin of the core within 0.65 ns at the slow corner. That is 7.5% of the 8.68 ns period, and it is the 0.64 ns point of the clock gates' delay tables, which run from 0.019 to 2.51 ns and are dense only below that point. A slower edge would leave the gates' delays to coarse interpolation and eat into the high phase that a gated pulse keeps after two levels of gates. The forwarded rpt_clk is outside this limit, because its only clock path is the output pad into the board's load.
+Clock edges must reach every clock pin of the core within 0.64 ns at the slow corner. That is about 7.5% of the 8.68 ns period, and it is the 0.64 ns point of the clock gates' delay tables, which run from 0.019 to 2.51 ns and are dense only below that point. A slower edge would leave the gates' delays to coarse interpolation and eat into the high phase that a gated pulse keeps after two levels of gates. The forwarded rpt_clk is outside this limit, because its only clock path is the output pad into the board's load.
 
 clk reaches the registers and SRAMs of the core through the branch gate of their unit group and, for nearly every register, a register-group gate below it, as the clock gating structure under Power describes. Only the synchronizers, the reset logic of ``clock_reset`` and the report clock dividers take clk ungated.
 
@@ -390,7 +390,7 @@ The modes are func, shift and bist. In func and bist, test_mode and scan_en are 
 
 The capture cycle of a scan test (test_mode 1, scan_en 0) is timed as well: the shift-mode constraints leave scan_en free and omit the crossing exceptions, so that both shift and capture paths are checked at 25 MHz.
 
-In test mode rst_n is a static control. The tester holds it high through every shift and capture cycle and changes it only while clk is stopped, at least one shift period from an edge (interface description, Scan protocol). The shift-mode constraints therefore hold rst_n at 1 and time no recovery or removal on it.
+In test mode rst_n is a static control. The tester holds it high through every shift and capture cycle and changes it only while clk is stopped, at least one shift period from an edge (interface description, Scan protocol). The shift-mode constraints therefore bound the release of rst_n at every reset pin by one shift period (40 ns) and time no removal on it.
 
 Resets
 ------
