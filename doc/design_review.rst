@@ -94,3 +94,61 @@ Second review
      - medium
      - The shift-mode constraints leave scan_en free and omit the crossing exceptions, so shift and capture paths are both timed at 25 MHz.
      - sign-off slack in mode shift at both corners
+
+Review of the branch clock gates
+--------------------------------
+
+The second level of clock gating and the clock tree built through it were reviewed by a reviewer who was given only the specification and the change. Rows whose fix column starts with "no change" were examined and found to hold, with the evidence named.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A request term missing from a branch enable (for example a host read of u_ma0 posted while the labeler branch is closed, or a label-state group enable truncated to one bit) stops a register or an SRAM from taking an edge it needs, and a posted read then never completes.
+     - high
+     - No change in the RTL. A proof on the RTL, with every register value free, shows that every register-group gate enable, every SRAM enable (A_MEN and the BIST stage enable) and every register straight on a branch clock is covered by its branch enable. It fails on 29 of 163 implications with three request terms removed.
+     - ``make branch_cover`` in CI (scripts/branch_cover.sh); ``test=spi_regs`` (host reads of every memory) against the model
+   * - The tree builder's options are replaced by the flow's own list, so nothing balances the sinks behind zero, one and two gates, and hold fails between ungated and gated flops.
+     - high
+     - No change. The layout tool's tree builder balances the branches behind gates against the rest of one tree by default, and the flow gives it the whole network from the clock pads in one call. The CTS log names the gates moved to their loads.
+     - register arrival spread per clock in the layout figures check; sign-off hold in func, bist and shift at the fast corner
+   * - A branch gate sits earlier in the tree than its leaves, and some requests come through cross-group logic (plot queue words, association results, BIST commands straight from the controller), so a branch enable can miss the gate's setup at the slow corner and a BIST step or host read loses its first edge.
+     - medium
+     - No change. The clock gating checks of every gate are timed with propagated clocks in each mode and corner.
+     - sign-off slack (gating setup and hold on every branch gate)
+   * - Event outputs of the labeler, moment accumulator and centroid are not named in their requests, so a counted event could be held for many cycles.
+     - medium
+     - No change. Each event output is decoded from its unit's state (ev_plot is state WRITE_SECOND), and the state register's gate opens whenever the state is not IDLE, which the branch proof covers.
+     - counters compared with the model in every run; ``make branch_cover``
+   * - A BIST failure flag that stays set would hold its owner's branch open after a failing BIST.
+     - low
+     - No change. bist_fail is loaded on every enabled edge with the compare result, so it is a one-cycle pulse.
+     - ``test=bist``; the BIST netlist check with injected faults
+   * - Gates moved to the middle of their loads can land in a macro halo, and the queue group's gate stands between the plot queue and the report transmitter, which are far apart.
+     - low
+     - Detailed placement legalizes every moved gate. The queue group is kept whole, since its branch is open only while a plot or report word moves and its idle power is nil.
+     - the placement check of sign-off; power by level in the project's power check
+   * - rpt_clk is launched behind two gates while rpt_d is launched behind the ungated divider and one gate, which moves the forwarded clock against its data.
+     - low
+     - No change. The forwarded clock is a generated clock through the gates, so the port timing sees the shift.
+     - sign-off slack on the report port in func and bist at both corners
+   * - The clock-path limit of 0.65 ns was above the 0.64 ns table point that it cites.
+     - low
+     - The limit is 0.64 ns. The net between the report divider and the launch mux lies ahead of rpt_launch's source, so it keeps the library's slew limit.
+     - the project's clock slew check in every mode and corner; sign-off electrical
+   * - A constant rst_n in shift leaves the test-mode reset tree, which reaches every flop through the bypass muxes, with no check.
+     - medium
+     - Shift bounds the release of rst_n at every reset pin by one shift period (40 ns) and times no removal, following the scan protocol, in place of the case analysis.
+     - sign-off slack in mode shift (recovery from rst_n); sign-off crossings (the shift-mode reset entry)
+   * - A stuck-at-1 fault on a request term only keeps a branch open, which no logic test sees.
+     - low
+     - Not fixed. Listed as a limitation of the production test; an idle supply current test would see it.
+     - none
+   * - The specification's idle paragraph holds only without sweep words, and the Clocks and Power sections listed different ungated logic.
+     - low
+     - Idle is defined with no valid cell and no sweep word, as the power check measures it, and both sections name the same ungated logic.
+     - the power check's workload evidence

@@ -381,7 +381,7 @@ Crossings are the video FIFO (Gray pointers, two-flop synchronizers), SPI to cor
 
 Clock edges must reach every clock pin of the core within 0.64 ns at the slow corner. That is about 7.5% of the 8.68 ns period, and it is the 0.64 ns point of the clock gates' delay tables, which run from 0.019 to 2.51 ns and are dense only below that point. A slower edge would leave the gates' delays to coarse interpolation and eat into the high phase that a gated pulse keeps after two levels of gates. The forwarded rpt_clk is outside this limit, because its only clock path is the output pad into the board's load.
 
-clk reaches the registers and SRAMs of the core through the branch gate of their unit group and, for nearly every register, a register-group gate below it, as the clock gating structure under Power describes. Only the synchronizers, the reset logic of ``clock_reset`` and the report clock dividers take clk ungated.
+clk reaches the registers and SRAMs of the core through the branch gate of their unit group and, for nearly every register, a register-group gate below it, as the clock gating structure under Power describes. Only the synchronizers, the reset logic of ``clock_reset``, the report clock dividers and the report transmitter's three-flop reset delay take clk ungated.
 
 Modes
 -----
@@ -434,7 +434,7 @@ The core clock is gated at two levels, so that a unit group with no work takes n
    * - partial load
      - 512 cells a sweep at the same sweep rate, 16 plots a sweep
    * - idle
-     - vid_clk running with no valid cell, host polling over SPI
+     - vid_clk running with no valid cell and no sweep word, host polling over SPI
 
 Clock gating structure
 ~~~~~~~~~~~~~~~~~~~~~~
