@@ -1,4 +1,4 @@
-.PHONY: ci equivalence
+.PHONY: ci equivalence branch_cover
 
 # equivalence of the netlist after global placement with the RTL
 equivalence: $(RESULTS)/3_3_place_gp.odb $(BUILD)/synth/grodno.v
@@ -6,3 +6,7 @@ equivalence: $(RESULTS)/3_3_place_gp.odb $(BUILD)/synth/grodno.v
 
 ci:
 	THREADS=$(THREADS) scripts/ci.sh
+
+# every gate and SRAM enable below a branch gate implies the branch enable, proved on the RTL
+branch_cover:
+	scripts/branch_cover.sh build/branch_cover

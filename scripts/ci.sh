@@ -22,6 +22,7 @@ step() {
 
 step model python3 tests/test_model.py
 step function signoff run signoff/grodno.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
+step branch_cover make branch_cover
 step placement make placed
 step pad_table make check_pad_table
 step floorplan make check_floorplan

@@ -1,0 +1,22 @@
+(* blackbox *) module sg13g2_slgcp_1 (output GCLK, input CLK, input GATE, input SCE); endmodule
+(* blackbox *) module sg13g2_mux2_2 (output X, input A0, input A1, input S); endmodule
+(* blackbox *) module RM_IHPSG13_1P_512x64_c2_bm_bist (
+  input A_CLK, input A_MEN, input A_WEN, input A_REN, input [8:0] A_ADDR, input [63:0] A_DIN, input A_DLY,
+  output [63:0] A_DOUT, input [63:0] A_BM, input A_BIST_CLK, input A_BIST_EN, input A_BIST_MEN,
+  input A_BIST_WEN, input A_BIST_REN, input [8:0] A_BIST_ADDR, input [63:0] A_BIST_DIN, input [63:0] A_BIST_BM);
+endmodule
+(* blackbox *) module RM_IHPSG13_1P_512x16_c2_bm_bist (
+  input A_CLK, input A_MEN, input A_WEN, input A_REN, input [8:0] A_ADDR, input [15:0] A_DIN, input A_DLY,
+  output [15:0] A_DOUT, input [15:0] A_BM, input A_BIST_CLK, input A_BIST_EN, input A_BIST_MEN,
+  input A_BIST_WEN, input A_BIST_REN, input [8:0] A_BIST_ADDR, input [15:0] A_BIST_DIN, input [15:0] A_BIST_BM);
+endmodule
+(* blackbox *) module RM_IHPSG13_1P_256x48_c2_bm_bist (
+  input A_CLK, input A_MEN, input A_WEN, input A_REN, input [7:0] A_ADDR, input [47:0] A_DIN, input A_DLY,
+  output [47:0] A_DOUT, input [47:0] A_BM, input A_BIST_CLK, input A_BIST_EN, input A_BIST_MEN,
+  input A_BIST_WEN, input A_BIST_REN, input [7:0] A_BIST_ADDR, input [47:0] A_BIST_DIN, input [47:0] A_BIST_BM);
+endmodule
+(* blackbox *) module RM_IHPSG13_1P_512x32_c2_bm_bist (
+  input A_CLK, input A_MEN, input A_WEN, input A_REN, input [8:0] A_ADDR, input [31:0] A_DIN, input A_DLY,
+  output [31:0] A_DOUT, input [31:0] A_BM, input A_BIST_CLK, input A_BIST_EN, input A_BIST_MEN,
+  input A_BIST_WEN, input A_BIST_REN, input [8:0] A_BIST_ADDR, input [31:0] A_BIST_DIN, input [31:0] A_BIST_BM);
+endmodule
