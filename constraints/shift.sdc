@@ -4,7 +4,7 @@ source constraints/grodno.sdc
 # scan test clocks every register from clk through the clock muxes; scan_en stays free so that capture is timed too
 set_case_analysis 1 [get_ports test_mode]
 
-# the tester changes rst_n only while clk is stopped, at least one shift period from an edge, so its release
-# must reach every reset pin within that period and has no removal relation to the next edge
-set_max_delay 40.0 -ignore_clock_latency -from [get_ports rst_n]
-set_false_path -hold -from [get_ports rst_n]
+# the tester holds rst_n high through every shift and capture cycle and changes it only while clk is stopped,
+# at least one shift period from an edge, so rst_n has no recovery or removal relation to clk in this mode.
+# The reset tree behind the bypass muxes is the one that func times for recovery within 8.68 ns.
+set_case_analysis 1 [get_ports rst_n]

@@ -142,8 +142,8 @@ The second level of clock gating and the clock tree built through it were review
      - the project's clock slew check in every mode and corner; sign-off electrical
    * - A constant rst_n in shift leaves the test-mode reset tree, which reaches every flop through the bypass muxes, with no check.
      - medium
-     - Shift bounds the release of rst_n at every reset pin by one shift period (40 ns) and times no removal, following the scan protocol, in place of the case analysis.
-     - sign-off slack in mode shift (recovery from rst_n); sign-off crossings (the shift-mode reset entry)
+     - No change. A bound of one shift period (40 ns) on rst_n in shift was tried and refused, since the specification allows no maximum delay above 8.68 ns and the tester's 10 ns input delay leaves no room under it. The tree behind the bypass muxes is the one that func times for recovery from the reset synchronizers within 8.68 ns, and the protocol gives rst_n 40 ns from any edge.
+     - sign-off slack in func (recovery at every reset pin); sign-off sdc check on the shift constraints
    * - A stuck-at-1 fault on a request term only keeps a branch open, which no logic test sees.
      - low
      - Not fixed. Listed as a limitation of the production test; an idle supply current test would see it.

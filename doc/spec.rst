@@ -390,7 +390,7 @@ The modes are func, shift and bist. In func and bist, test_mode and scan_en are 
 
 The capture cycle of a scan test (test_mode 1, scan_en 0) is timed as well: the shift-mode constraints leave scan_en free and omit the crossing exceptions, so that both shift and capture paths are checked at 25 MHz.
 
-In test mode rst_n is a static control. The tester holds it high through every shift and capture cycle and changes it only while clk is stopped, at least one shift period from an edge (interface description, Scan protocol). The shift-mode constraints therefore bound the release of rst_n at every reset pin by one shift period (40 ns) and time no removal on it.
+In test mode rst_n is a static control. The tester holds it high through every shift and capture cycle and changes it only while clk is stopped, at least one shift period from an edge (interface description, Scan protocol). The shift-mode constraints therefore hold rst_n at 1. The reset tree behind the bypass muxes is the one that func mode times for recovery from the reset synchronizers within 8.68 ns, well inside the 40 ns that the protocol leaves.
 
 Resets
 ------

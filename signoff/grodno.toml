@@ -139,12 +139,6 @@ stage = "layout"
 reason = "scan flops and chains are added by the layout scripts; scan shares the video and report pads and adds no port"
 
 [[crossing]]
-scheme = "other"
-from = ["rst_n"]
-modes = ["shift"]
-reason = "in scan test the reset synchronizers are bypassed (test_mode); the tester changes rst_n only with clk stopped, and its release is bounded at one shift period"
-
-[[crossing]]
 scheme = "synchroniser"
 from = ["u_core.u_video_rx.wr_gray", "u_core.u_video_rx.rd_gray"]
 reason = "video FIFO pointers in Gray code, each bit through a two-flop synchronizer"
