@@ -1,5 +1,5 @@
 #!/usr/bin/env bash
-# seal ring and metal fill on the merged GDS: merged.gds final.gds work_folder
+# seal ring and fill on the merged GDS: merged.gds final.gds work_folder
 set -euo pipefail
 merged=$1
 final=$2
@@ -9,16 +9,21 @@ mkdir -p "$work"
 kit=$PDK_ROOT/ihp-sg13g2/libs.tech/klayout
 export PDK=ihp-sg13g2
 export KLAYOUT_PATH=$kit
-scripts=$kit/tech/scripts
+flow=$(dirname "$0")
 
-# die size from the final DEF, in microns
+# die size and the analog keep-out, the only placement blockage, from the final DEF, in microns
 read -r width height < <(awk '/^UNITS DISTANCE MICRONS/ { unit = $4 }
   /^DIEAREA/ { printf "%.3f %.3f\n", ($7 - $3) / unit, ($8 - $4) / unit; exit }' "$work/grodno.def")
+keepout=$(awk '/^UNITS DISTANCE MICRONS/ { unit = $4 }
+  /^BLOCKAGES/ { inside = 1 } /^END BLOCKAGES/ { inside = 0 }
+  inside && /PLACEMENT RECT/ { count++; printf "%.3f %.3f %.3f %.3f", $5 / unit, $6 / unit, $9 / unit, $10 / unit }
+  END { if (count != 1) exit 1 }' "$work/grodno.def") || { echo "finish_gds: expected one placement blockage" >&2; exit 1; }
 
-klayout -n sg13g2 -zz -r "$scripts/sealring.py" -rd input="$merged" -rd output="$work/sealed.gds" \
-  -rd width="$width" -rd height="$height"
+# the kit's seal ring lays its width argument along y, so width and height go in swapped
+klayout -n sg13g2 -zz -r "$kit/tech/scripts/sealring.py" -rd input="$merged" -rd output="$work/sealed.gds" \
+  -rd width="$height" -rd height="$width"
 
 # the kit's Activ and GatPoly fill does not end on a die of this size, so it is left out there and done in
-# tiles by our own script, inside the seal ring's inner edge at 36.4 um
-klayout -n sg13g2 -zz -r "$scripts/filler.py" -rd output_file="$work/metal_fill.gds" -rd no_activ "$work/sealed.gds"
-python3 "$(dirname "$0")/activ_fill.py" "$work/metal_fill.gds" "$final" 38
+# tiles by our own script, before the kit's metal fill
+python3 "$flow/activ_fill.py" "$work/sealed.gds" "$work/activ_fill.gds" --keepout $keepout
+klayout -n sg13g2 -zz -r "$kit/tech/scripts/filler.py" -rd output_file="$final" -rd no_activ "$work/activ_fill.gds"
