@@ -23,7 +23,7 @@ keepout=$(awk '/^UNITS DISTANCE MICRONS/ { unit = $4 }
 klayout -n sg13g2 -zz -r "$kit/tech/scripts/sealring.py" -rd input="$merged" -rd output="$work/sealed.gds" \
   -rd width="$height" -rd height="$width"
 
-# the kit's Activ and GatPoly fill does not end on a die of this size, so it is left out there and done in
-# tiles by our own script, before the kit's metal fill
+# the kit's filler is left out: its Activ fill does not end on a die of this size, its metal fill is too sparse
+# between the core's wires, and it fills the keep-out
 python3 "$flow/activ_fill.py" "$work/sealed.gds" "$work/activ_fill.gds" --keepout $keepout
-klayout -n sg13g2 -zz -r "$kit/tech/scripts/filler.py" -rd output_file="$final" -rd no_activ "$work/activ_fill.gds"
+python3 "$flow/metal_fill.py" "$work/activ_fill.gds" "$final" --keepout $keepout --threads "${THREADS:-4}"
