@@ -46,7 +46,7 @@ $(eval $(call stamp,detailed_route,$(RESULTS)/5_1_grt.odb))
 $(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb $(CONSTRAINTS) $(ROUTE_ECO) flow/route.mk))
 $(eval $(call stamp,limits,$(RESULTS)/5_2_eco_timing.odb $(CONSTRAINTS) flow/eco_limits.tcl flow/route.mk))
 $(eval $(call stamp,final,$(RESULTS)/5_2_eco.odb flow/fill_cells.tcl $(FINAL_REPORT)))
-$(eval $(call stamp,gds,$(FINAL)/grodno.def flow/finish_gds.sh flow/activ_fill.py))
+$(eval $(call stamp,gds,$(FINAL)/grodno.def flow/finish_gds.sh flow/activ_fill.py flow/metal_fill.py))
 
 $(BUILD)/synth/grodno.v: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(@D)
