@@ -195,6 +195,7 @@ module grodno_core #(
   logic                   track_clk;
   logic                   queue_clk;
   logic                   host_clk;
+  logic                   pipeline_test_enable;
   logic                   video_request;
   logic                   labeler_request;
   logic                   moment_request;
@@ -229,40 +230,45 @@ module grodno_core #(
     .soft_busy        (soft_busy)
   );
 
+  // while rst_n holds the core in reset the pipeline's gates pass clk and its macros stay
+  // disabled, as in scan shift. a random start can leave the pipeline reset low from time
+  // zero, and a simulator then sees no reset edge, so the registers take it on these edges.
+  assign pipeline_test_enable = scan_en | ~core_rst_n;
+
   // branch gates, one for each unit group. A unit's clock request covers the enables of all
   // its own gates, so every register keeps its edges.
   clock_gate u_labeler_branch_gate (
     .clk         (clk),
     .enable      (video_request | labeler_request | moment_request),
-    .test_enable (scan_en),
+    .test_enable (pipeline_test_enable),
     .gated_clk   (labeler_clk)
   );
 
   clock_gate u_centroid_branch_gate (
     .clk         (clk),
     .enable      (centroid_request),
-    .test_enable (scan_en),
+    .test_enable (pipeline_test_enable),
     .gated_clk   (centroid_clk)
   );
 
   clock_gate u_assoc_branch_gate (
     .clk         (clk),
     .enable      (assoc_request),
-    .test_enable (scan_en),
+    .test_enable (pipeline_test_enable),
     .gated_clk   (assoc_clk)
   );
 
   clock_gate u_track_branch_gate (
     .clk         (clk),
     .enable      (filter_request | manager_request),
-    .test_enable (scan_en),
+    .test_enable (pipeline_test_enable),
     .gated_clk   (track_clk)
   );
 
   clock_gate u_queue_branch_gate (
     .clk         (clk),
     .enable      (plot_request | report_request | tx_request),
-    .test_enable (scan_en),
+    .test_enable (pipeline_test_enable),
     .gated_clk   (queue_clk)
   );
 
@@ -303,7 +309,7 @@ module grodno_core #(
   labeler u_labeler (
     .clk                (labeler_clk),
     .rst_n              (pipe_rst_n),
-    .scan_en            (scan_en),
+    .scan_en            (pipeline_test_enable),
     .init_walk          (init_walk),
     .init_addr          (init_addr),
     .cell_valid         (cell_valid),
@@ -351,7 +357,7 @@ module grodno_core #(
   moment_acc u_moment_acc (
     .clk               (labeler_clk),
     .rst_n             (pipe_rst_n),
-    .scan_en           (scan_en),
+    .scan_en           (pipeline_test_enable),
     .init_walk         (init_walk),
     .init_addr         (init_addr),
     .cmd_valid         (cmd_valid),
@@ -394,7 +400,7 @@ module grodno_core #(
   centroid u_centroid (
     .clk           (centroid_clk),
     .rst_n         (pipe_rst_n),
-    .scan_en       (scan_en),
+    .scan_en       (pipeline_test_enable),
     .rec_valid     (rec_valid),
     .rec_ready     (rec_ready),
     .rec_marker    (rec_marker),
@@ -410,7 +416,7 @@ module grodno_core #(
   plot_queue u_plot_queue (
     .clk              (queue_clk),
     .rst_n            (pipe_rst_n),
-    .scan_en          (scan_en),
+    .scan_en          (pipeline_test_enable),
     .pq_wr_valid      (pq_wr_valid),
     .pq_wr_word       (pq_wr_word),
     .pq_wr_ready      (pq_wr_ready),
@@ -436,7 +442,7 @@ module grodno_core #(
   ) u_assoc (
     .clk                (assoc_clk),
     .rst_n              (pipe_rst_n),
-    .scan_en            (scan_en),
+    .scan_en            (pipeline_test_enable),
     .init_walk          (init_walk),
     .gate               (gate),
     .pq_count           (pq_count),
@@ -475,7 +481,7 @@ module grodno_core #(
   ) u_track_filter (
     .clk                 (track_clk),
     .rst_n               (pipe_rst_n),
-    .scan_en             (scan_en),
+    .scan_en             (pipeline_test_enable),
     .init_walk           (init_walk),
     .init_addr           (init_addr),
     .candidate_req       (candidate_req),
@@ -520,7 +526,7 @@ module grodno_core #(
   ) u_track_mgr (
     .clk                 (track_clk),
     .rst_n               (pipe_rst_n),
-    .scan_en             (scan_en),
+    .scan_en             (pipeline_test_enable),
     .init_walk           (init_walk),
     .result_start        (result_start),
     .result_new          (result_new),
@@ -551,7 +557,7 @@ module grodno_core #(
   report_queue u_report_queue (
     .clk               (queue_clk),
     .rst_n             (pipe_rst_n),
-    .scan_en           (scan_en),
+    .scan_en           (pipeline_test_enable),
     .rep_valid         (rep_valid),
     .rep_record        (rep_record),
     .rep_ready         (rep_ready),
@@ -598,7 +604,7 @@ module grodno_core #(
     .spi_rst_n     (rst_n),
     .spi_cs_n      (spi_cs_n),
     .spi_mosi      (spi_mosi),
-    .spi_miso      (spi_miso),
+    .miso          (spi_miso),
     .reg_write     (reg_write),
     .reg_read      (reg_read),
     .reg_addr      (reg_addr),

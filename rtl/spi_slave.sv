@@ -9,7 +9,7 @@ module spi_slave (
   input  logic        spi_rst_n,
   input  logic        spi_cs_n,
   input  logic        spi_mosi,
-  output logic        spi_miso,
+  output logic        miso,
 
   output logic        reg_write,
   output logic        reg_read,
@@ -28,6 +28,8 @@ module spi_slave (
   logic        core_clk;
 
   logic [5:0]  count;
+  logic [5:0]  position;
+  logic        spi_miso;
   logic [30:0] shift;
   logic        command_read;
   logic [6:0]  command_addr;
@@ -93,16 +95,21 @@ module spi_slave (
   assign ignore_now = ignored | (started & ~armed);
 
   // bit count and miso
-  assign read_bit   = 5'(6'd46 - count);
-  assign read_phase = (count >= 6'd15) & (count <= 6'd46);
+  // the frame reset is already low at time zero while spi_cs_n is high, so a simulator that
+  // starts from random values sees no reset edge before the first frame. the count reads 0
+  // and miso is held at 0 until the first spi_sclk edge after rst_n, as rst_n leaves them.
+  assign position   = armed ? count : 6'd0;
+  assign read_bit   = 5'(6'd46 - position);
+  assign read_phase = (position >= 6'd15) & (position <= 6'd46);
+  assign miso       = spi_miso & armed;
 
   always_ff @(posedge spi_clk or negedge frame_rst_n) begin
     if (!frame_rst_n) begin
       count    <= '0;
       spi_miso <= 1'b0;
     end else begin
-      if (count != 6'd48) begin
-        count <= count + 6'd1;
+      if (position != 6'd48) begin
+        count <= position + 6'd1;
       end
       spi_miso <= read_phase & command_read & ~ignore_now & reg_rdata[read_bit];
     end
@@ -111,7 +118,7 @@ module spi_slave (
   // shift register and command
   clock_gate u_shift_gate (
     .clk         (spi_clk),
-    .enable      (count < 6'd40),
+    .enable      (position < 6'd40),
     .test_enable (scan_en),
     .gated_clk   (shift_clk)
   );
@@ -126,7 +133,7 @@ module spi_slave (
 
   clock_gate u_command_gate (
     .clk         (spi_clk),
-    .enable      (count == 6'd7),
+    .enable      (position == 6'd7),
     .test_enable (scan_en),
     .gated_clk   (command_clk)
   );
@@ -142,8 +149,8 @@ module spi_slave (
   end
 
   // requests to the core, held until the next request
-  assign read_request  = (count == 6'd7) & shift[6] & ~ignore_now;
-  assign write_request = (count == 6'd39) & ~command_read & ~ignore_now;
+  assign read_request  = (position == 6'd7) & shift[6] & ~ignore_now;
+  assign write_request = (position == 6'd39) & ~command_read & ~ignore_now;
   assign request       = read_request | write_request;
 
   clock_gate u_held_gate (

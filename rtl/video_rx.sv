@@ -206,9 +206,10 @@ module video_rx (
 
   // cell output and events
   assign events        = ev_sweep | ev_cell_early | ev_cell_late | ev_video_overflow | ev_malformed;
-  assign output_active = ~empty | cell_valid | events;
+  assign output_active = ~empty | cell_valid | events | ~core_rst_n;
 
-  // take needs a word in the fifo, so this covers the pointer gate as well
+  // take needs a word in the fifo, so this covers the pointer gate as well. the gate also
+  // passes clk while the core is in reset, as the other pipeline units' gates do.
   assign clock_request = output_active;
 
   clock_gate u_output_gate (
