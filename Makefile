@@ -128,10 +128,11 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/placed.def $(FINAL)
 
 # the whole sign-off on the final layout; it runs for over an hour
+SIGNOFF_FLAGS ?=
 signoff: $(FINAL)/grodno.gds
-	signoff run signoff/grodno.toml -j $(THREADS) --out build/signoff/full
+	status=0; signoff run signoff/grodno.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own_checks CHECK_DEF=$(FINAL)/grodno.def CHECK_SPEF=build/signoff/full/parasitics/typ_1p20V_25C.spef \
-	  CHECK_SOURCE="final netlist" CHECK_WORK=build/checks/final
+	  CHECK_SOURCE="final netlist" CHECK_WORK=build/checks/final || status=1; exit $$status
 
 # picture of the final layout for the run records
 picture: $(FINAL)/grodno.def
