@@ -386,7 +386,7 @@ clk reaches the registers and SRAMs of the core through the branch gate of their
 Modes
 -----
 
-The modes are func, shift and bist. In func and bist, test_mode and scan_en are 0, and bist is func with the BIST controller driving the macros. In shift, test_mode and scan_en are 1, clk runs at 25 MHz, and every flop, the video, SPI and report domains included, is clocked from clk through a clock mux. Full scan has four chains of equal length that share the video and report pads: scan_in[3:0] is vid_d[3:0] and scan_out[3:0] is rpt_d[3:0]. A lockup latch stands at each change of clock domain in a chain, and no chain ends on a synchronizer's first stage. Clock gates pass the clock while scan_en is 1.
+The modes are func, shift and bist. In func and bist, test_mode and scan_en are 0, and bist is func with the BIST controller driving the macros. In shift, test_mode and scan_en are 1, clk runs at 25 MHz, and every flop, the video, SPI and report domains included, is clocked from clk through a clock mux. Full scan has four chains of equal length that share the video and report pads: scan_in[3:0] is vid_d[3:0] and scan_out[3:0] is rpt_d[3:0]. A lockup latch stands at each change of clock domain in a chain, and no chain ends on a synchronizer's first stage. Clock gates pass the clock while scan_en is 1, and the gates of the processing pipeline also while rst_n holds the core in reset.
 
 The capture cycle of a scan test (test_mode 1, scan_en 0) is timed as well: the shift-mode constraints leave scan_en free and omit the crossing exceptions, so that both shift and capture paths are checked at 25 MHz.
 
@@ -439,7 +439,7 @@ The core clock is gated at two levels, so that a unit group with no work takes n
 Clock gating structure
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every clock gate is a ``clock_gate`` wrapper around the kit's latch-based gate, with scan_en as its test enable, so that every gate passes the clock in shift. A branch gate ``u_core.u_<group>_branch_gate`` stands at the root of each unit group's clock tree and is clocked by clk. The register-group gates of the group's units hang below it, and so do the group's SRAMs. A register-group gate opens only in the cycles in which its registers load. The association's round state registers and the irq register have no gate of their own and run on their branch clock.
+Every clock gate is a ``clock_gate`` wrapper around the kit's latch-based gate, with scan_en as its test enable, so that every gate passes the clock in shift. The gates and macros of the processing pipeline take scan_en or the core reset as their test enable, so that during rst_n every pipeline register sees clk edges while its reset is asserted and its macros stay disabled. A register then clears even where a reset that is already low at power-up never has a falling edge, which is what an event-driven simulation of a random start needs. A branch gate ``u_core.u_<group>_branch_gate`` stands at the root of each unit group's clock tree and is clocked by clk. The register-group gates of the group's units hang below it, and so do the group's SRAMs. A register-group gate opens only in the cycles in which its registers load. The association's round state registers and the irq register have no gate of their own and run on their branch clock.
 
 .. list-table::
    :header-rows: 1
@@ -475,4 +475,4 @@ In idle, every branch gate but the host's stays closed. The clk network then tog
 RTL freeze
 ----------
 
-The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The branch gates were added after the freeze, because the power report of the final layout put idle standard-cell power at 46.3% and partial-load power at 51.3% of full load, against limits of 15% and 40%.
+The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The branch gates were added after the freeze, because the power report of the final layout put idle standard-cell power at 46.3% and partial-load power at 51.3% of full load, against limits of 15% and 40%. The pipeline clocks in reset and the masking of spi_miso by the frame's armed flag were added after it, because the testbench's run from random start states (reset_random) failed on 10 of 24 seeds with registers that kept their start values through rst_n.
