@@ -143,7 +143,7 @@ From random starts the RTL is not fully reset by rst_n of 140 ns. The sign-off r
    * - 20, 21
      - IRQ_STATUS 2 and INIT_REFUSED 0x19f9 after the walk, PLOTS 62 and 67 where the case has 2, and none of the case's records
 
-The specification has rst_n clear every domain and SPI return zeros while rst_n is low, so both are misses of the RTL. The second shows in the four-state simulator of the project's own checks as well: with a random two-state start of the design and seed 20 it gave PLOTS 61, TRACKS_LIVE 17 and no record of the case, while seeds 3 and 4 and a start from unknown values passed. The bench run keeps seed 1 because a run that fails with no mutant on stops the mutant check from judging any mutant. Appending ``+verilator+seed+4`` to the reset_random entry makes the bench fail on both misses.
+The specification has rst_n clear every domain and SPI return zeros while rst_n is low, so both were misses of the RTL. Both are fixed by commit 29eca2c (:doc:`reset_random_fix`), and the reset_random entry now runs seed 4, which failed on both; seeds 1 to 400 pass. The text below describes the state before the fix. The second shows in the four-state simulator of the project's own checks as well: with a random two-state start of the design and seed 20 it gave PLOTS 61, TRACKS_LIVE 17 and no record of the case, while seeds 3 and 4 and a start from unknown values passed. The bench run keeps seed 1 because a run that fails with no mutant on stops the mutant check from judging any mutant. Appending ``+verilator+seed+4`` to the reset_random entry makes the bench fail on both misses.
 
 Two sentences of the Grodno interface differ. Report output says that a reset during a record ends it after the transfer in progress, while Test mode and reset timing at the pins has rpt_clk low from the first clk edge after rst_n falls. A transfer already on rpt_d when rst_n falls therefore never gets its rising edge, and the receiver sees the record end before it. The bench follows the timing section. The specification's statement that rpt_valid stays low while a domain is in reset holds only from the third clk edge after the fall of rst_n.
 
@@ -154,4 +154,4 @@ Not checked by these runs:
 - the one-edge shifts of the synchronizer windows, which an RTL simulation without setup and hold times cannot show.
 - shift mode and the scan protocol, since the RTL has no scan chains, and a soft reset or BIST in test mode.
 - the soft reset's report pins in every cycle of a record (one position only) and rst_n in each cycle of a record in test mode.
-- random starts other than seed 1 in the sign-off (those above were run by hand).
+- random starts other than seed 4 in the sign-off (those above were run by hand).
