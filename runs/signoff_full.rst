@@ -94,3 +94,50 @@ The layout was built again from a clean clone of commit 0b834fe (RTL frozen at 7
      - 23 of 30 (tests of 0b834fe); 24 of 30 with the tests of c3dfdf8 in CI
 
 The fall in macro power comes from A_REN, which no longer stands high in idle cycles. The slew miss is a net that the routed repair left after its first session, and needs the next ECO round.
+
+Third run: branch gates, new tree, fill and reset fix
+-----------------------------------------------------
+
+The third whole run was made with ``make signoff THREADS=10 SIGNOFF_FLAGS=--record`` on a clean clone of commit d99f28f, after ``make gds`` there (:doc:`closure`). It ended in SIGNOFF FAIL with 28 checks passed, and both failures are pending rows with nothing left under them: the DRC deck found no marker under the nine DRC rows (fill against the seal ring and metal density, :doc:`metal_fill`), and the record row stood while the run wrote ``runs/signoff.csv``. Those rows are removed in the commit that records this run; no whole run has been made on that commit yet, so the chip is not signed off.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Second run (RTL freeze)
+     - Third run
+   * - Setup slack, slow corner
+     - +0.747 ns
+     - +0.953 ns
+   * - Hold slack, fast corner
+     - +0.097 ns
+     - +0.079 ns
+   * - Shift removal of rst_n
+     - -2.560 ns
+     - none (rst_n static in shift)
+   * - Electrical
+     - 3 pins over the slew limit
+     - pass
+   * - DRC, main rules
+     - 68 markers
+     - 0 markers
+   * - Mutants, all and control
+     - 24 of 30, 18 of 20
+     - 27 of 30, 17 of 20
+   * - Coverage, lines and branches
+     - 98.8%, 96.6%
+     - 98.857%, 96.742%
+   * - Power in sign-off's workload
+     - 10.21 mW
+     - 6.995 mW
+   * - Worst static drop
+     - 0.068%
+     - 0.7 mV (0.058%)
+   * - Cells after synthesis
+     - 70,863
+     - 70,865
+   * - Standard-cell area
+     - 1,405,436 um2
+     - 1,372,053 um2
+
+The project's own checks, run by ``make signoff`` on the same final netlist, all passed: scan shift through the four chains, BIST with 9 of 9 injected faults, the four-state run, power (idle 12.6%, partial 30.8%, full-load cells 5.85 mW and SRAMs 2.67 mW, estimates), 99.65% of flops gated, no SRAM select in 79,992 idle cycles, the layout figures (52.13% at the floorplan, 54.58% final) and clock slew (worst 0.298 ns against 0.64 ns at the slow corner). ``runs/signoff_excerpt.txt`` holds the verdict lines. The deck's extra rules were not run.
