@@ -81,4 +81,21 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 0 (router), 68 (DRC deck, main rules)
      - 1,405,436
 
-:doc:`floorplan_check_case` records the floorplan check failing on a bad input.
+   * - :doc:`closure` (new tree, limits stage, freeze RTL)
+     - GDS, sign-off slack and electrical
+     - +0.906 (sign-off, slow corner)
+     - 0
+     - +0.088 (fast corner)
+     - not read
+     - not run
+     - not read
+   * - :doc:`closure` with :doc:`branch_clock_gates` and :doc:`reset_random_fix`
+     - GDS and whole sign-off (:doc:`signoff_full`, third run)
+     - +0.953 (sign-off, slow corner)
+     - 0
+     - +0.079 (fast corner)
+     - 0 over real capacity
+     - see :doc:`signoff_full`
+     - see the layout figures check
+
+:doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`bench_resets`, :doc:`power_levels`, :doc:`handoff_views` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.

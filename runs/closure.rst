@@ -1,0 +1,101 @@
+Closure of the layout
+=====================
+
+The whole run on the layout of the RTL freeze (:doc:`signoff_full`) ended in SIGNOFF FAIL with removal of rst_n in shift, one slew net, 68 DRC markers, the mutant score, both power ratios and the run record open. This round took each class to its cause. Every layout below was built by ``make gds`` on a clean clone, and every sign-off figure is from ``signoff run --only slack,electrical`` (or the whole run named) on that layout.
+
+Clock tree and power
+--------------------
+
+The power check split by clock level (:doc:`power_levels`) put 3.68 of the 4.20 mW of idle cell power in the part of the clk network that no gate stops: the trunk, the 587 balance cells that the old balance step put ahead of the gates, and the tree buffers from the trunk taps to the gates. Two changes took that away.
+
+The own trunk and the balance step were replaced by one tree from the clock pads, which the tree builder balances through the gates, with every clock gate first moved to the middle of the pins that it clocks (``flow/clock_tree.tcl``). With every gate open, the clock cells then took 7.1 mW against 12.5 mW (slow corner, placement parasitics, default activity), and the register clock arrivals of clk moved from 2.53 to 2.73 ns to 2.03 to 2.36 ns on the freeze RTL (sign-off extraction, slow corner). On the final layout, with the branch gates, they lie between 2.344 and 2.729 ns (p5 to p95 2.491 to 2.641 ns), and the SRAM clock pins between 2.401 and 2.589 ns, up to 0.155 ns ahead of the median register.
+
+A branch gate at the root of each unit group (:doc:`branch_clock_gates`) stops the whole subtree of a group without work. Its enable is the OR of the clock requests of the group's units, and a proof on the RTL (``make branch_cover``, in CI) shows that every register-group gate enable, every SRAM enable and every register on a branch clock implies its branch enable. The change was reviewed against the specification, and the findings stand in the design review.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure (own power check, typical corner, extracted, estimate)
+     - Layout of the RTL freeze
+     - Branch gates and new tree
+     - Final layout (with the reset fix)
+   * - Full-load cell power
+     - 9.065 mW
+     - 5.69 mW
+     - 5.85 mW
+   * - Idle cells, share of full load (limit 15%)
+     - 46.3%
+     - 10.0%
+     - 12.6%
+   * - Partial load, cells and SRAMs (limit 40%)
+     - 51.3%
+     - 29.4%
+     - 30.8%
+   * - Flops behind a clock gate (at least 92%)
+     - 99.45%
+     - 99.65%
+     - 99.65%
+
+The final figures come from the own checks of the third whole run (:doc:`signoff_full`). The reset fix lets the pipeline gates pass clk during rst_n, which the power windows do not include; the rise from 10.0% to 12.6% at idle was not traced further.
+
+Shift mode
+----------
+
+rst_n was timed against clk in shift with a 0 ns input delay, which met about 2.7 ns of clock insertion at 11,086 reset pins. The scan protocol now holds rst_n high through every shift and capture cycle and changes it only with clk stopped (interface, Scan protocol), so the shift constraints hold rst_n at 1 and the scan shift simulation drives it so. A bound of 40 ns on its release was tried first, as the review proposed, and refused by sign-off's sdc check, because the specification allows no maximum delay above 8.68 ns. The removal miss is gone in every corner.
+
+Electrical
+----------
+
+A new stage (``make limits``, ``flow/eco_limits.tcl``) runs after the routed timing repair in func, shift and bist at both corners. It always runs one round of repair at a 15% margin with incremental routing, reads every slew, capacitance and fanout violation again and fails the make target while one is left. The board side of the pads is left out, since the board's driver or load sets those edges. On every layout of this round it found no pin over a limit after its first round.
+
+The SDC limit of fanout 8 only repeated the library's own default_max_fanout, which timing applies whatever the constraints say (a limit of 1,000 on the design left the reported limit at 8), so it was removed. The clock-path limit is 0.64 ns, derived in the specification's Clocks section, and the project's clock slew check now measures it in every mode and corner with each corner's extraction.
+
+Timing margin
+-------------
+
+The first layout with the new tree read +0.128 ns of setup at sign-off where the router's extraction read +0.677 ns. Its worst paths ran through weak cells on long nets (a nor2_1 into 105 fF at a 1.35 ns edge), whose delay moves most between the two extractions. The layout now works to ``constraints/func_flow.sdc``, func with data edges held to 1.2 ns, while sign-off keeps the library's limit, and the routed repair keeps 0.6 ns of setup in hand.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout (sign-off, setup at slow, hold at fast)
+     - Setup
+     - Hold
+   * - RTL freeze, old tree
+     - +0.747 ns
+     - +0.097 ns
+   * - freeze RTL, new tree, limits stage
+     - +0.128 ns
+     - +0.074 ns
+   * - as above, layout constraints with 1.2 ns data edges
+     - +0.906 ns
+     - +0.088 ns
+   * - branch gates
+     - +0.218 ns
+     - +0.092 ns
+   * - branch gates, routed repair margin 0.6 ns
+     - +0.652 ns
+     - +0.092 ns
+   * - branch gates and reset fix (final RTL)
+     - +0.953 ns
+     - +0.079 ns
+
+DRC
+---
+
+The Activ and GatPoly fill now clears the seal ring's own shapes by each rule's distance, and the project's own metal fill fills Metal1 to TopMetal2 in the core (:doc:`metal_fill`). No fill enters the analog keep-out. The third whole run found no marker of the main rules.
+
+Mutants and resets
+------------------
+
+New bench runs for resets, test mode and the report clock's phase (:doc:`bench_resets`) raised the mutant score to 27 of 30 over all modules and 17 of 20 in control on the final RTL. They also found that registers kept their start values through rst_n from random starts, which :doc:`reset_random_fix` mends.
+
+Not checked
+-----------
+
+Timing with the floating metal fill, which the extraction from the DEF does not see. The deck's extra rules on the whole die. Hold of the gated report clock against the report data beyond sign-off's port timing.
+
+Utilization
+-----------
+
+The target is the starting utilization, 52.13% at the floorplan (the layout figures check holds it). The final layout reaches 54.58%, against 55.36% on the layout of the RTL freeze. The growth of 2.45 points is 0.77 points of clock tree, 1.62 of repair buffers, 0.44 of hold buffers, 0.21 of the scan_en tree and 0.01 of lockup latches, less 0.61 points that repair took off the synthesized logic by sizing. The 0.23 points of balance cells of the old tree are gone. The repair buffers are the largest share; they were not cut further in this round.
