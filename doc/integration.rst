@@ -68,27 +68,27 @@ Every supply pad must be bonded. The I/O rails run through every pad, filler and
 
    * - Figure
      - Second whole sign-off run
-     - Release run
+     - Third whole sign-off run
    * - Static drop at full load
      - 0.068% (0.82 mV) at 10.21 mW
-     - *[release figure]*
+     - 0.058% (0.7 mV) at 6.995 mW
    * - Power at full load, sign-off's workload (cells, SRAMs and pads)
      - 10.21 mW
-     - *[release figure]*
+     - 6.995 mW
    * - Standard cells at full load
      - 9.065 mW (estimate)
-     - *[release figure]*
+     - 5.85 mW (estimate)
    * - Standard cells and SRAMs at full load
      - 11.731 mW (estimate)
-     - *[release figure]*
+     - 8.52 mW (estimate)
    * - Standard cells and SRAMs at partial load
      - 6.013 mW (estimate)
-     - *[release figure]*
+     - about 2.62 mW (30.8% of full load, estimate)
    * - Standard cells when idle
      - 4.201 mW (estimate)
-     - *[release figure]*
+     - about 0.74 mW (12.6% of full load, estimate)
 
-The sign-off figures come from the second whole run of Whole sign-off on the final layout. The cell and SRAM figures come from the project's power check on the final netlist of the same layout (README, Targets and results). Both rest on simulated activity and the typical Liberty. The two checks simulate different windows of the workload, and the project's check counts SRAM energy from access counts, so their totals differ. The workloads are defined in the Grodno specification, Power.
+The sign-off figures come from the second and third whole runs of Whole sign-off on the final layout; the third was made on commit d99f28f with the branch clock gates. The cell and SRAM figures come from the project's power check on the final netlist of the same layout (README, Targets and results). Both rest on simulated activity and the typical Liberty. The two checks simulate different windows of the workload, and the project's check counts SRAM energy from access counts, so their totals differ. The workloads are defined in the Grodno specification, Power.
 
 Board timing
 ------------

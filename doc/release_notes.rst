@@ -1,9 +1,9 @@
 Grodno release notes
 ====================
 
-Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock. This release is built from the RTL frozen at commit 7862030.
+Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock. This release candidate is built from commit d99f28f, which holds the RTL frozen at commit 7862030 with two later changes, each with its reason in the specification's RTL freeze section: the branch clock gates and the reset of the pipeline and the SPI output from any start state.
 
-Places marked *[release run]* take a figure of the release run, once it has been made.
+Places marked *[release run]* take a figure of the release run (``signoff run --release``), which has not been made: the chip is not signed off.
 
 Delivered
 ---------
@@ -24,7 +24,7 @@ Delivered
    * - Records
      - the run records of the runs folder, among them Whole sign-off on the final layout and Hand-off views
 
-The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release commit: *[release run]*. SHA-256 of ``grodno.gds``: *[release run]*.
+The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Candidate commit: d99f28f. SHA-256 of the candidate's ``grodno.gds``: 7b95b54d6400e0c8a1f44f588a1c76ce8b00bbfa21e940eeb3aa21e0685da299. Release commit: *[release run]*.
 
 Sign-off
 --------
@@ -38,6 +38,8 @@ Only a run that ends in SIGNOFF PASS is signed off.
      - Verdict
    * - Second whole run of Whole sign-off on the final layout, RTL 7862030
      - SIGNOFF FAIL: 25 checks passed; electrical failed; mutants, drc, slack and record open
+   * - Third whole run of Whole sign-off on the final layout, commit d99f28f
+     - SIGNOFF FAIL: 28 checks passed; drc and record failed only on pending rows with nothing left under them (no DRC marker, record written), rows removed afterwards
    * - Release run (``signoff run --release``)
      - *[release run]*
 
@@ -50,60 +52,60 @@ Targets
    * - Target
      - Limit
      - Second whole run
-     - Release run
+     - Third whole run (d99f28f)
    * - Core clock, slow corner with 5% OCV, func and bist
      - 8.68 ns
      - setup +0.747 ns; hold +0.097 ns (fast)
-     - *[release run]*
+     - setup +0.953 ns; hold +0.079 ns (fast)
    * - Shift mode at 25 MHz, setup and hold
      - 40 ns
      - setup +16.28 ns; removal of rst_n -2.560 ns (slow)
-     - *[release run]*
+     - met at every corner; rst_n static by the scan protocol
    * - Report port at the receiver
      - 8 ns setup, 1 ns hold
      - met at every corner
-     - *[release run]*
+     - met at every corner
    * - Slew, capacitance, fanout
      - Liberty and SDC limits
      - 3 pins of one net at 2.873 ns against 2.507 ns (slow)
-     - *[release run]*
+     - no pin over a limit
    * - Association time, 64 plots and 32 conflicts
      - 1,000 cycles
      - 993
-     - *[release run]*
+     - 993
    * - Static drop at full load
      - 1.6%
      - 0.068% at 10.21 mW
-     - *[release run]*
+     - 0.058% (0.7 mV) at 6.995 mW
    * - Idle standard-cell power
      - 15% of full load
      - 46.3% (estimate)
-     - *[release run]*
+     - 12.6% (estimate)
    * - Partial-load power, cells and SRAMs
      - 40% of full load
      - 51.3% (estimate)
-     - *[release run]*
+     - 30.8% (estimate)
    * - DRC, main rules
      - no marker
      - 68 markers
-     - *[release run]*
+     - no marker
    * - LVS, routing, antennas, crossings, equivalence
      - clean
      - clean
-     - *[release run]*
+     - clean
    * - Mutants
      - 85% of 30, 70% of 20 in control logic
      - 80% (24 of 30), 90% (18 of 20), in CI on commit c3dfdf8
-     - *[release run]*
+     - 90% (27 of 30), 85% (17 of 20)
    * - Analog keep-out empty in the GDS
      - no shape
      - fill on nine layers (Hand-off views)
-     - *[release run]*
+     - no shape (keep-out check of the fill)
 
 Known limitations
 -----------------
 
-- The netlist has 70,863 cells after synthesis, 2.3 times the specification's estimate of about 31,000. The locked cell limit of 62,000 is twice that estimate, so sign-off's size check, at 1.5 times the limit, passes a netlist far above the estimate. The labeler's per-label state and merge files and the association unit take most of the difference.
+- The netlist has 70,865 cells after synthesis, 2.3 times the specification's estimate of about 31,000. The locked cell limit of 62,000 is twice that estimate, so sign-off's size check, at 1.5 times the limit, passes a netlist far above the estimate. The labeler's per-label state and merge files and the association unit take most of the difference.
 - Equivalence with the RTL is proved in func mode only, with scan_en and test_mode at 0. Scan paths and test mode rest on the simulated scan shift of the final netlist, which runs without cell delays.
 - The DRC deck's extra rules are left out, as sign-off does at a release of over 10,000 cells. Only the main rules have been run.
 - Power figures rest on the typical Liberty and on simulated activity, and are estimates. Glitch power is not counted, because the activity comes from runs without cell delays, and the project's power check counts SRAM energy at the clock edge of each access state only.

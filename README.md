@@ -6,58 +6,59 @@ Grodno is the plot extractor and automatic target tracker of a marine navigation
 
 ## Targets and results
 
-Figures come from the second whole sign-off run of `runs/signoff_full.rst`, on the layout built from a clean clone of commit 0b834fe (RTL frozen at 7862030), from CI on commit c3dfdf8 for the mutants, and from the project's own checks (`make own_checks`) on the final netlist of that layout. Power ratios rest on simulated activity with typical Liberty and are estimates.
+Figures come from the third whole sign-off run of `runs/signoff_full.rst`, made with `make signoff THREADS=10 SIGNOFF_FLAGS=--record` on a clean clone of commit d99f28f, and from the project's own checks that `make signoff` runs on the final netlist of that layout. Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV, func and bist | 8.68 ns | setup slack +0.747 ns; hold +0.097 ns at the fast corner | met |
-| Shift mode (25 MHz), setup and hold | 40 ns | setup +16.28 ns; removal of rst_n misses by 2.560 ns (slow) | open |
-| Report port at the receiver | 8 ns setup, 1 ns hold | met in func and bist at both corners | met |
-| Slew, capacitance, fanout | Liberty and SDC limits | 3 pins of one net at 2.873 ns against 2.507 ns (slow) | open |
+| Core clock, slow corner with 5% OCV, func and bist | 8.68 ns | setup slack +0.953 ns; hold +0.079 ns at the fast corner | met |
+| Shift mode (25 MHz), setup, hold, recovery and removal | 40 ns | met at every corner; rst_n held high by the scan protocol | met |
+| Report port at the receiver | 8 ns setup, 1 ns hold | met in func and bist at every corner | met |
+| Slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | met |
+| Clock transition | 0.64 ns at every clock pin | worst 0.298 ns (slow corner, every mode) | met |
 | Association time, 64 plots and 32 conflicts | 1,000 cycles | 993 (`FIGURE assoc_cycles`, workload) | met |
-| Standard-cell instances | about 31,000 (estimate) | 70,863 after synthesis, 67,130 logic cells | far above the estimate |
-| Starting utilization | 52% | 51.97% at the floorplan at RTL freeze (own figure, core less keep-out) | met |
-| Flops behind clock gates | at least 92% | 99.45% | met |
+| Standard-cell instances | about 31,000 (estimate) | 70,865 after synthesis | far above the estimate |
+| Die area | at most 7,889,100 um2 | 7,889,076 um2 (2,808.96 by 2,808.54 um) | met |
+| Starting utilization | 52% | 52.13% at the floorplan (own figure, core less keep-out); 54.58% final | met |
+| Flops behind clock gates | at least 92% | 99.65% | met |
 | SRAM chip selects in idle cycles | none but host access | 0 in 79,992 idle cycles | met |
-| Idle standard-cell power | at most 15% of full load | 46.3% (estimate) | open |
-| Partial-load power, cells and SRAMs | at most 40% of full load | 51.3% (estimate) | open |
-| Static IR drop at full load | 1.6% (2% at 1.25 times) | 0.068% at 10.21 mW | met |
-| DRC (main rules) | no marker | 68 markers: fill near the seal-ring corners, metal density | open |
-| LVS, routing, antennas, crossings, equivalence | clean | clean | met |
-| Coverage | 90% lines and branches | 98.8% lines, 96.6% branches | met |
-| Mutants | 85% of 30, 70% of 20 in control | 80% (24 of 30), 90% (18 of 20) | open |
-| Scan shift, BIST and four-state runs on the final netlist | pass | pass | met |
+| Idle standard-cell power | at most 15% of full load | 12.6% (estimate) | met |
+| Partial-load power, cells and SRAMs | at most 40% of full load | 30.8% (estimate) | met |
+| Static IR drop at full load | 1.6% (2% at 1.25 times) | 0.7 mV (0.058%) at 6.995 mW | met |
+| DRC (main rules, density on) | no marker | no marker (the run failed only on the nine stale pending rows) | met |
+| LVS, routing, antennas, crossings, equivalence | clean | clean (LVS 27 of 27) | met |
+| Coverage | 90% lines and branches | 98.857% lines, 96.742% branches | met |
+| Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | met |
+| Scan shift, BIST and four-state runs on the final netlist | pass | pass (scan shift through four chains, BIST with 9 of 9 faults, four-state) | met |
 
 ## Status
 
-Signed off: no. The last whole run ended in SIGNOFF FAIL, with electrical failed and mutants, DRC, shift-mode slack and the run record open. Every miss stands in `signoff/pending` with its figure.
+Signed off: no. The third whole run (`runs/signoff_full.rst`) ended in SIGNOFF FAIL with 28 checks passed. Its two failures, drc and record, are pending rows with nothing left under them: the deck found no DRC marker, and the run wrote `runs/signoff.csv`. Those rows are removed in the commit that records the run, and the project's own checks all passed, but no whole run has yet been made on that commit, so SIGNOFF PASS has not been seen. The only row left in `signoff/pending` is the project's own note on the locked cell limit.
 
-Closed: specification, reference model, full RTL at LANES = 5, testbench with twelve runs, constraints for the three modes, floorplan, pad ring, power grid, scan, clock tree, routing, GDS with seal ring and fill, equivalence, LVS, IR drop, timing in func and bist.
+Closed in this round (`runs/closure.rst`): the shift-mode removal miss (scan protocol and constraints), the slew net (a limits stage on the routed database that fails the build while a violation is left), the power ratios (a branch clock gate for each unit group and one tree balanced through the gates), fill against the seal ring and metal density, the mutant score (reset, test-mode and report-phase runs), and registers that kept their start values through rst_n from random starts.
 
-Open:
+Open and known weaknesses:
 
-- Shift-mode removal from rst_n: the 0 ns input delay of rst_n in shift meets about 2.7 ns of clock insertion, and the repair that would fix it broke func setup.
-- DRC: Activ and GatPoly fill within the rule distance of the seal ring's corner shapes, and metal density under 35% globally on Metal2 and under 25% in some windows on Metal1 to Metal5, because the kit's metal fill leaves the core rows empty.
-- Mutants: 24 of 30 caught over all modules. The six survivors act only in test mode, are hidden by the initialization walk, capture equal data half a cycle early, move only the phase of the report clock after reset, or serve a read whose data never reaches spi_miso; no test at the pins was found for them.
-- Power: idle and partial-load ratios miss, mostly clock-tree power into 156 clock gates that run at idle. A second level of gating per unit is the planned fix.
-- Slew: one net left by the routed repair after its first session, for the next ECO round.
-- Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit. At RTL freeze the core is 2,083.20 by 2,082.78 um and the die 2,808.96 by 2,808.54 um.
-- The deck's extra DRC rules were not run (`[decks] extra_rules = false`).
-- The run record `runs/signoff.csv` has no row yet (a whole run with `--record`).
+- A whole sign-off run on the commit that removed the stale rows, to show SIGNOFF PASS, and then `signoff run --release`.
+- Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit (`signoff/pending`, limit_cells).
+- The deck's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release over 10,000 cells), and timing does not see the floating metal fill.
+- Equivalence is proved in func mode only; test mode is covered by the scan shift simulation.
+- From random four-state starts, 4 of 300 seeds leave rpt_valid at 1 at the end of rst_n, and the SPI frame flags `started` and `ignored` are reset only by spi_cs_n, so the first frame after a random start can be ignored (`runs/reset_random_fix.rst`). Both are simulation starts that silicon's reset levels clear, but they are not yet shown to.
+- A stuck-at-1 fault on a branch request term keeps a branch open, which no logic test sees.
+- `signoff run --release` was not run.
 
 ## Repository
 
 | Folder | Contents |
 |---|---|
-| `doc/` | specification, interface (pins, SPI, registers, report format), floorplan, integration notes, design review |
+| `doc/` | specification, interface (pins, SPI, registers, report format, test mode), floorplan, integration notes with the pad table, design review, release notes |
 | `rtl/` | SystemVerilog, one module per file; `grodno` is the chip top with its pads |
 | `model/`, `tests/` | reference model, case generator and generated cases |
 | `tb/` | self-checking testbench `grodno_tb` |
-| `constraints/` | SDC for the modes func, shift and bist |
-| `flow/` | pin order and the floorplan, pad, macro, grid, scan, clock, routing and finishing scripts |
-| `scripts/` | the project's own checks |
+| `constraints/` | SDC for the modes func, shift and bist, and the layout's tighter func constraints |
+| `flow/` | pin order and the floorplan, pad, macro, grid, scan, clock, routing, limits and fill scripts |
+| `scripts/` | the project's own checks, hand-off views and record generators |
 | `signoff/` | sign-off configuration, locked limits and the pending list |
-| `runs/` | table of runs, run records, layout picture and sign-off excerpts |
+| `runs/` | table of runs, run records, pictures, path and sign-off excerpts, `signoff.csv` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and the step each runs |
 
 ## Building and testing
@@ -66,10 +67,11 @@ The repository builds from its own checkout and the tools installed on the machi
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (this is the test command): model checks, sign-off of sources, bench, coverage and mutants, the flow through detailed placement, the floorplan and grid checks, equivalence of the placed netlist with the RTL, and early sign-off of the constraints |
+| `make ci` | the landing checks (this is the test command): model checks, sign-off of sources, bench, coverage and mutants, the branch cover proof, the flow through detailed placement, the pad table, floorplan and grid checks, equivalence of the placed netlist with the RTL, and early sign-off |
 | `make placed` | synthesis, floorplan, placement and the placed DEF |
-| `make final` | clock tree, routing, repair, fill, final netlist, DEF and GDS with seal ring |
-| `make signoff` | the whole sign-off run and the project's own checks on the final netlist |
-| `make handoff` | GDS, final netlist, SPEF, SDC, abstract LEF and slow-corner Liberty in `build/handoff` |
+| `make gds` | clock tree, routing, repair, limits stage, fill, final netlist, DEF and GDS with seal ring and fill |
+| `make signoff` | the whole sign-off run and the project's own checks on the final netlist (`SIGNOFF_FLAGS=--record` to record) |
+| `make handoff` | the hand-off views in `build/handoff` (integration notes, Views) |
+| `make records` | the pictures and worst-path excerpt in `runs/` |
 
 Only `SIGNOFF PASS` from `signoff` is signed off. Items not yet met stand in `signoff/pending`.
