@@ -89,4 +89,6 @@ for pitch in (5.0, 2.5):
 die_area = box.width() * box.height() * layout.dbu * layout.dbu
 print(f"activ_fill: {counts[0]} Activ and {counts[1]} GatPoly squares, Activ fill {100 * area / die_area:.2f}% of the die")
 
-layout.write(args.target)
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.target, options)

@@ -168,7 +168,7 @@ before = {}
 after = {}
 counts = [0] * len(LAYERS)
 with multiprocessing.Pool(args.threads, initializer=load, initargs=(args.source,)) as pool:
-    for layer, box, present, added, placed in pool.imap_unordered(fill_tile, tasks, chunksize=8):
+    for layer, box, present, added, placed in pool.imap(fill_tile, tasks, chunksize=8):
         before[layer, box] = present
         after[layer, box] = present + added
         for cell_name, x, y, ax, ay, bx, by, na, nb in placed:
@@ -181,7 +181,10 @@ with multiprocessing.Pool(args.threads, initializer=load, initargs=(args.source,
             counts[layer] += max(na, 1) * max(nb, 1)
 
 layout.delete_cell(scratch.cell_index())
-layout.write(args.target)
+# tiles come back in task order and the file carries no time stamps, so the same layout gives the same bytes
+options = db.SaveLayoutOptions()
+options.gds2_write_timestamps = False
+layout.write(args.target, options)
 
 
 # density as the kit's deck takes it: drawing and filler, over the die and over every 800 um window
