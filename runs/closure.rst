@@ -98,4 +98,4 @@ Timing with the floating metal fill, which the extraction from the DEF does not 
 Utilization
 -----------
 
-The target is the starting utilization, 52.13% at the floorplan (the layout figures check holds it). The final layout reaches 54.58%, against 55.36% on the layout of the RTL freeze. The growth of 2.45 points is 0.77 points of clock tree, 1.62 of repair buffers, 0.44 of hold buffers, 0.21 of the scan_en tree and 0.01 of lockup latches, less 0.61 points that repair took off the synthesized logic by sizing. The 0.23 points of balance cells of the old tree are gone. The repair buffers are the largest share; they were not cut further in this round.
+The target is the starting utilization, 52.13% at the floorplan (the layout figures check holds it). The final layout reaches 54.58%, against 55.36% on the layout of the RTL freeze. The growth of 2.45 points is 0.77 points of clock tree, 1.62 of repair buffers, 0.44 of hold buffers, 0.21 of the scan_en tree and 0.01 of lockup latches, less 0.61 points that repair took off the synthesized logic by sizing. The 0.23 points of balance cells of the old tree are gone. The repair buffers are the largest share. :doc:`repair_growth` traces them to the placer's kept repair and tried leaving it virtual: the next repair then inserted nearly as many for the slew, capacitance and fanout limits (0.14 points saved, four times the congestion figure), so the flow keeps it.

@@ -97,5 +97,13 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 0 over real capacity
      - see :doc:`signoff_full`
      - see the layout figures check
+   * - :doc:`repair_growth` (placement's repair not kept, 4 threads)
+     - global route
+     - +0.844 (after the clock tree's repair, router's estimate)
+     - 0
+     - +0.100 (after the clock tree's repair)
+     - total congestion 241 (57 with the repair kept)
+     - not run
+     - 1,361,217 (1,367,279 with the repair kept; core cells at global route)
 
 :doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`bench_resets`, :doc:`power_levels`, :doc:`handoff_views` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.
