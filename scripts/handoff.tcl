@@ -33,7 +33,8 @@ write_verilog -include_pwr_gnd $out/grodno_lvs.v
 set top [[ord::get_db_tech] findLayer TopMetal2]
 foreach bterm [$block getBTerms] {
   set net [$bterm getNet]
-  if {[$net getSigType] ne "SIGNAL"} continue
+  # the clock tree marks clk, vid_clk and spi_sclk as CLOCK nets, which keep their bond pads too
+  if {[$net getSigType] in {POWER GROUND}} continue
   set bond_pads [lmap pin [$net getITerms] {
     set inst [$pin getInst]
     if {[[$inst getMaster] getType] ne "COVER"} continue

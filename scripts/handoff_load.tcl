@@ -41,11 +41,18 @@ set annotation [sta::redirect_string_end]
 if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} {
   error "no parasitic annotation report"
 }
+# and a driver whose net has no load and no port, which has no wire to extract
+set unloaded {}
 foreach line [lrange [split $annotation \n] 1 end] {
   set pin [string trim $line]
   if {$pin eq "" || [string match Found* $pin]} continue
-  if {[llength [get_ports -quiet $pin]] == 0 && ![string match u_pad_*/pad $pin]} {
-    error "net of $pin has no parasitics"
+  if {[llength [get_ports -quiet $pin]] > 0 || [string match u_pad_*/pad $pin]} continue
+  set net [get_nets -quiet -of_objects [get_pins -quiet $pin]]
+  if {[llength $net] == 1 && [llength [get_ports -quiet -of_objects $net]] == 0 \
+      && [llength [get_pins -quiet -of_objects $net -filter "direction == input"]] == 0} {
+    lappend unloaded $pin
+    continue
   }
+  error "net of $pin has no parasitics"
 }
-puts "parasitics: $unannotated drivers without wire, all at ports"
+puts "parasitics: $unannotated drivers without wire: [llength $unloaded] with no load ([join $unloaded {, }]), the rest at ports"
