@@ -68,7 +68,7 @@ Every supply pad must be bonded. The I/O rails run through every pad, filler and
 
    * - Figure
      - Second whole sign-off run
-     - Third whole sign-off run
+     - Third and fourth whole sign-off runs
    * - Static drop at full load
      - 0.068% (0.82 mV) at 10.21 mW
      - 0.058% (0.7 mV) at 6.995 mW
@@ -88,12 +88,12 @@ Every supply pad must be bonded. The I/O rails run through every pad, filler and
      - 4.201 mW (estimate)
      - about 0.74 mW (12.6% of full load, estimate)
 
-The sign-off figures come from the second and third whole runs of Whole sign-off on the final layout; the third was made on commit d99f28f with the branch clock gates. The cell and SRAM figures come from the project's power check on the final netlist of the same layout (README, Targets and results). Both rest on simulated activity and the typical Liberty. The two checks simulate different windows of the workload, and the project's check counts SRAM energy from access counts, so their totals differ. The workloads are defined in the Grodno specification, Power.
+The sign-off figures come from the second, third and fourth whole runs of Whole sign-off on the final layout; the third was made on commit d99f28f with the branch clock gates, and the fourth, on commit 9d4e9bc with the same layout, gave the same figures and SIGNOFF PASS. The cell and SRAM figures come from the project's power check on the final netlist of the same layout (README, Targets and results). Both rest on simulated activity and the typical Liberty. The two checks simulate different windows of the workload, and the project's check counts SRAM energy from access counts, so their totals differ. The workloads are defined in the Grodno specification, Power.
 
 Board timing
 ------------
 
-Every output drives the board's 10 pF. The figures below are the chip's own requirement at its pins, from full timing of the final layout at each corner with sign-off's parasitics, without derates and clock uncertainty and with sharp input edges (Hand-off views). The board must meet the budget in the second column. The last column is sign-off's worst margin against that budget, with the 5% derates, the 0.26 ns (setup) and 0.05 ns (hold) of clock uncertainty and the sg13g2_buf_4 driver of the constraints, from the second whole run of Whole sign-off on the final layout.
+Every output drives the board's 10 pF. The figures below are the chip's own requirement at its pins, from full timing of the final layout at each corner with sign-off's parasitics, without derates and clock uncertainty and with sharp input edges (Hand-off views). The board must meet the budget in the second column. The last column is the worst margin against that budget with the constraints as sign-off reads them (the 5% derates, the 0.26 ns (setup) and 0.05 ns (hold) of clock uncertainty and the sg13g2_buf_4 driver), from the same hand-off timing. Sign-off's own worst output figures in the fourth whole run of Whole sign-off on the final layout are +2.596 ns of setup (rpt_d[11], slow) and +2.626 ns of hold (spi_miso, fast); it lists the worst output only.
 
 .. list-table::
    :header-rows: 1
@@ -105,14 +105,14 @@ Every output drives the board's 10 pF. The figures below are the chip's own requ
      - Sign-off margin, setup (slow), hold (fast)
    * - vid_valid, vid_sweep, vid_d[11:0], rising vid_clk
      - change 2 to 14 ns after the edge
-     - 7.30, 4.52, 2.98 ns
-     - -5.92, -3.71, -2.49 ns
-     - +12.48, +4.20 ns
+     - 6.38, 3.95, 2.62 ns
+     - -5.01, -3.15, -2.13 ns
+     - +13.58, +3.91 ns
    * - spi_mosi, spi_cs_n, rising spi_sclk
      - change 0 to 18 ns after the edge
-     - 3.74, 2.25, 1.43 ns
-     - -1.94, -1.16, -0.72 ns
-     - +17.48, +0.57 ns
+     - 3.31, 1.98, 1.24 ns
+     - -1.22, -0.73, -0.45 ns
+     - +18.11, +0.32 ns
 
 A negative hold means that the input may change that long before the edge.
 
@@ -125,22 +125,22 @@ A negative hold means that the input may change that long before the edge.
      - Sign-off margin, setup (slow), hold (fast)
    * - spi_miso, from rising spi_sclk
      - sampled by the host on the next rising edge with 20 ns setup and 0 ns hold
-     - 8.38, 5.13, 3.47 ns (earliest 2.94 ns, fast)
-     - +10.63, +2.83 ns
+     - 7.97, 4.85, 3.25 ns (earliest 2.72 ns, fast)
+     - +11.37, +2.53 ns
    * - irq, from rising clk
      - asynchronous level, its path from the register bounded to 8.68 ns
-     - 8.33, 5.18, 3.56 ns
-     - +2.22 ns
+     - 7.90, 4.85, 3.29 ns
+     - +2.62 ns
    * - rpt_clk, from rising clk
      - forwarded clock
-     - 7.82, 4.81, 3.27 ns
+     - 8.07, 4.92, 3.32 ns
      - not a data output
    * - rpt_valid, rpt_d[11:0], after rising rpt_clk at the pins
      - sampled by the receiver on the next rising edge of rpt_clk with 8 ns setup and 1 ns hold
-     - change 4.75 to 5.15, 4.43 to 4.88, 4.29 to 4.69 ns after rpt_clk rises
-     - +3.18, +3.01 ns
+     - change 5.20 to 5.62, 4.69 to 5.14, 4.44 to 4.84 ns after rpt_clk rises
+     - +2.66, +3.07 ns
 
-rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.29 to 5.15 ns across the corners, because the two clocks reach their pads through different trees. A record is nine transfers at one a rpt_clk period of 17.36 ns, and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
+rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.44 to 5.62 ns across the corners, because the two clocks reach their pads through different trees. A record is nine transfers at one a rpt_clk period of 17.36 ns, and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
 
 clk must be 115.2 MHz, four times the range-cell rate. vid_clk is the FPGA's forwarded 28.8 MHz clock and may run up to 1,000 ppm faster than a quarter of clk. spi_sclk may run up to 25 MHz and only needs to toggle inside a frame. The FPGA must leave at least 16 idle vid_clk cycles before each sweep word and must keep sweep words as far apart as the Grodno specification, Range cells, requires.
 
@@ -199,7 +199,7 @@ Full scan has four chains, each entering on a vid_d pad and leaving on the rpt_d
      - rpt_d[3]
      - 2,772
 
-test_mode is 1 for the whole test, scan_en is 1 to shift and 0 to capture, and clk runs at 25 MHz for both. The tester changes its inputs 0 to 10 ns after a rising edge of clk and strobes rpt_d[3:0] in the 10 ns before the next rising edge. rst_n is held high through every clocked shift and capture cycle and changes only while clk is stopped. The pins of each phase and the behaviour of capture are given in the Grodno interface, Scan protocol. The chain lengths are those of the project's scan check on the final netlist of the second whole run, which flushed every chain in simulation without cell delays.
+test_mode is 1 for the whole test, scan_en is 1 to shift and 0 to capture, and clk runs at 25 MHz for both. The tester changes its inputs 0 to 10 ns after a rising edge of clk and strobes rpt_d[3:0] in the 10 ns before the next rising edge. rst_n is held high through every clocked shift and capture cycle and changes only while clk is stopped. The pins of each phase and the behaviour of capture are given in the Grodno interface, Scan protocol. The chain lengths are those of the project's scan check on the final netlist of the fourth whole run, which flushed every chain in simulation without cell delays.
 
 Memory BIST
 -----------
@@ -228,7 +228,7 @@ The 300 um square at the north-east corner of the core, from (2,146.08, 2,145.66
    * - Metal1 to TopMetal2
      - routing obstruction over the whole square, made before the power grid, which stops at its edges; missing from the final database (see Known limitations)
    * - Activ, GatPoly and metal fill
-     - none in the layout of the second whole run, which has fill inside (see Known limitations)
+     - none: the fill steps skip the square, and the keep-out check of the hand-off views found no shape inside on the layout of the fourth whole run
 
 .. list-table::
    :header-rows: 1
@@ -244,7 +244,7 @@ The 300 um square at the north-east corner of the core, from (2,146.08, 2,145.66
    * - West
      - ends of the TopMetal2 straps, 3.2 um wide: VDD at y = 2,162.16, 2,222.64, 2,283.12, 2,343.60 and 2,404.08 um, VSS at y = 2,192.40, 2,252.88, 2,313.36, 2,373.84 and 2,434.32 um; ends of the Metal1 rails of the rows up to about y = 2,232 um
 
-The analog block may take its supplies from the ring on the north and east and from the TopMetal1 and TopMetal2 strap ends on the south and west. The Metal1 rails carry only their rows' current and must not feed it. These positions were read from the final DEF of the second whole run (Hand-off views).
+The analog block may take its supplies from the ring on the north and east and from the TopMetal1 and TopMetal2 strap ends on the south and west. The Metal1 rails carry only their rows' current and must not feed it. These positions were read from the final DEF of the second whole run, and the keep-out check of the hand-off views lists the same strap ends on the layout of the fourth whole run (Hand-off views).
 
 Known limitations
 -----------------
@@ -255,33 +255,30 @@ Known limitations
    * - Limitation
      - Figure
      - Run
-   * - Fill inside the analog keep-out
-     - Activ, GatPoly, Metal1 to Metal5, TopMetal1 and TopMetal2 fill, 31,000 to 43,000 um2 of each layer in the 90,000 um2 square
-     - Hand-off views, on the layout of the second whole run
+   * - Cell count against the specification's estimate
+     - 70,865 cells after synthesis against about 31,000; the locked limit of 62,000 lets the size check pass
+     - fourth whole run of Whole sign-off on the final layout
    * - The keep-out's routing obstructions are missing from the final database
-     - present in the placed DEF, absent from the final DEF; no wire or via lies inside
-     - Hand-off views
+     - present in the placed DEF, absent from the final DEF; no wire, via or fill lies inside
+     - Hand-off views, fourth whole run's layout
    * - Timing models without the report port
-     - no arc for rpt_valid and rpt_d[11:0]; rpt_clk related to itself; one table for each output edge, up to 29 ps above the earliest arrival; func mode only
+     - no arc for rpt_valid and rpt_d[11:0]; rpt_clk related to itself; one table for each output edge; func mode only
      - Hand-off views
-   * - Removal of rst_n in shift mode
-     - -2.560 ns (slow) against clk at 0 ns of input delay, at up to 450 of 11,086 reset pins; the shift constraints now hold rst_n high, as the scan protocol does
-     - second whole run of Whole sign-off on the final layout
-   * - Slew at the slow corner
-     - 3 pins of one net at 2.873 ns against 2.507 ns
-     - second whole run
-   * - DRC, main rules
-     - 68 markers: Activ and GatPoly fill near the seal ring's corners, and metal density under 35% globally on Metal2 and under 25% in windows on Metal1 to Metal5
-     - second whole run
    * - The deck's extra DRC rules
-     - not run
-     - every whole run
-   * - Idle and partial-load power
-     - idle cells 46.3% of full load (limit 15%), partial-load cells and SRAMs 51.3% (limit 40%), estimates
-     - the project's power check on the final netlist of the second whole run
+     - not run, as at a release of over 10,000 cells
+     - every whole run and the release run
    * - Antennas at the inputs of the output pads and at the bond pads
      - not checked, because their LEF has no gate area
-     - first whole run of Whole sign-off on the final layout
+     - every whole run and the release run
    * - Equivalence
-     - proved in func mode only; scan paths and test mode rest on the scan simulation
-     - Equivalence of the placed netlist
+     - proved in func mode only; scan paths and test mode rest on the scan simulation; the RTL check rests 131 of 35,354 compare points on 20,000 random cycles
+     - fourth whole run and the release run
+   * - Power figures
+     - typical Liberty, typical-only SRAM model, activity without cell delays (no glitch power): estimates
+     - the project's power check, fourth whole run
+   * - Start from a random state in simulation
+     - 4 of 300 four-state seeds leave rpt_valid at 1 at the end of rst_n; the SPI flags started and ignored clear only when spi_cs_n rises; silicon's reset levels clear both, which no simulation has shown
+     - Reset from random start states
+   * - Cells without a load
+     - five buffers and inverters left by timing repair drive nothing (rebuffer6878, rebuffer7214, rebuffer8369, rebuffer16445, rebuffer16680)
+     - Hand-off views, fourth whole run's layout

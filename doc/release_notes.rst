@@ -1,9 +1,9 @@
 Grodno release notes
 ====================
 
-Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock. This release candidate is built from commit d99f28f, which holds the RTL frozen at commit 7862030 with two later changes, each with its reason in the specification's RTL freeze section: the branch clock gates and the reset of the pipeline and the SPI output from any start state.
+Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock. Release 1.0 is built from commit 9d4e9bc, which holds the RTL frozen at commit 7862030 with two later changes, each with its reason in the specification's RTL freeze section: the branch clock gates and the reset of the pipeline and the SPI output from any start state.
 
-Places marked *[release run]* take a figure of the release run (``signoff run --release``), which has not been made: the chip is not signed off.
+The chip is signed off: the whole sign-off run and the release run (``signoff run --release``) on a clean clone of commit 9d4e9bc both ended in SIGNOFF PASS. Commits after 9d4e9bc change run records, documents, the hand-off scripts and make's stage stamps, not the layout; a clean build of any of them gives the same GDS.
 
 Delivered
 ---------
@@ -24,7 +24,7 @@ Delivered
    * - Records
      - the run records of the runs folder, among them Whole sign-off on the final layout and Hand-off views
 
-The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Candidate commit: d99f28f. SHA-256 of the candidate's ``grodno.gds``: 7b95b54d6400e0c8a1f44f588a1c76ce8b00bbfa21e940eeb3aa21e0685da299. Release commit: *[release run]*.
+The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release commit: 9d4e9bc. SHA-256 of its ``grodno.gds``, as built by ``make gds`` from a clean checkout and judged by both runs: dae2f275c03e09d145c464bb688a5d851ee9cf90c8cc83c18c091291d7af272a. The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes; the GDS of the third run's build (7b95b54d...) differs from it only in those. The hand-off views of the integration notes were built from this layout (Hand-off views).
 
 Sign-off
 --------
@@ -40,8 +40,10 @@ Only a run that ends in SIGNOFF PASS is signed off.
      - SIGNOFF FAIL: 25 checks passed; electrical failed; mutants, drc, slack and record open
    * - Third whole run of Whole sign-off on the final layout, commit d99f28f
      - SIGNOFF FAIL: 28 checks passed; drc and record failed only on pending rows with nothing left under them (no DRC marker, record written), rows removed afterwards
-   * - Release run (``signoff run --release``)
-     - *[release run]*
+   * - Fourth whole run of Whole sign-off on the final layout, ``make signoff`` on a clean clone of commit 9d4e9bc
+     - SIGNOFF PASS: 29 checks passed; frozen, rebuilt, levels, faults and record not applicable (the run recorded ``runs/signoff.csv``, which came out equal to the committed file); every own check passed
+   * - Release run, ``signoff run signoff/grodno.toml --release`` on the same build
+     - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable
 
 Targets
 -------
@@ -52,7 +54,7 @@ Targets
    * - Target
      - Limit
      - Second whole run
-     - Third whole run (d99f28f)
+     - Fourth whole run and release run (9d4e9bc)
    * - Core clock, slow corner with 5% OCV, func and bist
      - 8.68 ns
      - setup +0.747 ns; hold +0.097 ns (fast)
@@ -100,7 +102,7 @@ Targets
    * - Analog keep-out empty in the GDS
      - no shape
      - fill on nine layers (Hand-off views)
-     - no shape (keep-out check of the fill)
+     - no shape (keep-out check of the hand-off views)
 
 Known limitations
 -----------------
@@ -110,4 +112,7 @@ Known limitations
 - The DRC deck's extra rules are left out, as sign-off does at a release of over 10,000 cells. Only the main rules have been run.
 - Power figures rest on the typical Liberty and on simulated activity, and are estimates. Glitch power is not counted, because the activity comes from runs without cell delays, and the project's power check counts SRAM energy at the clock edge of each access state only.
 - The timing models have no arc for the report port (rpt_valid and rpt_d[11:0]), relate the arc of rpt_clk to rpt_clk itself, and give the latest arrival only. The report port is specified at the pins in the Integration notes, Board timing.
+- The RTL check of sign-off rests 131 of 35,354 compare points (the association lanes' ``low_x`` bounds) on 20,000 random cycles rather than a proof.
+- Five cells left by timing repair drive no load (Hand-off views). They cost five cells and their leakage.
+- From random four-state starts in simulation, 4 of 300 seeds leave rpt_valid at 1 at the end of rst_n, and the SPI flags started and ignored clear only when spi_cs_n rises (Reset from random start states). Silicon's reset levels clear both, which no simulation has shown.
 - The other limitations, each with its figure and run, are listed in the Integration notes, Known limitations.

@@ -97,6 +97,14 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 0 over real capacity
      - see :doc:`signoff_full`
      - see the layout figures check
+   * - :doc:`signoff_full` (fourth run and release run, 9d4e9bc)
+     - GDS, whole sign-off and release run: SIGNOFF PASS
+     - +0.953 (sign-off, slow corner)
+     - 0
+     - +0.079 (fast corner)
+     - 0 over real capacity
+     - 0 (DRC deck, main rules)
+     - 1,372,053
    * - :doc:`repair_growth` (placement's repair not kept, 4 threads)
      - global route
      - +0.844 (after the clock tree's repair, router's estimate)

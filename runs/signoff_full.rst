@@ -141,3 +141,37 @@ The third whole run was made with ``make signoff THREADS=10 SIGNOFF_FLAGS=--reco
      - 1,372,053 um2
 
 The project's own checks, run by ``make signoff`` on the same final netlist, all passed: scan shift through the four chains, BIST with 9 of 9 injected faults, the four-state run, power (idle 12.6%, partial 30.8%, full-load cells 5.85 mW and SRAMs 2.67 mW, estimates), 99.65% of flops gated, no SRAM select in 79,992 idle cycles, the layout figures (52.13% at the floorplan, 54.58% final) and clock slew (worst 0.298 ns against 0.64 ns at the slow corner). ``runs/signoff_excerpt.txt`` holds the verdict lines. The deck's extra rules were not run.
+
+Fourth run and the release run: SIGNOFF PASS
+--------------------------------------------
+
+Both runs were made on one clean clone of commit 9d4e9bc, which differs from d99f28f in the pending list (the ten empty rows removed), the run records and the fill scripts' GDS writer (no time stamps, tiles in task order). ``make gds THREADS=10`` built the layout from the empty folder in 22 minutes. Its final DEF and netlist equal those of the third run's build byte for byte, and its GDS has the SHA-256 dae2f275c03e09d145c464bb688a5d851ee9cf90c8cc83c18c091291d7af272a, the same as two runs of the fill steps alone at 3 and 2 threads gave before the commit.
+
+- ``make signoff THREADS=10 SIGNOFF_FLAGS=--record``: **SIGNOFF PASS grodno: 29 passed; not applicable: frozen, rebuilt, levels, faults, record** in 47 minutes (record is N/A because the run records). The 14 figures it wrote to ``runs/signoff.csv`` equal the committed file byte for byte. The project's own checks then all passed on the same final netlist, with the third run's figures: scan shift through four chains of 2,772 to 2,773 flops, BIST with 9 of 9 injected faults, the four-state run, power (idle 12.6%, partial 30.8%, full-load cells 5.85 mW and SRAMs 2.67 mW, estimates), 99.65% of flops gated, no SRAM select in 79,992 idle cycles, layout figures (52.13% at the floorplan, 54.58% final) and clock slew (worst 0.298 ns against 0.64 ns).
+- ``signoff run signoff/grodno.toml --release -j 10 --out build/signoff/release``, started after it: **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults** in 47 minutes, with record 16 of 16 against ``runs/signoff.csv``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Fourth run and release run (9d4e9bc)
+   * - Setup slack, slow corner, func and bist
+     - +0.953 ns (0.95349)
+   * - Hold slack, fast corner
+     - +0.079 ns (0.079121)
+   * - Timed endpoints, exceptions, excepted endpoints
+     - 103,760; 20; 1,284
+   * - Electrical, slack, corners, crossings
+     - 28 of 28, 57 of 57, 15 of 15, 13 of 13
+   * - DRC, main rules with density
+     - 0 markers (794 inside the kit's bond pad and I/O cell pairs, not counted)
+   * - LVS, routing, antenna, grid
+     - 27 of 27, 6 of 6, 1 of 1, 11 of 11
+   * - Mutants
+     - 27 of 30, 17 of 20 in control
+   * - Power in sign-off's workload, worst static drop
+     - 6.995 mW, 0.7 mV
+   * - Cells after synthesis, standard-cell area, wire length
+     - 70,865; 1,372,053 um2; 4,881,100 um
+
+Notes of both runs, as the tool printed them (``runs/signoff_excerpt.txt`` holds the verdict lines): the deck's extra rules were not run, as at a design of over 10,000 cells; equivalence and the RTL check compare with scan_en at 0; the RTL check rests 131 of 35,354 compare points (the association lanes' ``low_x`` bounds) on 20,000 random cycles rather than a proof; crossings list u_core.u_host_regs.reg_rdata and rst_n with a reason and do not verify them; the antenna check has no gate area for the bond pad and the output pad; power leaves glitches out; the static drop leaves the pads' own current and the I/O supplies out; six mutants survive (three of 30, three of 20 in control), each listed in :doc:`mutants`. The limit_cells row of ``signoff/pending`` is the project's note on the locked cell limit and is not an item of either run.

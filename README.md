@@ -6,7 +6,7 @@ Grodno is the plot extractor and automatic target tracker of a marine navigation
 
 ## Targets and results
 
-Figures come from the third whole sign-off run of `runs/signoff_full.rst`, made with `make signoff THREADS=10 SIGNOFF_FLAGS=--record` on a clean clone of commit d99f28f, and from the project's own checks that `make signoff` runs on the final netlist of that layout. Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates.
+Figures come from the fourth whole sign-off run of `runs/signoff_full.rst`, made with `make signoff THREADS=10 SIGNOFF_FLAGS=--record` on a clean clone of commit 9d4e9bc after `make gds THREADS=10` there, from the release run `signoff run signoff/grodno.toml --release` on the same build, and from the project's own checks that `make signoff` runs on the final netlist of that layout. Both runs ended in SIGNOFF PASS. Later commits change records, documents, the hand-off script and make's stage stamps, not the layout. Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -24,27 +24,27 @@ Figures come from the third whole sign-off run of `runs/signoff_full.rst`, made 
 | Idle standard-cell power | at most 15% of full load | 12.6% (estimate) | met |
 | Partial-load power, cells and SRAMs | at most 40% of full load | 30.8% (estimate) | met |
 | Static IR drop at full load | 1.6% (2% at 1.25 times) | 0.7 mV (0.058%) at 6.995 mW | met |
-| DRC (main rules, density on) | no marker | no marker (the run failed only on the nine stale pending rows) | met |
+| DRC (main rules, density on) | no marker | no marker | met |
 | LVS, routing, antennas, crossings, equivalence | clean | clean (LVS 27 of 27) | met |
+| Whole sign-off and release run | SIGNOFF PASS | SIGNOFF PASS (29 checks passed; release run 30 passed) | met |
 | Coverage | 90% lines and branches | 98.857% lines, 96.742% branches | met |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | met |
 | Scan shift, BIST and four-state runs on the final netlist | pass | pass (scan shift through four chains, BIST with 9 of 9 faults, four-state) | met |
 
 ## Status
 
-Signed off: no. The third whole run (`runs/signoff_full.rst`) ended in SIGNOFF FAIL with 28 checks passed. Its two failures, drc and record, are pending rows with nothing left under them: the deck found no DRC marker, and the run wrote `runs/signoff.csv`. Those rows are removed in the commit that records the run, and the project's own checks all passed, but no whole run has yet been made on that commit, so SIGNOFF PASS has not been seen. The only row left in `signoff/pending` is the project's own note on the locked cell limit.
+Signed off: yes. The fourth whole run and the release run (`runs/signoff_full.rst`, verdict lines in `runs/signoff_excerpt.txt`) both ended in SIGNOFF PASS on a clean clone of commit 9d4e9bc, and every one of the project's own checks passed on the same final netlist. The GDS of that build has the SHA-256 dae2f275c03e09d145c464bb688a5d851ee9cf90c8cc83c18c091291d7af272a; the fill steps now write it without time stamps, so a clean build of the same commit gives the same bytes.
 
-Closed in this round (`runs/closure.rst`): the shift-mode removal miss (scan protocol and constraints), the slew net (a limits stage on the routed database that fails the build while a violation is left), the power ratios (a branch clock gate for each unit group and one tree balanced through the gates), fill against the seal ring and metal density, the mutant score (reset, test-mode and report-phase runs), and registers that kept their start values through rst_n from random starts.
+Closed (`runs/closure.rst`): the shift-mode removal miss (scan protocol and constraints), the slew net (a limits stage on the routed database that fails the build while a violation is left), the power ratios (a branch clock gate for each unit group and one tree balanced through the gates), fill against the seal ring and metal density, the mutant score (reset, test-mode and report-phase runs), and registers that kept their start values through rst_n from random starts. The repair buffers were traced and a trial without the placer's kept repair was made; they serve the library's limits and stay (`runs/repair_growth.rst`).
 
 Open and known weaknesses:
 
-- A whole sign-off run on the commit that removed the stale rows, to show SIGNOFF PASS, and then `signoff run --release`.
-- Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit (`signoff/pending`, limit_cells).
+- Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit. The locked limit of 62,000 is twice the estimate, so the size check passes; the project lists this in `signoff/pending` (limit_cells) as a note, not as a sign-off item.
 - The deck's extra DRC rules were not run (`[decks] extra_rules = false`, as at a release over 10,000 cells), and timing does not see the floating metal fill.
-- Equivalence is proved in func mode only; test mode is covered by the scan shift simulation.
+- Equivalence is proved in func mode only; test mode is covered by the scan shift simulation. The RTL check rests 131 of 35,354 compare points on random cycles instead of a proof.
 - From random four-state starts, 4 of 300 seeds leave rpt_valid at 1 at the end of rst_n, and the SPI frame flags `started` and `ignored` are reset only by spi_cs_n, so the first frame after a random start can be ignored (`runs/reset_random_fix.rst`). Both are simulation starts that silicon's reset levels clear, but they are not yet shown to.
-- A stuck-at-1 fault on a branch request term keeps a branch open, which no logic test sees.
-- `signoff run --release` was not run.
+- A stuck-at-1 fault on a branch request term keeps a branch open, which no logic test sees. Six mutants survive (`runs/mutants.rst`).
+- Five cells left by timing repair drive no load (rebuffer6878, rebuffer7214, rebuffer8369, rebuffer16445 and rebuffer16680, found by the hand-off views' parasitics check); they cost five cells and their leakage and are left in the signed-off layout.
 
 ## Repository
 
