@@ -3,7 +3,7 @@ Grodno release notes
 
 Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock. Release 1.0 is built from commit 9d4e9bc, which holds the RTL frozen at commit 7862030 with two later changes, each with its reason in the specification's RTL freeze section: the branch clock gates and the reset of the pipeline and the SPI output from any start state.
 
-The chip is signed off: the whole sign-off run and the release run (``signoff run --release``) on a clean clone of commit 9d4e9bc both ended in SIGNOFF PASS. Commits after 9d4e9bc change run records, documents, the hand-off scripts and make's stage stamps, not the layout; a clean build of any of them gives the same GDS.
+The chip is signed off: the whole sign-off run and the release run (``signoff run --release``) on a clean clone of commit 9d4e9bc both ended in SIGNOFF PASS. Commits after 9d4e9bc change run records, documents, the hand-off scripts and make's stage stamps, not the layout; a clean build of commit 850fcb3 gave the same GDS, and its ``make signoff`` also ended in SIGNOFF PASS (Whole sign-off on the final layout, fifth run).
 
 Delivered
 ---------

@@ -175,3 +175,8 @@ Both runs were made on one clean clone of commit 9d4e9bc, which differs from d99
      - 70,865; 1,372,053 um2; 4,881,100 um
 
 Notes of both runs, as the tool printed them (``runs/signoff_excerpt.txt`` holds the verdict lines): the deck's extra rules were not run, as at a design of over 10,000 cells; equivalence and the RTL check compare with scan_en at 0; the RTL check rests 131 of 35,354 compare points (the association lanes' ``low_x`` bounds) on 20,000 random cycles rather than a proof; crossings list u_core.u_host_regs.reg_rdata and rst_n with a reason and do not verify them; the antenna check has no gate area for the bond pad and the output pad; power leaves glitches out; the static drop leaves the pads' own current and the I/O supplies out; six mutants survive (three of 30, three of 20 in control), each listed in :doc:`mutants`. The limit_cells row of ``signoff/pending`` is the project's note on the locked cell limit and is not an item of either run.
+
+Fifth run: the records commit, from a clean checkout
+----------------------------------------------------
+
+On a clean clone of commit 850fcb3, which records the fourth run and changes no layout input, ``make gds THREADS=10`` gave a GDS with the same SHA-256 as the fourth run's (dae2f275...d7af272a). ``make signoff THREADS=6`` (no ``--record``) then ended in **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults**, with record 16 of 16 against the committed ``runs/signoff.csv`` and the same figures (setup +0.95349 ns, hold +0.079121 ns, 70,865 cells, 6.9951 mW), in 59 minutes, and every own check passed on its final netlist with the fourth run's figures (scan shift, BIST 9 of 9, four-state, power idle 12.6% and partial 30.8%, 99.65% gated, 0 idle SRAM selects, layout figures 52.13% and 54.58%, clock slew 0.298 ns). A release run started beside it on the same build was stopped at the DRC check, when the two runs together left 2 GB of the machine's 47 GB free; the release run stands as made on 9d4e9bc.

@@ -6,7 +6,7 @@ Grodno is the plot extractor and automatic target tracker of a marine navigation
 
 ## Targets and results
 
-Figures come from the fourth whole sign-off run of `runs/signoff_full.rst`, made with `make signoff THREADS=10 SIGNOFF_FLAGS=--record` on a clean clone of commit 9d4e9bc after `make gds THREADS=10` there, from the release run `signoff run signoff/grodno.toml --release` on the same build, and from the project's own checks that `make signoff` runs on the final netlist of that layout. Both runs ended in SIGNOFF PASS. Later commits change records, documents, the hand-off script and make's stage stamps, not the layout. Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates.
+Figures come from the fourth whole sign-off run of `runs/signoff_full.rst`, made with `make signoff THREADS=10 SIGNOFF_FLAGS=--record` on a clean clone of commit 9d4e9bc after `make gds THREADS=10` there, from the release run `signoff run signoff/grodno.toml --release` on the same build, and from the project's own checks that `make signoff` runs on the final netlist of that layout. Both runs ended in SIGNOFF PASS. Later commits change records, documents, the hand-off scripts and make's stage stamps, not the layout: a clean clone of 850fcb3 built the same GDS and its `make signoff` also ended in SIGNOFF PASS (fifth run). Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
