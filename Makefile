@@ -44,7 +44,7 @@ $(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route.mk flow/clock_tree.tcl
 $(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb flow/route.mk flow/global_route.tcl))
 $(eval $(call stamp,detailed_route,$(RESULTS)/5_1_grt.odb flow/route.mk))
 $(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb $(CONSTRAINTS) $(ROUTE_ECO) flow/route.mk))
-$(eval $(call stamp,limits,$(RESULTS)/5_2_eco_timing.odb $(CONSTRAINTS) flow/eco_limits.tcl flow/route.mk))
+$(eval $(call stamp,limits,$(RESULTS)/5_2_eco_timing.odb $(CONSTRAINTS) flow/eco_limits.tcl flow/loadless.tcl flow/route.mk))
 $(eval $(call stamp,final,$(RESULTS)/5_2_eco.odb flow/route.mk flow/fill_cells.tcl $(FINAL_REPORT)))
 $(eval $(call stamp,gds,$(FINAL)/grodno.def flow/finish_gds.sh flow/activ_fill.py flow/metal_fill.py))
 

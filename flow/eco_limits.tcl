@@ -1,6 +1,6 @@
-# last repair on the routed database, one mode a session (ECO_FROM, ECO_SDC, ECO_TO): every slew, capacitance
-# and fanout violation at both corners is mended by sizing and buffering and routed incrementally, and the
-# stage fails while one is left
+# last repair on the routed database, one mode a session (ECO_FROM, ECO_SDC, ECO_TO): cells without a load are
+# removed, every slew, capacitance and fanout violation at both corners is mended by sizing and buffering and
+# routed incrementally, and the stage fails while either is left
 source $::env(SCRIPTS_DIR)/load.tcl
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/$::env(ECO_FROM)
@@ -18,6 +18,8 @@ set_dont_touch $pad_nets
 # the pad pins meet their bond pads by overlap with no wire, which the extraction takes for opens without
 # -for_timing
 set extraction [list -ext_model_file $::env(RCX_RULES) -for_timing]
+
+source [file join [file dirname [info script]] loadless.tcl]
 
 proc limit_violations {label} {
   set file $::env(REPORTS_DIR)/eco_limits_[file rootname [file tail $::env(ECO_SDC)]]_$label.rpt
@@ -44,6 +46,10 @@ set found [limit_violations before]
 # the margin catches the pins just inside a limit here
 for {set round 1} {$round == 1 || ($round <= 2 && [llength $found])} {incr round} {
   global_route -start_incremental
+  if {$round == 1} {
+    set removed [remove_loadless_cells]
+    puts "eco_limits: [llength $removed] cells without a load removed: $removed"
+  }
   repair_design -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)
   detailed_placement
   global_route -end_incremental
@@ -55,8 +61,11 @@ for {set round 1} {$round == 1 || ($round <= 2 && [llength $found])} {incr round
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 unset_dont_touch $pad_nets
-if {[llength $found]} {
+set loadless [lmap inst [loadless_cells] { $inst getName }]
+puts "eco_limits: [llength $loadless] cells without a load left"
+if {[llength $found] || [llength $loadless]} {
   puts "eco_limits: still over a limit: [lrange $found 0 19]"
+  puts "eco_limits: still without a load: [lrange $loadless 0 19]"
   exit 1
 }
 write_db $::env(RESULTS_DIR)/$::env(ECO_TO)
