@@ -21,8 +21,10 @@ HANDOFF_VIEWS = $(HANDOFF_DIR)/grodno.gds $(HANDOFF_DIR)/grodno.v $(HANDOFF_DIR)
                 $(HANDOFF_DIR)/grodno_$(corner).lib)
 
 # the timer writes no arc for an output launched by a generated clock on an inner pin (rpt_d, rpt_valid), and
-# relates the forwarded clock's arc to rpt_clk itself; the integration notes give the report port at the pins
-HANDOFF_UNMODELLED = --unmodelled 'rpt_d*' --unmodelled rpt_valid --unmodelled rpt_clk
+# relates the forwarded clock's arc to rpt_clk itself; the models take these outputs' arcs from full timing
+# (scripts/handoff_report_arcs.tcl, scripts/liberty_report_arcs.py), so that no port is left out of the comparison
+HANDOFF_REPORT_PORTS = rpt_clk rpt_valid rpt_d*
+HANDOFF_UNMODELLED =
 
 .PHONY: handoff check_handoff pad_table check_pad_table
 .DELETE_ON_ERROR:
@@ -54,12 +56,18 @@ $(HANDOFF_WORK)/model/grodno_func.sdc: $(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc) 
 	python3 scripts/handoff_sdc.py --constraints $(HANDOFF_CONSTRAINTS) --out $(@D) --modes func --without-driving-cell
 
 # each corner's model in a session of its own, since with several corners loaded the fast model
-# takes the slow clock-to-output
+# takes the slow clock-to-output; the same session measures the report port at the model's loads, whose
+# arcs are then written into the timer's model
 $(HANDOFF_DIR)/grodno_%.lib: $(HANDOFF_DIR)/grodno_%.spef $(HANDOFF_WORK)/model/grodno_func.sdc scripts/handoff_load.tcl \
-                             scripts/handoff_liberty.tcl
+                             scripts/handoff_liberty.tcl scripts/handoff_report_arcs.tcl scripts/liberty_report_arcs.py \
+                             scripts/liberty_compare.py
 	HANDOFF_CORNER=$* HANDOFF_DEF=$(HANDOFF_DEF) HANDOFF_SPEF=$< HANDOFF_SDC=$(HANDOFF_WORK)/model/grodno_func.sdc \
-	  HANDOFF_LIBERTY=$@ $(HANDOFF_SESSION) scripts/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
+	  HANDOFF_TIMER_MODEL=$(HANDOFF_WORK)/model/grodno_$*_timer.lib HANDOFF_REPORT_PORTS='$(HANDOFF_REPORT_PORTS)' \
+	  HANDOFF_REPORT_FIGURES=$(HANDOFF_WORK)/model/report_arcs_$*.tsv \
+	  $(HANDOFF_SESSION) scripts/handoff_liberty.tcl > $(HANDOFF_WORK)/liberty_$*.log 2>&1 \
 	  || (tail -20 $(HANDOFF_WORK)/liberty_$*.log; exit 1)
+	python3 scripts/liberty_report_arcs.py --liberty $(HANDOFF_WORK)/model/grodno_$*_timer.lib \
+	  --figures $(HANDOFF_WORK)/model/report_arcs_$*.tsv --out $@
 
 # full timing for the comparison
 $(HANDOFF_WORK)/timing_%.tsv: $(HANDOFF_DIR)/grodno_%.spef $(HANDOFF_WORK)/model/grodno_func.sdc scripts/handoff_load.tcl \

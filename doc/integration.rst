@@ -30,7 +30,7 @@ Views
    * - ``sources.txt``
      - the SHA-256 sums of the DEF, GDS and SPEF files that the views were made from
 
-The timing models are written one corner per session, without the constraints' driving cell, derates and clock uncertainty, which the user adds. Each output edge has one delay table, for the latest arrival. The models leave out the report port (see Known limitations), which must be timed from the figures under Board timing instead.
+The timing models are written one corner per session, without the constraints' driving cell, derates and clock uncertainty, which the user adds. Each output edge has one delay table, for the latest arrival. The timer writes no arc for the report port, so its arcs are taken from full timing of the layout in the same session and written into each model, and held to full timing like the timer's own (Hand-off views): rpt_clk from the rising edge of clk, rpt_valid and rpt_d[11:0] from the falling edge of clk, at which rpt_launch rises. Both report clocks divide clk by two, which a model cannot say, so the port changes on at most every second such edge (Board timing). Read the models with propagated clocks: with an ideal clock the timer takes the clock insertion off every clock-to-output arc.
 
 Pads
 ----
@@ -140,7 +140,7 @@ A negative hold means that the input may change that long before the edge.
      - change 5.20 to 5.62, 4.69 to 5.14, 4.44 to 4.84 ns after rpt_clk rises
      - +2.66, +3.07 ns
 
-rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.44 to 5.62 ns across the corners, because the two clocks reach their pads through different trees. A record is nine transfers at one a rpt_clk period of 17.36 ns, and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
+rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.44 to 5.62 ns across the corners, because the two clocks reach their pads through different trees. The timing models carry the same figures as arcs from clk: rpt_clk from its rising edge (rise 8.07, 4.92, 3.32 ns and fall 7.67, 4.49, 2.94 ns at 10 pF), rpt_valid and rpt_d from its falling edge (latest 9.32, 5.70, 3.81 ns, rpt_d[11]). A record is nine transfers at one a rpt_clk period of 17.36 ns, and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
 
 clk must be 115.2 MHz, four times the range-cell rate. vid_clk is the FPGA's forwarded 28.8 MHz clock and may run up to 1,000 ppm faster than a quarter of clk. spi_sclk may run up to 25 MHz and only needs to toggle inside a frame. The FPGA must leave at least 16 idle vid_clk cycles before each sweep word and must keep sweep words as far apart as the Grodno specification, Range cells, requires.
 
@@ -261,9 +261,9 @@ Known limitations
    * - The keep-out's routing obstructions are missing from the final database
      - present in the placed DEF, absent from the final DEF; no wire, via or fill lies inside
      - Hand-off views, fourth whole run's layout
-   * - Timing models without the report port
-     - no arc for rpt_valid and rpt_d[11:0]; rpt_clk related to itself; one table for each output edge; func mode only
-     - Hand-off views
+   * - Timing models
+     - the report port's arcs come from full timing, not from the timer, and fire at every edge of clk of their kind while the port changes at every second; output transitions are the pads' 10 to 90% slews under the models' 20 and 80% thresholds; one table for each output edge; func mode only
+     - Hand-off views, report port in the timing models
    * - The deck's extra DRC rules
      - not run, as at a release of over 10,000 cells
      - every whole run and the release run

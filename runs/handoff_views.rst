@@ -3,6 +3,75 @@ Hand-off views
 
 ``make handoff`` builds every view that chip integration and the radar makers receive from the layout that sign-off judges, and checks each against that layout.
 
+Report port in the timing models
+--------------------------------
+
+The models that ``write_timing_model`` writes had no arc for rpt_valid and rpt_d[11:0], whose registers a generated clock on an inner pin launches (rpt_launch at the launch mux), and related the clock-to-output of rpt_clk to rpt_clk itself, with three more arcs from rpt_clk that full timing has no counterpart for (one of them a negative delay). The timer relates an output arc only to a clock's source pin when that pin is a port, so no constraint form makes it write these arcs from clk: rpt_launch is made by a register (the divider on the inverted clk), through which no clock propagates without a generated clock. The models now take the report port's arcs from full timing instead:
+
+- ``scripts/handoff_report_arcs.tcl``, sourced by ``scripts/handoff_liberty.tcl`` in each corner's model session after ``write_timing_model``, reads the model's load index (1, 3, 7, 9, 12 and 15 pF), sets derates of 1 and no uncertainty, and for each output puts the output at the edge of each port clock and the load at each index value in turn. The arc is the latest arrival at the pin less the launching edge, from the edge of clk at which the launching clock rises, and the transition is the slew at the output pad's pin, as the timer takes it. rpt_clk, which is the source of the generated clock rpt_clk, is timed last with that generated clock deleted, as the path from its register clocked by rising clk; the rise and fall so found equal the generated clock's latencies at the pin (8.06971 and 7.67390 ns, slow).
+- ``scripts/liberty_report_arcs.py`` replaces every timing group of rpt_clk, rpt_valid and rpt_d[11:0] (``HANDOFF_REPORT_PORTS`` in handoff.mk) in the timer's model (``work/model/grodno_<corner>_timer.lib``) with these arcs: rising_edge from clk for rpt_clk, falling_edge from clk for rpt_valid and rpt_d, each with rise and fall delay and transition tables over the model's index. Before it writes, it holds the same measurement of irq and spi_miso to the timer's own tables of those outputs at all six loads and stops on a difference over 1 ps.
+- ``scripts/handoff_timing.tcl`` now also records both edges of the forwarded clock at its pin, as the latest arrival that a hold check at the other outputs takes for each edge of rpt_clk, and ``scripts/liberty_compare.py`` compares them with the model's rpt_clk arc. ``HANDOFF_UNMODELLED`` in handoff.mk is empty, and the comparison no longer matches rpt_clk's arc against one related to rpt_clk.
+
+The arcs are from falling clk, not rising: the report registers take rpt_launch, which the divider on the inverted clk makes, so the event that launches rpt_valid and rpt_d is a falling edge of clk, and full timing gives the launch at 4.34 ns. Both report clocks divide clk by two, so rpt_clk changes on every second rising edge of clk and the report outputs on every second falling edge at most, which a Liberty arc cannot say; a board tool sees the arcs at every such edge.
+
+``make handoff THREADS=2`` was run from /work/main with ``HANDOFF_DIR=/var/cache/grodno/rpt_arcs/handoff`` and ``HANDOFF_DEF``, ``HANDOFF_GDS``, ``HANDOFF_REFERENCE`` and ``HANDOFF_WHOLE_RUN`` at the build of commit 9d4e9bc (the fourth whole run's layout: DEF e26656cf..., GDS dae2f275..., sign-off's SPEF of each corner). The whole target took 11 minutes 21 seconds, each model session about 70 seconds, and every check passed:
+
+::
+
+  liberty_report_arcs: 14 arcs on 14 report outputs from full timing at 6 loads, 2 timing groups of the timer replaced; the same measurement gives the timer's arcs of irq, spi_miso within 0.000 ps (delay) and 0.000 ps (transition)
+  liberty_report_arcs: 14 arcs on 14 report outputs from full timing at 6 loads, 2 timing groups of the timer replaced; the same measurement gives the timer's arcs of irq, spi_miso within 0.010 ps (delay) and 0.000 ps (transition)
+  liberty_report_arcs: 14 arcs on 14 report outputs from full timing at 6 loads, 2 timing groups of the timer replaced; the same measurement gives the timer's arcs of irq, spi_miso within 0.010 ps (delay) and 0.010 ps (transition)
+  CHECK handoff_netlists: PASS timing netlist 84013 cells, no physical cell, equal to /var/cache/grodno/final4/build/flow/final/grodno.v cell by cell and pin by pin; LVS netlist 565415 cells (481402 physical) with supply ports IOVDD, IOVSS, VDD, VSS, every cell powered
+  CHECK handoff_lef: PASS 42 pins, each with its 70 um bond pad on TopMetal2, size 2808.96 by 2808.54 um
+  CHECK keepout: PASS no wire, via or GDS shape inside the keep-out, 1 um border aside (/var/cache/grodno/final4/build/flow/final/grodno.def and /var/cache/grodno/rpt_arcs/handoff/grodno.gds)
+  CHECK liberty_slow_1p08V_125C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+  CHECK liberty_typ_1p20V_25C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+  CHECK liberty_fast_1p32V_m40C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+
+The 97 arcs are the 70 of before, the fall of rpt_clk from clk, and the rise and fall of rpt_valid and each rpt_d bit from falling clk (26). The figures below are full timing of the 9d4e9bc layout at the 10 pF board load, without derates and uncertainty, as the comparison reads them; the model's arcs interpolated at 10 pF differ from them by at most 0.01 ps (the model's five decimals).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Corner
+     - clk rising to rpt_clk, rise and fall
+     - clk falling to rpt_valid, rise and fall
+     - clk falling to rpt_d, latest (rpt_d[11]), rise and fall
+     - clk falling to the report outputs, earliest of the arcs
+   * - slow_1p08V_125C
+     - 8.06971, 7.67390 ns
+     - 9.20070, 8.99931 ns
+     - 9.32180, 9.10279 ns
+     - 8.94876 ns (rpt_d[8] fall)
+   * - typ_1p20V_25C
+     - 4.92179, 4.48512 ns
+     - 5.62888, 5.30635 ns
+     - 5.70091, 5.36673 ns
+     - 5.27733 ns (rpt_d[7] fall)
+   * - fast_1p32V_m40C
+     - 3.31546, 2.93622 ns
+     - 3.76104, 3.43506 ns
+     - 3.80579, 3.47192 ns
+     - 3.41932 ns (rpt_d[7] fall)
+
+Each mode's SDC view with the netlist and slow SPEF views read the three models back without a warning on them (the two STA-1212 warnings a model of before, on the arcs related to the output rpt_clk, are gone) and gave the same slacks as before (func setup +0.953 ns, hold +0.286 ns). Read alone in the timer as the cell of a top with clk, a 10 pF load on each output and propagated clocks, each model gives the report port's arrivals of full timing (slow: rpt_clk rise 8.06971 ns, rpt_d[11] rise 13.66180 ns, that is 4.34 plus 9.32180 ns from falling clk). With an ideal clk, the timer takes about 2.39 ns off every arc from rising clk and 2.94 ns off every arc from falling clk at the slow corner, the timer's own irq and spi_miso arcs alike; the models are meant to be read with propagated clocks.
+
+To see the comparison fail, a copy of the slow model was made with one value of rpt_d[11]'s rise table, at 9 pF, raised by 20 ps (9.15409 to 9.17409 ns, 13.3 ps at 10 pF), and compared with the same full timing::
+
+  python3 scripts/liberty_compare.py --liberty /var/cache/grodno/rpt_arcs/bad/grodno_slow_rpt_d11_changed.lib \
+    --timing /var/cache/grodno/rpt_arcs/handoff/work/timing_slow_1p08V_125C.tsv --corner slow_1p08V_125C \
+    --report /var/cache/grodno/rpt_arcs/bad/liberty_slow_changed.txt
+  CHECK liberty_slow_1p08V_125C: FAIL 97 arcs within 13.33 ps of full timing at 10 pF; 0 listed gaps; 1 misses
+    rpt_d[11] falling_edge rise from clk: 9.33513 against 9.32180 ns
+
+The model of the 9d4e9bc hand-off, written by the timer alone, now fails the same comparison with 32 misses (rpt_clk rise and fall from clk, 26 report output arcs missing, and the three arcs from rpt_clk), since no port is listed as unmodelled any more. The writer's own check was seen to fail on a copy of the slow figures with irq's rise at 12 pF raised by 2 ps: ``liberty_report_arcs: FAIL the measurement does not give the timer's own arcs``, naming irq's cell_rise from clk.
+
+Left open:
+
+- The transitions of every output in the models, the timer's and these alike, are the output pads' slews, which the pad library measures from 10 to 90%, under the model's header of 20 and 80% thresholds. The timer gives the same edge at the port as 2.81 ns against 3.75 ns at the pad pin (slow, 10 pF, rise). The report port follows the timer here, so that the outputs agree with each other; a board tool reads every transition about a third slower than it is.
+- The launching edge is taken at the rise of the launching clock, in the comparison as in the writer; a register on a falling edge of its clock would be put half a period off in both.
+- The models give the latest arrival only, as before, and func mode only.
+
 Final layout (fourth whole run)
 -------------------------------
 
@@ -22,7 +91,7 @@ The second run ended with every check passing, in about 12 minutes:
   CHECK liberty_typ_1p20V_25C: PASS 70 arcs within 0.01 ps of full timing at 10 pF; 30 listed gaps; 0 misses
   CHECK liberty_fast_1p32V_m40C: PASS 70 arcs within 0.01 ps of full timing at 10 pF; 30 listed gaps; 0 misses
 
-The SPEF of each corner left 43 drivers without wire: the 38 nets from a port to its own pad pin and the five drivers without a load. Each mode's SDC view, read on the timing netlist view with the slow SPEF view, gave the whole run's worst slacks at the slow corner: func and bist setup +0.953 ns and hold +0.286 ns, shift setup +15.196 ns and hold +0.286 ns (sign-off: +0.95349, +0.28619, +15.196, +0.28617 ns). The timer warned on 37 lines of the SPEF, all for the seven antenna diodes that the timing netlist leaves out. The model's one table for each output edge lies up to 355 ps (slow), 221 ps (typical) and 138 ps (fast) above the earliest arrival, on the rise of spi_miso, whose output now comes from either the data flop or the armed flop of the reset fix. The board timing of the Integration notes comes from this run's full timing. The GDS view is the file whose sum the whole run names, dae2f275...d7af272a. The keep-out now holds no shape.
+The SPEF of each corner left 43 drivers without wire: the 38 nets from a port to its own pad pin and the five drivers without a load. Each mode's SDC view, read on the timing netlist view with the slow SPEF view, gave the whole run's worst slacks at the slow corner: func and bist setup +0.953 ns and hold +0.286 ns, shift setup +15.196 ns and hold +0.286 ns (sign-off: +0.95349, +0.28619, +15.196, +0.28617 ns). The timer warned on 37 lines of the SPEF, all for the seven antenna diodes that the timing netlist leaves out. The model's one table for each output edge lies up to 355 ps (slow), 221 ps (typical) and 138 ps (fast) above the earliest arrival, on the rise of spi_miso, whose output now comes from either the data flop or the armed flop of the reset fix. The board timing of the Integration notes comes from this run's full timing. The 30 listed gaps were the report port, which the models of this run lack; the models now carry it (Report port in the timing models, above). The GDS view is the file whose sum the whole run names, dae2f275...d7af272a. The keep-out now holds no shape.
 
 The sections below record the first hand-off run, on an earlier layout, with the checks seen to fail.
 
@@ -72,7 +141,7 @@ Views and their checks
    * - ``grodno_<corner>.lib``
      - ``write_timing_model`` in one session per corner, from func without ``set_driving_cell``
      - compared with full timing at the same corner (below); read back by the timer, which warns that the two rpt_clk arcs are related to an output port (STA-1212)
-     - PASS, with 30 listed gaps a corner
+     - PASS, with 30 listed gaps a corner (the report port, since added: Report port in the timing models)
 
 Netlist, SPEF and SDC views together
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -128,7 +197,7 @@ The timer writes its model without derates and without clock uncertainty: three 
 
 The 70 arcs are setup and hold of vid_d, vid_valid, vid_sweep, spi_mosi and spi_cs_n, the recovery of rst_n against clk, vid_clk and spi_sclk, and the clock-to-output of irq, spi_miso and rpt_clk. The model holds one table for each output edge, the latest. A hold check at the top that uses it sees an output up to the last column later than its earliest arrival. The eight clock insertion arcs of the clock pins were not compared.
 
-The 30 listed gaps are given to the comparison by ``--unmodelled`` in handoff.mk, with the reason there. The timer writes no arc for rpt_d[11:0] and rpt_valid, which are launched by rpt_launch, a generated clock on an inner pin (26 arcs). It relates the clock-to-output of rpt_clk to rpt_clk itself instead of clk, with the value of full timing from clk (7.82193 ns slow), and adds three arcs from rpt_clk that full timing has no counterpart for. The report port is therefore given at the pins in the integration notes, from the same full timing.
+The 30 listed gaps were given to the comparison by ``--unmodelled`` in handoff.mk. The timer writes no arc for rpt_d[11:0] and rpt_valid, which are launched by rpt_launch, a generated clock on an inner pin (26 arcs). It relates the clock-to-output of rpt_clk to rpt_clk itself instead of clk, with the value of full timing from clk (7.82193 ns slow), and adds three arcs from rpt_clk that full timing has no counterpart for. The report port was therefore given at the pins in the integration notes only; the models now carry its arcs from full timing, and no gap is listed (Report port in the timing models, above).
 
 ::
 

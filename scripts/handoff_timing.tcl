@@ -104,4 +104,37 @@ foreach name $outputs {
     unset_output_delay -clock [get_clocks $clock] [get_ports $name]
   }
 }
+
+# the forwarded clock at its pin: each edge of a generated clock whose source is an output, as the latest
+# arrival that a hold check at another output takes for that edge, from the port clock edge it divides
+foreach clock [all_clocks] {
+  set pins {}
+  foreach pin [get_property $clock sources] {
+    if {[$pin is_top_level_port] && [get_property $pin direction] eq "output"} { lappend pins [get_full_name $pin] }
+  }
+  if {![$clock is_generated] || [llength $pins] != 1} continue
+  set name [lindex $pins 0]
+  set others [lsearch -all -inline -not -exact $outputs $name]
+  foreach port_clock $port_clocks {
+    if {![related $clock $port_clock]} continue
+    set period [get_property [get_clocks $port_clock] period]
+    foreach {edge fall} {rise {} fall -clock_fall} {
+      set_output_delay 0.0 -min -clock $clock {*}$fall [get_ports $others]
+      set latest {}
+      foreach end [find_timing_paths -to [get_ports $others] -path_delay min -group_path_count 1000 -endpoint_path_count 1] {
+        set target [$end target_clk_edge]
+        if {[get_full_name [$target clock]] ne [get_full_name $clock] || [$target transition] ne ($edge eq "rise" ? "^" : "v")} continue
+        if {$latest eq "" || [$end target_clk_delay] > $latest} { set latest [$end target_clk_delay] }
+        set time [$target time]
+      }
+      foreach port $others { unset_output_delay -clock $clock {*}$fall [get_ports $port] }
+      if {$latest eq ""} continue
+      # the port clock edge that this edge follows
+      set offset [expr {fmod($time - [$master($port_clock) time fall], $period)}]
+      set launch_edge [expr {abs($offset) < 1e-12 || abs(abs($offset) - $period) < 1e-12 ? "falling_edge" : "rising_edge"}]
+      record model forwarded_clock $name $port_clock $edge [ns $latest] \
+        "$launch_edge, latency of $edge [get_full_name $clock] at its pin, edge at [ns $time]"
+    }
+  }
+}
 close $out

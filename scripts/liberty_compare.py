@@ -150,7 +150,6 @@ def model_arcs(path, load):
 def full_timing(path):
     wanted = {}
     minimum = {}
-    forwarded = {}
     with open(path, newline='') as file:
         rows = list(csv.DictReader(file, delimiter='\t'))
     if not rows:
@@ -168,13 +167,12 @@ def full_timing(path):
         elif kind == 'clock_to_output_min':
             launch = row['detail'].split(',')[0]
             minimum[(port, clock, launch, edge)] = value
-        elif kind == 'report_arrival_min':
-            forwarded[port] = float(row['detail'])
-        elif kind != 'report_arrival_max':
+        elif kind == 'forwarded_clock':
+            # each edge of a forwarded clock at its pin, from the hold checks that take it
+            launch = row['detail'].split(',')[0]
+            wanted[(port, clock, launch, edge)] = (value, row['detail'])
+        elif kind not in ('report_arrival_max', 'report_arrival_min'):
             raise ValueError(f'unknown figure {kind}')
-    if forwarded:
-        # the forwarded clock's latest rising arrival at its pin, from the report outputs' hold checks
-        wanted[('rpt_clk', 'clk', 'rising_edge', 'rise')] = (max(forwarded.values()), 'forwarded clock at its pin')
     return wanted, minimum
 
 
@@ -210,11 +208,6 @@ def main():
     for (port, clock, kind, edge), (value, detail) in sorted(wanted.items()):
         key = (port, clock, kind, edge)
         model_key = key
-        note = ''
-        if key not in arcs and port == 'rpt_clk':
-            # the timer relates the forwarded clock's arc to its own port
-            model_key = (port, 'rpt_clk', kind, edge)
-            note = 'related to rpt_clk in the model'
         low = minimum.get(key)
         if model_key not in arcs:
             (listed_misses if listed(port) else misses).append(f'{port} {kind} {edge} from {clock}: no arc in the model')
@@ -227,12 +220,8 @@ def main():
         worst = max(worst, abs(difference))
         if abs(difference) > args.tolerance:
             misses.append(f'{port} {kind} {edge} from {clock}: {arcs[model_key]:.5f} against {value:.5f} ns')
-        if note and not listed(port):
-            misses.append(f'{port} {kind} {edge}: {note}')
-        elif note:
-            listed_misses.append(f'{port} {kind} {edge}: {note}')
         lines.append(f'{port}\t{clock}\t{kind}\t{edge}\t{arcs[model_key]:.5f}\t{value:.5f}\t{difference:+.5f}\t'
-                     f'{"" if low is None else f"{low:.5f}"}\t{note}')
+                     f'{"" if low is None else f"{low:.5f}"}\t')
     for key in sorted(set(arcs) - seen):
         port, related, kind, edge = key
         text = f'{port} {kind} {edge} from {related}: in the model, not in full timing'
