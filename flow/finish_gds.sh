@@ -26,4 +26,5 @@ klayout -n sg13g2 -zz -r "$kit/tech/scripts/sealring.py" -rd input="$merged" -rd
 # the kit's filler is left out: its Activ fill does not end on a die of this size, its metal fill is too sparse
 # between the core's wires, and it fills the keep-out
 python3 "$flow/activ_fill.py" "$work/sealed.gds" "$work/activ_fill.gds" --keepout $keepout
-python3 "$flow/metal_fill.py" "$work/activ_fill.gds" "$final" --keepout $keepout --threads "${THREADS:-4}"
+python3 "$flow/metal_fill.py" "$work/activ_fill.gds" "$final" --keepout $keepout --def "$work/grodno.def" \
+  --threads "${THREADS:-4}"

@@ -1,5 +1,6 @@
 import argparse
 import multiprocessing
+import re
 
 import klayout.db as db
 
@@ -26,10 +27,19 @@ TILE = 100.0
 GRID = 0.005
 WINDOW, WINDOW_STEP = 800.0, 400.0
 
+# fill is kept further from clock wires on their own layer and out from under and over them on the layers next
+# to them, since a floating square beside a clock wire adds to the insertion delay of one branch and not of
+# the others, which costs hold margin
+CLOCK_SPACE = 1.2
+CLOCK_SHADOW = 0.6
+WIRE_WIDTH = {"Metal1": 0.16, "Metal2": 0.2, "Metal3": 0.2, "Metal4": 0.2, "Metal5": 0.2, "TopMetal1": 1.64,
+              "TopMetal2": 2.0}
+
 parser = argparse.ArgumentParser()
 parser.add_argument("source")
 parser.add_argument("target")
 parser.add_argument("--keepout", nargs=4, type=float, required=True, metavar=("X0", "Y0", "X1", "Y1"))
+parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--threads", type=int, default=4)
 args = parser.parse_args()
 
@@ -44,8 +54,48 @@ def fill_cell_name(name, side):
     return f"{name}_fill_{units(side)}"
 
 
-def load(path):
-    global layout, top, scratch, allowed, footprints
+# wires and via pads of the nets marked USE CLOCK, as boxes in DEF units by layer
+def clock_wires(path):
+    text = open(path).read()
+    unit = int(re.search(r"UNITS DISTANCE MICRONS (\d+)", text).group(1))
+    start = text.index("\nNETS ")
+    nets = text[start:text.index("\nEND NETS", start)].split(";\n")
+    point = r"\( (\d+|\*) (\d+|\*)(?: \d+)? \)"
+    wires = {}
+    for net in nets:
+        if "+ USE CLOCK" not in net:
+            continue
+        for line in re.split(r"\+ ROUTED|\bNEW\b", net)[1:]:
+            words = line.split()
+            name = words[0]
+            if name not in WIRE_WIDTH:
+                raise SystemExit(f"metal_fill: clock wire on unknown layer {name}")
+            half = int(round(WIRE_WIDTH[name] * unit / 2))
+            points = []
+            for x, y in re.findall(point, line):
+                x = points[-1][0] if x == "*" else int(x)
+                y = points[-1][1] if y == "*" else int(y)
+                points.append((x, y))
+            boxes = wires.setdefault(name, [])
+            for (x0, y0), (x1, y1) in zip(points, points[1:]):
+                boxes.append((min(x0, x1) - half, min(y0, y1) - half, max(x0, x1) + half, max(y0, y1) + half))
+            patch = re.search(r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)", line)
+            if patch and points:
+                x, y = points[-1]
+                left, bottom, right, top_edge = (int(value) for value in patch.groups())
+                boxes.append((x + left, y + bottom, x + right, y + top_edge))
+            elif len(points) == 1 and len(words) > 4 and re.match(r"\w+$", words[-1]):
+                # a via: its pads on this layer and the next
+                x, y = points[0]
+                above = [layer[0] for layer in LAYERS][[layer[0] for layer in LAYERS].index(name) + 1:][:1]
+                for layer_name in [name] + above:
+                    pad = int(round(WIRE_WIDTH[layer_name] * unit / 2)) + half
+                    wires.setdefault(layer_name, []).append((x - pad, y - pad, x + pad, y + pad))
+    return unit, wires
+
+
+def load(path, clock_unit=None, clocks_by_layer=None):
+    global layout, top, scratch, allowed, footprints, clocks
     layout = db.Layout()
     layout.read(path)
     top = layout.top_cell()
@@ -67,6 +117,15 @@ def load(path):
         for index in layout.layer_indexes():
             if not inst.cell.bbox_per_layer(index).empty():
                 footprints.setdefault(layout.get_info(index).layer, db.Region()).insert(inst.bbox())
+
+    # clock wires by layer, in layout units
+    clocks = {}
+    scale = 1.0 / (clock_unit * layout.dbu) if clock_unit else 1.0
+    for name, boxes in (clocks_by_layer or {}).items():
+        region = db.Region()
+        for box in boxes:
+            region.insert(db.Box(*(int(round(value * scale)) for value in box)))
+        clocks[name] = region.merged()
 
     for name, number, clearance, trans_clearance, squares in LAYERS:
         for side, pitch in squares:
@@ -105,6 +164,12 @@ def fill_tile(task):
     free = (allowed & db.Region(tile)) - blocked.sized(units(clearance - inset))
     free -= shapes(TRANS[0], reach, (TRANS[1],)).sized(units(trans_clearance - inset))
     free -= shapes(NO_FILL[0], reach, (NO_FILL[1],))
+    reach_region = db.Region(reach)
+    if name in clocks:
+        free -= (clocks[name] & reach_region).sized(units(CLOCK_SPACE - inset))
+    for neighbour in LAYERS[max(layer - 1, 0):layer + 2]:
+        if neighbour[0] != name and neighbour[0] in clocks:
+            free -= (clocks[neighbour[0]] & reach_region).sized(units(CLOCK_SHADOW - inset))
 
     # beside a slanted edge a square can land off the 5 nm grid, so squares go one grid step inside the free
     # ground and are rounded onto the grid afterwards
@@ -153,7 +218,11 @@ def cuts(low, high, starts):
     return sorted(edges)
 
 
-load(args.source)
+clock_unit, clocks_by_layer = clock_wires(args.def_file)
+if not clocks_by_layer:
+    raise SystemExit("metal_fill: the DEF has no clock wires")
+print("metal_fill: clock wires " + ", ".join(f"{name} {len(boxes)}" for name, boxes in sorted(clocks_by_layer.items())))
+load(args.source, clock_unit, clocks_by_layer)
 chip = top.bbox()
 
 # tiles that no 800 um window edge crosses, so that each window is a sum of whole tiles
@@ -167,7 +236,7 @@ tasks = [(layer, box) for layer in range(len(LAYERS)) for box in boxes]
 before = {}
 after = {}
 counts = [0] * len(LAYERS)
-with multiprocessing.Pool(args.threads, initializer=load, initargs=(args.source,)) as pool:
+with multiprocessing.Pool(args.threads, initializer=load, initargs=(args.source, clock_unit, clocks_by_layer)) as pool:
     for layer, box, present, added, placed in pool.imap(fill_tile, tasks, chunksize=8):
         before[layer, box] = present
         after[layer, box] = present + added
