@@ -182,6 +182,6 @@ sources.VDD = [["TopMetal2", 1467.0, 341.38], ["TopMetal1", 2470.94, 2311.0], ["
 sources.VSS = [["TopMetal2", 1104.0, 353.38], ["TopMetal1", 2458.94, 501.0], ["TopMetal2", 1829.0, 2458.94],
                ["TopMetal2", 863.0, 2458.94], ["TopMetal1", 353.38, 1346.0]]
 
-# the extra rules take over an hour on this die, so sign-off runs the main rules as a release does
+# the whole run takes the deck's extra rules too, which a release run over 10,000 cells leaves out
 [decks]
-extra_rules = false
+extra_rules = true
