@@ -132,6 +132,7 @@ SIGNOFF_FLAGS ?=
 signoff: $(FINAL)/grodno.gds
 	status=0; signoff run signoff/grodno.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own_checks CHECK_DEF=$(FINAL)/grodno.def CHECK_SPEF=build/signoff/full/parasitics/typ_1p20V_25C.spef \
+	  CHECK_GDS=$(FINAL)/grodno.gds \
 	  CHECK_SOURCE="final netlist" CHECK_WORK=build/checks/final || status=1; exit $$status
 
 # picture of the final layout for the run records

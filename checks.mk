@@ -19,6 +19,10 @@ CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 OWN_CHECKS = check_scan_shift check_bist_netlist check_four_state check_power check_clock_gating \
              check_sram_idle_select check_layout_figures check_clock_slew
 
+# the final layout's GDS holds the metal fill, which sign-off's extraction does not read
+CHECK_GDS ?=
+OWN_CHECKS += $(if $(CHECK_GDS),check_fill_timing)
+
 .PHONY: own_checks $(OWN_CHECKS)
 .DELETE_ON_ERROR:
 
@@ -76,3 +80,10 @@ check_layout_figures:
 
 check_clock_slew:
 	python3 scripts/clock_slew.py --def $(CHECK_DEF) $(SPEF_OPTION) --work $(CHECK_WORK)/clock_slew --source "$(CHECK_SOURCE)"
+
+check_reset_levels: ; $(CHECK_MAKE) $(CHECK_NETLIST) || true; tools/reset_levels.sh level $(CHECK_NETLIST) $(CHECK_WORK)/reset_levels $$(seq 1 300)
+
+# setup and hold with the fill extracted as grounded squares, against sign-off's parasitics without it
+check_fill_timing:
+	python3 scripts/fill_timing.py --def $(CHECK_DEF) --gds $(CHECK_GDS) --signoff-parasitics $(dir $(CHECK_SPEF)) \
+	  --work $(CHECK_WORK)/fill_timing --threads $(CHECK_THREADS) --source "$(CHECK_SOURCE)"
