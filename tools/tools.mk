@@ -20,3 +20,6 @@ ROUTE_ECO = tools/route_eco.tcl
 
 # final netlist and DEF, with timing on the router's extraction
 FINAL_REPORT = tools/final_report.tcl
+
+# the bench's reset_random run from random starts, with level-holding or the kit's cell models
+RESET_LEVELS = tools/reset_levels.sh
