@@ -80,8 +80,11 @@ check_layout_figures:
 
 check_clock_slew:
 	python3 scripts/clock_slew.py --def $(CHECK_DEF) $(SPEF_OPTION) --work $(CHECK_WORK)/clock_slew --source "$(CHECK_SOURCE)"
-
-check_reset_levels: ; $(CHECK_MAKE) $(CHECK_NETLIST) || true; tools/reset_levels.sh level $(CHECK_NETLIST) $(CHECK_WORK)/reset_levels $$(seq 1 300)
+# reset_random from 300 random starts with cell models that hold a reset level from time zero; not in own_checks,
+# since it takes about a quarter of an hour
+check_reset_levels:
+	@$(CHECK_MAKE) $(CHECK_NETLIST) || true
+	$(RESET_LEVELS) level $(CHECK_NETLIST) $(CHECK_WORK)/reset_levels $$(seq 1 300)
 
 # setup and hold with the fill extracted as grounded squares, against sign-off's parasitics without it
 check_fill_timing:
