@@ -1,0 +1,99 @@
+Timing with the metal fill
+==========================
+
+The GDS stage adds about 1.5 million floating metal squares on Metal1 to TopMetal2 (``flow/metal_fill.py``). They are added to the GDS alone, and sign-off extracts its parasitics from the database that the DEF gives, so its timing does not see them. This record measures what the fill costs and gives the check that now holds it.
+
+Sign-off's extraction and fill
+------------------------------
+
+The extractor was given the sign-off database of the release 1.0 layout (commit 9d4e9bc) three times with the same rules file: as it is, with 2,592 fill squares of 4 um added over a 200 um field on Metal2 and Metal3 as fill objects of the database (``dbFill``), and with the same squares as shapes of a grounded special net. The total net capacitance was 728.018 pF in the first two runs, equal to the last digit, and changed only in the third. The extraction ignores fill objects, so a DEF with a FILLS section would change nothing. The fill therefore stays in the GDS, and the project extracts it with its own script.
+
+Method
+------
+
+``make check_fill_timing`` (part of ``make own_checks`` on the final layout, and so of ``make signoff``) runs ``scripts/fill_timing.py``:
+
+1. ``scripts/fill_shapes.py`` reads every fill square of the GDS's top cell.
+2. ``scripts/fill_extract.tcl`` reads the final DEF with the technology, cell, pad and SRAM LEFs and extracts it twice with the kit's rules file and the technology LEF's cut resistance, once as it is and once with the squares as shapes of one grounded net. The run without fill must equal sign-off's typical SPEF net for net and line for line, or the check fails. It did on both layouts below, so the two extractions differ by the fill alone.
+3. Sign-off's slow and fast SPEFs are the typical one with another capacitance unit (1.12 and 0.88 pF), as their headers show. The fill extraction is written with the same units.
+4. ``scripts/fill_timing.tcl`` times func, shift and bist (setup at slow_1p08V_125C, hold at fast_1p32V_m40C) with the project's hand-off loader, once with sign-off's SPEF, once with the fill on every net, once with the fill on the clock nets alone and once on the data nets alone.
+
+The fill is modelled as grounded. A floating square couples to a wire in series with its own capacitance to everything else, so the capacitance that it adds to any net lies between none and the grounded value. Setup is therefore bounded from below by the worst of the four cases: the grounded fill on data nets gives the longest data paths, and the clock-only and data-only cases cover a capture clock that is slowed less or more than its launch. Hold is bounded the same way, and its worst case is the fill on the clock nets alone, which delays the capture branches while the data paths keep their delays. The check fails if any mode's bound is negative. Fill on one branch and not on the other of a single clock cannot be set apart by these four cases. Launch and capture branches share their layers and spacing rules, so their growth differs far less than the clock-only case allows for.
+
+Results
+-------
+
+Worst slack in ns. The release 1.0 layout is the fourth whole run's build of commit 9d4e9bc. The second layout is the rebuild with the limits stage's removal of cells without a load (commit 27b420d) and the clock keep-off of the fill below (commit afc8c65); its sign-off parasitics came from ``signoff run signoff/grodno.toml --only parasitics,slack,electrical,clocks``, which gave setup +0.953 ns and hold +0.079 ns as before.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layout
+     - Mode, check
+     - No fill (sign-off)
+     - Fill on every net
+     - Clock nets only
+     - Data nets only
+     - Bound
+   * - release 1.0
+     - func and bist, setup
+     - +0.953
+     - +0.640
+     - +0.891
+     - +0.703
+     - +0.640
+   * - release 1.0
+     - func, shift and bist, hold
+     - +0.079
+     - +0.088
+     - +0.062
+     - +0.093
+     - +0.062
+   * - release 1.0
+     - shift, setup
+     - +15.196
+     - +15.191
+     - +15.286
+     - +15.101
+     - +15.101
+   * - clock keep-off
+     - func and bist, setup
+     - +0.953
+     - +0.663
+     - +0.892
+     - +0.725
+     - +0.663
+   * - clock keep-off
+     - func, shift and bist, hold
+     - +0.079
+     - +0.093
+     - +0.072
+     - +0.093
+     - +0.072
+   * - clock keep-off
+     - shift, setup
+     - +15.196
+     - +15.148
+     - +15.238
+     - +15.105
+     - +15.105
+
+The grounded fill adds 10.60% to the total net capacitance of the release 1.0 layout (728.0 to 805.2 pF, typical), of which 6.5 pF on the 2,754 clock nets. The nets that grow most are long data nets and the longest clock leaf net, with 43 to 79 fF each on 90 to 280 fF. The endpoints whose setup slack moves most are the enables of the branch clock gates and the inputs of the track SRAM ``u_core.u_track_filter.u_tt0`` (0.46 to 0.53 ns less). Those ends are reached by long nets across the core and had over 1.8 ns of slack. The worst setup end with fill is the labeler branch gate's enable, the same end as without. The worst hold end with fill on the clock nets is an SRAM input (``u_core.u_track_filter.u_tt1.u_macro/A_DIN[0]``), whose macro clock is delayed by the fill while its data path is not.
+
+Fix
+---
+
+The fill costs hold margin only through the clock nets, so ``flow/metal_fill.py`` now keeps its squares 1.2 um from clock wires on their own layer (0.43 um from other wires) and 0.6 um clear of the clock wires' outline on the layers above and below. It reads the wires of the nets marked USE CLOCK from the final DEF. The clock nets then gain 2.9 pF instead of 6.5, and the hold bound rose from +0.062 to +0.072 ns. The fill has 4% fewer squares (1,485,549 against 1,551,007), and the densest rule stays met: Metal2 holds 39.94% of the die (35% required) and 26.40% in its worst 800 um window (25% required).
+
+The setup cost of about 0.29 ns comes from the data nets and is left. The bound is still +0.663 ns, and the floating fill adds less than the grounded bound. Wider clearances from every wire would take Metal2 below its window density.
+
+Failing once
+------------
+
+The check was run on the rebuilt layout with the sign-off parasitics of the release 1.0 layout, which has five more cells. It failed with ``extraction without fill differs from sign-off's typ_1p20V_25C parasitics`` (folder ``build/fill_timing/bad`` of the run, not kept).
+
+Not checked
+-----------
+
+- Activ and GatPoly fill is not extracted. It lies under Metal1 at the distance of the field oxide and outside the cells.
+- Coupling between a signal and a floating square is not treated as crosstalk. The sign-off timing has no crosstalk analysis either.
