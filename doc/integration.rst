@@ -88,12 +88,12 @@ Every supply pad must be bonded. The I/O rails run through every pad, filler and
      - 4.201 mW (estimate)
      - about 0.74 mW (12.6% of full load, estimate)
 
-The sign-off figures come from the second, third and fourth whole runs of Whole sign-off on the final layout; the third was made on commit d99f28f with the branch clock gates, and the fourth, on commit 9d4e9bc with the same layout, gave the same figures and SIGNOFF PASS. The cell and SRAM figures come from the project's power check on the final netlist of the same layout (README, Targets and results). Both rest on simulated activity and the typical Liberty. The two checks simulate different windows of the workload, and the project's check counts SRAM energy from access counts, so their totals differ. The workloads are defined in the Grodno specification, Power.
+The sign-off figures come from the second, third and fourth whole runs of Whole sign-off on the final layout; the third was made on commit d99f28f with the branch clock gates, and the fourth, on commit 9d4e9bc with the same layout, gave the same figures and SIGNOFF PASS. The release run of release 1.0.1 (commit cf6fc35) gave 6.995 mW and 0.7 mV again, and the project's power check the same cell and SRAM figures. Static drop scales with the current, so at the full load of 8.52 mW the drop would be 0.7 mV times 8.52 over the 4.96 mW that sign-off's analysis puts into the core (its 6.995 mW less 2.03 mW of pads), 1.20 mV or 0.100%, and at 1.25 times full load 1.50 mV or 0.125%, against 1.6% and 2%. The scaling takes the current to be spread as in sign-off's workload. The cell and SRAM figures come from the project's power check on the final netlist of the same layout (README, Targets and results). Both rest on simulated activity and the typical Liberty. The two checks simulate different windows of the workload, and the project's check counts SRAM energy from access counts, so their totals differ. The workloads are defined in the Grodno specification, Power.
 
 Board timing
 ------------
 
-Every output drives the board's 10 pF. The figures below are the chip's own requirement at its pins, from full timing of the final layout at each corner with sign-off's parasitics, without derates and clock uncertainty and with sharp input edges (Hand-off views). The board must meet the budget in the second column. The last column is the worst margin against that budget with the constraints as sign-off reads them (the 5% derates, the 0.26 ns (setup) and 0.05 ns (hold) of clock uncertainty and the sg13g2_buf_4 driver), from the same hand-off timing. Sign-off's own worst output figures in the fourth whole run of Whole sign-off on the final layout are +2.596 ns of setup (rpt_d[11], slow) and +2.626 ns of hold (spi_miso, fast); it lists the worst output only.
+Every output drives the board's 10 pF. The figures below are the chip's own requirement at its pins, from full timing of the final layout at each corner with sign-off's parasitics, without derates and clock uncertainty and with sharp input edges (Hand-off views). The board must meet the budget in the second column. The last column is the worst margin against that budget with the constraints as sign-off reads them (the 5% derates, the 0.26 ns (setup) and 0.05 ns (hold) of clock uncertainty and the sg13g2_buf_4 driver), from the same hand-off timing. Sign-off's own worst output figures in the fourth whole run of Whole sign-off on the final layout are +2.596 ns of setup (rpt_d[11], slow) and +2.626 ns of hold (spi_miso, fast); it lists the worst output only. The figures were taken on the layout of release 1.0. On the layout of release 1.0.1 the same hand-off timing differs from them by at most 7.3 ps (Hand-off views, Release 1.0.1 layout).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ A negative hold means that the input may change that long before the edge.
      - change 5.20 to 5.62, 4.69 to 5.14, 4.44 to 4.84 ns after rpt_clk rises
      - +2.66, +3.07 ns
 
-rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.44 to 5.62 ns across the corners, because the two clocks reach their pads through different trees. The timing models carry the same figures as arcs from clk: rpt_clk from its rising edge (rise 8.07, 4.92, 3.32 ns and fall 7.67, 4.49, 2.94 ns at 10 pF), rpt_valid and rpt_d from its falling edge (latest 9.32, 5.70, 3.81 ns, rpt_d[11]). A record is nine transfers at one a rpt_clk period of 17.36 ns, and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
+rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.44 to 5.62 ns across the corners, because the two clocks reach their pads through different trees. The timing models carry the same figures as arcs from clk: rpt_clk from its rising edge (rise 8.07, 4.92, 3.32 ns and fall 7.67, 4.49, 2.94 ns at 10 pF), rpt_valid and rpt_d from its falling edge (latest 9.31, 5.70, 3.80 ns, rpt_d[11], release 1.0.1). A record is nine transfers at one a rpt_clk period of 17.36 ns, and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
 
 clk must be 115.2 MHz, four times the range-cell rate. vid_clk is the FPGA's forwarded 28.8 MHz clock and may run up to 1,000 ppm faster than a quarter of clk. spi_sclk may run up to 25 MHz and only needs to toggle inside a frame. The FPGA must leave at least 16 idle vid_clk cycles before each sweep word and must keep sweep words as far apart as the Grodno specification, Range cells, requires.
 
@@ -228,7 +228,7 @@ The 300 um square at the north-east corner of the core, from (2,146.08, 2,145.66
    * - Metal1 to TopMetal2
      - routing obstruction over the whole square, made before the power grid, which stops at its edges; missing from the final database (see Known limitations)
    * - Activ, GatPoly and metal fill
-     - none: the fill steps skip the square, and the keep-out check of the hand-off views found no shape inside on the layout of the fourth whole run
+     - none: the fill steps skip the square, and the keep-out check of the hand-off views found no shape inside on the layouts of the fourth whole run and of release 1.0.1
 
 .. list-table::
    :header-rows: 1
@@ -264,9 +264,12 @@ Known limitations
    * - Timing models
      - the report port's arcs come from full timing, not from the timer, and fire at every edge of clk of their kind while the port changes at every second; output transitions are the pads' 10 to 90% slews under the models' 20 and 80% thresholds; one table for each output edge; func mode only
      - Hand-off views, report port in the timing models
+   * - Metal fill in timing
+     - sign-off's extraction reads no fill; the project's extraction with the fill grounded gives setup +0.663 ns and hold +0.072 ns as bounds in every mode, against +0.953 and +0.079 ns without fill
+     - Timing with the metal fill, release 1.0.1 layout
    * - The deck's extra DRC rules
-     - not run, as at a release of over 10,000 cells
-     - every whole run and the release run
+     - no marker in five of their six parts on the release 1.0.1 GDS; the sixth, extra0 (179 front-end and remaining rules), not finished after 2 hours 40 minutes, so not signed off
+     - sixth whole run of Whole sign-off on the final layout
    * - Antennas at the inputs of the output pads and at the bond pads
      - not checked, because their LEF has no gate area
      - every whole run and the release run
@@ -277,8 +280,5 @@ Known limitations
      - typical Liberty, typical-only SRAM model, activity without cell delays (no glitch power): estimates
      - the project's power check, fourth whole run
    * - Start from a random state in simulation
-     - 4 of 300 four-state seeds leave rpt_valid at 1 at the end of rst_n; the SPI flags started and ignored clear only when spi_cs_n rises; silicon's reset levels clear both, which no simulation has shown
-     - Reset from random start states
-   * - Cells without a load
-     - five buffers and inverters left by timing repair drive nothing (rebuffer6878, rebuffer7214, rebuffer8369, rebuffer16445, rebuffer16680)
-     - Hand-off views, fourth whole run's layout
+     - the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 random starts; the final netlist, with cell models that hold the reset level from time zero and with the kit's models, passes 300 of 300; the SPI flags started and ignored, which clear only while spi_cs_n is high, were never seen at 1 in these runs, so their clearing by the reset level is not shown
+     - Reset levels from random start states, release 1.0.1 netlist

@@ -1,9 +1,28 @@
 Grodno release notes
 ====================
 
-Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock. Release 1.0 is built from commit 9d4e9bc, which holds the RTL frozen at commit 7862030 with two later changes, each with its reason in the specification's RTL freeze section: the branch clock gates and the reset of the pipeline and the SPI output from any start state.
+Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock.
 
-The chip is signed off: the whole sign-off run and the release run (``signoff run --release``) on a clean clone of commit 9d4e9bc both ended in SIGNOFF PASS. Commits after 9d4e9bc change run records, documents, the hand-off scripts and make's stage stamps, not the layout; a clean build of commit 850fcb3 gave the same GDS, and its ``make signoff`` also ended in SIGNOFF PASS (Whole sign-off on the final layout, fifth run).
+Release 1.0.1
+-------------
+
+Release 1.0.1 is built from commit cf6fc35 and holds the same RTL as release 1.0. It changes the layout scripts in two places and extends the checks and the hand-off views:
+
+- The limits stage on the routed database removes every standard cell that drives no load, and fails while one is left. Release 1.0 had five such repair cells (rebuffer6878, rebuffer7214, rebuffer8369, rebuffer16445 and rebuffer16680); release 1.0.1 has none.
+- The metal fill keeps 1.2 um from clock wires on their own layer and 0.6 um clear of them on the layers above and below, so that the clock nets gain 2.9 pF from the fill instead of 6.5 pF.
+- The timing with the metal fill is measured by the project's own extraction, because sign-off's extraction reads no fill. ``make signoff`` checks it on the final layout (Timing with the metal fill).
+- The whole sign-off run takes the DRC deck's extra rules too.
+- The timing models carry the report port's arcs from clk, taken from full timing (Hand-off views, Report port in the timing models).
+- The random-start misses of the reset were run on the netlist with cell models that hold the reset level from time zero (Reset levels from random start states).
+
+The chip is signed off again: the release run (``signoff run --release``) on a clean clone of commit cf6fc35 ended in SIGNOFF PASS with 30 checks passed and record 16 of 16, and every one of the project's own checks passed on the same layout, the timing with the metal fill among them. The whole run with the deck's extra rules passed every check but drc, whose extra-rule part extra0 had not ended when these notes were written, so the extra rules are not yet signed off (Whole sign-off on the final layout, sixth run).
+
+SHA-256 of the ``grodno.gds`` of release 1.0.1, as built by ``make gds`` from a clean checkout of cf6fc35: 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8. A second build of the same scripts in another folder gave the same bytes.
+
+Release 1.0
+-----------
+
+Release 1.0 stays buildable from commit 9d4e9bc, which holds the RTL frozen at commit 7862030 with two later changes, each with its reason in the specification's RTL freeze section: the branch clock gates and the reset of the pipeline and the SPI output from any start state. Its whole sign-off run and release run (``signoff run --release``) on a clean clone of that commit both ended in SIGNOFF PASS, and a clean build of the later commit 850fcb3 gave the same GDS, whose SHA-256 is dae2f275c03e09d145c464bb688a5d851ee9cf90c8cc83c18c091291d7af272a.
 
 Delivered
 ---------
@@ -24,7 +43,7 @@ Delivered
    * - Records
      - the run records of the runs folder, among them Whole sign-off on the final layout and Hand-off views
 
-The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release commit: 9d4e9bc. SHA-256 of its ``grodno.gds``, as built by ``make gds`` from a clean checkout and judged by both runs: dae2f275c03e09d145c464bb688a5d851ee9cf90c8cc83c18c091291d7af272a. The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes; the GDS of the third run's build (7b95b54d...) differs from it only in those. The hand-off views of the integration notes were built from this layout (Hand-off views).
+The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release commit: cf6fc35, whose ``grodno.gds`` has the SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8 when built by ``make gds`` from a clean checkout. The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes. The hand-off views were built from this layout (Hand-off views, Release 1.0.1 layout).
 
 Sign-off
 --------
@@ -44,6 +63,10 @@ Only a run that ends in SIGNOFF PASS is signed off.
      - SIGNOFF PASS: 29 checks passed; frozen, rebuilt, levels, faults and record not applicable (the run recorded ``runs/signoff.csv``, which came out equal to the committed file); every own check passed
    * - Release run, ``signoff run signoff/grodno.toml --release`` on the same build
      - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable
+   * - Sixth whole run of Whole sign-off on the final layout, with the deck's extra rules, ``make signoff`` on a clean clone of commit cf6fc35 (release 1.0.1)
+     - no verdict: every check passed but drc, which was still running its extra-rule part extra0 after 2 hours 40 minutes; the main rules and the other five parts of the extra rules found no marker
+   * - Release run of release 1.0.1, ``signoff run signoff/grodno.toml --release`` on the same build
+     - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable; every own check passed on the same layout
 
 Targets
 -------
@@ -55,43 +78,54 @@ Targets
      - Limit
      - Second whole run
      - Fourth whole run and release run (9d4e9bc)
+     - Sixth whole run and release run (1.0.1, cf6fc35)
    * - Core clock, slow corner with 5% OCV, func and bist
      - 8.68 ns
      - setup +0.747 ns; hold +0.097 ns (fast)
      - setup +0.953 ns; hold +0.079 ns (fast)
+     - setup +0.953 ns; hold +0.079 ns (fast); with the metal fill, bounds of +0.663 and +0.072 ns (own extraction)
    * - Shift mode at 25 MHz, setup and hold
      - 40 ns
      - setup +16.28 ns; removal of rst_n -2.560 ns (slow)
      - met at every corner; rst_n static by the scan protocol
+     - met at every corner
    * - Report port at the receiver
      - 8 ns setup, 1 ns hold
+     - met at every corner
      - met at every corner
      - met at every corner
    * - Slew, capacitance, fanout
      - Liberty and SDC limits
      - 3 pins of one net at 2.873 ns against 2.507 ns (slow)
      - no pin over a limit
+     - no pin over a limit
    * - Association time, 64 plots and 32 conflicts
      - 1,000 cycles
+     - 993
      - 993
      - 993
    * - Static drop at full load
      - 1.6%
      - 0.068% at 10.21 mW
      - 0.058% (0.7 mV) at 6.995 mW
+     - 0.058% (0.7 mV) at 6.995 mW, of which 4.96 mW in the core; scaled to the full load of 8.52 mW (estimate) 0.100%, and to 1.25 times it 0.125% against 2%
    * - Idle standard-cell power
      - 15% of full load
      - 46.3% (estimate)
+     - 12.6% (estimate)
      - 12.6% (estimate)
    * - Partial-load power, cells and SRAMs
      - 40% of full load
      - 51.3% (estimate)
      - 30.8% (estimate)
-   * - DRC, main rules
+     - 30.8% (estimate)
+   * - DRC, main rules (extra rules in 1.0.1)
      - no marker
      - 68 markers
      - no marker
+     - main rules: no marker; extra rules: no marker in five of six parts, extra0 not finished
    * - LVS, routing, antennas, crossings, equivalence
+     - clean
      - clean
      - clean
      - clean
@@ -99,9 +133,11 @@ Targets
      - 85% of 30, 70% of 20 in control logic
      - 80% (24 of 30), 90% (18 of 20), in CI on commit c3dfdf8
      - 90% (27 of 30), 85% (17 of 20)
+     - 90% (27 of 30), 85% (17 of 20)
    * - Analog keep-out empty in the GDS
      - no shape
      - fill on nine layers (Hand-off views)
+     - no shape (keep-out check of the hand-off views)
      - no shape (keep-out check of the hand-off views)
 
 Known limitations
@@ -109,10 +145,10 @@ Known limitations
 
 - The netlist has 70,865 cells after synthesis, 2.3 times the specification's estimate of about 31,000. The locked cell limit of 62,000 is twice that estimate, so sign-off's size check, at 1.5 times the limit, passes a netlist far above the estimate. The labeler's per-label state and merge files and the association unit take most of the difference.
 - Equivalence with the RTL is proved in func mode only, with scan_en and test_mode at 0. Scan paths and test mode rest on the simulated scan shift of the final netlist, which runs without cell delays.
-- The DRC deck's extra rules are left out, as sign-off does at a release of over 10,000 cells. Only the main rules have been run.
+- Sign-off's extraction reads no metal fill, so its timing is that of the layout without fill. The project's own extraction with the fill grounded gives setup +0.663 ns and hold +0.072 ns as bounds in every mode (Timing with the metal fill). The release run leaves the deck's extra rules out, as sign-off does over 10,000 cells; the whole run of release 1.0.1 takes them.
+- The deck's extra rules are not yet signed off. On the GDS of release 1.0.1 five of their six parts found no marker, and the sixth, extra0 (179 front-end and remaining rules), had not ended after 2 hours 40 minutes. On the GDS of release 1.0 extra0 was stopped after 3 hours 52 minutes with its first 16 rules clean (Whole sign-off on the final layout, sixth run).
 - Power figures rest on the typical Liberty and on simulated activity, and are estimates. Glitch power is not counted, because the activity comes from runs without cell delays, and the project's power check counts SRAM energy at the clock edge of each access state only.
-- The timing models have no arc for the report port (rpt_valid and rpt_d[11:0]), relate the arc of rpt_clk to rpt_clk itself, and give the latest arrival only. The report port is specified at the pins in the Integration notes, Board timing.
+- The timing models give the latest arrival only. Their report-port arcs come from full timing through the project's generator, because the timer writes none, and a Liberty arc fires at every edge of its kind while the report port changes at every second one (Hand-off views).
 - The RTL check of sign-off rests 131 of 35,354 compare points (the association lanes' ``low_x`` bounds) on 20,000 random cycles rather than a proof.
-- Five cells left by timing repair drive no load (Hand-off views). They cost five cells and their leakage.
-- From random four-state starts in simulation, 4 of 300 seeds leave rpt_valid at 1 at the end of rst_n, and the SPI flags started and ignored clear only when spi_cs_n rises (Reset from random start states). Silicon's reset levels clear both, which no simulation has shown.
+- From random starts, the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 seeds. The final netlist passes 300 of 300 with cell models that hold the reset level from time zero and with the kit's models (Reset levels from random start states). The SPI flags started and ignored, which clear only while spi_cs_n is high, were never seen at 1 in those runs, so their clearing by the reset level is not shown.
 - The other limitations, each with its figure and run, are listed in the Integration notes, Known limitations.

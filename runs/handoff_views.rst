@@ -72,6 +72,22 @@ Left open:
 - The launching edge is taken at the rise of the launching clock, in the comparison as in the writer; a register on a falling edge of its clock would be put half a period off in both.
 - The models give the latest arrival only, as before, and func mode only.
 
+Release 1.0.1 layout (sixth whole run)
+--------------------------------------
+
+``make handoff THREADS=2`` was run in the clean clone of commit cf6fc35 on its build's DEF, GDS and the sixth whole run's sign-off folder (:doc:`signoff_full`), while that run's DRC was still going. It took 19 minutes and every check passed:
+
+::
+
+  CHECK handoff_netlists: PASS timing netlist 84008 cells, no physical cell, equal to build/flow/final/grodno.v cell by cell and pin by pin; LVS netlist 565418 cells (481410 physical) with supply ports IOVDD, IOVSS, VDD, VSS, every cell powered
+  CHECK handoff_lef: PASS 42 pins, each with its 70 um bond pad on TopMetal2, size 2808.96 by 2808.54 um
+  CHECK keepout: PASS no wire, via or GDS shape inside the keep-out, 1 um border aside (build/flow/final/grodno.def and build/handoff/grodno.gds)
+  CHECK liberty_slow_1p08V_125C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+  CHECK liberty_typ_1p20V_25C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+  CHECK liberty_fast_1p32V_m40C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+
+The timing netlist has five cells fewer than release 1.0, the repair cells without a load that the limits stage now removes, and every loaded net has parasitics (``38 drivers without wire: 0 with no load``, the nets from a port to its pad pin). The report port's arcs at 10 pF are those of the table above to within 7 ps: rpt_clk 8.06971 and 7.67391 ns (slow), rpt_valid unchanged, and rpt_d[11], still the latest, 9.31481 ns rise at slow, 5.69698 ns at typical and 3.80202 ns at fast. Over the 213 figures that both hand-off timings hold at each corner, the largest change from the release 1.0 layout is 7.3 ps (the setup slack of rpt_d[11] at slow), so the board timing of the Integration notes, taken from the release 1.0 layout, stands for this layout to within that.
+
 Final layout (fourth whole run)
 -------------------------------
 

@@ -35,7 +35,7 @@ The metal fill works on tiles of 100 um, also cut at every edge of an 800 um win
      - 3.0 um
      - TM1Fil.c and TM2Fil.c 3 um, TM1Fil.a1 and TM2Fil.a1 at most 10 um, TM1Fil.a and TM2Fil.a at least 5 um, TM1Fil.b and TM2Fil.b 3 um, 4.9 um to TRANS
 
-Neither fill enters the keep-out, which ``flow/finish_gds.sh`` takes from the DEF's only placement blockage. The script stops if the DEF has not exactly one. The seal ring is made with the width and height arguments swapped, and its EdgeSeal outline (39/4) now matches the die.
+On Metal1 to TopMetal2 the squares also keep 1.2 um from the wires of clock nets on their own layer and 0.6 um clear of their outline on the layers above and below, which the script reads from the nets marked USE CLOCK in the final DEF. This keep-off came with release 1.0.1, and its reason and effect are in :doc:`fill_timing`. Neither fill enters the keep-out, which ``flow/finish_gds.sh`` takes from the DEF's only placement blockage. The script stops if the DEF has not exactly one. The seal ring is made with the width and height arguments swapped, and its EdgeSeal outline (39/4) now matches the die.
 
 Run
 ---

@@ -57,7 +57,7 @@ Not checked or left out: the deck's extra rules, glitch power (the activity come
 Second whole run, on the RTL freeze
 -----------------------------------
 
-The layout was built again from a clean clone of commit 0b834fe (RTL frozen at 7862030, which adds the constant-offset writes of the labeler and association and the SRAM read enables gated by the chip select) with ``make gds``, and ``signoff run signoff/grodno.toml -j 8 --out build/signoff/full`` was run on it. While it ran, the clone was moved to the tests of commit c3dfdf8 (no RTL or flow change), after its bench and mutant checks had been built, so those two checks used the tests of 0b834fe. The verdict was SIGNOFF FAIL, with 25 checks passed, electrical failed, and mutants, drc, slack and record open (runs/signoff_excerpt.txt).
+The layout was built again from a clean clone of commit 0b834fe (RTL frozen at 7862030, which adds the constant-offset writes of the labeler and association and the SRAM read enables gated by the chip select) with ``make gds``, and ``signoff run signoff/grodno.toml -j 8 --out build/signoff/full`` was run on it. While it ran, the clone was moved to the tests of commit c3dfdf8 (no RTL or flow change), after its bench and mutant checks had been built, so those two checks used the tests of 0b834fe. The verdict was SIGNOFF FAIL, with 25 checks passed, electrical failed, and mutants, drc, slack and record open (runs/signoff_excerpt.txt as of the commit that recorded it).
 
 .. list-table::
    :header-rows: 1
@@ -140,7 +140,7 @@ The third whole run was made with ``make signoff THREADS=10 SIGNOFF_FLAGS=--reco
      - 1,405,436 um2
      - 1,372,053 um2
 
-The project's own checks, run by ``make signoff`` on the same final netlist, all passed: scan shift through the four chains, BIST with 9 of 9 injected faults, the four-state run, power (idle 12.6%, partial 30.8%, full-load cells 5.85 mW and SRAMs 2.67 mW, estimates), 99.65% of flops gated, no SRAM select in 79,992 idle cycles, the layout figures (52.13% at the floorplan, 54.58% final) and clock slew (worst 0.298 ns against 0.64 ns at the slow corner). ``runs/signoff_excerpt.txt`` holds the verdict lines. The deck's extra rules were not run.
+The project's own checks, run by ``make signoff`` on the same final netlist, all passed: scan shift through the four chains, BIST with 9 of 9 injected faults, the four-state run, power (idle 12.6%, partial 30.8%, full-load cells 5.85 mW and SRAMs 2.67 mW, estimates), 99.65% of flops gated, no SRAM select in 79,992 idle cycles, the layout figures (52.13% at the floorplan, 54.58% final) and clock slew (worst 0.298 ns against 0.64 ns at the slow corner). ``runs/signoff_excerpt.txt`` as of commit 9b6094d holds the verdict lines. The deck's extra rules were not run.
 
 Fourth run and the release run: SIGNOFF PASS
 --------------------------------------------
@@ -174,9 +174,59 @@ Both runs were made on one clean clone of commit 9d4e9bc, which differs from d99
    * - Cells after synthesis, standard-cell area, wire length
      - 70,865; 1,372,053 um2; 4,881,100 um
 
-Notes of both runs, as the tool printed them (``runs/signoff_excerpt.txt`` holds the verdict lines): the deck's extra rules were not run, as at a design of over 10,000 cells; equivalence and the RTL check compare with scan_en at 0; the RTL check rests 131 of 35,354 compare points (the association lanes' ``low_x`` bounds) on 20,000 random cycles rather than a proof; crossings list u_core.u_host_regs.reg_rdata and rst_n with a reason and do not verify them; the antenna check has no gate area for the bond pad and the output pad; power leaves glitches out; the static drop leaves the pads' own current and the I/O supplies out; six mutants survive (three of 30, three of 20 in control), each listed in :doc:`mutants`. The limit_cells row of ``signoff/pending`` is the project's note on the locked cell limit and is not an item of either run.
+Notes of both runs, as the tool printed them (``runs/signoff_excerpt.txt`` as of commit 9b6094d holds the verdict lines): the deck's extra rules were not run, as at a design of over 10,000 cells; equivalence and the RTL check compare with scan_en at 0; the RTL check rests 131 of 35,354 compare points (the association lanes' ``low_x`` bounds) on 20,000 random cycles rather than a proof; crossings list u_core.u_host_regs.reg_rdata and rst_n with a reason and do not verify them; the antenna check has no gate area for the bond pad and the output pad; power leaves glitches out; the static drop leaves the pads' own current and the I/O supplies out; six mutants survive (three of 30, three of 20 in control), each listed in :doc:`mutants`. The limit_cells row of ``signoff/pending`` is the project's note on the locked cell limit and is not an item of either run.
 
 Fifth run: the records commit, from a clean checkout
 ----------------------------------------------------
 
 On a clean clone of commit 850fcb3, which records the fourth run and changes no layout input, ``make gds THREADS=10`` gave a GDS with the same SHA-256 as the fourth run's (dae2f275...d7af272a). ``make signoff THREADS=6`` (no ``--record``) then ended in **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults**, with record 16 of 16 against the committed ``runs/signoff.csv`` and the same figures (setup +0.95349 ns, hold +0.079121 ns, 70,865 cells, 6.9951 mW), in 59 minutes, and every own check passed on its final netlist with the fourth run's figures (scan shift, BIST 9 of 9, four-state, power idle 12.6% and partial 30.8%, 99.65% gated, 0 idle SRAM selects, layout figures 52.13% and 54.58%, clock slew 0.298 ns). A release run started beside it on the same build was stopped at the DRC check, when the two runs together left 2 GB of the machine's 47 GB free; the release run stands as made on 9d4e9bc.
+
+Sixth run and the release run of release 1.0.1
+-----------------------------------------------
+
+Release 1.0.1 changes two layout scripts: the limits stage removes the five repair cells without a load (commit 27b420d), and the metal fill keeps off the clock wires (afc8c65, :doc:`fill_timing`). The whole run now takes the deck's extra rules (``[decks] extra_rules = true``). ``make gds THREADS=10`` built the layout from an empty folder in a clean clone of commit cf6fc35 in 7 minutes. Its final DEF equals that of a build of the same scripts in the working checkout, and both GDS files have the SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8.
+
+``make signoff THREADS=10`` was started on that build. Every check but drc and the closing project checks (goals, levels, faults and record, which follow it) had passed after 50 minutes, with the figures of the fourth run: setup +0.95346 ns at the slow corner and hold +0.079121 ns at the fast corner, electrical 28 of 28, slack 57 of 57, clocks 27 of 27, LVS 27 of 27, routing 6 of 6, power and IR drop (0.7 mV on VDD, 0.653 mV on VSS), gate-level simulation 24 of 24, mutants and the RTL check. Its drc check runs the main rules and the six parts of the extra rules, and one part, extra0, had not ended when the session had to land, 2 hours 40 minutes after it started, so this run has no verdict. The main rules found no marker, and the extra rules' results are in the table below.
+
+The release run, ``signoff run signoff/grodno.toml --release -j 6``, was started on the same build beside it, with 16 GB of swap added to the machine for the two runs. It leaves the extra rules out, as at a release over 10,000 cells, and ended in **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults** in 60 minutes, with record 16 of 16 against the committed ``runs/signoff.csv``. Its figures: setup +0.953463 ns, hold +0.079121 ns, 70,865 cells after synthesis, standard-cell area 1,372,024 um2 (29 um2 less than release 1.0), wire length 4,881,036 um, 103,762 timed endpoints, power 6.9952 mW, drop 0.7 mV, mutants 27 of 30 and 17 of 20 with the same survivors, DRC 591 rules with density and no marker (794 Pad.fR markers at the bond pads noted), LVS 27 of 27. ``runs/signoff_excerpt.txt`` holds its lines.
+
+The project's own checks were run on the same final layout with ``make own_checks`` and the whole run's typical SPEF (``CHECK_GDS`` set, so that the timing with the fill is among them), since ``make signoff`` runs them only after the sign-off command ends. All nine passed: scan shift through four chains of 2,772 to 2,773 flops, BIST with 9 of 9 injected faults, the four-state run, power (idle 12.6%, partial 30.8%, full-load cells 5.85 mW and SRAMs 2.67 mW, estimates), 99.65% of 11,089 flops gated, no SRAM select in 79,992 idle cycles, layout figures (52.13% at the floorplan, 54.58% final), clock slew (worst 0.298 ns against 0.64 ns) and timing with the fill (setup bound +0.663 ns, hold bound +0.072 ns in every mode, :doc:`fill_timing`).
+
+``make handoff THREADS=2`` and ``make check_reset_levels`` were run on the same build (:doc:`handoff_views`, :doc:`reset_levels`). The hand-off checks all passed, with no cell without a load, and reset_random passed from 300 of 300 random starts on the final netlist with the level-holding models.
+
+Extra rules
+~~~~~~~~~~~
+
+The deck's extra rules were run twice: on the GDS of release 1.0 (``signoff run`` with ``--only drc`` on the fourth run's build, with a copy of the configuration that sets ``extra_rules = true``) and within the sixth run on the GDS of release 1.0.1. Sign-off splits the deck into parts and allows no marker in any of them.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the extra rules
+     - Rules
+     - Release 1.0 GDS (dae2f275...)
+     - Release 1.0.1 GDS (06c10f2e...), sixth run
+   * - extra1, extra2, extra3
+     - latch-up LU.a, LU.d, LU.d1
+     - 0 markers
+     - 0 markers
+   * - extra4
+     - latch-up LU.c, LU.c1
+     - 0 markers, after 2 hours 45 minutes
+     - 0 markers
+   * - extra5
+     - 88 rules: metal spacing to wide metal (M1.c to M5.d), metal fill (M1Fil to TM2Fil), via spacing (V1.b1 to V4.c1) and slits
+     - 0 markers
+     - 0 markers
+   * - extra0
+     - 179 rules of the front end and the remaining layers (NWell, PWell:block, nBuLay, Activ, ThickGateOx, GatPoly and on)
+     - not finished: stopped after 3 hours 52 minutes, when the machine ran short of memory with the sixth run and the release run beside it; it had reported its first 16 rules (NW.a to NBLB.d) with no marker and was at Act.c
+     - not finished when the session landed, after 2 hours 40 minutes and more; no verdict
+   * - main rules (front end, back end, wells, density), for comparison
+     - as in every whole run
+     - 0 markers, Pad.fR 794 noted and not counted
+     - 0 markers, Pad.fR 794 noted and not counted
+
+Each part runs on one core over the whole die in flat mode, and extra0 is by far the longest. At this die's size it does not finish within the six hours that a session can give a run beside the build and the other sign-off runs, so it must be started at the beginning of a session.
+
+Both runs keep the 794 Pad.fR markers of the main rules (466 on Metal2 and 59 to 92 on each layer above), which sign-off notes and does not count because the kit's bond pad breaks the rule against the kit's I/O cell. ``scripts/pad_pair.py`` places one ``sg13g2_IOPadOut16mA`` and one ``sg13g2_IOPadIn`` alone, each with the bond pad that abuts it in the chip and nothing else, and the kit's ``run_drc.py`` with the main rules finds Pad.fR on each pair alone: 11 markers at the output pad (Pad.fR_M2 6, and one each on Metal3 to TopMetal2) and 8 at the input pad (Pad.fR_M2 3, and one each above).
