@@ -99,3 +99,17 @@ Utilization
 -----------
 
 The target is the starting utilization, 52.13% at the floorplan (the layout figures check holds it). The final layout reaches 54.58%, against 55.36% on the layout of the RTL freeze. The growth of 2.45 points is 0.77 points of clock tree, 1.62 of repair buffers, 0.44 of hold buffers, 0.21 of the scan_en tree and 0.01 of lockup latches, less 0.61 points that repair took off the synthesized logic by sizing. The 0.23 points of balance cells of the old tree are gone. The repair buffers are the largest share. :doc:`repair_growth` traces them to the placer's kept repair and tried leaving it virtual: the next repair then inserted nearly as many for the slew, capacitance and fanout limits (0.14 points saved, four times the congestion figure), so the flow keeps it.
+
+Cells without a load
+--------------------
+
+Timing repair left five cells whose loads it had moved to other drivers: rebuffer6878, rebuffer7214, rebuffer8369 and rebuffer16445 (sg13g2_inv_1) and rebuffer16680 (sg13g2_buf_1). They were in the database from detailed routing on, and release 1.0 carried them. The limits stage now removes, in the first round of its func session, every standard cell whose outputs drive no pin and no port, destroys the wires of the nets that the removed cells read so that the router routes those nets again, and repeats until none is left (``flow/loadless.tcl``). At the end of each mode's session it fails while one is left. The supply nets are held against edits, so their hold is lifted for the removal and set again after it.
+
+The clean build of release 1.0.1 printed, in its three sessions::
+
+  eco_limits: 5 cells without a load removed: rebuffer6878 rebuffer7214 rebuffer8369 rebuffer16445 rebuffer16680
+  eco_limits: 0 cells without a load left
+  eco_limits: 0 cells without a load removed:
+  eco_limits: 0 cells without a load left
+
+The same search, run in a session of the layout tool on the database that enters the limits stage of release 1.0 (``5_2_eco_timing.odb`` of the fourth run's build), found the five cells and exited with 1. Setup and hold at sign-off were unchanged by the removal (+0.953 and +0.079 ns), and the hand-off timing netlist has 84,008 cells against 84,013, with no driver left without a load (:doc:`handoff_views`).
