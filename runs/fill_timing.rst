@@ -80,6 +80,66 @@ Worst slack in ns. The release 1.0 layout is the fourth whole run's build of com
 
 The grounded fill adds 10.60% to the total net capacitance of the release 1.0 layout (728.0 to 805.2 pF, typical), of which 6.5 pF on the 2,754 clock nets. The nets that grow most are long data nets and the longest clock leaf net, with 43 to 79 fF each on 90 to 280 fF. The endpoints whose setup slack moves most are the enables of the branch clock gates and the inputs of the track SRAM ``u_core.u_track_filter.u_tt0`` (0.46 to 0.53 ns less). Those ends are reached by long nets across the core and had over 1.8 ns of slack. The worst setup end with fill is the labeler branch gate's enable, the same end as without. The worst hold end with fill on the clock nets is an SRAM input (``u_core.u_track_filter.u_tt1.u_macro/A_DIN[0]``), whose macro clock is delayed by the fill while its data path is not.
 
+On the release 1.0.1 layout (the own-check run of :doc:`signoff_full`, sixth run), the largest growths and the largest moves with fill on every net are:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Net
+     - Without fill (fF, typical)
+     - Added by the grounded fill (fF)
+   * - net16357
+     - 159.4
+     - 57.9
+   * - net5761
+     - 182.4
+     - 55.0
+   * - clknet_leaf_0__000617_ (clock leaf)
+     - 277.6
+     - 53.9
+   * - net5785
+     - 166.5
+     - 52.1
+   * - net8116
+     - 209.4
+     - 49.3
+
+.. list-table::
+   :header-rows: 1
+
+   * - Endpoint, func
+     - Check
+     - Without fill (ns)
+     - With fill (ns)
+     - Move (ns)
+   * - ``u_core.u_track_filter.u_tt0.u_macro/A_DIN[41]``
+     - setup
+     - +2.932
+     - +2.415
+     - -0.517
+   * - ``u_core.u_track_filter.u_tt0.u_macro/A_REN``
+     - setup
+     - +2.673
+     - +2.185
+     - -0.488
+   * - ``u_core.u_queue_branch_gate.u_cell/GATE``
+     - setup
+     - +3.746
+     - +3.267
+     - -0.479
+   * - ``u_core.u_report_tx.rpt_d[4]$_DFF_PN0_/SCD``
+     - hold
+     - +0.605
+     - +0.520
+     - -0.086
+   * - ``u_core.u_report_tx.rpt_d[0]$_DFF_PN0_/SCD``
+     - hold
+     - +0.611
+     - +0.533
+     - -0.078
+
+The worst hold end with fill on the clock nets alone is ``u_core.u_labeler.u_lb0.u_macro/A_ADDR[2]`` at +0.072 ns.
+
 Fix
 ---
 
