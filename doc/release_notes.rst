@@ -64,7 +64,7 @@ Only a run that ends in SIGNOFF PASS is signed off.
    * - Release run, ``signoff run signoff/grodno.toml --release`` on the same build
      - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable
    * - Sixth whole run of Whole sign-off on the final layout, with the deck's extra rules, ``make signoff`` on a clean clone of commit cf6fc35 (release 1.0.1)
-     - no verdict: every check passed but drc, which was still running its extra-rule part extra0 after 2 hours 40 minutes; the main rules and the other five parts of the extra rules found no marker
+     - no verdict: every check passed but drc, which was still running its extra-rule part extra0 after 3 hours 35 minutes; the main rules and the other five parts of the extra rules found no marker
    * - Release run of release 1.0.1, ``signoff run signoff/grodno.toml --release`` on the same build
      - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable; every own check passed on the same layout
 
@@ -146,7 +146,7 @@ Known limitations
 - The netlist has 70,865 cells after synthesis, 2.3 times the specification's estimate of about 31,000. The locked cell limit of 62,000 is twice that estimate, so sign-off's size check, at 1.5 times the limit, passes a netlist far above the estimate. The labeler's per-label state and merge files and the association unit take most of the difference.
 - Equivalence with the RTL is proved in func mode only, with scan_en and test_mode at 0. Scan paths and test mode rest on the simulated scan shift of the final netlist, which runs without cell delays.
 - Sign-off's extraction reads no metal fill, so its timing is that of the layout without fill. The project's own extraction with the fill grounded gives setup +0.663 ns and hold +0.072 ns as bounds in every mode (Timing with the metal fill). The release run leaves the deck's extra rules out, as sign-off does over 10,000 cells; the whole run of release 1.0.1 takes them.
-- The deck's extra rules are not yet signed off. On the GDS of release 1.0.1 five of their six parts found no marker, and the sixth, extra0 (179 front-end and remaining rules), had not ended after 2 hours 40 minutes. On the GDS of release 1.0 extra0 was stopped after 3 hours 52 minutes with its first 16 rules clean (Whole sign-off on the final layout, sixth run).
+- The deck's extra rules are not yet signed off. On the GDS of release 1.0.1 five of their six parts found no marker, and the sixth, extra0 (179 front-end and remaining rules), had not ended after 3 hours 35 minutes. On the GDS of release 1.0 extra0 was stopped after 3 hours 52 minutes with its first 16 rules clean (Whole sign-off on the final layout, sixth run).
 - Power figures rest on the typical Liberty and on simulated activity, and are estimates. Glitch power is not counted, because the activity comes from runs without cell delays, and the project's power check counts SRAM energy at the clock edge of each access state only.
 - The timing models give the latest arrival only. Their report-port arcs come from full timing through the project's generator, because the timer writes none, and a Liberty arc fires at every edge of its kind while the report port changes at every second one (Hand-off views).
 - The RTL check of sign-off rests 131 of 35,354 compare points (the association lanes' ``low_x`` bounds) on 20,000 random cycles rather than a proof.

@@ -186,7 +186,7 @@ Sixth run and the release run of release 1.0.1
 
 Release 1.0.1 changes two layout scripts: the limits stage removes the five repair cells without a load (commit 27b420d), and the metal fill keeps off the clock wires (afc8c65, :doc:`fill_timing`). The whole run now takes the deck's extra rules (``[decks] extra_rules = true``). ``make gds THREADS=10`` built the layout from an empty folder in a clean clone of commit cf6fc35 in 7 minutes. Its final DEF equals that of a build of the same scripts in the working checkout, and both GDS files have the SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8.
 
-``make signoff THREADS=10`` was started on that build. Every check but drc and the closing project checks (goals, levels, faults and record, which follow it) had passed after 50 minutes, with the figures of the fourth run: setup +0.95346 ns at the slow corner and hold +0.079121 ns at the fast corner, electrical 28 of 28, slack 57 of 57, clocks 27 of 27, LVS 27 of 27, routing 6 of 6, power and IR drop (0.7 mV on VDD, 0.653 mV on VSS), gate-level simulation 24 of 24, mutants and the RTL check. Its drc check runs the main rules and the six parts of the extra rules, and one part, extra0, had not ended when the session had to land, 2 hours 40 minutes after it started, so this run has no verdict. The main rules found no marker, and the extra rules' results are in the table below.
+``make signoff THREADS=10`` was started on that build. Every check but drc and the closing project checks (goals, levels, faults and record, which follow it) had passed after 50 minutes, with the figures of the fourth run: setup +0.95346 ns at the slow corner and hold +0.079121 ns at the fast corner, electrical 28 of 28, slack 57 of 57, clocks 27 of 27, LVS 27 of 27, routing 6 of 6, power and IR drop (0.7 mV on VDD, 0.653 mV on VSS), gate-level simulation 24 of 24, mutants and the RTL check. Its drc check runs the main rules and the six parts of the extra rules, and one part, extra0, had not ended when the session had to land, 3 hours 35 minutes after it started, so this run has no verdict. The main rules found no marker, and the extra rules' results are in the table below.
 
 The release run, ``signoff run signoff/grodno.toml --release -j 6``, was started on the same build beside it, with 16 GB of swap added to the machine for the two runs. It leaves the extra rules out, as at a release over 10,000 cells, and ended in **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults** in 60 minutes, with record 16 of 16 against the committed ``runs/signoff.csv``. Its figures: setup +0.953463 ns, hold +0.079121 ns, 70,865 cells after synthesis, standard-cell area 1,372,024 um2 (29 um2 less than release 1.0), wire length 4,881,036 um, 103,762 timed endpoints, power 6.9952 mW, drop 0.7 mV, mutants 27 of 30 and 17 of 20 with the same survivors, DRC 591 rules with density and no marker (794 Pad.fR markers at the bond pads noted), LVS 27 of 27. ``runs/signoff_excerpt.txt`` holds its lines.
 
@@ -221,12 +221,12 @@ The deck's extra rules were run twice: on the GDS of release 1.0 (``signoff run`
    * - extra0
      - 179 rules of the front end and the remaining layers (NWell, PWell:block, nBuLay, Activ, ThickGateOx, GatPoly and on)
      - not finished: stopped after 3 hours 52 minutes, when the machine ran short of memory with the sixth run and the release run beside it; it had reported its first 16 rules (NW.a to NBLB.d) with no marker and was at Act.c
-     - not finished when the session landed, after 2 hours 40 minutes and more; no verdict
+     - not finished when the session landed, after 3 hours 35 minutes; no verdict
    * - main rules (front end, back end, wells, density), for comparison
      - as in every whole run
      - 0 markers, Pad.fR 794 noted and not counted
      - 0 markers, Pad.fR 794 noted and not counted
 
-Each part runs on one core over the whole die in flat mode, and extra0 is by far the longest. At this die's size it does not finish within the six hours that a session can give a run beside the build and the other sign-off runs, so it must be started at the beginning of a session.
+Each part runs on one core over the whole die in flat mode, and extra0 is by far the longest. It did not finish in either run, after 3 hours 52 minutes and 3 hours 35 minutes, so a whole run with the extra rules must be started at the beginning of a session and given its full length.
 
 Both runs keep the 794 Pad.fR markers of the main rules (466 on Metal2 and 59 to 92 on each layer above), which sign-off notes and does not count because the kit's bond pad breaks the rule against the kit's I/O cell. ``scripts/pad_pair.py`` places one ``sg13g2_IOPadOut16mA`` and one ``sg13g2_IOPadIn`` alone, each with the bond pad that abuts it in the chip and nothing else, and the kit's ``run_drc.py`` with the main rules finds Pad.fR on each pair alone: 11 markers at the output pad (Pad.fR_M2 6, and one each on Metal3 to TopMetal2) and 8 at the input pad (Pad.fR_M2 3, and one each above).

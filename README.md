@@ -43,7 +43,7 @@ Closed (`runs/closure.rst`): the shift-mode removal miss (scan protocol and cons
 Open and known weaknesses:
 
 - Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit. The locked limit of 62,000 is twice the estimate, so the size check passes; the project lists this in `signoff/pending` (limit_cells) as a note, not as a sign-off item.
-- The deck's extra rules: on the GDS of release 1.0.1, five of their six parts found no marker (latch-up, wide-metal spacing, fill, via and slit rules), and extra0 (179 front-end and remaining rules) had not ended after 2 hours 40 minutes when the figures were committed. On the GDS of release 1.0 the same five parts found no marker and extra0 was stopped for memory after 3 hours 52 minutes, with its first 16 rules clean (`runs/signoff_full.rst`, sixth run). A whole run with extra0 needs a session of its own from the start.
+- The deck's extra rules: on the GDS of release 1.0.1, five of their six parts found no marker (latch-up, wide-metal spacing, fill, via and slit rules), and extra0 (179 front-end and remaining rules) had not ended after 3 hours 35 minutes when the figures were committed. On the GDS of release 1.0 the same five parts found no marker and extra0 was stopped for memory after 3 hours 52 minutes, with its first 16 rules clean (`runs/signoff_full.rst`, sixth run). A whole run with extra0 needs a session of its own from the start.
 - Sign-off's extraction does not read the metal fill, which is added to the GDS alone. The project's own extraction with the fill grounded gives setup +0.663 ns and hold +0.072 ns as bounds, against +0.953 and +0.079 ns without it (`runs/fill_timing.rst`).
 - Equivalence is proved in func mode only; test mode is covered by the scan shift simulation. The RTL check rests 131 of 35,354 compare points on random cycles instead of a proof.
 - From random starts, the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 seeds. The final netlist passes 300 of 300 with cell models that hold the reset level from time zero, and with the kit's models. The SPI frame flags `started` and `ignored`, reset only while spi_cs_n is high, were never seen at 1 in these runs, so their clearing by the reset level is not shown (`runs/reset_levels.rst`).
