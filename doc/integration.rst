@@ -268,8 +268,8 @@ Known limitations
      - sign-off's extraction reads no fill; the project's extraction with the fill grounded gives setup +0.663 ns and hold +0.072 ns as bounds in every mode, against +0.953 and +0.079 ns without fill
      - Timing with the metal fill, release 1.0.1 layout
    * - The deck's extra DRC rules
-     - no marker in five of their six parts on the release 1.0.1 GDS; the sixth, extra0 (179 front-end and remaining rules), not finished after 3 hours 35 minutes, so not signed off
-     - sixth whole run of Whole sign-off on the final layout
+     - signed off on the release 1.0.1 GDS with no marker in any of their six parts; sign-off runs them on one core over the flat die, so a whole run with them takes over 4 hours, 3 hours 47 minutes of it in the part extra0 (179 front-end and remaining rules)
+     - seventh whole run of Whole sign-off on the final layout
    * - Antennas at the inputs of the output pads and at the bond pads
      - not checked, because their LEF has no gate area
      - every whole run and the release run

@@ -15,7 +15,7 @@ Release 1.0.1 is built from commit cf6fc35 and holds the same RTL as release 1.0
 - The timing models carry the report port's arcs from clk, taken from full timing (Hand-off views, Report port in the timing models).
 - The random-start misses of the reset were run on the netlist with cell models that hold the reset level from time zero (Reset levels from random start states).
 
-The chip is signed off again: the release run (``signoff run --release``) on a clean clone of commit cf6fc35 ended in SIGNOFF PASS with 30 checks passed and record 16 of 16, and every one of the project's own checks passed on the same layout, the timing with the metal fill among them. The whole run with the deck's extra rules passed every check but drc, whose extra-rule part extra0 had not ended when these notes were written, so the extra rules are not yet signed off (Whole sign-off on the final layout, sixth run).
+The chip is signed off again: the release run (``signoff run --release``) on a clean clone of commit cf6fc35 ended in SIGNOFF PASS with 30 checks passed and record 16 of 16, and every one of the project's own checks passed on the same layout, the timing with the metal fill among them. The whole run with the deck's extra rules, ``make signoff`` on the same build, ended in SIGNOFF PASS too, with 30 checks passed, record 16 of 16, no marker in the main rules or in any of the six parts of the extra rules, and every own check passed after it (Whole sign-off on the final layout, seventh run).
 
 SHA-256 of the ``grodno.gds`` of release 1.0.1, as built by ``make gds`` from a clean checkout of cf6fc35: 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8. A second build of the same scripts in another folder gave the same bytes.
 
@@ -67,6 +67,8 @@ Only a run that ends in SIGNOFF PASS is signed off.
      - no verdict: every check passed but drc, which was still running its extra-rule part extra0 after 3 hours 35 minutes; the main rules and the other five parts of the extra rules found no marker
    * - Release run of release 1.0.1, ``signoff run signoff/grodno.toml --release`` on the same build
      - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable; every own check passed on the same layout
+   * - Seventh whole run of Whole sign-off on the final layout, with the deck's extra rules, ``make signoff`` on the same build (release 1.0.1)
+     - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable; no DRC marker in the main rules or the six parts of the extra rules (794 Pad.fR at the bond pads noted and not counted); every own check passed after it; 4 hours 24 minutes
 
 Targets
 -------
@@ -78,7 +80,7 @@ Targets
      - Limit
      - Second whole run
      - Fourth whole run and release run (9d4e9bc)
-     - Sixth whole run and release run (1.0.1, cf6fc35)
+     - Seventh whole run and release run (1.0.1, cf6fc35)
    * - Core clock, slow corner with 5% OCV, func and bist
      - 8.68 ns
      - setup +0.747 ns; hold +0.097 ns (fast)
@@ -123,7 +125,7 @@ Targets
      - no marker
      - 68 markers
      - no marker
-     - main rules: no marker; extra rules: no marker in five of six parts, extra0 not finished
+     - main rules: no marker; extra rules: no marker in any of the six parts (seventh run)
    * - LVS, routing, antennas, crossings, equivalence
      - clean
      - clean
@@ -146,7 +148,7 @@ Known limitations
 - The netlist has 70,865 cells after synthesis, 2.3 times the specification's estimate of about 31,000. The locked cell limit of 62,000 is twice that estimate, so sign-off's size check, at 1.5 times the limit, passes a netlist far above the estimate. The labeler's per-label state and merge files and the association unit take most of the difference.
 - Equivalence with the RTL is proved in func mode only, with scan_en and test_mode at 0. Scan paths and test mode rest on the simulated scan shift of the final netlist, which runs without cell delays.
 - Sign-off's extraction reads no metal fill, so its timing is that of the layout without fill. The project's own extraction with the fill grounded gives setup +0.663 ns and hold +0.072 ns as bounds in every mode (Timing with the metal fill). The release run leaves the deck's extra rules out, as sign-off does over 10,000 cells; the whole run of release 1.0.1 takes them.
-- The deck's extra rules are not yet signed off. On the GDS of release 1.0.1 five of their six parts found no marker, and the sixth, extra0 (179 front-end and remaining rules), had not ended after 3 hours 35 minutes. On the GDS of release 1.0 extra0 was stopped after 3 hours 52 minutes with its first 16 rules clean (Whole sign-off on the final layout, sixth run).
+- The deck's extra rules run on one core over the flat die, and their part extra0 alone takes 3 hours 47 minutes, so a whole run with them takes over 4 hours and must start at the beginning of a session. Release 1.0's GDS has no verdict on extra0 (stopped after 3 hours 52 minutes with its first 16 rules clean); the other five parts found no marker on it.
 - Power figures rest on the typical Liberty and on simulated activity, and are estimates. Glitch power is not counted, because the activity comes from runs without cell delays, and the project's power check counts SRAM energy at the clock edge of each access state only.
 - The timing models give the latest arrival only. Their report-port arcs come from full timing through the project's generator, because the timer writes none, and a Liberty arc fires at every edge of its kind while the report port changes at every second one (Hand-off views).
 - The RTL check of sign-off rests 131 of 35,354 compare points (the association lanes' ``low_x`` bounds) on 20,000 random cycles rather than a proof.

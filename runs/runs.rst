@@ -130,13 +130,13 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - not run
      - not run
      - 1,372,024
-   * - :doc:`signoff_full` (sixth run and release run, release 1.0.1, cf6fc35)
-     - GDS, whole sign-off with the extra DRC rules, and release run: release run SIGNOFF PASS; whole run with the extra rules not finished (extra0)
+   * - :doc:`signoff_full` (sixth and seventh run and release run, release 1.0.1, cf6fc35)
+     - GDS, whole sign-off with the extra DRC rules, and release run: release run SIGNOFF PASS; seventh run (whole, extra rules) SIGNOFF PASS; sixth run not finished (extra0)
      - +0.953 (sign-off, slow corner)
      - 0
      - +0.079 (fast corner)
      - 0 over real capacity
-     - 0 (main rules and five of six parts of the extra rules); extra0 not finished
+     - 0 (main rules and all six parts of the extra rules, seventh run)
      - 1,372,024
 
 :doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`fill_timing`, :doc:`bench_resets`, :doc:`reset_levels`, :doc:`power_levels`, :doc:`handoff_views` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.

@@ -194,10 +194,21 @@ The project's own checks were run on the same final layout with ``make own_check
 
 ``make handoff THREADS=2`` and ``make check_reset_levels`` were run on the same build (:doc:`handoff_views`, :doc:`reset_levels`). The hand-off checks all passed, with no cell without a load, and reset_random passed from 300 of 300 random starts on the final netlist with the level-holding models.
 
+Seventh run: the whole sign-off of release 1.0.1 with the extra rules
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``make signoff THREADS=10`` was started again on the same build in the same clean clone of commit cf6fc35 (GDS SHA-256 06c10f2e...a91d8, checked before the start; the content stamps rebuilt nothing) at the start of a session, at 23:16 UTC on 24 December 2026, with no other sign-off run beside it. Beside it ran only ``make own_checks`` on the same layout (00:05 to 00:30, all nine passed) and, for its last 17 minutes, a trial of the kit's extra-rule deck in its hierarchical mode on six threads, stopped unfinished when the run ended. It ended in **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults** at 03:22, after 4 hours 6 minutes, with record 16 of 16 against the committed ``runs/signoff.csv``. This is the verdict of release 1.0.1 with the deck's extra rules.
+
+- Every check before drc passed with the sixth run's figures: setup +0.95346 ns, hold +0.079121 ns, 70,865 cells, 6.9952 mW, electrical 28 of 28, slack 57 of 57, LVS 27 of 27 (after 49 minutes).
+- drc: 3 of 3 items passed in 14,897 s. The main rules (front end 513 s, back end 656 s, wells 598 s, density 1,223 s) found no marker but the 794 Pad.fR markers where a bond pad meets its I/O cell, which sign-off notes and does not count. The six parts of the extra rules found no marker (table below).
+- The project's own checks, which ``make signoff`` runs after the sign-off command with the run's typical SPEF and the final GDS, all passed with the figures of the sixth run's own-check run, the timing with the fill included (setup bound +0.663 ns, hold bound +0.072 ns in every mode). ``make signoff`` ended with status 0 at 03:40.
+
+``runs/signoff_excerpt.txt`` holds the run's lines.
+
 Extra rules
 ~~~~~~~~~~~
 
-The deck's extra rules were run twice: on the GDS of release 1.0 (``signoff run`` with ``--only drc`` on the fourth run's build, with a copy of the configuration that sets ``extra_rules = true``) and within the sixth run on the GDS of release 1.0.1. Sign-off splits the deck into parts and allows no marker in any of them.
+The deck's extra rules were run three times: on the GDS of release 1.0 (``signoff run`` with ``--only drc`` on the fourth run's build, with a copy of the configuration that sets ``extra_rules = true``), and within the sixth and the seventh run on the GDS of release 1.0.1. Sign-off splits the deck into parts and allows no marker in any of them. The seventh run is the only one in which every part ended; its times are those of its part logs.
 
 .. list-table::
    :header-rows: 1
@@ -206,27 +217,33 @@ The deck's extra rules were run twice: on the GDS of release 1.0 (``signoff run`
      - Rules
      - Release 1.0 GDS (dae2f275...)
      - Release 1.0.1 GDS (06c10f2e...), sixth run
+     - Release 1.0.1 GDS (06c10f2e...), seventh run
    * - extra1, extra2, extra3
      - latch-up LU.a, LU.d, LU.d1
      - 0 markers
      - 0 markers
+     - 0 markers (16 to 19 minutes each)
    * - extra4
      - latch-up LU.c, LU.c1
      - 0 markers, after 2 hours 45 minutes
      - 0 markers
+     - 0 markers (2 hours 16 minutes)
    * - extra5
      - 88 rules: metal spacing to wide metal (M1.c to M5.d), metal fill (M1Fil to TM2Fil), via spacing (V1.b1 to V4.c1) and slits
      - 0 markers
      - 0 markers
+     - 0 markers (12 minutes)
    * - extra0
      - 179 rules of the front end and the remaining layers (NWell, PWell:block, nBuLay, Activ, ThickGateOx, GatPoly and on)
      - not finished: stopped after 3 hours 52 minutes, when the machine ran short of memory with the sixth run and the release run beside it; it had reported its first 16 rules (NW.a to NBLB.d) with no marker and was at Act.c
      - not finished when the session landed, after 3 hours 35 minutes; no verdict
+     - 0 markers in all 179 rules (3 hours 47 minutes)
    * - main rules (front end, back end, wells, density), for comparison
      - as in every whole run
      - 0 markers, Pad.fR 794 noted and not counted
      - 0 markers, Pad.fR 794 noted and not counted
+     - 0 markers, Pad.fR 794 noted and not counted
 
-Each part runs on one core over the whole die in flat mode, and extra0 is by far the longest. It did not finish in either run, after 3 hours 52 minutes and 3 hours 35 minutes, so a whole run with the extra rules must be started at the beginning of a session and given its full length.
+Each part runs on one core over the whole die in flat mode, and extra0 is by far the longest. It did not finish in the first two runs, after 3 hours 52 minutes and 3 hours 35 minutes, and ended after 3 hours 47 minutes (13,637 s) in the seventh run, which was started at the beginning of a session with no other sign-off run beside it. Within extra0 the front-end rules take the time: its first 43 rules (NW.a to pSD.d, on the wells, Activ, gate poly and pSD over the flat die) took about 3 hours 36 minutes, and the remaining 136 rules 11 minutes. The part writes its log only at its end, so this progress was read every two minutes from its output buffer in memory.
 
 Both runs keep the 794 Pad.fR markers of the main rules (466 on Metal2 and 59 to 92 on each layer above), which sign-off notes and does not count because the kit's bond pad breaks the rule against the kit's I/O cell. ``scripts/pad_pair.py`` places one ``sg13g2_IOPadOut16mA`` and one ``sg13g2_IOPadIn`` alone, each with the bond pad that abuts it in the chip and nothing else, and the kit's ``run_drc.py`` with the main rules finds Pad.fR on each pair alone: 11 markers at the output pad (Pad.fR_M2 6, and one each on Metal3 to TopMetal2) and 8 at the input pad (Pad.fR_M2 3, and one each above).
