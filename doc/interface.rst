@@ -194,6 +194,11 @@ Addresses are 7 bits. Unused addresses read 0 and ignore writes. Read-only regis
      - RO
      - 0
      - bit n - 1 set if macro n failed
+   * - 0x07
+     - REVISION
+     - RO
+     - 0x0000_1100
+     - 15:8 base revision (0x11), 3:0 metal revision (0 on the base layout), other bits 0
    * - 0x08
      - MEM_ADDR
      - RW
@@ -289,6 +294,8 @@ Addresses are 7 bits. Unused addresses read 0 and ignore writes. Read-only regis
      - RO
      - 0
      - valid tracks
+
+ID is the same on every revision of the chip. REVISION tells the revisions apart. Its base revision is fixed in the RTL and changes only with a new mask set, so REVISION never reads 0 like an unused address. Its four metal revision bits are each driven by a pair of tie cells in the layout, and a change of metal and vias alone sets them. The base layout reads 0x0000_1100.
 
 Counters at 0x10 to 0x1C are 16 bits, saturate at 65,535 and are cleared only by rst_n. The counters at 0x11 to 0x17, 0x19, 0x1A, 0x1B and 0x1C are error counters, and a rise of any sets IRQ_STATUS bit 1. irq is high while any bit of IRQ_STATUS is set together with its bit in IRQ_ENABLE. Writing 1 to an IRQ_STATUS bit clears it. If an event sets a bit in the cycle of the write that clears it, the bit stays set.
 

@@ -475,4 +475,4 @@ In idle, every branch gate but the host's stays closed. The clk network then tog
 RTL freeze
 ----------
 
-The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The branch gates were added after the freeze, because the power report of the final layout put idle standard-cell power at 46.3% and partial-load power at 51.3% of full load, against limits of 15% and 40%. The pipeline clocks in reset and the masking of spi_miso by the frame's armed flag were added after it, because the testbench's run from random start states (reset_random) failed on 10 of 24 seeds with registers that kept their start values through rst_n.
+The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The branch gates were added after the freeze, because the power report of the final layout put idle standard-cell power at 46.3% and partial-load power at 51.3% of full load, against limits of 15% and 40%. The pipeline clocks in reset and the masking of spi_miso by the frame's armed flag were added after it, because the testbench's run from random start states (reset_random) failed on 10 of 24 seeds with registers that kept their start values through rst_n. The REVISION register and its metal revision bits were added after it, because release 1.0.1 gave the host no way to tell one revision of the chip from the next and left no base for a change of metal alone. REVISION (0x07) reads the base revision 0x11 in bits 15 to 8 and the metal revision in bits 3 to 0. Each metal revision bit is the output of a tie cell of a pair ``u_rev_bit<n>_lo`` and ``u_rev_bit<n>_hi`` (n = 0 to 3) in the chip top, joined to the low cell on the base layout, so the base layout reads 0x0000_1100.

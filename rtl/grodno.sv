@@ -33,6 +33,7 @@ module grodno (
   logic        core_irq;
   logic        core_test_mode;
   logic        core_scan_en;
+  logic [3:0]  metal_revision;
 
   grodno_core u_core (
     .clk       (core_clk),
@@ -50,8 +51,19 @@ module grodno (
     .spi_miso  (core_spi_miso),
     .irq       (core_irq),
     .test_mode (core_test_mode),
-    .scan_en   (core_scan_en)
+    .scan_en   (core_scan_en),
+    .metal_revision (metal_revision)
   );
+
+  // metal revision: a tie pair for each bit, the bit joined to one cell of its pair by metal alone
+  (* keep *) sg13g2_tielo u_rev_bit0_lo (.L_LO (metal_revision[0]));
+  (* keep *) sg13g2_tiehi u_rev_bit0_hi (.L_HI ());
+  (* keep *) sg13g2_tielo u_rev_bit1_lo (.L_LO (metal_revision[1]));
+  (* keep *) sg13g2_tiehi u_rev_bit1_hi (.L_HI ());
+  (* keep *) sg13g2_tielo u_rev_bit2_lo (.L_LO (metal_revision[2]));
+  (* keep *) sg13g2_tiehi u_rev_bit2_hi (.L_HI ());
+  (* keep *) sg13g2_tielo u_rev_bit3_lo (.L_LO (metal_revision[3]));
+  (* keep *) sg13g2_tiehi u_rev_bit3_hi (.L_HI ());
 
   // south side
   pad_supply #(.KIND ("iovdd")) u_pad_iovdd_south_1 ();

@@ -20,7 +20,9 @@ module grodno_core #(
 
   output logic        irq,
   input  logic        test_mode,
-  input  logic        scan_en
+  input  logic        scan_en,
+
+  input  logic [3:0]  metal_revision
 );
 
   // clocks and resets
@@ -657,6 +659,7 @@ module grodno_core #(
     .host_rd_addr       (host_rd_addr),
     .host_rd_done       (host_rd_done),
     .host_rd_data       (host_rd_data),
+    .metal_revision     (metal_revision),
     .clock_request      (regs_request)
   );
 

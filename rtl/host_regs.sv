@@ -43,10 +43,13 @@ module host_regs (
   input  logic        host_rd_done,
   input  logic [63:0] host_rd_data,
 
+  input  logic [3:0]  metal_revision,
+
   output logic        clock_request
 );
 
   localparam logic [31:0] CHIP_ID    = 32'h4752_4F31;
+  localparam logic [7:0]  BASE_REVISION = 8'h11;
   localparam logic [31:0] GATE_RESET = 32'h0000_1000;
   localparam int          COUNTERS   = 13;
 
@@ -58,6 +61,7 @@ module host_regs (
   localparam logic [6:0] ADDR_IRQ_STATUS  = 7'h04;
   localparam logic [6:0] ADDR_IRQ_ENABLE  = 7'h05;
   localparam logic [6:0] ADDR_BIST_RESULT = 7'h06;
+  localparam logic [6:0] ADDR_REVISION    = 7'h07;
   localparam logic [6:0] ADDR_MEM_ADDR    = 7'h08;
   localparam logic [6:0] ADDR_MEM_DATA_LO = 7'h09;
   localparam logic [6:0] ADDR_MEM_DATA_HI = 7'h0A;
@@ -357,6 +361,7 @@ module host_regs (
       ADDR_IRQ_STATUS:  read_value = {29'd0, irq_status};
       ADDR_IRQ_ENABLE:  read_value = {29'd0, irq_enable};
       ADDR_BIST_RESULT: read_value = {23'd0, bist_result};
+      ADDR_REVISION:    read_value = {16'd0, BASE_REVISION, 4'd0, metal_revision};
       ADDR_MEM_ADDR:    read_value = {4'd0, host_rd_macro, 15'd0, host_rd_addr};
       ADDR_MEM_DATA_LO: read_value = memory_data[31:0];
       ADDR_MEM_DATA_HI: read_value = memory_data[63:32];

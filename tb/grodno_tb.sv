@@ -9,6 +9,7 @@ module grodno_tb;
   localparam logic [6:0] IRQ_STATUS  = 7'h04;
   localparam logic [6:0] IRQ_ENABLE  = 7'h05;
   localparam logic [6:0] BIST_RESULT = 7'h06;
+  localparam logic [6:0] REVISION    = 7'h07;
   localparam logic [6:0] MEM_ADDR    = 7'h08;
   localparam logic [6:0] MEM_DATA_LO = 7'h09;
   localparam logic [6:0] MEM_DATA_HI = 7'h0a;
@@ -18,6 +19,7 @@ module grodno_tb;
   localparam logic [6:0] TRACKS_LIVE = 7'h1f;
 
   localparam logic [31:0] ID_VALUE   = 32'h4752_4f31;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1100;
   localparam logic [31:0] GATE_RESET = 32'h0000_1000;
   localparam logic [31:0] MEM_ADDR_MASK = 32'h0f00_01ff;
   localparam logic [35:0] EMPTY      = 36'hf_0000_0000;
@@ -1465,10 +1467,11 @@ module grodno_tb;
       if (!address_sampled(a))
         continue;
       case (a)
-        ID:      want = ID_VALUE;
-        STATUS:  want = 32'h1;
-        GATE:    want = GATE_RESET;
-        default: want = 32'h0;
+        ID:       want = ID_VALUE;
+        STATUS:   want = 32'h1;
+        GATE:     want = GATE_RESET;
+        REVISION: want = REVISION_VALUE;
+        default:  want = 32'h0;
       endcase
       expect_reg(7'(a), want, "reset value");
     end
@@ -1481,13 +1484,22 @@ module grodno_tb;
       if (!address_sampled(a))
         continue;
       case (a)
-        ID:      want = ID_VALUE;
-        STATUS:  want = 32'h1;
-        GATE:    want = GATE_RESET;
-        default: want = 32'h0;
+        ID:       want = ID_VALUE;
+        STATUS:   want = 32'h1;
+        GATE:     want = GATE_RESET;
+        REVISION: want = REVISION_VALUE;
+        default:  want = 32'h0;
       endcase
       expect_reg(7'(a), want, "after writes of ones");
     end
+
+    // revision is read-only
+    for (int i = 0; i < 3; i++) begin
+      want = (i == 0) ? 32'h0 : (i == 1) ? ~REVISION_VALUE : 32'h0000_220f;
+      spi.write(REVISION, want);
+      expect_reg(REVISION, REVISION_VALUE, $sformatf("REVISION after a write of %08h", want));
+    end
+    expect_reg(ID, ID_VALUE, "ID after writes of REVISION");
 
     // read-write registers
     for (int i = 0; i < 4; i++) begin
@@ -1609,6 +1621,7 @@ module grodno_tb;
     for (int i = 0; i < 16; i++)
       expect_reg(COUNTERS + 7'(i), counter_values[i], {counter_names[i], " after a write"});
     expect_reg(ID, ID_VALUE, "ID at the end");
+    expect_reg(REVISION, REVISION_VALUE, "REVISION at the end");
     expect_reg(7'h7f, 32'h0, "unused address at the end");
   endtask
 
@@ -1627,10 +1640,11 @@ module grodno_tb;
 
   function automatic logic [31:0] reset_value(input int address);
     case (address)
-      ID:      return ID_VALUE;
-      STATUS:  return 32'h1;
-      GATE:    return GATE_RESET;
-      default: return 32'h0;
+      ID:       return ID_VALUE;
+      STATUS:   return 32'h1;
+      GATE:     return GATE_RESET;
+      REVISION: return REVISION_VALUE;
+      default:  return 32'h0;
     endcase
   endfunction
 
