@@ -6,7 +6,7 @@ RTL ?= $(wildcard rtl/*.sv)
 CONSTRAINTS = $(wildcard constraints/*.sdc)
 FINAL = $(BUILD)/final
 FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.csv flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
-                   flow/keepout.tcl flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/scan_cells.tcl flow/tracks.tcl
+                   flow/keepout.tcl flow/spares.tcl flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/scan_cells.tcl flow/tracks.tcl
 
 .PHONY: all synth floorplan global_place detailed_place placed placed_timing check_floorplan check_grid early ci clean FORCE \
         cts global_route detailed_route eco limits final gds signoff picture handoff

@@ -6,7 +6,7 @@ Grodno is a square die with 18 pad positions a side, a square core, nine SRAMs p
 Core and die size
 -----------------
 
-The core is sized once from the synthesized netlist so that standard cells, counted as their scan flops, and macros fill 52% of the core area less the 300 um keep-out. The utilization is the project's own figure. The sign-off command counts the keep-out as core, so its figure is higher, because it also counts the clock tree, repair buffers and fill it finds in the final layout (54.3% in runs/signoff_full.rst).
+The outline is fixed. ``DIE_AREA`` and ``CORE_AREA`` in ``flow/config.mk`` hold release 1.0.1's die and core, which were sized at RTL freeze so that standard cells, counted as their scan flops, and macros filled 52% of the core area less the 300 um keep-out. The floorplan stage no longer sizes the core from the netlist. It reports the synthesized netlist's share of the core less the keep-out in its log (``floorplan:`` lines), so that an RTL change shows as a change of utilization and never moves the outline, the pad ring or the macros. The utilization is the project's own figure. The sign-off command counts the keep-out as core, so its figure is higher, because it also counts the clock tree, repair buffers and fill it finds in the final layout.
 
 .. list-table::
    :header-rows: 1
@@ -15,28 +15,28 @@ The core is sized once from the synthesized netlist so that standard cells, coun
      - Value
      - Source
    * - Standard cells, flops as scan flops
-     - 1,261,180 um2
-     - floorplan log at RTL freeze (commit 7862030)
+     - 1,261,180 um2 at RTL freeze (commit 7862030), 1,260,761 um2 in release 1.1
+     - floorplan log
    * - Macros (four 512x64, one 512x16, two 256x48, two 512x32)
      - 946,859 um2
      - macro LEFs
    * - Keep-out
      - 90,000 um2
      - 300 um square
-   * - Core, sqrt((cells + macros) / 0.52 + keep-out), rounded up to rows and sites
-     - 2,083.20 by 2,082.78 um
-     - floorplan log
+   * - Core, sized at RTL freeze as sqrt((cells + macros) / 0.52 + keep-out), rounded up to rows and sites
+     - 2,083.20 by 2,082.78 um (551 rows)
+     - ``CORE_AREA``
    * - Utilization less keep-out
-     - 51.97%
+     - 51.97% at RTL freeze, 51.96% in release 1.1 (before the spare cells)
      - floorplan log
    * - Pad ring and core ring between die and core edge
      - 362.88 um a side
-     - ``CORE_OFFSET``
+     - ``CORE_AREA``
    * - Die
-     - 2,808.96 by 2,808.54 um
-     - floorplan log
+     - 2,808.96 by 2,808.54 um, 7,889,076 um2
+     - ``DIE_AREA``
 
-The plan's estimate was 585,000 um2 of cells, a core of about 1,740 um and a die of about 2,460 um. The first synthesis gave more than twice the estimated cell area, mostly in the labeler's per-label state and merge files and in the association unit, so the core came out at 2,083.20 by 2,082.78 um (rows and sites round the two sides differently). The outline was fixed at RTL freeze, commit 7862030.
+The plan's estimate was 585,000 um2 of cells, a core of about 1,740 um and a die of about 2,460 um. The first synthesis gave more than twice the estimated cell area, mostly in the labeler's per-label state and merge files and in the association unit, so the core came out at 2,083.20 by 2,082.78 um (rows and sites round the two sides differently). The outline was fixed at RTL freeze, commit 7862030. About 900 um2 of cell area can be added before the old sizing would have added a row, and one more row (2,812.32 um a side, 7,909,144 um2) would break the die-area limit of 7,889,100 um2, which is why the outline is now a setting.
 
 Pads
 ----

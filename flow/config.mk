@@ -18,12 +18,14 @@ export ADDITIONAL_FAST_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_fast_1p3
 export ADDITIONAL_TYP_LIBS = $(foreach m,$(SRAMS),$(SRAM_DIR)/lib/$(m)_typ_1p20V_25C.lib)
 export ADDITIONAL_GDS = $(foreach m,$(SRAMS),$(SRAM_DIR)/gds/$(m).gds)
 
-# floorplan: core size, pad ring and scan flops
+# floorplan: outline, pad ring and scan flops
+# the outline is release 1.0.1's, sized then for 52% of the core less the keep-out; die edge to core is 320 um of
+# seal ring gap, bond pad and pad, then the core ring, a multiple of 0.48 and 0.42
+export DIE_AREA = 0 0 2808.96 2808.54
+export CORE_AREA = 362.88 362.88 2446.08 2445.66
 export PRE_FLOORPLAN_TCL = $(PROJECT)/flow/floorplan.tcl
 export CORE_TARGET_UTILIZATION = 0.52
 export KEEPOUT_SIZE = 300
-# die edge to core: 320 um of seal ring gap, bond pad and pad, then the core ring; a multiple of 0.48 and 0.42
-export CORE_OFFSET = 362.88
 export FOOTPRINT_TCL = $(PROJECT)/flow/pads.tcl
 export PIN_ORDER = $(PROJECT)/flow/pin_order.csv
 export DONT_BUFFER_PORTS = 1
@@ -35,6 +37,12 @@ export MACRO_PLACEMENT_TCL = $(PROJECT)/flow/macros.tcl
 export MACRO_PLACE_HALO = 20 20
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
 export PRE_PDN_TCL = $(PROJECT)/flow/keepout.tcl
+
+# spare cells on a checkerboard lattice of this step (um), and the revision's tie pairs near the host registers
+export SPARE_PITCH = 145
+export SPARE_REACH = 145
+export SPARE_CLUSTERS = 119
+export REVISION_TIE_PLACE = 1200 1540
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 
 # placement and scan chains

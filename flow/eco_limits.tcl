@@ -61,6 +61,7 @@ for {set round 1} {$round == 1 || ($round <= 2 && [llength $found])} {incr round
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
 unset_dont_touch $pad_nets
+loadless_keep_check
 set loadless [lmap inst [loadless_cells] { $inst getName }]
 puts "eco_limits: [llength $loadless] cells without a load left"
 if {[llength $found] || [llength $loadless]} {

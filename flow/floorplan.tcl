@@ -4,6 +4,19 @@ set db [ord::get_db]
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 
+# the revision's tie pairs stay as synthesis made them, since a metal change flips a bit between the two cells
+set revision_ties [get_cells u_rev_bit*]
+if {[llength $revision_ties] != 8} {
+  error "floorplan: found [llength $revision_ties] of the eight revision tie cells"
+}
+set_dont_touch $revision_ties
+foreach inst $revision_ties {
+  foreach pin [get_pins -of_objects $inst] {
+    set net [get_nets -quiet -of_objects $pin]
+    if {$net ne ""} { set_dont_touch $net }
+  }
+}
+
 # cell and macro area, with every flop counted as its scan twin
 set cell_area 0.0
 set macro_area 0.0
@@ -22,28 +35,12 @@ foreach inst [$block getInsts] {
   }
 }
 
-# square core: target utilization of the core less the keep-out
+# the outline is fixed by DIE_AREA and CORE_AREA; the netlist's share of the core less the keep-out is reported
+lassign $::env(CORE_AREA) core_x0 core_y0 core_x1 core_y1
+set width [expr {$core_x1 - $core_x0}]
+set height [expr {$core_y1 - $core_y0}]
 set keepout $::env(KEEPOUT_SIZE)
-set target $::env(CORE_TARGET_UTILIZATION)
-set side [expr {sqrt(($cell_area + $macro_area) / $target + $keepout * $keepout)}]
-
-# rows and sites
-foreach lib [$db getLibs] {
-  if {[$lib findSite $::env(PLACE_SITE)] ne "NULL"} { set site [$lib findSite $::env(PLACE_SITE)] }
-}
-set row_height [expr {double([$site getHeight]) / $dbu}]
-set site_width [expr {double([$site getWidth]) / $dbu}]
-set height [expr {ceil($side / $row_height) * $row_height}]
-set width [expr {ceil($height / $site_width) * $site_width}]
-
-# the pad ring and the core ring sit between die and core
-set offset $::env(CORE_OFFSET)
-set die_width [expr {$width + 2 * $offset}]
-set die_height [expr {$height + 2 * $offset}]
-set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
-set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $offset $offset [expr {$offset + $width}] [expr {$offset + $height}]]
-
 set utilization [expr {($cell_area + $macro_area) / ($width * $height - $keepout * $keepout)}]
 puts [format "floorplan: cells %.0f um2 (scan flops), macros %.0f um2" $cell_area $macro_area]
-puts [format "floorplan: core %.2f x %.2f um, die %.2f x %.2f um, utilization %.2f%% less keep-out" \
-  $width $height $die_width $die_height [expr {100 * $utilization}]]
+puts [format "floorplan: core %.2f x %.2f um, die %s, utilization %.2f%% less keep-out (target %.0f%%)" \
+  $width $height $::env(DIE_AREA) [expr {100 * $utilization}] [expr {100 * $::env(CORE_TARGET_UTILIZATION)}]]

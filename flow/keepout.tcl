@@ -3,7 +3,7 @@ set tech [[ord::get_db] getTech]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# the analog keep-out at the north-east core corner
+# the analog keep-out at the north-east core corner; the spare cells follow it
 set size [expr {round($::env(KEEPOUT_SIZE) * $dbu)}]
 set x0 [expr {[$core xMax] - $size}]
 set y0 [expr {[$core yMax] - $size}]
@@ -20,3 +20,4 @@ foreach layer [$tech getLayers] {
 }
 puts [format "keepout: %.2f %.2f %.2f %.2f" [expr {double($x0) / $dbu}] [expr {double($y0) / $dbu}] \
   [expr {double($x1) / $dbu}] [expr {double($y1) / $dbu}]]
+source [file join [file dirname [info script]] spares.tcl]

@@ -1,8 +1,28 @@
+# cells kept without a load: the spares, and the cell of each revision tie pair that the bit is not joined to
+set ::loadless_keep {spare_* u_rev_bit*_hi u_rev_bit*_lo}
+
+# every name of the keep list must still match, so that a renamed or lost spare fails rather than passing unseen
+proc loadless_kept {inst} {
+  foreach pattern $::loadless_keep {
+    if {[string match $pattern [$inst getName]]} { return 1 }
+  }
+  return 0
+}
+proc loadless_keep_check {} {
+  set names [lmap inst [[ord::get_db_block] getInsts] { $inst getName }]
+  foreach pattern $::loadless_keep {
+    if {[lsearch -glob $names $pattern] < 0} {
+      error "loadless: no cell matches $pattern of the keep list"
+    }
+  }
+}
+
 # standard cells whose outputs drive no pin and no port, such as repair buffers whose loads were moved away
 proc loadless_cells {} {
   set found {}
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getType] ni {CORE CORE_TIEHIGH CORE_TIELOW}} continue
+    if {[loadless_kept $inst]} continue
     set outputs 0
     set loaded 0
     foreach iterm [$inst getITerms] {
@@ -29,6 +49,7 @@ proc loadless_cells {} {
 # removes them until none is left, a removed cell's input net can leave its own driver without a load; the
 # wires of the nets they read are destroyed, so that the router routes those nets again without the stub
 proc remove_loadless_cells {} {
+  loadless_keep_check
   set removed {}
   set touched {}
 

@@ -53,7 +53,8 @@ proc domain {flop} {
 # scan flops, with each synchronizer's first stage held to its second
 set flops {}
 foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] in $scan_masters} { lappend flops $inst }
+  # spare flops stay out of the chains until a metal change uses them
+  if {[[$inst getMaster] getName] in $scan_masters && ![string match spare_* [$inst getName]]} { lappend flops $inst }
 }
 set follower {}
 foreach flop $flops {
@@ -91,9 +92,9 @@ for {set chain 0} {$chain < $chains} {incr chain} {
   set report_domain [domain $inst]
 }
 
-# domains by their mean x: the westmost (video) first, then half of the largest (clk), the others, the other
-# half of clk and the report domain last, so that in func mode every change of domain on a chain is either
-# related to clk or a crossing with clk that the constraints already bound
+# domains: the video domain first, since the chains start at the video pads, then half of the largest (clk),
+# the others by their mean x, the other half of clk and the report domain last, so that in func mode every
+# change of domain on a chain is either related to clk or a crossing with clk that the constraints already bound
 set order {}
 dict for {name list} $units {
   set sum 0.0
@@ -102,8 +103,9 @@ dict for {name list} $units {
 }
 set largest [lindex [lsort -integer -decreasing -index 2 $order] 0 0]
 set order [lmap item [lsort -real -index 1 $order] { lindex $item 0 }]
-set westmost [lindex $order 0]
-set rest [lsearch -all -inline -not -exact [lrange $order 1 end] $largest]
+set westmost [lsearch -inline -glob $order *u_vid_clk_mux*]
+if {$westmost eq ""} { error "scan_stitch: no flop is clocked through the video clock mux" }
+set rest [lsearch -all -inline -not -exact [lsearch -all -inline -not -exact $order $westmost] $largest]
 set order [list $westmost]
 if {$largest ne $westmost} { lappend order $largest }
 lappend order {*}$rest "$largest/second" $report_domain
