@@ -10,7 +10,7 @@ A register written as ``always_ff @(posedge clk or negedge rst_n)`` takes its re
 
 The four seeds are misses of the RTL, not of the netlist. The runs below on the RTL of commit 9d4e9bc fail in exactly those four seeds, whichever cell models are used, because the registers of the RTL are written as above. On the netlist every register is a cell. The PDK's model of the scan flop and of the latch is a user-defined primitive with a level row for the clear, and the simulator evaluates each primitive when its input nets take their first values at time zero. The PDK's models therefore already hold a clear that is low at time zero, and the netlist does not show the miss with them in any of the 300 seeds. The edge-only behaviour that was expected of the PDK's models belongs to the RTL.
 
-A test with a single cell showed the difference. The PDK's scan flop, with RESET_B from a tie-low cell, read 0 at 1 ns in 8 seeds of 8. The same flop written as an RTL block kept a start value of 1 in 7 of 8. With RESET_B from a flop without reset that started at 0, the PDK's flop read 0 in both seeds of that case, and the RTL block kept 1 in one of the two. With the models below, the tie-low case read 0 in 8 of 8 and the flop-driven case read 0 in 3 of 3. The test is kept in ``/var/cache/grodno/reset_levels/cell_test`` and not in the repository.
+A test with a single cell showed the difference. ``sim/reset_level_cell.v`` holds the kit's scan flop and the same reset written as an RTL register, each reset once by a tie-low cell and once by a flop without reset whose clock is stopped, so that it keeps its random start. ``tools/reset_level_cell.sh`` reads them 1 ns after a random two-state start, with the kit's models and with the level models below. Over seeds 1 to 8 (commit of release 1.1), the kit's flop behind the tie-low cell read 0 in 8 of 8 seeds with either models, while the RTL register behind the same tie kept a start value of 1 in 3 of 8. Behind the flop, in the five seeds where it started at 0, the kit's flop read 0 in all five and the RTL register kept 1 in all five. With the level models, the flop-driven case read 0 in both seeds where the source started at 0. An earlier form of this test, run for release 1.0 and not kept, gave the same pattern (the RTL register kept 1 in 7 of 8 seeds behind the tie).
 
 Level models
 ------------
@@ -51,7 +51,7 @@ Check
    tools/reset_levels.sh kit rtl WORK_DIR $(seq 1 300)
    make check_reset_levels CHECK_DEF=build/flow/final/grodno.def CHECK_WORK=build/checks/final
 
-``level`` adds the models above and ``kit`` leaves the PDK's models alone. The make target runs the level models over seeds 1 to 300 on the netlist written from ``CHECK_DEF``, as the other checks of ``checks.mk`` do. Each run takes two threads. The netlist is the final netlist of release 1.0 (``/var/cache/grodno/final4/build/flow/final/grodno.v``, commit 9d4e9bc), and the work folders are under ``/var/cache/grodno/reset_levels``. The RTL, testbench and design.json are unchanged since that commit.
+``level`` adds the models above and ``kit`` leaves the PDK's models alone. The make target runs the level models over seeds 1 to 300 on the netlist written from ``CHECK_DEF``, as the other checks of ``checks.mk`` do. Each run takes two threads. The netlist is the final netlist of release 1.0 (``build/flow/final/grodno.v`` in a clean clone of commit 9d4e9bc), and the work folders were under the build folder of that clone. The RTL, testbench and design.json are unchanged since that commit.
 
 Results
 -------
@@ -82,7 +82,7 @@ A seed gives a different start state with each set of models, because the random
      - 175, of which 175
      - 144, of which 144
 
-The RTL with the level models for its instantiated cells also failed in seeds 86, 198, 228 and 249 and passed in the other 296. The make target, with ``CHECK_DEF`` set to the final DEF of the same build and ``CHECK_WORK=/var/cache/grodno/reset_levels/make``, gave ``CHECK reset_levels: PASS 300 of 300 seeds`` on the netlist written from that DEF.
+The RTL with the level models for its instantiated cells also failed in seeds 86, 198, 228 and 249 and passed in the other 296. The make target, with ``CHECK_DEF`` set to the final DEF of the same build and ``CHECK_WORK`` in the build folder, gave ``CHECK reset_levels: PASS 300 of 300 seeds`` on the netlist written from that DEF.
 
 The misses of rpt_valid are cleared by the reset level. With either set of cell models, wherever tx_rst_q starts at 0, and so tx_rst_n is low from time zero, rpt_valid reads 0 from 1 ns on, while the RTL keeps a start value of 1 in 72 of its 159 such seeds. In the four failing RTL seeds the pipeline reset is also low from time zero, so tx_rst_n never falls and rpt_valid keeps its 1.
 
