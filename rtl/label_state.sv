@@ -4,6 +4,7 @@ module label_state (
   input  logic        scan_en,
 
   input  logic        boundary,
+  input  logic        boundary_request,
   input  logic        touch,
   input  logic [8:0]  touch_label,
   input  logic        update,
@@ -186,7 +187,9 @@ module label_state (
     end
   end
 
-  // branch clock request, where touch, update and boundary stand for the sixteen group enables
-  assign clock_request = boundary | touch | update | changed_1 | changed_2;
+  // branch clock request, where touch, update and boundary stand for the sixteen group enables. The boundary
+  // enters as boundary_request, a register that is 1 whenever boundary can be, because boundary itself drives
+  // every label register and would put the branch enable at the end of its buffer tree.
+  assign clock_request = boundary_request | touch | update | changed_1 | changed_2;
 
 endmodule

@@ -4,6 +4,7 @@ module merge_file (
   input  logic       scan_en,
 
   input  logic       swap,
+  input  logic       swap_request,
   input  logic       add,
   input  logic [8:0] add_absorbed,
   input  logic [8:0] add_survivor,
@@ -28,7 +29,8 @@ module merge_file (
   logic             previous_clk;
 
   assign full = current_valid[31];
-  assign clock_request = add | swap;
+  // swap_request is a register that is 1 whenever swap can be; swap itself fans out to every file entry
+  assign clock_request = add | swap_request;
 
   clock_gate gate_current (.clk(clk), .enable(add | swap), .test_enable(scan_en), .gated_clk(current_clk));
   clock_gate gate_previous (.clk(clk), .enable(swap), .test_enable(scan_en), .gated_clk(previous_clk));
