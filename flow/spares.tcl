@@ -3,13 +3,20 @@ set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
-# a cluster fills three rows, bottom to top; each tie cell is followed by the cells whose inputs it holds low
+# a cluster fills three rows, bottom to top; each tie cell is followed by the cells whose inputs it holds low.
+# The flop is clocked by the cluster's own clock gate, whose enables are tied low, so that it is timed like any
+# register and its clock stops unless a change of metal opens the gate.
 set ::spare_rows {
-  {tielo_0 sg13g2_tielo flop sg13g2_sdfrbpq_1 tiehi sg13g2_tiehi}
-  {tielo_1 sg13g2_tielo buf sg13g2_buf_8 delay sg13g2_dlygate4sd3_1 mux sg13g2_mux2_1 xor sg13g2_xor2_1}
+  {tielo_0 sg13g2_tielo flop sg13g2_sdfrbpq_1 mux sg13g2_mux2_1 tiehi sg13g2_tiehi}
+  {tielo_1 sg13g2_tielo clock_gate sg13g2_slgcp_1 buf sg13g2_buf_8 delay sg13g2_dlygate4sd3_1 xor sg13g2_xor2_1}
   {tielo_2 sg13g2_tielo nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
    tielo_3 sg13g2_tielo inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1}
 }
+
+# the spare clock gates hang on a branch that is closed in idle
+set branch_gate [$block findInst $::env(SPARE_CLOCK_BRANCH)]
+if {$branch_gate eq "NULL"} { error "spares: no branch gate $::env(SPARE_CLOCK_BRANCH)" }
+set branch_clock [[$branch_gate findITerm GCLK] getNet]
 
 # free spans of each row height, rows as cut around the macros, less the placement blockages
 # hook scripts run inside a procedure, so what the procedures below share is global
@@ -194,12 +201,17 @@ foreach cluster $clusters {
       }
       if {$master_name eq "sg13g2_tiehi"} continue
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT"} continue
+        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || [$mterm getName] eq "CLK"} continue
         [$inst findITerm [$mterm getName]] connect $tie_net
       }
     }
     incr y $row_height
   }
+  set clock_net [odb::dbNet_create $block ${prefix}_clock]
+  $clock_net setSigType CLOCK
+  [[$block findInst ${prefix}_clock_gate] findITerm GCLK] connect $clock_net
+  [[$block findInst ${prefix}_flop] findITerm CLK] connect $clock_net
+  [[$block findInst ${prefix}_clock_gate] findITerm CLK] connect $branch_clock
   incr index
 }
 
