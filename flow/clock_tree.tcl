@@ -8,8 +8,7 @@ proc load_center {net} {
   set sum_y 0.0
   set count 0
   foreach pin [$net getITerms] {
-    # the spare clock gates spread over the die and would pull a branch gate away from its unit
-    if {![$pin isInputSignal] || [string match spare_* [[$pin getInst] getName]]} continue
+    if {![$pin isInputSignal]} continue
     set box [[$pin getInst] getBBox]
     set sum_x [expr {$sum_x + ([$box xMin] + [$box xMax]) / 2.0}]
     set sum_y [expr {$sum_y + ([$box yMin] + [$box yMax]) / 2.0}]

@@ -38,12 +38,11 @@ export MACRO_PLACE_HALO = 20 20
 export TAPCELL_TCL = $(PROJECT)/flow/tapcell.tcl
 export PRE_PDN_TCL = $(PROJECT)/flow/keepout.tcl
 
-# spare cells on a checkerboard lattice of this step (um), their clock gates on a branch that idle leaves closed,
-# and the revision's tie pairs near the host registers
+# spare cells on a checkerboard lattice of this step (um), each kind within the reach (um) of every sampled row
+# point, and the revision's tie pairs near the host registers
 export SPARE_PITCH = 145
-export SPARE_REACH = 145
-export SPARE_CLUSTERS = 119
-export SPARE_CLOCK_BRANCH = u_core.u_centroid_branch_gate.u_cell
+export SPARE_REACH = 140
+export SPARE_CLUSTERS = 132
 export REVISION_TIE_PLACE = 1200 1540
 export PDN_TCL = $(PROJECT)/flow/pdn.tcl
 

@@ -4,19 +4,14 @@ set dbu [$block getDbUnitsPerMicron]
 set core [$block getCoreArea]
 
 # a cluster fills three rows, bottom to top; each tie cell is followed by the cells whose inputs it holds low.
-# The flop is clocked by the cluster's own clock gate, whose enables are tied low, so that it is timed like any
-# register and its clock stops unless a change of metal opens the gate.
+# The flop is clocked by the cluster's clock gate, whose clock and enables are tied low like every other spare
+# input, so that the flop's clock pin is driven by a cell and a change of metal can give the gate a clock.
 set ::spare_rows {
   {tielo_0 sg13g2_tielo flop sg13g2_sdfrbpq_1 mux sg13g2_mux2_1 tiehi sg13g2_tiehi}
   {tielo_1 sg13g2_tielo clock_gate sg13g2_slgcp_1 buf sg13g2_buf_8 delay sg13g2_dlygate4sd3_1 xor sg13g2_xor2_1}
   {tielo_2 sg13g2_tielo nand2_0 sg13g2_nand2_1 nand2_1 sg13g2_nand2_1 nor2_0 sg13g2_nor2_1 nor2_1 sg13g2_nor2_1
    tielo_3 sg13g2_tielo inv_0 sg13g2_inv_1 inv_1 sg13g2_inv_1 aoi sg13g2_a21oi_1 oai sg13g2_o21ai_1}
 }
-
-# the spare clock gates hang on a branch that is closed in idle
-set branch_gate [$block findInst $::env(SPARE_CLOCK_BRANCH)]
-if {$branch_gate eq "NULL"} { error "spares: no branch gate $::env(SPARE_CLOCK_BRANCH)" }
-set branch_clock [[$branch_gate findITerm GCLK] getNet]
 
 # free spans of each row height, rows as cut around the macros, less the placement blockages
 # hook scripts run inside a procedure, so what the procedures below share is global
@@ -109,39 +104,68 @@ proc place_fixed {inst x y} {
   $inst setPlacementStatus FIRM
 }
 
-# coverage: the point of a free row farthest (Manhattan) from every cluster centre, sampled every 10 um
-proc farthest_point {clusters width} {
-  set centres {}
+# coverage: the point of a free row, sampled every 10 um in every third row, that lies farthest (Manhattan) from
+# the nearest spare of some kind, with the kind's cell centres in a cluster as offsets from its corner
+proc farthest_point {clusters} {
+  set bucket [expr {200 * [[ord::get_db_block] getDbUnitsPerMicron]}]
+  set buckets {}
   foreach cluster $clusters {
     lassign $cluster x y
-    lappend centres [expr {$x + $width / 2.0}] [expr {$y + 1.5 * $::row_height}]
+    dict lappend buckets [expr {int($x / $bucket)}],[expr {int($y / $bucket)}] $x $y
   }
-  set worst {0 0 0}
+  set worst {0 0 0 {}}
   set sample [expr {10 * [[ord::get_db_block] getDbUnitsPerMicron]}]
   set heights [lsort -integer [dict keys $::spans]]
   for {set r 0} {$r < [llength $heights]} {incr r 3} {
     set y [lindex $heights $r]
+    set by [expr {int($y / $bucket)}]
     foreach interval [dict get $::spans $y] {
       lassign $interval lo hi
       for {set x $lo} {$x < $hi} {incr x $sample} {
-        set nearest inf
-        foreach {cx cy} $centres {
-          set d [expr {abs($cx - $x) + abs($cy - $y)}]
-          if {$d < $nearest} { set nearest $d }
+        set bx [expr {int($x / $bucket)}]
+        set near {}
+        foreach dx {-1 0 1} {
+          foreach dy {-1 0 1} {
+            set key [expr {$bx + $dx}],[expr {$by + $dy}]
+            if {[dict exists $buckets $key]} { lappend near {*}[dict get $buckets $key] }
+          }
         }
-        if {$nearest > [lindex $worst 0]} { set worst [list $nearest $x $y] }
+        set far 0
+        set far_kind {}
+        dict for {kind offsets} $::kind_offsets {
+          set nearest inf
+          foreach {cx cy} $near {
+            foreach offset $offsets {
+              set d [expr {abs($cx + [lindex $offset 0] - $x) + abs($cy + [lindex $offset 1] - $y)}]
+              if {$d < $nearest} { set nearest $d }
+            }
+          }
+          if {$nearest > $far} {
+            set far $nearest
+            set far_kind $kind
+          }
+        }
+        if {$far > [lindex $worst 0]} { set worst [list $far $x $y $far_kind] }
       }
     }
   }
   return $worst
 }
 
-# cluster width: the longest row, in whole sites
+# cluster width: the longest row, in whole sites; and where each kind's cells sit in a cluster
 set cluster_width 0
+set ::kind_offsets {}
+set row_index 0
 foreach row $::spare_rows {
   set width 0
-  foreach {role master} $row { incr width [[$db findMaster $master] getWidth] }
+  foreach {role master_name} $row {
+    set master [$db findMaster $master_name]
+    dict lappend ::kind_offsets $master_name [list [expr {$width + [$master getWidth] / 2.0}] \
+      [expr {($row_index + 0.5) * $row_height}]]
+    incr width [$master getWidth]
+  }
   set cluster_width [expr {max($cluster_width, $width)}]
+  incr row_index
 }
 
 # clusters on a checkerboard lattice, so that every point of the core lies within one step (Manhattan) of one
@@ -170,7 +194,7 @@ for {set j 0} {$j <= $lines} {incr j} {
   }
 }
 while {1} {
-  lassign [farthest_point $clusters $cluster_width] distance px py
+  lassign [farthest_point $clusters] distance px py
   if {$distance <= $reach} break
   lassign [nearest_spot $px $py $cluster_width 3] spot
   if {$spot eq {}} { error "spares: no room for a cluster near [expr {$px / $dbu}] [expr {$py / $dbu}]" }
@@ -201,7 +225,8 @@ foreach cluster $clusters {
       }
       if {$master_name eq "sg13g2_tiehi"} continue
       foreach mterm [$master getMTerms] {
-        if {[$mterm getSigType] ne "SIGNAL" || [$mterm getIoType] ne "INPUT" || [$mterm getName] eq "CLK"} continue
+        if {[$mterm getIoType] ne "INPUT" || ($master_name eq "sg13g2_sdfrbpq_1" && [$mterm getName] eq "CLK")} continue
+        if {[$mterm getSigType] in {POWER GROUND}} continue
         [$inst findITerm [$mterm getName]] connect $tie_net
       }
     }
@@ -211,7 +236,6 @@ foreach cluster $clusters {
   $clock_net setSigType CLOCK
   [[$block findInst ${prefix}_clock_gate] findITerm GCLK] connect $clock_net
   [[$block findInst ${prefix}_flop] findITerm CLK] connect $clock_net
-  [[$block findInst ${prefix}_clock_gate] findITerm CLK] connect $branch_clock
   incr index
 }
 
@@ -250,9 +274,9 @@ foreach inst [$block getInsts] {
   set master [$inst getMaster]
   set area [expr {$area + double([$master getWidth]) * [$master getHeight] / $dbu / $dbu}]
 }
-puts [format "spares: %d clusters, %.0f um2, lattice step %.2f x %.2f um, farthest sampled point %.1f um from a cluster centre" \
-  [llength $clusters] $area [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] \
-  [expr {[lindex [farthest_point $clusters $cluster_width] 0] / $dbu}]]
+lassign [farthest_point $clusters] distance px py kind
+puts [format "spares: %d clusters, %.0f um2, lattice step %.2f x %.2f um, farthest sampled point %.1f um from a %s" \
+  [llength $clusters] $area [expr {$step_x / $dbu}] [expr {$step_y / $dbu}] [expr {$distance / $dbu}] $kind]
 if {[llength $clusters] != $::env(SPARE_CLUSTERS)} {
   error "spares: placed [llength $clusters] clusters, SPARE_CLUSTERS is $::env(SPARE_CLUSTERS)"
 }
