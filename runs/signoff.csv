@@ -1,15 +1,15 @@
 name,figure,value
 grodno,bench_assoc_cycles,993
-grodno,cell_area_um2,1.37205e+06
+grodno,cell_area_um2,1.40478e+06
 grodno,core_area_um2,4.33885e+06
 grodno,die_area_um2,7.88908e+06
 grodno,excepted_endpoints,1284
 grodno,exceptions,20
-grodno,hold_slack_ns,0.079121
+grodno,hold_slack_ns,0.081795
 grodno,max_delays_ns,8.68
 grodno,period_ns,8.68
-grodno,power_mw,6.99513
-grodno,setup_slack_ns,0.953492
-grodno,synth_cells,70865
+grodno,power_mw,7.23384
+grodno,setup_slack_ns,0.952143
+grodno,synth_cells,70842
 grodno,timed_endpoints,103762
-grodno,wire_length_um,4.88108e+06
+grodno,wire_length_um,4.98364e+06
