@@ -3,6 +3,7 @@ import os
 import re
 import subprocess
 import sys
+from collections import namedtuple
 from concurrent.futures import ThreadPoolExecutor
 
 parser = argparse.ArgumentParser()
@@ -12,6 +13,7 @@ parser.add_argument("--signoff-parasitics", required=True)
 parser.add_argument("--work", required=True)
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--source", default="final layout")
+parser.add_argument("--reuse", action="store_true", help="keep the parasitics and timing reports in the work folder")
 args = parser.parse_args()
 
 MODES = ["func", "shift", "bist"]
@@ -66,7 +68,8 @@ def capacitance_unit(path):
 
 
 # metal fill squares of the GDS, and the layout extracted without and with them
-run([sys.executable, "scripts/fill_shapes.py", args.gds, f"{work}/fill.txt"], f"{work}/fill_shapes.log")
+if not (args.reuse and os.path.exists(f"{work}/fill.txt")):
+    run([sys.executable, "scripts/fill_shapes.py", args.gds, f"{work}/fill.txt"], f"{work}/fill_shapes.log")
 with ThreadPoolExecutor(2) as pool:
     list(pool.map(lambda job: extract(*job), [("none", None), ("fill", f"{work}/fill.txt")]))
 
@@ -102,9 +105,12 @@ print(f"fill_timing: total net capacitance {before_sum * 1000:.1f} fF without fi
 
 
 def write_spef(name, corner, nets):
+    path = f"{work}/{name}_{corner}.spef"
+    if args.reuse and os.path.exists(path):
+        return
     unit = capacitance_unit(f"{args.signoff_parasitics}/{corner}.spef")
     header = re.sub(r"(?m)^\*C_UNIT.*\n", unit, none_header)
-    with open(f"{work}/{name}_{corner}.spef", "w") as out:
+    with open(path, "w") as out:
         out.write(header)
         for key in none_nets:
             out.write(nets[key])
@@ -114,9 +120,13 @@ def timing(case, mode, check, clock_nets=False):
     corner = CHECKS[check]
     spef = f"{args.signoff_parasitics}/{corner}.spef" if case == "none" else f"{work}/{case}_{corner}.spef"
     env = {"HANDOFF_CORNER": corner, "HANDOFF_DEF": args.def_file, "HANDOFF_SDC": f"constraints/{mode}.sdc",
-           "HANDOFF_SPEF": spef, "FILL_CHECK": check, "FILL_TIMING": f"{work}/{case}_{mode}_{check}.tsv"}
+           "HANDOFF_SPEF": spef, "FILL_CHECK": check, "FILL_TIMING": f"{work}/{case}_{mode}_{check}.tsv",
+           "FILL_ARRIVALS": f"{work}/{case}_{mode}_{check}_arrivals.tsv"}
     if clock_nets:
         env["FILL_CLOCK_NETS"] = f"{work}/clock_nets_{mode}_{check}.txt"
+    outputs = [env["FILL_TIMING"], env["FILL_ARRIVALS"]] + ([env["FILL_CLOCK_NETS"]] if clock_nets else [])
+    if args.reuse and all(os.path.exists(path) for path in outputs):
+        return
     run(["openroad", "-no_splash", "-no_init", "-threads", "1", "-exit", "scripts/fill_timing.tcl"],
         f"{work}/{case}_{mode}_{check}.log", env)
 
@@ -145,41 +155,128 @@ with ThreadPoolExecutor(args.threads) as pool:
     list(pool.map(lambda job: timing(*job), jobs))
 
 
-def endpoints(case, mode, check):
-    rows = {}
-    with open(f"{work}/{case}_{mode}_{check}.tsv") as tsv:
+Endpoint = namedtuple("Endpoint", "slack start launch_clock launch_pin capture_pin latency")
+
+
+def table_lines(path, columns):
+    with open(path) as tsv:
         next(tsv)
         for line in tsv:
-            pin, clock, slack, start = line.rstrip("\n").split("\t")
-            rows[pin, clock] = (float(slack), start)
+            fields = line.rstrip("\n").split("\t")
+            if len(fields) != columns:
+                raise SystemExit(f"fill_timing: line not understood in {path}: {line.rstrip()}")
+            yield fields
+
+
+def endpoints(case, mode, check):
+    rows = {}
+    for pin, clock, slack, start, launch_clock, launch_pin, capture_pin, latency in \
+            table_lines(f"{work}/{case}_{mode}_{check}.tsv", 8):
+        rows[pin, clock] = Endpoint(float(slack), start, launch_clock, launch_pin, capture_pin, float(latency))
     if not rows:
         raise SystemExit(f"fill_timing: no endpoints in {case}_{mode}_{check}.tsv")
     return rows
 
 
-# worst slack of each case, and the endpoints that move most
+def arrivals(case, mode, check):
+    table = {}
+    for pin, clock, edge, transition, arrival in table_lines(f"{work}/{case}_{mode}_{check}_arrivals.tsv", 5):
+        table.setdefault((pin, clock), {})[edge, transition] = float(arrival)
+    if not table:
+        raise SystemExit(f"fill_timing: no clock arrivals in {case}_{mode}_{check}_arrivals.tsv")
+    return table
+
+
+# fill on one branch of a clock: the branch that hurts an endpoint gains the clock-only case's growth, at the latest
+# arrival, and the other branch keeps its arrival without fill. The growth includes the tree above the branch
+# point, which both branches share, so the bound is pessimistic by that part.
+def branch_bound(mode, check, found):
+    before, after = arrivals("none", mode, check), arrivals("clocks", mode, check)
+    missing = set()
+
+    def growth(pin, clock):
+        if (pin, clock) not in before or (pin, clock) not in after or before[pin, clock].keys() != after[pin, clock].keys():
+            missing.add(f"{pin} ({clock})")
+            return 0.0
+        return max(0.0, max(after[pin, clock][key] - before[pin, clock][key] for key in before[pin, clock]))
+
+    # setup from the data-only case with the launch branch slowed, hold without fill with the capture branch slowed.
+    # A path from an input port takes the capturing register's growth for setup. An output port takes for hold the
+    # larger of its forwarded clock's growth and the launching register's.
+    results = []
+    base = found["data"] if check == "setup" else found["none"]
+    for (pin, clock), row in base.items():
+        launch = row.launch_pin != "-" and row.launch_clock != "-"
+        if check == "setup" and launch:
+            kind, reference, added = "launch", row.launch_pin, growth(row.launch_pin, row.launch_clock)
+        elif row.capture_pin != "-":
+            kind = "capture" if check == "hold" else "input, capture"
+            reference, added = row.capture_pin, growth(row.capture_pin, clock)
+        elif check == "hold" and clock != "-":
+            kind, reference, added = "output", clock, 0.0
+            if (pin, clock) in found["clocks"]:
+                added = max(0.0, found["clocks"][pin, clock].latency - row.latency)
+            else:
+                missing.add(f"{pin} ({clock})")
+            if launch:
+                from_launch = growth(row.launch_pin, row.launch_clock)
+                if from_launch > added:
+                    kind, reference, added = "output, launch", row.launch_pin, from_launch
+        elif check == "hold" and launch:
+            kind, reference, added = "launch", row.launch_pin, growth(row.launch_pin, row.launch_clock)
+        else:
+            kind, reference, added = "no register", "-", 0.0
+        results.append((row.slack - added, pin, clock, row.slack, added, kind, reference, row.start))
+    results.sort()
+    with open(f"{work}/branch_{mode}_{check}.tsv", "w") as out:
+        out.write("bound\tendpoint\tclock\tslack\tgrowth\tgrowth_of\treference\tstartpoint\n")
+        for bound, pin, clock, slack, added, kind, reference, start in results:
+            out.write(f"{bound:.5f}\t{pin}\t{clock}\t{slack:.5f}\t{added:.5f}\t{kind}\t{reference}\t{start}\n")
+    unclocked = [result for result in results if result[2] == "-"]
+    return results[0], unclocked, missing
+
+
+# worst slack of each case, the endpoints that move most, and the bound for fill on one clock branch
 cases = ["none", "fill", "clocks", "data"]
+branches = {}
 with open(f"{work}/summary.tsv", "w") as summary, open(f"{work}/moves.tsv", "w") as moves:
-    summary.write("mode\tcheck\t" + "\t".join(cases) + "\n")
+    summary.write("mode\tcheck\t" + "\t".join(cases) + "\tbranch\n")
     moves.write("mode\tcheck\tendpoint\tclock\tnone\tfill\tmove\tstartpoint\n")
     for mode in MODES:
         for check in CHECKS:
             found = {case: endpoints(case, mode, check) for case in cases}
-            worst = {case: min(slack for slack, _ in rows.values()) for case, rows in found.items()}
-            summary.write(f"{mode}\t{check}\t" + "\t".join(f"{worst[case]:.3f}" for case in cases) + "\n")
+            worst = {case: min(row.slack for row in rows.values()) for case, rows in found.items()}
             bound = min(worst.values())
             print(f"fill_timing: {mode} {check}: " + ", ".join(f"{case} {worst[case]:+.3f}" for case in cases)
                   + f" ns; bound {bound:+.3f} ns")
             if bound < 0:
                 failures.append(f"{mode} {check} {bound:+.3f} ns")
+
+            branch, unclocked, missing = branch_bound(mode, check, found)
+            branches[mode, check] = branch[0]
+            summary.write(f"{mode}\t{check}\t" + "\t".join(f"{worst[case]:.3f}" for case in cases) + f"\t{branch[0]:.3f}\n")
+            print(f"fill_timing: {mode} {check}, one clock branch: bound {branch[0]:+.3f} ns at {branch[1]} "
+                  f"({branch[3]:+.3f} ns less {branch[4]:.3f} ns, {branch[5]} {branch[6]}); "
+                  f"{len(unclocked)} unclocked endpoints in branch_{mode}_{check}.tsv")
+            for result in unclocked:
+                print(f"fill_timing: {mode} {check}, unclocked: {result[1]} from {result[7]}, {result[0]:+.3f} ns")
+            if branch[0] < 0:
+                failures.append(f"{mode} {check} one clock branch {branch[0]:+.3f} ns at {branch[1]}")
+            if missing:
+                failures.append(f"{mode} {check}: clock arrival without or with fill missing at {len(missing)} "
+                                f"pin{'s' if len(missing) > 1 else ''} ({min(missing)})")
+
             shared = found["none"].keys() & found["fill"].keys()
-            moved = sorted(shared, key=lambda end: found["fill"][end][0] - found["none"][end][0])
+            moved = sorted(shared, key=lambda end: found["fill"][end].slack - found["none"][end].slack)
             for end in moved[:20]:
-                before, start = found["none"][end]
-                after = found["fill"][end][0]
+                before, start = found["none"][end].slack, found["none"][end].start
+                after = found["fill"][end].slack
                 moves.write(f"{mode}\t{check}\t{end[0]}\t{end[1]}\t{before:.3f}\t{after:.3f}\t{after - before:+.3f}\t{start}\n")
 
+figures = "; ".join(f"one clock branch {check} " + ", ".join(f"{mode} {branches[mode, check]:+.3f}" for mode in MODES)
+                    + " ns" for check in CHECKS)
 result = "FAIL" if failures else "PASS"
-detail = "; ".join(failures) if failures else "setup and hold met in every mode with grounded fill, on clock and data nets alone too"
-print(f"CHECK fill_timing: {result} {detail} ({args.source})")
+detail = "; ".join(failures) if failures else \
+    "setup and hold met in every mode with grounded fill, on clock and data nets alone and on one clock branch"
+print(f"CHECK fill_timing: {result} {detail}; {figures} ({args.source})")
 sys.exit(1 if failures else 0)
