@@ -17,13 +17,13 @@ SPEF_OPTION = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
 OWN_CHECKS = check_scan_shift check_bist_netlist check_four_state check_power check_clock_gating \
-             check_sram_idle_select check_layout_figures check_clock_slew
+             check_sram_idle_select check_layout_figures check_clock_slew check_spares
 
 # the final layout's GDS holds the metal fill, which sign-off's extraction does not read
 CHECK_GDS ?=
 OWN_CHECKS += $(if $(CHECK_GDS),check_fill_timing)
 
-.PHONY: own_checks $(OWN_CHECKS)
+.PHONY: own_checks $(OWN_CHECKS) check_spares_faults
 .DELETE_ON_ERROR:
 
 # every check runs, and the target fails if any of them missed
@@ -80,13 +80,27 @@ check_layout_figures:
 
 check_clock_slew:
 	python3 scripts/clock_slew.py --def $(CHECK_DEF) $(SPEF_OPTION) --work $(CHECK_WORK)/clock_slew --source "$(CHECK_SOURCE)"
+
+# spare clusters and the revision tie pairs
+SPARE_CLUSTERS ?= $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/config.mk)
+
+check_spares:
+	python3 scripts/spare_check.py --def $(CHECK_DEF) --clusters "$(SPARE_CLUSTERS)" --work $(CHECK_WORK)/spares \
+	  --source "$(CHECK_SOURCE)"
+
+# broken copies of CHECK_DEF, each of which check_spares must fail
+check_spares_faults:
+	python3 tests/spare_check_faults.py --def $(CHECK_DEF) --clusters "$(SPARE_CLUSTERS)" --work $(CHECK_WORK)/spare_faults
+
 # reset_random from 300 random starts with cell models that hold a reset level from time zero; not in own_checks,
 # since it takes about a quarter of an hour
 check_reset_levels:
 	@$(CHECK_MAKE) $(CHECK_NETLIST) || true
 	$(RESET_LEVELS) level $(CHECK_NETLIST) $(CHECK_WORK)/reset_levels $$(seq 1 300)
 
-# setup and hold with the fill extracted as grounded squares, against sign-off's parasitics without it
+# setup and hold with the fill extracted as grounded squares, against sign-off's parasitics without it, and
+# with the fill on one branch of a clock. FILL_TIMING_OPTIONS=--reuse keeps the timing reports and corner parasitics
+# already in the work folder, whatever their age.
 check_fill_timing:
 	python3 scripts/fill_timing.py --def $(CHECK_DEF) --gds $(CHECK_GDS) --signoff-parasitics $(dir $(CHECK_SPEF)) \
-	  --work $(CHECK_WORK)/fill_timing --threads $(CHECK_THREADS) --source "$(CHECK_SOURCE)"
+	  --work $(CHECK_WORK)/fill_timing --threads $(CHECK_THREADS) --source "$(CHECK_SOURCE)" $(FILL_TIMING_OPTIONS)
