@@ -175,6 +175,9 @@ class ClockNetwork:
                                  % (cell, master))
             found = self.source(pins[second if value else first])
             self.cells[cell] = found
+        elif kind == "tie":
+            # a clock pin held by a tie cell, such as a spare clock gate's, never toggles
+            found = ("tied-off", ())
         elif kind in ("gate", "register"):
             port, above = self.source(self.clock_net(cell))
             found = (port, (cell,) + above)

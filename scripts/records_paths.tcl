@@ -29,6 +29,7 @@ report_parasitic_annotation -report_unannotated > $::env(RECORDS_OUT).annotation
 set annotation [split [read [open $::env(RECORDS_OUT).annotation]] \n]
 set board 0
 set unloaded {}
+set open_outputs 0
 set missing {}
 foreach line $annotation {
   set name [string trim $line]
@@ -37,8 +38,15 @@ foreach line $annotation {
     incr board
     continue
   }
+  # spare outputs are left open, which the spare check holds them to
   set net [get_nets -quiet -of_objects [get_pins -quiet $name]]
-  if {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 1} { lappend unloaded $name } else { lappend missing $name }
+  if {[string match spare_* $name]} {
+    incr open_outputs
+  } elseif {$net ne "" && [llength [get_pins -quiet -of_objects $net]] == 1} {
+    lappend unloaded $name
+  } else {
+    lappend missing $name
+  }
 }
 if {![llength [lsearch -all $annotation "Found * unannotated drivers."]] || [llength $missing]} {
   puts stderr "drivers without parasitics in $::env(RECORDS_SPEF): [lrange $missing 0 9]"
@@ -57,7 +65,7 @@ if {[llength $ends] < 10} {
 
 set out [open $::env(RECORDS_OUT) w]
 puts $out "$check, func mode, $corner"
-puts $out "Nets without parasitics: between ports and pads $board, unloaded outputs [llength $unloaded] ($unloaded)"
+puts $out "Nets without parasitics: between ports and pads $board, unloaded outputs [llength $unloaded] ($unloaded), open spare outputs $open_outputs"
 puts $out [format "%-4s %9s  %-8s %-10s %-10s %s" rank slack check launch capture "startpoint -> endpoint"]
 set rank 0
 foreach end $ends {

@@ -23,10 +23,12 @@ UNITS = [
     ("clock_reset", ["clock_reset"], 0x7fd17f),
     ("clock tree", [], 0x000000),
     ("scan_en tree", [], 0xff00ff),
+    ("spare cells and revision ties", [], 0xff0000),
     ("not assigned", [], 0xc0c0c0),
 ]
 CLOCK_TREE = re.compile(r"^(clkbuf_|clkload|clock_balance|cts_)")
 SCAN_TREE = re.compile(r"^scan_en_buffer")
+SPARES = re.compile(r"^(spare_|u_rev_bit)")
 PAD_MASTERS = re.compile(r"^(sg13g2_IOPad|sg13g2_Corner|sg13g2_Filler|bondpad_)")
 NET_LIMIT = 16
 ROUNDS = 30
@@ -116,12 +118,15 @@ def assign_units(instances, sizes):
     prefixes = {module: index for index, (_, modules, _) in enumerate(UNITS) for module in modules}
     clock_tree = [label for label, _, _ in UNITS].index("clock tree")
     scan_tree = clock_tree + 1
+    spares = clock_tree + 2
     unit = {}
     for name, (master, nets) in instances.items():
         if CLOCK_TREE.match(name):
             unit[name] = clock_tree
         elif SCAN_TREE.match(name):
             unit[name] = scan_tree
+        elif SPARES.match(name):
+            unit[name] = spares
         else:
             found = unit_of(name, prefixes)
             if found is not None:

@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
 import argparse
+import re
 import sys
 
 import netlist
@@ -65,15 +66,28 @@ def main():
 
     design = netlist.Netlist(args.netlist)
     design.index(netlist.output_pins)
+    chained = set()
     with open(args.out, "w") as out:
         for chain in range(args.chains):
             elements = trace(design, chain)
+            chained.update(element[0] for element in elements)
             flops = [e for e in elements if netlist.is_flop(e[1])]
             latches = len(elements) - len(flops)
             inverted = elements[-1][2]
             out.write("chain %d flops %d latches %d inverted %d\n" % (chain, len(flops), latches, inverted))
             print("chain %d: %d flops, %d lockup latches, %s from vid_d[%d] to rpt_d[%d]" %
                   (chain, len(flops), latches, "inverted" if inverted else "not inverted", chain, chain))
+
+    # only the spare flops stay out of the chains
+    spares = []
+    unchained = []
+    for name, (master, pins) in design.cells.items():
+        if name in chained or not netlist.is_flop(master) or "SCD" not in pins:
+            continue
+        (spares if re.match(r"spare_\d+_flop$", name) else unchained).append(name)
+    if unchained:
+        raise RuntimeError("%d scan flops on no chain: %s" % (len(unchained), ", ".join(sorted(unchained)[:5])))
+    print("%d spare flops on no chain, every other scan flop on a chain" % len(spares))
 
 
 if __name__ == "__main__":
