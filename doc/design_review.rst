@@ -152,3 +152,81 @@ The second level of clock gating and the clock tree built through it were review
      - low
      - Idle is defined with no valid cell and no sweep word, as the power check measures it, and both sections name the same ungated logic.
      - the power check's workload evidence
+
+Review of the spare cells and the metal revision
+------------------------------------------------
+
+The spare cells and the metal revision bits of release 1.1 were reviewed by a reader who had no part in them. The reader was given the floorplan chapter (Core and die size, Spare cells, Metal revision), the RTL freeze section of the specification, the REVISION register of the interface chapter, the tie pairs in ``rtl/grodno.sv`` and the REVISION read in ``rtl/host_regs.sv``, the flow scripts that place, keep, stitch and clock the spares (``flow/spares.tcl``, ``floorplan.tcl``, ``keepout.tcl``, ``loadless.tcl``, ``scan_stitch.tcl``, ``clock_tree.tcl`` and ``config.mk``), commits 42f866d and d920b76, and the sign-off command's rules for a frozen metal-only change. The figures come from the layout built at 05:46 on 25 December from the working tree after d920b76, which already held the spare clock gates on the centroid branch and other changes not yet committed. Its final DEF was read by script, ``check_spares`` and its fault copies were run on a copy of it, OpenROAD's timer was run on it in func mode at the slow corner with placement parasitics, ``flow/clock_tree.tcl`` was replayed on its ``3_5_place_dp.odb``, and the power check and the partial sign-off run made on the same layout were read and compared with release 1.0.1. No metal change was tried. Rows whose fix column starts with "No change" were examined and found to hold, with the evidence named. Rows that start with "Open" need a change of the design, the flow, a check or the chapter.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - Seven kinds of spare lie more than 150 um (Manhattan, between centres) from parts of the standard-cell area. The stage adds clusters by the distance to cluster centres, sampled on every third row and every 10 um, and its log reads 143.1 um, yet a row point at (2,300.3, 795.7) um is 147.5 um from the nearest centre, over ``SPARE_REACH`` of 145 um, and a cell of a cluster stands up to 15.5 um from its centre. Over every row at a step of 1 um the worst are the tie-high cell with 157.3 um at (363.4, 1,328.7) um on the west edge, XOR 154.4, mux 153.9, NAND 152.7, flop and clock gate 151.5 and delay cell 150.3 um. From placed cells, as the check measures it, four kinds miss (tie-high 156.4, mux 153.0, flop and XOR 150.7 um).
+     - medium
+     - Fixed (commit 8b5439b). ``flow/spares.tcl`` measures the reach of each kind from its cell centres in the cluster and adds clusters until every sampled row point lies within 140 um of each kind, which leaves about 10 um for the unsampled points. That gives 132 clusters, and the check finds every placed cell within 142.9 um of a spare of each kind on the release 1.1 layout.
+     - ``make check_spares`` (reach of each kind from every placed cell), which fails on this layout
+   * - The 119 spare gates on the centroid branch spread that branch over the die. In the final DEF, 25 buffers (20 of them sg13g2_buf_8) and 24,175 um of clock wire serve spare gates alone, where the whole branch had 13 cells and 653 um in release 1.0.1. The tree builder then moved the branch gate from (955.68, 1,984.50) um, where ``flow/clock_tree.tcl`` leaves it, to (1,350.24, 1,629.18) um, about 750 um from the six centroid gates. The power check on this layout gives the spare-only buffers 0.329 mW and the spare cells 0.088 mW at full load, 6.8% of the 6.14 mW of standard-cell power, 0.098 mW together at partial load and none in idle (estimate). The spare flops and gates are also dont_touch sinks of the tree, on which the sign-off command's notes say that OpenROAD's own tree builder stops (ODB-0370).
+     - medium
+     - Fixed (commit 8b5439b). The spare gates' CLK is tied low, so no spare is part of the tree and the centroid branch is as in release 1.0.1. The branch gates are not fixed after ``flow/clock_tree.tcl``, which stays open (the tree builder still moves them, as it did in release 1.0.1).
+     - ``make check_power`` (power by level, idle and partial ratios); ``make check_layout_figures``
+   * - The chapter gives as the reason for the spare gates that the spare flop is then a timed register on a balanced clock, while a tied clock pin would leave a register that timing sign-off does not accept. OpenROAD's timer gives the 119 spare flop clock pins no clock, since the tied-low GATE and SCE make the gate's output a constant. The partial sign-off run on this layout counts 11,089 registers and 103,762 timed endpoints, the same as release 1.0.1, so the spare flops are not timed now either. The idle headroom of about 0.17 mW names no run, and the README's figures give 0.14 mW (2.4% of 5.85 mW).
+     - low
+     - Fixed. The chapter says that the spare flop has no clock until a change gives its gate one, and names the runs behind the choice. A copy of this layout's DEF with the spare gates' CLK moved to their tie nets passed sign-off's structure and constrained checks before the change was made, and the layout with it passed structure, constrained, clocks and slack.
+     - sign-off slack, clocks and constrained, which passed in the partial run on this layout
+   * - The chapter's clock recipe fails in two ways. With GATE on the tie-high cell, the flop takes edges only while the centroid branch is open (29.1% of workload cycles, none in idle), so a fix in any other unit, such as a flag in host_regs, misses edges. For another unit the recipe moves the spare gate's CLK onto a leaf net, which lies behind a register-group gate, and the power check's trace then stops with "sits below register-group gate ..., which is not a branch gate" (``scripts/power.py``).
+     - medium
+     - Fixed in the chapter: the recipe moves the spare flop's own CLK onto a leaf net whose gate opens whenever the fix needs an edge, or the spare gate's CLK onto the unit's clock nets between its branch gate and its register-group gates. Of the leaf nets, 706 have fewer than eight sinks, the nearest a median 52 um from a spare flop, so the buffer step is needed only where none of them is close.
+     - ``make check_power`` on the changed layout; ``make branch_cover`` on the changed RTL
+   * - To put a used spare flop into a chain, the chapter joins its SCD, Q and SCE, but the spare gate's SCE stays on the tie-low net. A flop whose gate takes a functional enable then takes shift edges only when that enable happens to be 1, and the chain breaks. The scan checks follow each chain from vid_d to rpt_d and never count the scan flops on no chain, so a real flop caught by the stitch's ``spare_*`` filter would pass unseen too. On this layout the 11,208 scan flops less the 119 spares equal the 11,089 of the four chains.
+     - low
+     - Fixed. The recipe also joins the spare gate's SCE to the scan enable, and ``scripts/scan_chains.py`` fails on a scan flop that is on no chain unless it is named ``spare_<cluster>_flop``: on the release 1.1 netlist it finds the 132 spare flops alone, and on a copy with one spare flop renamed it fails ("1 scan flops on no chain: probe_flop").
+     - ``make check_scan_shift`` on the changed layout
+   * - The chapter says a bit is flipped by a change of Metal1 and Metal2 with their vias. Over the high cells of bits 1, 2 and 3 another net's Metal2 wire runs on the track above the L_HI pin (``_037986_`` at x = 1,199.52 um, ``net16860`` at 1,203.36 um, ``net6755`` at 1,207.20 um), so the only Metal2 track over the pin is taken, and the router must move that net as well. The bit nets themselves leave the low cells on Metal2 and reach their loads on Metal3 to Metal5.
+     - medium
+     - Open: a Metal2 routing blockage over each high cell's pin keeps its track free, or both outputs of each pair are brought up to short Metal2 stubs under a Metal3 bit net in the base layout, so that a flip moves one Via2.
+     - none; the check covers the cells of each pair, their abutment and a single driver
+   * - Tie repair or dead-logic removal could replace a revision tie or drop the unloaded high cell, and the keep list (``u_rev_bit*_lo``) would hide a low cell that lost its load.
+     - high
+     - No change. In the final DEF each ``u_rev_bit<n>_lo`` alone drives its bit net, three or four cells ahead of ``reg_rdata[n]``, each high cell is present with its output open, and the eight cells abut in one row at y = 1,538.46 um from x = 1,192.32 um, fixed. The floorplan's tie repair inserted its 73 tie-low and 882 tie-high cells elsewhere. A low cell without a load fails the check, since neither cell of its pair then drives.
+     - ``make check_spares`` (revision items); ``make check_spares_faults``, in which the copy without ``u_rev_bit2_hi`` failed
+   * - The bench expects 0x0000_1100 alone, so an RTL read path that drops or swaps the metal bits passes (``runs/revision_bench.rst``).
+     - low
+     - Open: a bench run that forces the output of each ``u_rev_bit<n>_lo`` to 1 in turn and expects bit n alone set, and a copy with two bit nets swapped among the check's faults. On the layout the check already traces each tie to ``reg_rdata[n]`` within eight cells, and a copy of this DEF with the ties of bits 0 and 1 swapped failed it ("does not reach").
+     - ``make check_spares``; the bench once the run is added
+   * - A flip made in the layout alone leaves ``rtl/grodno.sv`` joining each bit to its low cell and the bench expecting 0x0000_1100, so sign-off's equiv and rtl checks and every bench and netlist run that reads REVISION fail on the revised layout.
+     - low
+     - Fixed in the chapter: a metal revision joins the bit to ``u_rev_bit<n>_hi`` in ``rtl/grodno.sv`` and changes the bench's REVISION value in the same commit as the layout.
+     - sign-off equiv, rtl and gatesim; the bench
+   * - The next release is judged against this database with ``keep = ["base_layers"]``, which refuses any added, removed or moved cell, fill cells included. The flow's later stages do all three: the limits stage removes every cell without a load that the keep list does not name (such as a gate that a fix leaves unloaded), antenna repair adds diodes, and the fill-cell stage places fillers again. The clusters hold no antenna diode, so an antenna on a long new net can be mended only by a change of layer.
+     - medium
+     - Partly fixed in the chapter: a metal-only release runs none of the stages that add, move or remove cells. Open: the flow variant for such a release (from ``6_final.odb``, incremental routing, the final report and the GDS steps), and a spare antenna diode in each cluster.
+     - sign-off's frozen check with ``keep = ["base_layers"]`` in the revision's configuration; the limits stage, which fails on a keep name that matches no cell
+   * - The frozen check compares databases, while the masks are made from the GDS, to which the flow adds the seal ring and its own Activ and GatPoly fill. That fill is drawn from the cell outlines and the seal ring alone (``flow/activ_fill.py``), so a metal-only change leaves it as it is, but no check compares the base layers of two GDS files.
+     - low
+     - Open: an XOR of the base layers (Activ, GatPoly, Cont, nSD, pSD, NWell, their fill datatypes and the seal ring) between the release 1.1 GDS and the revision's, which must be empty.
+     - none yet
+   * - A fix could need a change below Metal1, a contact or poly, which the frozen check refuses.
+     - high
+     - No change. Every pin and obstruction of the thirteen spare masters, the two tie cells among them, lies on Metal1 in the kit's LEF, so every connection starts on Metal1 with Via1.
+     - sign-off's frozen check with ``keep = ["base_layers"]``
+   * - A tie net over the fanout limit, a spare input on no net or a spare output with a load would break the electrical check or make a spare live.
+     - medium
+     - No change. The 476 tie nets hold at most eight loads. The tielo_2 and tielo_3 nets hold exactly eight, so a new low input takes tielo_0 (seven) or tielo_1 (six). All 3,451 spare inputs are held by a tie of their own cluster within 21.6 um, no spare output has a load, and every tie net and spare clock net is routed.
+     - ``make check_spares``; ``make check_spares_faults``, in which the copies with a floating input and a removed cluster failed; sign-off electrical
+   * - The spare sinks could stretch the clock tree, add skew or make the centroid branch gate's enable late.
+     - medium
+     - No change. The partial sign-off run on this layout gives a clock skew of 0.768 ns and a latency of 4.693 ns against 0.818 and 4.771 ns in release 1.0.1, setup +0.860 ns and hold +0.082 ns. In OpenROAD's timer the spare gates' clocks arrive at 2.24 to 2.78 ns, against 2.42 to 2.86 ns at the centroid flops, and the gating setup at the centroid branch gate is +4.40 ns against +5.08 ns on the release 1.0.1 layout.
+     - sign-off slack and clocks
+   * - The idle-power, clock-gating and equivalence checks could miscount the spares or fail on them.
+     - low
+     - No change. The spares take no idle power, since the centroid branch is closed in idle (0.010 mW for every cell at branch-gate level). ``check_clock_gating`` counts the spare flops as gated, behind gates that never open, which moves its share by less than 0.01 point. The equivalence run of 05:52 on this build's placed netlist proves the outputs with registers free, counts 255 more state points than in the synthesized netlist, and is EQUIVALENT, since no spare reaches an output.
+     - ``make check_power``; ``make check_clock_gating``; the equivalence step of ``make ci``
+   * - A fix that needs several register bits in one unit must gather spare flops from far apart. From the centre of the host registers the 4th nearest spare flop is 231 um away, the 8th 390 um and the 12th 452 um, and the centroid, SPI and report units are alike. Each of those flops then needs its own clock connection.
+     - low
+     - No change. The fixes that the known weaknesses point to, a reset term for the SPI frame flags or for rpt_valid, take one gate term each, which every cluster holds.
+     - none

@@ -113,6 +113,111 @@ Keep-out
 
 The 300 um square at the north-east corner of the core holds the analog group's temperature sensor and process monitor. ``flow/keepout.tcl`` puts a placement blockage, a power-grid blockage and a routing blockage on every layer over it. Rows are not cut inside it.
 
+Spare cells
+-----------
+
+Spare cells make a logic fix possible by a change of metal and vias alone. ``flow/spares.tcl`` places them in the floorplan stage, after the keep-out and before the power grid, so that every later stage finds them placed, fixed and marked dont_touch. Clusters first stand on a checkerboard lattice with a step of 138.9 um in x and y (the core divided into 15 equal steps, ``SPARE_PITCH``). A lattice point inside a macro, its halo or the keep-out moves to the nearest free place in the rows or, if that is more than a step away, is dropped. Clusters are then added at the worst sampled point of the free rows (every 10 um in every third row) until every such point lies within 140 um (``SPARE_REACH``, Manhattan) of a cell of each kind. The 10 um samples leave up to about 10 um unsampled, so the 140 um of the stage stand for the bound of 150 um between the centres of any placed cell and the nearest spare of each kind, which the spare check measures on the final layout. This gives 132 clusters (``SPARE_CLUSTERS``, which the stage checks). Each cluster fills three rows and 25.44 um, and no cluster lies in the keep-out, a macro halo or the pad ring, since only free row space is used.
+
+The 150 um bound takes 34,488 um2, 2.5% of the final standard-cell area. The first lattice without the clusters added at the holes had 119 clusters (2.2%) and left placed cells up to 156 um from a spare of some kind. The bound is kept at 150 um because the gain of a spare lies in its reach, while 0.6% of the cell area costs neither the die nor timing.
+
+The contents follow what a fix of this design needs: gates to add or change a term, a strong buffer and a delay cell for slew and hold, a mux and a flop for a changed state or a pipeline stage, and a clock gate for a new enable.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Kind
+     - Cell
+     - In a cluster
+     - In the chip
+     - Area (um2)
+   * - 2-input NAND
+     - sg13g2_nand2_1
+     - 2
+     - 264
+     - 1,916
+   * - 2-input NOR
+     - sg13g2_nor2_1
+     - 2
+     - 264
+     - 1,916
+   * - inverter
+     - sg13g2_inv_1
+     - 2
+     - 264
+     - 1,437
+   * - strong buffer
+     - sg13g2_buf_8
+     - 1
+     - 132
+     - 3,114
+   * - delay cell
+     - sg13g2_dlygate4sd3_1
+     - 1
+     - 132
+     - 2,156
+   * - 2-to-1 mux
+     - sg13g2_mux2_1
+     - 1
+     - 132
+     - 2,395
+   * - AND-OR-invert
+     - sg13g2_a21oi_1
+     - 1
+     - 132
+     - 1,198
+   * - OR-AND-invert
+     - sg13g2_o21ai_1
+     - 1
+     - 132
+     - 1,198
+   * - XOR
+     - sg13g2_xor2_1
+     - 1
+     - 132
+     - 1,916
+   * - scan flop with reset
+     - sg13g2_sdfrbpq_1
+     - 1
+     - 132
+     - 8,383
+   * - clock gate
+     - sg13g2_slgcp_1
+     - 1
+     - 132
+     - 4,072
+   * - tie high
+     - sg13g2_tiehi
+     - 1
+     - 132
+     - 958
+   * - tie low, holding the inputs
+     - sg13g2_tielo
+     - 4
+     - 528
+     - 3,832
+   * - all
+     -
+     - 19
+     - 2,508
+     - 34,488
+
+The instances are named ``spare_<cluster>_<role>``. Every input is held low by a tie-low cell of its own cluster over a net ``spare_<cluster>_tie_<n>`` of at most eight loads, the library's fanout limit, and every output is left open. Held low, each gate is quiet, and the flop is held in reset. The tie-high cell is a spare too, for an input that a fix must hold high.
+
+The spare flop's clock pin is driven by the cluster's spare clock gate, whose CLK, GATE and SCE are tied low like the other inputs. Its clock is therefore off for good and costs no power in any mode, and the timer gives it no clock, as it does any register behind a gate held closed. The first layout of this release left the flops' clock pins unconnected, which sign-off's structure check reported as undriven and its constrained check as registers clocked in no mode. The next one hung the spare gates on the centroid branch, which is closed in idle: the 119 gates then took 25 tree buffers and 24 mm of clock wire, about 0.42 mW at full load (estimate from the power check), and the tree builder moved the centroid branch gate by 750 um, while the timer still gave the spare flops no clock. With the gate tied off, the cluster keeps a clock gate for a new enable, and the power, clock-gating and idle-select checks read the spare flops as gated flops without activity.
+
+The spare flops stay out of the scan chains, whose lengths stay at 2,772 and 2,773 flops. A metal change that uses a spare flop works as follows:
+
+- Clock: the flop's CLK is moved from the spare gate to a leaf net of the register-group gate of the unit that the fix belongs to, one that opens whenever the fix needs an edge. For a new enable, the spare gate's CLK goes instead onto the unit's clock nets between its branch gate and its register-group gates, and its GATE to the enable, so that the power check still finds every register-group gate below a branch gate. Leaf nets drive at most eight sinks, the library's fanout limit, and 706 leaf nets of an earlier layout of this release had fewer than eight, the nearest a median 52 um from a spare flop. Where the nearest leaf of the right gate already drives eight, the cluster's spare buffer is put on that leaf's driver net in place of one of its sinks, and it drives that sink and the spare flop. That sink then moves by one buffer delay, so the change must be timed again, and so must every use of a spare on a clock.
+- Reset: RESET_B is moved from the tie-low net to the tie-high cell for a flop without reset, or to a reset net of its unit, with the same rule for a net that already drives eight loads.
+- Scan: the flop stays out of the chains and is not tested by scan. To put it into a chain, the chain is cut between two neighbouring flops, SCD and Q are joined to them, SCE to the scan enable net, and the clock gate's SCE to the scan enable as well, so that the flop shifts. The chain is then one flop longer, so the test program changes with it.
+
+The limits stage removes every cell without a load but the names of ``flow/loadless.tcl``'s keep list (``spare_*`` and the revision tie cells), and it fails if a name of the list matches no cell, so that a lost spare cannot pass unseen. A metal-only release must run none of the stages that add, move or remove cells (limits removal, antenna diodes, fill cells), since sign-off's frozen check compares the base layers with this release's database.
+
+Metal revision
+--------------
+
+REVISION bits 3 to 0 come from four tie pairs in the chip top, ``u_rev_bit<n>_lo`` (sg13g2_tielo) and ``u_rev_bit<n>_hi`` (sg13g2_tiehi). Synthesis keeps them, the floorplan stage marks both cells and their nets dont_touch before its dead-logic removal and tie repair, and ``flow/spares.tcl`` places the eight cells side by side in one row near the host registers (x from 1,192.32 um, y 1,538.46 um), fixed. Each bit's net is joined to the low cell of its pair, so the base layout reads 0x0000_1100. To flip a bit, the bit's net is cut from the low cell's output pin and joined to the high cell's output pin beside it, a change of metal and vias alone, since both pins are on Metal1. The router chooses the layers. Where another net already runs on Metal2 over the high cell's pin, as the design review found for three bits of an earlier layout of this release, the join goes up to Metal3 or that wire moves. The other cell of the pair then drives nothing, which the limits stage allows by name. The RTL follows the layout in the same commit: ``rtl/grodno.sv`` joins the bit to ``u_rev_bit<n>_hi``, and the testbench's REVISION value changes with it, or the equivalence checks and the bench fail on the revised layout.
+
 Power grid
 ----------
 
