@@ -138,5 +138,21 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 0 over real capacity
      - 0 (main rules and all six parts of the extra rules, seventh run)
      - 1,372,024
+   * - :doc:`spares` (second layout, spare gates on the centroid branch, 02e8e6a)
+     - GDS, sign-off in part
+     - +0.860 (sign-off, slow corner)
+     - 0
+     - +0.082 (fast corner)
+     - not run
+     - not run
+     - 1,391,578
+   * - :doc:`spares` (release 1.1, 132 spare clusters, 8b5439b)
+     - GDS, sign-off in part with the record renewed
+     - +0.952 (sign-off, slow corner)
+     - 0
+     - +0.082 (fast corner)
+     - not run
+     - not run
+     - 1,404,785
 
-:doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`fill_timing`, :doc:`bench_resets`, :doc:`reset_levels`, :doc:`power_levels`, :doc:`handoff_views` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.
+:doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`fill_timing`, :doc:`bench_resets`, :doc:`reset_levels`, :doc:`power_levels`, :doc:`handoff_views`, :doc:`revision_bench` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.
