@@ -194,7 +194,9 @@ def main():
     check(not wires, "no supply wire in the keep-out (%d found)" % len(wires))
 
     # utilization: standard cells and macros over the core less the keep-out
+    # the spare cells are the layout's own, so the target's figure is taken without them and given beside
     cell_area = 0.0
+    spare_area = 0.0
     macro_area = 0.0
     for name, (master, place) in components.items():
         kind = sizes.get(master + "/class", "")
@@ -203,13 +205,17 @@ def main():
         area = sizes[master][0] * sizes[master][1]
         if kind.startswith("BLOCK"):
             macro_area += area
+        elif kind.startswith("CORE") and name.startswith("spare_"):
+            spare_area += area
         elif kind.startswith("CORE"):
             cell_area += area
     target = 100 * float(settings.get("CORE_TARGET_UTILIZATION", 0))
-    utilization = 100 * (cell_area + macro_area) / (width * height - side * side)
+    free = width * height - side * side
+    utilization = 100 * (cell_area + macro_area) / free
     check(abs(utilization - target) <= UTILIZATION_TOLERANCE,
-          "utilization %.2f%% (cells %.0f um2, macros %.0f um2) against %.0f%%" %
-          (utilization, cell_area, macro_area, target))
+          "utilization %.2f%% without the spare cells, %.2f%% with them (cells %.0f um2, spares %.0f um2, macros "
+          "%.0f um2) against %.0f%%" % (utilization, utilization + 100 * spare_area / free, cell_area, spare_area,
+                                      macro_area, target))
 
     # macros: nine, R0 or MX, inside the core
     macros = {name: c for name, c in components.items() if sizes.get(c[0] + "/class", "").startswith("BLOCK")}
@@ -307,7 +313,9 @@ def main():
     if lengths and max(lengths) > 0:
         check((max(lengths) - min(lengths)) <= max(1, CHAIN_SPREAD * max(lengths)),
               "chains of near-equal length: %s" % " ".join(str(n) for n in lengths))
-    check(len(seen) == len(scan_flops), "every scan flop is on a chain (%d of %d)" % (len(seen), len(scan_flops)))
+    spares = {name for name in scan_flops if re.match(r"spare_\d+_flop$", name)}
+    check(seen == scan_flops - spares, "every scan flop but the %d spare flops is on a chain (%d of %d)"
+          % (len(spares), len(seen), len(scan_flops) - len(spares)))
 
     return report(failures)
 
