@@ -246,6 +246,11 @@ The 300 um square at the north-east corner of the core, from (2,146.08, 2,145.66
 
 The analog block may take its supplies from the ring on the north and east and from the TopMetal1 and TopMetal2 strap ends on the south and west. The Metal1 rails carry only their rows' current and must not feed it. These positions were read from the final DEF of the second whole run, and the keep-out check of the hand-off views lists the same strap ends on the layout of the fourth whole run (Hand-off views).
 
+Revisions
+---------
+
+The host tells revisions of the chip apart by REVISION (0x07), which reads 0x0000_1100 on release 1.1: the base revision 0x11 in bits 15 to 8 and the metal revision 0 in bits 3 to 0 (Grodno interface, Registers). ID reads 0x4752_4F31 on every revision. A later revision that changes metal and vias alone keeps the masks of the other layers, the pad ring and every pin of release 1.1, and sets its number in the metal revision bits. It draws on 132 clusters of spare cells spread over the core, none of them in the analog keep-out (Floorplan, Spare cells). Their flops are on no scan chain, so the four chains keep their lengths of 2,772 and 2,773 flops, and a revision that puts a spare flop on a chain says so with the chain's new length.
+
 Known limitations
 -----------------
 

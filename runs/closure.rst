@@ -113,3 +113,12 @@ The clean build of release 1.0.1 printed, in its three sessions::
   eco_limits: 0 cells without a load left
 
 The same search, run in a session of the layout tool on the database that enters the limits stage of release 1.0 (``5_2_eco_timing.odb`` of the fourth run's build), found the five cells and exited with 1. Setup and hold at sign-off were unchanged by the removal (+0.953 and +0.079 ns), and the hand-off timing netlist has 84,008 cells against 84,013, with no driver left without a load (:doc:`handoff_views`).
+
+The labeler's branch request
+----------------------------
+
+Release 1.0.1's worst setup path, +0.953 ns at sign-off, ran from ``u_core.u_labeler.scan_state[0]`` into the GATE pin of ``u_core.u_labeler_branch_gate``. Its data went through the net ``boundary = sweep_hold && sweep_timer == 0 && !scan_busy``, which drives 2,356 pins of the label state, the merge files and the line-buffer words through about 450 buffers and inverters up to 17 levels deep. The labeler's request takes ``boundary`` twice, in the clock requests of ``label_state`` and ``merge_file``, and the timing repair after the clock tree rewired that buffer tree so that the request ended twelve buffers deep: 3.32 ns in buffers and 2,384 um of wire between two cells 90 um apart, then a 410 um net into the gate. The gate itself sat 302 um from its clock tap and its clock arrived 1.57 ns before the launching flop's, so the path had less than the period. No repair saw the path as failing, since it had +1.96 ns just after the tree, so none kept it short.
+
+Neither the gate's place nor the fanout of ``scan_state[0]`` (5 loads) is the cause: the request is taken from a combinational net of high fanout, where the branch request is meant to come from registers and shallow logic (:doc:`branch_clock_gates`). The two requests now take ``sweep_hold``, a register that is 1 whenever ``boundary`` can be and that the labeler's own request already holds, so the branch enable is the same function of the registers (commit e8ccc16). The branch cover proof passes with 163 of 163 implications. Cutting the tree root's timing arcs on the release 1.0.1 layout gave the gate +1.344 ns before the change. On the release 1.1 layout the gate's setup slack is +1.446 ns at the slow corner with sign-off's parasitics (``none_func_setup.tsv`` of the fill timing check), now limited by a path from ``u_core.u_mbist.command[15]``, and the chip's worst setup is +0.952 ns at the plot FIFO's read data (``runs/paths_excerpt.txt``).
+
+The analysis also showed that the tree builder moves the branch gates after ``flow/clock_tree.tcl`` has placed them (the labeler's from about (1,257, 1,064) to (1,126, 1,200) um in release 1.0.1), and that a branch gate's clock leads its registers' by up to 1.84 ns, against 0.5 to 1 ns assumed in :doc:`branch_clock_gates`. Neither was changed. The next request in line of the same kind is ``~core_rst_n`` in the video unit's request, a leaf of the core reset tree.
