@@ -118,7 +118,7 @@ Spare cells
 
 Spare cells make a logic fix possible by a change of metal and vias alone. ``flow/spares.tcl`` places them in the floorplan stage, after the keep-out and before the power grid, so that every later stage finds them placed, fixed and marked dont_touch. Clusters first stand on a checkerboard lattice with a step of 138.9 um in x and y (the core divided into 15 equal steps, ``SPARE_PITCH``). A lattice point inside a macro, its halo or the keep-out moves to the nearest free place in the rows or, if that is more than a step away, is dropped. Clusters are then added at the worst sampled point of the free rows (every 10 um in every third row) until every such point lies within 140 um (``SPARE_REACH``, Manhattan) of a cell of each kind. The 10 um samples leave up to about 10 um unsampled, so the 140 um of the stage stand for the bound of 150 um between the centres of any placed cell and the nearest spare of each kind, which the spare check measures on the final layout. This gives 132 clusters (``SPARE_CLUSTERS``, which the stage checks). Each cluster fills three rows and 25.44 um, and no cluster lies in the keep-out, a macro halo or the pad ring, since only free row space is used.
 
-The 150 um bound takes 34,488 um2, 2.5% of the final standard-cell area. The first lattice without the clusters added at the holes had 119 clusters (2.2%) and left placed cells up to 156 um from a spare of some kind. The bound is kept at 150 um because the gain of a spare lies in its reach, while 0.6% of the cell area costs neither the die nor timing.
+The 150 um bound takes 34,488 um2, 2.5% of the final standard-cell area. An earlier layout of this release, with clusters added by their distance to cluster centres, had 119 clusters (2.2%) and left placed cells up to 156 um from a spare of some kind. The bound is kept at 150 um because the gain of a spare lies in its reach, while 0.6% of the cell area costs neither the die nor timing.
 
 The contents follow what a fix of this design needs: gates to add or change a term, a strong buffer and a delay cell for slew and hold, a mux and a flop for a changed state or a pipeline stage, and a clock gate for a new enable.
 
