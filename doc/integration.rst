@@ -93,7 +93,7 @@ The sign-off figures come from the second, third and fourth whole runs of Whole 
 Board timing
 ------------
 
-Every output drives the board's 10 pF. The figures below are the chip's own requirement at its pins, from full timing of the final layout at each corner with sign-off's parasitics, without derates and clock uncertainty and with sharp input edges (Hand-off views). The board must meet the budget in the second column. The last column is the worst margin against that budget with the constraints as sign-off reads them (the 5% derates, the 0.26 ns (setup) and 0.05 ns (hold) of clock uncertainty and the sg13g2_buf_4 driver), from the same hand-off timing. Sign-off's own worst output figures in the fourth whole run of Whole sign-off on the final layout are +2.596 ns of setup (rpt_d[11], slow) and +2.626 ns of hold (spi_miso, fast); it lists the worst output only. The figures were taken on the layout of release 1.0. On the layout of release 1.0.1 the same hand-off timing differs from them by at most 7.3 ps (Hand-off views, Release 1.0.1 layout).
+Every output drives the board's 10 pF. The figures below are the chip's own requirement at its pins, from full timing of the final layout at each corner with sign-off's parasitics, without derates and clock uncertainty and with sharp input edges (Hand-off views). The board must meet the budget in the second column. The last column is the worst margin against that budget with the constraints as sign-off reads them (the 5% derates, the 0.26 ns (setup) and 0.05 ns (hold) of clock uncertainty and the sg13g2_buf_4 driver), from the same hand-off timing. Sign-off's own worst output figures in the fourth whole run of Whole sign-off on the final layout are +2.596 ns of setup (rpt_d[11], slow) and +2.626 ns of hold (spi_miso, fast); it lists the worst output only. The figures are those of the release 1.1 layout (Hand-off views, Release 1.1 layout), computed from its hand-off timing files as the earlier figures of release 1.0 were. Against release 1.0.1 they moved by up to 0.65 ns, most at the SPI pins.
 
 .. list-table::
    :header-rows: 1
@@ -105,13 +105,13 @@ Every output drives the board's 10 pF. The figures below are the chip's own requ
      - Sign-off margin, setup (slow), hold (fast)
    * - vid_valid, vid_sweep, vid_d[11:0], rising vid_clk
      - change 2 to 14 ns after the edge
-     - 6.38, 3.95, 2.62 ns
-     - -5.01, -3.15, -2.13 ns
-     - +13.58, +3.91 ns
+     - 6.37, 3.92, 2.59 ns
+     - -4.97, -3.12, -2.12 ns
+     - +13.59, +3.88 ns
    * - spi_mosi, spi_cs_n, rising spi_sclk
      - change 0 to 18 ns after the edge
-     - 3.31, 1.98, 1.24 ns
-     - -1.22, -0.73, -0.45 ns
+     - 3.31, 2.04, 1.33 ns
+     - -1.26, -0.75, -0.46 ns
      - +18.11, +0.32 ns
 
 A negative hold means that the input may change that long before the edge.
@@ -125,22 +125,22 @@ A negative hold means that the input may change that long before the edge.
      - Sign-off margin, setup (slow), hold (fast)
    * - spi_miso, from rising spi_sclk
      - sampled by the host on the next rising edge with 20 ns setup and 0 ns hold
-     - 7.97, 4.85, 3.25 ns (earliest 2.72 ns, fast)
-     - +11.37, +2.53 ns
+     - 8.48, 5.14, 3.42 ns (earliest 2.88 ns, fast)
+     - +10.83, +2.69 ns
    * - irq, from rising clk
      - asynchronous level, its path from the register bounded to 8.68 ns
-     - 7.90, 4.85, 3.29 ns
-     - +2.62 ns
+     - 8.02, 4.90, 3.31 ns
+     - +2.51 ns
    * - rpt_clk, from rising clk
      - forwarded clock
-     - 8.07, 4.92, 3.32 ns
+     - 7.93, 4.84, 3.27 ns
      - not a data output
    * - rpt_valid, rpt_d[11:0], after rising rpt_clk at the pins
      - sampled by the receiver on the next rising edge of rpt_clk with 8 ns setup and 1 ns hold
-     - change 5.20 to 5.62, 4.69 to 5.14, 4.44 to 4.84 ns after rpt_clk rises
-     - +2.66, +3.07 ns
+     - change 5.53 to 5.92, 4.89 to 5.32, 4.56 to 4.94 ns after rpt_clk rises
+     - +2.38, +3.20 ns
 
-rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.44 to 5.62 ns across the corners, because the two clocks reach their pads through different trees. The timing models carry the same figures as arcs from clk: rpt_clk from its rising edge (rise 8.07, 4.92, 3.32 ns and fall 7.67, 4.49, 2.94 ns at 10 pF), rpt_valid and rpt_d from its falling edge (latest 9.31, 5.70, 3.80 ns, rpt_d[11], release 1.0.1). A record is nine transfers at one a rpt_clk period of 17.36 ns, and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
+rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.56 to 5.92 ns across the corners, because the two clocks reach their pads through different trees. The timing models carry the same figures as arcs from clk: rpt_clk from its rising edge (rise 7.93, 4.84, 3.27 ns and fall 7.57, 4.43, 2.90 ns at 10 pF), rpt_valid and rpt_d from its falling edge (latest 9.49, 5.81, 3.87 ns, release 1.1). A record is nine transfers at one a rpt_clk period of 17.36 ns, and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
 
 clk must be 115.2 MHz, four times the range-cell rate. vid_clk is the FPGA's forwarded 28.8 MHz clock and may run up to 1,000 ppm faster than a quarter of clk. spi_sclk may run up to 25 MHz and only needs to toggle inside a frame. The FPGA must leave at least 16 idle vid_clk cycles before each sweep word and must keep sweep words as far apart as the Grodno specification, Range cells, requires.
 

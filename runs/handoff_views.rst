@@ -72,6 +72,22 @@ Left open:
 - The launching edge is taken at the rise of the launching clock, in the comparison as in the writer; a register on a falling edge of its clock would be put half a period off in both.
 - The models give the latest arrival only, as before, and func mode only.
 
+Release 1.1 layout
+------------------
+
+``make handoff THREADS=3`` was run in the working checkout on the layout of commit 8b5439b, whose DEF and GDS equal those of the clean clone that the sign-off runs judged. No whole run had finished on it yet, so ``scripts/handoff_inputs.py`` took the parasitics from sign-off's extraction alone (``signoff run --only parasitics``), which gave a typical SPEF equal to the whole run's but for its date line. Every check passed:
+
+::
+
+  CHECK handoff_netlists: PASS timing netlist 86154 cells, no physical cell, equal to build/flow/final/grodno.v cell by cell and pin by pin; LVS netlist 558303 cells (472149 physical) with supply ports IOVDD, IOVSS, VDD, VSS, every cell powered
+  CHECK handoff_lef: PASS 42 pins, each with its 70 um bond pad on TopMetal2, size 2808.96 by 2808.54 um
+  CHECK keepout: PASS no wire, via or GDS shape inside the keep-out, 1 um border aside (build/flow/final/grodno.def and build/handoff/grodno.gds)
+  CHECK liberty_slow_1p08V_125C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+  CHECK liberty_typ_1p20V_25C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+  CHECK liberty_fast_1p32V_m40C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+
+The timing netlist holds the 2,508 spare cells and the eight revision tie cells. Over the 497 figures that the hand-off timing of release 1.0.1 and of release 1.1 both hold, 408 moved by more than 50 ps, since the placement changed with the spares and the RTL change. The largest change is the setup slack of rst_n at the slow corner, +6.783 to +5.363 ns, and the largest in the tables of the integration notes is 0.65 ns at the SPI pins. The board timing of the integration notes now gives release 1.1's figures, computed from its ``work/timing_<corner>.tsv`` files as before.
+
 Release 1.0.1 layout (sixth whole run)
 --------------------------------------
 
