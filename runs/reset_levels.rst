@@ -88,10 +88,15 @@ The misses of rpt_valid are cleared by the reset level. With either set of cell 
 
 The check failed as intended on the RTL, in the four seeds above. It also failed before any run when it was given a netlist path that does not exist (``CHECK reset_levels: FAIL did not run: no netlist at ...``).
 
+Release 1.1 netlist
+-------------------
+
+``make check_reset_levels CHECK_DEF=build/flow/final/grodno.def CHECK_WORK=build/checks/final`` on the final netlist of release 1.1 (layout of commit 8b5439b, with the spare cells and the REVISION register) gave ``CHECK reset_levels: PASS 300 of 300 seeds end rst_n with rpt_valid, started and ignored at 0 (level models)``, in about 15 minutes beside other runs.
+
 Not shown and not run
 ---------------------
 
 - The miss of the SPI flags was not reproduced, so the runs neither show nor rule out that the level clears it. In every run of this simulator, on the RTL and on the netlist, started and ignored read 0 from 1 ns on. The frame reset gets a falling edge at time zero: the testbench sets spi_cs_n to 1 at time zero, and until then the two-state design reads it as 0. In six seeds traced on the RTL, select_rst_n started at 1 and fell at time zero, and in one of them started went from 1 to 0 on that edge. The flags were seen at 1 in the traces of the earlier record, made in the sign-off's two-state simulator, which the level models were not run in. On the netlist the flags' clear is spi_cs_n high through the same flop cell, whose level model holds a clear that is low from time zero, as the single-cell test shows.
 - Only reset_random was run, without reset_combo, which follows it in the bench's entry. Seeds beyond 300, starts from unknown values and the other bench runs were not run with the level models.
 - The level models were not compared with the PDK's models over a whole bench run or in test mode and scan shift. reset_random's own traffic after rst_n (the quick case with two records) passed in every netlist seed.
-- The netlist rebuilt without the loadless repair buffers was not run. The script takes the netlist as an argument for it.
+- The netlist rebuilt without the loadless repair buffers of release 1.0.1 was not run.
