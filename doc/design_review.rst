@@ -208,8 +208,8 @@ The spare cells and the metal revision bits of release 1.1 were reviewed by a re
      - sign-off's frozen check with ``keep = ["base_layers"]`` in the revision's configuration; the limits stage, which fails on a keep name that matches no cell
    * - The frozen check compares databases, while the masks are made from the GDS, to which the flow adds the seal ring and its own Activ and GatPoly fill. That fill is drawn from the cell outlines and the seal ring alone (``flow/activ_fill.py``), so a metal-only change leaves it as it is, but no check compares the base layers of two GDS files.
      - low
-     - Open: an XOR of the base layers (Activ, GatPoly, Cont, nSD, pSD, NWell, their fill datatypes and the seal ring) between the release 1.1 GDS and the revision's, which must be empty.
-     - none yet
+     - Fixed for the next release: ``scripts/base_layers_xor.py`` compares every layer below Metal1, their fill datatypes and the seal ring between two GDS files. Two builds of release 1.1 gave 21 equal layers, and release 1.1 against release 1.0.1 failed with 8 layers that differ.
+     - ``scripts/base_layers_xor.py`` on the revision's GDS
    * - A fix could need a change below Metal1, a contact or poly, which the frozen check refuses.
      - high
      - No change. Every pin and obstruction of the thirteen spare masters, the two tie cells among them, lies on Metal1 in the kit's LEF, so every connection starts on Metal1 with Via1.
