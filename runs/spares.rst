@@ -24,7 +24,7 @@ Each layout below was built from the floorplan on, and judged by the spare check
      - 132 clusters of 19 cells, spare gates' CLK tied low, reach measured for each kind
      - Every own check passes, the spare check among them. Sign-off (``--only placement,routing,slack,power,size,bench,exceptions,constrained,sdc,structure,clocks,electrical --record``): every check passed, setup +0.952 ns, hold +0.082 ns, 7.234 mW.
 
-A copy of the second layout's DEF with the spare gates' CLK moved to their tie nets passed sign-off's structure and constrained checks before the third layout was built.
+A copy of the second layout's DEF with the spare gates' CLK moved to their tie nets passed sign-off's structure and constrained checks before the third layout was built. On the release layout the structure check reports nothing of the spares (its only note is the 17 listed lockup latches), so no ``[[allow]]`` entry was added, and the equiv and rtl checks pass with the spares in the netlist (:doc:`signoff_full`).
 
 The release layout
 ------------------
