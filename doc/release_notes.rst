@@ -3,6 +3,20 @@ Grodno release notes
 
 Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock.
 
+Release 1.1
+-----------
+
+Release 1.1 is the base for changes of metal and vias alone. It is built on release 1.0.1's die, core, pad ring and macro positions, which are now fixed settings of the flow, and adds:
+
+- 132 clusters of spare cells over the standard-cell area, 2,508 cells and 34,488 um2 (2.46% of the final cell area), placed and fixed in the floorplan stage and marked dont_touch, with every placed cell within 142.9 um of a spare of each kind (floorplan chapter, Spare cells).
+- A read-only REVISION register at 0x07, which reads 0x0000_1100: the base revision 0x11 and four metal revision bits, each driven by a tie pair in the chip top and set by metal alone (interface chapter, Registers; floorplan chapter, Metal revision). ID is unchanged.
+- The labeler's branch clock request taken from the register sweep_hold in place of the net boundary, which drives 2,356 pins and put the branch enable at the end of its buffer tree in release 1.0.1.
+- Timing bounds with the metal fill on one branch of a clock too (Timing with the metal fill).
+
+The chip is signed off: the release run and the eighth whole run with the deck's extra rules, on a clean clone of commit 8b5439b, both ended in SIGNOFF PASS with 30 checks passed and record 16 of 16, with no DRC marker in the main rules or in any part of the extra rules, and every one of the project's own checks passed on the same layout (Whole sign-off on the final layout, Release 1.1).
+
+SHA-256 of the ``grodno.gds`` of release 1.1, as built by ``make gds THREADS=8`` from a clean checkout of commit 8b5439b and again in the working checkout: 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3. Later commits change checks, records and documents, and no layout input.
+
 Release 1.0.1
 -------------
 
@@ -43,7 +57,7 @@ Delivered
    * - Records
      - the run records of the runs folder, among them Whole sign-off on the final layout and Hand-off views
 
-The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release commit: cf6fc35, whose ``grodno.gds`` has the SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8 when built by ``make gds`` from a clean checkout. The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes. The hand-off views were built from this layout (Hand-off views, Release 1.0.1 layout).
+The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release commit: 8b5439b for the layout, whose ``grodno.gds`` has the SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3 when built by ``make gds`` from a clean checkout of it or of any later commit of release 1.1. The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes. The hand-off views were built from this layout (Hand-off views, Release 1.1 layout). The previous release, 1.0.1, is built from commit cf6fc35 (GDS SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8).
 
 Sign-off
 --------
@@ -69,6 +83,10 @@ Only a run that ends in SIGNOFF PASS is signed off.
      - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable; every own check passed on the same layout
    * - Seventh whole run of Whole sign-off on the final layout, with the deck's extra rules, ``make signoff`` on the same build (release 1.0.1)
      - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable; no DRC marker in the main rules or the six parts of the extra rules (794 Pad.fR at the bond pads noted and not counted); every own check passed after it; 4 hours 24 minutes
+   * - Release run of release 1.1, ``signoff run signoff/grodno.toml --release`` on a clean clone of commit 8b5439b
+     - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable; every own check passed on the same layout
+   * - Eighth whole run of Whole sign-off on the final layout, with the deck's extra rules, ``make signoff`` on the same build (release 1.1)
+     - SIGNOFF PASS: 30 checks passed, record 16 of 16; frozen, rebuilt, levels and faults not applicable; no DRC marker in the main rules or the six parts of the extra rules (794 Pad.fR noted and not counted); 3 hours 48 minutes
 
 Targets
 -------
@@ -81,18 +99,22 @@ Targets
      - Second whole run
      - Fourth whole run and release run (9d4e9bc)
      - Seventh whole run and release run (1.0.1, cf6fc35)
+     - Release 1.1 (release run, 8b5439b)
    * - Core clock, slow corner with 5% OCV, func and bist
      - 8.68 ns
      - setup +0.747 ns; hold +0.097 ns (fast)
      - setup +0.953 ns; hold +0.079 ns (fast)
      - setup +0.953 ns; hold +0.079 ns (fast); with the metal fill, bounds of +0.663 and +0.072 ns (own extraction)
+     - setup +0.952 ns; hold +0.082 ns (fast); with the metal fill, bounds of +0.925 and +0.073 ns, and +0.843 and +0.043 ns on one clock branch (own extraction)
    * - Shift mode at 25 MHz, setup and hold
      - 40 ns
      - setup +16.28 ns; removal of rst_n -2.560 ns (slow)
      - met at every corner; rst_n static by the scan protocol
      - met at every corner
+     - met at every corner
    * - Report port at the receiver
      - 8 ns setup, 1 ns hold
+     - met at every corner
      - met at every corner
      - met at every corner
      - met at every corner
@@ -101,8 +123,10 @@ Targets
      - 3 pins of one net at 2.873 ns against 2.507 ns (slow)
      - no pin over a limit
      - no pin over a limit
+     - no pin over a limit
    * - Association time, 64 plots and 32 conflicts
      - 1,000 cycles
+     - 993
      - 993
      - 993
      - 993
@@ -111,22 +135,27 @@ Targets
      - 0.068% at 10.21 mW
      - 0.058% (0.7 mV) at 6.995 mW
      - 0.058% (0.7 mV) at 6.995 mW, of which 4.96 mW in the core; scaled to the full load of 8.52 mW (estimate) 0.100%, and to 1.25 times it 0.125% against 2%
+     - 0.059% (0.71 mV) at 7.234 mW, of which 5.20 mW in the core; scaled to the full load of 8.78 mW (estimate) 0.100%, and to 1.25 times it 0.125% against 2%
    * - Idle standard-cell power
      - 15% of full load
      - 46.3% (estimate)
      - 12.6% (estimate)
      - 12.6% (estimate)
+     - 10.7% (estimate)
    * - Partial-load power, cells and SRAMs
      - 40% of full load
      - 51.3% (estimate)
      - 30.8% (estimate)
      - 30.8% (estimate)
+     - 29.9% (estimate)
    * - DRC, main rules (extra rules in 1.0.1)
      - no marker
      - 68 markers
      - no marker
      - main rules: no marker; extra rules: no marker in any of the six parts (seventh run)
+     - main rules: no marker (release run and eighth run); extra rules: no marker in any of the six parts (eighth run)
    * - LVS, routing, antennas, crossings, equivalence
+     - clean
      - clean
      - clean
      - clean
@@ -136,21 +165,24 @@ Targets
      - 80% (24 of 30), 90% (18 of 20), in CI on commit c3dfdf8
      - 90% (27 of 30), 85% (17 of 20)
      - 90% (27 of 30), 85% (17 of 20)
+     - 90% (27 of 30), 85% (17 of 20)
    * - Analog keep-out empty in the GDS
      - no shape
      - fill on nine layers (Hand-off views)
+     - no shape (keep-out check of the hand-off views)
      - no shape (keep-out check of the hand-off views)
      - no shape (keep-out check of the hand-off views)
 
 Known limitations
 -----------------
 
-- The netlist has 70,865 cells after synthesis, 2.3 times the specification's estimate of about 31,000. The locked cell limit of 62,000 is twice that estimate, so sign-off's size check, at 1.5 times the limit, passes a netlist far above the estimate. The labeler's per-label state and merge files and the association unit take most of the difference.
+- The netlist has 70,842 cells after synthesis in release 1.1 (70,865 in release 1.0.1), 2.3 times the specification's estimate of about 31,000. The locked cell limit of 62,000 is twice that estimate, so sign-off's size check, at 1.5 times the limit, passes a netlist far above the estimate. The labeler's per-label state and merge files and the association unit take most of the difference.
 - Equivalence with the RTL is proved in func mode only, with scan_en and test_mode at 0. Scan paths and test mode rest on the simulated scan shift of the final netlist, which runs without cell delays.
-- Sign-off's extraction reads no metal fill, so its timing is that of the layout without fill. The project's own extraction with the fill grounded gives setup +0.663 ns and hold +0.072 ns as bounds in every mode (Timing with the metal fill). The release run leaves the deck's extra rules out, as sign-off does over 10,000 cells; the whole run of release 1.0.1 takes them.
+- Sign-off's extraction reads no metal fill, so its timing is that of the layout without fill. The project's own extraction with the fill grounded gives setup +0.925 ns and hold +0.073 ns as bounds in every mode on release 1.1, and +0.843 and +0.043 ns with the fill on one clock branch (Timing with the metal fill). The release run leaves the deck's extra rules out, as sign-off does over 10,000 cells; the whole runs take them.
 - The deck's extra rules run on one core over the flat die, and their part extra0 alone takes 3 hours 47 minutes, so a whole run with them takes over 4 hours and must start at the beginning of a session. Release 1.0's GDS has no verdict on extra0 (stopped after 3 hours 52 minutes with its first 16 rules clean); the other five parts found no marker on it.
 - Power figures rest on the typical Liberty and on simulated activity, and are estimates. Glitch power is not counted, because the activity comes from runs without cell delays, and the project's power check counts SRAM energy at the clock edge of each access state only.
 - The timing models give the latest arrival only. Their report-port arcs come from full timing through the project's generator, because the timer writes none, and a Liberty arc fires at every edge of its kind while the report port changes at every second one (Hand-off views).
-- The RTL check of sign-off rests 131 of 35,354 compare points (the association lanes' ``low_x`` bounds) on 20,000 random cycles rather than a proof.
-- From random starts, the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 seeds. The final netlist passes 300 of 300 with cell models that hold the reset level from time zero and with the kit's models (Reset levels from random start states). The SPI flags started and ignored, which clear only while spi_cs_n is high, were never seen at 1 in those runs, so their clearing by the reset level is not shown.
+- The RTL check of sign-off rests 132 of 35,354 compare points in release 1.1 (131 in release 1.0.1) (the association lanes' ``low_x`` bounds) on 20,000 random cycles rather than a proof.
+- From random starts, the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 seeds. The final netlists of releases 1.0.1 and 1.1 pass 300 of 300 with cell models that hold the reset level from time zero and with the kit's models (Reset levels from random start states). The SPI flags started and ignored, which clear only while spi_cs_n is high, were never seen at 1 in those runs, so their clearing by the reset level is not shown.
+- Release 1.1's spare cells take 2.46% of the cell area, more than the 1.5% aimed at, to keep every placed cell within 150 um of each kind. No metal change has been tried on this base, and the design review's open rows (a Metal2 track over each tie-high pin, a spare antenna diode, the flow variant for a metal-only release, a bench run with a metal bit forced) stand in the Design review.
 - The other limitations, each with its figure and run, are listed in the Integration notes, Known limitations.

@@ -154,5 +154,13 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - not run
      - not run
      - 1,404,785
+   * - :doc:`signoff_full` (release run and eighth run, release 1.1, 8b5439b)
+     - GDS, release run and whole sign-off with the extra DRC rules: both SIGNOFF PASS
+     - +0.952 (sign-off, slow corner)
+     - 0
+     - +0.082 (fast corner)
+     - 127 tracks over adjusted capacity on 114 gcell edges, 0 edges short of tracks
+     - 0 (main rules and all six parts of the extra rules, eighth run)
+     - 1,404,785
 
 :doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`fill_timing`, :doc:`bench_resets`, :doc:`reset_levels`, :doc:`power_levels`, :doc:`handoff_views`, :doc:`revision_bench` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.

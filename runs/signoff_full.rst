@@ -247,3 +247,51 @@ The deck's extra rules were run three times: on the GDS of release 1.0 (``signof
 Each part runs on one core over the whole die in flat mode, and extra0 is by far the longest. It did not finish in the first two runs, after 3 hours 52 minutes and 3 hours 35 minutes, and ended after 3 hours 47 minutes (13,637 s) in the seventh run, which was started at the beginning of a session with no other sign-off run beside it. Within extra0 the front-end rules take the time: its first 43 rules (NW.a to pSD.d, on the wells, Activ, gate poly and pSD over the flat die) took about 3 hours 36 minutes, and the remaining 136 rules 11 minutes. The part writes its log only at its end, so this progress was read every two minutes from its output buffer in memory.
 
 Both runs keep the 794 Pad.fR markers of the main rules (466 on Metal2 and 59 to 92 on each layer above), which sign-off notes and does not count because the kit's bond pad breaks the rule against the kit's I/O cell. ``scripts/pad_pair.py`` places one ``sg13g2_IOPadOut16mA`` and one ``sg13g2_IOPadIn`` alone, each with the bond pad that abuts it in the chip and nothing else, and the kit's ``run_drc.py`` with the main rules finds Pad.fR on each pair alone: 11 markers at the output pad (Pad.fR_M2 6, and one each on Metal3 to TopMetal2) and 8 at the input pad (Pad.fR_M2 3, and one each above).
+
+Release 1.1: release run and eighth whole run
+---------------------------------------------
+
+Release 1.1 adds the spare cells and the metal revision on release 1.0.1's outline (:doc:`spares`), and changes the labeler's branch request (:doc:`closure`). ``make gds THREADS=8`` built the layout of commit 8b5439b in the working checkout and in two clean clones, of 8b5439b and of the later 75719e1, and all three GDS files have the SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3. Before the whole runs, ``signoff run --only placement,routing,slack,power,size,bench,exceptions,constrained,sdc,structure,clocks,electrical --record`` on the same layout renewed ``runs/signoff.csv``, since the spare cells moved the cell area (+2.4%) and the wire length (+2.1%) beyond the record's 2%.
+
+The eighth whole run, ``make signoff THREADS=10`` with the deck's extra rules, was started in the first clean clone at 06:50 UTC on 25 December 2026. The clone was moved to commit 6cbd91a at the start and to 30deb6c while it ran, and neither move changed a layout or sign-off input. Every check but drc had passed after 39 minutes: setup +0.952 ns, hold +0.082 ns, electrical 28 of 28, slack 57 of 57, clocks 27 of 27, LVS 27 of 27, routing 6 of 6, gate simulation 24 of 24, equivalence, the RTL check (132 of 35,354 compare points on random cycles), power and IR drop (0.71 mV on VDD, 0.678 mV on VSS), and mutants 27 of 30 and 17 of 20. The main rules found no marker (794 Pad.fR noted and not counted, as before), and the extra rules' parts extra1 to extra5 none, in 10 to 15 minutes each and 1 hour 57 minutes for extra4. The part extra0 ended after 3 hours 30 minutes with no marker, and the run ended in **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults** after 3 hours 48 minutes, with record 16 of 16 against the renewed ``runs/signoff.csv``. This is the verdict of release 1.1 with the deck's extra rules.
+
+The release run, ``signoff run signoff/grodno.toml --release -j 4``, was started in the same clone at 07:22 beside the whole run, with a watch that would have stopped it had the machine run short of memory (it never did). It ended in **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults**, with record 16 of 16, after 1 hour 12 minutes. Its figures: setup +0.952143 ns, hold +0.081795 ns, 70,842 cells after synthesis, standard-cell area 1,404,785 um2, wire length 4,983,640 um, power 7.234 mW, drop 0.71 mV (0.059%), coverage 98.857% of lines and 96.745% of branches, mutants 27 of 30 and 17 of 20, no DRC marker of the main rules, LVS 27 of 27. ``runs/signoff_excerpt.txt`` holds its lines.
+
+The own checks were run with ``make own_checks`` on the working checkout's layout, whose DEF and GDS equal the clone's, with the typical SPEF of the record run, which equals the whole run's but for its date line. All ten passed: scan shift through four chains of 2,772 and 2,773 flops, BIST with 9 of 9 faults, the four-state run, power (idle 10.7%, partial 29.9%, full load 6.11 mW in cells and 2.67 mW in SRAMs, estimates), 99.65% of 11,221 flops gated, no SRAM select in idle, layout figures (52.78% at the floorplan and 55.35% final with the spares), clock slew (worst 0.318 ns), the spare check and the timing with the fill (setup +0.925 ns and hold +0.073 ns over the four cases, +0.843 and +0.043 ns on one clock branch). The power check first failed there on the spare gates' tied clock pins and was run again after the fix of commit f87d7d4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Release 1.0.1
+     - Release 1.1
+   * - Setup, slow corner
+     - +0.953 ns (labeler branch gate)
+     - +0.952 ns (plot FIFO read data)
+   * - Hold, fast corner
+     - +0.079 ns
+     - +0.082 ns
+   * - Power at sign-off
+     - 6.995 mW
+     - 7.234 mW
+   * - Static drop, VDD
+     - 0.7 mV (0.058%)
+     - 0.71 mV (0.059%)
+   * - Cells after synthesis
+     - 70,865
+     - 70,842
+   * - Standard-cell area, final
+     - 1,372,024 um2
+     - 1,404,785 um2 (34,488 um2 of spares)
+   * - Utilization, floorplan and final (own)
+     - 52.13%, 54.58%
+     - 52.78%, 55.35% with the spares; 51.97%, 54.54% without
+   * - Idle and partial power ratio (estimate)
+     - 12.6%, 30.8%
+     - 10.7%, 29.9%
+   * - Timing with the fill, setup and hold bounds
+     - +0.663, +0.072 ns
+     - +0.925, +0.073 ns; one branch +0.843, +0.043 ns
+   * - Wire length
+     - 4,881,036 um
+     - 4,983,640 um
