@@ -253,7 +253,7 @@ Release 1.1: release run and eighth whole run
 
 Release 1.1 adds the spare cells and the metal revision on release 1.0.1's outline (:doc:`spares`), and changes the labeler's branch request (:doc:`closure`). ``make gds THREADS=8`` built the layout of commit 8b5439b in the working checkout and in two clean clones, of 8b5439b and of the later 75719e1, and all three GDS files have the SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3. Before the whole runs, ``signoff run --only placement,routing,slack,power,size,bench,exceptions,constrained,sdc,structure,clocks,electrical --record`` on the same layout renewed ``runs/signoff.csv``, since the spare cells moved the cell area (+2.4%) and the wire length (+2.1%) beyond the record's 2%.
 
-The eighth whole run, ``make signoff THREADS=10`` with the deck's extra rules, was started in the first clean clone at 06:50 UTC on 25 December 2026. The clone was moved to commit 6cbd91a at the start and to 30deb6c while it ran, and neither move changed a layout or sign-off input. Every check but drc had passed after 39 minutes: setup +0.952 ns, hold +0.082 ns, electrical 28 of 28, slack 57 of 57, clocks 27 of 27, LVS 27 of 27, routing 6 of 6, gate simulation 24 of 24, equivalence, the RTL check (132 of 35,354 compare points on random cycles), power and IR drop (0.71 mV on VDD, 0.678 mV on VSS), and mutants 27 of 30 and 17 of 20. The main rules found no marker (794 Pad.fR noted and not counted, as before), and the extra rules' parts extra1 to extra5 none, in 10 to 15 minutes each and 1 hour 57 minutes for extra4. The part extra0 ended after 3 hours 30 minutes with no marker, and the run ended in **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults** after 3 hours 48 minutes, with record 16 of 16 against the renewed ``runs/signoff.csv``. This is the verdict of release 1.1 with the deck's extra rules.
+The eighth whole run, ``make signoff THREADS=10`` with the deck's extra rules, was started in the first clean clone at 06:50 UTC on 25 December 2026. The clone was moved to commit 6cbd91a at the start and to 30deb6c while it ran, and neither move changed a layout or sign-off input. Every check but drc had passed after 39 minutes: setup +0.952 ns, hold +0.082 ns, electrical 28 of 28, slack 57 of 57, clocks 27 of 27, LVS 27 of 27, routing 6 of 6, gate simulation 24 of 24, equivalence, the RTL check (132 of 35,354 compare points on random cycles), power and IR drop (0.71 mV on VDD, 0.678 mV on VSS), and mutants 27 of 30 and 17 of 20. The main rules found no marker (794 Pad.fR noted and not counted, as before), and the extra rules' parts extra1 to extra5 none, in 10 to 15 minutes each and 1 hour 57 minutes for extra4. The part extra0 ended after 3 hours 30 minutes with no marker, and the run ended in **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults** after 3 hours 48 minutes, with record 16 of 16 against the renewed ``runs/signoff.csv``. This is the verdict of release 1.1 with the deck's extra rules. ``make signoff`` then ran the own checks in the clone: scan shift, BIST, four-state, power, clock gating, idle selects, layout figures, clock slew and the spare check passed with the figures below, and the timing with the fill was still running when this record was committed.
 
 The release run, ``signoff run signoff/grodno.toml --release -j 4``, was started in the same clone at 07:22 beside the whole run, with a watch that would have stopped it had the machine run short of memory (it never did). It ended in **SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults**, with record 16 of 16, after 1 hour 12 minutes. Its figures: setup +0.952143 ns, hold +0.081795 ns, 70,842 cells after synthesis, standard-cell area 1,404,785 um2, wire length 4,983,640 um, power 7.234 mW, drop 0.71 mV (0.059%), coverage 98.857% of lines and 96.745% of branches, mutants 27 of 30 and 17 of 20, no DRC marker of the main rules, LVS 27 of 27. ``runs/signoff_excerpt.txt`` holds its lines.
 

@@ -36,7 +36,7 @@ Figures are those of release 1.1 (commit 8b5439b for the layout, later commits f
 
 ## Status
 
-Signed off: yes. Release 1.1 ended in SIGNOFF PASS in the release run and in the whole run with the deck's extra rules, and every own check passed on its layout. Its GDS has the SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3, the same from three builds. The own checks of `make signoff` were still running in the whole run's clone when these records were committed; the same checks had passed on the same DEF, GDS and SPEF contents in the working checkout.
+Signed off: yes. Release 1.1 ended in SIGNOFF PASS in the release run and in the whole run with the deck's extra rules, and every own check passed on its layout. Its GDS has the SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3, the same from three builds. In the whole run's clone, `make signoff` had then passed nine of its own checks after the sign-off command (scan shift, BIST, four-state, power, clock gating, idle selects, layout figures, clock slew, spares), and the timing with the fill was still running when these records were committed; it passed on the same DEF, GDS and SPEF contents in the working checkout.
 
 Release 1.1 keeps release 1.0.1's die, core, pad ring and macros (the outline is now a setting, `runs/spares.rst`), adds 132 clusters of spare cells over the standard-cell area and a REVISION register at 0x07 whose four metal revision bits are set by tie pairs (floorplan chapter, Spare cells and Metal revision), takes the labeler's branch clock request from a register instead of a net of 2,356 loads (the worst setup path of 1.0.1, now +0.39 ns better on that path), bounds the timing with the fill on one clock branch too (`runs/fill_timing.rst`), and keeps the single-cell reset test in the repository (`runs/reset_levels.rst`).
 
