@@ -1,5 +1,6 @@
 #!/bin/bash
 # usage: tools/reset_levels.sh level|kit NETLIST|rtl WORK_DIR SEED...
+# RESET_LEVELS_SOURCES=DIR takes design.json and the testbench from a patched copy (scripts/eco_sources.py)
 set -euo pipefail
 
 models=$1
@@ -26,8 +27,16 @@ if ! command -v poppy > /dev/null; then
   echo "CHECK reset_levels: FAIL did not run: the simulator poppy is not on PATH"
   exit 1
 fi
+if [ -n "${RESET_LEVELS_SOURCES:-}" ] && [ ! -f "$RESET_LEVELS_SOURCES/design.json" ]; then
+  echo "CHECK reset_levels: FAIL did not run: no design.json in $RESET_LEVELS_SOURCES"
+  exit 1
+fi
 if [ "$design" != rtl ]; then
   design=$(realpath "$design")
+fi
+config=design.json
+if [ -n "${RESET_LEVELS_SOURCES:-}" ]; then
+  config=$(realpath "$RESET_LEVELS_SOURCES/design.json")
 fi
 work=$(realpath -m "$work")
 cd "$(dirname "$0")/.."
@@ -49,11 +58,15 @@ sram=$ref/sg13g2_sram/verilog
     echo "sim/level_reset_cells.v"
   fi
   if [ "$design" = rtl ]; then
-    python3 -c "import json; print('\n'.join(json.load(open('design.json'))['files']))"
+    python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['files']))" "$config"
   else
     echo "$design"
   fi
-  printf "%s\n" tb/video_source.sv tb/report_receiver.sv tb/spi_master.sv tb/grodno_tb.sv
+  if [ "$config" = design.json ]; then
+    printf "%s\n" tb/video_source.sv tb/report_receiver.sv tb/spi_master.sv tb/grodno_tb.sv
+  else
+    python3 -c "import json, sys; print('\n'.join(json.load(open(sys.argv[1]))['bench']['files']))" "$config"
+  fi
   echo sim/reset_levels_probe.sv
 } > "$work/files.f"
 
