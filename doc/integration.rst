@@ -249,7 +249,25 @@ The analog block may take its supplies from the ring on the north and east and f
 Revisions
 ---------
 
-The host tells revisions of the chip apart by REVISION (0x07), which reads 0x0000_1100 on release 1.1: the base revision 0x11 in bits 15 to 8 and the metal revision 0 in bits 3 to 0 (Grodno interface, Registers). ID reads 0x4752_4F31 on every revision. A later revision that changes metal and vias alone keeps the masks of the other layers, the pad ring and every pin of release 1.1, and sets its number in the metal revision bits. It draws on 132 clusters of spare cells spread over the core, none of them in the analog keep-out (Floorplan, Spare cells). Their flops are on no scan chain, so the four chains keep their lengths of 2,772 and 2,773 flops, and a revision that puts a spare flop on a chain says so with the chain's new length.
+The host tells revisions of the chip apart by REVISION (0x07): the base revision 0x11 in bits 15 to 8 and the metal revision in bits 3 to 0 (Grodno interface, Registers). ID reads 0x4752_4F31 on every revision. A later revision that changes metal and vias alone keeps the masks of the other layers, the pad ring and every pin of release 1.1, and sets its number in the metal revision bits. It draws on 132 clusters of spare cells spread over the core, none of them in the analog keep-out (Floorplan, Spare cells). Their flops are on no scan chain, so the four chains keep their lengths of 2,772 and 2,773 flops, and a revision that puts a spare flop on a chain says so with the chain's new length.
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION
+     - Release
+     - Change
+     - What the board must do
+   * - 0x0000_1100
+     - 1.1 (metal revision 0)
+     - base
+     - Keep spi_cs_n high through rst_n, or raise it for at least 40 ns after rst_n rises and before the first frame. Otherwise the first frame after rst_n can be ignored where spi_cs_n was low through power-up or since an earlier frame.
+   * - 0x0000_1101
+     - 1.2 (metal revision 1)
+     - The SPI frame's start flags are also reset by rst_n (Grodno specification, Metal revisions).
+     - Nothing for spi_cs_n. Keep spi_sclk low while rst_n is low, or raise spi_cs_n before the first frame, since spi_sclk edges in reset are not counted.
+
+The testbench's reset_random run shows the workaround of revision 0 on the release 1.1 sources, from random start states: spi_cs_n held low through rst_n and raised for 40 ns after it, then a read of ID and a write and read-back (``runs/metal1.rst``).
 
 Known limitations
 -----------------

@@ -144,7 +144,7 @@ SPI runs in mode 0, most significant bit first. spi_mosi is sampled on the risin
      - none
      - data[7:0] on spi_miso
 
-A write takes effect once its 32nd data bit is sampled. A frame that ends earlier has no effect, and bits after the last data byte are ignored. A read samples the register during the dummy byte. Reading has no side effect on any register. Frames on consecutive addresses need no pause beyond the 40 ns of spi_cs_n high. The first frame after rst_n rises is served normally if spi_cs_n falls after rst_n rises.
+A write takes effect once its 32nd data bit is sampled. A frame that ends earlier has no effect, and bits after the last data byte are ignored. A read samples the register during the dummy byte. Reading has no side effect on any register. Frames on consecutive addresses need no pause beyond the 40 ns of spi_cs_n high. The first rising spi_sclk edge after rst_n rises starts a frame, whether spi_cs_n fell before or after the rise (SPI after a reset).
 
 Registers
 ---------
@@ -197,8 +197,8 @@ Addresses are 7 bits. Unused addresses read 0 and ignore writes. Read-only regis
    * - 0x07
      - REVISION
      - RO
-     - 0x0000_1100
-     - 15:8 base revision (0x11), 3:0 metal revision (0 on the base layout), other bits 0
+     - 0x0000_1101
+     - 15:8 base revision (0x11), 3:0 metal revision (1, and 0 on the base layout of release 1.1), other bits 0
    * - 0x08
      - MEM_ADDR
      - RW
@@ -295,7 +295,7 @@ Addresses are 7 bits. Unused addresses read 0 and ignore writes. Read-only regis
      - 0
      - valid tracks
 
-ID is the same on every revision of the chip. REVISION tells the revisions apart. Its base revision is fixed in the RTL and changes only with a new mask set, so REVISION never reads 0 like an unused address. Its four metal revision bits are each driven by a pair of tie cells in the layout, and a change of metal and vias alone sets them. The base layout reads 0x0000_1100.
+ID is the same on every revision of the chip. REVISION tells the revisions apart. Its base revision is fixed in the RTL and changes only with a new mask set, so REVISION never reads 0 like an unused address. Its four metal revision bits are each driven by a pair of tie cells in the layout, and a change of metal and vias alone sets them. The base layout of release 1.1 reads 0x0000_1100, and metal revision 1 reads 0x0000_1101.
 
 Counters at 0x10 to 0x1C are 16 bits, saturate at 65,535 and are cleared only by rst_n. The counters at 0x11 to 0x17, 0x19, 0x1A, 0x1B and 0x1C are error counters, and a rise of any sets IRQ_STATUS bit 1. irq is high while any bit of IRQ_STATUS is set together with its bit in IRQ_ENABLE. Writing 1 to an IRQ_STATUS bit clears it. If an event sets a bit in the cycle of the write that clears it, the bit stays set.
 
@@ -348,11 +348,11 @@ This section gives the behaviour after a reset and in the capture cycles of scan
      - on edge 8
      - at the fall of rst_n
    * - first SPI frame served
-     - the first whose first spi_sclk edge follows the rise of rst_n
+     - the first whose first spi_sclk edge comes 10 ns or more after the rise of rst_n
      - SPI is not reset
      - bits sampled on clk edges 1 to 48
 
-The numbers of this section were read from the RTL at the freeze. The edge numbers of the table and the vid_clk counts were also confirmed in an RTL simulation of the chip with the kit's cell models and clocks at their nominal periods, in a harness that is not part of the testbench. The following were derived from the RTL only and not simulated: a frame ignored for a spi_sclk edge in rst_n, the synchronizer windows, the one-edge shifts in silicon and the scan protocol.
+The numbers of this section were read from the RTL at the freeze. The edge numbers of the table and the vid_clk counts were also confirmed in an RTL simulation of the chip with the kit's cell models and clocks at their nominal periods, in a harness that is not part of the testbench. The following were derived from the RTL only and not simulated: the synchronizer windows, the one-edge shifts in silicon and the scan protocol.
 
 Reset release
 ~~~~~~~~~~~~~
@@ -376,7 +376,31 @@ When rst_n falls in func mode, the transmitter's sequencer is cleared at once, s
 SPI after a reset
 ~~~~~~~~~~~~~~~~~
 
-The SPI frame logic is reset by rst_n and spi_cs_n directly, without a synchronizer. A frame whose first rising spi_sclk edge follows the rise of rst_n is served in full, whether spi_cs_n fell before or after rst_n rose. A frame with a rising spi_sclk edge while rst_n is low is ignored until spi_cs_n rises. A write in it has no effect and spi_miso stays 0. The host registers are out of reset from edge 3, long before a frame's request reaches them, so the first frame is served during the walk. A register write takes effect on the fourth clk edge after the spi_sclk edge that samples its last data bit (edge 4 in the numbering of a soft reset).
+The SPI frame logic is reset by rst_n and spi_cs_n directly, without a synchronizer, and its reset paths take at most 8.68 ns. spi_sclk edges while rst_n is low are not counted, no write takes effect and spi_miso stays 0. A frame whose first rising spi_sclk edge comes 10 ns or more after the rise of rst_n is served in full, whether spi_cs_n fell before or after rst_n rose, from any start state. Every frame whose spi_cs_n falls 10 ns or more after the rise of rst_n is therefore served. The table gives the first frame after rst_n for each history of spi_cs_n, on metal revision 1 (REVISION 0x0000_1101) and on revision 0 (0x0000_1100, release 1.1).
+
+.. list-table::
+   :header-rows: 1
+
+   * - spi_cs_n before the rise of rst_n
+     - Revision 1
+     - Revision 0
+   * - high
+     - served
+     - served
+   * - fell while rst_n was low, spi_sclk still
+     - served
+     - served
+   * - low from power-up through rst_n
+     - served
+     - ignored until spi_cs_n rises if either start flag powered up at 1
+   * - low since an earlier frame, through a rst_n pulse
+     - served
+     - ignored until spi_cs_n rises
+   * - low across the rise, with rising spi_sclk edges while rst_n was low
+     - taken from its first edge after the rise
+     - ignored until spi_cs_n rises, where the flags started known
+
+A frame with rising spi_sclk edges while rst_n is low and spi_cs_n low across the rise is therefore decoded on revision 1 from its first edge after the rise, and the host must not clock spi_sclk while rst_n is low unless it raises spi_cs_n before its next frame. On revision 0 a board that cannot keep spi_cs_n high through rst_n must raise it for at least 40 ns after rst_n rises, before its first frame (Integration notes, Revisions). The host registers are out of reset from edge 3, long before a frame's request reaches them, so the first frame is served during the walk. A register write takes effect on the fourth clk edge after the spi_sclk edge that samples its last data bit (edge 4 in the numbering of a soft reset).
 
 Capture in test mode
 ~~~~~~~~~~~~~~~~~~~~

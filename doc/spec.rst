@@ -408,14 +408,14 @@ Resets
      - nothing
    * - spi_cs_n high
      - 40 ns
-     - the SPI frame logic (bit count, shift register, command)
+     - the SPI frame logic (bit count, shift register, command, start flags)
      - handshake toggles and held data, host registers, pipeline
    * - soft reset
      - 16 cycles, made internally
      - the processing pipeline from the video FIFO's read side to the report transmitter; the initialization walk follows
      - host registers, counters, SPI, the video FIFO's write side
 
-rst_n is asserted asynchronously and released through reset synchronizers in the clk and vid_clk domains. 140 ns is 16 clk periods and 4 vid_clk periods, which is enough for the report transmitter, which takes its reset on a clk edge, to finish the high phase of rpt_clk and the hold of its data. The SPI frame logic is reset asynchronously by rst_n low or spi_cs_n high and released by the fall of spi_cs_n while spi_sclk is low. A frame in progress when rst_n is released is ignored until spi_cs_n rises.
+rst_n is asserted asynchronously and released through reset synchronizers in the clk and vid_clk domains. 140 ns is 16 clk periods and 4 vid_clk periods, which is enough for the report transmitter, which takes its reset on a clk edge, to finish the high phase of rpt_clk and the hold of its data. The SPI frame logic, its start flags included, is reset asynchronously by rst_n low or spi_cs_n high and released by the later of the rise of rst_n and the fall of spi_cs_n, while spi_sclk is low. spi_sclk edges while rst_n is low are not counted, so the first rising spi_sclk edge after the rise of rst_n is the first bit of a frame, whatever spi_cs_n did before the rise and from any start state. A frame in progress when rst_n is released is taken from that edge. These are the rules of metal revision 1. Revision 0 differs (Metal revisions).
 
 While a domain is in reset or in its initialization walk, its port accepts nothing. The video receiver drops words (uncounted), rpt_valid stays low and rpt_clk is held low, and SPI returns zeros while rst_n is low. After a soft reset the first sweep starts at the next sweep word, and cells before it are dropped and counted.
 
@@ -475,4 +475,31 @@ In idle, every branch gate but the host's stays closed. The clk network then tog
 RTL freeze
 ----------
 
-The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The branch gates were added after the freeze, because the power report of the final layout put idle standard-cell power at 46.3% and partial-load power at 51.3% of full load, against limits of 15% and 40%. The pipeline clocks in reset and the masking of spi_miso by the frame's armed flag were added after it, because the testbench's run from random start states (reset_random) failed on 10 of 24 seeds with registers that kept their start values through rst_n. The REVISION register and its metal revision bits were added after it, because release 1.0.1 gave the host no way to tell one revision of the chip from the next and left no base for a change of metal alone. REVISION (0x07) reads the base revision 0x11 in bits 15 to 8 and the metal revision in bits 3 to 0. Each metal revision bit is the output of a tie cell of a pair ``u_rev_bit<n>_lo`` and ``u_rev_bit<n>_hi`` (n = 0 to 3) in the chip top, joined to the low cell on the base layout, so the base layout reads 0x0000_1100.
+The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The branch gates were added after the freeze, because the power report of the final layout put idle standard-cell power at 46.3% and partial-load power at 51.3% of full load, against limits of 15% and 40%. The pipeline clocks in reset and the masking of spi_miso by the frame's armed flag were added after it, because the testbench's run from random start states (reset_random) failed on 10 of 24 seeds with registers that kept their start values through rst_n. The REVISION register and its metal revision bits were added after it, because release 1.0.1 gave the host no way to tell one revision of the chip from the next and left no base for a change of metal alone. REVISION (0x07) reads the base revision 0x11 in bits 15 to 8 and the metal revision in bits 3 to 0. Each metal revision bit is the output of a tie cell of a pair ``u_rev_bit<n>_lo`` and ``u_rev_bit<n>_hi`` (n = 0 to 3) in the chip top, joined to the low cell on the base layout, so the base layout reads 0x0000_1100. The reset of the SPI frame's start flags by rst_n came with metal revision 1, because a frame after rst_n with spi_cs_n held low through it could be ignored (Metal revisions).
+
+Metal revisions
+---------------
+
+A metal revision changes metal and vias alone on the layout of release 1.1 and sets its number in REVISION bits 3 to 0 by joining a bit to the high cell of its tie pair.
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION
+     - Metal revision
+     - Change
+     - Reason
+   * - 0x0000_1100
+     - 0
+     - none (release 1.1)
+     -
+   * - 0x0000_1101
+     - 1
+     - The SPI frame's start flags are reset by rst_n as well as by spi_cs_n high.
+     - With spi_cs_n held low through power-up and rst_n, the flags kept their power-up values, and the first frame after rst_n was ignored when either was 1.
+
+In revision 0 the start flags ``started`` and ``ignored`` of the SPI frame logic were reset by spi_cs_n high alone, through the select reset, so that they could record a rising spi_sclk edge while rst_n was low and have that frame ignored until spi_cs_n rose. A board can hold spi_cs_n low through power-up and rst_n, for example with a host pin that powers up low or a host that is itself held in reset. The flags then keep their power-up values, and with either at 1 the first frame after rst_n is ignored, so spi_miso reads 0 and a write is lost. The same happens after a rst_n pulse with spi_cs_n low since an earlier frame, whose edges leave ``started`` at 1.
+
+The revision 0 rule that a frame with a rising spi_sclk edge while rst_n is low is ignored cannot hold from every start state together with serving the first frame after a reset through which spi_cs_n stays low. While rst_n is low with spi_cs_n low and spi_sclk still, the only events are clk edges, and the logic that they clock evolves from its power-up state alone. The state that an spi_sclk edge early in the reset leaves behind is also a possible power-up state, and from it the same clk edges must lead to a served frame. Logic that takes a known state from the clk edges in reset therefore has to hold that state up to the rise of rst_n, and an spi_sclk edge before the rise cannot be told from a power-up value. Revision 1 gives up the rule. spi_sclk edges while rst_n is low are not counted, and a frame in progress at the rise of rst_n is taken from its first edge after the rise. While rst_n is low such a frame still writes nothing and reads 0. The host must keep spi_sclk low while rst_n is low, or raise spi_cs_n before its first frame.
+
+Revision 1 joins the functional input of the select reset mux ``u_core.u_spi_slave.u_select_bypass`` to the frame reset (rst_n and not spi_cs_n), which the frame reset mux already takes. One input pin moves to an existing net, and no cell is added or moved. Test mode keeps rst_n alone on both muxes, as before. The alternative that was rejected clears the flags from a flop on clk behind a clock gate that is open while the core reset is asserted, qualified by rst_n. It takes a spare flop, a spare clock gate and two gates, adds a crossing from clk into the reset of the spi_sclk domain, and by the argument above gives the same outcome, since its clear too lasts to the rise of rst_n. It would differ only for an spi_sclk edge before the first clk edge of a reset. The flags ``armed`` and ``ignored`` stay in the netlist, and ``ignored`` now stays 0 once rst_n has been low. Revision bit 0 is joined to ``u_rev_bit0_hi``.
