@@ -152,3 +152,4 @@ include checks.mk
 
 include handoff.mk
 include records.mk
+include eco.mk

@@ -1,0 +1,51 @@
+# metal revision 1: the frozen sources patched in a copy, their synthesis, and a change of metal alone on the
+# base's final database
+METAL1 = build/metal1
+METAL1_RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/grodno/metal1
+METAL1_FINAL = $(METAL1)/final
+METAL1_PATCHES = $(sort $(wildcard eco/metal1/*.patch))
+METAL1_RTL = $(addprefix $(METAL1)/src/,$(RTL))
+METAL1_ORFS = $(ORFS) FLOW_VARIANT=metal1
+
+.PHONY: metal1 metal1_sources metal1_synth metal1_eco metal1_final metal1_gds
+
+metal1: $(METAL1_FINAL)/grodno.gds $(METAL1)/synth/grodno.v
+metal1_sources: $(METAL1)/src/design.json
+metal1_synth: $(METAL1)/synth/grodno.v
+metal1_eco: $(METAL1_RESULTS)/6_1_fill.odb
+metal1_final: $(METAL1_FINAL)/grodno.def
+metal1_gds: $(METAL1_FINAL)/grodno.gds
+
+$(METAL1)/src/design.json: $(METAL1_PATCHES) $(RTL) $(wildcard tb/*.sv sim/*) design.json scripts/eco_sources.py
+	python3 scripts/eco_sources.py --out $(METAL1)/src $(METAL1_PATCHES)
+
+$(METAL1_RTL): $(METAL1)/src/design.json ;
+
+$(eval $(call stamp,metal1_synth,$(METAL1_RTL) $(CONSTRAINTS) tools/synth.tcl))
+
+$(METAL1)/synth/grodno.v: $(BUILD)/stamps/metal1_synth.sha
+	@mkdir -p $(@D)
+	$(SYNTHESIZE) $(@D) constraints/func.sdc $(THREADS) $(METAL1_RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+
+# the base's final database comes with its DEF
+$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc: $(FINAL)/grodno.def ;
+
+$(eval $(call stamp,metal1_eco,$(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc constraints/func_flow.sdc \
+  flow/eco_metal1.tcl flow/global_route.tcl flow/config.mk))
+
+$(METAL1_RESULTS)/6_1_fill.odb: $(BUILD)/stamps/metal1_eco.sha
+	@mkdir -p $(@D)
+	$(METAL1_ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_metal1.tcl RUN_LOG_NAME_STEM=6_eco \
+	  ECO_BASE=$(CURDIR)/$(RESULTS)/6_final.odb ECO_BASE_SDC=$(CURDIR)/$(RESULTS)/6_final.sdc \
+	  ECO_SDC=$(CURDIR)/constraints/func_flow.sdc
+
+$(METAL1_FINAL)/grodno.def: $(METAL1_RESULTS)/6_1_fill.odb $(FINAL_REPORT)
+	$(METAL1_ORFS) run RUN_SCRIPT=$(CURDIR)/$(FINAL_REPORT) RUN_LOG_NAME_STEM=6_report
+	@mkdir -p $(@D)
+	cp $(METAL1_RESULTS)/6_final.v $(METAL1_FINAL)/grodno.v
+	cp $(METAL1_RESULTS)/6_final.def $@
+
+# the metal fill is drawn again; seal ring, Activ and GatPoly fill come out as the base's from equal layers
+$(METAL1_FINAL)/grodno.gds: $(METAL1_FINAL)/grodno.def flow/finish_gds.sh flow/activ_fill.py flow/metal_fill.py
+	$(METAL1_ORFS) do-gds
+	flow/finish_gds.sh $(METAL1_RESULTS)/6_final.gds $@ $(METAL1_FINAL)
