@@ -23,7 +23,7 @@ OWN_CHECKS = check_scan_shift check_bist_netlist check_four_state check_power ch
 CHECK_GDS ?=
 OWN_CHECKS += $(if $(CHECK_GDS),check_fill_timing)
 
-.PHONY: own_checks $(OWN_CHECKS) check_spares_faults
+.PHONY: own_checks $(OWN_CHECKS) check_spares_faults check_scan_chain_faults
 .DELETE_ON_ERROR:
 
 # every check runs, and the target fails if any of them missed
@@ -43,8 +43,12 @@ $(CHECK_MODELS): $(CHECK_LIBERTY)
 $(CHECK_PROBE): $(CHECK_NETLIST) $(CHECK_MODELS) sim/activity_probe.sv sim/clock_gate_cells.v scripts/build_probe.sh $(wildcard tb/*.sv)
 	scripts/build_probe.sh $(CHECK_NETLIST) $(CHECK_MODELS) $(CHECK_WORK)/probe > $(CHECK_WORK)/probe.log 2>&1 || (tail -5 $(CHECK_WORK)/probe.log; exit 1)
 
-$(CHECK_WORK)/chains.txt: $(CHECK_NETLIST) scripts/scan_chains.py scripts/netlist.py
-	python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) --out $@
+# flops that a metal change leaves off the chains, one 'INSTANCE reason' a line
+SCAN_UNSCANNED ?=
+
+$(CHECK_WORK)/chains.txt: $(CHECK_NETLIST) scripts/scan_chains.py scripts/netlist.py $(SCAN_UNSCANNED)
+	python3 scripts/scan_chains.py --netlist $(CHECK_NETLIST) $(if $(SCAN_UNSCANNED),--unscanned $(SCAN_UNSCANNED)) \
+	  --out $@
 
 # a failed build leaves no input behind, so the check itself reports the miss
 check_scan_shift:
@@ -81,16 +85,26 @@ check_layout_figures:
 check_clock_slew:
 	python3 scripts/clock_slew.py --def $(CHECK_DEF) $(SPEF_OPTION) --work $(CHECK_WORK)/clock_slew --source "$(CHECK_SOURCE)"
 
-# spare clusters and the revision tie pairs
+# spare clusters and the revision tie pairs. A metal change lists the spare pins it uses in SPARE_USED (one
+# INSTANCE/PIN a line) and gives its revision, bits 3 to 0, in SPARE_REVISION.
 SPARE_CLUSTERS ?= $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/config.mk)
+SPARE_USED ?=
+SPARE_REVISION ?=
 
 check_spares:
 	python3 scripts/spare_check.py --def $(CHECK_DEF) --clusters "$(SPARE_CLUSTERS)" --work $(CHECK_WORK)/spares \
+	  $(if $(SPARE_USED),--used $(SPARE_USED)) $(if $(SPARE_REVISION),--revision $(SPARE_REVISION)) \
 	  --source "$(CHECK_SOURCE)"
 
-# broken copies of CHECK_DEF, each of which check_spares must fail
+# broken copies of CHECK_DEF, each of which check_spares must fail, and one with a used spare pin, which passes
+# once the pin is listed
 check_spares_faults:
 	python3 tests/spare_check_faults.py --def $(CHECK_DEF) --clusters "$(SPARE_CLUSTERS)" --work $(CHECK_WORK)/spare_faults
+
+# broken copies of the netlist, each of which the scan chain trace must fail, and two that it must pass
+check_scan_chain_faults:
+	@$(CHECK_MAKE) $(CHECK_NETLIST) || true
+	python3 tests/scan_chain_faults.py --netlist $(CHECK_NETLIST) --work $(CHECK_WORK)/scan_chain_faults
 
 # reset_random from 300 random starts with cell models that hold a reset level from time zero; not in own_checks,
 # since it takes about a quarter of an hour

@@ -28,6 +28,7 @@ step pad_table make check_pad_table
 step floorplan make check_floorplan
 step grid make check_grid
 step spare_faults make check_spares_faults
+step scan_chain_faults make check_scan_chain_faults
 step equivalence make equivalence
 step early make early
 

@@ -23,6 +23,7 @@ ROWS = (
 ROLES = {role: master for row in ROWS for role, master in row}
 TIES = {"sg13g2_tielo", "sg13g2_tiehi"}
 SPARE = re.compile(r"spare_(\d{3})_(\w+)$")
+USED_PIN = re.compile(r"(\S+)/(\w+)$")
 FILLER = re.compile(r"sg13g2_(fill|decap)_")
 REVISION_BITS = 4
 READ_FLOP = re.compile(r"u_core\.u_host_regs\.reg_rdata\\?\[(\d+)\\?\]")
@@ -162,6 +163,20 @@ def read_def(path):
     return design
 
 
+def read_used(path):
+    """Spare pins that a metal change uses, one INSTANCE/PIN a line."""
+    pins = []
+    for number, line in enumerate(open(path), 1):
+        text = line.split("#", 1)[0].strip()
+        if not text:
+            continue
+        match = USED_PIN.match(text)
+        if not match:
+            raise ParseError("%s line %d: '%s' is no INSTANCE/PIN" % (path, number, text))
+        pins.append((match.group(1), match.group(2)))
+    return pins
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--def", dest="def_file", required=True)
@@ -171,6 +186,8 @@ def main():
                         help="um, Manhattan, from any placed cell to the nearest spare of each kind")
     parser.add_argument("--tie-distance", type=float, default=30.0, help="um, Manhattan, from a tie to its loads")
     parser.add_argument("--tie-fanout", type=int, default=8, help="loads of one tie-low cell")
+    parser.add_argument("--used", help="spare pins that the metal change uses, one INSTANCE/PIN a line")
+    parser.add_argument("--revision", help="expected metal revision, bits 3 to 0 (e.g. 0001)")
     parser.add_argument("--source", default="layout", help="what the layout is, for the figure")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -181,6 +198,9 @@ def main():
         if not re.fullmatch(r"\d+", args.clusters.strip()):
             raise ParseError("the cluster count '%s' is no number" % args.clusters)
         expected_clusters = int(args.clusters)
+        if args.revision is not None and not re.fullmatch(r"[01]{%d}" % REVISION_BITS, args.revision):
+            raise ParseError("the expected revision '%s' is not %d bits of 0 and 1" % (args.revision, REVISION_BITS))
+        used_list = read_used(args.used) if args.used else []
         masters = read_lef(args.lef or lef_files())
         design = read_def(args.def_file)
     except (OSError, KeyError, ValueError, IndexError, ParseError) as error:
@@ -300,8 +320,34 @@ def main():
         return [(other, other_pin) for other, other_pin in nets.get(net, [])
                 if (other, other_pin) != pin and direction(other, other_pin).startswith("OUTPUT")]
 
+    def named(pins):
+        return " ".join("%s/%s" % pin for pin in pins) or "nothing"
+
+    # used list: signal pins of spares, each once
+    used = set()
+    not_spare = []
+    repeated = []
+    for instance, pin in used_list:
+        if instance not in spares or pin not in signal_pins(components[instance][0], ""):
+            not_spare.append("%s/%s" % (instance, pin))
+        elif (instance, pin) in used:
+            repeated.append("%s/%s" % (instance, pin))
+        used.add((instance, pin))
+    used_cells = {instance for instance, _ in used if instance in spares}
+    unused = [instance for instance in spares if instance not in used_cells]
+    if args.used:
+        report.append("")
+        report.append("used list %s: %d pins, %d spare cells used, %d unused" % (
+            args.used, len(used), len(used_cells), len(unused)))
+        report.extend("  %s/%s on %s" % (instance, pin, net_of.get((instance, pin), "no net"))
+                      for instance, pin in sorted(used))
+    if not_spare:
+        fail("%d pins in the used list are no signal pin of a spare" % len(not_spare), not_spare)
+    if repeated:
+        fail("%d pins listed twice in the used list" % len(repeated), repeated)
+
     # ties: every input of a spare held by a tie of its own cluster, close by, but the flop's clock, which is the
-    # output of the cluster's clock gate
+    # output of the cluster's clock gate. A listed pin must have left that state instead.
     floating = []
     foreign = []
     distant = []
@@ -309,6 +355,7 @@ def main():
     tie_strays = []
     crowded = []
     clocks = []
+    idle = []
     tie_distance = 0.0
     tie_loads = 0
     for instance, (index, role) in sorted(spares.items()):
@@ -316,6 +363,7 @@ def main():
         if master in TIES:
             continue
         for pin in signal_pins(master, "INPUT"):
+            listed = (instance, pin) in used
             net = net_of.get((instance, pin))
             if net is None:
                 floating.append("%s/%s" % (instance, pin))
@@ -323,14 +371,20 @@ def main():
             drivers = drivers_of(net, (instance, pin))
             if role == "flop" and pin == "CLK":
                 gate = clusters[index].get("clock_gate")
-                if drivers != [(gate, "GCLK")] or len(nets[net]) != 2:
+                on_gate = drivers == [(gate, "GCLK")]
+                if listed and (on_gate or len(drivers) != 1):
+                    idle.append("%s/CLK on %s driven by %s" % (instance, net, named(drivers)))
+                elif not listed and not on_gate:
                     clocks.append("%s/CLK on %s is not driven by %s/GCLK alone" % (instance, net, gate))
                 continue
             ties = [other for other, _ in drivers if other in spares and components[other][0] in TIES
                     and spares[other][0] == index]
+            if listed:
+                if ties or len(drivers) != 1:
+                    idle.append("%s/%s on %s driven by %s" % (instance, pin, net, named(drivers)))
+                continue
             if len(drivers) != 1 or len(ties) != 1:
-                foreign.append("%s/%s on %s driven by %s" % (instance, pin, net, " ".join(
-                    "%s/%s" % driver for driver in drivers) or "nothing"))
+                foreign.append("%s/%s on %s driven by %s" % (instance, pin, net, named(drivers)))
                 continue
             (tie_x, tie_y), (x, y) = centre(ties[0]), centre(instance)
             distance = abs(tie_x - x) + abs(tie_y - y)
@@ -341,44 +395,61 @@ def main():
     for instance, (index, role) in sorted(spares.items()):
         master = components[instance][0]
         for pin in signal_pins(master, "OUTPUT"):
+            listed = (instance, pin) in used
             net = net_of.get((instance, pin))
             others = [other for other in nets.get(net, []) if other != (instance, pin)]
             if master == "sg13g2_tielo":
-                for other, other_pin in others:
-                    if other not in spares or spares[other][0] != index or \
-                            components[other][0] in TIES or not direction(other, other_pin).startswith("INPUT"):
-                        tie_strays.append("%s/%s reaches %s/%s" % (instance, pin, other, other_pin))
+                beyond = [(other, other_pin) for other, other_pin in others
+                          if other not in spares or spares[other][0] != index or components[other][0] in TIES
+                          or not direction(other, other_pin).startswith("INPUT")]
+                if listed:
+                    if not beyond:
+                        idle.append("%s/%s holds only inputs of its own cluster" % (instance, pin))
+                    continue
+                tie_strays.extend("%s/%s reaches %s/%s" % (instance, pin, other, other_pin)
+                                  for other, other_pin in beyond)
                 if len(others) > args.tie_fanout:
                     crowded.append("%s/%s holds %d pins" % (instance, pin, len(others)))
             elif role == "clock_gate":
-                if others != [(clusters[index].get("flop"), "CLK")]:
-                    clocks.append("%s/%s drives %s" % (instance, pin, " ".join("%s/%s" % o for o in others) or
-                                                       "nothing"))
+                flop_clock = (clusters[index].get("flop"), "CLK")
+                if listed:
+                    if others in ([], [flop_clock]):
+                        idle.append("%s/%s drives %s" % (instance, pin, named(others)))
+                elif others != [flop_clock] and not (flop_clock in used and not others):
+                    clocks.append("%s/%s drives %s" % (instance, pin, named(others)))
+            elif listed:
+                if not others:
+                    idle.append("%s/%s has no load" % (instance, pin))
             elif others:
-                loaded_outputs.append("%s/%s drives %s" % (instance, pin, " ".join("%s/%s" % o for o in others[:3])))
+                loaded_outputs.append("%s/%s drives %s" % (instance, pin, named(others[:3])))
     report.append("")
     report.append("spare inputs held by a tie of their own cluster: %d, farthest %.2f um from its tie (limit %.0f)" %
                   (tie_loads, tie_distance, args.tie_distance))
+    unlisted = " and not in the used list" if args.used else ""
     if floating:
         fail("%d spare inputs on no net" % len(floating), floating)
     if foreign:
-        fail("%d spare inputs not held by exactly one tie of their own cluster" % len(foreign), foreign)
+        fail("%d spare inputs not held by exactly one tie of their own cluster%s" % (len(foreign), unlisted), foreign)
     if distant:
         fail("%d spare inputs farther than %.0f um from their tie" % (len(distant), args.tie_distance), distant)
     if loaded_outputs:
-        fail("%d spare outputs with a load" % len(loaded_outputs), loaded_outputs)
+        fail("%d spare outputs with a load%s" % (len(loaded_outputs), unlisted), loaded_outputs)
     if tie_strays:
-        fail("%d tie-low nets reach beyond the inputs of their own cluster" % len(tie_strays), tie_strays)
+        fail("%d tie-low nets reach beyond the inputs of their own cluster%s" % (len(tie_strays), unlisted),
+             tie_strays)
     if crowded:
         fail("%d tie-low cells above %d loads" % (len(crowded), args.tie_fanout), crowded)
     if clocks:
-        fail("%d spare flop clocks not on their own clock gate alone" % len(clocks), clocks)
+        fail("%d spare flop clocks not on their own clock gate alone%s" % (len(clocks), unlisted), clocks)
+    if idle:
+        fail("%d pins in the used list still in their base state or without exactly one driver" % len(idle), idle)
 
-    # reach: the farthest placed cell from the nearest spare of each kind
+    # reach: the farthest placed cell from the nearest unused spare of each kind
     cells = [instance for instance in standard if instance not in spares and placed(instance)]
     unplaced = sorted(instance for instance in standard if not placed(instance))
     report.append("")
-    report.append("reach over %d placed standard cells that are no spare (limit %.0f um):" % (len(cells), args.reach))
+    report.append("reach over %d placed standard cells that are no spare%s (limit %.0f um):" % (
+        len(cells), ", to the nearest unused spare" if args.used else "", args.reach))
     reach = {}
     if unplaced:
         fail("%d standard cells not placed, which the reach cannot be measured from" % len(unplaced), unplaced)
@@ -387,9 +458,9 @@ def main():
     else:
         points = numpy.array([centre(instance) for instance in cells])
         for master in sorted(kinds):
-            sites = numpy.array([centre(i) for i in spares if components[i][0] == master and placed(i)])
+            sites = numpy.array([centre(i) for i in unused if components[i][0] == master and placed(i)])
             if not len(sites):
-                fail("no placed spare %s" % master)
+                fail("no placed %sspare %s" % ("unused " if args.used else "", master))
                 continue
             nearest = numpy.empty(len(points))
             for start in range(0, len(points), 4096):
@@ -490,17 +561,24 @@ def main():
             fail("revision bit %d: %s" % (bit, "; ".join(problems)))
     revision = "".join(reversed(bits))
     report.append("metal revision, bits 3 to 0: %s" % revision)
+    if args.revision is not None:
+        report.append("expected revision: %s" % args.revision)
+        if revision != args.revision:
+            fail("metal revision %s read from the tie pairs, %s expected" % (revision, args.revision))
 
     # figure, report and verdict
     shown = " ".join("%s %.1f" % (master.replace("sg13g2_", ""), value) for master, (value, _) in sorted(reach.items()))
     worst = max(reach.items(), key=lambda item: item[1][0]) if reach else None
-    figure = "%d of %d clusters complete, %d cells, %.0f um2 (%.2f%% of %.0f um2 of standard cells), %d inputs " \
-             "tied within %.1f um, flops on their clusters' clock gates, reach in um %s, worst %s at %s, " \
-             "revision %s (bits 3 to 0, lo = 0) (%s)" % (
-                 len(found) - len(incomplete), expected_clusters, len(spares), spare_area, share, standard_area,
-                 tie_loads, tie_distance, shown or "none",
+    usage = " (%d used, %d unused)" % (len(used_cells), len(unused)) if args.used else ""
+    moved_clocks = sum(1 for instance, pin in used if pin == "CLK" and spares.get(instance, (0, ""))[1] == "flop")
+    figure = "%d of %d clusters complete, %d cells%s, %.0f um2 (%.2f%% of %.0f um2 of standard cells), %d inputs " \
+             "tied within %.1f um, flops on their clusters' clock gates%s, reach in um%s %s, worst %s at %s, " \
+             "revision %s (bits 3 to 0, lo = 0%s) (%s)" % (
+                 len(found) - len(incomplete), expected_clusters, len(spares), usage, spare_area, share,
+                 standard_area, tie_loads, tie_distance, " but %d listed" % moved_clocks if moved_clocks else "",
+                 " to unused spares" if args.used else "", shown or "none",
                  worst[0].replace("sg13g2_", "") if worst else "none", worst[1][1] if worst else "none",
-                 revision, args.source)
+                 revision, ", %s expected" % args.revision if args.revision is not None else "", args.source)
     path = os.path.join(args.work, "spares.rpt")
     with open(path, "w") as out:
         out.write("spare cells and revision ties of %s (%s)\n\n" % (args.def_file, args.source))
