@@ -9,7 +9,7 @@ FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.csv flow/floorplan.tcl flow/pad
                    flow/keepout.tcl flow/spares.tcl flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/scan_cells.tcl flow/tracks.tcl
 
 .PHONY: all synth floorplan global_place detailed_place placed placed_timing check_floorplan check_grid early ci clean FORCE \
-        cts global_route detailed_route eco limits final gds signoff picture handoff
+        cts global_route detailed_route eco limits final gds signoff signoff_base picture handoff
 .DELETE_ON_ERROR:
 
 all: placed
@@ -127,9 +127,19 @@ early: $(BUILD)/placed.def
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/placed.def $(FINAL)
 
-# the whole sign-off on the final layout; it runs for over an hour
+# release 1.1's GDS, on whose bytes its whole run with the extra DRC rules passed
+BASE_GDS_SHA256 = 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3
+
+# the base rebuilt to release 1.1's bytes and judged by a release run, beside metal revision 1's whole run, then the
+# own checks of both layouts; about four hours
+signoff: $(FINAL)/grodno.gds metal1
+	@echo "$(BASE_GDS_SHA256)  $(FINAL)/grodno.gds" | sha256sum --check --status || \
+	  { echo "the rebuilt base GDS is not release 1.1's ($(BASE_GDS_SHA256))"; exit 1; }
+	scripts/signoff_both.sh $(THREADS)
+
+# the whole sign-off of the base alone, with the extra DRC rules, and its own checks
 SIGNOFF_FLAGS ?=
-signoff: $(FINAL)/grodno.gds
+signoff_base: $(FINAL)/grodno.gds
 	status=0; signoff run signoff/grodno.toml -j $(THREADS) --out build/signoff/full $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) own_checks CHECK_DEF=$(FINAL)/grodno.def CHECK_SPEF=build/signoff/full/parasitics/typ_1p20V_25C.spef \
 	  CHECK_GDS=$(FINAL)/grodno.gds \

@@ -1,0 +1,214 @@
+# metal revision 1 of release 1.1. The lock check ties the locked limits only to a configuration named grodno,
+# so this include is kept equal to signoff/grodno.toml's by hand.
+include = "signoff/grodno.limits.toml"
+name = "grodno-metal1"
+design = "build/metal1/src/design.json"
+patience = 4
+
+[files]
+synth = "build/metal1/synth/grodno.v"
+def = "build/metal1/final/grodno.def"
+gds = "build/metal1/final/grodno.gds"
+
+# a change of metal and vias alone on the base's final database, read as the DEF written from it, since the
+# sign-off's reader takes an older database schema than the router writes
+[frozen]
+start = "build/flow/final/grodno.def"
+keep = ["base_layers", "pins", "pin_order", "outline"]
+
+[[goal]]
+figure = "cells_added"
+max = 0
+
+[[goal]]
+figure = "cells_removed"
+max = 0
+
+[[goal]]
+figure = "cells_moved"
+max = 0
+
+[[goal]]
+figure = "cells_resized"
+max = 0
+
+# nets_rerouted is a figure of the frozen check of its own, and the record keeps it
+
+[[mode]]
+name = "func"
+sdc = ["constraints/func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["constraints/shift.sdc"]
+
+[[mode]]
+name = "bist"
+sdc = ["constraints/bist.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x64_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x16_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x48_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "sg13g2_IOPadIn"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_IOPadOut16mA"
+lib = { slow = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib", typical = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib", fast = "$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib" }
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_IOPadVdd"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_IOPadVss"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVdd"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_IOPadIOVss"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_Corner"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_Filler200"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_Filler400"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_Filler2000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_Filler4000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "sg13g2_Filler10000"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/sg13g2_io.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/sg13g2_io.gds"
+model = ["flow/views/sg13g2_io_pads.v"]
+
+[[macro]]
+name = "bondpad_70x70"
+lef = "$FLOW_HOME/platforms/ihp-sg13g2/lef/bondpad_70x70.lef"
+gds = "$FLOW_HOME/platforms/ihp-sg13g2/gds/bondpad_70x70.gds"
+lib = { slow = "flow/views/bondpad_70x70.lib", typical = "flow/views/bondpad_70x70.lib", fast = "flow/views/bondpad_70x70.lib" }
+model = ["flow/views/bondpad_70x70.v"]
+
+[[corner]]
+name = "slow_1p08V_125C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib"]
+
+[[corner]]
+name = "typ_1p20V_25C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib"]
+
+[[corner]]
+name = "fast_1p32V_m40C"
+extra_lib = ["$PDK_ROOT/ihp-sg13g2/libs.ref/sg13g2_io/lib/sg13g2_io_fast_1p32V_3p6V_m40C.lib"]
+
+[[timing.macro_pin]]
+name = ["u_pad_rpt_*.u_cell/pad", "u_pad_spi_miso.u_cell/pad", "u_pad_irq.u_cell/pad"]
+reason = "the board load of 10 pF lies above the output pads' Liberty limit of capacitance but within their delay tables"
+
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "lockup latches between clock domains on the scan chains"
+
+[[inserted]]
+hold = { scan_en = 0 }
+stage = "layout"
+reason = "scan flops and chains are added by the layout scripts; scan shares the video and report pads and adds no port"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_video_rx.wr_gray", "u_core.u_video_rx.rd_gray"]
+reason = "video FIFO pointers in Gray code, each bit through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_video_rx.g_entry[*].word"]
+reason = "FIFO words, read in clk only behind the synchronized write pointer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_core.u_spi_slave.toggle"]
+reason = "SPI request toggle into clk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_core.u_spi_slave.reg_addr", "u_core.u_spi_slave.reg_wdata", "u_core.u_spi_slave.held_write"]
+reason = "request held in spi_sclk from its toggle until the next request, read in clk behind the synchronized toggle"
+
+[[crossing]]
+scheme = "other"
+from = ["u_core.u_host_regs.reg_rdata"]
+to = ["u_core.u_spi_slave.spi_miso"]
+reason = "read data held in clk from the answer to a request until the next one, shifted out on spi_sclk after the dummy byte"
+
+[[crossing]]
+scheme = "other"
+from = ["rst_n"]
+to = ["u_core.u_spi_slave.*"]
+reason = "the SPI frame logic is cleared by rst_n low or spi_cs_n high and released by the fall of spi_cs_n while spi_sclk is low, which is timed as recovery"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n"]
+modes = ["func", "bist"]
+reason = "asserted asynchronously, released through the reset synchronizers of clk and vid_clk"
+
+[power]
+sources.VDD = [["TopMetal2", 1467.0, 341.38], ["TopMetal1", 2470.94, 2311.0], ["TopMetal2", 1949.0, 2470.94],
+               ["TopMetal2", 984.0, 2470.94], ["TopMetal1", 341.38, 1587.0]]
+sources.VSS = [["TopMetal2", 1104.0, 353.38], ["TopMetal1", 2458.94, 501.0], ["TopMetal2", 1829.0, 2458.94],
+               ["TopMetal2", 863.0, 2458.94], ["TopMetal1", 353.38, 1346.0]]
+
+# the whole run takes the deck's extra rules too, which a release run over 10,000 cells leaves out
+[decks]
+extra_rules = true
