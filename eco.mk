@@ -7,7 +7,7 @@ METAL1_PATCHES = $(sort $(wildcard eco/metal1/*.patch))
 METAL1_RTL = $(addprefix $(METAL1)/src/,$(RTL))
 METAL1_ORFS = $(ORFS) FLOW_VARIANT=metal1
 
-.PHONY: metal1 metal1_sources metal1_synth metal1_eco metal1_final metal1_gds
+.PHONY: metal1 metal1_sources metal1_synth metal1_eco metal1_final metal1_gds metal1_picture check_metal1_base_layers
 
 metal1: $(METAL1_FINAL)/grodno.gds $(METAL1)/synth/grodno.v
 metal1_sources: $(METAL1)/src/design.json
@@ -49,3 +49,14 @@ $(METAL1_FINAL)/grodno.def: $(METAL1_RESULTS)/6_1_fill.odb $(FINAL_REPORT)
 $(METAL1_FINAL)/grodno.gds: $(METAL1_FINAL)/grodno.def flow/finish_gds.sh flow/activ_fill.py flow/metal_fill.py
 	$(METAL1_ORFS) do-gds
 	flow/finish_gds.sh $(METAL1_RESULTS)/6_final.gds $@ $(METAL1_FINAL)
+
+# the changed nets, their cells highlighted and every other net hidden, one picture each; the GUI draws offscreen
+METAL1_PICTURE = QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$(METAL1_FINAL)/grodno.def openroad -gui -no_init -threads $(THREADS) \
+  scripts/metal1_picture.tcl
+metal1_picture: $(METAL1_FINAL)/grodno.def
+	LAYOUT_NETS=net5001 LAYOUT_PNG=runs/metal1_select_reset.png $(METAL1_PICTURE) > $(METAL1)/picture_select.log 2>&1
+	LAYOUT_NETS=_001576_ LAYOUT_PNG=runs/metal1_revision_bit.png $(METAL1_PICTURE) > $(METAL1)/picture_revision.log 2>&1
+
+# every layer below Metal1 of the revision's GDS equals the base's
+check_metal1_base_layers: $(FINAL)/grodno.gds $(METAL1_FINAL)/grodno.gds
+	python3 scripts/base_layers_xor.py --reference $(FINAL)/grodno.gds --design $(METAL1_FINAL)/grodno.gds --threads 4

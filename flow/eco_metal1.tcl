@@ -116,9 +116,22 @@ foreach net $kept {
 }
 
 set_thread_count $::env(NUM_CORES)
-detailed_route -output_drc $::env(REPORTS_DIR)/6_eco_drc.rpt -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
+set drc_report $::env(REPORTS_DIR)/6_eco_drc.rpt
+file delete -force $drc_report
+detailed_route -output_drc $drc_report -bottom_routing_layer $::env(MIN_ROUTING_LAYER) \
   -top_routing_layer $::env(MAX_ROUTING_LAYER) -or_seed 1 -verbose 1
-check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt
+set markers 0
+if {[file exists $drc_report]} {
+  set report [open $drc_report]
+  set markers [regexp -all -line {^\s*violation type} [read $report]]
+  close $report
+}
+if {$markers > 0} { error "eco: $markers routing violations in $drc_report" }
+
+# the clusters hold no diode, so an antenna is mended by a change of layer
+if {[check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.rpt]} {
+  error "eco: antenna violations after routing, see $::env(REPORTS_DIR)/6_eco_antennas.rpt"
+}
 
 # nets whose wires changed
 set changed {}
@@ -127,8 +140,16 @@ foreach net [$block getNets] {
   if {![dict exists $before $name] || [dict get $before $name] ne [wire_signature $net]} { lappend changed $name }
 }
 puts "eco: nets rerouted [llength $changed]: [lsort $changed]"
+set expected [lsort [lmap net $touched { $net getName }]]
+if {[lsort $changed] ne $expected} { error "eco: the router changed other nets than $expected" }
+
+# the cells that drove the cut nets alone are left in place with no load
 foreach net [list $select_net $low_net] {
-  puts "eco: [$net getName] keeps [llength [input_pins $net]] loads"
+  if {[llength [input_pins $net]] == 0} {
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { puts "eco: [pin_name $iterm] drives no load now, and the cell stays" }
+    }
+  }
 }
 
 # how the new wires reach each pin

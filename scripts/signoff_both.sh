@@ -53,8 +53,9 @@ make --no-print-directory own_checks CHECK_DEF=build/metal1/final/grodno.def \
   > "$out/metal1_own.log" 2>&1 || status=1
 make --no-print-directory check_reset_levels CHECK_DEF=build/metal1/final/grodno.def CHECK_WORK=build/checks/metal1 \
   RESET_LEVELS_SOURCES=build/metal1/src > "$out/metal1_reset_levels.log" 2>&1 || status=1
+make --no-print-directory check_metal1_base_layers > "$out/metal1_base_layers.log" 2>&1 || status=1
 note "metal revision 1 own checks ended $(date -u '+%H:%M:%S')"
-grep -h '^CHECK ' "$out/metal1_own.log" "$out/metal1_reset_levels.log" | tee -a "$summary"
+grep -h '^CHECK ' "$out/metal1_own.log" "$out/metal1_reset_levels.log" "$out/metal1_base_layers.log" | tee -a "$summary"
 
 lowest=$(sort -k2 -n "$memory" | head -1)
 note "end $(date -u '+%Y-%m-%d %H:%M:%S') UTC; lowest free memory ${lowest#* } MB at ${lowest%% *}"
