@@ -73,8 +73,14 @@
  
    always @(spi_miso or posedge spi_sclk)
      if (select_watch && rst_n === 1'b0 && bad(spi_miso !== 1'b0, "select_rst_miso"))
-@@ -2556,6 +2566,51 @@
+@@ -2554,8 +2564,57 @@
+       rst_n = 1'b1;
+       select_watch = 0;
        clear_baseline();
++
++      // the first frame needs no rise of spi_cs_n on this revision
++      #(period_ns / 2.0);
++      expect_reg(ID, expected("select_low_first", ID_VALUE), {"ID with spi_cs_n still low, ", what});
        raise_select(what);
      end
 +
