@@ -13,3 +13,17 @@ grodno,setup_slack_ns,0.952143
 grodno,synth_cells,70842
 grodno,timed_endpoints,103762
 grodno,wire_length_um,4.98364e+06
+grodno-metal1,bench_assoc_cycles,993
+grodno-metal1,cell_area_um2,1.40478e+06
+grodno-metal1,core_area_um2,4.33885e+06
+grodno-metal1,die_area_um2,7.88908e+06
+grodno-metal1,excepted_endpoints,1292
+grodno-metal1,exceptions,20
+grodno-metal1,hold_slack_ns,0.081795
+grodno-metal1,max_delays_ns,8.68
+grodno-metal1,period_ns,8.68
+grodno-metal1,power_mw,7.23387
+grodno-metal1,setup_slack_ns,0.952143
+grodno-metal1,synth_cells,70883
+grodno-metal1,timed_endpoints,103762
+grodno-metal1,wire_length_um,4.98369e+06

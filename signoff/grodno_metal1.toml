@@ -195,7 +195,7 @@ reason = "read data held in clk from the answer to a request until the next one,
 scheme = "other"
 from = ["rst_n"]
 to = ["u_core.u_spi_slave.*"]
-reason = "the SPI frame logic is cleared by rst_n low or spi_cs_n high and released by the fall of spi_cs_n while spi_sclk is low, which is timed as recovery"
+reason = "the SPI frame logic, its start flags included, is cleared by rst_n low or spi_cs_n high and released by the later of the rise of rst_n and the fall of spi_cs_n while spi_sclk is low, which is timed as recovery"
 
 [[crossing]]
 scheme = "reset"
