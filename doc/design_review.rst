@@ -230,3 +230,81 @@ The spare cells and the metal revision bits of release 1.1 were reviewed by a re
      - low
      - No change. The fixes that the known weaknesses point to, a reset term for the SPI frame flags or for rpt_valid, take one gate term each, which every cluster holds.
      - none
+
+Review of metal revision 1
+--------------------------
+
+Metal revision 1 (release 1.2) was reviewed by a reader who had no part in it. The reader was given the specification (Resets, RTL freeze, Metal revisions), the interface chapter (SPI, Registers, Test mode and reset timing at the pins, SPI after a reset), the integration notes (Revisions, Known limitations), ``rtl/spi_slave.sv`` and the three patches of ``eco/metal1`` applied to a copy by ``scripts/eco_sources.py``, ``flow/eco_metal1.tcl``, ``eco.mk`` and the ECO's log, the final DEF and netlist of release 1.1 and of the revision, ``signoff/grodno_metal1.toml`` beside ``signoff/grodno.toml`` with the sign-off command's rules for frozen, equiv, rtl and crossings, the signoff target of the Makefile with ``scripts/signoff_both.sh``, the changed spare and scan checks with their fault tests, the frozen and goals run on the revision, the func timing files of the revision's record run while that run was still going, and the record of the bench case's first runs on the 1.1 sources. The DEFs around the changed pins and nets were read by script. ``check_spares`` was run on the revision's DEF with the used list and revision 0001. The sign-off's design and bench checks were run on four copies: the 1.1 RTL with patches 2 and 3, the 1.1 RTL and the revision's RTL each with a read of ID added before spi_cs_n is raised in the held-low histories of ``reset_select``, and the revision's RTL with a read of CONTROL across the rise of rst_n. These copies are not part of the repository. No whole sign-off, equiv, rtl, crossings, DRC, LVS, antenna or gatesim check, scan shift simulation, power check or reset-levels run was made on the revision in this review, and nothing was measured on silicon. Rows whose fix column starts with "No change" were examined and found to hold, with the evidence named. Rows that start with "Open" need a change of the design, the flow, a check or a document, and the row that starts with "Fixed" names the commit that fixed it.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - The fix might cure one history of spi_cs_n and miss another: power-up with spi_cs_n low, spi_cs_n left low after a frame through a rst_n pulse, or spi_cs_n falling while rst_n is low, with or without spi_sclk edges in the reset.
+     - high
+     - No change. In func mode the select mux now takes rst_n and not spi_cs_n, so rst_n low clears ``started``, ``ignored``, ``armed`` and the bit count together from any start state. After the rise both flags take their first edge on the same spi_sclk edge, ``started & ~armed`` is never 1 at an edge, and ``ignored`` stays 0. Only a first edge inside the recovery spread between ``armed`` and the flags could set it, which ignores that one frame until spi_cs_n rises, and the 10 ns rule of the interface chapter keeps every edge out of that spread. With a read of ID added before spi_cs_n is raised in the held-low histories of ``reset_select``, the revision's copy passed 17 of 17 bench items, and the 1.1 copy failed that read after a whole frame and after one and two edges in rst_n and passed it where spi_cs_n fell before rst_n with no frame.
+     - ``+test=reset_random`` (spi_cs_n low from time zero), ``+test=reset_select`` and ``+test=reset_spi``; the held-low reads once the next row's fix is in
+   * - The bench would not show the fault's second history on revision 1. The four held-low histories of ``reset_select`` raise spi_cs_n for 40 ns (the workaround of revision 0) before their first frame on both revisions, so the case that the specification gives as the second failing one, spi_cs_n low since an earlier frame through a rst_n pulse, is never served without the workaround. The fault is then shown on the 1.1 sources only by the first frame of ``reset_random``, which depends on the random start (34 of 40 seeds fail there, and the sign-off's seed 4 is one of them).
+     - medium
+     - Fixed (commit a953968): patch 3 reads ID half a clk period after the rise of rst_n in each history before ``raise_select``. Such a read fails on the 1.1 sources in three of the four histories whatever the start, and passes on the revision (previous row).
+     - ``+test=reset_select``
+   * - The checks of patch 3 might not fail on revision 0. They had not been run on the 1.1 RTL.
+     - medium
+     - No change. The 1.1 RTL with patches 2 and 3 failed the bench in 5 of 17 items. Apart from REVISION, which reads 0x0000_1100, the failures are ``spi_rise_frame`` at all seven edges, ``select_late_write`` and ``select_late_read`` at 1, 6, 11 and 16 edges in rst_n, and the first frame of ``reset_random``. With all three patches the bench passed 17 of 17 in the bench case's first runs and again in this review's copy with the added reads.
+     - sign-off bench on the patched sources (``make metal1_sources``)
+   * - Patch 3 turns off the spi_miso check for all 56 write frames of ``reset_cycles``, because at two points the bits after the rise form a read of ID. A fault that drives spi_miso outside a read in those frames now passes.
+     - low
+     - Open: ``reset_cycles`` predicts the frame that the bits after the rise form, expects ID's data where that frame is a read and 0 elsewhere, and keeps the check on.
+     - ``+test=reset_cycles``
+   * - A frame that straddles the rise of rst_n is decoded from its first edge after the rise, and its tail can complete a write that the host never sent. A 48-bit read whose first one to eight edges fall in rst_n leaves at least 40 bits, a whole write frame whenever the bit that lands first is 0. A read of CONTROL (0x01) with a dummy byte of 0xFF and spi_mosi low after it, whose first edge falls in rst_n, writes 0xFE00_0000 to GATE (0x03). Revision 0 ignored such a frame. The documents say the frame is taken or decoded from that edge and tell the host to keep spi_sclk low in rst_n, but none says that a register can be written.
+     - medium
+     - Open: the specification (Metal revisions), the interface chapter (SPI after a reset) and the integration notes (Revisions) state that the tail of such a frame is a frame of its own and can write a register, with this example. A write frame of 40 bits cannot complete in this way. In a copy of the revision's bench, the first 41 bits of that read, held across the rise as ``select_late_write`` holds its frames, left GATE at 0xFE00_0000, and on the 1.1 sources ``select_late_write`` shows that such a tail writes nothing.
+     - the documents; a ``reset_select`` case for this read, which the copy of this review had
+   * - The specification argues that the rule of revision 0, which ignores a frame with an spi_sclk edge while rst_n is low, cannot hold from every start state together with serving the first frame after a reset through which spi_cs_n stays low. A flaw would make the accepted cost avoidable.
+     - medium
+     - No change. The argument holds. While rst_n is low with spi_sclk still, only clk edges act, and any state that an early spi_sclk edge leaves is also a possible power-up state, since rst_n may be low from time zero with no falling edge. The same clk edges from the same state cannot both serve the frame and ignore it, so only a clear that lasts to the rise of rst_n serves every start, and that clear erases any record of the edge. The rejected flop on clk differs only for an spi_sclk edge before the first clk edge of a reset, and it adds a crossing and four spare cells.
+     - specification, Metal revisions; the rows above
+   * - The integration notes disagree with the change. The Revisions section names ``runs/metal1.rst``, which is not in the repository, and says that ``reset_random`` shows the workaround of revision 0, whereas with patch 2 ``reset_random`` holds spi_cs_n low from time zero with no workaround and the workaround runs in ``reset_select``. Known limitations still says that ``started`` and ``ignored`` were never seen at 1, while the 1.1 netlist with level models and spi_cs_n low from time zero had a flag at 1 in 226 of 300 starts. The 10 ns from the rise of rst_n to the first spi_sclk edge appears in the interface chapter alone, and its row of the reset timing table gives the revision 1 rule without naming the revision.
+     - low
+     - Open: the Revisions section names the run record that exists and ``reset_select`` for the workaround, Known limitations gives the held-low figures of both revisions, the Reset sequence table and the Revisions table give the 10 ns, and the interface row names revision 1.
+     - the integration notes; interface chapter, Test mode and reset timing at the pins
+   * - Test mode and scan shift might change with the select reset.
+     - medium
+     - No change. Both reset muxes still take rst_n on A1 when test_mode is 1, and the ECO moves only A0 of the select mux, so shift and capture see the resets of release 1.1. The specification (Metal revisions) and the interface chapter (Capture in test mode) both say so. The bench's ``test_mode`` run passed with all three patches.
+     - ``+test=test_mode``; ``check_scan_shift`` in ``make signoff`` on the revision's netlist (not run in this review); equiv proves func mode only
+   * - A0 of the select mux moves from ``net18757`` (inverter ``_068290_`` of spi_cs_n and hold buffer ``hold19239``) to ``net5001``, the frame reset after ``_078331_`` and ``rebuffer5001``. The start flags gain a recovery path from rst_n and lose the hold buffer on their removal path from spi_cs_n.
+     - medium
+     - No change. In the func timing of the revision's record run, the flags' recovery from rst_n has +6.547 ns at the slow corner (+6.640 ns for ``armed``), and their removal from spi_cs_n has +0.383 ns at the fast corner and +1.064 ns at the slow one. The base's record run gives +0.346 and +0.957 ns for that removal. The ECO's log gives setup +0.959 ns and hold +0.107 ns with the router's extraction. ``net5001`` grows from 13 to 54 um of wire and drives two mux inputs from a sg13g2_buf_1, with no slew or capacitance violation outside the pads.
+     - sign-off slack and exceptions on the revision (the record run had not ended when read)
+   * - Two cells are left without a load. ``hold19239`` drives ``net18757``, which has no wire, and its input still follows spi_cs_n. ``u_rev_bit0_lo`` drives ``_006778_``, which has no wire either. The base flow fails on any cell without a load that ``flow/loadless.tcl`` does not keep, and the ECO runs no such probe, so a later change could leave an unplanned one unseen.
+     - low
+     - Open: ``flow/eco_metal1.tcl`` lists the cells without a load after the edit and fails on any not named for the revision (``hold19239`` here), and the specification names the idle buffer. The cells themselves need no change. Neither net has a wire, so neither has an antenna, and the buffer switches only with spi_cs_n. ``u_rev_bit0_lo`` is in the keep list, and the router's antenna check reports guides without wires for the two nets and 0 violations. Sign-off's structure rules name latches, loops, constant outputs, unread inputs, undriven nets and several drivers, not an output without a load.
+     - the ECO's log ("net18757 keeps 0 loads", "_006778_ keeps 0 loads"); sign-off structure (result on the revision not read)
+   * - The crossing ``rst_n`` to ``u_core.u_spi_slave.*`` (scheme other) gives as its reason that the SPI frame logic is released by the fall of spi_cs_n. On the revision the flags, like the bit count, are also released by the rise of rst_n, asynchronous to spi_sclk. The SDC reason for the 8.68 ns maximum delay from rst_n names only the reset synchronizers.
+     - low
+     - Fixed in the configuration (commit 2cf9c12): the reason in ``signoff/grodno_metal1.toml`` names release by the later of the rise of rst_n and the fall of spi_cs_n, timed as recovery. Open: the SDC comment, which belongs to the frozen constraints of release 1.1. The entry's pattern still covers the flags, so the list is complete, and no crossing is added.
+     - sign-off crossings (not run in this review; scheme other is printed as not verified)
+   * - The ECO script reported no other net's Metal2 over the pins it reaches. Its probe looks only at wire segments on Metal2 that overlap the pin's box, not at vias or at shapes within spacing of the pin.
+     - medium
+     - No change for this revision. In the base DEF no other net's Metal2 or Via1 overlaps A0 of ``u_core.u_spi_slave.u_select_bypass.u_cell``, L_HI of ``u_rev_bit0_hi`` or A1 of ``_088535_``. The nearest is the select mux's own A1 net ``net4575``, with Metal2 at x = 1,198.56 um and a Via1 at (1,198.56, 1,691.76) um, 0.245 um from the A0 pin. Over L_HI only Metal3 of ``memory_data[62]`` passes. The new wires reach all three pins on Metal2 through Via1_YY, A0 at its old access point and A1 of ``_088535_`` along the old bit net's Metal2. Bit 0's high cell had a free track, unlike bits 1 to 3 (Review of the spare cells and the metal revision).
+     - the ECO's log; a script reading both DEFs around the three pins (this review)
+   * - The ECO script finds its objects by name and checks the base state (distinct nets before the edit, no load on the high cell), but it does not fail on its own results. The detailed route's DRC report, the antenna count and the set of rerouted nets are only written or printed, so ``make metal1_eco`` would finish on a layout with violations or with a net rerouted that the edit did not touch.
+     - medium
+     - Fixed (commit 8a5299d): the script exits with an error on a marker in ``6_eco_drc.rpt``, on any antenna violation, and when the rerouted nets differ from the four it touched, and it names the cells left without a load. On this layout the report is empty, the antenna check found 0 net and 0 pin violations, and the rerouted nets are exactly ``_001576_``, ``_006778_``, ``net18757`` and ``net5001``, which the sign-off's frozen check confirms with nets_rerouted 4.
+     - the ECO's log; sign-off frozen (base_layers, pins, pin_order and outline with 0 changes, 0 cells added, removed, moved or resized)
+   * - The spare and scan checks might judge a metal change wrongly.
+     - low
+     - No change for this revision, which uses no spare and adds no flop. ``check_spares`` on the revision's DEF with the used list and revision 0001 passes 132 of 132 clusters, 0 used, and traces bit 0 from ``u_rev_bit0_hi``. Open for a later revision: ``scripts/scan_chains.py`` does not compare the chain lengths with release 1.1's 2,772 and 2,773 flops, which the integration notes require a revision to restate when it puts a spare flop on a chain.
+     - ``make check_spares`` with SPARE_USED and SPARE_REVISION; ``make check_spares_faults`` and ``check_scan_chain_faults`` in CI
+   * - The release steps do not compare everything below Metal1. ``make signoff`` checks the rebuilt base GDS against release 1.1's SHA-256, but ``scripts/base_layers_xor.py`` runs in no target, although the GDS step draws the seal ring and the Activ and GatPoly fill again for the revision. Sign-off's base_layers item compares the DEFs, not the GDS. The frozen start is the base's final DEF, whose hash the report records but nothing checks against release 1.1, while the ECO starts from the base's ``6_final.odb``.
+     - medium
+     - Fixed in part (commit 8a5299d): ``make check_metal1_base_layers`` runs the XOR of the base GDS against the revision's GDS, and ``scripts/signoff_both.sh`` runs it and fails on any difference. Open: the Makefile pins the GDS's SHA-256 alone, not the base DEF's. The ECO's commit names one XOR by hand with 21 equal layers, and this review read no record of it.
+     - ``make signoff``
+   * - Review of the spare cells and the metal revision left four rows open: the Metal2 track over the tie-high pins, the spare antenna diode, the flow variant for a metal-only release and a bench run with a metal bit forced.
+     - low
+     - Fixed (commit 72c5c52) for the flow variant. ``eco.mk`` builds the revision from ``6_final.odb`` with incremental routing, the final report and the GDS steps. The other three stay open. Patch 3's REVISION value of 0x0000_1101 reads bit 0 at 1 through its path, and bits 1 to 3 are still never forced.
+     - ``make metal1``; the earlier rows
