@@ -161,6 +161,9 @@ rst_n is asserted asynchronously and released through the reset synchronizers of
    * - rst_n high
      - none
      - initialization walk of 512 clk cycles, then STATUS bit 0 reads 1 and video words are taken
+   * - first rising spi_sclk edge after rst_n rises
+     - 10 ns
+     - the frame is served in full, whether spi_cs_n fell before or after the rise (metal revision 1); spi_sclk must stay low while rst_n is low
    * - spi_cs_n high between SPI frames
      - 40 ns
      - SPI frame logic cleared
@@ -265,9 +268,9 @@ The host tells revisions of the chip apart by REVISION (0x07): the base revision
    * - 0x0000_1101
      - 1.2 (metal revision 1)
      - The SPI frame's start flags are also reset by rst_n (Grodno specification, Metal revisions).
-     - Nothing for spi_cs_n. Keep spi_sclk low while rst_n is low, or raise spi_cs_n before the first frame, since spi_sclk edges in reset are not counted.
+     - Nothing for spi_cs_n, if the first spi_sclk edge comes 10 ns or more after rst_n rises. Keep spi_sclk low while rst_n is low: edges then are not counted, and the rest of a frame that rst_n releases in its middle is decoded as a frame of its own, which can write a register (a read of CONTROL with a dummy byte of 0xFF whose first edge falls in rst_n writes 0xFE00_0000 to GATE). A host that cannot keep spi_sclk low raises spi_cs_n before its first frame.
 
-The testbench's reset_random run shows the workaround of revision 0 on the release 1.1 sources, from random start states: spi_cs_n held low through rst_n and raised for 40 ns after it, then a read of ID and a write and read-back (``runs/metal1.rst``).
+The testbench shows the fault and the workaround on the release 1.1 sources (``runs/metal1.rst``). Its reset_random run holds spi_cs_n low from time zero, and the first frame after rst_n reads 0 where a start flag powered up at 1. Its reset_select run holds spi_cs_n low through rst_n after four histories, raises it for 40 ns after the rise and then reads ID and writes and reads back GATE, which revision 0 serves. Revision 1 serves the first frame without the rise.
 
 Known limitations
 -----------------
@@ -303,5 +306,5 @@ Known limitations
      - typical Liberty, typical-only SRAM model, activity without cell delays (no glitch power): estimates
      - the project's power check, fourth whole run
    * - Start from a random state in simulation
-     - the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 random starts; the final netlist, with cell models that hold the reset level from time zero and with the kit's models, passes 300 of 300; the SPI flags started and ignored, which clear only while spi_cs_n is high, were never seen at 1 in these runs, so their clearing by the reset level is not shown
-     - Reset levels from random start states, release 1.0.1 netlist
+     - the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 random starts; the final netlist, with cell models that hold the reset level from time zero and with the kit's models, passes 300 of 300; with spi_cs_n held low from time zero the 1.1 final netlist keeps the SPI flag started or ignored at 1 in 226 of 300 starts, and its first frame reads 0 (fixed in metal revision 1, where the reset levels pass with that case)
+     - Reset levels from random start states, release 1.0.1 netlist; ``runs/metal1.rst``

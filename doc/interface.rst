@@ -348,7 +348,7 @@ This section gives the behaviour after a reset and in the capture cycles of scan
      - on edge 8
      - at the fall of rst_n
    * - first SPI frame served
-     - the first whose first spi_sclk edge comes 10 ns or more after the rise of rst_n
+     - the first whose first spi_sclk edge comes 10 ns or more after the rise of rst_n (metal revision 1; SPI after a reset)
      - SPI is not reset
      - bits sampled on clk edges 1 to 48
 
@@ -400,7 +400,7 @@ The SPI frame logic is reset by rst_n and spi_cs_n directly, without a synchroni
      - taken from its first edge after the rise
      - ignored until spi_cs_n rises, where the flags started known
 
-A frame with rising spi_sclk edges while rst_n is low and spi_cs_n low across the rise is therefore decoded on revision 1 from its first edge after the rise, and the host must not clock spi_sclk while rst_n is low unless it raises spi_cs_n before its next frame. On revision 0 a board that cannot keep spi_cs_n high through rst_n must raise it for at least 40 ns after rst_n rises, before its first frame (Integration notes, Revisions). The host registers are out of reset from edge 3, long before a frame's request reaches them, so the first frame is served during the walk. A register write takes effect on the fourth clk edge after the spi_sclk edge that samples its last data bit (edge 4 in the numbering of a soft reset).
+A frame with rising spi_sclk edges while rst_n is low and spi_cs_n low across the rise is therefore decoded on revision 1 from its first edge after the rise, as a frame of its own. Its rest can write a register that the host never addressed: a read of CONTROL (0x01) with a dummy byte of 0xFF whose first edge falls in rst_n writes 0xFE00_0000 to GATE. The host must not clock spi_sclk while rst_n is low unless it raises spi_cs_n before its next frame. On revision 0 a board that cannot keep spi_cs_n high through rst_n must raise it for at least 40 ns after rst_n rises, before its first frame (Integration notes, Revisions). The host registers are out of reset from edge 3, long before a frame's request reaches them, so the first frame is served during the walk. A register write takes effect on the fourth clk edge after the spi_sclk edge that samples its last data bit (edge 4 in the numbering of a soft reset).
 
 Capture in test mode
 ~~~~~~~~~~~~~~~~~~~~

@@ -500,6 +500,6 @@ A metal revision changes metal and vias alone on the layout of release 1.1 and s
 
 In revision 0 the start flags ``started`` and ``ignored`` of the SPI frame logic were reset by spi_cs_n high alone, through the select reset, so that they could record a rising spi_sclk edge while rst_n was low and have that frame ignored until spi_cs_n rose. A board can hold spi_cs_n low through power-up and rst_n, for example with a host pin that powers up low or a host that is itself held in reset. The flags then keep their power-up values, and with either at 1 the first frame after rst_n is ignored, so spi_miso reads 0 and a write is lost. The same happens after a rst_n pulse with spi_cs_n low since an earlier frame, whose edges leave ``started`` at 1.
 
-The revision 0 rule that a frame with a rising spi_sclk edge while rst_n is low is ignored cannot hold from every start state together with serving the first frame after a reset through which spi_cs_n stays low. While rst_n is low with spi_cs_n low and spi_sclk still, the only events are clk edges, and the logic that they clock evolves from its power-up state alone. The state that an spi_sclk edge early in the reset leaves behind is also a possible power-up state, and from it the same clk edges must lead to a served frame. Logic that takes a known state from the clk edges in reset therefore has to hold that state up to the rise of rst_n, and an spi_sclk edge before the rise cannot be told from a power-up value. Revision 1 gives up the rule. spi_sclk edges while rst_n is low are not counted, and a frame in progress at the rise of rst_n is taken from its first edge after the rise. While rst_n is low such a frame still writes nothing and reads 0. The host must keep spi_sclk low while rst_n is low, or raise spi_cs_n before its first frame.
+The revision 0 rule that a frame with a rising spi_sclk edge while rst_n is low is ignored cannot hold from every start state together with serving the first frame after a reset through which spi_cs_n stays low. While rst_n is low with spi_cs_n low and spi_sclk still, the only events are clk edges, and the logic that they clock evolves from its power-up state alone. The state that an spi_sclk edge early in the reset leaves behind is also a possible power-up state, and from it the same clk edges must lead to a served frame. Logic that takes a known state from the clk edges in reset therefore has to hold that state up to the rise of rst_n, and an spi_sclk edge before the rise cannot be told from a power-up value. Revision 1 gives up the rule. spi_sclk edges while rst_n is low are not counted, and a frame in progress at the rise of rst_n is taken from its first edge after the rise as a frame of its own. While rst_n is low such a frame still writes nothing and reads 0, but its rest after the rise can write a register: a 48-bit read whose first one to eight edges fall in rst_n leaves 40 bits or more, a whole write frame when the first of them is 0 (a read of CONTROL with a dummy byte of 0xFF writes 0xFE00_0000 to GATE). The host must keep spi_sclk low while rst_n is low, or raise spi_cs_n before its first frame.
 
 Revision 1 joins the functional input of the select reset mux ``u_core.u_spi_slave.u_select_bypass`` to the frame reset (rst_n and not spi_cs_n), which the frame reset mux already takes. One input pin moves to an existing net, and no cell is added or moved. Test mode keeps rst_n alone on both muxes, as before. The alternative that was rejected clears the flags from a flop on clk behind a clock gate that is open while the core reset is asserted, qualified by rst_n. It takes a spare flop, a spare clock gate and two gates, adds a crossing from clk into the reset of the spi_sclk domain, and by the argument above gives the same outcome, since its clear too lasts to the rise of rst_n. It would differ only for an spi_sclk edge before the first clk edge of a reset. The flags ``armed`` and ``ignored`` stay in the netlist, and ``ignored`` now stays 0 once rst_n has been low. Revision bit 0 is joined to ``u_rev_bit0_hi``.
