@@ -262,7 +262,7 @@ Metal revision 1 (release 1.2) was reviewed by a reader who had no part in it. T
      - ``+test=reset_cycles``
    * - A frame that straddles the rise of rst_n is decoded from its first edge after the rise, and its tail can complete a write that the host never sent. A 48-bit read whose first one to eight edges fall in rst_n leaves at least 40 bits, a whole write frame whenever the bit that lands first is 0. A read of CONTROL (0x01) with a dummy byte of 0xFF and spi_mosi low after it, whose first edge falls in rst_n, writes 0xFE00_0000 to GATE (0x03). Revision 0 ignored such a frame. The documents say the frame is taken or decoded from that edge and tell the host to keep spi_sclk low in rst_n, but none says that a register can be written.
      - medium
-     - Open: the specification (Metal revisions), the interface chapter (SPI after a reset) and the integration notes (Revisions) state that the tail of such a frame is a frame of its own and can write a register, with this example. A write frame of 40 bits cannot complete in this way. In a copy of the revision's bench, the first 41 bits of that read, held across the rise as ``select_late_write`` holds its frames, left GATE at 0xFE00_0000, and on the 1.1 sources ``select_late_write`` shows that such a tail writes nothing.
+     - Fixed in the documents (commit d7bacd7): the specification (Metal revisions), the interface chapter (SPI after a reset) and the integration notes (Revisions) state that the tail of such a frame is a frame of its own and can write a register, with this example. Open: the bench case for this read. A write frame of 40 bits cannot complete in this way. In a copy of the revision's bench, the first 41 bits of that read, held across the rise as ``select_late_write`` holds its frames, left GATE at 0xFE00_0000, and on the 1.1 sources ``select_late_write`` shows that such a tail writes nothing.
      - the documents; a ``reset_select`` case for this read, which the copy of this review had
    * - The specification argues that the rule of revision 0, which ignores a frame with an spi_sclk edge while rst_n is low, cannot hold from every start state together with serving the first frame after a reset through which spi_cs_n stays low. A flaw would make the accepted cost avoidable.
      - medium
@@ -270,7 +270,7 @@ Metal revision 1 (release 1.2) was reviewed by a reader who had no part in it. T
      - specification, Metal revisions; the rows above
    * - The integration notes disagree with the change. The Revisions section names ``runs/metal1.rst``, which is not in the repository, and says that ``reset_random`` shows the workaround of revision 0, whereas with patch 2 ``reset_random`` holds spi_cs_n low from time zero with no workaround and the workaround runs in ``reset_select``. Known limitations still says that ``started`` and ``ignored`` were never seen at 1, while the 1.1 netlist with level models and spi_cs_n low from time zero had a flag at 1 in 226 of 300 starts. The 10 ns from the rise of rst_n to the first spi_sclk edge appears in the interface chapter alone, and its row of the reset timing table gives the revision 1 rule without naming the revision.
      - low
-     - Open: the Revisions section names the run record that exists and ``reset_select`` for the workaround, Known limitations gives the held-low figures of both revisions, the Reset sequence table and the Revisions table give the 10 ns, and the interface row names revision 1.
+     - Fixed (commit d7bacd7): the Revisions section names the run record and ``reset_select`` for the workaround, Known limitations gives the held-low figure of the 1.1 netlist, the Reset sequence table and the Revisions table give the 10 ns, and the interface row names revision 1.
      - the integration notes; interface chapter, Test mode and reset timing at the pins
    * - Test mode and scan shift might change with the select reset.
      - medium
