@@ -211,12 +211,12 @@ The spare flops stay out of the scan chains, whose lengths stay at 2,772 and 2,7
 - Reset: RESET_B is moved from the tie-low net to the tie-high cell for a flop without reset, or to a reset net of its unit, with the same rule for a net that already drives eight loads.
 - Scan: the flop stays out of the chains and is not tested by scan. To put it into a chain, the chain is cut between two neighbouring flops, SCD and Q are joined to them, SCE to the scan enable net, and the clock gate's SCE to the scan enable as well, so that the flop shifts. The chain is then one flop longer, so the test program changes with it.
 
-The limits stage removes every cell without a load but the names of ``flow/loadless.tcl``'s keep list (``spare_*`` and the revision tie cells), and it fails if a name of the list matches no cell, so that a lost spare cannot pass unseen. A metal-only release must run none of the stages that add, move or remove cells (limits removal, antenna diodes, fill cells), since sign-off's frozen check compares the base layers with this release's database.
+The limits stage removes every cell without a load but the names of ``flow/loadless.tcl``'s keep list (``spare_*`` and the revision tie cells), and it fails if a name of the list matches no cell, so that a lost spare cannot pass unseen. A metal-only release must run none of the stages that add, move or remove cells (limits removal, antenna diodes, fill cells), since sign-off's frozen check compares the base layers with this release's database. Such a release is built as a flow variant of its own from the base's ``6_final.odb`` (``eco.mk``, ``flow/eco_metal1.tcl`` for metal revision 1): its script moves pins between nets between the two halves of an incremental global route, routes the changed nets in detail, fails on a routing or antenna violation or on a net that the router changed besides them, and hands the database to the final report and the GDS steps, which draw the metal fill again. Metal revision 1 uses no spare cell.
 
 Metal revision
 --------------
 
-REVISION bits 3 to 0 come from four tie pairs in the chip top, ``u_rev_bit<n>_lo`` (sg13g2_tielo) and ``u_rev_bit<n>_hi`` (sg13g2_tiehi). Synthesis keeps them, the floorplan stage marks both cells and their nets dont_touch before its dead-logic removal and tie repair, and ``flow/spares.tcl`` places the eight cells side by side in one row near the host registers (x from 1,192.32 um, y 1,538.46 um), fixed. Each bit's net is joined to the low cell of its pair, so the base layout reads 0x0000_1100. To flip a bit, the bit's net is cut from the low cell's output pin and joined to the high cell's output pin beside it, a change of metal and vias alone, since both pins are on Metal1. The router chooses the layers. Where another net already runs on Metal2 over the high cell's pin, as the design review found for three bits of an earlier layout of this release, the join goes up to Metal3 or that wire moves. The other cell of the pair then drives nothing, which the limits stage allows by name. The RTL follows the layout in the same commit: ``rtl/grodno.sv`` joins the bit to ``u_rev_bit<n>_hi``, and the testbench's REVISION value changes with it, or the equivalence checks and the bench fail on the revised layout.
+REVISION bits 3 to 0 come from four tie pairs in the chip top, ``u_rev_bit<n>_lo`` (sg13g2_tielo) and ``u_rev_bit<n>_hi`` (sg13g2_tiehi). Synthesis keeps them, the floorplan stage marks both cells and their nets dont_touch before its dead-logic removal and tie repair, and ``flow/spares.tcl`` places the eight cells side by side in one row near the host registers (x from 1,192.32 um, y 1,538.46 um), fixed. Each bit's net is joined to the low cell of its pair, so the base layout reads 0x0000_1100. To flip a bit, the bit's net is cut from the low cell's output pin and joined to the high cell's output pin beside it, a change of metal and vias alone, since both pins are on Metal1. The router chooses the layers. Where another net already runs on Metal2 over the high cell's pin, as the design review found for three bits of an earlier layout of this release, the join goes up to Metal3 or that wire moves. The other cell of the pair then drives nothing, which the limits stage allows by name. The RTL follows the layout in the same commit: ``rtl/grodno.sv`` joins the bit to ``u_rev_bit<n>_hi``, and the testbench's REVISION value changes with it, or the equivalence checks and the bench fail on the revised layout. Metal revision 1 flips bit 0 in this way. No other net's Metal2 runs over L_HI of ``u_rev_bit0_hi``, the router reaches the pin on Metal2 through Via1, and the bit's net now takes 27.84 um of Metal2 and 4.32 um of Metal3 to its one load (``runs/metal1.rst``).
 
 Power grid
 ----------
