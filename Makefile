@@ -127,14 +127,18 @@ early: $(BUILD)/placed.def
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/placed.def $(FINAL)
 
-# release 1.1's GDS, on whose bytes its whole run with the extra DRC rules passed
+# release 1.1's GDS, on whose bytes its whole run with the extra DRC rules passed, and its final DEF, the start of
+# the revision's frozen check
 BASE_GDS_SHA256 = 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3
+BASE_DEF_SHA256 = ec61b1598c6cfe38d99c9f364dc613b14a4db6d297f3387ccfb1a3a7d024edca
 
 # the base rebuilt to release 1.1's bytes and judged by a release run, beside metal revision 1's whole run, then the
 # own checks of both layouts; about four hours
 signoff: $(FINAL)/grodno.gds metal1
 	@echo "$(BASE_GDS_SHA256)  $(FINAL)/grodno.gds" | sha256sum --check --status || \
 	  { echo "the rebuilt base GDS is not release 1.1's ($(BASE_GDS_SHA256))"; exit 1; }
+	@echo "$(BASE_DEF_SHA256)  $(FINAL)/grodno.def" | sha256sum --check --status || \
+	  { echo "the rebuilt base DEF is not release 1.1's ($(BASE_DEF_SHA256))"; exit 1; }
 	scripts/signoff_both.sh $(THREADS)
 
 # the whole sign-off of the base alone, with the extra DRC rules, and its own checks
