@@ -302,7 +302,7 @@ Metal revision 1 (release 1.2) was reviewed by a reader who had no part in it. T
      - ``make check_spares`` with SPARE_USED and SPARE_REVISION; ``make check_spares_faults`` and ``check_scan_chain_faults`` in CI
    * - The release steps do not compare everything below Metal1. ``make signoff`` checks the rebuilt base GDS against release 1.1's SHA-256, but ``scripts/base_layers_xor.py`` runs in no target, although the GDS step draws the seal ring and the Activ and GatPoly fill again for the revision. Sign-off's base_layers item compares the DEFs, not the GDS. The frozen start is the base's final DEF, whose hash the report records but nothing checks against release 1.1, while the ECO starts from the base's ``6_final.odb``.
      - medium
-     - Fixed in part (commit 8a5299d): ``make check_metal1_base_layers`` runs the XOR of the base GDS against the revision's GDS, and ``scripts/signoff_both.sh`` runs it and fails on any difference. Open: the Makefile pins the GDS's SHA-256 alone, not the base DEF's. The ECO's commit names one XOR by hand with 21 equal layers, and this review read no record of it.
+     - Fixed in part (commit 8a5299d): ``make check_metal1_base_layers`` runs the XOR of the base GDS against the revision's GDS, and ``scripts/signoff_both.sh`` runs it and fails on any difference. Fixed (commit ed8d4c7): the Makefile pins the base DEF's SHA-256 beside the GDS's. The ECO's commit names one XOR by hand with 21 equal layers, and this review read no record of it.
      - ``make signoff``
    * - Review of the spare cells and the metal revision left four rows open: the Metal2 track over the tie-high pins, the spare antenna diode, the flow variant for a metal-only release and a bench run with a metal bit forced.
      - low
