@@ -3,10 +3,25 @@ Grodno release notes
 
 Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock.
 
+Release 1.2
+-----------
+
+Release 1.2 is metal revision 1 of release 1.1, a change of metal and vias alone, and REVISION reads 0x0000_1101. It corrects one fault of release 1.1:
+
+- On release 1.1 the SPI frame's start flags ``started`` and ``ignored`` are reset only by spi_cs_n high. A board that holds spi_cs_n low through power-up and rst_n, or through a rst_n pulse after a frame, can have the first frame after rst_n ignored (spi_miso reads 0 and a write is lost). The testbench shows it in 226 of 300 random starts of the 1.1 final netlist, from every start of sign-off's netlist simulation, and after three of four histories of spi_cs_n from any start (``runs/metal1.rst``). On release 1.2 rst_n resets the flags too, through the select reset mux's functional input, which now takes the frame reset (Grodno specification, Metal revisions).
+
+A board with release 1.1 keeps spi_cs_n high through rst_n, or raises it for at least 40 ns after rst_n rises and before its first frame. On release 1.2 the first frame is served when its first spi_sclk edge comes 10 ns or more after the rise of rst_n, whatever spi_cs_n did before. spi_sclk edges while rst_n is low are not counted on release 1.2, so a frame that rst_n releases in its middle is decoded from its first edge after the rise and can write a register, where release 1.1 ignored it. The host must keep spi_sclk low while rst_n is low (Grodno interface, SPI after a reset; Integration notes, Revisions).
+
+The layout change is a script on release 1.1's final database (``flow/eco_metal1.tcl``): A0 of ``u_core.u_spi_slave.u_select_bypass.u_cell`` moves from ``net18757`` to ``net5001``, and the load of revision bit 0 from ``u_rev_bit0_lo`` to ``u_rev_bit0_hi``. Four nets are routed again, and no cell is added, removed, moved or resized. No spare cell is used. The RTL and bench changes are patches in ``eco/metal1/``, applied to a copy of the frozen sources, which still build release 1.1.
+
+Sign-off: in ``make signoff`` the release run of the rebuilt base ended in SIGNOFF PASS (30 passed), and the whole run of release 1.2 with the deck's extra rules had passed 28 checks (frozen, equiv, rtl, bench, gatesim, slack, LVS, the DRC main rules and extra parts 1 to 5 among them) with part extra0 of the extra rules still running when these notes were committed. Release 1.2 is therefore not yet signed off, and its release run has not been made. Every own check passed on its layout (Metal revision 1).
+
+SHA-256 of the ``grodno.gds`` of release 1.2, as built by ``make metal1 THREADS=8`` in the working checkout, in two clean clones of commit 5050392 and in a clean clone of 5a23e6f, whose layout inputs equal those of the layout commit 8a5299d: 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2. Every layer below Metal1 equals release 1.1's.
+
 Release 1.1
 -----------
 
-Release 1.1 is the base for changes of metal and vias alone. It is built on release 1.0.1's die, core, pad ring and macro positions, which are now fixed settings of the flow, and adds:
+Release 1.1 is the base for changes of metal and vias alone, and the base of release 1.2. Its SPI start flags keep their power-up values while spi_cs_n is held low through rst_n (Release 1.2). It is built on release 1.0.1's die, core, pad ring and macro positions, which are now fixed settings of the flow, and adds:
 
 - 132 clusters of spare cells over the standard-cell area, 2,508 cells and 34,488 um2 (2.46% of the final cell area), placed and fixed in the floorplan stage and marked dont_touch, with every placed cell within 142.9 um of a spare of each kind (floorplan chapter, Spare cells).
 - A read-only REVISION register at 0x07, which reads 0x0000_1100: the base revision 0x11 and four metal revision bits, each driven by a tie pair in the chip top and set by metal alone (interface chapter, Registers; floorplan chapter, Metal revision). ID is unchanged.
@@ -57,7 +72,7 @@ Delivered
    * - Records
      - the run records of the runs folder, among them Whole sign-off on the final layout and Hand-off views
 
-The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release commit: 8b5439b for the layout, whose ``grodno.gds`` has the SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3 when built by ``make gds`` from a clean checkout of it or of any later commit of release 1.1. The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes. The hand-off views were built from this layout (Hand-off views, Release 1.1 layout). The previous release, 1.0.1, is built from commit cf6fc35 (GDS SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8).
+The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release commit: 8b5439b for the layout, whose ``grodno.gds`` has the SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3 when built by ``make gds`` from a clean checkout of it or of any later commit of release 1.1. The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes. The hand-off views were built from this layout (Hand-off views, Release 1.1 layout). The previous release, 1.0.1, is built from commit cf6fc35 (GDS SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8). Release 1.2, metal revision 1, is built by ``make metal1`` from layout commit 8a5299d or any later commit of it (GDS SHA-256 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2); its hand-off views were not built again, and its pins, pin order and outline are release 1.1's by the frozen check.
 
 Sign-off
 --------

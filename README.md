@@ -4,57 +4,69 @@ Grodno is the plot extractor and automatic target tracker of a marine navigation
 
 ![Grodno layout](runs/grodno_layout.png)
 
+## Releases
+
+| Release | REVISION | Layout | GDS SHA-256 | Build |
+|---|---|---|---|---|
+| 1.2, metal revision 1 | 0x0000_1101 | commit 8a5299d (ECO on 1.1) | 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2 | `make metal1 THREADS=8` |
+| 1.1, base of 1.2 | 0x0000_1100 | commit 8b5439b | 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3 | `make gds THREADS=8` |
+| 1.0.1, previous base | none | commit cf6fc35 | 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8 | `make gds` at that commit |
+
+Release 1.2 is metal revision 1 of release 1.1: a change of metal and vias alone that makes rst_n reset the SPI frame's start flags. On release 1.1 those flags are reset only by spi_cs_n high, so a board that holds spi_cs_n low through power-up and rst_n can have its first frame after rst_n ignored (spi_miso reads 0, a write is lost); the bench shows it in 226 of 300 random starts of the 1.1 netlist (`runs/metal1.rst`). Boards with release 1.1 must raise spi_cs_n for 40 ns after rst_n before the first frame (integration notes, Revisions). The frozen RTL, bench, constraints and flow scripts of release 1.1 are unchanged, so `make gds` still builds the 1.1 GDS byte for byte; the revision is a script on its final database (`flow/eco_metal1.tcl`) with the RTL and bench changes as patches in `eco/metal1/`, applied to a copy, and has its own sign-off configuration, `signoff/grodno_metal1.toml`.
+
 ## Targets and results
 
-Figures are those of release 1.1 (commit 8b5439b for the layout, later commits for the checks and records), built by `make gds THREADS=8` in the working checkout and in two clean clones, which gave the same GDS (SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3). Sign-off figures come from the release run and the whole run on that layout, which gave the figures of the run that renewed `runs/signoff.csv` (`runs/spares.rst`), and the own checks from `make own_checks` on the same layout. The eighth whole sign-off run, `make signoff THREADS=10` with the deck's extra DRC rules, ended in SIGNOFF PASS on the same build (30 passed, record 16 of 16, `runs/signoff_full.rst`), and the release run `signoff run signoff/grodno.toml --release` did too. Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates. Release 1.0.1 (commit cf6fc35, GDS SHA-256 06c10f2e...a04a91d8) is the previous release and stays buildable; its figures are in `doc/release_notes.rst`.
+Figures are those of release 1.2 (metal revision 1) unless marked 1.1. Sign-off figures come from `make signoff THREADS=8` (started 12:45:55 UTC on 25 December on the working checkout at commit 2cf9c12, whose layout inputs equal those of 8a5299d): the release run of the rebuilt base (`signoff/grodno.toml --release`) beside the whole run of the revision with the deck's extra DRC rules (`signoff/grodno_metal1.toml`), and then the project's own checks on both layouts (`runs/metal1.rst`). Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
-| Core clock, slow corner with 5% OCV, func and bist | 8.68 ns | setup slack +0.952 ns; hold +0.082 ns at the fast corner | met |
+| Core clock, slow corner with 5% OCV, func and bist | 8.68 ns | setup slack +0.952 ns; hold +0.082 ns at the fast corner (1.1: the same) | met |
 | Shift mode (25 MHz), setup, hold, recovery and removal | 40 ns | met at every corner; rst_n held high by the scan protocol | met |
 | Report port at the receiver | 8 ns setup, 1 ns hold | met in func and bist at every corner | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit | met |
 | Clock transition | 0.64 ns at every clock pin | worst 0.318 ns (slow corner, func) | met |
 | Association time, 64 plots and 32 conflicts | 1,000 cycles | 993 (`FIGURE assoc_cycles`, workload) | met |
-| Standard-cell instances | about 31,000 (estimate) | 70,842 after synthesis | far above the estimate |
+| Standard-cell instances | about 31,000 (estimate) | 70,883 after synthesis of the patched sources (1.1: 70,842) | far above the estimate |
 | Die area | at most 7,889,100 um2 | 7,889,076 um2 (2,808.96 by 2,808.54 um), the outline of release 1.0.1, fixed | met |
-| Starting utilization | 52% | 51.97% for the synthesized netlist (floorplan log); at the floorplan 52.78% with the spare cells and 51.97% without; final 55.35% with and 54.54% without (own figures, core less keep-out) | met |
+| Starting utilization | 52% | 52.78% at the floorplan with the spare cells, 51.97% without; final 55.35% with and 54.54% without (own figures, core less keep-out; unchanged by the revision) | met |
 | Flops behind clock gates | at least 92% | 99.65% | met |
 | SRAM chip selects in idle cycles | none but host access | 0 in 79,992 idle cycles | met |
 | Idle standard-cell power | at most 15% of full load | 10.7% (estimate) | met |
 | Partial-load power, cells and SRAMs | at most 40% of full load | 29.9% (estimate) | met |
-| Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.71 mV (0.059%) at sign-off's 7.234 mW, of which 5.20 mW in the core; scaled to the full load of 8.78 mW (cells 6.11, SRAMs 2.67, estimate) 1.20 mV (0.100%), to 1.25 times 1.50 mV (0.125%) | met |
-| DRC, main and extra rules, density on | no marker | main rules: no marker (release run and eighth run); extra rules: no marker in any of their six parts (eighth run); 794 Pad.fR at the kit's bond pads noted and not counted by sign-off | met |
-| LVS, routing, antennas, crossings, equivalence | clean | clean (LVS 27 of 27) in the release run | met |
-| Timing with the metal fill (own extraction, fill grounded) | setup and hold met in every mode | setup +0.925 ns, hold +0.073 ns (bounds over fill on all, clock and data nets); on one clock branch setup +0.843 ns, hold +0.043 ns | met |
-| Whole sign-off and release run | SIGNOFF PASS | release run SIGNOFF PASS (30 passed, record 16 of 16); whole run with the extra rules SIGNOFF PASS (30 passed, 3 hours 48 minutes); every own check passed on the same layout | met |
-| Spare cells | about 1.5% of the cell area; every placed cell within 150 um of a spare of each kind | 132 clusters, 2,508 cells, 34,488 um2, 2.46% of the final cell area; farthest cell 142.9 um (sg13g2_a21oi_1) | reach met, area 2.46% |
-| Metal revision | REVISION readable, bits set by metal alone | 0x0000_1100; four tie pairs, each bit driven by its low cell and traced to its register (spare check) | met |
-| Coverage | 90% lines and branches | 98.857% lines, 96.745% branches | met |
+| Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.71 mV (0.059%) at sign-off's 7.234 mW (1.1: the same); scaled to full load (cells 6.11 mW, SRAMs 2.67 mW, estimate) and 1.25 times as in release 1.1, 1.20 mV (0.100%) and 1.50 mV (0.125%) | met |
+| DRC, main and extra rules, density on | no marker | main rules: no marker in the revision's whole run (794 Pad.fR at the kit's bond pads noted and not counted, as in 1.1); extra rules: no marker in extra1 to extra5; extra0 still running at this commit (1.1: no marker in any part) | open (extra0) |
+| LVS, routing, antennas, crossings, equivalence | clean | clean (LVS 27 of 27, crossings 13 of 13, equiv 6 of 6, rtl 7 of 7) | met |
+| Change of metal alone | base layers, pins and outline of 1.1; no cell added, removed, moved or resized | frozen check: base_layers, pins, pin_order, outline 0 changes; 0 cells added, removed, moved, resized; 4 nets rerouted; 21 layers below Metal1 equal to 1.1's GDS | met |
+| Timing with the metal fill (own extraction, fill grounded) | setup and hold met in every mode | setup +0.925 ns, hold +0.073 ns (bounds over fill on all, clock and data nets); on one clock branch setup +0.843 ns, hold +0.043 ns (1.1: the same) | met |
+| Whole sign-off and release run | SIGNOFF PASS | base: release run SIGNOFF PASS (30 passed, record 16 of 16 of grodno) in `make signoff`; revision: whole run with the extra rules had passed 28 checks, frozen and gatesim among them, with drc (extra0) and the checks after it still running at this commit | base met; revision open |
+| Spare cells | about 1.5% of the cell area; every placed cell within 150 um of a spare of each kind | 132 clusters, 2,508 cells, 2.46% of the final cell area, none used by the revision; farthest cell 142.9 um from an unused spare (sg13g2_a21oi_1) | reach met, area 2.46% |
+| Metal revision | REVISION readable, bits set by metal alone | 0x0000_1101: bit 0 on `u_rev_bit0_hi`, traced to its register (spare check with revision 0001) | met |
+| SPI after rst_n with spi_cs_n held low | first frame served from any start | served: bench 12 of 12 runs, sign-off netlist simulation from three random starts and all ones, and 300 of 300 level-model starts of the revision's final netlist (1.1: first frame ignored in 226 of 300) | met |
+| Coverage | 90% lines and branches | passed in the revision's whole run (3 of 3 items; 1.1: 98.857% lines, 96.745% branches) | met |
 | Mutants | 85% of 30, 70% of 20 in control | 90% (27 of 30), 85% (17 of 20) | met |
-| Scan shift, BIST and four-state runs on the final netlist | pass | pass (scan shift through four chains of 2,772 and 2,773 flops, BIST with 9 of 9 faults, four-state) | met |
+| Scan shift, BIST and four-state runs on the final netlist | pass | pass (scan shift through four chains of 2,772 and 2,773 flops, 132 unused spare flops off the chains, BIST with 9 of 9 faults, four-state) | met |
 
 ## Status
 
-Signed off: yes. Release 1.1 ended in SIGNOFF PASS in the release run and in the whole run with the deck's extra rules, and every own check passed on its layout. Its GDS has the SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3, the same from three builds. In the whole run's clone, `make signoff` had then passed nine of its own checks after the sign-off command (scan shift, BIST, four-state, power, clock gating, idle selects, layout figures, clock slew, spares), and the timing with the fill was still running when these records were committed; it passed on the same DEF, GDS and SPEF contents in the working checkout.
+Signed off: release 1.1 yes; release 1.2 not yet. In `make signoff` (started 12:45:55 UTC), the release run of the rebuilt base (GDS and DEF equal to release 1.1's) ended in SIGNOFF PASS with 30 checks passed, and every own check and reset levels (300 of 300) passed on it. The revision's whole run with the extra DRC rules had passed 28 checks when these records were committed, among them frozen (base_layers, pins, pin_order and outline unchanged), equiv, rtl, bench, gatesim from three random starts and all ones, slack, LVS and the DRC main rules and extra parts 1 to 5 with no marker; the extra rules' part extra0 (3 h 30 min in release 1.1's run) was still running, so the revision has no verdict yet and its release run was not made. The revision's own checks, reset levels (300 of 300 with the held-low case) and the base-layer comparison all passed on the same DEF, GDS and SPEF, run beside `make signoff` (`runs/metal1.rst`). Release 1.1 stays signed off by its release run and eighth whole run (`runs/signoff_full.rst`), and its GDS was built again to the same bytes in four clean clones.
 
-Release 1.1 keeps release 1.0.1's die, core, pad ring and macros (the outline is now a setting, `runs/spares.rst`), adds 132 clusters of spare cells over the standard-cell area and a REVISION register at 0x07 whose four metal revision bits are set by tie pairs (floorplan chapter, Spare cells and Metal revision), takes the labeler's branch clock request from a register instead of a net of 2,356 loads (the worst setup path of 1.0.1, now +0.39 ns better on that path), bounds the timing with the fill on one clock branch too (`runs/fill_timing.rst`), and keeps the single-cell reset test in the repository (`runs/reset_levels.rst`).
-
-Closed (`runs/closure.rst`): the shift-mode removal miss (scan protocol and constraints), the slew net (a limits stage on the routed database that fails the build while a violation is left), the power ratios (a branch clock gate for each unit group and one tree balanced through the gates), fill against the seal ring and metal density, the mutant score (reset, test-mode and report-phase runs), and registers that kept their start values through rst_n from random starts. The repair buffers were traced and a trial without the placer's kept repair was made; they serve the library's limits and stay (`runs/repair_growth.rst`).
+The revision's GDS has the SHA-256 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2 from the working checkout and three clean clones (of 5050392 twice and of 5a23e6f), and its 21 layers below Metal1 equal release 1.1's. The fault and the fix are shown by the bench on both revisions: on the 1.1 sources the first frame after rst_n with spi_cs_n held low fails in 34 of 40 random starts of the sign-off's simulator, 226 of 300 level-model starts of the final netlist and every start of sign-off's netlist simulation; on the revision it passes in the sign-off's bench, in every start of sign-off's netlist simulation and in 300 of 300 level-model starts of its final netlist; the 40-seed runs of the RTL were not repeated on the revision (`runs/metal1.rst`). The design review has a section for the revision with 16 rows by a reader with no part in it (`doc/design_review.rst`).
 
 Open and known weaknesses:
 
+- A frame that rst_n releases in its middle is decoded on release 1.2 from its first spi_sclk edge after the rise, and its rest can write a register (a read of CONTROL with a dummy byte of 0xFF writes 0xFE00_0000 to GATE); release 1.1 ignored such a frame where its flags started known. The documents say so and tell the host to keep spi_sclk low in rst_n; no bench case writes a register in this way. The specification (Metal revisions) gives why no logic can both ignore such a frame and serve the first frame after a reset with spi_cs_n held low from every start state.
+- The revision's bench patch turns off the spi_miso check of the write frames of reset_cycles, because bits after the rise of rst_n form a read of ID at two points.
+- The frozen check starts from the base's final DEF, since sign-off reads database schema 0.129 and the router writes 0.139; `make signoff` checks that DEF's SHA-256 and the base GDS's. The ECO script does not fail on a cell left without a load that it does not expect (it names the two it leaves, `hold19239` and `u_rev_bit0_lo`), and the scan check does not compare the chain lengths with release 1.1's.
+- The hand-off views of release 1.1 (`make handoff`) were not built again for release 1.2; its pins, pin order and outline are those of 1.1 by the frozen check.
 - Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit. The locked limit of 62,000 is twice the estimate, so the size check passes; the project lists this in `signoff/pending` (limit_cells) as a note, not as a sign-off item.
-- The spare cells take 2.46% of the final cell area, not the 1.5% aimed at, because the 150 um reach for every kind needs 132 clusters; a lattice of 119 clusters (2.2%) left cells up to 156 um away (`runs/spares.rst`).
-- No metal change has been made on this base: the recipes for clocking, resetting and scanning a spare flop and for flipping a revision bit are written and not tried. Open from the design review: a Metal2 track kept free over each tie-high pin, a spare antenna diode in each cluster, the flow variant for a metal-only release, and a bench run with a metal bit forced (`doc/design_review.rst`). `scripts/base_layers_xor.py` compares the layers below Metal1 of two GDS files for that release.
-- The spare flops have no clock in any mode until a metal change gives their clock gates one; a flop whose clock is on a tie cell through a closed gate passes sign-off's constrained check, which an unconnected clock pin did not.
-- The bench reads REVISION only as 0x0000_1100, so an RTL read path that drops the metal bits passes it (`runs/revision_bench.rst`); the spare check traces each bit's net to its register instead.
-- The deck's extra rules run on one core over the flat die: their part extra0 took 3 hours 30 minutes in the eighth run, so a whole run must start at the beginning of a session.
-- Sign-off's extraction does not read the metal fill, which is added to the GDS alone. The project's own extraction with the fill grounded gives the bounds in the table, on all, clock or data nets and on one clock branch (`runs/fill_timing.rst`).
-- Equivalence is proved in func mode only; test mode is covered by the scan shift simulation. The RTL check rests 132 of 35,354 compare points on random cycles instead of a proof.
-- From random starts, the RTL of release 1.0.1 left rpt_valid at 1 at the end of rst_n in 4 of 300 seeds. The final netlists of releases 1.0.1 and 1.1 passed 300 of 300 with cell models that hold the reset level from time zero. The SPI frame flags `started` and `ignored` were never seen at 1 in these runs, so their clearing by the reset level is not shown (`runs/reset_levels.rst`).
+- The spare cells take 2.46% of the final cell area, not the 1.5% aimed at, because the 150 um reach for every kind needs 132 clusters (`runs/spares.rst`).
+- Open from the design review of release 1.1: a Metal2 track kept free over each tie-high pin (bit 0 had one; bits 1 to 3 have other nets' Metal2 over or beside their pins or loads), a spare antenna diode in each cluster, and a bench run with a metal bit forced (bits 1 to 3 are still never 1).
+- The spare flops have no clock in any mode until a metal change gives their clock gates one; the recipes for clocking, resetting and scanning a spare flop are written and not tried (revision 1 used no spare).
+- The deck's extra rules run on one core over the flat die: their part extra0 takes about three and a half hours, so a whole run must start at the beginning of a session.
+- Sign-off's extraction does not read the metal fill, which is added to the GDS alone. The project's own extraction with the fill grounded gives the bounds in the table (`runs/fill_timing.rst`).
+- Equivalence is proved in func mode only; test mode is covered by the scan shift simulation. The RTL check rests some compare points on random cycles instead of a proof.
 - A stuck-at-1 fault on a branch request term keeps a branch open, which no logic test sees. Mutants survive (`runs/mutants.rst`).
-- The timing models' report-port arcs are written by the project's generator from full timing, since the timer writes none. A Liberty arc fires at every edge of its kind, while the report port changes at every second one. The hand-off views of release 1.1 passed every check of `make handoff` (`runs/handoff_views.rst`).
+- The timing models' report-port arcs are written by the project's generator from full timing, since the timer writes none (`runs/handoff_views.rst`).
 
 ## Repository
 
@@ -67,7 +79,8 @@ Open and known weaknesses:
 | `constraints/` | SDC for the modes func, shift and bist, and the layout's tighter func constraints |
 | `flow/` | pin order and the floorplan, pad, macro, grid, scan, clock, routing, limits and fill scripts |
 | `scripts/` | the project's own checks, hand-off views and record generators |
-| `signoff/` | sign-off configuration, locked limits and the pending list |
+| `signoff/` | sign-off configurations of release 1.1 (`grodno.toml`) and metal revision 1 (`grodno_metal1.toml`), locked limits and the pending list |
+| `eco/metal1/` | metal revision 1: RTL and bench patches against the frozen sources, and the lists of used spare pins and unscanned flops |
 | `runs/` | table of runs, run records, pictures, path and sign-off excerpts, `signoff.csv` |
 | `tools/` | everything that names the synthesis, layout, simulation and equivalence tools, with their versions and the step each runs |
 
@@ -77,10 +90,12 @@ The repository builds from its own checkout and the tools installed on the machi
 
 | Command | What it does |
 |---|---|
-| `make ci` | the landing checks (this is the test command): model checks, sign-off of sources, bench, coverage and mutants, the branch cover proof, the flow through detailed placement, the pad table, floorplan and grid checks, equivalence of the placed netlist with the RTL, and early sign-off |
+| `make ci` | the landing checks (this is the test command): model checks, sign-off of sources, bench, coverage and mutants, lock, design and bench of metal revision 1 on its patched copy, the branch cover proof, the flow through detailed placement, the pad table, floorplan and grid checks, equivalence of the placed netlist with the RTL, and early sign-off |
 | `make placed` | synthesis, floorplan, placement and the placed DEF |
 | `make gds` | clock tree, routing, repair, limits stage, fill, final netlist, DEF and GDS with seal ring and fill |
-| `make signoff` | the whole sign-off run, with the deck's extra DRC rules, and the project's own checks on the final layout, timing with the metal fill among them (`SIGNOFF_FLAGS=--record` to record) |
+| `make metal1` | release 1.2: the base, the patched copy of the sources and its synthesis, the ECO on the base's final database, and the revision's DEF, netlist and GDS in `build/metal1/final` |
+| `make signoff` | fails unless the rebuilt base GDS is release 1.1's; then the base's release run beside the revision's whole run with the deck's extra DRC rules, and the own checks, reset levels and base-layer comparison on both layouts (about four hours) |
+| `make signoff_base` | the whole sign-off run of the base alone, with the extra DRC rules, and its own checks (`SIGNOFF_FLAGS=--record` to record) |
 | `make check_reset_levels CHECK_DEF=build/flow/final/grodno.def CHECK_WORK=build/checks/final` | reset_random from 300 random starts on the final netlist with level-holding cell models (about 15 minutes) |
 | `make handoff` | the hand-off views in `build/handoff` (integration notes, Views) |
 | `make records` | the pictures and worst-path excerpt in `runs/` |
