@@ -110,8 +110,12 @@ Sign-off
    PASS  rtl          7 of 7 items passed, 3893 s
    PASS  slack        57 of 57 items passed, 980 s
    PASS  lvs          27 of 27 items passed, 3261 s
+   PASS  drc          3 of 3 items passed, 15954 s
+   PASS  goals        6 of 6 items passed, 0 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS grodno-metal1: 31 passed; not applicable: rebuilt, levels, faults
 
-The revision's whole run had passed 28 checks when this record was written (every check but drc and the ones that follow it: levels, goals, faults, record). Its DRC main rules gave no marker but the 794 Pad.fR at the kit's bond pads, which sign-off notes and does not count as in release 1.1, and the extra rules gave no marker in extra1 to extra5; extra0 was still running after 3 h 48 min of CPU, so the revision's whole run has no verdict in this record and its release run was not made. The base's own checks in ``make signoff`` all passed, with reset levels 300 of 300 (with the 1.1 bench), at 15:19 and after. The revision's own checks were also run on the same DEF, GDS and SPEF files beside the sign-off, outside ``make signoff``, and all passed:
+The revision's whole run ended at 17:12:15 in SIGNOFF PASS grodno-metal1 with 31 checks passed (rebuilt, levels and faults not applicable) and record 16 of 16. Its DRC gave no marker in the main rules or any of the six parts of the extra rules (drc took 4 h 26 min, extra0 the longest). The 794 Pad.fR at the kit's bond pads are noted and not counted, as in release 1.1. The revision's release run was not made in this session. The base's own checks in ``make signoff`` all passed, with reset levels 300 of 300 (with the 1.1 bench), at 15:19 and after. ``make signoff`` then ran the revision's own checks, which had not ended when this record was committed. The same checks had been run on the same DEF, GDS and SPEF files beside the sign-off, outside ``make signoff``, and all passed:
 
 .. code-block:: text
 
@@ -180,6 +184,7 @@ Sign-off figures of the base come from its release run in ``make signoff``, thos
 What is open
 ------------
 
+- The release run of the revision, ``signoff run signoff/grodno_metal1.toml --release``, was not made, and ``make signoff``'s own checks of the revision had not ended at the commit of this record.
 - A frame that rst_n releases in its middle is decoded from its first edge after the rise, and its rest can write a register, which revision 0 ignored where its flags started known. The documents say so; no bench case writes a register in this way (a copy of the bench in the design review did).
 - ``3_tb_revision1.patch`` turns off the spi_miso check of the write frames of reset_cycles, because bits after the rise form a read of ID at two points.
 - ``scripts/scan_chains.py`` does not compare the chain lengths with release 1.1's, and the ECO script fails on no cell left without a load that it does not expect.

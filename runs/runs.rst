@@ -163,12 +163,12 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 0 (main rules and all six parts of the extra rules, eighth run)
      - 1,404,785
    * - :doc:`metal1` (metal revision 1 on release 1.1, 8a5299d; make signoff)
-     - ECO of metal and vias, GDS, release run of the base and whole run of the revision with the extra DRC rules: base release run SIGNOFF PASS; revision's whole run 28 checks passed, drc part extra0 still running at the commit
+     - ECO of metal and vias, GDS, release run of the base and whole run of the revision with the extra DRC rules: base release run SIGNOFF PASS; revision's whole run SIGNOFF PASS (31 passed)
      - +0.952 (sign-off, slow corner)
      - 0
      - +0.082 (fast corner)
      - incremental: 4 nets rerouted, 0 routing violations
-     - 0 in the main rules (794 Pad.fR noted) and in extra1 to extra5; extra0 not ended
+     - 0 (main rules and all six parts of the extra rules; 794 Pad.fR noted)
      - 1,404,785
 
 :doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`fill_timing`, :doc:`bench_resets`, :doc:`reset_levels`, :doc:`power_levels`, :doc:`handoff_views`, :doc:`revision_bench` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.
