@@ -133,7 +133,7 @@ BASE_GDS_SHA256 = 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03
 BASE_DEF_SHA256 = ec61b1598c6cfe38d99c9f364dc613b14a4db6d297f3387ccfb1a3a7d024edca
 
 # the base rebuilt to release 1.1's bytes and judged by a release run, beside metal revision 1's whole run, then the
-# own checks of both layouts; about four hours
+# own checks of both layouts, and the revision's release run; about four and a half hours
 signoff: $(FINAL)/grodno.gds metal1
 	@echo "$(BASE_GDS_SHA256)  $(FINAL)/grodno.gds" | sha256sum --check --status || \
 	  { echo "the rebuilt base GDS is not release 1.1's ($(BASE_GDS_SHA256))"; exit 1; }
