@@ -42,14 +42,18 @@ set frame_net [pin_net $frame_mux A0]
 if {$select_net eq $frame_net} { error "eco: the select reset already takes the frame reset; is this the base?" }
 puts "eco: [pin_name $select_input] moves from [$select_net getName] to [$frame_net getName]"
 
-# revision bit 0 leaves its tie-low cell for the tie-high cell beside it
-set bit_low [find_instance u_rev_bit0_lo]
-set bit_high [find_instance u_rev_bit0_hi]
+# revision bit 0 leaves its tie-low cell for the tie-high cell beside it. ECO_REVISION_BIT names another bit
+# for a trial of the Metal2 report below on other pins; the revision itself flips bit 0.
+set bit 0
+if {[info exists ::env(ECO_REVISION_BIT)] && $::env(ECO_REVISION_BIT) ne ""} { set bit $::env(ECO_REVISION_BIT) }
+if {$bit ni {0 1 2 3}} { error "eco: ECO_REVISION_BIT is $bit, not one of 0 to 3" }
+set bit_low [find_instance u_rev_bit${bit}_lo]
+set bit_high [find_instance u_rev_bit${bit}_hi]
 set low_net [pin_net $bit_low L_LO]
 set high_net [pin_net $bit_high L_HI]
 set bit_loads [input_pins $low_net]
-if {[llength $bit_loads] == 0} { error "eco: revision bit 0 has no load on [$low_net getName]" }
-if {[llength [input_pins $high_net]] != 0} { error "eco: [$high_net getName] of u_rev_bit0_hi already has a load" }
+if {[llength $bit_loads] == 0} { error "eco: revision bit $bit has no load on [$low_net getName]" }
+if {[llength [input_pins $high_net]] != 0} { error "eco: [$high_net getName] of u_rev_bit${bit}_hi already has a load" }
 foreach iterm $bit_loads {
   puts "eco: [pin_name $iterm] moves from [$low_net getName] to [$high_net getName]"
 }
@@ -88,6 +92,23 @@ set before [dict create]
 foreach net [$block getNets] {
   dict set before [$net getName] [wire_signature $net]
 }
+
+# cells whose outputs drive no input pin, before the change
+proc loadless_cells {} {
+  set cells {}
+  foreach inst [$::block getInsts] {
+    set outputs 0
+    set loads 0
+    foreach iterm [$inst getITerms] {
+      if {![$iterm isOutputSignal] || [$iterm getNet] eq "NULL"} { continue }
+      incr outputs
+      incr loads [llength [input_pins [$iterm getNet]]]
+    }
+    if {$outputs > 0 && $loads == 0} { lappend cells [$inst getName] }
+  }
+  return [lsort $cells]
+}
+set loadless_before [loadless_cells]
 
 # the edit, between the two halves of an incremental global route
 source [file join [file dirname [info script]] global_route.tcl]
@@ -143,14 +164,26 @@ puts "eco: nets rerouted [llength $changed]: [lsort $changed]"
 set expected [lsort [lmap net $touched { $net getName }]]
 if {[lsort $changed] ne $expected} { error "eco: the router changed other nets than $expected" }
 
-# the cells that drove the cut nets alone are left in place with no load
+# the cells that drove the cut nets alone are left in place with no load, and no other cell loses its loads
+set expected_loadless {}
 foreach net [list $select_net $low_net] {
   if {[llength [input_pins $net]] == 0} {
     foreach iterm [$net getITerms] {
-      if {[$iterm isOutputSignal]} { puts "eco: [pin_name $iterm] drives no load now, and the cell stays" }
+      if {[$iterm isOutputSignal]} {
+        puts "eco: [pin_name $iterm] drives no load now, and the cell stays"
+        lappend expected_loadless [[$iterm getInst] getName]
+      }
     }
   }
 }
+set new_loadless {}
+foreach name [loadless_cells] {
+  if {$name ni $loadless_before} { lappend new_loadless $name }
+}
+if {[lsort $new_loadless] ne [lsort -unique $expected_loadless]} {
+  error "eco: cells left without a load are [lsort $new_loadless], expected [lsort -unique $expected_loadless]"
+}
+puts "eco: cells left without a load [llength $new_loadless]: [lsort $new_loadless]"
 
 # how the new wires reach each pin
 foreach iterm $reached {
@@ -173,6 +206,10 @@ foreach iterm $reached {
 extract_parasitics -ext_model_file $::env(RCX_RULES) -for_timing
 report_worst_slack -max -digits 3
 report_worst_slack -min -digits 3
+# a first look at the loaded corner; sign-off judges every mode and corner on its own extraction
+foreach {kind slack} [list setup [sta::worst_slack -max] hold [sta::worst_slack -min]] {
+  if {$slack < 0} { error "eco: $kind slack [format %.3f $slack] ns after the change" }
+}
 report_checks -path_delay max -through [$select_mux getName]/X -format full_clock_expanded -digits 3
 report_checks -path_delay min -through [$select_mux getName]/X -format full_clock_expanded -digits 3
 report_check_types -max_slew -max_capacitance -max_fanout -violators
