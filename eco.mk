@@ -7,7 +7,8 @@ METAL1_PATCHES = $(sort $(wildcard eco/metal1/*.patch))
 METAL1_RTL = $(addprefix $(METAL1)/src/,$(RTL))
 METAL1_ORFS = $(ORFS) FLOW_VARIANT=metal1
 
-.PHONY: metal1 metal1_sources metal1_synth metal1_eco metal1_final metal1_gds metal1_picture check_metal1_base_layers
+.PHONY: metal1 metal1_sources metal1_synth metal1_eco metal1_final metal1_gds metal1_picture check_metal1_base_layers \
+        check_eco_metal1_faults
 
 metal1: $(METAL1_FINAL)/grodno.gds $(METAL1)/synth/grodno.v
 metal1_sources: $(METAL1)/src/design.json
@@ -60,3 +61,9 @@ metal1_picture: $(METAL1_FINAL)/grodno.def
 # every layer below Metal1 of the revision's GDS equals the base's
 check_metal1_base_layers: $(FINAL)/grodno.gds $(METAL1_FINAL)/grodno.gds
 	python3 scripts/base_layers_xor.py --reference $(FINAL)/grodno.gds --design $(METAL1_FINAL)/grodno.gds --threads 4
+
+# the ECO script on broken inputs (an extra cut, tight constraints, a wrong bit, the revision as its base) and on
+# revision bit 2; each case runs in a flow variant of its own. Not in CI, since it needs the rebuilt base database.
+check_eco_metal1_faults: $(RESULTS)/6_final.odb $(METAL1_RESULTS)/6_1_fill.odb
+	ECO_RUN='$(ORFS)' tests/eco_metal1_faults.sh $(METAL1)/eco_faults $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
+	  $(METAL1_RESULTS)/6_1_fill.odb
