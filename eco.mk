@@ -8,7 +8,7 @@ METAL1_RTL = $(addprefix $(METAL1)/src/,$(RTL))
 METAL1_ORFS = $(ORFS) FLOW_VARIANT=metal1
 
 .PHONY: metal1 metal1_sources metal1_synth metal1_eco metal1_final metal1_gds metal1_picture check_metal1_base_layers \
-        check_eco_metal1_faults
+        check_eco_metal1_faults handoff_metal1
 
 metal1: $(METAL1_FINAL)/grodno.gds $(METAL1)/synth/grodno.v
 metal1_sources: $(METAL1)/src/design.json
@@ -67,3 +67,11 @@ check_metal1_base_layers: $(FINAL)/grodno.gds $(METAL1_FINAL)/grodno.gds
 check_eco_metal1_faults: $(RESULTS)/6_final.odb $(METAL1_RESULTS)/6_1_fill.odb
 	ECO_RUN='$(ORFS)' tests/eco_metal1_faults.sh $(METAL1)/eco_faults $(RESULTS)/6_final.odb $(RESULTS)/6_final.sdc \
 	  $(METAL1_RESULTS)/6_1_fill.odb
+
+# hand-off views of the revision in build/handoff_metal1, with the parasitics of its sign-off run
+METAL1_HANDOFF_RUN ?= build/signoff/metal1
+handoff_metal1: $(METAL1_FINAL)/grodno.gds
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_metal1 HANDOFF_DEF=$(METAL1_FINAL)/grodno.def \
+	  HANDOFF_GDS=$(METAL1_FINAL)/grodno.gds HANDOFF_REFERENCE=$(METAL1_FINAL)/grodno.v \
+	  HANDOFF_WHOLE_RUN=$(METAL1_HANDOFF_RUN) HANDOFF_CONFIG=signoff/grodno_metal1.toml \
+	  HANDOFF_SIGNOFF_DEF=build/metal1/final/grodno.def HANDOFF_SIGNOFF_GDS=build/metal1/final/grodno.gds

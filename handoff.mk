@@ -8,6 +8,10 @@ HANDOFF_DEF ?= $(FINAL)/grodno.def
 HANDOFF_GDS ?= $(FINAL)/grodno.gds
 HANDOFF_REFERENCE ?= $(FINAL)/grodno.v
 HANDOFF_WHOLE_RUN ?= build/signoff/full
+# the sign-off configuration of the layout and the DEF and GDS that it names
+HANDOFF_CONFIG ?= signoff/grodno.toml
+HANDOFF_SIGNOFF_DEF ?= build/flow/final/grodno.def
+HANDOFF_SIGNOFF_GDS ?= build/flow/final/grodno.gds
 HANDOFF_CONSTRAINTS ?= constraints
 PAD_TABLE_DEF ?= $(BUILD)/placed.def
 
@@ -37,6 +41,7 @@ handoff: $(HANDOFF_VIEWS) $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_WORK)/ti
 $(HANDOFF_DIR)/sources.txt: $(HANDOFF_DEF) $(HANDOFF_GDS) scripts/handoff_inputs.py
 	@mkdir -p $(HANDOFF_WORK)
 	python3 scripts/handoff_inputs.py --def $(HANDOFF_DEF) --gds $(HANDOFF_GDS) --whole-run $(HANDOFF_WHOLE_RUN) \
+	  --config $(HANDOFF_CONFIG) --signoff-def $(HANDOFF_SIGNOFF_DEF) --signoff-gds $(HANDOFF_SIGNOFF_GDS) \
 	  --corners $(HANDOFF_CORNERS) --threads $(THREADS) --out $(HANDOFF_DIR)
 
 $(HANDOFF_DIR)/grodno.gds $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/grodno_$(corner).spef): $(HANDOFF_DIR)/sources.txt ;
