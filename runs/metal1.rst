@@ -63,7 +63,25 @@ The layout change
    worst slack max 0.959
    worst slack min 0.107
 
-No other net's Metal2 runs over the three pins, so the script named none. Its probe was seen to report one: run on a clean clone of commit 5050392 with bit 2 in place of bit 0 (a local copy of the script that took the bit from a variable, not committed, in a flow variant of its own), it named the Metal2 of ``_035774_``, ``u_core.u_host_regs.bist_finished`` and ``u_core.u_host_regs.memory_ready`` over A1 of ``_095373_``, which the router then reached through Metal3 and Via2. No spare cell is used, so ``eco/metal1/used_spares.txt`` and ``unscanned_flops.txt`` list none. The buffer ``hold19239`` (its input still follows spi_cs_n) and ``u_rev_bit0_lo`` are left with no load and no wire.
+No other net's Metal2 runs over the three pins, so the script named none. The script also lists the cells whose outputs drive no input before and after the edit, and stops unless the new ones are exactly the drivers of the nets that it cut (``eco: cells left without a load 2: hold19239 u_rev_bit0_lo``); and it stops on negative setup or hold slack at its own extraction. No spare cell is used, so ``eco/metal1/used_spares.txt`` and ``unscanned_flops.txt`` list none. The buffer ``hold19239`` (its input still follows spi_cs_n) and ``u_rev_bit0_lo`` are left with no load and no wire.
+
+``make check_eco_metal1_faults`` (``tests/eco_metal1_faults.sh``) runs the script on broken inputs, each in a flow variant of its own, on the rebuilt base database; it is not in CI, which builds no layout. In a clean clone of commit 5ee9945 with the script of commit 06898ce, at four threads, it took 31 s:
+
+.. code-block:: text
+
+   ok extra_cut: stopped with 'eco: cells left without a load are _060232_ hold19239 u_rev_bit0_lo, expected hold19239 u_rev_bit0_lo'
+   ok tight_setup: stopped with 'eco: setup slack -0.281 ns after the change'
+   ok bad_bit: stopped with 'eco: ECO_REVISION_BIT is 7, not one of 0 to 3'
+   ok not_base: stopped with 'eco: the select reset already takes the frame reset; is this the base?'
+   ok bit2: 3 reports of Metal2 over the pins (script exit 0)
+      eco: Metal2 of _035774_ runs over _095373_/A1
+      eco: Metal2 of u_core.u_host_regs.bist_finished runs over _095373_/A1
+      eco: Metal2 of u_core.u_host_regs.memory_ready runs over _095373_/A1
+      eco: nets rerouted 4: _006780_ _009998_ net18757 net5001
+      eco: _095373_/A1 reached by Metal2 Metal3 Via1_XY Via2_YX
+   CHECK eco_metal1_faults: PASS 5 of 5 cases as expected
+
+extra_cut is a copy of the script that cuts the only load of one more net after the routing checks; tight_setup adds 1.5 ns of setup uncertainty on clk; bit2 takes revision bit 2 (``ECO_REVISION_BIT=2``) in place of bit 0, whose load ``_095373_/A1`` lies under three other nets' Metal2, and the router reached it through Metal3 and Via2. The ECO GDS built with the script of commit 06898ce in that clone has the same SHA-256 as before (976e32e7...).
 
 Wire and vias of the four nets (``scripts/eco_wires.py`` on the two final DEFs):
 
@@ -98,48 +116,92 @@ The pictures (``make metal1_picture``) show ``net5001`` from the frame mux's buf
 Sign-off
 --------
 
-``make signoff THREADS=8`` started at 12:45:55 UTC on 25 December in the working checkout (commit 2cf9c12, layout inputs those of 8a5299d). It checked the rebuilt base GDS against release 1.1's SHA-256, then ran the base's release run (``signoff run signoff/grodno.toml --release -j 4``) beside the revision's whole run with the deck's extra rules (``signoff run signoff/grodno_metal1.toml -j 8``). The lowest free memory was 141 MB at 13:16:26, with 8 GB of swap in use, while both runs' DRC and the mutant and netlist simulations ran together.
+``make signoff THREADS=8`` ran on the working checkout at commit 5ee9945, started at 17:38:20 UTC on 25 December. It checked the rebuilt base GDS and DEF against release 1.1's SHA-256, then ran the revision's whole run with the deck's extra rules (``signoff run signoff/grodno_metal1.toml -j 8``) and beside it, one after the other, the base's release run (``signoff run signoff/grodno.toml --release -j 4``), the revision's release run (``signoff run signoff/grodno_metal1.toml --release -j 4``) and the own checks of both layouts at once (``scripts/signoff_both.sh``). Nothing was built again: the base and the revision came from the build of the previous ``make signoff``, whose layout inputs are unchanged. Its summary (``build/signoff/both.txt``, lines shortened):
 
 .. code-block:: text
 
-   base sign-off ended 14:15:47: SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults
-   PASS  frozen       4 of 4 items passed, 554 s        (revision's whole run)
-   PASS  bench        17 of 17 items passed, 196 s
-   PASS  gatesim      24 of 24 items passed, 3383 s
-   PASS  equiv        6 of 6 items passed, 341 s
-   PASS  rtl          7 of 7 items passed, 3893 s
-   PASS  slack        57 of 57 items passed, 980 s
-   PASS  lvs          27 of 27 items passed, 3261 s
-   PASS  drc          3 of 3 items passed, 15954 s
+   start 2026-12-25 17:38:20 UTC
+   base sign-off ended 18:55:45: SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   metal revision 1 release sign-off ended 20:09:28: SIGNOFF PASS grodno-metal1: 31 passed; not applicable: rebuilt, levels, faults
+   metal revision 1 own checks ended 21:11:46
+   base own checks ended 21:11:46
+   base CHECK scan_shift: PASS chain 0 2772/2772 flops 0 errors; chain 1 2773/2773 ...; chain 3 2772/2772 flops 0 errors
+   base CHECK bist_netlist: PASS clean run all nine macros pass, 9 of 9 injected faults seen on their own macro only
+   base CHECK four_state: PASS RTL: none of 4472 samples unknown, ID 47524f31; netlist: none of 4472 samples unknown
+   base CHECK power: PASS idle 10.7% (limit 15%), partial 29.9% (limit 40%); full load 6.11 mW cells and 2.67 mW SRAMs
+   base CHECK clock_gating: PASS 99.65% of 11221 flops behind a clock gate (limit 92%)
+   base CHECK sram_idle_select: PASS 0 selects in 79992 idle cycles of the idle run; 0 selects in 5960 idle cycles ...
+   base CHECK layout_figures: PASS utilization at the floorplan 52.78% (target 52% +-2.5); final 55.35% ...
+   base CHECK clock_slew: PASS func.sdc slow: 0 of 16579 clock pins over 0.640 ns, worst 0.318 ns
+   base CHECK spares: PASS 132 of 132 clusters complete, 2508 cells ... revision 0000
+   base CHECK fill_timing: PASS setup and hold met in every mode with grounded fill ...
+   base CHECK reset_levels: PASS 300 of 300 seeds end rst_n with rpt_valid, started and ignored at 0 (level models)
+   metal1 CHECK scan_shift: PASS chain 0 2772/2772 flops 0 errors; chain 1 2773/2773 ...; chain 3 2772/2772 flops 0 errors
+   metal1 CHECK bist_netlist: PASS clean run all nine macros pass, 9 of 9 injected faults seen on their own macro only
+   metal1 CHECK four_state: PASS RTL: none of 4472 samples unknown, ID 47524f31; netlist: none of 4472 samples unknown
+   metal1 CHECK power: PASS idle 10.7% (limit 15%), partial 29.9% (limit 40%); full load 6.11 mW cells and 2.67 mW SRAMs
+   metal1 CHECK clock_gating: PASS 99.65% of 11221 flops behind a clock gate (limit 92%)
+   metal1 CHECK sram_idle_select: PASS 0 selects in 79992 idle cycles of the idle run; 0 selects in 5960 idle cycles ...
+   metal1 CHECK layout_figures: PASS utilization at the floorplan 52.78% (target 52% +-2.5); final 55.35% ...
+   metal1 CHECK clock_slew: PASS func.sdc slow: 0 of 16579 clock pins over 0.640 ns, worst 0.318 ns
+   metal1 CHECK spares: PASS 132 of 132 clusters complete, 2508 cells (0 used, 2508 unused) ... revision 0001
+   metal1 CHECK fill_timing: PASS setup and hold met in every mode with grounded fill ...; one clock branch hold +0.043 ns
+   metal1 CHECK reset_levels: PASS 300 of 300 seeds end rst_n with rpt_valid, started and ignored at 0 (level models)
+   metal1 CHECK base_layers: PASS 21 layers below Metal1 equal in build/flow/final/grodno.gds and build/metal1/final/grodno.gds
+   metal revision 1 sign-off ended 21:38:20: SIGNOFF PASS grodno-metal1: 31 passed; not applicable: rebuilt, levels, faults
+   end 2026-12-25 21:38:20 UTC; lowest free memory 715 MB at 18:08:21
+
+The revision's whole run ended at 21:38:20 in SIGNOFF PASS grodno-metal1 with 31 checks passed (rebuilt, levels and faults not applicable), frozen 4 of 4, goals 6 of 6 and record 16 of 16. Its drc took 14,386 s (4 h 0 min) over 863 KLayout rules and density, and no marker was found in the main rules, the density rules or any of the six parts of the extra rules (extra0 to extra5); the 794 Pad.fR markers where a bond pad meets its I/O cell are noted and not counted, as in release 1.1. The lowest free memory was 715 MB at 18:08:21, 30 minutes after the start, with the base's release run and the whole run side by side.
+
+The revision's release run:
+
+.. code-block:: text
+
+   signoff 1.6d: grodno-metal1 (block, ihp-sg13g2)
+   PASS  frozen       4 of 4 items passed, 372 s
+   PASS  bench        17 of 17 items passed, 404 s
+   PASS  equiv        6 of 6 items passed, 734 s
+   PASS  slack        57 of 57 items passed, 922 s
+   PASS  lvs          27 of 27 items passed, 2554 s
+   PASS  drc          3 of 3 items passed, 2898 s
+           note: the kit's extra rules were not run: this is a release of over 10,000 cells
+   PASS  rtl          7 of 7 items passed, 3248 s
+   PASS  gatesim      24 of 24 items passed, 4173 s
+   PASS  mutants      2 of 2 items passed, 4411 s
    PASS  goals        6 of 6 items passed, 0 s
    PASS  record       16 of 16 items passed, 0 s
    SIGNOFF PASS grodno-metal1: 31 passed; not applicable: rebuilt, levels, faults
 
-The revision's whole run ended at 17:12:15 in SIGNOFF PASS grodno-metal1 with 31 checks passed (rebuilt, levels and faults not applicable) and record 16 of 16. Its DRC gave no marker in the main rules or any of the six parts of the extra rules (drc took 4 h 26 min, extra0 the longest). The 794 Pad.fR at the kit's bond pads are noted and not counted, as in release 1.1. The revision's release run was not made in this session. The base's own checks in ``make signoff`` all passed, with reset levels 300 of 300 (with the 1.1 bench), at 15:19 and after. ``make signoff`` then ran the revision's own checks, which had not ended when this record was committed. The same checks had been run on the same DEF, GDS and SPEF files beside the sign-off, outside ``make signoff``, and all passed:
+Its figures equal the whole run's of the previous ``make signoff``: setup +0.952 ns (slow), hold +0.082 ns (fast), 7.234 mW, 0.71 mV, wire 4,983,686 um, cells added, removed, moved and resized 0, nets rerouted 4. The release run leaves the deck's extra rules out, as sign-off does over 10,000 cells; the whole runs take them. The scan check compares each traced chain's length with the stitch report of release 1.1's flow (``--report``); given a copy of that report with chain 2 at 2,771 flops, it stopped with ``CHECK scan_shift: FAIL did not run: chain 2 has 2772 flops in the netlist and 2771 in /tmp/stitch_bad.txt``.
+
+The frozen check starts from the base's final DEF: signoff 1.6d, tried again on ``6_final.odb`` with ``--only frozen``, still stops with ``incompatible database schema revision 0.139 > 0.129``.
+
+After the run, commit 06898ce changed the ECO script (above); a clean clone built the ECO GDS with it to the same SHA-256, 976e32e7..., so the verdicts of this ``make signoff`` stand for the bytes that it builds.
+
+The previous ``make signoff`` (commit 2cf9c12, started 12:45:55 UTC the same day) gave the base's release run SIGNOFF PASS (30 passed, ended 14:15:47) and the revision's whole run with the extra rules SIGNOFF PASS grodno-metal1 (31 passed, record 16 of 16, ended 17:12:15; drc 4 h 26 min with no marker in the main rules or any of the six parts of the extra rules, 794 Pad.fR at the kit's bond pads noted and not counted, as in release 1.1). Its lowest free memory was 141 MB at 13:16:26, with 8 GB of swap in use. Its own checks of the revision were cut short by the end of that session; the same checks passed on the same files beside it. A first concurrent start of those checks through make raced that ``make signoff``'s own make on the stamp of the base's synthesis and synthesized the base again, to the same bytes (SHA-256 bcab34ae...); ``scripts/signoff_both.sh`` now gives the base's checks absolute paths, so that only one make looks at the build's stages.
+
+A recorded run of ``grodno-metal1`` (``--record --only lock,design,bench,size,placement,routing,slack,exceptions,constrained,power,frozen,goals``) wrote its 14 rows of ``runs/signoff.csv`` before the first whole run, so that its record check has figures to compare with.
+
+Hand-off views
+--------------
+
+``make handoff_metal1 THREADS=2`` built the views of the revision in ``build/handoff_metal1`` in a clean clone (commit 6ad09c8), with the parasitics of the revision's whole run of the previous ``make signoff``, which judged the same DEF (0191d287...) and GDS (976e32e7...). It took 38 min 41 s beside the sign-off runs, and every check passed:
 
 .. code-block:: text
 
-   CHECK scan_shift: PASS chain 0 2772/2772 flops 0 errors; chain 1 2773/2773 ...; chain 3 2772/2772 flops 0 errors
-   CHECK bist_netlist: PASS clean run all nine macros pass, 9 of 9 injected faults seen on their own macro only
-   CHECK four_state: PASS RTL: none of 4472 samples unknown, ID 47524f31; netlist: none of 4472 samples unknown
-   CHECK power: PASS idle 10.7% (limit 15%), partial 29.9% (limit 40%); full load 6.11 mW cells and 2.67 mW SRAMs
-   CHECK clock_gating: PASS 99.65% of 11221 flops behind a clock gate (limit 92%)
-   CHECK sram_idle_select: PASS 0 selects in 79992 idle cycles of the idle run; 0 selects in 5960 idle cycles ...
-   CHECK layout_figures: PASS utilization at the floorplan 52.78% (target 52% +-2.5); final 55.35% ...
-   CHECK clock_slew: PASS func.sdc slow: 0 of 16579 clock pins over 0.640 ns, worst 0.318 ns
-   CHECK spares: PASS 132 of 132 clusters complete, 2508 cells (0 used, 2508 unused), ... revision 0001
-   CHECK fill_timing: PASS setup and hold met in every mode with grounded fill ...; bound setup +0.925, hold +0.073 ns
-   CHECK reset_levels: PASS 300 of 300 seeds end rst_n with rpt_valid, started and ignored at 0 (level models)
-   CHECK base_layers: PASS 21 layers below Metal1 equal in build/flow/final/grodno.gds and build/metal1/final/grodno.gds
+   CHECK handoff_netlists: PASS timing netlist 86154 cells, no physical cell, equal to build/metal1/final/grodno.v cell by cell and pin by pin; LVS netlist 558303 cells (472149 physical) with supply ports IOVDD, IOVSS, VDD, VSS, every cell powered
+   CHECK handoff_lef: PASS 42 pins, each with its 70 um bond pad on TopMetal2, size 2808.96 by 2808.54 um
+   CHECK keepout: PASS no wire, via or GDS shape inside the keep-out, 1 um border aside
+   CHECK liberty_slow_1p08V_125C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+   CHECK liberty_typ_1p20V_25C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
+   CHECK liberty_fast_1p32V_m40C: PASS 97 arcs within 0.01 ps of full timing at 10 pF; 0 listed gaps; 0 misses
 
-A first concurrent start of those checks through make raced ``make signoff``'s own make on the stamp of the base's synthesis and synthesized the base again. Its netlist came out byte for byte the same (SHA-256 bcab34ae...), the stamp was written again by hand, and the checks were then started with absolute paths, which make does not match to the revision's build rules. A third clean clone, of commit 5a23e6f, built the base GDS (6d1b2224...) and the revision's GDS (976e32e7...) again.
-
-A recorded run of ``grodno-metal1`` (``--record --only lock,design,bench,size,placement,routing,slack,exceptions,constrained,power,frozen,goals``) wrote its 14 rows of ``runs/signoff.csv`` before the whole run, so that its record check has figures to compare with.
+The LEF is byte for byte release 1.1's. The timing models differ from release 1.1's in a few values, among them the setup of rst_n to spi_sclk (0.352 to 0.409 ns at the slow corner), since rst_n now also reaches the select reset, and the setup and hold of spi_cs_n to spi_sclk.
 
 Before and after
 ----------------
 
-Sign-off figures of the base come from its release run in ``make signoff``, those of the revision from the revision's whole run in the same ``make signoff``, and the ratios from the own power check on each layout (estimates).
+Sign-off figures of both come from their release runs in ``make signoff`` at commit 5ee9945 (the revision's whole run of the commit 2cf9c12 gave the same), and the ratios from the own power check on each layout (estimates).
 
 .. list-table::
    :header-rows: 1
@@ -184,9 +246,6 @@ Sign-off figures of the base come from its release run in ``make signoff``, thos
 What is open
 ------------
 
-- The release run of the revision, ``signoff run signoff/grodno_metal1.toml --release``, was not made, and ``make signoff``'s own checks of the revision had not ended at the commit of this record.
-- A frame that rst_n releases in its middle is decoded from its first edge after the rise, and its rest can write a register, which revision 0 ignored where its flags started known. The documents say so; no bench case writes a register in this way (a copy of the bench in the design review did).
+- A frame that rst_n releases in its middle is decoded from its first edge after the rise, and its rest can write a register, which revision 0 ignored where its flags started known. The documents say so. The bench's select_late_write shows the mechanism: the bits after the rise of a frame whose first edges fall in rst_n write GATE. No case sends a read whose rest becomes such a write (a copy of the bench in the design review did).
 - ``3_tb_revision1.patch`` turns off the spi_miso check of the write frames of reset_cycles, because bits after the rise form a read of ID at two points.
-- ``scripts/scan_chains.py`` does not compare the chain lengths with release 1.1's, and the ECO script fails on no cell left without a load that it does not expect.
-- The ECO script names revision bit 0 in its code; the copy that took the bit from a variable, with which the Metal2 probe was seen to report on bit 2, is not committed.
 - The frozen check starts from the base's final DEF, since sign-off reads database schema 0.129 and the router writes 0.139 (``incompatible database schema revision 0.139 > 0.129``). ``make signoff`` checks that DEF's SHA-256 (ec61b159...) and the base GDS's before it starts.

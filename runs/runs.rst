@@ -162,8 +162,8 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 127 tracks over adjusted capacity on 114 gcell edges, 0 edges short of tracks
      - 0 (main rules and all six parts of the extra rules, eighth run)
      - 1,404,785
-   * - :doc:`metal1` (metal revision 1 on release 1.1, 8a5299d; make signoff)
-     - ECO of metal and vias, GDS, release run of the base and whole run of the revision with the extra DRC rules: base release run SIGNOFF PASS; revision's whole run SIGNOFF PASS (31 passed)
+   * - :doc:`metal1` (metal revision 1 on release 1.1, 8a5299d; make signoff at 2cf9c12 and at 5ee9945)
+     - ECO of metal and vias, GDS, release runs of the base and the revision, whole runs of the revision with the extra DRC rules: base release run SIGNOFF PASS (both); revision's release run SIGNOFF PASS (31 passed); revision's whole run SIGNOFF PASS (31 passed, 2cf9c12) and again at 5ee9945 (31 passed)
      - +0.952 (sign-off, slow corner)
      - 0
      - +0.082 (fast corner)
