@@ -282,7 +282,7 @@ Metal revision 1 (release 1.2) was reviewed by a reader who had no part in it. T
      - sign-off slack and exceptions on the revision (the record run had not ended when read)
    * - Two cells are left without a load. ``hold19239`` drives ``net18757``, which has no wire, and its input still follows spi_cs_n. ``u_rev_bit0_lo`` drives ``_006778_``, which has no wire either. The base flow fails on any cell without a load that ``flow/loadless.tcl`` does not keep, and the ECO runs no such probe, so a later change could leave an unplanned one unseen.
      - low
-     - Open: ``flow/eco_metal1.tcl`` lists the cells without a load after the edit and fails on any not named for the revision (``hold19239`` here), and the specification names the idle buffer. The cells themselves need no change. Neither net has a wire, so neither has an antenna, and the buffer switches only with spi_cs_n. ``u_rev_bit0_lo`` is in the keep list, and the router's antenna check reports guides without wires for the two nets and 0 violations. Sign-off's structure rules name latches, loops, constant outputs, unread inputs, undriven nets and several drivers, not an output without a load.
+     - Fixed in the script (commit 06898ce): ``flow/eco_metal1.tcl`` lists the cells whose outputs drive no input before and after the edit and stops unless the new ones are exactly the drivers of the nets it cut (``hold19239`` and ``u_rev_bit0_lo`` here); ``make check_eco_metal1_faults`` shows it stop on a copy that cuts one more net's only load (Metal revision 1). Open: the specification does not yet name the idle buffer. The cells themselves need no change. Neither net has a wire, so neither has an antenna, and the buffer switches only with spi_cs_n. ``u_rev_bit0_lo`` is in the keep list, and the router's antenna check reports guides without wires for the two nets and 0 violations. Sign-off's structure rules name latches, loops, constant outputs, unread inputs, undriven nets and several drivers, not an output without a load.
      - the ECO's log ("net18757 keeps 0 loads", "_006778_ keeps 0 loads"); sign-off structure (result on the revision not read)
    * - The crossing ``rst_n`` to ``u_core.u_spi_slave.*`` (scheme other) gives as its reason that the SPI frame logic is released by the fall of spi_cs_n. On the revision the flags, like the bit count, are also released by the rise of rst_n, asynchronous to spi_sclk. The SDC reason for the 8.68 ns maximum delay from rst_n names only the reset synchronizers.
      - low

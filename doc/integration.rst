@@ -6,7 +6,7 @@ Grodno is delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad
 Views
 -----
 
-``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes.
+``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of release 1.1 in ``build/handoff``, and ``make handoff_metal1`` those of release 1.2 (metal revision 1) in ``build/handoff_metal1``, with the same files and checks; the LEF of both is the same, and the timing models of release 1.2 differ at rst_n and spi_cs_n (Metal revision 1, Hand-off views).
 
 .. list-table::
    :header-rows: 1

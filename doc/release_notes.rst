@@ -14,9 +14,9 @@ A board with release 1.1 keeps spi_cs_n high through rst_n, or raises it for at 
 
 The layout change is a script on release 1.1's final database (``flow/eco_metal1.tcl``): A0 of ``u_core.u_spi_slave.u_select_bypass.u_cell`` moves from ``net18757`` to ``net5001``, and the load of revision bit 0 from ``u_rev_bit0_lo`` to ``u_rev_bit0_hi``. Four nets are routed again, and no cell is added, removed, moved or resized. No spare cell is used. The RTL and bench changes are patches in ``eco/metal1/``, applied to a copy of the frozen sources, which still build release 1.1.
 
-Sign-off: in ``make signoff`` the release run of the rebuilt base ended in SIGNOFF PASS (30 passed), and the whole run of release 1.2 with the deck's extra rules ended in SIGNOFF PASS grodno-metal1 (31 passed, record 16 of 16, no DRC marker in the main rules or any part of the extra rules, frozen check with base layers, pins and outline unchanged). Every own check passed on its layout (Metal revision 1). The release run of release 1.2 (``signoff run signoff/grodno_metal1.toml --release``) has not been made yet.
+Sign-off: in ``make signoff`` at commit 5ee9945 the release run of the rebuilt base ended in SIGNOFF PASS (30 passed), the release run of release 1.2 (``signoff run signoff/grodno_metal1.toml --release``) in SIGNOFF PASS grodno-metal1 (31 passed, record 16 of 16, frozen check with base layers, pins and outline unchanged, no cell added, removed, moved or resized), and every own check passed on both layouts; the whole run of release 1.2 with the deck's extra rules in the same ``make signoff`` ended in SIGNOFF PASS grodno-metal1 (31 passed, record 16 of 16, no DRC marker in the main rules or any part of the extra rules). The previous ``make signoff`` (commit 2cf9c12) gave the same verdicts for the base's release run and the revision's whole run (Metal revision 1). The hand-off views of release 1.2 are built by ``make handoff_metal1``; its LEF equals release 1.1's, and its timing models differ at rst_n and spi_cs_n.
 
-SHA-256 of the ``grodno.gds`` of release 1.2, as built by ``make metal1 THREADS=8`` in the working checkout, in two clean clones of commit 5050392 and in a clean clone of 5a23e6f, whose layout inputs equal those of the layout commit 8a5299d: 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2. Every layer below Metal1 equals release 1.1's.
+SHA-256 of the ``grodno.gds`` of release 1.2, as built by ``make metal1 THREADS=8`` in the working checkout, in two clean clones of commit 5050392, in a clean clone of 5a23e6f, whose layout inputs equal those of the layout commit 8a5299d, and with the ECO script of commit 06898ce: 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2. Every layer below Metal1 equals release 1.1's.
 
 Release 1.1
 -----------

@@ -16,7 +16,7 @@ Release 1.2 is metal revision 1 of release 1.1: a change of metal and vias alone
 
 ## Targets and results
 
-Figures are those of release 1.2 (metal revision 1) unless marked 1.1. Sign-off figures come from `make signoff THREADS=8` (started 12:45:55 UTC on 25 December on the working checkout at commit 2cf9c12, whose layout inputs equal those of 8a5299d): the release run of the rebuilt base (`signoff/grodno.toml --release`) beside the whole run of the revision with the deck's extra DRC rules (`signoff/grodno_metal1.toml`), and then the project's own checks on both layouts (`runs/metal1.rst`). Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates.
+Figures are those of release 1.2 (metal revision 1) unless marked 1.1. Sign-off figures come from `make signoff THREADS=8` on the working checkout at commit 5ee9945 (started 17:38:20 UTC on 25 December; layout inputs those of 8a5299d): the release runs of the rebuilt base (`signoff/grodno.toml --release`) and of the revision (`signoff/grodno_metal1.toml --release`) and the project's own checks on both layouts, beside the whole run of the revision with the deck's extra DRC rules (`runs/metal1.rst`). The run ended at 21:38:20 with every verdict SIGNOFF PASS and every own check passed; its lowest free memory was 715 MB. Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates.
 
 | Target | Limit | Measured | Status |
 |---|---|---|---|
@@ -34,11 +34,11 @@ Figures are those of release 1.2 (metal revision 1) unless marked 1.1. Sign-off 
 | Idle standard-cell power | at most 15% of full load | 10.7% (estimate) | met |
 | Partial-load power, cells and SRAMs | at most 40% of full load | 29.9% (estimate) | met |
 | Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.71 mV (0.059%) at sign-off's 7.234 mW (1.1: the same); scaled to full load (cells 6.11 mW, SRAMs 2.67 mW, estimate) and 1.25 times as in release 1.1, 1.20 mV (0.100%) and 1.50 mV (0.125%) | met |
-| DRC, main and extra rules, density on | no marker | no marker in the main rules or in any of the six parts of the extra rules (revision's whole run; 794 Pad.fR at the kit's bond pads noted and not counted, as in 1.1) | met |
+| DRC, main and extra rules, density on | no marker | no marker in the main rules or in any of the six parts of the extra rules (revision's whole runs at 2cf9c12 and 5ee9945; 794 Pad.fR at the kit's bond pads noted and not counted, as in 1.1); release runs: no marker in the main rules | met |
 | LVS, routing, antennas, crossings, equivalence | clean | clean (LVS 27 of 27, crossings 13 of 13, equiv 6 of 6, rtl 7 of 7) | met |
 | Change of metal alone | base layers, pins and outline of 1.1; no cell added, removed, moved or resized | frozen check: base_layers, pins, pin_order, outline 0 changes; 0 cells added, removed, moved, resized; 4 nets rerouted; 21 layers below Metal1 equal to 1.1's GDS | met |
 | Timing with the metal fill (own extraction, fill grounded) | setup and hold met in every mode | setup +0.925 ns, hold +0.073 ns (bounds over fill on all, clock and data nets); on one clock branch setup +0.843 ns, hold +0.043 ns (1.1: the same) | met |
-| Whole sign-off and release run | SIGNOFF PASS | revision: whole run with the extra rules SIGNOFF PASS grodno-metal1, 31 passed, record 16 of 16 (12:45:55 to 17:12:15); base: release run SIGNOFF PASS, 30 passed, record 16 of 16; the revision's release run was not made | whole run met; revision's release run open |
+| Whole sign-off and release run | SIGNOFF PASS | revision: release run SIGNOFF PASS grodno-metal1, 31 passed, record 16 of 16 (18:55:45 to 20:09:28); whole run with the extra rules SIGNOFF PASS grodno-metal1, 31 passed, record 16 of 16 (17:38:20 to 21:38:20); base: release run SIGNOFF PASS, 30 passed, record 16 of 16 (17:38:20 to 18:55:45) | met |
 | Spare cells | about 1.5% of the cell area; every placed cell within 150 um of a spare of each kind | 132 clusters, 2,508 cells, 2.46% of the final cell area, none used by the revision; farthest cell 142.9 um from an unused spare (sg13g2_a21oi_1) | reach met, area 2.46% |
 | Metal revision | REVISION readable, bits set by metal alone | 0x0000_1101: bit 0 on `u_rev_bit0_hi`, traced to its register (spare check with revision 0001) | met |
 | SPI after rst_n with spi_cs_n held low | first frame served from any start | served: bench 12 of 12 runs, sign-off netlist simulation from three random starts and all ones, and 300 of 300 level-model starts of the revision's final netlist (1.1: first frame ignored in 226 of 300) | met |
@@ -48,16 +48,17 @@ Figures are those of release 1.2 (metal revision 1) unless marked 1.1. Sign-off 
 
 ## Status
 
-Signed off: release 1.1 yes; release 1.2 by its whole run, with its release run still to be made. In `make signoff` (started 12:45:55 UTC), the release run of the rebuilt base (GDS and DEF equal to release 1.1's) ended in SIGNOFF PASS with 30 checks passed at 14:15:47, and every own check and reset levels (300 of 300) passed on it. The revision's whole run with the deck's extra DRC rules ended in SIGNOFF PASS grodno-metal1 with 31 checks passed and record 16 of 16 at 17:12:15, frozen (base_layers, pins, pin_order and outline unchanged), equiv, rtl, bench, gatesim from three random starts and all ones, slack, LVS and DRC with no marker in the main rules or any part of the extra rules among them. `make signoff` then went on to the revision's own checks, which had not ended when these records were committed; the same own checks, reset levels (300 of 300 with the held-low case) and the base-layer comparison had all passed on the same DEF, GDS and SPEF files, run beside it (`runs/metal1.rst`). The release run `signoff run signoff/grodno_metal1.toml --release` was not made in this session. Release 1.1 stays signed off by its release run and eighth whole run (`runs/signoff_full.rst`), and its GDS was built again to the same bytes in three clean clones.
+Signed off: releases 1.1 and 1.2. `make signoff THREADS=8` at commit 5ee9945 (started 17:38:20 UTC on 25 December) checked that the rebuilt base's GDS and DEF are release 1.1's, and gave: the base's release run SIGNOFF PASS grodno with 30 checks passed (ended 18:55:45); the revision's release run SIGNOFF PASS grodno-metal1 with 31 checks passed and record 16 of 16 (ended 20:09:28), frozen (base_layers, pins, pin_order and outline unchanged), goals (no cell added, removed, moved or resized), equiv, rtl, bench, gatesim from three random starts and all ones, slack, LVS and DRC among them; every own check passed on both layouts, with reset levels 300 of 300 on each and the revision's 21 layers below Metal1 equal to the base's (ended 21:11:46); and the revision's whole run with the deck's extra DRC rules SIGNOFF PASS grodno-metal1 with 31 checks passed and record 16 of 16 (ended 21:38:20), with no DRC marker in the main rules, density or any of the six parts of the extra rules (863 rules; 794 Pad.fR at the kit's bond pads noted and not counted, as in 1.1). The lowest free memory in the run was 715 MB. The previous `make signoff` (commit 2cf9c12) gave the same two verdicts for the base's release run and the revision's whole run with the extra rules, with no DRC marker in the main rules or any part of the extra rules. The ECO script changed after the run (commit 06898ce: it now stops on a cell left without a load that it does not expect, and on negative slack) and builds the same GDS bytes. Release 1.1 stays signed off by its release run and eighth whole run (`runs/signoff_full.rst`).
 
-The revision's GDS has the SHA-256 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2 from the working checkout and three clean clones (of 5050392 twice and of 5a23e6f), and its 21 layers below Metal1 equal release 1.1's. The fault and the fix are shown by the bench on both revisions: on the 1.1 sources the first frame after rst_n with spi_cs_n held low fails in 34 of 40 random starts of the sign-off's simulator, 226 of 300 level-model starts of the final netlist and every start of sign-off's netlist simulation; on the revision it passes in the sign-off's bench, in every start of sign-off's netlist simulation and in 300 of 300 level-model starts of its final netlist; the 40-seed runs of the RTL were not repeated on the revision (`runs/metal1.rst`). The design review has a section for the revision with 16 rows by a reader with no part in it (`doc/design_review.rst`).
+The revision's GDS has the SHA-256 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2 from the working checkout and four clean builds (clones of 5050392 twice, of 5a23e6f, and of 5ee9945 with the ECO script of 06898ce), and its 21 layers below Metal1 equal release 1.1's. The fault and the fix are shown by the bench on both revisions: on the 1.1 sources the first frame after rst_n with spi_cs_n held low fails in 34 of 40 random starts of the sign-off's simulator, 226 of 300 level-model starts of the final netlist and every start of sign-off's netlist simulation; on the revision it passes in the sign-off's bench, in every start of sign-off's netlist simulation and in 300 of 300 level-model starts of its final netlist; the 40-seed runs of the RTL were not repeated on the revision (`runs/metal1.rst`). The hand-off views of release 1.2 (`make handoff_metal1`) were built and checked against its layout; its LEF equals release 1.1's. The design review has a section for the revision with 16 rows by a reader with no part in it (`doc/design_review.rst`).
 
 Open and known weaknesses:
 
-- A frame that rst_n releases in its middle is decoded on release 1.2 from its first spi_sclk edge after the rise, and its rest can write a register (a read of CONTROL with a dummy byte of 0xFF writes 0xFE00_0000 to GATE); release 1.1 ignored such a frame where its flags started known. The documents say so and tell the host to keep spi_sclk low in rst_n; no bench case writes a register in this way. The specification (Metal revisions) gives why no logic can both ignore such a frame and serve the first frame after a reset with spi_cs_n held low from every start state.
+- A frame that rst_n releases in its middle is decoded on release 1.2 from its first spi_sclk edge after the rise, and its rest can write a register (a read of CONTROL with a dummy byte of 0xFF writes 0xFE00_0000 to GATE); release 1.1 ignored such a frame where its flags started known. The documents say so and tell the host to keep spi_sclk low in rst_n. The bench shows a frame's rest after the rise writing GATE (select_late_write); no case sends a read whose rest becomes a write. The specification (Metal revisions) gives why no logic can both ignore such a frame and serve the first frame after a reset with spi_cs_n held low from every start state.
 - The revision's bench patch turns off the spi_miso check of the write frames of reset_cycles, because bits after the rise of rst_n form a read of ID at two points.
-- The frozen check starts from the base's final DEF, since sign-off reads database schema 0.129 and the router writes 0.139; `make signoff` checks that DEF's SHA-256 and the base GDS's. The ECO script does not fail on a cell left without a load that it does not expect (it names the two it leaves, `hold19239` and `u_rev_bit0_lo`), and the scan check does not compare the chain lengths with release 1.1's.
-- The hand-off views of release 1.1 (`make handoff`) were not built again for release 1.2; its pins, pin order and outline are those of 1.1 by the frozen check.
+- The frozen check starts from the base's final DEF, since sign-off reads database schema 0.129 and the router writes 0.139 (tried again with signoff 1.6d: the same); `make signoff` checks that DEF's SHA-256 and the base GDS's.
+- The ECO script's broken-input cases (`make check_eco_metal1_faults`) need the rebuilt base database and are not in CI.
+- The hand-off views of release 1.2 take the parasitics of the revision's whole run of commit 2cf9c12, which judged the same DEF and GDS.
 - Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit. The locked limit of 62,000 is twice the estimate, so the size check passes; the project lists this in `signoff/pending` (limit_cells) as a note, not as a sign-off item.
 - The spare cells take 2.46% of the final cell area, not the 1.5% aimed at, because the 150 um reach for every kind needs 132 clusters (`runs/spares.rst`).
 - Open from the design review of release 1.1: a Metal2 track kept free over each tie-high pin (bit 0 had one; bits 1 to 3 have other nets' Metal2 over or beside their pins or loads), a spare antenna diode in each cluster, and a bench run with a metal bit forced (bits 1 to 3 are still never 1).
@@ -94,7 +95,9 @@ The repository builds from its own checkout and the tools installed on the machi
 | `make placed` | synthesis, floorplan, placement and the placed DEF |
 | `make gds` | clock tree, routing, repair, limits stage, fill, final netlist, DEF and GDS with seal ring and fill |
 | `make metal1` | release 1.2: the base, the patched copy of the sources and its synthesis, the ECO on the base's final database, and the revision's DEF, netlist and GDS in `build/metal1/final` |
-| `make signoff` | fails unless the rebuilt base GDS is release 1.1's; then the base's release run beside the revision's whole run with the deck's extra DRC rules, and the own checks, reset levels and base-layer comparison on both layouts (about four hours) |
+| `make signoff` | fails unless the rebuilt base GDS and DEF are release 1.1's; then, beside the revision's whole run with the deck's extra DRC rules, the base's release run, the revision's release run, and the own checks, reset levels and base-layer comparison on both layouts (about four and a half hours) |
+| `make check_eco_metal1_faults` | the ECO script on broken inputs and on revision bit 2, each in a flow variant of its own (under a minute once the base is built) |
+| `make handoff_metal1` | the hand-off views of release 1.2 in `build/handoff_metal1`, from the revision's sign-off run in `build/signoff/metal1` |
 | `make signoff_base` | the whole sign-off run of the base alone, with the extra DRC rules, and its own checks (`SIGNOFF_FLAGS=--record` to record) |
 | `make check_reset_levels CHECK_DEF=build/flow/final/grodno.def CHECK_WORK=build/checks/final` | reset_random from 300 random starts on the final netlist with level-holding cell models (about 15 minutes) |
 | `make handoff` | the hand-off views in `build/handoff` (integration notes, Views) |
