@@ -167,3 +167,4 @@ include checks.mk
 include handoff.mk
 include records.mk
 include eco.mk
+include grade128.mk
