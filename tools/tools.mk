@@ -6,8 +6,8 @@ THREADS ?= 8
 SYNTHESIZE = PLATFORM_DIR=$(FLOW_HOME)/platforms/ihp-sg13g2 $(GATESYN) tools/synth.tcl
 
 # the router runs the stock flow's steps on the synthesized netlist
-ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
-       WORK_HOME=$(CURDIR)/build/flow/orfs OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
+ORFS = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/$(FLOW_CONFIG) \
+       WORK_HOME=$(CURDIR)/$(BUILD)/orfs OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS)
 
 # a database as DEF, for the tools that can't read the router's own
 WRITE_DEF = $(LAYPNR) -threads $(THREADS) -exit tools/write_def.tcl
