@@ -1,11 +1,18 @@
 include tools/tools.mk
 
 BUILD = build/flow
+FLOW_CONFIG = flow/config.mk
+SDC_DIR = constraints
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/grodno/base
 RTL ?= $(wildcard rtl/*.sv)
-CONSTRAINTS = $(wildcard constraints/*.sdc)
+CONSTRAINTS = $(wildcard $(SDC_DIR)/*.sdc)
 FINAL = $(BUILD)/final
-FLOORPLAN_INPUTS = flow/config.mk flow/pin_order.csv flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
+# settings and scripts of the stages; a speed grade adds its own
+FLOW_SETTINGS = flow/config.mk
+ROUTE_SETTINGS = flow/route.mk
+PLACE_SCRIPTS = flow/scan_stitch.tcl
+CTS_SCRIPTS = flow/clock_tree.tcl tools/post_cts.tcl
+FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/pin_order.csv flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
                    flow/keepout.tcl flow/spares.tcl flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/scan_cells.tcl flow/tracks.tcl
 
 .PHONY: all synth floorplan global_place detailed_place placed placed_timing check_floorplan check_grid early ci clean FORCE \
@@ -37,20 +44,20 @@ endef
 
 $(eval $(call stamp,synth,$(RTL) $(CONSTRAINTS) tools/synth.tcl))
 $(eval $(call stamp,floorplan,$(BUILD)/synth/grodno.v $(CONSTRAINTS) $(FLOORPLAN_INPUTS)))
-$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb flow/config.mk flow/scan_stitch.tcl))
-$(eval $(call stamp,detailed_place,$(RESULTS)/3_3_place_gp.odb flow/config.mk))
+$(eval $(call stamp,global_place,$(RESULTS)/2_floorplan.odb $(FLOW_SETTINGS) $(PLACE_SCRIPTS)))
+$(eval $(call stamp,detailed_place,$(RESULTS)/3_3_place_gp.odb $(FLOW_SETTINGS)))
 $(eval $(call stamp,placed,$(RESULTS)/3_place.odb))
-$(eval $(call stamp,cts,$(RESULTS)/3_place.odb flow/route.mk flow/clock_tree.tcl tools/post_cts.tcl))
-$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb flow/route.mk flow/global_route.tcl))
-$(eval $(call stamp,detailed_route,$(RESULTS)/5_1_grt.odb flow/route.mk))
-$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb $(CONSTRAINTS) $(ROUTE_ECO) flow/route.mk))
-$(eval $(call stamp,limits,$(RESULTS)/5_2_eco_timing.odb $(CONSTRAINTS) flow/eco_limits.tcl flow/loadless.tcl flow/route.mk))
-$(eval $(call stamp,final,$(RESULTS)/5_2_eco.odb flow/route.mk flow/fill_cells.tcl $(FINAL_REPORT)))
+$(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(ROUTE_SETTINGS) $(CTS_SCRIPTS)))
+$(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb $(ROUTE_SETTINGS) flow/global_route.tcl))
+$(eval $(call stamp,detailed_route,$(RESULTS)/5_1_grt.odb $(ROUTE_SETTINGS)))
+$(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb $(CONSTRAINTS) $(ROUTE_ECO) $(ROUTE_SETTINGS)))
+$(eval $(call stamp,limits,$(RESULTS)/5_2_eco_timing.odb $(CONSTRAINTS) flow/eco_limits.tcl flow/loadless.tcl $(ROUTE_SETTINGS)))
+$(eval $(call stamp,final,$(RESULTS)/5_2_eco.odb $(ROUTE_SETTINGS) flow/fill_cells.tcl $(FINAL_REPORT)))
 $(eval $(call stamp,gds,$(FINAL)/grodno.def flow/finish_gds.sh flow/activ_fill.py flow/metal_fill.py))
 
 $(BUILD)/synth/grodno.v: $(BUILD)/stamps/synth.sha
 	@mkdir -p $(@D)
-	$(SYNTHESIZE) $(@D) constraints/func.sdc $(THREADS) $(RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
+	$(SYNTHESIZE) $(@D) $(SDC_DIR)/func.sdc $(THREADS) $(RTL) > $(@D)/synth.log 2>&1 || (tail -20 $(@D)/synth.log; exit 1)
 
 $(RESULTS)/2_floorplan.odb: $(BUILD)/stamps/floorplan.sha
 	$(ORFS) do-yosys do-1_synth do-floorplan
@@ -83,19 +90,19 @@ $(RESULTS)/5_2_route.odb: $(BUILD)/stamps/detailed_route.sha
 # again for what the shift round cost
 ECO_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/$(ROUTE_ECO)
 $(RESULTS)/5_2_eco_timing.odb: $(BUILD)/stamps/eco.sha
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_func ECO_FROM=5_2_route.odb ECO_SDC=$(CURDIR)/constraints/func_flow.sdc ECO_TO=5_2_eco_func.odb \
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_func ECO_FROM=5_2_route.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/func_flow.sdc ECO_TO=5_2_eco_func.odb \
 	  ECO_LIMITS=1
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_shift ECO_FROM=5_2_eco_func.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc ECO_TO=5_2_eco_shift.odb
-	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_timing ECO_FROM=5_2_eco_shift.odb ECO_SDC=$(CURDIR)/constraints/func_flow.sdc ECO_TO=5_2_eco_timing.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_shift ECO_FROM=5_2_eco_func.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/shift.sdc ECO_TO=5_2_eco_shift.odb
+	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_timing ECO_FROM=5_2_eco_shift.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/func_flow.sdc ECO_TO=5_2_eco_timing.odb
 
 # every slew, capacitance and fanout violation left, in each mode at both corners; fails while one is left
 LIMITS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_limits.tcl
 $(RESULTS)/5_2_eco.odb: $(BUILD)/stamps/limits.sha
-	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_func ECO_FROM=5_2_eco_timing.odb ECO_SDC=$(CURDIR)/constraints/func_flow.sdc \
+	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_func ECO_FROM=5_2_eco_timing.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/func_flow.sdc \
 	  ECO_TO=5_2_limits_func.odb
-	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_shift ECO_FROM=5_2_limits_func.odb ECO_SDC=$(CURDIR)/constraints/shift.sdc \
+	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_shift ECO_FROM=5_2_limits_func.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/shift.sdc \
 	  ECO_TO=5_2_limits_shift.odb
-	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_bist ECO_FROM=5_2_limits_shift.odb ECO_SDC=$(CURDIR)/constraints/bist.sdc \
+	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_bist ECO_FROM=5_2_limits_shift.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/bist.sdc \
 	  ECO_TO=5_2_eco.odb
 
 # fill cells, then the netlist, DEF and an extracted timing report
@@ -157,7 +164,7 @@ picture: $(FINAL)/grodno.def
 # placed timing at the slow corner, one report for each mode
 placed_timing: $(BUILD)/placed.def
 	for mode in func bist shift; do \
-	  MODE=$$mode PLACED_DEF=$(BUILD)/placed.def openroad -no_init -threads $(THREADS) -exit flow/placed_timing.tcl \
+	  MODE=$$mode PLACED_DEF=$(BUILD)/placed.def PLACED_SDC_DIR=$(SDC_DIR) openroad -no_init -threads $(THREADS) -exit flow/placed_timing.tcl \
 	    > $(BUILD)/placed_timing_$$mode.rpt 2>&1 || exit 1; \
 	done
 

@@ -1,11 +1,53 @@
 # the 128 MHz speed grade: release 1.2's patched sources laid out again by the base's stages, in a folder of its
 # own, with settings, constraints and scripts that the base's stages never read
 GRADE = build/grade128
+GRADE_RTL = $(METAL1_RTL)
+GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) FLOW_CONFIG=flow/grade128.mk SDC_DIR=constraints/grade128 \
+  FLOW_SETTINGS="flow/config.mk flow/grade128.mk" ROUTE_SETTINGS="flow/route.mk flow/grade128.mk" \
+  PLACE_SCRIPTS="$(GRADE_PLACE_SCRIPTS)" CTS_SCRIPTS="$(GRADE_CTS_SCRIPTS)" RTL="$(GRADE_RTL)"
+GRADE_PLACE_SCRIPTS = flow/scan_stitch.tcl
+GRADE_CTS_SCRIPTS = flow/clock_tree.tcl tools/post_cts.tcl flow/grade128_lead.tcl
 
-.PHONY: grade128_design
+.PHONY: grade128 grade128_classes grade128_design grade128_synth grade128_placed grade128_cts grade128_grt grade128_final
 
 grade128_design: $(GRADE)/design.json
 
 $(GRADE)/design.json: $(METAL1)/src/design.json scripts/grade_design.py
 	python3 scripts/grade_design.py --source $< --out $@ --period-ns 7.8125 --sdc constraints/grade128/func.sdc \
 	  --config flow/grade128.mk
+
+grade128_synth: $(METAL1)/src/design.json
+	$(GRADE_MAKE) synth
+
+grade128_placed: $(METAL1)/src/design.json
+	$(GRADE_MAKE) placed
+
+grade128_cts: $(METAL1)/src/design.json
+	$(GRADE_MAKE) cts
+
+grade128_grt: $(METAL1)/src/design.json
+	$(GRADE_MAKE) global_route
+
+grade128_final: $(METAL1)/src/design.json
+	$(GRADE_MAKE) final
+
+grade128: $(METAL1)/src/design.json $(GRADE)/design.json
+	$(GRADE_MAKE) gds
+
+# worst paths by class and for each macro at the slow corner in func, on a stage's database with the router's
+# extraction (GRADE_STAGE: 4_cts, 5_1_grt, 5_2_route, 5_2_eco, ...)
+GRADE_STAGE ?= 5_2_route
+GRADE_CLASSES = $(GRADE)/classes/$(GRADE_STAGE)
+grade128_classes:
+	$(GRADE_MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/grade128.mk \
+	  WORK_HOME=$(CURDIR)/$(GRADE)/orfs OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) run \
+	  RUN_SCRIPT=$(CURDIR)/tools/write_parasitics.tcl RUN_LOG_NAME_STEM=classes_$(GRADE_STAGE) \
+	  PARASITICS_FROM=$(GRADE_STAGE).odb PARASITICS_OUT=$(CURDIR)/$(GRADE_CLASSES)/design
+	for mode in func bist; do \
+	  CLASSES_CORNER=slow_1p08V_125C CLASSES_NETLIST=$(GRADE_CLASSES)/design.v CLASSES_MODE=$$mode \
+	    CLASSES_SDC_DIR=constraints/grade128 CLASSES_SPEF=$(GRADE_CLASSES)/design.spef \
+	    CLASSES_OUT=$(GRADE_CLASSES)/slow_$$mode.txt \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/timing_classes.tcl > $(GRADE_CLASSES)/slow_$$mode.log 2>&1 \
+	    || { tail -5 $(GRADE_CLASSES)/slow_$$mode.log; exit 1; }; \
+	done
+	cat $(GRADE_CLASSES)/slow_func.txt

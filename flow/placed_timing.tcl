@@ -14,7 +14,7 @@ read_liberty $platform/lib/sg13g2_io_slow_1p08V_3p0V_125C.lib
 foreach macro $macros { read_liberty $sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_slow_1p08V_125C.lib }
 
 read_def $::env(PLACED_DEF)
-read_sdc constraints/$::env(MODE).sdc
+read_sdc $::env(PLACED_SDC_DIR)/$::env(MODE).sdc
 source $platform/setRC.tcl
 estimate_parasitics -placement
 

@@ -1,0 +1,11 @@
+# the 128 MHz speed grade: the base's settings with the grade's netlist and constraints, its capture registers
+# placed at the macros' data pins and each macro's clock tapped from the tree ahead of its capture registers'
+include $(dir $(DESIGN_CONFIG))config.mk
+
+export SYNTH_NETLIST_FILES = $(PROJECT)/build/grade128/synth/grodno.v
+export SDC_FILE = $(PROJECT)/constraints/grade128/func_flow.sdc
+export TIMING_SDC = $(PROJECT)/constraints/grade128/func_flow.sdc
+
+# the macros' clock lead after the tree, ahead of the base's repair
+export CTS_REPAIR_TCL := $(POST_CTS_TCL)
+export POST_CTS_TCL = $(PROJECT)/flow/grade128_lead.tcl

@@ -1,0 +1,102 @@
+# macro clock lead: each macro's clock pin moves up its own branch of the tree, to the net with the same edge
+# whose arrival gives the best of its read paths and the paths into its pins at the slow corner. The branch's
+# clock gate bounds the climb, so every macro stays gated as before; buffers left without a load are removed.
+set block [ord::get_db_block]
+set ::clock_tree_built 1
+read_sdc $::env(TIMING_SDC)
+set_propagated_clock [all_clocks]
+estimate_parasitics -placement
+
+proc lead_driver {net} {
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal]} { return $iterm }
+  }
+  return {}
+}
+
+# nets above the pin's own with the same number of inversions, each driven by a tree buffer: the clock gate's
+# own output is too weak for a macro's pin
+proc lead_candidates {net} {
+  set nets [list $net]
+  set inverted 0
+  while 1 {
+    set driver [lead_driver $net]
+    if {$driver eq {}} break
+    set master [[[$driver getInst] getMaster] getName]
+    if {[string match sg13g2_inv_* $master]} {
+      set inverted [expr {!$inverted}]
+    } elseif {![string match sg13g2_buf_* $master]} {
+      break
+    }
+    set net [[[$driver getInst] findITerm A] getNet]
+    if {$net eq "NULL"} break
+    set above [lead_driver $net]
+    if {$above eq {} || ![regexp {^sg13g2_(buf|inv)_} [[[$above getInst] getMaster] getName]]} break
+    if {!$inverted} { lappend nets $net }
+  }
+  return $nets
+}
+
+proc lead_slack {args} {
+  set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
+  if {![llength $paths]} { return 1e9 }
+  expr {[[lindex $paths 0] slack] * 1e9}
+}
+
+proc lead_move {iterm net} {
+  $iterm disconnect
+  $iterm connect $net
+  estimate_parasitics -placement
+}
+
+# clock buffers whose output no longer drives anything, up the branch
+proc lead_prune {net} {
+  set removed 0
+  while {$net ne "NULL" && ![llength [$net getBTerms]]} {
+    set loads 0
+    foreach iterm [$net getITerms] {
+      if {[$iterm isInputSignal]} { incr loads }
+    }
+    if {$loads} break
+    set driver [lead_driver $net]
+    if {$driver eq {}} break
+    set inst [$driver getInst]
+    if {![regexp {^sg13g2_(buf|inv)_} [[$inst getMaster] getName]]} break
+    set above [[$inst findITerm A] getNet]
+    odb::dbInst_destroy $inst
+    odb::dbNet_destroy $net
+    incr removed
+    set net $above
+  }
+  return $removed
+}
+
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  set name [$inst getName]
+  set clock_pin [$inst findITerm A_CLK]
+  set home [$clock_pin getNet]
+  set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != A_CLK"]
+
+  set best {}
+  set level 0
+  foreach net [lead_candidates $home] {
+    if {$net ne [$clock_pin getNet]} { lead_move $clock_pin $net }
+    set read [lead_slack -from $outputs]
+    set pins [lead_slack -to $inputs]
+    set score [expr {min($read, $pins)}]
+    puts [format "lead: %s level %d net %s read %.3f pins %.3f" $name $level [$net getName] $read $pins]
+    if {$best eq {} || $score > [lindex $best 1]} { set best [list $net $score $level] }
+    incr level
+  }
+  lassign $best net score level
+  if {$net ne [$clock_pin getNet]} { lead_move $clock_pin $net }
+  incr removed [lead_prune $home]
+  puts [format "lead: %s on %s, %d levels up" $name [$net getName] $level]
+}
+puts "lead: $removed clock buffers removed"
+estimate_parasitics -placement
+
+source $::env(CTS_REPAIR_TCL)
