@@ -4,11 +4,11 @@ GRADE = build/grade128
 GRADE_RTL = $(METAL1_RTL)
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) FLOW_CONFIG=flow/grade128.mk SDC_DIR=constraints/grade128 \
   FLOW_SETTINGS="flow/config.mk flow/grade128.mk" ROUTE_SETTINGS="flow/route.mk flow/grade128.mk" \
-  PLACE_SCRIPTS="$(GRADE_PLACE_SCRIPTS)" CTS_SCRIPTS="$(GRADE_CTS_SCRIPTS)" RTL="$(GRADE_RTL)"
-GRADE_PLACE_SCRIPTS = flow/scan_stitch.tcl
+  PLACE_SCRIPTS="$(GRADE_PLACE_SCRIPTS)" CTS_SCRIPTS="$(GRADE_CTS_SCRIPTS)" RTL="$(GRADE_RTL)" SIGNOFF_CONFIG=signoff/grodno128.toml
+GRADE_PLACE_SCRIPTS = flow/scan_stitch.tcl flow/grade128_capture.tcl
 GRADE_CTS_SCRIPTS = flow/clock_tree.tcl tools/post_cts.tcl flow/grade128_lead.tcl
 
-.PHONY: grade128 grade128_classes grade128_design grade128_synth grade128_placed grade128_cts grade128_grt grade128_final
+.PHONY: grade128 grade128_classes grade128_equivalence grade128_early grade128_design grade128_synth grade128_placed grade128_cts grade128_grt grade128_final
 
 grade128_design: $(GRADE)/design.json
 
@@ -21,6 +21,13 @@ grade128_synth: $(METAL1)/src/design.json
 
 grade128_placed: $(METAL1)/src/design.json
 	$(GRADE_MAKE) placed
+
+# equivalence of the grade's netlist after global placement with its RTL, and its early sign-off
+grade128_equivalence: $(METAL1)/src/design.json
+	$(GRADE_MAKE) equivalence
+
+grade128_early: $(METAL1)/src/design.json $(GRADE)/design.json
+	$(GRADE_MAKE) early
 
 grade128_cts: $(METAL1)/src/design.json
 	$(GRADE_MAKE) cts

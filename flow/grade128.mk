@@ -9,3 +9,7 @@ export TIMING_SDC = $(PROJECT)/constraints/grade128/func_flow.sdc
 # the macros' clock lead after the tree, ahead of the base's repair
 export CTS_REPAIR_TCL := $(POST_CTS_TCL)
 export POST_CTS_TCL = $(PROJECT)/flow/grade128_lead.tcl
+
+# capture registers at the macros' data pins ahead of the scan stitch
+export SCAN_STITCH_TCL := $(POST_GLOBAL_PLACE_TCL)
+export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/grade128_capture.tcl

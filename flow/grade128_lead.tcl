@@ -1,11 +1,9 @@
-# macro clock lead: each macro's clock pin moves up its own branch of the tree, to the net with the same edge
-# whose arrival gives the best of its read paths and the paths into its pins at the slow corner. The branch's
-# clock gate bounds the climb, so every macro stays gated as before; buffers left without a load are removed.
+# macro clock lead: after the tree and a first repair, each macro's clock pin moves up its own branch of the
+# tree, to the net with the same edge whose arrival gives the best of its read paths and the paths into its pins
+# at the slow corner. The branch's clock gate bounds the climb, so every macro stays gated as before; buffers
+# left without a load are removed, and the repair runs again for the paths into the macros.
+source $::env(CTS_REPAIR_TCL)
 set block [ord::get_db_block]
-set ::clock_tree_built 1
-read_sdc $::env(TIMING_SDC)
-set_propagated_clock [all_clocks]
-estimate_parasitics -placement
 
 proc lead_driver {net} {
   foreach iterm [$net getITerms] {
@@ -71,9 +69,13 @@ proc lead_prune {net} {
   return $removed
 }
 
-set removed 0
+set macros {}
 foreach inst [$block getInsts] {
-  if {![string match RM_IHPSG13_* [[$inst getMaster] getName]]} continue
+  if {[string match RM_IHPSG13_* [[$inst getMaster] getName]]} { lappend macros $inst }
+}
+
+set removed 0
+foreach inst $macros {
   set name [$inst getName]
   set clock_pin [$inst findITerm A_CLK]
   set home [$clock_pin getNet]

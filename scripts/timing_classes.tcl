@@ -48,10 +48,10 @@ puts $out "input [worst -from [all_inputs]]"
 puts $out "output [worst -to [all_outputs]]"
 puts $out "report_port [worst -to [get_ports {rpt_d[*] rpt_valid}]]"
 
-# each macro: worst read path, worst path into its pins, and the worst read path's capture clock arrival and
-# clock skew (capture clock less the macro's)
+# each macro: worst read path, worst path into its pins, the worst read path's capture clock arrival and the
+# timer's clock skew of that path, and its data pins that reach more than flops
 puts $out ""
-puts $out [format "%-36s %8s %8s %8s %8s" macro read pins capture skew]
+puts $out [format "%-36s %8s %8s %8s %8s %9s" macro read pins capture skew buffered]
 foreach macro $macros {
   set name [get_full_name $macro]
   lassign [worst -to [get_pins -of_objects $macro -filter "direction == input && name != A_CLK"]] pins
@@ -64,6 +64,19 @@ foreach macro $macros {
     set capture [format %.3f [expr {[$path target_clk_delay] * 1e9}]]
     set skew [format %.3f [expr {[$path clk_skew] * 1e9}]]
   }
-  puts $out [format "%-36s %8s %8s %8s %8s" [string map {.u_macro ""} $name] $slack $pins $capture $skew]
+
+  # data pins whose net reaches anything but the D pins of flops
+  set buffered 0
+  set data_pins [get_pins -of_objects $macro -filter "direction == output"]
+  foreach pin $data_pins {
+    foreach load [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction == input"] {
+      if {![regexp {^sg13g2_s?df} [get_property [get_cells -of_objects $load] ref_name]]} {
+        incr buffered
+        break
+      }
+    }
+  }
+  puts $out [format "%-36s %8s %8s %8s %8s %4d/%-4d" [string map {.u_macro ""} $name] $slack $pins $capture $skew \
+    $buffered [llength $data_pins]]
 }
 close $out
