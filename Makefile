@@ -2,6 +2,7 @@ include tools/tools.mk
 
 BUILD = build/flow
 FLOW_CONFIG = flow/config.mk
+SIGNOFF_CONFIG = signoff/grodno.toml
 SDC_DIR = constraints
 RESULTS = $(BUILD)/orfs/results/ihp-sg13g2/grodno/base
 RTL ?= $(wildcard rtl/*.sv)
@@ -127,7 +128,7 @@ check_grid: $(BUILD)/placed.def
 
 # constraints and taps of the placed design, before routing
 early: $(BUILD)/placed.def
-	signoff run signoff/grodno.toml --early $(BUILD)/placed.def --out $(BUILD)/early -j $(THREADS)
+	signoff run $(SIGNOFF_CONFIG) --early $(BUILD)/placed.def --out $(BUILD)/early -j $(THREADS)
 
 # landing checks: sources and bench, the flow through placement with its own checks, early sign-off
 
@@ -135,18 +136,22 @@ clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/placed.def $(FINAL)
 
 # release 1.1's GDS, on whose bytes its whole run with the extra DRC rules passed, and its final DEF, the start of
-# the revision's frozen check
+# the revision's frozen check; release 1.2's GDS, on whose bytes its whole run with the extra rules passed
 BASE_GDS_SHA256 = 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3
 BASE_DEF_SHA256 = ec61b1598c6cfe38d99c9f364dc613b14a4db6d297f3387ccfb1a3a7d024edca
+METAL1_GDS_SHA256 = 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2
 
-# the base rebuilt to release 1.1's bytes and judged by a release run, beside metal revision 1's whole run, then the
-# own checks of both layouts, and the revision's release run; about four and a half hours
-signoff: $(FINAL)/grodno.gds metal1
+# the three levels rebuilt, the base and the revision to their release bytes; the 128 MHz grade's whole run with
+# the extra DRC rules, and beside it the three release runs and the own checks of the three layouts; about five
+# hours
+signoff: $(FINAL)/grodno.gds metal1 grade128
 	@echo "$(BASE_GDS_SHA256)  $(FINAL)/grodno.gds" | sha256sum --check --status || \
 	  { echo "the rebuilt base GDS is not release 1.1's ($(BASE_GDS_SHA256))"; exit 1; }
 	@echo "$(BASE_DEF_SHA256)  $(FINAL)/grodno.def" | sha256sum --check --status || \
 	  { echo "the rebuilt base DEF is not release 1.1's ($(BASE_DEF_SHA256))"; exit 1; }
-	scripts/signoff_both.sh $(THREADS)
+	@echo "$(METAL1_GDS_SHA256)  $(METAL1_FINAL)/grodno.gds" | sha256sum --check --status || \
+	  { echo "the rebuilt revision GDS is not release 1.2's ($(METAL1_GDS_SHA256))"; exit 1; }
+	scripts/signoff_all.sh $(THREADS)
 
 # the whole sign-off of the base alone, with the extra DRC rules, and its own checks
 SIGNOFF_FLAGS ?=

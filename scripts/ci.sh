@@ -33,6 +33,11 @@ step spare_faults make check_spares_faults
 step scan_chain_faults make check_scan_chain_faults
 step equivalence make equivalence
 step early make early
+step grade128_design make grade128_design
+step grade128_function signoff run signoff/grodno128.toml --only lock,design,bench -j "$threads" --out build/ci/grade128
+step grade128_placement make grade128_placed
+step grade128_equivalence make grade128_equivalence
+step grade128_early make grade128_early
 
 if [ "$failed" -ne 0 ]; then
   echo "failed steps: ${failures[*]}"
