@@ -6,8 +6,10 @@ export SYNTH_NETLIST_FILES = $(PROJECT)/build/grade128/synth/grodno.v
 export SDC_FILE = $(PROJECT)/constraints/grade128/func_flow.sdc
 export TIMING_SDC = $(PROJECT)/constraints/grade128/func_flow.sdc
 
-# the macros' clock lead after the tree, ahead of the base's repair
+# the macros' clock lead after the tree and its first repair; a macro's clock edge stays within 0.45 ns at
+# placement, which leaves room under the 0.59 ns limit for routing and the limits stage's 15% margin
 export CTS_REPAIR_TCL := $(POST_CTS_TCL)
+export LEAD_MAX_SLEW = 0.45
 export POST_CTS_TCL = $(PROJECT)/flow/grade128_lead.tcl
 
 # capture registers at the macros' data pins ahead of the scan stitch

@@ -82,21 +82,29 @@ foreach inst $macros {
   set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
   set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != A_CLK"]
 
+  set sta_pin [get_pins $name/A_CLK]
+  set start [get_property $sta_pin arrival_max_rise]
+
+  # a net whose wire to the macro would slow the clock edge past the bound is passed over
   set best {}
   set level 0
   foreach net [lead_candidates $home] {
     if {$net ne [$clock_pin getNet]} { lead_move $clock_pin $net }
     set read [lead_slack -from $outputs]
     set pins [lead_slack -to $inputs]
+    set slew [get_property $sta_pin slew_max_rise]
     set score [expr {min($read, $pins)}]
-    puts [format "lead: %s level %d net %s read %.3f pins %.3f" $name $level [$net getName] $read $pins]
-    if {$best eq {} || $score > [lindex $best 1]} { set best [list $net $score $level] }
+    puts [format "lead: %s level %d net %s read %.3f pins %.3f slew %.3f" $name $level [$net getName] $read $pins $slew]
+    if {$slew <= $::env(LEAD_MAX_SLEW) && ($best eq {} || $score > [lindex $best 1])} {
+      set best [list $net $score $level]
+    }
     incr level
   }
   lassign $best net score level
   if {$net ne [$clock_pin getNet]} { lead_move $clock_pin $net }
   incr removed [lead_prune $home]
-  puts [format "lead: %s on %s, %d levels up" $name [$net getName] $level]
+  set lead [expr {$start - [get_property $sta_pin arrival_max_rise]}]
+  puts [format "lead: %s on %s, %d levels up, clock %.3f ns earlier" $name [$net getName] $level $lead]
 }
 puts "lead: $removed clock buffers removed"
 estimate_parasitics -placement
