@@ -8,7 +8,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) FLOW_CONFIG=flow/grade1
 GRADE_PLACE_SCRIPTS = flow/scan_stitch.tcl flow/grade128_capture.tcl
 GRADE_CTS_SCRIPTS = flow/clock_tree.tcl tools/post_cts.tcl flow/grade128_lead.tcl
 
-.PHONY: grade128 grade128_classes grade128_equivalence grade128_early grade128_design grade128_synth grade128_placed grade128_cts grade128_grt grade128_final
+.PHONY: grade128 grade128_classes grade128_handoff grade128_equivalence grade128_early grade128_design grade128_synth grade128_placed grade128_cts grade128_grt grade128_final
 
 grade128_design: $(GRADE)/design.json
 
@@ -58,3 +58,12 @@ grade128_classes:
 	    || { tail -5 $(GRADE_CLASSES)/slow_$$mode.log; exit 1; }; \
 	done
 	cat $(GRADE_CLASSES)/slow_func.txt
+
+# hand-off views of the grade in build/handoff_grade128, with the parasitics of a sign-off run of its layout
+GRADE128_HANDOFF_RUN ?= build/signoff/grade128
+grade128_handoff:
+	$(MAKE) --no-print-directory handoff HANDOFF_DIR=build/handoff_grade128 HANDOFF_DEF=$(GRADE)/final/grodno.def \
+	  HANDOFF_GDS=$(GRADE)/final/grodno.gds HANDOFF_REFERENCE=$(GRADE)/final/grodno.v \
+	  HANDOFF_WHOLE_RUN=$(GRADE128_HANDOFF_RUN) HANDOFF_CONFIG=signoff/grodno128.toml \
+	  HANDOFF_SIGNOFF_DEF=$(GRADE)/final/grodno.def HANDOFF_SIGNOFF_GDS=$(GRADE)/final/grodno.gds \
+	  HANDOFF_CONSTRAINTS=constraints/grade128 HANDOFF_PERIOD=7.8125 PAD_TABLE_DEF=$(GRADE)/placed.def

@@ -13,6 +13,7 @@ HANDOFF_CONFIG ?= signoff/grodno.toml
 HANDOFF_SIGNOFF_DEF ?= build/flow/final/grodno.def
 HANDOFF_SIGNOFF_GDS ?= build/flow/final/grodno.gds
 HANDOFF_CONSTRAINTS ?= constraints
+HANDOFF_PERIOD ?= 8.68
 PAD_TABLE_DEF ?= $(BUILD)/placed.def
 
 HANDOFF_CORNERS = slow_1p08V_125C typ_1p20V_25C fast_1p32V_m40C
@@ -54,11 +55,12 @@ $(HANDOFF_DIR)/grodno.v $(HANDOFF_DIR)/grodno_lvs.v $(HANDOFF_DIR)/grodno.lef &:
 
 $(HANDOFF_SDC_VIEWS) &: $(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc) scripts/handoff_sdc.py
 	@mkdir -p $(HANDOFF_DIR)
-	python3 scripts/handoff_sdc.py --constraints $(HANDOFF_CONSTRAINTS) --out $(HANDOFF_DIR)
+	python3 scripts/handoff_sdc.py --constraints $(HANDOFF_CONSTRAINTS) --period-ns $(HANDOFF_PERIOD) --out $(HANDOFF_DIR)
 
 # the models' constraints leave out set_driving_cell, whose cell would count into every arc
 $(HANDOFF_WORK)/model/grodno_func.sdc: $(wildcard $(HANDOFF_CONSTRAINTS)/*.sdc) scripts/handoff_sdc.py
-	python3 scripts/handoff_sdc.py --constraints $(HANDOFF_CONSTRAINTS) --out $(@D) --modes func --without-driving-cell
+	python3 scripts/handoff_sdc.py --constraints $(HANDOFF_CONSTRAINTS) --period-ns $(HANDOFF_PERIOD) --out $(@D) \
+	  --modes func --without-driving-cell
 
 # each corner's model in a session of its own, since with several corners loaded the fast model
 # takes the slow clock-to-output; the same session measures the report port at the model's loads, whose
