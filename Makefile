@@ -16,7 +16,7 @@ CTS_SCRIPTS = flow/clock_tree.tcl tools/post_cts.tcl
 FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/pin_order.csv flow/floorplan.tcl flow/pads.tcl flow/macros.tcl \
                    flow/keepout.tcl flow/spares.tcl flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/scan_cells.tcl flow/tracks.tcl
 
-.PHONY: all synth floorplan global_place detailed_place placed placed_timing check_floorplan check_grid early ci clean FORCE \
+.PHONY: all synth floorplan global_place detailed_place placed placed_timing classes check_floorplan check_grid early ci clean FORCE \
         cts global_route detailed_route eco limits final gds signoff signoff_base picture handoff
 .DELETE_ON_ERROR:
 
@@ -142,9 +142,9 @@ BASE_DEF_SHA256 = ec61b1598c6cfe38d99c9f364dc613b14a4db6d297f3387ccfb1a3a7d024ed
 METAL1_GDS_SHA256 = 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2
 
 # the three levels rebuilt, the base and the revision to their release bytes; the 128 MHz grade's whole run with
-# the extra DRC rules, and beside it the three release runs and the own checks of the three layouts; about five
-# hours
-signoff: $(FINAL)/grodno.gds metal1 grade128
+# the extra DRC rules, and beside it the three release runs and then the own checks of the three layouts, one
+# after another, which take longer than the whole run: about six hours
+signoff: $(FINAL)/grodno.gds $(BUILD)/floorplan.def metal1 grade128
 	@echo "$(BASE_GDS_SHA256)  $(FINAL)/grodno.gds" | sha256sum --check --status || \
 	  { echo "the rebuilt base GDS is not release 1.1's ($(BASE_GDS_SHA256))"; exit 1; }
 	@echo "$(BASE_DEF_SHA256)  $(FINAL)/grodno.def" | sha256sum --check --status || \
@@ -165,6 +165,21 @@ signoff_base: $(FINAL)/grodno.gds
 picture: $(FINAL)/grodno.def
 	QT_QPA_PLATFORM=offscreen LAYOUT_DEF=$< LAYOUT_PNG=runs/grodno_layout.png \
 	  openroad -no_init -threads $(THREADS) -exit scripts/layout_picture.tcl
+
+# worst paths by class and for each macro at the slow corner in func and bist, on a stage's database with the
+# router's extraction
+CLASSES_STAGE ?= 5_2_route
+CLASSES_DIR = $(BUILD)/classes/$(CLASSES_STAGE)
+classes:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/tools/write_parasitics.tcl RUN_LOG_NAME_STEM=classes_$(CLASSES_STAGE) \
+	  PARASITICS_FROM=$(CLASSES_STAGE).odb PARASITICS_OUT=$(CURDIR)/$(CLASSES_DIR)/design
+	for mode in func bist; do \
+	  CLASSES_CORNER=slow_1p08V_125C CLASSES_NETLIST=$(CLASSES_DIR)/design.v CLASSES_MODE=$$mode CLASSES_SDC_DIR=$(SDC_DIR) \
+	    CLASSES_SPEF=$(CLASSES_DIR)/design.spef CLASSES_OUT=$(CLASSES_DIR)/slow_$$mode.txt \
+	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/timing_classes.tcl > $(CLASSES_DIR)/slow_$$mode.log 2>&1 \
+	    || { tail -5 $(CLASSES_DIR)/slow_$$mode.log; exit 1; }; \
+	done
+	cat $(CLASSES_DIR)/slow_func.txt
 
 # placed timing at the slow corner, one report for each mode
 placed_timing: $(BUILD)/placed.def

@@ -8,7 +8,7 @@ GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) FLOW_CONFIG=flow/grade1
 GRADE_PLACE_SCRIPTS = flow/scan_stitch.tcl flow/grade128_capture.tcl
 GRADE_CTS_SCRIPTS = flow/clock_tree.tcl tools/post_cts.tcl flow/grade128_lead.tcl
 
-.PHONY: grade128 grade128_classes grade128_handoff grade128_equivalence grade128_early grade128_design grade128_synth grade128_placed grade128_cts grade128_grt grade128_final
+.PHONY: grade128 grade128_classes grade128_floorplan grade128_grid grade128_handoff grade128_equivalence grade128_early grade128_design grade128_synth grade128_placed grade128_cts grade128_grt grade128_final
 
 grade128_design: $(GRADE)/design.json
 
@@ -29,6 +29,13 @@ grade128_equivalence: $(METAL1)/src/design.json
 grade128_early: $(METAL1)/src/design.json $(GRADE)/design.json
 	$(GRADE_MAKE) early
 
+# outline, pads and grid of the grade's placed design, as the base's
+grade128_floorplan: $(METAL1)/src/design.json
+	$(GRADE_MAKE) check_floorplan
+
+grade128_grid: $(METAL1)/src/design.json
+	$(GRADE_MAKE) check_grid
+
 grade128_cts: $(METAL1)/src/design.json
 	$(GRADE_MAKE) cts
 
@@ -39,25 +46,12 @@ grade128_final: $(METAL1)/src/design.json
 	$(GRADE_MAKE) final
 
 grade128: $(METAL1)/src/design.json $(GRADE)/design.json
-	$(GRADE_MAKE) gds
+	$(GRADE_MAKE) gds $(GRADE)/floorplan.def
 
-# worst paths by class and for each macro at the slow corner in func, on a stage's database with the router's
-# extraction (GRADE_STAGE: 4_cts, 5_1_grt, 5_2_route, 5_2_eco, ...)
-GRADE_STAGE ?= 5_2_route
-GRADE_CLASSES = $(GRADE)/classes/$(GRADE_STAGE)
-grade128_classes:
-	$(GRADE_MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile DESIGN_CONFIG=$(CURDIR)/flow/grade128.mk \
-	  WORK_HOME=$(CURDIR)/$(GRADE)/orfs OPENROAD_EXE=$(LAYPNR) NUM_CORES=$(THREADS) run \
-	  RUN_SCRIPT=$(CURDIR)/tools/write_parasitics.tcl RUN_LOG_NAME_STEM=classes_$(GRADE_STAGE) \
-	  PARASITICS_FROM=$(GRADE_STAGE).odb PARASITICS_OUT=$(CURDIR)/$(GRADE_CLASSES)/design
-	for mode in func bist; do \
-	  CLASSES_CORNER=slow_1p08V_125C CLASSES_NETLIST=$(GRADE_CLASSES)/design.v CLASSES_MODE=$$mode \
-	    CLASSES_SDC_DIR=constraints/grade128 CLASSES_SPEF=$(GRADE_CLASSES)/design.spef \
-	    CLASSES_OUT=$(GRADE_CLASSES)/slow_$$mode.txt \
-	    sta -no_init -no_splash -threads $(THREADS) -exit scripts/timing_classes.tcl > $(GRADE_CLASSES)/slow_$$mode.log 2>&1 \
-	    || { tail -5 $(GRADE_CLASSES)/slow_$$mode.log; exit 1; }; \
-	done
-	cat $(GRADE_CLASSES)/slow_func.txt
+# worst paths by class and for each macro at the slow corner, on a stage's database with the router's extraction
+# (CLASSES_STAGE: 4_cts, 5_1_grt, 5_2_route, 5_2_eco, ...)
+grade128_classes: $(METAL1)/src/design.json
+	$(GRADE_MAKE) classes
 
 # hand-off views of the grade in build/handoff_grade128, with the parasitics of a sign-off run of its layout
 GRADE128_HANDOFF_RUN ?= build/signoff/grade128

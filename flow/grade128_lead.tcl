@@ -41,9 +41,13 @@ proc lead_slack {args} {
   expr {[[lindex $paths 0] slack] * 1e9}
 }
 
-proc lead_move {iterm net} {
-  $iterm disconnect
-  $iterm connect $net
+# the macro's functional and BIST clock pins move together: the read data's arcs start at A_CLK alone, and the
+# macro switches between the two by A_BIST_EN, so they must stay one edge
+proc lead_move {iterms net} {
+  foreach iterm $iterms {
+    $iterm disconnect
+    $iterm connect $net
+  }
   estimate_parasitics -placement
 }
 
@@ -78,9 +82,11 @@ set removed 0
 foreach inst $macros {
   set name [$inst getName]
   set clock_pin [$inst findITerm A_CLK]
+  set clock_pins [list $clock_pin [$inst findITerm A_BIST_CLK]]
   set home [$clock_pin getNet]
+  set bist_home [[lindex $clock_pins 1] getNet]
   set outputs [get_pins -of_objects [get_cells $name] -filter "direction == output"]
-  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != A_CLK"]
+  set inputs [get_pins -of_objects [get_cells $name] -filter "direction == input && name != A_CLK && name != A_BIST_CLK"]
 
   set sta_pin [get_pins $name/A_CLK]
   set start [get_property $sta_pin arrival_max_rise]
@@ -89,7 +95,7 @@ foreach inst $macros {
   set best {}
   set level 0
   foreach net [lead_candidates $home] {
-    if {$net ne [$clock_pin getNet]} { lead_move $clock_pin $net }
+    lead_move $clock_pins $net
     set read [lead_slack -from $outputs]
     set pins [lead_slack -to $inputs]
     set slew [get_property $sta_pin slew_max_rise]
@@ -101,8 +107,9 @@ foreach inst $macros {
     incr level
   }
   lassign $best net score level
-  if {$net ne [$clock_pin getNet]} { lead_move $clock_pin $net }
+  lead_move $clock_pins $net
   incr removed [lead_prune $home]
+  if {$bist_home ne $home} { incr removed [lead_prune $bist_home] }
   set lead [expr {$start - [get_property $sta_pin arrival_max_rise]}]
   puts [format "lead: %s on %s, %d levels up, clock %.3f ns earlier" $name [$net getName] $level $lead]
 }

@@ -36,6 +36,8 @@ step early make early
 step grade128_design make grade128_design
 step grade128_function signoff run signoff/grodno128.toml --only lock,design,bench -j "$threads" --out build/ci/grade128
 step grade128_placement make grade128_placed
+step grade128_floorplan make grade128_floorplan
+step grade128_grid make grade128_grid
 step grade128_equivalence make grade128_equivalence
 step grade128_early make grade128_early
 

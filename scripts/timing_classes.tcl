@@ -51,7 +51,8 @@ puts $out "report_port [worst -to [get_ports {rpt_d[*] rpt_valid}]]"
 # each macro: worst read path, worst path into its pins, the worst read path's capture clock arrival and the
 # timer's clock skew of that path, and its data pins that reach more than flops
 puts $out ""
-puts $out [format "%-36s %8s %8s %8s %8s %9s" macro read pins capture skew buffered]
+puts $out [format "%-36s %8s %8s %8s %8s %9s  %s" macro read pins capture skew buffered clock_pins]
+set split_clocks 0
 foreach macro $macros {
   set name [get_full_name $macro]
   lassign [worst -to [get_pins -of_objects $macro -filter "direction == input && name != A_CLK"]] pins
@@ -76,7 +77,16 @@ foreach macro $macros {
       }
     }
   }
-  puts $out [format "%-36s %8s %8s %8s %8s %4d/%-4d" [string map {.u_macro ""} $name] $slack $pins $capture $skew \
-    $buffered [llength $data_pins]]
+
+  # the read data's arcs start at A_CLK alone, so A_BIST_CLK must share its net
+  set clock_net [get_full_name [get_nets -of_objects [get_pins $name/A_CLK]]]
+  set joined [expr {$clock_net eq [get_full_name [get_nets -of_objects [get_pins $name/A_BIST_CLK]]] ? "one_net" : "apart"}]
+  if {$joined ne "one_net"} { incr split_clocks }
+  puts $out [format "%-36s %8s %8s %8s %8s %4d/%-4d  %s" [string map {.u_macro ""} $name] $slack $pins $capture $skew \
+    $buffered [llength $data_pins] $joined]
 }
 close $out
+if {$split_clocks} {
+  puts stderr "timing_classes: $split_clocks macros have A_CLK and A_BIST_CLK on different nets"
+  exit 1
+}
