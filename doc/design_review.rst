@@ -308,3 +308,81 @@ Metal revision 1 (release 1.2) was reviewed by a reader who had no part in it. T
      - low
      - Fixed (commit 72c5c52) for the flow variant. ``eco.mk`` builds the revision from ``6_final.odb`` with incremental routing, the final report and the GDS steps. The other three stay open. Patch 3's REVISION value of 0x0000_1101 reads bit 0 at 1 through its path, and bits 1 to 3 are still never forced.
      - ``make metal1``; the earlier rows
+
+Review of the 128 MHz speed grade
+---------------------------------
+
+The 128 MHz grade (release 1.3, level ``grodno128``) was reviewed by a reader who had no part in it. The reader was given the specification (128 MHz speed grade), the floorplan chapter (128 MHz speed grade), the interface chapter and the integration notes, all as they stood in the working tree after commit 07ba37c, ``constraints/grade128`` beside ``constraints``, ``flow/grade128.mk``, ``flow/grade128_lead.tcl``, ``flow/grade128_capture.tcl`` (working tree), ``grade128.mk``, the Makefile with its stage variables, ``tools/tools.mk``, ``checks.mk``, ``scripts/signoff_all.sh``, ``scripts/ci.sh``, ``signoff/grodno128.toml`` beside the configurations of the base and the revision, the locked limits, ``scripts/grade_design.py``, ``scripts/timing_classes.tcl`` and ``runs/grade128.rst``. The figures come from the grade layout whose sign-off slack run commit e04bf9f quotes (+0.464 ns setup, +0.080 ns hold), called the layout read here below: the timing reports of that run, its timing by class at the slow corner in func, and OpenSTA runs of this review on its final netlist with the run's slow and fast parasitics under the grade's constraints. The clock-tree log of a later grade build (23:30 on 25 December, same lead script) was read for the choices of the lead. The input lists of the base's stage stamps were expanded from the current Makefile and compared with the stamps in the build folder, and the SHA-256 of the built base and revision files was taken. No make target was run and no layout was built. No sign-off, fill-timing, power, scan shift, BIST or reset-levels check was run in this review, and nothing was measured on silicon. Rows whose fix column starts with "No change" were examined and found to hold. Rows that start with "Fixed" name the change, and rows or parts that start with "Open" need a change of the flow, a check or a document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A clock lead of d on a macro raises each of its read paths by d and lowers each path into its address, data and enable pins by d. With the 0.40 ns lead that the plot FIFO needs, a path into A_MEN with +1.09 ns at 8.68 ns has 1.09 - 0.87 - 0.40 = -0.18 ns at 7.8125 ns, since A_MEN and A_WEN need up to 0.97 ns of setup at the slow corner.
+     - high
+     - Fixed (commits b0a4490 and e04bf9f). ``flow/grade128_lead.tcl`` moves each macro's A_CLK up its own branch to the tree net with the same edge that gives the best of its worst read path and its worst path into its pins at the slow corner, and ``flow/grade128_capture.tcl`` places the capture registers at the data pins with no buffer between. On the layout read here the worst read is +0.464 ns (u_rf) and the worst path into macro pins +1.321 ns (``lane[0]`` into u_tt0 A_MEN). The 96 data pins of u_tt0 and u_tt1 still reach their registers through buffers there (buffered 48/48 in the timing by class). The capture script of commit 3a35c25 takes such buffers out first (204 cells) and places all 432 registers at their pins; on the layout of commit 22b397c every macro read has at least +0.877 ns at sign-off with 0 buffered pins, and the leads are tabulated in the run record (Macro clock leads). Open: hold cells that the lead makes needless. The lead now runs after the first repair, which had already put 861 hold buffers in (its worst endpoints included u_rf A_DIN[26] and BIST address pins of u_tt1 and u_ma0), and the repair after the lead found no setup violation and took no cell out.
+     - the grade's timing by class per macro (``make grade128_classes``), once recorded in ``runs/grade128.rst``; sign-off slack in func and bist
+   * - The metal fill cost 0.33 to 0.37 ns of setup on release 1.0.1 and 0.11 ns on release 1.1. A target of +0.25 ns of sign-off setup leaves a bound of -0.08 ns for fill on one clock branch with release 1.0.1's cost, and the fill-timing check fails make signoff.
+     - high
+     - Fixed in the targets. The grade's margin target is the fill-timing check itself, with setup and hold of at least zero over all nets and on one clock branch (Floorplan, Timing budget at 7.8125 ns), and ``make grade128_own_checks`` runs it on the grade's final layout with the grade's constraints. The layout read here has +0.464 ns of sign-off setup overall and +1.421 ns at the branch-gate enables. Open: no result of the check on a grade layout is recorded. Like sign-off, it times each BIST read from A_CLK (row on A_BIST_CLK below).
+     - ``make grade128_own_checks`` (fill-timing check) in ``make signoff``
+   * - Association takes 993 cycles against the bound of 1,000. A register stage in the track-table read costs a cycle in each of the 14 batches at LANES = 5, 1,007 cycles, and the label loop's slot is fixed by the cell rate.
+     - high
+     - Fixed. Neither loop takes a stage. The grade synthesizes release 1.2's patched copy of the sources with no patch of its own (``GRADE_RTL`` is the revision's copy), and the long paths are left to placement, sizing and the clock lead. The bench at 7.8125 ns gives 993 cycles (``runs/grade128.rst``, Bench at 7.8125 ns).
+     - the grade's bench, ``FIGURE assoc_cycles`` at 7.8125 ns held to 1,000 by the goal ``bench_assoc_cycles``; CI step grade128_function on every landing
+   * - The base's clock-tree script balances every sink and built the late macro clock. Editing it, the routing settings or the repair hook, or adding a grade SDC where the base's wildcard matches it, changes an input of the base's stamped stages, so the base is rebuilt and make signoff fails unless its GDS is still release 1.1's.
+     - high
+     - Fixed (commits 550e843 and b0a4490). The stages take their settings, scripts and constraint folder from variables whose defaults are the base's files, and the grade passes its own (``constraints/grade128``, ``flow/grade128.mk`` and the capture and lead scripts), which no stage of the base reads. In this review the input lists of the eleven base stamps, expanded from the current Makefile, equal those in ``build/flow/stamps`` file for file and in order, every listed file still has its stamped SHA-256, and the built base GDS and DEF and the revision GDS have the SHA-256 values that the Makefile pins. No clean rebuild was made.
+     - make signoff's SHA-256 checks of the rebuilt base GDS and DEF and of the revision GDS (not yet run with the grade)
+   * - CI left out the grade's placement and early sign-off, so a grade SDC line that matches nothing would land unseen and first fail about five hours into make signoff.
+     - high
+     - Fixed (commit 07ba37c). ``scripts/ci.sh`` runs the grade's design file, its lock, design and bench at 7.8125 ns, its flow through detailed placement, the equivalence of its placed netlist with its RTL and its early sign-off. Open: the README gives no CI time with the grade's steps, no run of ``.ci/run`` on a clean clone is recorded, and the equivalence run in the grade's build folder (23:10) predates the working tree's capture script, which removes buffers and inverter pairs. The floorplan and grid checks are not run on the grade (row below).
+     - CI steps grade128_design, grade128_function, grade128_placement, grade128_equivalence and grade128_early; ``.ci/run`` on a clean clone (not recorded)
+   * - The macros clock from A_BIST_CLK while A_BIST_EN is 1 (the kit's model of the macro selects its clock by A_BIST_EN), but their Liberty gives A_DOUT an arc from A_CLK alone. The lead moves A_CLK and leaves A_BIST_CLK on its balanced leaf, so in bist mode every read is launched later than sign-off and the fill-timing check assume. On the layout read here A_BIST_CLK arrives 0.45 to 1.26 ns after A_CLK at the slow corner (0.000 ns apart on release 1.1's routed database). The u_rf read that sign-off reports with +0.464 ns in bist mode has about -0.004 ns from A_BIST_CLK, and the u_pf read +0.051 ns. The mux's switch at a change of A_BIST_EN has no timing arc. On this layout A_BIST_EN changes as little as 0.02 ns after the latest rise of A_BIST_CLK (u_mt at the fast corner, u_lb1 at the slow one). Were it to change first on entry to BIST, the mux would cut A_CLK's high phase short and give the macro a second rising edge in that cycle.
+     - high
+     - Fixed (commit 22b397c). The lead moves A_BIST_CLK with A_CLK onto the same net, so that both arrive as one edge, and the paths into the BIST pins are among the paths into the pins that its score takes. The timing by class fails when a macro's two clock pins are on different nets; it failed on the layout of commit 3a35c25 (8 of 9 macros apart) and passes on that of 22b397c (Run record, The 128 MHz speed grade).
+     - the timing by class per macro once it reports both clock pins, which must fail on the layout read here; sign-off slack in bist cannot see the case
+   * - The climb stops at the first net of the other edge, and the queue branch of the layout read here starts with an inverter (``clkbuf_0__000512_``, sg13g2_inv_2) and has another at ``clkbuf_4_1_0__000512_``. u_pf and u_rf can therefore climb no higher than ``clknet_4_1_0__000512_``, four cells below their branch gate. u_rf's A_CLK still arrives after its capture registers' clock in its worst read (2.411 against 2.247 ns at the slow corner), and its read is the worst setup path of the layout (+0.464 ns) with +3.321 ns into its pins. In the later build that branch has no net of the other edge above the FIFOs, and both climbed five levels to the net of its first buffer, so the reach of the lead depends on the cells that the tree builder picks.
+     - medium
+     - Open: where no net of the same edge lies near the gate, the lead adds a clock buffer on the branch gate's output for the macros of that branch, or the grade's trees are built from buffers alone on the branches that hold macros. The lead's log states where each climb stopped and why.
+     - the timing by class per macro, with a negative skew column for every macro on each grade layout
+   * - The lead is chosen after the clock tree with placement parasitics, before the routing-stage repair, which keeps 0.6 ns in hand and can still shorten the paths into the pins, while nothing shortens a read. In the later build u_lb0 stopped three levels up at +0.915 ns read and +0.815 ns into its pins. On the layout read here u_lb0 has +0.732 ns read against +2.191 ns into its pins, so its read stays up to 0.73 ns below a balanced lead.
+     - medium
+     - Open: the lead takes the highest net at which the paths into the pins keep a set floor at placement (the repair margin, for example) instead of the best of the two slacks, or a second lead step runs on the routed database ahead of the last repair.
+     - the timing by class per macro at sign-off
+   * - The grade's own checks read ``build/grade128/floorplan.def`` for the layout figures, but no target that make signoff runs writes it. The Makefile's rule writes the floorplan DEF of the folder of the make that runs it, and ``make -n build/grade128/floorplan.def`` gives "No rule to make target". The file is not in the grade's build folder, so the layout-figures check fails on a clean rebuild. The base's check reads ``build/flow/floorplan.def`` by an absolute path that no rule matches, and passes only because an earlier build left the file.
+     - medium
+     - Fixed (commit 22b397c). The grade128 target also builds ``$(GRADE)/floorplan.def`` through the grade's make, and make signoff builds the base's floorplan DEF before its checks.
+     - make signoff from a clean clone
+   * - CI holds the base's placed design and settings to the floorplan, scan and grid targets (check_floorplan, check_grid) but not the grade's, whose placement moves the capture registers and whose settings add a file. A grade change that moved a macro, a pin or the keep-out would first be seen by sign-off in make signoff. The equivalence in CI ends at global placement, so the lead's reconnection of nine clock pins is first proved by sign-off's equivalence in make signoff.
+     - medium
+     - Fixed in part (commit 22b397c): CI runs check_floorplan and check_grid through the grade's make on ``build/grade128/placed.def`` (grade128_floorplan, grade128_grid). Open: an equivalence run of the grade's netlist after the clock tree; the lead's reconnections are proved by sign-off's equivalence of the final netlist in the grade's release run.
+     - CI; the grade's own checks
+   * - make signoff now runs the three release runs one after another and then the own checks of the three layouts one at a time. In the run at commit 5ee9945 a release run took 1 h 14 min to 1 h 17 min and the own checks of two layouts side by side took 62 min. The sequence then takes about 3 h 45 min plus 2 to 3 h, about 5 h 45 min to 6 h 50 min, against the Makefile's about five hours, beside a whole run of about 4 h.
+     - low
+     - Fixed in part: the Makefile gives about six hours. Open: the time of the first make signoff with the grade, and starting the base's own checks beside a release run where the free-memory record allows.
+     - the run's record with start and end times and the lowest free memory
+   * - The documents differ from the flow. The floorplan chapter (128 MHz speed grade) says the flow differs by one step after the clock tree, but ``flow/grade128_capture.tcl`` after global placement is a second. Its Macro clock lead says the lead runs before the timing repair and leaves the hold repair less to add, while it runs between two repairs, after hold buffers are in, and it names a section Macro clock leads in ``runs/grade128.rst`` that does not exist. The integration notes give +1.013 ns as the grade's sign-off setup margin at the report port, which is the timing by class on release 1.2's layout, while the sign-off slack run of the layout read here gives +1.201 ns. The pad table gives clk as 115.2 MHz and vid_clk as 28.8 MHz with no value for the grade.
+     - low
+     - Fixed: the floorplan chapter gives the capture step and the lead in flow order with the repairs around the lead, the run record has its table of leads (Macro clock leads), the report margin in the integration notes names its run, and ``scripts/pad_table.py`` gives the grade's frequencies beside the base's.
+     - the documents; ``make check_pad_table`` in CI
+   * - ``tools/README.rst`` lists no step of the grade (its synthesis, the capture and lead hooks under the router, the parasitics writer of the timing by class), and ``grade128_classes`` in ``grade128.mk`` spells out the router's flow call with ``OPENROAD_EXE=$(LAYPNR)`` instead of taking ``ORFS`` from ``tools/tools.mk``.
+     - low
+     - Fixed (commits 22b397c and 7a5533c). The README's table of steps has the grade's rows, and the grade's classes target calls the generic one through the grade's make, which takes the router's call from ``tools/tools.mk``.
+     - ``tools/README.rst``
+   * - The timing by class of the layout read here pairs the flow's final netlist with sign-off's parasitics, which hold three antenna diodes that the netlist lacks. The timer warns "instance ANTENNA_1:A not found" for each, drops their loads and goes on.
+     - low
+     - Open: ``scripts/timing_classes.tcl`` fails on a parasitics line that it cannot attach, or reads the netlist that sign-off timed.
+     - the timing by class
+   * - The lead could break the clock gating, the clock-slew limit or the scan modes.
+     - medium
+     - No change. The climb passes buffers and inverters alone and never reaches a gate's output, and on the layout read here the walk of the netlist from each macro's A_CLK reaches the same branch gate as its A_BIST_CLK. The macro clock pins have at most 0.329 ns of slew (u_rf A_CLK, slow corner, func), and the timer with the grade's constraints reports no pin over a slew limit apart from the board-side pins of the output pads. The lead script of the working tree also passes over a net on which the macro's clock edge would exceed 0.45 ns at placement (``LEAD_MAX_SLEW``). Shift mode keeps every macro disabled, and its hold is +0.080 ns at the fast corner in the sign-off slack run.
+     - the grade's clock-slew check in make signoff; sign-off slack in shift
+   * - A period-dependent figure could be left at 8.68 ns, and the documents' arithmetic could be wrong.
+     - low
+     - No change. Every bound in ``constraints/grade128`` follows 7.8125 ns (the crossings, rst_n and irq, the clock-slew limit of 0.59 ns), shift stays at 40 ns, and the layout-only constraints only tighten (0.9 ns data edges, 7 ns at the report port). The locked limits and the configuration carry the same periods, and the own checks get 7.8125 ns, 0.59 ns and the scaled power windows from ``checks.mk``. The reset time of 125 ns, the walk ends of 4.03 and 4.17 us, the write delay of 39.06 ns, the BIST time of 40.2 us, the report window of -2.91 to +3.72 ns, the 17.25 ns of the video port and the half sums of the lead table recompute as written.
+     - the documents; ``make grade128_own_checks``

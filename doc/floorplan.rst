@@ -226,4 +226,137 @@ A core ring on TopMetal1 and TopMetal2 is fed from the ten core supply pads. Top
 Clocks
 ------
 
-The core clock enters at the south centre. Before the tree is built, every clock gate is moved to the middle of the pins that it clocks, so that each branch gate stands in the middle of its unit group and each register-group gate next to its registers. The tree builder then builds one tree from the clock pads and balances it through both levels of gates, with at most eight sinks to a driver, the library's fanout limit. The SRAM clock pins are ordinary sinks of their group's branch, with no lead; the read paths meet the period without one. The video and SPI trees are local to their pads and FIFOs.
+The core clock enters at the south centre. Before the tree is built, every clock gate is moved to the middle of the pins that it clocks, so that each branch gate stands in the middle of its unit group and each register-group gate next to its registers. The tree builder then builds one tree from the clock pads and balances it through both levels of gates, with at most eight sinks to a driver, the library's fanout limit. The SRAM clock pins are ordinary sinks of their group's branch, with no lead; the read paths meet the period without one. The 128 MHz grade gives each a lead (Macro clock lead). The video and SPI trees are local to their pads and FIFOs.
+
+128 MHz speed grade
+-------------------
+
+The 128 MHz grade (release 1.3) is a new layout of every layer on this floorplan. It keeps release 1.1's outline, pad ring and pin order, keep-out, macro positions and orientations, power grid, spare clusters and revision tie pairs. Its flow differs in its constraints (``constraints/grade128``), its settings (``flow/grade128.mk``), one step after global placement (``flow/grade128_capture.tcl``) and one after the clock tree (``flow/grade128_lead.tcl``). The stages of releases 1.1 and 1.2 read none of these files.
+
+Timing budget at 7.8125 ns
+~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The period is 0.8675 ns shorter than 8.68 ns, and every setup path from clk to clk on an unchanged layout loses that much. The worst path of release 1.1 at sign-off is the plot FIFO's read into its capture register, at +0.952 ns (``runs/paths_excerpt.txt``). At 7.8125 ns it keeps +0.085 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Part of the u_pf read path, slow corner
+     - ns
+   * - Period
+     - 7.8125
+   * - Access, A_CLK to A_DOUT[0], with OCV
+     - -6.807
+   * - Repair buffer and wire between A_DOUT[0] and the capture register
+     - -0.147
+   * - Capture clock ahead of the macro's clock
+     - -0.397
+   * - Clock reconvergence pessimism removed
+     - +0.201
+   * - Clock uncertainty
+     - -0.260
+   * - Setup of the capture scan flop
+     - -0.318
+   * - Slack
+     - +0.085
+
+The buffer and the late macro clock cost 0.54 ns together. The grade's layout therefore places each capture register at its macro's data pin with no cell between, and gives each macro a clock that leads its capture registers' clock. Without the buffer and with the two clocks level, the same read would have about +0.6 ns.
+
+Release 1.2's final layout with its sign-off parasitics, timed at the slow corner under the grade's constraints by ``scripts/timing_classes.tcl``, gives the worst setup slack of each class of path.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Class
+     - Worst setup slack (ns)
+     - Worst path
+   * - Macro read
+     - +0.085
+     - ``u_core.u_plot_queue.u_pf.u_macro/A_DOUT[0]`` into ``rdata[0]``
+   * - Into macro pins
+     - +0.604
+     - the labeler's ``scan_state`` into u_lb1 A_DIN
+   * - Branch-gate enable
+     - +0.578
+     - a memory BIST command into the labeler's branch gate
+   * - Inputs
+     - +4.114
+     - from an input port
+   * - Report port
+     - +1.013
+     - rpt_d and rpt_valid
+
+The same run gives each macro's worst read path and worst path into its pins. Moving a macro's clock earlier by d raises the first by d and lowers the second by d, so half their sum is the most that a lead alone can give on that layout.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Macro
+     - Read (ns)
+     - Into pins (ns)
+     - Half the sum (ns)
+   * - u_lb0
+     - +0.341
+     - +0.765
+     - +0.55
+   * - u_lb1
+     - +0.527
+     - +0.604
+     - +0.57
+   * - u_mt
+     - +0.163
+     - +1.977
+     - +1.07
+   * - u_ma0
+     - +0.364
+     - +1.927
+     - +1.15
+   * - u_ma1
+     - +0.208
+     - +1.329
+     - +0.77
+   * - u_pf
+     - +0.085
+     - +3.689
+     - +1.89
+   * - u_rf
+     - +0.393
+     - +3.391
+     - +1.89
+   * - u_tt0
+     - +0.465
+     - +0.889
+     - +0.68
+   * - u_tt1
+     - +0.372
+     - +0.828
+     - +0.60
+
+The FIFOs, the merge table and the moment macros have room on both sides. The line buffers and the track table have the least, 0.55 to 0.68 ns, so they need the capture registers at their pins and short paths into their pins as well as a lead.
+
+On release 1.1's layout every setup endpoint other than the ten macro reads of ``runs/paths_excerpt.txt`` had at least +1.092 ns, so at least +0.22 ns at 7.8125 ns. The long ones among them are the labeler's branch-gate enables, the label loop and the fanout of the 96-bit track-table read into the prediction stage and the gate lanes. They close by placement, sizing and clock scheduling. Neither the label loop nor the association loop takes a register stage. The label loop's slot of four cycles is fixed by the cell rate. Association takes 993 cycles in the bench at 7.8125 ns against the bound of 1,000 (``runs/grade128.rst``), and a stage in the track-table read would cost a cycle in each of the 14 batches at LANES = 5, 1,007 cycles. An RTL change is made only for a path that a timing report of the grade's layout shows cannot close, as a patch with its reason. It must keep the association bound, the filter's 9-cycle update bound and the testbench.
+
+The metal fill costs setup after routing, 0.33 to 0.37 ns on release 1.0.1 and 0.11 ns on release 1.1, most on long nets such as the branch-gate enables and the inputs of u_tt0 (Timing with the metal fill). The grade's margin target is the fill-timing check itself: setup and hold of at least zero with the fill over all nets and on one clock branch. With release 1.0.1's fill cost this asks for about +0.4 ns of sign-off setup at the long nets. The branch-gate enables of release 1.2's layout meet it and its macro reads do not.
+
+The report port leaves 15.625 - 3.906 - 8 = 3.72 ns for the difference between the delays of the data and of rpt_clk to the receiver. The router's extraction gives each port's net the bond pad's 1.5 pF, which sign-off leaves out, and reads the port about 1.2 ns worse than sign-off on release 1.2's layout. The layout constraints (``constraints/grade128/func_flow.sdc``) therefore hold the port to 7 ns of output delay, while sign-off keeps the receiver's 8 ns. Release 1.2's layout has +1.013 ns at the port under the grade's constraints.
+
+A video input may change up to 14 ns after the rise of vid_clk, which leaves 31.25 - 14 = 17.25 ns, about 17 ns after setup and uncertainty, from the pad to its capture register. On input paths like release 1.1's the sign-off margin of +13.59 ns (Integration notes, Board timing) falls by 34.72 - 31.25 = 3.47 ns to about +10.1 ns.
+
+Capture registers
+~~~~~~~~~~~~~~~~~
+
+``flow/grade128_capture.tcl`` runs after global placement and before the scan stitch. For every macro data pin it follows the pin's net through single-load buffers and inverter pairs to the flop that captures it, takes those cells out, and places the flop just outside the macro's edge at that pin, where legalization puts it. The net is then kept from repair buffering. The timing-driven placement had put such cells on 152 of the 432 data pins, all 96 of the track table's among them. A read path is then the macro's access, one short wire and the flop's setup, and its hold rests on an access of 1.89 ns or more at the fast corner.
+
+Macro clock lead
+~~~~~~~~~~~~~~~~
+
+``flow/grade128_lead.tcl`` runs after the clock tree is built and its first timing repair, and the repair runs again after it. It moves each macro's clock pins up its own branch of the tree, one tree net at a time, and for each net times the macro's worst read path and its worst path into its pins at the slow corner with placement parasitics. The pins stay on the net where the smaller of the two slacks is largest. A candidate net carries the same edge as the pins' own net (an even number of inversions above it) and is driven by a tree buffer. A net that would give the macro's clock an edge slower than 0.45 ns at placement is passed over, which leaves room under the 0.59 ns limit for routing and for the 15% margin of the limits stage. The climb stops below the branch clock gate, whose own output is too weak to drive a macro's clock pin, so every macro stays behind its branch gate and keeps its gated clock. Buffers that are left without a load are removed. No delay cell is added, and the lead comes from the structure of the tree alone.
+
+A_CLK and A_BIST_CLK move together onto one net. The macro selects between them by A_BIST_EN, and its Liberty starts the read data's arcs at A_CLK alone, so two arrivals would let sign-off time BIST reads from the wrong edge and would let the selection switch between two edges.
+
+A lead of d gives d to every read path of the macro and costs d on every path into its address, data and enable pins. A_MEN and A_WEN need up to 0.97 ns of setup at the slow corner, so the paths into the pins are not free, and each lead is set from both sides. The paths into the pins gain the same d of hold. The read paths lose d of hold against an access of 1.89 ns or more at the fast corner. How far a lead can reach depends on the tree that the builder makes: a branch whose upper levels are inverters offers fewer nets of the right edge. The leads of the released layout are listed in ``runs/grade128.rst`` (Macro clock leads).
+
+Clock-slew limit
+~~~~~~~~~~~~~~~~
+
+The limit of 0.64 ns at 8.68 ns is about 7.5% of that period and the 0.64 ns point of the clock gates' delay tables, whose slew index runs 0.019, 0.097, 0.174, 0.329, 0.641, 1.263 and 2.507 ns. 7.5% of 7.8125 ns is 0.586 ns, so the grade's limit is 0.59 ns, which lies between the points 0.329 and 0.641 ns, in the densely characterized part of the tables. It stands in ``constraints/grade128/grodno.sdc``, from which the grade's clock-slew check takes it.

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Grodno is delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, a seal ring and fill. It takes range cells from the radar's video FPGA on the west side, sends track reports to a receiver on the east side, and is controlled by a host over SPI on the south side. These notes give what the chip integrator, the board designer and the test engineer need beyond the specification and the interface description (Grodno interface).
+Grodno is delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, a seal ring and fill. It takes range cells from the radar's video FPGA on the west side, sends track reports to a receiver on the east side, and is controlled by a host over SPI on the south side. These notes give what the chip integrator, the board designer and the test engineer need beyond the specification and the interface description (Grodno interface). The 128 MHz grade (release 1.3) is the same die, pad ring and pin order laid out again for a core clock of 128 MHz. Where its figures differ from release 1.2's, both are given.
 
 Views
 -----
 
-``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of release 1.1 in ``build/handoff``, and ``make handoff_metal1`` those of release 1.2 (metal revision 1) in ``build/handoff_metal1``, with the same files and checks; the LEF of both is the same, and the timing models of release 1.2 differ at rst_n and spi_cs_n (Metal revision 1, Hand-off views).
+``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of release 1.1 in ``build/handoff``, and ``make handoff_metal1`` those of release 1.2 (metal revision 1) in ``build/handoff_metal1``, with the same files and checks; the LEF of both is the same, and the timing models of release 1.2 differ at rst_n and spi_cs_n (Metal revision 1, Hand-off views). No target builds the views of the 128 MHz grade yet.
 
 .. list-table::
    :header-rows: 1
@@ -90,6 +90,8 @@ Every supply pad must be bonded. The I/O rails run through every pad, filler and
 
 The sign-off figures come from the second, third and fourth whole runs of Whole sign-off on the final layout; the third was made on commit d99f28f with the branch clock gates, and the fourth, on commit 9d4e9bc with the same layout, gave the same figures and SIGNOFF PASS. The release run of release 1.0.1 (commit cf6fc35) gave 6.995 mW and 0.7 mV again, and the project's power check the same cell and SRAM figures. Static drop scales with the current, so at the full load of 8.52 mW the drop would be 0.7 mV times 8.52 over the 4.96 mW that sign-off's analysis puts into the core (its 6.995 mW less 2.03 mW of pads), 1.20 mV or 0.100%, and at 1.25 times full load 1.50 mV or 0.125%, against 1.6% and 2%. The scaling takes the current to be spread as in sign-off's workload. The cell and SRAM figures come from the project's power check on the final netlist of the same layout (README, Targets and results). Both rest on simulated activity and the typical Liberty. The two checks simulate different windows of the workload, and the project's check counts SRAM energy from access counts, so their totals differ. The workloads are defined in the Grodno specification, Power.
 
+Dynamic power scales with the clock, so the 128 MHz grade is expected to draw about 11% more than release 1.1: about 8.0 mW at sign-off's workload against the 7.234 mW of release 1.1's release run. This is an estimate until the grade's own sign-off, and so are its idle and partial-load ratios, which are measured again from the grade's workloads at 7.8125 ns. The supplies and the grid are release 1.1's.
+
 Board timing
 ------------
 
@@ -128,7 +130,7 @@ A negative hold means that the input may change that long before the edge.
      - 8.48, 5.14, 3.42 ns (earliest 2.88 ns, fast)
      - +10.83, +2.69 ns
    * - irq, from rising clk
-     - asynchronous level, its path from the register bounded to 8.68 ns
+     - asynchronous level, its path from the register bounded to 8.68 ns (7.8125 ns on the 128 MHz grade)
      - 8.02, 4.90, 3.31 ns
      - +2.51 ns
    * - rpt_clk, from rising clk
@@ -140,9 +142,44 @@ A negative hold means that the input may change that long before the edge.
      - change 5.53 to 5.92, 4.89 to 5.32, 4.56 to 4.94 ns after rpt_clk rises
      - +2.38, +3.20 ns
 
-rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.56 to 5.92 ns across the corners, because the two clocks reach their pads through different trees. The timing models carry the same figures as arcs from clk: rpt_clk from its rising edge (rise 7.93, 4.84, 3.27 ns and fall 7.57, 4.43, 2.90 ns at 10 pF), rpt_valid and rpt_d from its falling edge (latest 9.49, 5.81, 3.87 ns, release 1.1). A record is nine transfers at one a rpt_clk period of 17.36 ns, and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
+rpt_clk is clk divided by two on the rising edge and is forwarded with the data through the same kind of output pad. The report registers run on rpt_launch, the divide-by-two on the falling edge, so rpt_valid and rpt_d change half a clk period after rpt_clk rises at the registers. At the pins this phase ranges over 4.56 to 5.92 ns across the corners, because the two clocks reach their pads through different trees. The timing models carry the same figures as arcs from clk: rpt_clk from its rising edge (rise 7.93, 4.84, 3.27 ns and fall 7.57, 4.43, 2.90 ns at 10 pF), rpt_valid and rpt_d from its falling edge (latest 9.49, 5.81, 3.87 ns, release 1.1). A record is nine transfers at one a rpt_clk period of 17.36 ns (15.625 ns on the 128 MHz grade), and rpt_clk runs only while a record is sent. The receiver must discard a record of fewer than nine transfers, which only a reset can cut short, and can use the 12-bit sequence number to find records dropped at a full report queue.
 
-clk must be 115.2 MHz, four times the range-cell rate. vid_clk is the FPGA's forwarded 28.8 MHz clock and may run up to 1,000 ppm faster than a quarter of clk. spi_sclk may run up to 25 MHz and only needs to toggle inside a frame. The FPGA must leave at least 16 idle vid_clk cycles before each sweep word and must keep sweep words as far apart as the Grodno specification, Range cells, requires.
+clk must be 115.2 MHz, or 128 MHz on the 128 MHz grade, four times the range-cell rate. vid_clk is the FPGA's forwarded 28.8 MHz clock (32 MHz on the grade) and may run up to 1,000 ppm faster than a quarter of clk. spi_sclk may run up to 25 MHz and only needs to toggle inside a frame. The FPGA must leave at least 16 idle vid_clk cycles before each sweep word and must keep sweep words as far apart as the Grodno specification, Range cells, requires.
+
+For a board the 128 MHz grade changes the clock frequencies and the timing of the report port alone. The pads, the pin order, the 10 pF loads and the budgets of the video and SPI inputs are those above.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - Releases 1.1 and 1.2
+     - 128 MHz grade
+   * - clk, four times the range-cell rate
+     - 115.2 MHz (8.68 ns)
+     - 128 MHz (7.8125 ns)
+   * - vid_clk, up to 1,000 ppm faster than a quarter of clk
+     - 28.8 MHz (34.72 ns)
+     - 32 MHz (31.25 ns)
+   * - rpt_clk while a record is sent
+     - 57.6 MHz (17.36 ns)
+     - 64 MHz (15.625 ns)
+   * - Report data change after the rise of rpt_clk, at the output registers
+     - 4.34 ns
+     - 3.906 ns
+   * - Data delay less rpt_clk delay to the receiver, chip and board together
+     - -3.34 to +5.02 ns
+     - -2.91 to +3.72 ns
+   * - Report port, sign-off margin of setup (slow)
+     - +2.38 ns
+     - +1.013 ns on release 1.2's layout under the grade's constraints
+   * - Report port, sign-off margin of hold (fast)
+     - +3.20 ns
+     - 0.434 ns less at the same delays
+   * - Video inputs, sign-off margin of setup (slow)
+     - +13.59 ns
+     - 3.47 ns less at the same delays
+
+The window of the report port follows from the receiver's 8 ns of setup and 1 ns of hold (Grodno interface, Report output). On release 1.1's layout the chip itself took 1.19 to 1.58 ns of it at the slow corner, the data changing 5.53 to 5.92 ns after rpt_clk at the pins. The grade's own share and margins come from its own layout, which is not yet signed off. At the same delays the hold margin loses the 0.434 ns by which the data change moves earlier, and the video inputs lose the 3.47 ns by which vid_clk is shorter.
 
 Reset sequence
 --------------
@@ -154,24 +191,30 @@ rst_n is asserted asynchronously and released through the reset synchronizers of
 
    * - Step
      - Minimum
+     - Minimum, 128 MHz grade
      - What follows
    * - rst_n low, with clk and vid_clk running
      - 140 ns (16 clk and 4 vid_clk periods)
+     - 125 ns (the same counts)
      - every domain in reset; rpt_clk low, spi_miso 0
    * - rst_n high
      - none
-     - initialization walk of 512 clk cycles, then STATUS bit 0 reads 1 and video words are taken
+     - none
+     - initialization walk of 512 clk cycles (4.4 us, or 4.0 us on the grade), then STATUS bit 0 reads 1 and video words are taken
    * - first rising spi_sclk edge after rst_n rises
+     - 10 ns
      - 10 ns
      - the frame is served in full, whether spi_cs_n fell before or after the rise (metal revision 1); spi_sclk must stay low while rst_n is low
    * - spi_cs_n high between SPI frames
      - 40 ns
+     - 40 ns
      - SPI frame logic cleared
    * - soft reset, CONTROL bit 0 written as 1
      - 16 clk cycles, made on the chip
+     - 16 clk cycles, made on the chip
      - pipeline reset, then the walk; host registers and counters kept
 
-The host must wait for STATUS bit 0 before it sends video. Words that arrive during a reset or the walk are dropped. The edge-by-edge sequence after each reset is given in the Grodno interface, Test mode and reset timing at the pins.
+A board that holds rst_n low for 140 ns meets both. The host must wait for STATUS bit 0 before it sends video. Words that arrive during a reset or the walk are dropped. The edge-by-edge sequence after each reset is given in the Grodno interface, Test mode and reset timing at the pins.
 
 Scan test
 ---------
@@ -202,7 +245,7 @@ Full scan has four chains, each entering on a vid_d pad and leaving on the rpt_d
      - rpt_d[3]
      - 2,772
 
-test_mode is 1 for the whole test, scan_en is 1 to shift and 0 to capture, and clk runs at 25 MHz for both. The tester changes its inputs 0 to 10 ns after a rising edge of clk and strobes rpt_d[3:0] in the 10 ns before the next rising edge. rst_n is held high through every clocked shift and capture cycle and changes only while clk is stopped. The pins of each phase and the behaviour of capture are given in the Grodno interface, Scan protocol. The chain lengths are those of the project's scan check on the final netlist of the fourth whole run, which flushed every chain in simulation without cell delays.
+test_mode is 1 for the whole test, scan_en is 1 to shift and 0 to capture, and clk runs at 25 MHz for both. The tester changes its inputs 0 to 10 ns after a rising edge of clk and strobes rpt_d[3:0] in the 10 ns before the next rising edge. rst_n is held high through every clocked shift and capture cycle and changes only while clk is stopped. The pins of each phase and the behaviour of capture are given in the Grodno interface, Scan protocol. The chain lengths are those of the project's scan check on the final netlist of the fourth whole run, which flushed every chain in simulation without cell delays. The 128 MHz grade shifts at the same 25 MHz, and its chains are stitched by its own placement. Their lengths are not given here.
 
 Memory BIST
 -----------
@@ -214,7 +257,7 @@ The host runs the self-test of all nine SRAMs over SPI.
 3. At the end STATUS bit 2 (done) is set, bit 3 tells pass, and IRQ_STATUS bit 0 is set, which raises irq if IRQ_ENABLE bit 0 is set.
 4. BIST_RESULT (0x06) has bit n - 1 set for each failing macro n. The macro numbers are those of the Grodno specification, Memories.
 
-A run takes 5,142 clk cycles (44.6 us) from the start to done: March C- makes ten accesses to each of 512 words, and the controller adds 22 cycles to enter and leave. The initialization walk of 512 cycles (4.4 us) follows before STATUS bit 0 returns. These times were counted from the RTL of the BIST controller and were not measured at the pins.
+A run takes 5,142 clk cycles (44.6 us, or 40.2 us on the 128 MHz grade) from the start to done: March C- makes ten accesses to each of 512 words, and the controller adds 22 cycles to enter and leave. The initialization walk of 512 cycles (4.4 us, or 4.0 us on the grade) follows before STATUS bit 0 returns. These times were counted from the RTL of the BIST controller and were not measured at the pins.
 
 Analog keep-out
 ---------------
@@ -269,6 +312,12 @@ The host tells revisions of the chip apart by REVISION (0x07): the base revision
      - 1.2 (metal revision 1)
      - The SPI frame's start flags are also reset by rst_n (Grodno specification, Metal revisions).
      - Nothing for spi_cs_n, if the first spi_sclk edge comes 10 ns or more after rst_n rises. Keep spi_sclk low while rst_n is low: edges then are not counted, and the rest of a frame that rst_n releases in its middle is decoded as a frame of its own, which can write a register (a read of CONTROL with a dummy byte of 0xFF whose first edge falls in rst_n writes 0xFE00_0000 to GATE). A host that cannot keep spi_sclk low raises spi_cs_n before its first frame.
+   * - 0x0000_1101
+     - 1.3 (128 MHz grade)
+     - Release 1.2's function on a new layout at a core clock of 128 MHz (Grodno specification, 128 MHz speed grade).
+     - As for release 1.2, with the clock frequencies and report port timing of Board timing.
+
+The 128 MHz grade reads the same REVISION as release 1.2, and the marking on the part tells the two apart. A later fix of the function takes the same metal revision number on both layouts.
 
 The testbench shows the fault and the workaround on the release 1.1 sources (``runs/metal1.rst``). Its reset_random run holds spi_cs_n low from time zero, and the first frame after rst_n reads 0 where a start flag powered up at 1. Its reset_select run holds spi_cs_n low through rst_n after four histories, raises it for 40 ns after the rise and then reads ID and writes and reads back GATE, which revision 0 serves. Revision 1 serves the first frame without the rise.
 
@@ -305,6 +354,9 @@ Known limitations
    * - Power figures
      - typical Liberty, typical-only SRAM model, activity without cell delays (no glitch power): estimates
      - the project's power check, fourth whole run
+   * - Figures of the 128 MHz grade
+     - the margins of Board timing come from the layouts of releases 1.1 and 1.2, power is scaled from release 1.1 with the clock, and the power ratios and hand-off views are not yet made; the grade's layout is not yet signed off
+     - release 1.2's layout timed under the grade's constraints; release run of release 1.1
    * - Start from a random state in simulation
      - the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 random starts; the final netlist, with cell models that hold the reset level from time zero and with the kit's models, passes 300 of 300; with spi_cs_n held low from time zero the 1.1 final netlist keeps the SPI flag started or ignored at 1 in 226 of 300 starts, and its first frame reads 0 (fixed in metal revision 1, where the reset levels pass with that case)
      - Reset levels from random start states, release 1.0.1 netlist; ``runs/metal1.rst``

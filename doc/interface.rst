@@ -1,7 +1,7 @@
 Grodno interface
 ================
 
-This chapter gives what is seen at Grodno's pins and registers. Timing budgets at the pins are those of the constraints (doc/spec.rst, Clocks). A transfer on any port is defined only while its domain is out of reset and, for the video and report ports, after the initialization walk.
+This chapter gives what is seen at Grodno's pins and registers. Timing budgets at the pins are those of the constraints (doc/spec.rst, Clocks). Where the 128 MHz grade (release 1.3) differs from release 1.2, both figures are given. A transfer on any port is defined only while its domain is out of reset and, for the video and report ports, after the initialization walk.
 
 Pins
 ----
@@ -16,7 +16,7 @@ Pins
    * - clk
      - in
      - south
-     - core clock, 115.2 MHz (25 MHz in shift mode)
+     - core clock, 115.2 MHz, 128 MHz on the 128 MHz grade (25 MHz in shift mode)
    * - rst_n
      - in
      - south
@@ -24,7 +24,7 @@ Pins
    * - vid_clk
      - in
      - west
-     - forwarded video clock, 28.8 MHz
+     - forwarded video clock, 28.8 MHz, 32 MHz on the 128 MHz grade
    * - vid_valid
      - in
      - west
@@ -40,7 +40,7 @@ Pins
    * - rpt_clk
      - out
      - east
-     - forwarded report clock, 57.6 MHz while a record is sent, low otherwise
+     - forwarded report clock, 57.6 MHz (64 MHz on the 128 MHz grade) while a record is sent, low otherwise
    * - rpt_valid
      - out
      - east
@@ -118,7 +118,28 @@ A report record of three 32-bit words (doc/spec.rst, Reports) is sent as nine 12
    * - 3 w + 2
      - word w bits 11:0
 
-rpt_valid is high during each of the nine transfers, which follow each other at one a rpt_clk period. rpt_clk runs from one period before the first transfer of a record to one period after its last and is held low otherwise. rpt_d and rpt_valid change 4.34 ns after a rising edge of rpt_clk and are sampled by the receiver on the next rising edge, which needs 8 ns of setup and 1 ns of hold into 10 pF. The next record may follow at once, and rpt_clk then keeps running. A reset during a record ends it after the transfer in progress, so the receiver must discard a record of fewer than nine transfers.
+rpt_valid is high during each of the nine transfers, which follow each other at one a rpt_clk period. rpt_clk runs from one period before the first transfer of a record to one period after its last and is held low otherwise. rpt_d and rpt_valid change half a clk period after a rising edge of rpt_clk and are sampled by the receiver on the next rising edge, which needs 8 ns of setup and 1 ns of hold into 10 pF. The next record may follow at once, and rpt_clk then keeps running. A reset during a record ends it after the transfer in progress, so the receiver must discard a record of fewer than nine transfers.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Report port
+     - Release 1.2
+     - 128 MHz grade
+   * - rpt_clk period
+     - 17.36 ns
+     - 15.625 ns
+   * - Data change after the rise of rpt_clk, at the chip's output registers
+     - 4.34 ns
+     - 3.906 ns
+   * - Setup margin at the receiver, with equal delays of data and rpt_clk
+     - 5.02 ns
+     - 3.72 ns
+   * - Hold margin at the receiver, with equal delays of data and rpt_clk
+     - 3.34 ns
+     - 2.91 ns
+
+The setup margin is the rpt_clk period less the data change and the receiver's 8 ns, and the hold margin is the data change less the receiver's 1 ns. The data's delay to the receiver less rpt_clk's, in the chip and on the board together, must therefore stay within -3.34 to +5.02 ns on release 1.2 and within -2.91 to +3.72 ns on the grade. The chip's own share is given in the Integration notes, Board timing.
 
 SPI
 ---
@@ -295,7 +316,7 @@ Addresses are 7 bits. Unused addresses read 0 and ignore writes. Read-only regis
      - 0
      - valid tracks
 
-ID is the same on every revision of the chip. REVISION tells the revisions apart. Its base revision is fixed in the RTL and changes only with a new mask set, so REVISION never reads 0 like an unused address. Its four metal revision bits are each driven by a pair of tie cells in the layout, and a change of metal and vias alone sets them. The base layout of release 1.1 reads 0x0000_1100, and metal revision 1 reads 0x0000_1101.
+ID is the same on every revision of the chip. REVISION tells the revisions apart. Its base revision is fixed in the RTL and changes only with a new mask set, so REVISION never reads 0 like an unused address. Its four metal revision bits are each driven by a pair of tie cells in the layout, and a change of metal and vias alone sets them. The base layout of release 1.1 reads 0x0000_1100, and metal revision 1 reads 0x0000_1101. The 128 MHz grade has release 1.2's function and reads 0x0000_1101 too. A host cannot tell it from release 1.2 by a register, and the marking on the part tells them apart. A later fix of the function takes the same metal revision number on both layouts.
 
 Counters at 0x10 to 0x1C are 16 bits, saturate at 65,535 and are cleared only by rst_n. The counters at 0x11 to 0x17, 0x19, 0x1A, 0x1B and 0x1C are error counters, and a rise of any sets IRQ_STATUS bit 1. irq is high while any bit of IRQ_STATUS is set together with its bit in IRQ_ENABLE. Writing 1 to an IRQ_STATUS bit clears it. If an event sets a bit in the cycle of the write that clears it, the bit stays set.
 
@@ -352,7 +373,33 @@ This section gives the behaviour after a reset and in the capture cycles of scan
      - SPI is not reset
      - bits sampled on clk edges 1 to 48
 
-The numbers of this section were read from the RTL at the freeze. The edge numbers of the table and the vid_clk counts were also confirmed in an RTL simulation of the chip with the kit's cell models and clocks at their nominal periods, in a harness that is not part of the testbench. The following were derived from the RTL only and not simulated: the synchronizer windows, the one-edge shifts in silicon and the scan protocol.
+The numbers of this section were read from the RTL at the freeze. The edge numbers of the table and the vid_clk counts were also confirmed in an RTL simulation of the chip with the kit's cell models and clocks at their nominal periods, in a harness that is not part of the testbench. The following were derived from the RTL only and not simulated: the synchronizer windows, the one-edge shifts in silicon and the scan protocol. The 128 MHz grade keeps every edge number and vid_clk count, because its vid_clk is again four clk periods. The harness ran with clk at 8.68 ns only.
+
+The rules that are counted in clk edges take the following times. An event after edge n comes at most n clk periods after the edge that starts the count, one more where a synchronizer takes an extra edge.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Rule
+     - Release 1.2 (8.68 ns)
+     - 128 MHz grade (7.8125 ns)
+   * - rst_n low, at least 16 clk and 4 vid_clk periods
+     - 140 ns
+     - 125 ns
+   * - Walk ends after rst_n rises (edge 515, or 516)
+     - within 4.48 us
+     - within 4.03 us
+   * - Walk ends after a soft reset (edge 533, or 534)
+     - within 4.64 us
+     - within 4.17 us
+   * - Register write takes effect (fourth clk edge after the last data bit, or fifth)
+     - within 43.40 ns
+     - within 39.06 ns
+   * - First rising spi_sclk edge after the rise of rst_n
+     - 10 ns or more
+     - 10 ns or more
+
+The 10 ns rule stays, because it exceeds the bound on the reset paths of the SPI frame logic on both (SPI after a reset). The 40 ns of spi_cs_n high between frames and the 40 ns of the scan protocol do not depend on clk.
 
 Reset release
 ~~~~~~~~~~~~~
@@ -376,7 +423,7 @@ When rst_n falls in func mode, the transmitter's sequencer is cleared at once, s
 SPI after a reset
 ~~~~~~~~~~~~~~~~~
 
-The SPI frame logic is reset by rst_n and spi_cs_n directly, without a synchronizer, and its reset paths take at most 8.68 ns. spi_sclk edges while rst_n is low are not counted, no write takes effect and spi_miso stays 0. A frame whose first rising spi_sclk edge comes 10 ns or more after the rise of rst_n is served in full, whether spi_cs_n fell before or after rst_n rose, from any start state. Every frame whose spi_cs_n falls 10 ns or more after the rise of rst_n is therefore served. The table gives the first frame after rst_n for each history of spi_cs_n, on metal revision 1 (REVISION 0x0000_1101) and on revision 0 (0x0000_1100, release 1.1).
+The SPI frame logic is reset by rst_n and spi_cs_n directly, without a synchronizer, and its reset paths take at most one core period (8.68 ns, or 7.8125 ns on the 128 MHz grade). spi_sclk edges while rst_n is low are not counted, no write takes effect and spi_miso stays 0. A frame whose first rising spi_sclk edge comes 10 ns or more after the rise of rst_n is served in full, whether spi_cs_n fell before or after rst_n rose, from any start state. Every frame whose spi_cs_n falls 10 ns or more after the rise of rst_n is therefore served. The table gives the first frame after rst_n for each history of spi_cs_n, on metal revision 1 (REVISION 0x0000_1101) and on revision 0 (0x0000_1100, release 1.1).
 
 .. list-table::
    :header-rows: 1

@@ -3,7 +3,7 @@ Grodno specification
 
 Grodno is the plot extractor and automatic target tracker of a marine navigation radar processor. It takes thresholded range cells from the radar's video FPGA, joins hit cells into connected components across range and across sweeps, reduces each closed component to a plot in Cartesian coordinates, associates the plots with up to 256 tracks, updates the tracks with a fixed-gain alpha-beta filter and sends a report for every change of a track. A host reads status, counters and memories over SPI and starts the memory self-test.
 
-The chip is one flat IHP SG13G2 design with a 72-pad ring, nine single-port SRAMs and about 31,000 standard cells, clocked at 115.2 MHz. The pins, the SPI frame, the registers and the report format are given in the interface description. The floorplan and the derivation of its sizes are in the floorplan chapter.
+The chip is one flat IHP SG13G2 design with a 72-pad ring, nine single-port SRAMs and about 31,000 standard cells, clocked at 115.2 MHz, or at 128 MHz in the speed grade of release 1.3 (128 MHz speed grade). The pins, the SPI frame, the registers and the report format are given in the interface description. The floorplan and the derivation of its sizes are in the floorplan chapter.
 
 Data flow
 ---------
@@ -335,14 +335,14 @@ Memories
      - 9
      - report FIFO
 
-The read access of these macros is 5.3 to 6.6 ns at the slow corner against an 8.68 ns period. Every read data bit therefore goes straight into a capture register in the wrapper, with no logic in between, and read data is valid two cycles after the request. A_MEN is asserted only in a cycle that accesses the macro, so no chip select is active in an idle cycle except for a host access. A_DLY is tied to 1. In shift mode every macro is disabled.
+The read access of these macros is 5.3 to 6.6 ns at the slow corner against a period of 8.68 ns, or 7.8125 ns in the 128 MHz grade. Every read data bit therefore goes straight into a capture register in the wrapper, with no logic in between, and read data is valid two cycles after the request. In the grade each macro's clock is also scheduled against the clock of its capture registers (Floorplan, Macro clock lead). A_MEN is asserted only in a cycle that accesses the macro, so no chip select is active in an idle cycle except for a host access. A_DLY is tied to 1. In shift mode every macro is disabled.
 
 No macro's contents are trusted after a reset or a BIST run. After rst_n, a soft reset and BIST, an initialization walk writes 0 into every word of u_lb0, u_lb1, u_mt, u_ma0, u_ma1, u_tt0 and u_tt1 in 512 cycles, and the pipeline stays in reset until it ends. The FIFOs u_pf and u_rf need no walk, because their pointers are reset.
 
 Memory BIST
 -----------
 
-The host starts BIST by CONTROL. BIST holds the pipeline in soft reset and runs March C- with solid backgrounds on all nine macros at once, through their BIST ports, at 115.2 MHz: write 0 ascending; read 0 and write 1 ascending; read 1 and write 0 ascending; read 0 and write 1 descending; read 1 and write 0 descending; read 0. A_MEN and A_BIST_MEN stay low for one cycle on each side of a change of A_BIST_EN, as the macro datasheet requires. A local stage at each macro registers the BIST controls and compares the read data. A macro fails if any read differs from its background. The result stands in BIST_RESULT, and STATUS and IRQ_STATUS show the end. The initialization walk then runs.
+The host starts BIST by CONTROL. BIST holds the pipeline in soft reset and runs March C- with solid backgrounds on all nine macros at once, through their BIST ports, at the core clock (115.2 MHz, or 128 MHz in the grade): write 0 ascending; read 0 and write 1 ascending; read 1 and write 0 ascending; read 0 and write 1 descending; read 1 and write 0 descending; read 0. A_MEN and A_BIST_MEN stay low for one cycle on each side of a change of A_BIST_EN, as the macro datasheet requires. A local stage at each macro registers the BIST controls and compares the read data. A macro fails if any read differs from its background. The result stands in BIST_RESULT, and STATUS and IRQ_STATUS show the end. The initialization walk then runs.
 
 For a test of the test logic, CONTROL can name one macro whose writes have bit 0 inverted during the second march element. That macro must then fail and every other pass.
 
@@ -355,31 +355,37 @@ Clocks
    * - Clock
      - Source
      - Period
+     - Period, 128 MHz grade
      - Domain
    * - clk
      - pad clk
      - 8.68 ns (40 ns in shift)
+     - 7.8125 ns (40 ns in shift)
      - core
    * - vid_clk
      - pad vid_clk
      - 34.72 ns, asynchronous
+     - 31.25 ns, asynchronous
      - video capture and FIFO write side
    * - spi_sclk
      - pad spi_sclk
+     - 40 ns, asynchronous
      - 40 ns, asynchronous
      - SPI shift logic
    * - rpt_clk
      - clk divided by 2 on the rising edge, port rpt_clk
      - 17.36 ns
+     - 15.625 ns
      - forwarded report clock
    * - rpt_launch
      - clk divided by 2 on the falling edge
      - 17.36 ns
+     - 15.625 ns
      - the 13 report output registers
 
-Crossings are the video FIFO (Gray pointers, two-flop synchronizers), SPI to core and core to SPI (toggle handshakes with held data), and the asynchronous pins rst_n and irq. Each has a maximum delay of at most 8.68 ns and no hold check.
+Crossings are the video FIFO (Gray pointers, two-flop synchronizers), SPI to core and core to SPI (toggle handshakes with held data), and the asynchronous pins rst_n and irq. Each has a maximum delay of at most one core period (8.68 ns, or 7.8125 ns in the grade) and no hold check.
 
-Clock edges must reach every clock pin of the core within 0.64 ns at the slow corner. That is about 7.5% of the 8.68 ns period, and it is the 0.64 ns point of the clock gates' delay tables, which run from 0.019 to 2.51 ns and are dense only below that point. A slower edge would leave the gates' delays to coarse interpolation and eat into the high phase that a gated pulse keeps after two levels of gates. The forwarded rpt_clk is outside this limit, because its only clock path is the output pad into the board's load.
+Clock edges must reach every clock pin of the core within 0.64 ns at the slow corner. That is about 7.5% of the 8.68 ns period, and it is the 0.64 ns point of the clock gates' delay tables, which run from 0.019 to 2.51 ns and are dense only below that point. A slower edge would leave the gates' delays to coarse interpolation and eat into the high phase that a gated pulse keeps after two levels of gates. The forwarded rpt_clk is outside this limit, because its only clock path is the output pad into the board's load. The 128 MHz grade derives its own limit in the same way (Floorplan, Clock-slew limit).
 
 clk reaches the registers and SRAMs of the core through the branch gate of their unit group and, for nearly every register, a register-group gate below it, as the clock gating structure under Power describes. Only the synchronizers, the reset logic of ``clock_reset``, the report clock dividers and the report transmitter's three-flop reset delay take clk ungated.
 
@@ -390,7 +396,7 @@ The modes are func, shift and bist. In func and bist, test_mode and scan_en are 
 
 The capture cycle of a scan test (test_mode 1, scan_en 0) is timed as well: the shift-mode constraints leave scan_en free and omit the crossing exceptions, so that both shift and capture paths are checked at 25 MHz.
 
-In test mode rst_n is a static control. The tester holds it high through every shift and capture cycle and changes it only while clk is stopped, at least one shift period from an edge (interface description, Scan protocol). The shift-mode constraints therefore hold rst_n at 1. The reset tree behind the bypass muxes is the one that func mode times for recovery from the reset synchronizers within 8.68 ns, well inside the 40 ns that the protocol leaves.
+In test mode rst_n is a static control. The tester holds it high through every shift and capture cycle and changes it only while clk is stopped, at least one shift period from an edge (interface description, Scan protocol). The shift-mode constraints therefore hold rst_n at 1. The reset tree behind the bypass muxes is the one that func mode times for recovery from the reset synchronizers within one core period (8.68 ns, or 7.8125 ns in the grade), well inside the 40 ns that the protocol leaves.
 
 Resets
 ------
@@ -403,7 +409,7 @@ Resets
      - Clears
      - Leaves
    * - rst_n low
-     - 140 ns
+     - 140 ns (125 ns in the 128 MHz grade)
      - everything: every domain, host registers, counters, SPI frame logic and handshakes; the initialization walk follows
      - nothing
    * - spi_cs_n high
@@ -415,7 +421,7 @@ Resets
      - the processing pipeline from the video FIFO's read side to the report transmitter; the initialization walk follows
      - host registers, counters, SPI, the video FIFO's write side
 
-rst_n is asserted asynchronously and released through reset synchronizers in the clk and vid_clk domains. 140 ns is 16 clk periods and 4 vid_clk periods, which is enough for the report transmitter, which takes its reset on a clk edge, to finish the high phase of rpt_clk and the hold of its data. The SPI frame logic, its start flags included, is reset asynchronously by rst_n low or spi_cs_n high and released by the later of the rise of rst_n and the fall of spi_cs_n, while spi_sclk is low. spi_sclk edges while rst_n is low are not counted, so the first rising spi_sclk edge after the rise of rst_n is the first bit of a frame, whatever spi_cs_n did before the rise and from any start state. A frame in progress when rst_n is released is taken from that edge. These are the rules of metal revision 1. Revision 0 differs (Metal revisions).
+rst_n is asserted asynchronously and released through reset synchronizers in the clk and vid_clk domains. 140 ns covers 16 clk periods and 4 vid_clk periods (138.88 ns), which is enough for the report transmitter, which takes its reset on a clk edge, to finish the high phase of rpt_clk and the hold of its data. In the 128 MHz grade the same counts take 125 ns, so 140 ns serves both. The SPI frame logic, its start flags included, is reset asynchronously by rst_n low or spi_cs_n high and released by the later of the rise of rst_n and the fall of spi_cs_n, while spi_sclk is low. spi_sclk edges while rst_n is low are not counted, so the first rising spi_sclk edge after the rise of rst_n is the first bit of a frame, whatever spi_cs_n did before the rise and from any start state. A frame in progress when rst_n is released is taken from that edge. These are the rules of metal revision 1. Revision 0 differs (Metal revisions).
 
 While a domain is in reset or in its initialization walk, its port accepts nothing. The video receiver drops words (uncounted), rpt_valid stays low and rpt_clk is held low, and SPI returns zeros while rst_n is low. After a soft reset the first sweep starts at the next sweep word, and cells before it are dropped and counted.
 
@@ -503,3 +509,67 @@ In revision 0 the start flags ``started`` and ``ignored`` of the SPI frame logic
 The revision 0 rule that a frame with a rising spi_sclk edge while rst_n is low is ignored cannot hold from every start state together with serving the first frame after a reset through which spi_cs_n stays low. While rst_n is low with spi_cs_n low and spi_sclk still, the only events are clk edges, and the logic that they clock evolves from its power-up state alone. The state that an spi_sclk edge early in the reset leaves behind is also a possible power-up state, and from it the same clk edges must lead to a served frame. Logic that takes a known state from the clk edges in reset therefore has to hold that state up to the rise of rst_n, and an spi_sclk edge before the rise cannot be told from a power-up value. Revision 1 gives up the rule. spi_sclk edges while rst_n is low are not counted, and a frame in progress at the rise of rst_n is taken from its first edge after the rise as a frame of its own. While rst_n is low such a frame still writes nothing and reads 0, but its rest after the rise can write a register: a 48-bit read whose first one to eight edges fall in rst_n leaves 40 bits or more, a whole write frame when the first of them is 0 (a read of CONTROL with a dummy byte of 0xFF writes 0xFE00_0000 to GATE). The host must keep spi_sclk low while rst_n is low, or raise spi_cs_n before its first frame.
 
 Revision 1 joins the functional input of the select reset mux ``u_core.u_spi_slave.u_select_bypass`` to the frame reset (rst_n and not spi_cs_n), which the frame reset mux already takes. One input pin moves to an existing net, and no cell is added or moved. Test mode keeps rst_n alone on both muxes, as before. The alternative that was rejected clears the flags from a flop on clk behind a clock gate that is open while the core reset is asserted, qualified by rst_n. It takes a spare flop, a spare clock gate and two gates, adds a crossing from clk into the reset of the spi_sclk domain, and by the argument above gives the same outcome, since its clear too lasts to the rise of rst_n. It would differ only for an spi_sclk edge before the first clk edge of a reset. The flags ``armed`` and ``ignored`` stay in the netlist, and ``ignored`` now stays 0 once rst_n has been low. Revision bit 0 is joined to ``u_rev_bit0_hi``.
+
+128 MHz speed grade
+-------------------
+
+Release 1.3 is a speed grade for radars whose range cells come at 32 MHz. It runs the core clock at 128 MHz, again four times the cell rate, on a new layout of every layer with the function of release 1.2. Its sign-off level is ``grodno128``. Every budget of this specification that is written in core cycles keeps its count in the grade, and only its time follows the period.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - 128 MHz grade (release 1.3)
+     - Releases 1.1 and 1.2
+   * - clk in func and bist
+     - 7.8125 ns (128 MHz)
+     - 8.68 ns (115.2 MHz)
+   * - clk in shift
+     - 40 ns
+     - 40 ns
+   * - vid_clk
+     - 31.25 ns (32 MHz), four core periods
+     - 34.72 ns (28.8 MHz), four core periods
+   * - Video input delay
+     - 2 ns min, 14 ns max
+     - the same
+   * - rpt_clk and rpt_launch
+     - 15.625 ns (64 MHz)
+     - 17.36 ns (57.6 MHz)
+   * - Report data change after the rise of rpt_clk
+     - 3.906 ns
+     - 4.34 ns
+   * - Report receiver
+     - 8 ns setup, 1 ns hold, 10 pF
+     - the same
+   * - spi_sclk
+     - 40 ns
+     - the same
+   * - Clock uncertainty, derates, corners
+     - 0.26 ns setup, 0.05 ns hold, 5% OCV, slow (1.08 V, 125 C), typical and fast
+     - the same
+   * - Maximum delay of the crossings, rst_n and irq
+     - 7.8125 ns
+     - 8.68 ns
+   * - Clock-slew limit
+     - 0.59 ns
+     - 0.64 ns
+   * - Function and registers
+     - release 1.2's, REVISION 0x0000_1101
+     - 1.1 reads 0x0000_1100, 1.2 reads 0x0000_1101
+   * - Association time bound
+     - 1,000 cycles
+     - the same
+   * - Power limits (idle, partial load)
+     - 15% and 40% of full load, measured on the grade's own workloads at 7.8125 ns
+     - the same limits at 8.68 ns
+   * - Pads, pin order, die, core, keep-out
+     - release 1.1's
+     - release 1.1's
+   * - Macro positions, power grid, spare clusters, revision tie pairs
+     - release 1.1's plan
+     - release 1.1's plan
+
+The grade reads REVISION 0x0000_1101, because its function is release 1.2's, and a host treats it as metal revision 1. A host cannot tell the grade from release 1.2 by a register. The two are told apart by the marking on the part. A later fix of the function takes the same metal revision number on both layouts.
+
+Release 1.2's testbench runs on the grade at a core period of 7.8125 ns, with vid_clk at four core periods. The bench run of the grade's sign-off level passed 17 of 17 items, with an association time of 993 cycles against the bound of 1,000 (``runs/grade128.rst``, Bench at 7.8125 ns). For a board the grade changes the clock frequencies and the timing of the report port alone (Integration notes, Board timing).

@@ -23,7 +23,7 @@ SUPPLIES = {
     "iovss": "pad ring ground",
 }
 FUNCTIONS = {
-    "clk": ("core clock, 115.2 MHz", "scan clock, 25 MHz", "core clock, 115.2 MHz"),
+    "clk": ("core clock, 115.2 MHz (128 MHz grade)", "scan clock, 25 MHz", "core clock, 115.2 MHz (128 MHz grade)"),
     "rst_n": ("chip reset, active low", "1 while clk runs", "chip reset, active low"),
     "test_mode": ("0", "1", "0"),
     "scan_en": ("0", "1 to shift, 0 to capture", "0"),
@@ -32,7 +32,7 @@ FUNCTIONS = {
     "spi_mosi": ("SPI data in", "held, capture data", "SPI data in"),
     "spi_miso": ("SPI data out", "capture response", "SPI data out"),
     "irq": ("interrupt, active high", "capture response", "interrupt, BIST done"),
-    "vid_clk": ("video clock, 28.8 MHz", "unused, held", "video clock, words dropped"),
+    "vid_clk": ("video clock, 28.8 MHz (32 MHz grade)", "unused, held", "video clock, words dropped"),
     "vid_valid": ("range cell strobe", "held, capture data", "words dropped"),
     "vid_sweep": ("sweep word strobe", "held, capture data", "words dropped"),
     "rpt_clk": ("forwarded report clock", "capture response", "low"),
