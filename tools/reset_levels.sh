@@ -1,6 +1,7 @@
 #!/bin/bash
 # usage: tools/reset_levels.sh level|kit NETLIST|rtl WORK_DIR SEED...
 # RESET_LEVELS_SOURCES=DIR takes design.json and the testbench from a patched copy (scripts/eco_sources.py)
+# RESET_LEVELS_PERIOD_NS=NS runs the bench's clk at that period instead of its default
 set -euo pipefail
 
 models=$1
@@ -25,6 +26,11 @@ if [ -z "${PDK_ROOT:-}" ]; then
 fi
 if ! command -v poppy > /dev/null; then
   echo "CHECK reset_levels: FAIL did not run: the simulator poppy is not on PATH"
+  exit 1
+fi
+period=${RESET_LEVELS_PERIOD_NS:-}
+if [ -n "$period" ] && ! [[ "$period" =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "CHECK reset_levels: FAIL did not run: clk period '$period' is no number of ns"
   exit 1
 fi
 if [ -n "${RESET_LEVELS_SOURCES:-}" ] && [ ! -f "$RESET_LEVELS_SOURCES/design.json" ]; then
@@ -77,6 +83,10 @@ fi
 if [ "$models" = level ]; then
   defines+=(-DLEVEL_MODELS)
 fi
+plusargs=(+test=reset_random +seed=1)
+if [ -n "$period" ]; then
+  plusargs+=("+period_ns=$period")
+fi
 
 # one run per seed of the random two-state start of grodno
 summary=$work/summary.txt
@@ -87,12 +97,17 @@ for seed in "$@"; do
   status=0
   timeout 900 poppy sim -f "$work/files.f" --top grodno_tb --top reset_levels_probe "${defines[@]}" \
     -nospecify -DFUNCTIONAL --threads 1 --build-threads 1 --cache "$work/cache" \
-    --two-state=random --seed "$seed" --two-state-module grodno +test=reset_random +seed=1 > "$log" 2>&1 || status=$?
+    --two-state=random --seed "$seed" --two-state-module grodno "${plusargs[@]}" > "$log" 2>&1 || status=$?
   levels=$(sed -n 's/^LEVELS end of rst_n at [0-9.]* ns: \(rpt_valid .*\)$/\1/p' "$log")
   bench=$(grep -m1 '^BENCH ' "$log" || true)
+  clocked=$(sed -n 's/^grodno_tb reset_random: clk \([0-9.]*\) ns.*/\1/p' "$log" | head -1)
   if [ -z "$levels" ] || [ -z "$bench" ]; then
     verdict=FAIL
     levels="no figure (exit $status, see $log)"
+  elif [ -n "$period" ] && ! awk -v a="${clocked:-x}" -v b="$period" \
+      'BEGIN { exit !(a ~ /^[0-9.]+$/ && a - b < 0.001 && b - a < 0.001) }'; then
+    verdict=FAIL
+    levels="clk at ${clocked:-no stated period} ns, not $period ns (see $log)"
   elif [[ "$levels" == "rpt_valid 0, started 0, ignored 0,"* ]] && [ "$bench" = "BENCH PASS" ] && [ $status -eq 0 ]; then
     verdict=PASS
   else
