@@ -16,6 +16,17 @@ CHECK_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_2
 SPEF_OPTION = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
+# the level under check: its clk period, mode SDCs, clock-path limit and flow settings (a later file overriding an
+# earlier one)
+CHECK_PERIOD ?= 8.68
+CHECK_SDC_DIR ?= constraints
+CHECK_CLOCK_SLEW_LIMIT ?= 0.64
+CHECK_FLOW_SETTINGS ?= flow/config.mk
+
+# power windows: time from the video's start for the workload, partial and idle runs, and the window, in us
+CHECK_POWER_SETTLE_US ?= 1500 300 300
+CHECK_POWER_WINDOW_US ?= 300
+
 OWN_CHECKS = check_scan_shift check_bist_netlist check_four_state check_power check_clock_gating \
              check_sram_idle_select check_layout_figures check_clock_slew check_spares
 
@@ -58,16 +69,19 @@ check_scan_shift:
 
 check_bist_netlist:
 	@$(CHECK_MAKE) $(CHECK_NETLIST) || true
-	python3 scripts/bist_netlist.py --netlist $(CHECK_NETLIST) --work $(CHECK_WORK)/bist --source "$(CHECK_SOURCE)"
+	python3 scripts/bist_netlist.py --netlist $(CHECK_NETLIST) --period-ns $(CHECK_PERIOD) --work $(CHECK_WORK)/bist \
+	  --source "$(CHECK_SOURCE)"
 
 check_four_state:
 	@$(CHECK_MAKE) $(CHECK_NETLIST) || true
-	python3 scripts/four_state.py --netlist $(CHECK_NETLIST) --work $(CHECK_WORK)/four_state --source "$(CHECK_SOURCE)"
+	python3 scripts/four_state.py --netlist $(CHECK_NETLIST) --period-ns $(CHECK_PERIOD) --work $(CHECK_WORK)/four_state \
+	  --source "$(CHECK_SOURCE)"
 
 check_power:
 	@$(CHECK_MAKE) $(CHECK_PROBE) || true
 	python3 scripts/power.py --binary $(CHECK_PROBE) --netlist $(CHECK_NETLIST) --def $(CHECK_DEF) $(SPEF_OPTION) \
-	  --work $(CHECK_WORK)/power --source "$(CHECK_SOURCE)"
+	  --period-ns $(CHECK_PERIOD) --sdc $(CHECK_SDC_DIR)/func.sdc --settle-us $(CHECK_POWER_SETTLE_US) \
+	  --window-us $(CHECK_POWER_WINDOW_US) --work $(CHECK_WORK)/power --source "$(CHECK_SOURCE)"
 
 check_clock_gating:
 	@$(CHECK_MAKE) $(CHECK_NETLIST) || true
@@ -75,19 +89,23 @@ check_clock_gating:
 
 check_sram_idle_select:
 	@$(CHECK_MAKE) $(CHECK_PROBE) || true
-	python3 scripts/sram_idle_select.py --binary $(CHECK_PROBE) --work $(CHECK_WORK)/sram_idle_select --source "$(CHECK_SOURCE)"
+	python3 scripts/sram_idle_select.py --binary $(CHECK_PROBE) --period-ns $(CHECK_PERIOD) \
+	  --work $(CHECK_WORK)/sram_idle_select --source "$(CHECK_SOURCE)"
 
 check_layout_figures:
 	@$(CHECK_MAKE) $(CHECK_FLOORPLAN_DEF) || true
 	python3 scripts/layout_figures.py --def $(CHECK_DEF) --floorplan-def $(CHECK_FLOORPLAN_DEF) $(SPEF_OPTION) \
-	  --work $(CHECK_WORK)/layout --source "$(CHECK_SOURCE)"
+	  --config $(CHECK_FLOW_SETTINGS) --sdc $(CHECK_SDC_DIR)/func.sdc --work $(CHECK_WORK)/layout \
+	  --source "$(CHECK_SOURCE)"
 
 check_clock_slew:
-	python3 scripts/clock_slew.py --def $(CHECK_DEF) $(SPEF_OPTION) --work $(CHECK_WORK)/clock_slew --source "$(CHECK_SOURCE)"
+	python3 scripts/clock_slew.py --def $(CHECK_DEF) $(SPEF_OPTION) \
+	  --sdc $(addprefix $(CHECK_SDC_DIR)/,func.sdc shift.sdc bist.sdc) --limit $(CHECK_CLOCK_SLEW_LIMIT) \
+	  --work $(CHECK_WORK)/clock_slew --source "$(CHECK_SOURCE)"
 
 # spare clusters and the revision tie pairs. A metal change lists the spare pins it uses in SPARE_USED (one
 # INSTANCE/PIN a line) and gives its revision, bits 3 to 0, in SPARE_REVISION.
-SPARE_CLUSTERS ?= $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' flow/config.mk)
+SPARE_CLUSTERS ?= $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' $(CHECK_FLOW_SETTINGS) | tail -1)
 SPARE_USED ?=
 SPARE_REVISION ?=
 
@@ -110,11 +128,37 @@ check_scan_chain_faults:
 # since it takes about a quarter of an hour
 check_reset_levels:
 	@$(CHECK_MAKE) $(CHECK_NETLIST) || true
-	$(RESET_LEVELS) level $(CHECK_NETLIST) $(CHECK_WORK)/reset_levels $$(seq 1 300)
+	RESET_LEVELS_PERIOD_NS=$(CHECK_PERIOD) $(RESET_LEVELS) level $(CHECK_NETLIST) $(CHECK_WORK)/reset_levels $$(seq 1 300)
 
 # setup and hold with the fill extracted as grounded squares, against sign-off's parasitics without it, and
 # with the fill on one branch of a clock. FILL_TIMING_OPTIONS=--reuse keeps the timing reports and corner parasitics
 # already in the work folder, whatever their age.
 check_fill_timing:
 	python3 scripts/fill_timing.py --def $(CHECK_DEF) --gds $(CHECK_GDS) --signoff-parasitics $(dir $(CHECK_SPEF)) \
-	  --work $(CHECK_WORK)/fill_timing --threads $(CHECK_THREADS) --source "$(CHECK_SOURCE)" $(FILL_TIMING_OPTIONS)
+	  --sdc-dir $(CHECK_SDC_DIR) --work $(CHECK_WORK)/fill_timing --threads $(CHECK_THREADS) --source "$(CHECK_SOURCE)" \
+	  $(FILL_TIMING_OPTIONS)
+
+# the 128 MHz grade on its final layout, with its own period, constraints, limit, settings and stitch report.
+# GRADE128_CHECK_LAYOUT holds final/, floorplan.def and the router's reports as the grade's build folder does.
+# Bit 0 of the revision is joined to its tie-high cell in the grade's RTL, not by metal, so the ties must read 0001
+# while every spare stays unused. The power windows are the base's scaled by 7.8125/8.68, so that they hold the same
+# video lines. The partial case's video ends at about 598 us at 7.8125 ns, inside the base's window.
+GRADE128_CHECK_LAYOUT ?= build/grade128
+GRADE128_CHECK_SPEF ?= build/signoff/grade128/parasitics/typ_1p20V_25C.spef
+GRADE128_CHECK_WORK ?= build/checks/grade128
+GRADE128_CHECKS = CHECK_DEF=$(GRADE128_CHECK_LAYOUT)/final/grodno.def \
+  CHECK_FLOORPLAN_DEF=$(GRADE128_CHECK_LAYOUT)/floorplan.def CHECK_GDS=$(GRADE128_CHECK_LAYOUT)/final/grodno.gds \
+  CHECK_STITCH=$(GRADE128_CHECK_LAYOUT)/orfs/reports/ihp-sg13g2/grodno/base/scan_chains.txt \
+  CHECK_SPEF=$(GRADE128_CHECK_SPEF) CHECK_WORK=$(GRADE128_CHECK_WORK) CHECK_SOURCE="grade128 final netlist" \
+  CHECK_PERIOD=7.8125 CHECK_SDC_DIR=constraints/grade128 CHECK_CLOCK_SLEW_LIMIT=0.59 \
+  CHECK_POWER_SETTLE_US="1350 270 270" CHECK_POWER_WINDOW_US=270 \
+  CHECK_FLOW_SETTINGS="flow/config.mk flow/grade128.mk" SPARE_USED= SPARE_REVISION=0001 SCAN_UNSCANNED=
+
+.PHONY: grade128_own_checks grade128_reset_levels
+
+grade128_own_checks:
+	$(CHECK_MAKE) own_checks $(GRADE128_CHECKS)
+
+# release 1.2's bench, which expects the grade's select reset
+grade128_reset_levels:
+	$(CHECK_MAKE) check_reset_levels $(GRADE128_CHECKS) RESET_LEVELS_SOURCES=build/metal1/src

@@ -5,10 +5,11 @@ SPEF_DIR ?= build/signoff/full/parasitics
 GRT_REPORT_DIR ?= build/flow/orfs/reports/ihp-sg13g2/grodno/base
 RECORDS_DIR ?= runs
 RECORDS_WORK ?= build/records
+RECORDS_SDC_DIR ?= constraints
 THREADS ?= 2
 
 .PHONY: records
 
 records:
-	THREADS=$(THREADS) scripts/records.sh $(FINAL_DEF) $(FINAL_NETLIST) $(SPEF_DIR) $(GRT_REPORT_DIR) $(RECORDS_DIR) \
-	  $(RECORDS_WORK)
+	THREADS=$(THREADS) RECORDS_SDC_DIR=$(RECORDS_SDC_DIR) scripts/records.sh $(FINAL_DEF) $(FINAL_NETLIST) \
+	  $(SPEF_DIR) $(GRT_REPORT_DIR) $(RECORDS_DIR) $(RECORDS_WORK)

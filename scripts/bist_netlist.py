@@ -15,6 +15,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--source", required=True, help="what the netlist is, for the figure")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--period-ns", type=float, default=8.68, help="clk period of the bench")
     args = parser.parse_args()
 
     name = "own_bist_netlist"
@@ -24,8 +25,12 @@ def main():
         log = os.path.join(args.work, "sim.log")
         with open(log, "w") as out:
             status = subprocess.run(["tools/gate_sim.sh", "bist_tb", args.netlist, os.path.join(args.work, "sim"),
-                                     "tb/spi_master.sv", "sim/bist_tb.sv"],
+                                     "tb/spi_master.sv", "sim/bist_tb.sv", "+period_ns=%s" % args.period_ns],
                                     stdout=out, stderr=subprocess.STDOUT, timeout=1200).returncode
+        bench = re.search(r"^bench clk ([\d.]+) ns", open(log).read(), re.M)
+        if not bench or abs(float(bench.group(1)) - args.period_ns) >= 1e-3:
+            raise RuntimeError("the bench ran clk at %s ns, not %s ns, see %s" % (
+                bench.group(1) if bench else "no stated period", args.period_ns, log))
         for line in open(log):
             match = re.match(r"BIST run (\d+): BIST_RESULT (\w+), STATUS (\w+), expected (\w+)", line)
             if match:

@@ -47,6 +47,8 @@ def main():
     parser.add_argument("--spef", help="typical SPEF; the slow and fast ones are read from its folder by corner name")
     parser.add_argument("--sdc", nargs="+", default=["constraints/func.sdc", "constraints/shift.sdc",
                                                      "constraints/bist.sdc"])
+    parser.add_argument("--limit", type=float,
+                        help="ns, the level's clock-path limit, which every SDC must set; by default each SDC's own")
     parser.add_argument("--source", required=True, help="what the layout is, for the figure")
     parser.add_argument("--work", required=True)
     args = parser.parse_args()
@@ -65,6 +67,14 @@ def main():
         print("CHECK clock_slew: FAIL no clock-path limit (set_max_transition -clock_path) in %s" % missing)
         pending.update(name, "clock slew: no clock-path limit in %s" % missing)
         return 1
+    if args.limit is not None:
+        other = ["%s sets %.3f ns" % (sdc, limit) for sdc, limit in limits.items() if abs(limit - args.limit) > 1e-6]
+        if other:
+            text = "the constraints do not set the level's clock-path limit of %.3f ns: %s" % (args.limit,
+                                                                                             ", ".join(other))
+            print("CHECK clock_slew: FAIL " + text)
+            pending.update(name, "clock slew: " + text)
+            return 1
 
     results = []
     ok = True

@@ -10,6 +10,7 @@ parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
 parser.add_argument("--signoff-parasitics", required=True)
+parser.add_argument("--sdc-dir", default="constraints", help="folder of the level's mode SDCs")
 parser.add_argument("--work", required=True)
 parser.add_argument("--threads", type=int, default=3)
 parser.add_argument("--source", default="final layout")
@@ -119,7 +120,7 @@ def write_spef(name, corner, nets):
 def timing(case, mode, check, clock_nets=False):
     corner = CHECKS[check]
     spef = f"{args.signoff_parasitics}/{corner}.spef" if case == "none" else f"{work}/{case}_{corner}.spef"
-    env = {"HANDOFF_CORNER": corner, "HANDOFF_DEF": args.def_file, "HANDOFF_SDC": f"constraints/{mode}.sdc",
+    env = {"HANDOFF_CORNER": corner, "HANDOFF_DEF": args.def_file, "HANDOFF_SDC": f"{args.sdc_dir}/{mode}.sdc",
            "HANDOFF_SPEF": spef, "FILL_CHECK": check, "FILL_TIMING": f"{work}/{case}_{mode}_{check}.tsv",
            "FILL_ARRIVALS": f"{work}/{case}_{mode}_{check}_arrivals.tsv"}
     if clock_nets:

@@ -11,11 +11,16 @@ OUTPUTS = ("rpt_clk", "rpt_valid", "spi_miso", "irq")
 ID_VALUE = "47524f31"
 
 
-def run(design, work):
+def run(design, work, period_ns):
     log = work + ".log"
     with open(log, "w") as out:
-        command = ["tools/gate_sim.sh", "four_state_tb", design, work, "tb/spi_master.sv", "sim/four_state_tb.sv"]
+        command = ["tools/gate_sim.sh", "four_state_tb", design, work, "tb/spi_master.sv", "sim/four_state_tb.sv",
+                   "+period_ns=%s" % period_ns]
         status = subprocess.run(command, stdout=out, stderr=subprocess.STDOUT, timeout=900).returncode
+    bench = re.search(r"^bench clk ([\d.]+) ns", open(log).read(), re.M)
+    if not bench or abs(float(bench.group(1)) - period_ns) >= 1e-3:
+        raise RuntimeError("run on %s clocked at %s ns, not %s ns, see %s" % (
+            design, bench.group(1) if bench else "no stated period", period_ns, log))
     counts = {}
     identifier = None
     for line in open(log):
@@ -37,6 +42,7 @@ def main():
     parser.add_argument("--netlist", required=True)
     parser.add_argument("--source", required=True, help="what the netlist is, for the figure")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--period-ns", type=float, default=8.68, help="clk period of the bench")
     args = parser.parse_args()
 
     name = "own_four_state"
@@ -45,7 +51,7 @@ def main():
     try:
         os.makedirs(args.work, exist_ok=True)
         for label, design in (("RTL", "rtl"), ("netlist", args.netlist)):
-            counts, identifier = run(design, "%s/%s" % (args.work, label.lower()))
+            counts, identifier = run(design, "%s/%s" % (args.work, label.lower()), args.period_ns)
             unknown = {output: counts[output][0] for output in OUTPUTS}
             samples = counts[OUTPUTS[0]][1]
             bad = ["%s %d" % (output, count) for output, count in unknown.items() if count]

@@ -25,8 +25,9 @@ def clock_figures(text):
     return figures
 
 
-def run_report(def_file, spef, settings, log, area_only=False):
-    environment = dict(os.environ, CHECK_DEF=def_file, CHECK_SPEF=spef or "", KEEPOUT_SIZE=settings["KEEPOUT_SIZE"])
+def run_report(def_file, spef, sdc, settings, log, area_only=False):
+    environment = dict(os.environ, CHECK_DEF=def_file, CHECK_SPEF=spef or "", CHECK_SDC=sdc,
+                       KEEPOUT_SIZE=settings["KEEPOUT_SIZE"])
     if area_only:
         environment["CHECK_AREA_ONLY"] = "1"
     with open(log, "w") as out:
@@ -45,7 +46,9 @@ def main():
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--floorplan-def", required=True, help="the floorplan, whose utilization is the target's")
     parser.add_argument("--spef")
-    parser.add_argument("--config", default="flow/config.mk")
+    parser.add_argument("--config", nargs="+", default=["flow/config.mk"],
+                        help="the level's flow settings, a later file overriding an earlier one")
+    parser.add_argument("--sdc", default="constraints/func.sdc", help="the functional mode of the level")
     parser.add_argument("--source", required=True, help="what the layout is, for the figure")
     parser.add_argument("--work", required=True)
     parser.add_argument("--tolerance", type=float, default=2.5, help="utilization, points either side of the target")
@@ -53,12 +56,15 @@ def main():
 
     name = "own_layout_figures"
     try:
-        settings = read_settings(args.config)
+        settings = {}
+        for config in args.config:
+            settings.update(read_settings(config))
         target = 100.0 * float(settings["CORE_TARGET_UTILIZATION"])
         os.makedirs(args.work, exist_ok=True)
-        start_text, start, _ = run_report(args.floorplan_def, None, settings, os.path.join(args.work, "floorplan.log"),
-                                          True)
-        text, utilization, sinks = run_report(args.def_file, args.spef, settings, os.path.join(args.work, "layout.log"))
+        start_text, start, _ = run_report(args.floorplan_def, None, args.sdc, settings,
+                                          os.path.join(args.work, "floorplan.log"), True)
+        text, utilization, sinks = run_report(args.def_file, args.spef, args.sdc, settings,
+                                              os.path.join(args.work, "layout.log"))
     except (OSError, KeyError, RuntimeError, subprocess.TimeoutExpired) as error:
         print("CHECK layout_figures: FAIL did not run: %s" % error)
         pending.update(name, "layout figures did not run: %s" % error)

@@ -79,7 +79,7 @@ foreach inst [$block getInsts] {
 puts "LAYOUT clock_sinks $sinks buffered $buffered"
 
 if {$sinks > 0 && $buffered >= 0.5 * $sinks && ![info exists ::env(CHECK_AREA_ONLY)]} {
-  read_sdc constraints/func.sdc
+  read_sdc $::env(CHECK_SDC)
   set_propagated_clock [all_clocks]
   if {[info exists ::env(CHECK_SPEF)] && $::env(CHECK_SPEF) ne ""} {
     read_spef $::env(CHECK_SPEF)

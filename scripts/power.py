@@ -467,13 +467,17 @@ def simulate(args, workload):
     for stale in (raw, log):
         if os.path.exists(stale):
             os.remove(stale)
-    command = [args.binary, "+test=" + workload, "+period_ns=8.68", "+verilator+rand+reset+2",
+    command = [args.binary, "+test=" + workload, "+period_ns=%s" % args.period_ns, "+verilator+rand+reset+2",
                "+saif=" + raw, "+settle_ns=%d" % (settle * 1000), "+window_ns=%d" % (args.window_us * 1000)]
     return subprocess.Popen(command, stdout=open(log, "w"), stderr=subprocess.STDOUT), work
 
 
-def read_sim(work):
+def read_sim(work, period_ns):
     text = open(os.path.join(work, "sim.log")).read()
+    bench = re.search(r"^grodno_tb \w+: clk ([\d.]+) ns", text, re.M)
+    if not bench or abs(float(bench.group(1)) - period_ns) >= 1e-3:
+        raise RuntimeError("the bench in %s ran clk at %s ns, not %s ns" % (
+            os.path.join(work, "sim.log"), bench.group(1) if bench else "no stated period", period_ns))
     window = re.search(r"PROBE window ([\d.]+) ns to ([\d.]+) ns, video playing (\d+), (\d+) bench errors", text)
     if not window or "PROBE FAIL" in text or window.group(3) != "1" or window.group(4) != "0":
         raise RuntimeError("no clean activity window in %s" % os.path.join(work, "sim.log"))
@@ -493,8 +497,9 @@ def report_power(args, work, saif):
     for stale in (log, instances, masters):
         if os.path.exists(stale):
             os.remove(stale)
-    environment = dict(os.environ, CHECK_DEF=args.def_file, CHECK_SAIF=saif, CHECK_SPEF=args.spef or "",
-                       CHECK_SCOPE="dut", CHECK_INSTANCES=instances, CHECK_MASTERS=masters)
+    environment = dict(os.environ, CHECK_DEF=args.def_file, CHECK_SDC=args.sdc, CHECK_SAIF=saif,
+                       CHECK_SPEF=args.spef or "", CHECK_SCOPE="dut", CHECK_INSTANCES=instances,
+                       CHECK_MASTERS=masters)
     with open(log, "w") as out:
         status = subprocess.run(["openroad", "-no_init", "-threads", "1", "-exit", "scripts/power.tcl"],
                                 stdout=out, stderr=subprocess.STDOUT, env=environment, timeout=1200).returncode
@@ -597,7 +602,8 @@ def main():
     parser.add_argument("--work", required=True)
     parser.add_argument("--cases", default="tests/cases", help="the cases that the testbench plays")
     parser.add_argument("--sdc", default="constraints/func.sdc",
-                        help="the mode whose constant ports set the clock muxes")
+                        help="the functional mode, whose constant ports set the clock muxes, read by the power report")
+    parser.add_argument("--period-ns", type=float, default=8.68, help="clk period of the bench")
     parser.add_argument("--settle-us", type=int, nargs=3, default=[1500, 300, 300],
                         help="time from the video's start to the window, for workload, partial and idle")
     parser.add_argument("--window-us", type=int, default=300)
@@ -622,7 +628,7 @@ def main():
             if process.wait(timeout=1800) != 0:
                 raise RuntimeError("activity run ended with exit %d" % process.returncode)
         for index, (workload, (_, work)) in enumerate(zip(WORKLOADS, runs)):
-            start, end, macros = read_sim(work)
+            start, end, macros = read_sim(work, args.period_ns)
             window_ps = int(round((end - start) * 1000))
             nets = read_nets(os.path.join(work, "raw.saif"), window_ps)
             saif = os.path.join(work, "pins.saif")

@@ -14,7 +14,7 @@ read_liberty $platform/lib/sg13g2_io_typ_1p2V_3p3V_25C.lib
 foreach macro $macros { read_liberty $sram/lib/RM_IHPSG13_1P_${macro}_c2_bm_bist_typ_1p20V_25C.lib }
 
 read_def $::env(CHECK_DEF)
-read_sdc constraints/func.sdc
+read_sdc $::env(CHECK_SDC)
 set_propagated_clock [all_clocks]
 
 # parasitics: extracted where a SPEF is given, else estimated from placement

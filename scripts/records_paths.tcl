@@ -17,7 +17,7 @@ read_verilog $::env(RECORDS_NETLIST)
 link_design grodno
 
 set mode func
-source constraints/func.sdc
+source $::env(RECORDS_SDC)
 foreach clock [all_clocks] { if {![$clock is_virtual]} { set_propagated_clock $clock } }
 set_operating_conditions -analysis_type on_chip_variation
 set sta_recovery_removal_checks_enabled 1

@@ -127,6 +127,8 @@ def main():
             latches = len(elements) - len(flops)
             inverted = elements[-1][2]
             lines.append("chain %d flops %d latches %d inverted %d\n" % (chain, len(flops), latches, inverted))
+            lines.extend("  %s %s\n" % ("flop" if netlist.is_flop(master) else "lockup", element)
+                         for element, master, _ in elements)
             print("chain %d: %d flops, %d lockup latches, %s from vid_d[%d] to rpt_d[%d]" %
                   (chain, len(flops), latches, "inverted" if inverted else "not inverted", chain, chain))
 

@@ -25,6 +25,20 @@ def stitch_lengths(path):
     return lengths
 
 
+def chain_orders(path):
+    """Flops and lockup latches of each chain from scan input to output, by name without escapes."""
+    orders = {}
+    chain = None
+    for line in open(path):
+        words = line.split()
+        if len(words) >= 2 and words[0] == "chain":
+            chain = int(words[1])
+            orders[chain] = []
+        elif len(words) >= 2 and words[0] in ("flop", "lockup") and chain is not None:
+            orders[chain].append("%s %s" % (words[0], words[1].replace("\\", "")))
+    return orders
+
+
 def lfsr_bits(seed, count):
     state = seed
     for _ in range(count):
@@ -55,7 +69,7 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--work", required=True)
     parser.add_argument("--source", required=True, help="what the netlist is, for the figure")
-    parser.add_argument("--report", help="the stitch's chain report, whose lengths the netlist must have")
+    parser.add_argument("--report", help="the stitch's chain report, whose chains the netlist must hold in order")
     parser.add_argument("--extra", type=int, default=200)
     args = parser.parse_args()
 
@@ -70,6 +84,16 @@ def main():
                 if stitched.get(chain) != length:
                     raise RuntimeError("chain %d has %d flops in the netlist and %s in %s" %
                                        (chain, length, stitched.get(chain), args.report))
+
+            # equal lengths can come from another layout's stitch, so the order must match as well
+            traced, listed = chain_orders(args.chains), chain_orders(args.report)
+            for chain in sorted(lengths):
+                ours, theirs = traced.get(chain, []), listed.get(chain, [])
+                if ours != theirs:
+                    at = next((i for i, (a, b) in enumerate(zip(ours, theirs)) if a != b), min(len(ours), len(theirs)))
+                    raise RuntimeError("chain %d differs from %s at element %d: %s in the netlist, %s in the report" % (
+                        chain, args.report, at + 1, ours[at] if at < len(ours) else "its end",
+                        theirs[at] if at < len(theirs) else "its end"))
         longest = max(n for n, _ in lengths.values())
         shift = longest + args.extra
         cycles = shift + longest + 8

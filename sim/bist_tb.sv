@@ -47,6 +47,14 @@ module bist_tb;
     .spi_miso (spi_miso)
   );
 
+  // clk period from +period_ns, vid_clk at a quarter of its rate. The first half period may still take the
+  // default, which ends long before rst_n rises.
+  initial begin
+    if ($value$plusargs("period_ns=%f", period_ns))
+      vid_period_ns = 4.0 * period_ns;
+    $display("bench clk %0.4f ns, vid_clk %0.4f ns", period_ns, vid_period_ns);
+  end
+
   always #(period_ns / 2.0) clk = ~clk;
   always #(vid_period_ns / 2.0) vid_clk = ~vid_clk;
 
