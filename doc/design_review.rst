@@ -328,7 +328,7 @@ The 128 MHz grade (release 1.3, level ``grodno128``) was reviewed by a reader wh
      - the grade's timing by class per macro (``make grade128_classes``), once recorded in ``runs/grade128.rst``; sign-off slack in func and bist
    * - The metal fill cost 0.33 to 0.37 ns of setup on release 1.0.1 and 0.11 ns on release 1.1. A target of +0.25 ns of sign-off setup leaves a bound of -0.08 ns for fill on one clock branch with release 1.0.1's cost, and the fill-timing check fails make signoff.
      - high
-     - Fixed in the targets. The grade's margin target is the fill-timing check itself, with setup and hold of at least zero over all nets and on one clock branch (Floorplan, Timing budget at 7.8125 ns), and ``make grade128_own_checks`` runs it on the grade's final layout with the grade's constraints. The layout read here has +0.464 ns of sign-off setup overall and +1.421 ns at the branch-gate enables. Open: no result of the check on a grade layout is recorded. Like sign-off, it times each BIST read from A_CLK (row on A_BIST_CLK below).
+     - Fixed in the targets. The grade's margin target is the fill-timing check itself, with setup and hold of at least zero over all nets and on one clock branch (Floorplan, Timing budget at 7.8125 ns), and ``make grade128_own_checks`` runs it on the grade's final layout with the grade's constraints. The layout read here has +0.464 ns of sign-off setup overall and +1.421 ns at the branch-gate enables. On the layout of commit 22b397c the check passes: setup +0.434 ns with the fill on every net and +0.361 ns on one clock branch, hold +0.101 and +0.056 ns (Run record, The 128 MHz speed grade). It times each BIST read from A_CLK, as sign-off does, which holds since A_BIST_CLK shares A_CLK's net (row on A_BIST_CLK below).
      - ``make grade128_own_checks`` (fill-timing check) in ``make signoff``
    * - Association takes 993 cycles against the bound of 1,000. A register stage in the track-table read costs a cycle in each of the 14 batches at LANES = 5, 1,007 cycles, and the label loop's slot is fixed by the cell rate.
      - high

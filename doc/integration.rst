@@ -6,7 +6,7 @@ Grodno is delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad
 Views
 -----
 
-``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of release 1.1 in ``build/handoff``, and ``make handoff_metal1`` those of release 1.2 (metal revision 1) in ``build/handoff_metal1``, with the same files and checks; the LEF of both is the same, and the timing models of release 1.2 differ at rst_n and spi_cs_n (Metal revision 1, Hand-off views). No target builds the views of the 128 MHz grade yet.
+``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of release 1.1 in ``build/handoff``, and ``make handoff_metal1`` those of release 1.2 (metal revision 1) in ``build/handoff_metal1``, with the same files and checks; the LEF of both is the same, and the timing models of release 1.2 differ at rst_n and spi_cs_n (Metal revision 1, Hand-off views). ``make grade128_handoff`` builds the views of the 128 MHz grade in ``build/handoff_grade128`` with the same checks, all of which pass. Its LEF has release 1.1's header, size and 42 pins byte for byte, and differs only in the obstruction shapes, which are the grade's own wires.
 
 .. list-table::
    :header-rows: 1
@@ -90,7 +90,7 @@ Every supply pad must be bonded. The I/O rails run through every pad, filler and
 
 The sign-off figures come from the second, third and fourth whole runs of Whole sign-off on the final layout; the third was made on commit d99f28f with the branch clock gates, and the fourth, on commit 9d4e9bc with the same layout, gave the same figures and SIGNOFF PASS. The release run of release 1.0.1 (commit cf6fc35) gave 6.995 mW and 0.7 mV again, and the project's power check the same cell and SRAM figures. Static drop scales with the current, so at the full load of 8.52 mW the drop would be 0.7 mV times 8.52 over the 4.96 mW that sign-off's analysis puts into the core (its 6.995 mW less 2.03 mW of pads), 1.20 mV or 0.100%, and at 1.25 times full load 1.50 mV or 0.125%, against 1.6% and 2%. The scaling takes the current to be spread as in sign-off's workload. The cell and SRAM figures come from the project's power check on the final netlist of the same layout (README, Targets and results). Both rest on simulated activity and the typical Liberty. The two checks simulate different windows of the workload, and the project's check counts SRAM energy from access counts, so their totals differ. The workloads are defined in the Grodno specification, Power.
 
-Dynamic power scales with the clock, so the 128 MHz grade is expected to draw about 11% more than release 1.1: about 8.0 mW at sign-off's workload against the 7.234 mW of release 1.1's release run. This is an estimate until the grade's own sign-off, and so are its idle and partial-load ratios, which are measured again from the grade's workloads at 7.8125 ns. The supplies and the grid are release 1.1's.
+Dynamic power scales with the clock, so the 128 MHz grade draws about 8% more than release 1.1: 7.813 mW at sign-off's workload in the grade's release run, against the 7.234 mW of release 1.1's. The project's power check on the grade's layout, with the grade's workloads at 7.8125 ns, gives 6.61 mW of cells and 2.96 mW of SRAMs at full load, an idle ratio of 11.4% and a partial-load ratio of 30.2%. All are estimates, for the reasons given above. The supplies and the grid are release 1.1's.
 
 Board timing
 ------------
@@ -171,15 +171,15 @@ For a board the 128 MHz grade changes the clock frequencies and the timing of th
      - -2.91 to +3.72 ns
    * - Report port, sign-off margin of setup (slow)
      - +2.38 ns
-     - +1.013 ns on release 1.2's layout under the grade's constraints
+     - +1.258 ns
    * - Report port, sign-off margin of hold (fast)
      - +3.20 ns
-     - 0.434 ns less at the same delays
+     - +2.717 ns
    * - Video inputs, sign-off margin of setup (slow)
      - +13.59 ns
      - 3.47 ns less at the same delays
 
-The window of the report port follows from the receiver's 8 ns of setup and 1 ns of hold (Grodno interface, Report output). On release 1.1's layout the chip itself took 1.19 to 1.58 ns of it at the slow corner, the data changing 5.53 to 5.92 ns after rpt_clk at the pins. The grade's own share and margins come from its own layout, which is not yet signed off. At the same delays the hold margin loses the 0.434 ns by which the data change moves earlier, and the video inputs lose the 3.47 ns by which vid_clk is shorter.
+The window of the report port follows from the receiver's 8 ns of setup and 1 ns of hold (Grodno interface, Report output). On release 1.1's layout the chip itself took 1.19 to 1.58 ns of it at the slow corner, the data changing 5.53 to 5.92 ns after rpt_clk at the pins. The grade's margins at the report port are those of its released layout (commit 22b397c), timed with the parasitics of its recorded sign-off run by ``scripts/timing_classes.tcl``: +1.258 ns of setup at the slow corner and +2.717 ns of hold at the fast corner. At the same delays the hold margin loses the 0.434 ns by which the data change moves earlier, and the video inputs lose the 3.47 ns by which vid_clk is shorter; the video margin is not measured apart on the grade's layout, whose release run passed every port budget.
 
 Reset sequence
 --------------
@@ -355,8 +355,8 @@ Known limitations
      - typical Liberty, typical-only SRAM model, activity without cell delays (no glitch power): estimates
      - the project's power check, fourth whole run
    * - Figures of the 128 MHz grade
-     - the margins of Board timing come from the layouts of releases 1.1 and 1.2, power is scaled from release 1.1 with the clock, and the power ratios and hand-off views are not yet made; the grade's layout is not yet signed off
-     - release 1.2's layout timed under the grade's constraints; release run of release 1.1
+     - the grade's release run passed; its whole run with the deck's extra DRC rules has not been made, so the extra rules are not yet judged on its GDS; the video margin is scaled from release 1.1's
+     - release run of the grade (``runs/grade128.rst``)
    * - Start from a random state in simulation
      - the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 random starts; the final netlist, with cell models that hold the reset level from time zero and with the kit's models, passes 300 of 300; with spi_cs_n held low from time zero the 1.1 final netlist keeps the SPI flag started or ignored at 1 in 226 of 300 starts, and its first frame reads 0 (fixed in metal revision 1, where the reset levels pass with that case)
      - Reset levels from random start states, release 1.0.1 netlist; ``runs/metal1.rst``

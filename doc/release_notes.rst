@@ -1,7 +1,63 @@
 Grodno release notes
 ====================
 
-Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock.
+Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock, and as a 128 MHz speed grade on a layout of its own.
+
+Release 1.3
+-----------
+
+Release 1.3 is the 128 MHz speed grade: release 1.2's function (REVISION 0x0000_1101) on a layout of every layer of its own, at a core clock of 7.8125 ns, for radars whose range cells run at 32 MHz. It keeps release 1.1's die, core, pad ring, pin order, keep-out, macro positions, power grid, spare clusters and revision tie pairs, so it is a base for changes of metal too. Releases 1.1 and 1.2 are unchanged and still build byte for byte.
+
+For a board the grade changes the clock frequencies (clk 128 MHz, vid_clk 32 MHz, rpt_clk 64 MHz while a record is sent) and the timing of the report port: rpt_d and rpt_valid change 3.906 ns after the rise of rpt_clk at the output registers (4.34 ns on release 1.2), which leaves -2.91 to +3.72 ns for the data's delay less rpt_clk's delay to the receiver, chip and board together (Integration notes, Board timing). The SPI, video and test timing at the pins is that of release 1.2, and the reset and SPI rules counted in clk cycles keep their counts (Grodno interface, Test mode and reset timing at the pins). The grade reads the same REVISION as release 1.2, and the marking on the part tells the two apart.
+
+The layout differs from release 1.1's in three steps of its own, which the stages of releases 1.1 and 1.2 never read: the grade's constraints (``constraints/grade128``, with a clock-slew limit of 0.59 ns), the capture registers of every macro placed at its data pins with no cell between (``flow/grade128_capture.tcl``), and a clock lead for each macro taken from the structure of its branch of the tree (``flow/grade128_lead.tcl``, 0 to 0.99 ns, Floorplan, Macro clock lead). No RTL change was needed: the label loop and the association loop close at +0.556 and +0.564 ns, and association still takes 993 cycles.
+
+Sign-off: the release run of the grade (``signoff run signoff/grodno128.toml --release``) on the layout of commit 22b397c ended in SIGNOFF PASS grodno128 with 30 checks passed and record 16 of 16: setup +0.556 ns at the slow corner and hold +0.096 ns at the fast corner over func, shift and bist, bench and netlist simulation at 7.8125 ns, equivalence, LVS, DRC main rules and density, IR drop 0.746 mV, power 7.813 mW (estimate). Every own check passed on the layout, the fill-timing bounds among them (setup +0.434 ns with fill on every net and +0.361 ns on one clock branch, hold +0.101 and +0.056 ns). The grade's whole run with the deck's extra DRC rules and the ``make signoff`` over the three levels have not been made yet, so release 1.3 is not yet signed off (``runs/grade128.rst``). Its hand-off views are built by ``make grade128_handoff``; its LEF equals release 1.1's except for the obstruction shapes.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - Release 1.2 (8.68 ns)
+     - Release 1.3 (7.8125 ns)
+   * - Setup, slow corner with 5% OCV
+     - +0.952 ns
+     - +0.556 ns
+   * - Hold, fast corner
+     - +0.082 ns
+     - +0.096 ns
+   * - Timing with the metal fill, all nets / one clock branch (setup)
+     - +0.925 / +0.843 ns
+     - +0.434 / +0.361 ns
+   * - Timing with the metal fill, all nets / one clock branch (hold)
+     - +0.073 / +0.043 ns
+     - +0.101 / +0.056 ns
+   * - Report port at the receiver, setup / hold margin
+     - +2.38 / +3.20 ns (release 1.1)
+     - +1.258 / +2.717 ns
+   * - Clock transition (limit 0.64 ns; 0.59 ns on the grade)
+     - 0.318 ns
+     - 0.314 ns
+   * - Association time (limit 1,000 cycles)
+     - 993
+     - 993
+   * - Power at sign-off's workload (estimate)
+     - 7.234 mW
+     - 7.813 mW
+   * - Idle and partial-load ratios (limits 15% and 40%, estimates)
+     - 10.7% and 29.9%
+     - 11.4% and 30.2%
+   * - Static IR drop (limit 1.6%)
+     - 0.71 mV (0.059%)
+     - 0.746 mV (0.062%)
+   * - Synthesized cells
+     - 70,883
+     - 71,326
+   * - Utilization at the floorplan, synthesized netlist (52% +-2.5)
+     - 51.97%
+     - 52.03%
+
+SHA-256 of the ``grodno.gds`` of release 1.3, as built by ``make grade128 THREADS=8`` in the working checkout and in two clean clones of commit 22b397c: 9db7dcfce2d49ef0adb6c9a834f43d088630c16bdb4d512dbe85378559113184.
 
 Release 1.2
 -----------

@@ -170,5 +170,13 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - incremental: 4 nets rerouted, 0 routing violations
      - 0 (main rules and all six parts of the extra rules; 794 Pad.fR noted)
      - 1,404,785
+   * - :doc:`grade128` (128 MHz grade, release 1.3, layout of 22b397c; release run at c804a68)
+     - new layout of all layers at 7.8125 ns with capture registers at the macros' data pins and macro clock leads, GDS, recorded run and release run: SIGNOFF PASS grodno128 (30 passed, record 16 of 16); whole run with the extra DRC rules not yet made
+     - +0.556 (sign-off, slow corner)
+     - 0
+     - +0.096 (fast corner)
+     - 154 gcell edges over the adjusted capacity at global route, 0 routing violations after detailed route
+     - 0 (main rules and density, release run; extra rules not run; 794 Pad.fR noted)
+     - 1,430,330
 
 :doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`fill_timing`, :doc:`bench_resets`, :doc:`reset_levels`, :doc:`power_levels`, :doc:`handoff_views`, :doc:`revision_bench` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.
