@@ -57,6 +57,8 @@ Sign-off: the release run of the grade (``signoff run signoff/grodno128.toml --r
      - 51.97%
      - 52.03%
 
+Releases 1.1 and 1.2 still build to their release bytes, from a clean clone of commit 07ba37c, and their release runs on that clone ended in SIGNOFF PASS grodno (30 passed) and SIGNOFF PASS grodno-metal1 (31 passed), both with record 16 of 16.
+
 SHA-256 of the ``grodno.gds`` of release 1.3, as built by ``make grade128 THREADS=8`` in the working checkout and in two clean clones of commit 22b397c: 9db7dcfce2d49ef0adb6c9a834f43d088630c16bdb4d512dbe85378559113184.
 
 Release 1.2

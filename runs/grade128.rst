@@ -194,7 +194,7 @@ The fill costs the worst path 0.12 ns, and the one-branch bound 0.20 ns, between
 Builds
 ------
 
-Two clean clones of commit 22b397c built the grade with ``make grade128 THREADS=8`` to the same files as the working checkout: GDS SHA-256 9db7dcfce2d49ef0adb6c9a834f43d088630c16bdb4d512dbe85378559113184, DEF eeb9a579440868bfb99a29c07235882bbcf021fe302b72e8a70774acabe23468. A clean clone of commit 07ba37c, whose Makefile takes every stage's settings from variables, rebuilt release 1.1 with ``make gds metal1 THREADS=6`` to its release bytes (GDS 6d1b2224..., DEF ec61b159...) and release 1.2's GDS (976e32e7...). The input lists of every stamped stage of the base expand to the same files in the same order as before the change.
+Two clean clones of commit 22b397c built the grade with ``make grade128 THREADS=8`` to the same files as the working checkout: GDS SHA-256 9db7dcfce2d49ef0adb6c9a834f43d088630c16bdb4d512dbe85378559113184, DEF eeb9a579440868bfb99a29c07235882bbcf021fe302b72e8a70774acabe23468. A clean clone of commit 07ba37c, whose Makefile takes every stage's settings from variables, rebuilt release 1.1 with ``make gds metal1 THREADS=6`` to its release bytes (GDS 6d1b2224..., DEF ec61b159...) and release 1.2's GDS (976e32e7...). The input lists of every stamped stage of the base expand to the same files in the same order as before the change. On the same clean clone, with the committed configurations, the release runs of release 1.1 (``signoff run signoff/grodno.toml --release -j 4``) and release 1.2 (``signoff/grodno_metal1.toml``) side by side ended in SIGNOFF PASS grodno (30 passed, record 16 of 16) and SIGNOFF PASS grodno-metal1 (31 passed, record 16 of 16), 01:55:41 to 03:12:02 UTC on 26 December.
 
 Sign-off
 --------

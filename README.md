@@ -55,7 +55,7 @@ Signed off: releases 1.1 and 1.2. `make signoff THREADS=8` at commit 5ee9945 (st
 
 The revision's GDS has the SHA-256 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2 from the working checkout and four clean builds (clones of 5050392 twice, of 5a23e6f, and of 5ee9945 with the ECO script of 06898ce), and its 21 layers below Metal1 equal release 1.1's. The fault and the fix are shown by the bench on both revisions: on the 1.1 sources the first frame after rst_n with spi_cs_n held low fails in 34 of 40 random starts of the sign-off's simulator, 226 of 300 level-model starts of the final netlist and every start of sign-off's netlist simulation; on the revision it passes in the sign-off's bench, in every start of sign-off's netlist simulation and in 300 of 300 level-model starts of its final netlist; the 40-seed runs of the RTL were not repeated on the revision (`runs/metal1.rst`). The hand-off views of release 1.2 (`make handoff_metal1`) were built and checked against its layout; its LEF equals release 1.1's. The design review has a section for the revision with 16 rows by a reader with no part in it (`doc/design_review.rst`).
 
-Release 1.3, the 128 MHz grade, is not yet signed off: its release run ended in SIGNOFF PASS grodno128 with 30 checks passed and record 16 of 16 (equiv, rtl, bench and gatesim at 7.8125 ns, slack, LVS, DRC main rules and density, IR and power among them; 00:27:05 to 01:47:28 UTC on 26 December, layout of commit 22b397c), every own check passed on its layout, and two clean clones of 22b397c built the same GDS (9db7dcfc...) and DEF (eeb9a579...) as the working checkout. Not yet run: the grade's whole run with the deck's extra DRC rules and the `make signoff` that rebuilds the three levels and runs it beside the three release runs and the own checks of the three layouts (about six hours, to be started at the beginning of a session). A clean clone of commit 07ba37c rebuilt release 1.1's GDS and DEF and release 1.2's GDS to their release SHA-256 with the parametrized Makefile. The hand-off views of the grade (`make grade128_handoff`) pass their checks; the LEF's header, size and all 42 pins equal release 1.1's byte for byte, and only the obstruction shapes, which are the grade's own wires, differ.
+Release 1.3, the 128 MHz grade, is not yet signed off: its release run ended in SIGNOFF PASS grodno128 with 30 checks passed and record 16 of 16 (equiv, rtl, bench and gatesim at 7.8125 ns, slack, LVS, DRC main rules and density, IR and power among them; 00:27:05 to 01:47:28 UTC on 26 December, layout of commit 22b397c), every own check passed on its layout, and two clean clones of 22b397c built the same GDS (9db7dcfc...) and DEF (eeb9a579...) as the working checkout. Not yet run: the grade's whole run with the deck's extra DRC rules and the `make signoff` that rebuilds the three levels and runs it beside the three release runs and the own checks of the three layouts (about six hours, to be started at the beginning of a session). A clean clone of commit 07ba37c rebuilt release 1.1's GDS and DEF and release 1.2's GDS to their release SHA-256 with the parametrized Makefile. On the same clean clone, with the committed configurations, the release runs of release 1.1 (`signoff run signoff/grodno.toml --release -j 4`) and release 1.2 (`signoff/grodno_metal1.toml`) side by side ended in SIGNOFF PASS grodno (30 passed, record 16 of 16) and SIGNOFF PASS grodno-metal1 (31 passed, record 16 of 16), 01:55:41 to 03:12:02 UTC on 26 December. The hand-off views of the grade (`make grade128_handoff`) pass their checks; the LEF's header, size and all 42 pins equal release 1.1's byte for byte, and only the obstruction shapes, which are the grade's own wires, differ.
 
 Open and known weaknesses:
 
