@@ -252,7 +252,7 @@ Memory BIST
 
 The host runs the self-test of all nine SRAMs over SPI.
 
-1. Write CONTROL (0x01) with bit 1 set and bits 7 to 4 at 0. A macro number 1 to 9 in bits 7 to 4 instead inverts bit 0 of that macro's writes, and that macro must then fail.
+1. Write CONTROL (0x01) with bit 1 set and bits 7 to 4 at 0. A macro number 1 to 9 in bits 7 to 4 instead inverts bit 0 of that macro's writes, and that macro must then fail. A fault-injection number outside 1 to 9 injects no fault.
 2. STATUS (0x02) bit 1 reads 1 while BIST runs, and the pipeline is held in reset.
 3. At the end STATUS bit 2 (done) is set, bit 3 tells pass, and IRQ_STATUS bit 0 is set, which raises irq if IRQ_ENABLE bit 0 is set.
 4. BIST_RESULT (0x06) has bit n - 1 set for each failing macro n. The macro numbers are those of the Grodno specification, Memories.

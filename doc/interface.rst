@@ -309,18 +309,20 @@ Addresses are 7 bits. Unused addresses read 0 and ignore writes. Read-only regis
      - ASSOC_MAX
      - RO
      - 0
-     - longest association time since reset, cycles
+     - longest association time since rst_n, cycles
    * - 0x1F
      - TRACKS_LIVE
      - RO
      - 0
      - valid tracks
 
+Bits that the table does not list read 0 and ignore writes. A write of MEM_ADDR while a read is pending is ignored. A batch in progress when GATE is written can test its candidates against either value.
+
 ID is the same on every revision of the chip. REVISION tells the revisions apart. Its base revision is fixed in the RTL and changes only with a new mask set, so REVISION never reads 0 like an unused address. Its four metal revision bits are each driven by a pair of tie cells in the layout, and a change of metal and vias alone sets them. The base layout of release 1.1 reads 0x0000_1100, and metal revision 1 reads 0x0000_1101. The 128 MHz grade has release 1.2's function and reads 0x0000_1101 too. A host cannot tell it from release 1.2 by a register, and the marking on the part tells them apart. A later fix of the function takes the same metal revision number on both layouts.
 
-Counters at 0x10 to 0x1C are 16 bits, saturate at 65,535 and are cleared only by rst_n. The counters at 0x11 to 0x17, 0x19, 0x1A, 0x1B and 0x1C are error counters, and a rise of any sets IRQ_STATUS bit 1. irq is high while any bit of IRQ_STATUS is set together with its bit in IRQ_ENABLE. Writing 1 to an IRQ_STATUS bit clears it. If an event sets a bit in the cycle of the write that clears it, the bit stays set.
+Counters at 0x10 to 0x1C are 16 bits, saturate at 65,535 and are cleared only by rst_n, as are ASSOC_LAST and ASSOC_MAX. The counters at 0x11 to 0x17, 0x19, 0x1A, 0x1B and 0x1C are error counters, and a rise of any sets IRQ_STATUS bit 1. irq is high while any bit of IRQ_STATUS is set together with its bit in IRQ_ENABLE, and follows IRQ_STATUS and IRQ_ENABLE one clk edge later (the fifth clk edge after the last data bit of a write, or the sixth). Writing 1 to an IRQ_STATUS bit clears it. If an event sets a bit in the cycle of the write that clears it, the bit stays set.
 
-Writing 1 to CONTROL bit 0 starts a soft reset, and the bit reads 1 until the reset and the initialization walk have ended. Writing 1 to CONTROL bit 1 starts BIST with the fault injection of bits 7 to 4, and is ignored while BIST or a soft reset is in progress. Bit 1 reads 1 while BIST runs. If both bits are written as 1 together, BIST is started. A soft reset written during BIST is ignored. STATUS bit 2 is cleared when BIST starts. STATUS bit 0 is 1 while the pipeline runs, and 0 during any reset, BIST and initialization walk.
+Writing 1 to CONTROL bit 0 starts a soft reset, and the bit reads 1 until the reset and the initialization walk have ended. Writing 1 to CONTROL bit 1 starts BIST with the fault injection of bits 7 to 4, and is ignored while BIST or a soft reset is in progress. Bit 1 reads 1 while BIST runs. If both bits are written as 1 together, BIST is started. A soft reset written during BIST is ignored. A soft reset written during a soft reset or its walk starts it again. A fault-injection number outside 1 to 9 injects no fault. STATUS bit 2 is cleared when BIST starts. STATUS bit 0 is 1 while the pipeline runs, and 0 during any reset, BIST and initialization walk.
 
 A write of MEM_ADDR with bit 31 set posts a read of one macro word. The owning unit serves it at the next cycle in which its macro is free, a host read of u_tt0 or u_tt1 between batches. STATUS bit 5 is then 1 until the data lands in MEM_DATA_LO and MEM_DATA_HI, and bit 4 is set when it lands and cleared by the next posted read. A read posted while one is pending is ignored. A read posted while the pipeline is in reset, BIST or its initialization walk waits and is served after the walk. Macro numbers are those of doc/spec.rst, Memories, and a number outside 1 to 9 returns 0 at once.
 

@@ -207,11 +207,11 @@ For each candidate the lane forms the prediction px = x + (vx >>> 2), py = y + (
 
 Conflicts are resolved once per batch, in lane order.
 
-1. A track claimed as nearest by several lanes goes to the lane with the smaller d2, the lower lane on a tie (lane j holds the j-th plot of the batch). Each conflict costs 2 cycles.
+1. A track claimed as nearest by several lanes goes to the lane with the smaller d2, the lower lane on a tie (lane j holds the j-th plot of the batch). A track claimed by n lanes makes n - 1 conflicts. Each losing lane takes two cycles of resolution, which overlap the filter's updates, so a conflict adds at most 2 cycles to the association time.
 2. A losing lane takes its second choice if that exists and no lane won it in step 1. If several losing lanes take one second choice, it goes by the same rule and the others stay unassociated.
 3. A lane with no candidate in the gate, or without a track after step 2, is unassociated.
 
-A batch's candidate reads start only after the winners of the batch before it are in the scoreboard. Candidates whose update is still in flight are streamed last, after their writes have landed. So a later plot always sees the update of an earlier one.
+A batch's candidate reads start only after the winners of the batch before it are in the scoreboard. Candidates whose update or initiation by the batch before is still in flight are streamed last, after their writes have landed. So a later plot always sees the update of an earlier one and any track that an earlier batch started.
 
 Track filter
 ------------
@@ -270,6 +270,8 @@ A maintenance visit is made when a round that consumed a marker ends and the mar
 2. Otherwise age rises by one. A track that is not confirmed, or whose age reaches 4, is deleted (valid cleared) with a report of type DELETE. Any other gives a report of type COAST.
 3. A track that stays is checked against the sector of its position, ps. If ps is m nothing happens. If ps is m - 1 or m + 1 (modulo 16) and sector ps has a free slot, the track moves to the lowest free slot of ps, its old slot is cleared, and a report of type MOVE follows with the new slot. If ps is adjacent but full, the track keeps its slot and a blocked move is counted. If ps is not adjacent, the track has left its 48-candidate window and is deleted, with a report of type DELETE and a count of a lost track.
 
+A deleted track's slot and a moved track's old slot are written with the empty value 0.
+
 The sector of a position (x, y) is found without trigonometry. The quadrant q is 0 for x >= 0 and y > 0, 1 for x > 0 and y <= 0, 2 for x <= 0 and y < 0, and 3 for x < 0 and y >= 0. (0, 0) lies in sector 0. Within the quadrant, (u, v) is (y, x), (x, -y), (-y, -x) or (-x, y) for q = 0 to 3. The sector is 4 q + k, where k counts how many of the three tests 256 v >= 106 u, v >= u and 106 v >= 256 u hold.
 
 Reports
@@ -296,9 +298,9 @@ Reports are made in this order within a round: for each batch the updates in lan
 Association time
 ----------------
 
-The association time of a round runs from the first candidate read of its first batch to the last track write of the round, maintenance included. A round of 64 plots in two sectors, with 32 conflicts, must finish within 1,000 cycles. ASSOC_LAST and ASSOC_MAX hold the time of the last round and the longest since reset.
+The association time of a round runs from the first candidate read of its first batch to the last track write of the round, maintenance included. A round with no batch is timed from the start of its maintenance visit to its last track write, and reads 0 if it writes no track. ASSOC_LAST is written at the end of every round. A round of 64 plots in two sectors, with 32 conflicts, must finish within 1,000 cycles. ASSOC_LAST and ASSOC_MAX hold the time of the last round and the longest since rst_n.
 
-With B batches, C conflicts, W cycles between a batch's last candidate read and its winners reaching the scoreboard, and M cycles of the track manager's port time, the time is about B (48 + W) + 2 C + 64 + M. For 64 plots split 31 and 33 between two sectors, LANES = 5 needs 14 batches and LANES = 6 needs 12.
+With B batches, C conflicts, W cycles between a batch's last candidate read and its winners reaching the scoreboard, and M cycles of the track manager's port time, the time is at most about B (48 + W) + 2 C + 64 + M, in which 2 C is an upper bound. For 64 plots split 31 and 33 between two sectors, LANES = 5 needs 14 batches and LANES = 6 needs 12.
 
 Memories
 --------
@@ -337,7 +339,7 @@ Memories
 
 The read access of these macros is 5.3 to 6.6 ns at the slow corner against a period of 8.68 ns, or 7.8125 ns in the 128 MHz grade. Every read data bit therefore goes straight into a capture register in the wrapper, with no logic in between, and read data is valid two cycles after the request. In the grade each macro's clock is also scheduled against the clock of its capture registers (Floorplan, Macro clock lead). A_MEN is asserted only in a cycle that accesses the macro, so no chip select is active in an idle cycle except for a host access. A_DLY is tied to 1. In shift mode every macro is disabled.
 
-No macro's contents are trusted after a reset or a BIST run. After rst_n, a soft reset and BIST, an initialization walk writes 0 into every word of u_lb0, u_lb1, u_mt, u_ma0, u_ma1, u_tt0 and u_tt1 in 512 cycles, and the pipeline stays in reset until it ends. The FIFOs u_pf and u_rf need no walk, because their pointers are reset.
+No macro's contents are trusted after a reset or a BIST run. After rst_n, a soft reset and BIST, an initialization walk writes 0 into every word of u_lb0, u_lb1, u_mt, u_ma0, u_ma1, u_tt0 and u_tt1 in 512 cycles, and the pipeline stays in reset until it ends. The FIFOs u_pf and u_rf need no walk, because every reset sets their pointers to address 0.
 
 Memory BIST
 -----------
@@ -445,7 +447,7 @@ The core clock is gated at two levels, so that a unit group with no work takes n
 Clock gating structure
 ~~~~~~~~~~~~~~~~~~~~~~
 
-Every clock gate is a ``clock_gate`` wrapper around the kit's latch-based gate, with scan_en as its test enable, so that every gate passes the clock in shift. The gates and macros of the processing pipeline take scan_en or the core reset as their test enable, so that during rst_n every pipeline register sees clk edges while its reset is asserted and its macros stay disabled. A register then clears even where a reset that is already low at power-up never has a falling edge, which is what an event-driven simulation of a random start needs. A branch gate ``u_core.u_<group>_branch_gate`` stands at the root of each unit group's clock tree and is clocked by clk. The register-group gates of the group's units hang below it, and so do the group's SRAMs. A register-group gate opens only in the cycles in which its registers load. The association's round state registers and the irq register have no gate of their own and run on their branch clock.
+Every clock gate is a ``clock_gate`` wrapper around the kit's latch-based gate, with scan_en as its test enable, so that every gate passes the clock in shift. The gates and macros of the processing pipeline take scan_en or the core reset as their test enable, so that during rst_n every register behind these gates sees clk edges while its reset is asserted and its macros stay disabled. Such a register then clears even where a reset that is already low at power-up never has a falling edge, which is what an event-driven simulation of a random start needs. The report output registers (rpt_valid, rpt_d), whose launch clock stops in reset, the reset sequencer and the host registers are not behind these gates, and in such a simulation they clear only on a falling edge of their reset. A branch gate ``u_core.u_<group>_branch_gate`` stands at the root of each unit group's clock tree and is clocked by clk. The register-group gates of the group's units hang below it, and so do the group's SRAMs. A register-group gate opens only in the cycles in which its registers load. The association's round state registers and the irq register have no gate of their own and run on their branch clock.
 
 .. list-table::
    :header-rows: 1
