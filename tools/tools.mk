@@ -23,3 +23,6 @@ FINAL_REPORT = tools/final_report.tcl
 
 # the bench's reset_random run from random starts, with level-holding or the kit's cell models
 RESET_LEVELS = tools/reset_levels.sh
+
+# the testbench on the RTL, for runs too long for the sign-off's bench
+RTL_BENCH = tools/rtl_bench.sh
