@@ -76,7 +76,7 @@
       "+test=reset_rst,reset_alone,reset_first",
       "+test=reset_soft,reset_traffic",
       "+test=reset_spi,reset_cycles",
-      "+test=reset_random,reset_combo +seed=1 +verilator+rand+reset+2 +verilator+seed+4",
+      "+test=reset_random,reset_select,reset_combo +seed=1 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=spi_regs,reset_min",
       "+test=bist,test_mode",
       "+test=video_errors,reset_phase",

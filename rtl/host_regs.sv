@@ -49,7 +49,7 @@ module host_regs (
 );
 
   localparam logic [31:0] CHIP_ID    = 32'h4752_4F31;
-  localparam logic [7:0]  BASE_REVISION = 8'h11;
+  localparam logic [7:0]  BASE_REVISION = 8'h12;
   localparam logic [31:0] GATE_RESET = 32'h0000_1000;
   localparam int          COUNTERS   = 13;
 

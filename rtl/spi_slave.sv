@@ -44,7 +44,6 @@ module spi_slave (
   logic        read_phase;
 
   logic        frame_select_n;
-  logic        select_n;
   logic        toggle;
   logic        held_write;
   logic        toggle_sync;
@@ -52,10 +51,11 @@ module spi_slave (
   logic        event_seen;
 
   // frame resets
-  // the frame logic is reset by rst_n low or spi_cs_n high and released by the fall of
-  // spi_cs_n. spi_sclk runs only inside a frame, so it gets no reset synchronizer.
+  // the frame logic, its start flags included, is reset by rst_n low or spi_cs_n high and released
+  // by the later of the rise of rst_n and the fall of spi_cs_n. with spi_cs_n held low through
+  // rst_n the flags would otherwise keep their power-up values. spi_sclk runs only inside a frame,
+  // so it gets no reset synchronizer.
   assign frame_select_n = spi_rst_n & ~spi_cs_n;
-  assign select_n = ~spi_cs_n;
 
   reset_mux u_frame_bypass (
     .functional_rst_n (frame_select_n),
@@ -65,15 +65,16 @@ module spi_slave (
   );
 
   reset_mux u_select_bypass (
-    .functional_rst_n (select_n),
+    .functional_rst_n (frame_select_n),
     .test_rst_n       (spi_rst_n),
     .test_mode        (test_mode),
     .rst_out_n        (select_rst_n)
   );
 
   // frame start and reset release
-  // a frame that rst_n releases in its middle saw an edge before armed rose, and it is
-  // ignored until spi_cs_n rises.
+  // spi_sclk edges while rst_n is low are not counted, so a frame that rst_n releases in its middle
+  // is taken from its first edge after the rise. started and armed are cleared together, so ignored
+  // stays low once rst_n has been low.
   always_ff @(posedge spi_clk or negedge select_rst_n) begin
     if (!select_rst_n) begin
       started <= 1'b0;

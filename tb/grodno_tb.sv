@@ -19,7 +19,7 @@ module grodno_tb;
   localparam logic [6:0] TRACKS_LIVE = 7'h1f;
 
   localparam logic [31:0] ID_VALUE   = 32'h4752_4f31;
-  localparam logic [31:0] REVISION_VALUE = 32'h0000_1100;
+  localparam logic [31:0] REVISION_VALUE = 32'h0000_1200;
   localparam logic [31:0] GATE_RESET = 32'h0000_1000;
   localparam logic [31:0] MEM_ADDR_MASK = 32'h0f00_01ff;
   localparam logic [35:0] EMPTY      = 36'hf_0000_0000;
@@ -1120,7 +1120,9 @@ module grodno_tb;
 
     // rst_n rises after each of the first seven edges of a read frame, which runs whole or ends
     // in the data bytes that the rest of it seems to have. The bits after that edge form a read
-    // of GATE, which must not be served, and the next frames must read ID and GATE as they are.
+    // of GATE, which is served from the first edge after the rise. The whole frame ends before
+    // the last bits of GATE, the cut ones before its data. The next frames must read ID and GATE
+    // as they are.
     for (int edge_number = 1; edge_number <= 7; edge_number++)
       for (int cut = 0; cut < 3; cut++) begin
         logic [47:0] bits;
@@ -1128,6 +1130,7 @@ module grodno_tb;
         bits = 48'h8000_0000_0000;
         bits[47 - edge_number -: 8] = {1'b1, GATE};
         stop = (cut == 0) ? 48 : edge_number + 12 + 4 * cut;
+        want = (cut == 0) ? GATE_RESET >> edge_number : 32'h0;
         rst_n = 1'b0;
         #(RESET_NS / 2.0);
         fork
@@ -1136,11 +1139,12 @@ module grodno_tb;
         hold_frame_at(edge_number + 1);
         #(RESET_NS);
         rst_n = 1'b1;
+        #(period_ns / 2.0);
         spi.hold_edge = 0;
         wait_spi_idle();
-        if (fork_value != 32'h0)
-          error($sformatf("read with rst_n rising after edge %0d, cut at %0d, gives %08h", edge_number, stop,
-                          fork_value));
+        if (fork_value != expected("spi_rise_frame", want))
+          error($sformatf("read with rst_n rising after edge %0d, cut at %0d, gives %08h, expected %08h", edge_number,
+                          stop, fork_value, want));
         expect_reg(ID, ID_VALUE, $sformatf("ID after rst_n rose at edge %0d of a frame", edge_number));
         expect_reg(GATE, GATE_RESET, $sformatf("GATE after rst_n rose at edge %0d of a frame", edge_number));
       end
@@ -2383,7 +2387,10 @@ module grodno_tb;
     restart_case("quick", "after rst_n in records");
     finish_case("quick after rst_n in records");
 
-    // write frames, with rst_n after each edge and in the clk cycles after the last
+    // write frames, with rst_n after each edge and in the clk cycles after the last. The bits
+    // after the rise of rst_n are a frame of their own, a read of ID at some points, so spi_miso
+    // is not checked in these frames.
+    spi.check_miso = 0;
     for (int point = 0; point < 40 + 16; point++) begin
       fork_data = 32'h0003_0000 | 32'(point);
       fork
@@ -2408,6 +2415,7 @@ module grodno_tb;
       wait_spi_idle();
       expect_reg(GATE, expected("cycles_write", GATE_RESET), $sformatf("GATE after rst_n at point %0d of a write", point));
     end
+    spi.check_miso = 1;
 
     // read frames, with rst_n after each edge and in the clk cycles after the command byte
     for (int point = 0; point < 48 + 16; point++) begin
@@ -2461,7 +2469,14 @@ module grodno_tb;
     receiver.enabled = 1;
     checks_on = 1;
     clear_baseline();
+
+    // spi_cs_n has been low since time zero, so the first frame starts without a fall of it
+    #(period_ns / 2.0);
+    expect_reg(ID, expected("random_select", ID_VALUE), "first frame, spi_cs_n low from time zero");
     expect_bits(STATUS, 32'h3f, expected("random_walk", 32'h0), "STATUS in the walk from a random start");
+    spi.write(GATE, 32'h00c3_5a1e);
+    expect_reg(GATE, expected("random_select_write", 32'h00c3_5a1e), "GATE written after the first frame");
+    spi.write(GATE, GATE_RESET);
     wait_ready(2.0e5, "random start");
     expect_reset_values("random_regs", "after rst_n from a random start");
     for (int macro = 1; macro <= 7; macro++)
@@ -2472,6 +2487,137 @@ module grodno_tb;
       end
     rpt_quiet = 0;
     play_case("quick", 0);
+  endtask
+
+  // frames in a long rst_n, and spi_cs_n held low through rst_n
+  bit select_watch = 0;
+  int late_edges = 0;
+  logic [63:0] late_bits = 64'h0;
+
+  always @(spi_miso or posedge spi_sclk)
+    if (select_watch && rst_n === 1'b0 && bad(spi_miso !== 1'b0, "select_rst_miso"))
+      error($sformatf("spi_miso is %b in rst_n, after spi_sclk edge %0d of a frame", spi_miso, spi.edges));
+
+  // the workaround of a board with the first revision: spi_cs_n high for 40 ns before the first frame
+  task automatic raise_select(input string what);
+    logic [31:0] want;
+    #(period_ns / 2.0);
+    spi.drive_select(1'b1);
+    #40.0;
+    expect_reg(ID, expected("select_raised", ID_VALUE), {"ID, ", what});
+    want = 32'h0055_0000 | (random32() & 32'hffff);
+    spi.write(GATE, want);
+    expect_reg(GATE, expected("select_raised_write", want), {"GATE written, ", what});
+    spi.write(GATE, GATE_RESET);
+  endtask
+
+  task automatic test_reset_select();
+    logic [31:0] value;
+
+    // a write and a read wholly in rst_n, spi_cs_n rising before rst_n does
+    receiver.allow_short = 1;
+    rst_n = 1'b0;
+    select_watch = 1;
+    #(RESET_NS / 2.0);
+    spi.write(GATE, 32'h00a5_a5a5);
+    spi.read(GATE, value);
+    if (bad(value != 32'h0, "select_rst_read"))
+      error($sformatf("read of GATE in rst_n gives %08h", value));
+    #(RESET_NS / 2.0);
+    rst_n = 1'b1;
+    select_watch = 0;
+    clear_baseline();
+    #(period_ns / 2.0);
+    expect_reg(GATE, expected("select_rst_write", GATE_RESET), "GATE after a write in rst_n");
+    expect_reg(ID, expected("select_rst_next", ID_VALUE), "ID after frames in rst_n");
+
+    // spi_cs_n low through rst_n after no frame, a whole frame, and one or two edges in rst_n
+    for (int history = 0; history < 4; history++) begin
+      string what;
+      select_watch = 1;
+      case (history)
+        0: begin
+          what = "after spi_cs_n fell before rst_n";
+          spi.drive_select(1'b0);
+          #40.0;
+          rst_n = 1'b0;
+        end
+        1: begin
+          what = "after a whole frame with spi_cs_n left low";
+          spi.keep_select = 1;
+          spi.read(ID, value);
+          spi.keep_select = 0;
+          if (bad(value != ID_VALUE, "select_kept"))
+            error($sformatf("read of ID that leaves spi_cs_n low gives %08h", value));
+          rst_n = 1'b0;
+        end
+        default: begin
+          what = $sformatf("after %0d spi_sclk edges in rst_n", history - 1);
+          rst_n = 1'b0;
+          #(RESET_NS / 2.0);
+          spi.keep_select = 1;
+          spi.read_cut(ID, history - 1, value);
+          spi.keep_select = 0;
+        end
+      endcase
+      #(RESET_NS);
+      rst_n = 1'b1;
+      select_watch = 0;
+      clear_baseline();
+
+      // the first frame needs no rise of spi_cs_n on this revision
+      #(period_ns / 2.0);
+      expect_reg(ID, expected("select_low_first", ID_VALUE), {"ID with spi_cs_n still low, ", what});
+      raise_select(what);
+    end
+
+    // frames across the rise of rst_n: edges in rst_n are not counted, and the edges after the
+    // rise are a frame from its first bit
+    for (int late = 1; late <= 16; late += 5) begin
+      logic [31:0] want;
+      want = 32'h0066_0000 | 32'(late);
+      late_edges = late;
+      late_bits = {random32(), random32()};
+      fork_data = want;
+      rst_n = 1'b0;
+      select_watch = 1;
+      #(RESET_NS / 2.0);
+      fork
+        spi.write_late(late_edges, late_bits, GATE, fork_data);
+      join_none
+      hold_frame_until(late + 1);
+      #(RESET_NS);
+      rst_n = 1'b1;
+      select_watch = 0;
+      clear_baseline();
+      #(period_ns / 2.0);
+      spi.hold_edge = 0;
+      wait_spi_idle();
+      expect_reg(GATE, expected("select_late_write", want), $sformatf("GATE written after %0d edges in rst_n", late));
+
+      late_bits = {random32(), random32()};
+      rst_n = 1'b0;
+      select_watch = 1;
+      #(RESET_NS / 2.0);
+      fork
+        spi.read_late(late_edges, late_bits, ID, fork_value);
+      join_none
+      hold_frame_until(late + 1);
+      #(RESET_NS);
+      rst_n = 1'b1;
+      select_watch = 0;
+      clear_baseline();
+      #(period_ns / 2.0);
+      spi.hold_edge = 0;
+      wait_spi_idle();
+      if (bad(fork_value != ID_VALUE, "select_late_read"))
+        error($sformatf("read of ID after %0d edges in rst_n gives %08h", late, fork_value));
+    end
+    expect_reg(GATE, expected("select_late_after", GATE_RESET), "GATE after the frames across rst_n");
+
+    wait_ready(2.0e5, "reset_select");
+    receiver.allow_short = 0;
+    receiver.expect_nothing();
   endtask
 
   // These runs start from processes of their own. The sign-off's simulator inlines every task
@@ -2537,6 +2683,13 @@ module grodno_tb;
     while (apart != 8)
       #100;
     test_mode_pins();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 9)
+      #100;
+    test_reset_select();
     apart = 0;
   end
 
@@ -2639,6 +2792,7 @@ module grodno_tb;
         "reset_random":  run_apart(6);
         "reset_phase":   run_apart(7);
         "test_mode":     run_apart(8);
+        "reset_select":  run_apart(9);
         default:         error({"unknown test ", test});
       endcase
       if (assoc_watch && assoc_checks_run == 0)

@@ -18,11 +18,14 @@ module spi_master (
   int    hold_edge  = 0;
   bit    in_frame   = 0;
   bit    holding    = 0;
+  bit    keep_select = 0;
   event  rising;
 
+  // The random start run holds spi_cs_n low from time zero, as a board may through power-up.
+  // The choice is made in the process that drives the pin, since a second one would race it.
   initial begin
     spi_sclk = 1'b0;
-    spi_cs_n = 1'b1;
+    spi_cs_n = $test$plusargs("test=reset_random") ? 1'b0 : 1'b1;
     spi_mosi = 1'b0;
   end
 
@@ -73,19 +76,25 @@ module spi_master (
       spi_sclk = 1'b0;
     end
     #(half_ns);
-    spi_cs_n = 1'b1;
+    if (!keep_select)
+      spi_cs_n = 1'b1;
     spi_mosi = 1'b0;
     in_frame = 0;
     frames++;
     #(cs_high_ns / 2);
     if (check_miso && spi_miso !== 1'b0)
-      error($sformatf("spi_miso is %b while spi_cs_n is high", spi_miso));
+      error($sformatf("spi_miso is %b after the frame", spi_miso));
     #(cs_high_ns / 2);
   endtask
 
   // test mode takes spi_mosi on clk, without spi_cs_n or spi_sclk
   task automatic drive_mosi(input logic value);
     spi_mosi = value;
+  endtask
+
+  // spi_cs_n alone, between frames
+  task automatic drive_select(input logic value);
+    spi_cs_n = value;
   endtask
 
   // register frames
@@ -126,6 +135,31 @@ module spi_master (
     logic [63:0] in;
     acquire();
     shift({bits, 16'h0}, 48, stop, 16, 47, in);
+    data = in[47:16];
+    release_bus();
+  endtask
+
+  // frames after free bits, for a slave that counts from a later edge of the frame
+  task automatic write_late(input int late, input logic [63:0] early, input logic [6:0] address,
+                            input logic [31:0] data);
+    logic [63:0] out;
+    logic [63:0] in;
+    out = early;
+    out[63 - late -: 40] = {1'b0, address, data};
+    acquire();
+    shift(out, late + 40, late + 40, 64, 64, in);
+    release_bus();
+  endtask
+
+  task automatic read_late(input int late, input logic [63:0] early, input logic [6:0] address,
+                           output logic [31:0] data);
+    logic [63:0] out;
+    logic [63:0] in;
+    out = early;
+    out[63 - late -: 48] = {1'b1, address, 40'h0};
+    acquire();
+    shift(out, late + 48, late + 48, late + 16, late + 47, in);
+    in = in << late;
     data = in[47:16];
     release_bus();
   endtask
