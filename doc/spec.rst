@@ -153,18 +153,20 @@ Each live root owns a 128-bit record, u_ma1 holding bits 127 to 64 and u_ma0 bit
 
 The weight of a cell is its amplitude plus one (1 to 256). Its azimuth offset is the sweep azimuth minus first_az modulo 4,096, read as a signed number from -2,048 to 2,047. The azimuth extent is az_hi plus az_lo.
 
-The first cell of a new label writes the record afresh: first_az is the cell's azimuth, az_hi and az_lo are 0, rmin and rmax are its range, exp is 0, sum_w is w, sum_wr is w times r and sum_wz is 0. So a record never needs clearing.
+The first cell of a new label writes the record afresh: first_az is the cell's azimuth, az_hi and az_lo are 0, rmin and rmax are its range, exp is 0, sum_w is w, sum_wr is w times r and sum_wz is 0, and its remainder is 0. So a record never needs clearing.
 
-A later cell at exponent e contributes w >> e, (w r) >> e and (w z) >>> e (an arithmetic shift, rounding towards minus infinity). Before it is added, if any of the three sums would leave its field (sum_w above 65,535, sum_wr above 2^27 - 1, sum_wz outside -2^26 to 2^26 - 1), all three sums are shifted right by one (arithmetically for sum_wz), exp is increased by one, the contribution is formed again at the new exponent, and the test is repeated. rmin, rmax, az_hi and az_lo follow the cell, with az_hi and az_lo limited to 1,023.
+A later cell adds one scaled weight to all three sums, so that they keep one common weighting. At exponent e its scaled weight is q = floor((t + 2^(e-1)) / 2^e) (q = t at exponent 0), where t is the cell's weight plus the carried remainder, and it leaves the remainder t - 2^e q, which lies from -2^(e-1) to 2^(e-1) - 1. The accumulator keeps the remainder of the record that it formed last. The next cell that adds to that record, alone or through a merge with it, carries that remainder, and every other cell carries 0. The cell's contributions are q, q r and q z. They are added to the sums, and while any of the three totals leaves its field (sum_w above 65,535, sum_wr above 2^27 - 1, sum_wz outside -2^26 to 2^26 - 1), all three totals are shifted right by one (arithmetically for sum_wz, rounding towards minus infinity) and exp is increased by one. The contributions are not formed again, and the remainder, a weight in the units of w, is kept as it is. rmin, rmax, az_hi and az_lo follow the cell, with az_hi and az_lo limited to 1,023.
 
-When root a is absorbed into root s, d is first_az(a) minus first_az(s) modulo 4,096, read as signed. sum_wz(a) becomes sum_wz(a) + d sum_w(a). The record with the smaller exponent has its sums shifted right (arithmetically for sum_wz) by the difference of the exponents. The sums are then added, renormalizing as above until all three fit. az_hi becomes the larger of az_hi(s) and az_hi(a) + d, az_lo the larger of az_lo(s) and az_lo(a) - d (each limited to 0 to 1,023), rmin and rmax the smaller and larger of the two. first_az stays that of s. The absorbed record is left as it is.
+When root a is absorbed into root s, d is first_az(a) minus first_az(s) modulo 4,096, read as signed. sum_wz(a) becomes sum_wz(a) + d sum_w(a). The record with the smaller exponent has its sums shifted right (arithmetically for sum_wz) by the difference of the exponents. The cell that makes the merge forms its scaled weight at the larger exponent, and the two aligned records and the cell's contributions are added in one sum, which is then renormalized as above (at most three shifts). az_hi becomes the larger of az_hi(s) and az_hi(a) + d, az_lo the larger of az_lo(s) and az_lo(a) - d (each limited to 0 to 1,023), rmin and rmax the smaller and larger of the two, and all four then follow the cell. first_az stays that of s. The absorbed record is left as it is.
+
+At exponent 0 the sums are exact. Above it, every sum is in units of 2^e, and the rounding of each cell's weight and the shifts of the sums move the plot away from the centre of mass of the cells (weighted by w). Because each cell carries the remainder of the one before it in the same record, the weight lost or gained over a chain of such cells never exceeds 2^(e-1). The plot's range then differs from the range of the centre of mass by less than (R L + 2 (rmax + 1)) / sum_w cells and its azimuth offset from the centre's by less than (R A + 2 (A + 1)) / sum_w counts. R is the number of runs of the component, L is rmax - rmin + 1, A is the azimuth extent plus one, and sum_w is that of the closed record, which is at least 16,384 above exponent 0. A component whose runs span whole sweeps over tens of sweeps therefore lands well within a cell, and the divider adds its own truncation of 1/16 of a cell or count. Because all three sums take the same weights, the plot lies within the ranges and azimuth offsets of the component's cells, up to the truncation of the shifts.
 
 Centroid and conversion
 -----------------------
 
 For each closed record the centroid unit computes the range and azimuth of the centre of mass in sixteenths of a count, using an iterative divider.
 
-- range16 = floor(16 sum_wr / sum_w), 15 bits.
+- range16 = floor(16 sum_wr / sum_w), limited to 32,767 (15 bits).
 - offset16 = the sign of sum_wz times floor(16 |sum_wz| / sum_w), rounded towards zero.
 - theta16 = (16 first_az + offset16) modulo 65,536, 16 bits, 65,536 counts a turn.
 - If sum_w is 0, range16 is 16 rmin and offset16 is 0.

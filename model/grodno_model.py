@@ -73,41 +73,58 @@ def sums_fit(w, wr, wz):
     return 0 <= w <= 0xFFFF and 0 <= wr < (1 << 27) and -(1 << 26) <= wz < (1 << 26)
 
 
-def accumulate(exp_sum, sums, exp_part, part):
-    # each operand is shifted from its own value to the new exponent, which is what
-    # shifting the sums by one and forming the contribution again amounts to. A merge
-    # is taken the same way, the absorbed record playing the contribution.
+def scaled_weight(total, exp):
+    if exp == 0:
+        return total, 0
+    scaled = (total + (1 << (exp - 1))) >> exp
+    return scaled, total - (scaled << exp)
 
-    exp = max(exp_sum, exp_part)
-    while True:
-        total = [(s >> (exp - exp_sum)) + (p >> (exp - exp_part)) for s, p in zip(sums, part)]
-        if sums_fit(*total):
-            return exp, total
+
+def renormalize(rec, w, wr, wz):
+    exp = rec.exp
+    while not sums_fit(w, wr, wz):
+        w, wr, wz = w >> 1, wr >> 1, wz >> 1
         exp += 1
         if exp > 15:
             raise OverflowError("moment exponent above 15")
+    rec.exp, rec.w, rec.wr, rec.wz = exp, w, wr, wz
 
 
-def add_cell(rec, az, rng, weight):
-    offset = signed(az - rec.first_az, 12)
+def follow_cell(rec, offset, rng):
     rec.az_hi = min(1023, max(rec.az_hi, offset))
     rec.az_lo = min(1023, max(rec.az_lo, -offset))
     rec.rmin = min(rec.rmin, rng)
     rec.rmax = max(rec.rmax, rng)
-    rec.exp, (rec.w, rec.wr, rec.wz) = accumulate(
-        rec.exp, (rec.w, rec.wr, rec.wz), 0, (weight, weight * rng, weight * offset))
 
 
-def merge_moments(survivor, absorbed):
+def add_cell(rec, az, rng, weight, carry=0):
+    offset = signed(az - rec.first_az, 12)
+    follow_cell(rec, offset, rng)
+    scaled, remainder = scaled_weight(weight + carry, rec.exp)
+    renormalize(rec, rec.w + scaled, rec.wr + scaled * rng, rec.wz + scaled * offset)
+    return remainder
+
+
+def merge_cell(survivor, absorbed, az, rng, weight, carry=0):
     # the rebased sum_wz of the absorbed record is held at full width until the shift
     d = signed(absorbed.first_az - survivor.first_az, 12)
-    rebased = (absorbed.w, absorbed.wr, absorbed.wz + d * absorbed.w)
-    survivor.exp, (survivor.w, survivor.wr, survivor.wz) = accumulate(
-        survivor.exp, (survivor.w, survivor.wr, survivor.wz), absorbed.exp, rebased)
+    exp = max(survivor.exp, absorbed.exp)
+    keep = exp - survivor.exp
+    take = exp - absorbed.exp
+    offset = signed(az - survivor.first_az, 12)
+    scaled, remainder = scaled_weight(weight + carry, exp)
+    w = (survivor.w >> keep) + (absorbed.w >> take) + scaled
+    wr = (survivor.wr >> keep) + (absorbed.wr >> take) + scaled * rng
+    wz = (survivor.wz >> keep) + ((absorbed.wz + d * absorbed.w) >> take) + scaled * offset
+    survivor.exp = exp
+    renormalize(survivor, w, wr, wz)
+
     survivor.az_hi = max(0, min(1023, max(survivor.az_hi, absorbed.az_hi + d)))
     survivor.az_lo = max(0, min(1023, max(survivor.az_lo, absorbed.az_lo - d)))
     survivor.rmin = min(survivor.rmin, absorbed.rmin)
     survivor.rmax = max(survivor.rmax, absorbed.rmax)
+    follow_cell(survivor, offset, rng)
+    return remainder
 
 
 # centroid and conversion
@@ -117,10 +134,9 @@ def centroid(rec):
         range16 = 16 * rec.rmin
         offset16 = 0
     else:
-        range16 = (16 * rec.wr) // rec.w
+        range16 = min(0x7FFF, (16 * rec.wr) // rec.w)
         magnitude = (16 * abs(rec.wz)) // rec.w
         offset16 = -magnitude if rec.wz < 0 else magnitude
-    range16 &= 0x7FFF
     theta16 = (16 * rec.first_az + offset16) % 65536
     return range16, theta16
 
@@ -255,6 +271,10 @@ class Grodno:
         self.run_root = None
         self.run_new = False
 
+        # moment accumulator
+        self.last_label = None
+        self.remainder = 0
+
         # plot queue and association
         self.pending = []
         self.pending_plots = 0
@@ -321,6 +341,7 @@ class Grodno:
             return
         weight = amplitude + 1
         up = None
+        absorbed = None
         if rng < len(self.previous_line) and self.previous_line[rng] is not None:
             root = self.resolve(self.previous_line[rng])
             if self.live[root]:
@@ -336,6 +357,8 @@ class Grodno:
                     self.line.append(None)
                     return
                 self.records[label] = Moment(self.azimuth, rng, weight)
+                self.last_label = label
+                self.remainder = 0
                 self.run_root = label
                 self.run_new = True
                 self.line.append(label)
@@ -347,8 +370,8 @@ class Grodno:
                 # first contact of a new run writes its u_mt parent once, whatever the
                 # label numbers, and takes no merge file entry
                 self.parent[self.run_root] = up
-                merge_moments(self.records[up], self.records[self.run_root])
-                self.retire(self.run_root)
+                absorbed = self.run_root
+                self.retire(absorbed)
                 self.run_root = up
                 self.run_new = False
             elif len(self.file) >= MERGE_FILE:
@@ -360,14 +383,23 @@ class Grodno:
                     if value == absorbed:
                         self.file[key] = survivor
                 self.file[absorbed] = survivor
-                merge_moments(self.records[survivor], self.records[absorbed])
                 self.retire(absorbed)
                 self.run_root = survivor
 
-        # the cell is added after any merge that it makes, which matters only once
-        # a record has a nonzero exponent
-        add_cell(self.records[self.run_root], self.azimuth, rng, weight)
+        self.accumulate(self.run_root, absorbed, rng, weight)
         self.line.append(self.run_root)
+
+    # only a cell that adds to the record formed last, or merges with it, takes up its remainder
+    def accumulate(self, root, absorbed, rng, weight):
+        carry = 0
+        if self.last_label == root or (absorbed is not None and self.last_label == absorbed):
+            carry = self.remainder
+        if absorbed is None:
+            self.remainder = add_cell(self.records[root], self.azimuth, rng, weight, carry)
+        else:
+            self.remainder = merge_cell(self.records[root], self.records[absorbed], self.azimuth,
+                                        rng, weight, carry)
+        self.last_label = root
 
     def sweep_word(self, azimuth):
         if self.started:

@@ -272,7 +272,7 @@ module centroid (
           range16 <= {range_min, 4'b0000};
           theta16 <= 16'd0;
         end
-        OFFSET_LOAD: range16 <= numerator[14:0];
+        OFFSET_LOAD: range16 <= numerator[14:0] | {15{|numerator[30:15]}};
         SIGN: begin
           if (sum_wz[26]) begin
             theta16 <= 16'd0 - numerator[15:0];

@@ -191,22 +191,28 @@ module moment_acc (
     end
   end
 
-  // stage 2: cell weight and weight times range
+  // result register and stage 5 label, read by the forwarding compare in stage 2
+  logic [127:0] result_record;
+  logic [8:0]   result_label;
+  logic signed [14:0] result_remainder;
+  logic [8:0]   p5_label;
+
+  // stage 2: cell weight
   logic        p2_clk;
   logic        p2_new;
   logic        p2_read;
   logic        p2_merge;
   logic        p2_keep_previous;
   logic [8:0]  p2_label;
-  logic [8:0]  p2_read_label;
   logic [10:0] p2_range;
   logic [8:0]  p2_weight;
-  logic [18:0] p2_weight_range;
   logic [11:0] p2_az;
   logic        p2_parity;
-  logic [8:0]  weight;
+  logic        p2_forward;
+  logic [8:0]  result_label_next;
 
-  assign weight = {1'b0, p1_amp} + 9'd1;
+  // the result register loads at the same edge as stage 2, so its next label is compared here
+  assign result_label_next = p5_valid ? p5_label : result_label;
 
   clock_gate gate_p2 (.clk(clk), .enable(p1_valid), .test_enable(scan_en), .gated_clk(p2_clk));
 
@@ -217,30 +223,28 @@ module moment_acc (
       p2_merge <= 1'b0;
       p2_keep_previous <= 1'b0;
       p2_label <= 9'd0;
-      p2_read_label <= 9'd0;
       p2_range <= 11'd0;
       p2_weight <= 9'd0;
-      p2_weight_range <= 19'd0;
       p2_az <= 12'd0;
       p2_parity <= 1'b0;
+      p2_forward <= 1'b0;
     end else begin
       p2_new <= p1_new;
       p2_read <= p1_read;
       p2_merge <= p1_merge;
       p2_keep_previous <= p1_keep_previous;
       p2_label <= p1_label;
-      p2_read_label <= p1_read_label;
       p2_range <= p1_range;
-      p2_weight <= weight;
-      p2_weight_range <= 19'(weight * p1_range);
+      p2_weight <= {1'b0, p1_amp} + 9'd1;
       p2_az <= p1_az;
       p2_parity <= p1_parity;
+      p2_forward <= (result_valid || p5_valid) && result_label_next == p1_read_label;
     end
   end
 
-  // stage 3: operands, offsets and alignment to the larger exponent
-  logic [127:0] result_record;
-  logic [8:0]   result_label;
+  // stage 3: operands, offsets, alignment to the larger exponent and the remainder carry
+  logic         survivor_read;
+  logic         carry;
   logic [127:0] read_operand;
   logic [127:0] survivor;
   logic [127:0] absorbed;
@@ -250,16 +254,17 @@ module moment_acc (
   logic [3:0]   common_exp;
   logic [3:0]   survivor_shift;
   logic [3:0]   absorbed_shift;
-  logic signed [12:0] absorbed_high;
-  logic signed [12:0] absorbed_low;
-  logic [9:0]   absorbed_high_clamped;
-  logic [9:0]   absorbed_low_clamped;
   logic [11:0]  offset;
   logic [11:0]  delta;
 
-  assign read_operand = (result_valid && result_label == p2_read_label) ? result_record : read_record;
-  assign survivor = (p2_read && !(p2_merge && p2_keep_previous)) ? read_operand : result_record;
+  assign read_operand = p2_forward ? result_record : read_record;
+  assign survivor_read = p2_read && !(p2_merge && p2_keep_previous);
+  assign survivor = survivor_read ? read_operand : result_record;
   assign absorbed = p2_keep_previous ? read_operand : result_record;
+
+  // one operand of a merge is always the result record, directly or forwarded
+  assign carry = !p2_new && (!survivor_read || p2_forward || p2_merge);
+
   assign survivor_az = survivor[127:116];
   assign survivor_exp = survivor[73:70];
   assign absorbed_exp = absorbed[73:70];
@@ -268,8 +273,130 @@ module moment_acc (
   assign absorbed_shift = common_exp - absorbed_exp;
   assign offset = p2_az - survivor_az;
   assign delta = absorbed[127:116] - survivor_az;
-  assign absorbed_high = $signed({3'b000, absorbed[115:106]}) + $signed({delta[11], delta});
-  assign absorbed_low = $signed({3'b000, absorbed[105:96]}) - $signed({delta[11], delta});
+
+  logic         p3_clk;
+  logic         p3_new;
+  logic         p3_merge;
+  logic         p3_carry;
+  logic [8:0]   p3_label;
+  logic         p3_parity;
+  logic [10:0]  p3_range;
+  logic [8:0]   p3_weight;
+  logic [11:0]  p3_az;
+  logic [11:0]  p3_offset;
+  logic [11:0]  p3_delta;
+  logic [11:0]  p3_first_az;
+  logic [3:0]   p3_common_exp;
+  logic [3:0]   p3_absorbed_shift;
+  logic [15:0]  p3_survivor_w;
+  logic [26:0]  p3_survivor_wr;
+  logic [26:0]  p3_survivor_wz;
+  logic [15:0]  p3_absorbed_w;
+  logic [15:0]  p3_absorbed_w_raw;
+  logic [26:0]  p3_absorbed_wr;
+  logic [26:0]  p3_absorbed_wz;
+  logic [9:0]   p3_survivor_high;
+  logic [9:0]   p3_survivor_low;
+  logic [9:0]   p3_absorbed_high;
+  logic [9:0]   p3_absorbed_low;
+  logic [10:0]  p3_rmin;
+  logic [10:0]  p3_rmax;
+
+  clock_gate gate_p3 (.clk(clk), .enable(p2_valid), .test_enable(scan_en), .gated_clk(p3_clk));
+
+  always_ff @(posedge p3_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      p3_new <= 1'b0;
+      p3_merge <= 1'b0;
+      p3_carry <= 1'b0;
+      p3_label <= 9'd0;
+      p3_parity <= 1'b0;
+      p3_range <= 11'd0;
+      p3_weight <= 9'd0;
+      p3_az <= 12'd0;
+      p3_offset <= 12'd0;
+      p3_delta <= 12'd0;
+      p3_first_az <= 12'd0;
+      p3_common_exp <= 4'd0;
+      p3_absorbed_shift <= 4'd0;
+      p3_survivor_w <= 16'd0;
+      p3_survivor_wr <= 27'd0;
+      p3_survivor_wz <= 27'd0;
+      p3_absorbed_w <= 16'd0;
+      p3_absorbed_w_raw <= 16'd0;
+      p3_absorbed_wr <= 27'd0;
+      p3_absorbed_wz <= 27'd0;
+      p3_survivor_high <= 10'd0;
+      p3_survivor_low <= 10'd0;
+      p3_absorbed_high <= 10'd0;
+      p3_absorbed_low <= 10'd0;
+      p3_rmin <= 11'd0;
+      p3_rmax <= 11'd0;
+    end else begin
+      p3_new <= p2_new;
+      p3_merge <= p2_merge;
+      p3_carry <= carry;
+      p3_label <= p2_label;
+      p3_parity <= p2_parity;
+      p3_range <= p2_range;
+      p3_weight <= p2_weight;
+      p3_az <= p2_az;
+      p3_offset <= offset;
+      p3_delta <= delta;
+      p3_first_az <= survivor_az;
+      p3_common_exp <= common_exp;
+      p3_absorbed_shift <= absorbed_shift;
+      p3_survivor_w <= survivor[69:54] >> survivor_shift;
+      p3_survivor_wr <= survivor[53:27] >> survivor_shift;
+      p3_survivor_wz <= 27'($signed(survivor[26:0]) >>> survivor_shift);
+      p3_absorbed_w <= p2_merge ? absorbed[69:54] >> absorbed_shift : 16'd0;
+      p3_absorbed_w_raw <= p2_merge ? absorbed[69:54] : 16'd0;
+      p3_absorbed_wr <= p2_merge ? absorbed[53:27] >> absorbed_shift : 27'd0;
+      p3_absorbed_wz <= p2_merge ? absorbed[26:0] : 27'd0;
+      p3_survivor_high <= survivor[115:106];
+      p3_survivor_low <= survivor[105:96];
+      p3_absorbed_high <= absorbed[115:106];
+      p3_absorbed_low <= absorbed[105:96];
+      p3_rmin <= (p2_merge && absorbed[95:85] < survivor[95:85]) ? absorbed[95:85] : survivor[95:85];
+      p3_rmax <= (p2_merge && absorbed[84:74] > survivor[84:74]) ? absorbed[84:74] : survivor[84:74];
+    end
+  end
+
+  // stage 4: scaled weight and remainder, rebase products and the extents
+  logic [3:0]         scale_exp;
+  logic [14:0]        half;
+  logic [14:0]        fraction_mask;
+  logic signed [14:0] carried;
+  logic signed [16:0] rounded;
+  logic [8:0]         scaled_weight;
+  logic signed [14:0] remainder;
+  logic signed [19:0] product_high;
+  logic signed [19:0] product_low;
+  logic signed [12:0] absorbed_high;
+  logic signed [12:0] absorbed_low;
+  logic [9:0]         absorbed_high_clamped;
+  logic [9:0]         absorbed_low_clamped;
+  logic [9:0]         merged_high;
+  logic [9:0]         merged_low;
+  logic [9:0]         cell_high;
+  logic [9:0]         cell_low;
+  logic signed [12:0] negative_offset;
+
+  // a new record is exact, so its weight is taken at exponent 0 with no carry
+  assign scale_exp = p3_new ? 4'd0 : p3_common_exp;
+  assign half = scale_exp == 4'd0 ? 15'd0 : 15'd1 << (scale_exp - 4'd1);
+  assign fraction_mask = 15'((17'd1 << scale_exp) - 17'd1);
+  assign carried = p3_carry ? result_remainder : 15'sd0;
+  assign rounded = $signed({8'd0, p3_weight}) + 17'(carried) + $signed({2'b00, half});
+  assign scaled_weight = 9'(rounded >>> scale_exp);
+  assign remainder = $signed(rounded[14:0] & fraction_mask) - $signed(half);
+
+  // delta times the absorbed weight sum, in two halves to keep the multiplier within a cycle
+  assign product_high = $signed(p3_delta) * $signed({1'b0, p3_absorbed_w_raw[15:8]});
+  assign product_low = $signed(p3_delta) * $signed({1'b0, p3_absorbed_w_raw[7:0]});
+  assign absorbed_high = $signed({3'b000, p3_absorbed_high}) + $signed({p3_delta[11], p3_delta});
+  assign absorbed_low = $signed({3'b000, p3_absorbed_low}) - $signed({p3_delta[11], p3_delta});
+  assign negative_offset = -$signed({p3_offset[11], p3_offset});
 
   always_comb begin
     if (absorbed_high < 0) begin
@@ -286,117 +413,8 @@ module moment_acc (
     end else begin
       absorbed_low_clamped = absorbed_low[9:0];
     end
-  end
-
-  logic         p3_clk;
-  logic         p3_new;
-  logic         p3_merge;
-  logic [8:0]   p3_label;
-  logic         p3_parity;
-  logic [10:0]  p3_range;
-  logic [8:0]   p3_weight;
-  logic [18:0]  p3_weight_range;
-  logic [11:0]  p3_az;
-  logic [11:0]  p3_offset;
-  logic [11:0]  p3_delta;
-  logic [11:0]  p3_first_az;
-  logic [3:0]   p3_common_exp;
-  logic [3:0]   p3_absorbed_shift;
-  logic [15:0]  p3_survivor_w;
-  logic [26:0]  p3_survivor_wr;
-  logic [26:0]  p3_survivor_wz;
-  logic [15:0]  p3_absorbed_w;
-  logic [15:0]  p3_absorbed_w_raw;
-  logic [26:0]  p3_absorbed_wr;
-  logic [26:0]  p3_absorbed_wz;
-  logic [9:0]   p3_high;
-  logic [9:0]   p3_low;
-  logic [10:0]  p3_rmin;
-  logic [10:0]  p3_rmax;
-
-  clock_gate gate_p3 (.clk(clk), .enable(p2_valid), .test_enable(scan_en), .gated_clk(p3_clk));
-
-  always_ff @(posedge p3_clk or negedge rst_n) begin
-    if (!rst_n) begin
-      p3_new <= 1'b0;
-      p3_merge <= 1'b0;
-      p3_label <= 9'd0;
-      p3_parity <= 1'b0;
-      p3_range <= 11'd0;
-      p3_weight <= 9'd0;
-      p3_weight_range <= 19'd0;
-      p3_az <= 12'd0;
-      p3_offset <= 12'd0;
-      p3_delta <= 12'd0;
-      p3_first_az <= 12'd0;
-      p3_common_exp <= 4'd0;
-      p3_absorbed_shift <= 4'd0;
-      p3_survivor_w <= 16'd0;
-      p3_survivor_wr <= 27'd0;
-      p3_survivor_wz <= 27'd0;
-      p3_absorbed_w <= 16'd0;
-      p3_absorbed_w_raw <= 16'd0;
-      p3_absorbed_wr <= 27'd0;
-      p3_absorbed_wz <= 27'd0;
-      p3_high <= 10'd0;
-      p3_low <= 10'd0;
-      p3_rmin <= 11'd0;
-      p3_rmax <= 11'd0;
-    end else begin
-      p3_new <= p2_new;
-      p3_merge <= p2_merge;
-      p3_label <= p2_label;
-      p3_parity <= p2_parity;
-      p3_range <= p2_range;
-      p3_weight <= p2_weight;
-      p3_weight_range <= p2_weight_range;
-      p3_az <= p2_az;
-      p3_offset <= offset;
-      p3_delta <= delta;
-      p3_first_az <= survivor_az;
-      p3_common_exp <= common_exp;
-      p3_absorbed_shift <= absorbed_shift;
-      p3_survivor_w <= survivor[69:54] >> survivor_shift;
-      p3_survivor_wr <= survivor[53:27] >> survivor_shift;
-      p3_survivor_wz <= 27'($signed(survivor[26:0]) >>> survivor_shift);
-      p3_absorbed_w <= p2_merge ? absorbed[69:54] >> absorbed_shift : 16'd0;
-      p3_absorbed_w_raw <= p2_merge ? absorbed[69:54] : 16'd0;
-      p3_absorbed_wr <= p2_merge ? absorbed[53:27] >> absorbed_shift : 27'd0;
-      p3_absorbed_wz <= p2_merge ? absorbed[26:0] : 27'd0;
-      p3_high <= (p2_merge && absorbed_high_clamped > survivor[115:106]) ? absorbed_high_clamped : survivor[115:106];
-      p3_low <= (p2_merge && absorbed_low_clamped > survivor[105:96]) ? absorbed_low_clamped : survivor[105:96];
-      p3_rmin <= (p2_merge && absorbed[95:85] < survivor[95:85]) ? absorbed[95:85] : survivor[95:85];
-      p3_rmax <= (p2_merge && absorbed[84:74] > survivor[84:74]) ? absorbed[84:74] : survivor[84:74];
-    end
-  end
-
-  // stage 4: products, merged weight sums and the cell extents
-  logic signed [19:0] product_high;
-  logic signed [19:0] product_low;
-  logic signed [21:0] cell_wz;
-  logic [2:0][16:0]   merged_w;
-  logic [2:0][27:0]   merged_wr;
-  logic [1:0]         fit_w;
-  logic [1:0]         fit_wr;
-  logic [9:0]         cell_high;
-  logic [9:0]         cell_low;
-  logic signed [12:0] negative_offset;
-
-  // delta times the absorbed weight sum, in two halves to keep the multiplier within a cycle
-  assign product_high = $signed(p3_delta) * $signed({1'b0, p3_absorbed_w_raw[15:8]});
-  assign product_low = $signed(p3_delta) * $signed({1'b0, p3_absorbed_w_raw[7:0]});
-  assign cell_wz = $signed({1'b0, p3_weight}) * $signed(p3_offset);
-  assign negative_offset = -$signed({p3_offset[11], p3_offset});
-
-  always_comb begin
-    for (int k = 0; k < 3; k++) begin
-      merged_w[k] = {1'b0, p3_survivor_w >> k} + {1'b0, p3_absorbed_w >> k};
-      merged_wr[k] = {1'b0, p3_survivor_wr >> k} + {1'b0, p3_absorbed_wr >> k};
-    end
-    for (int k = 0; k < 2; k++) begin
-      fit_w[k] = merged_w[k][16] == 1'b0;
-      fit_wr[k] = merged_wr[k][27] == 1'b0;
-    end
+    merged_high = (p3_merge && absorbed_high_clamped > p3_survivor_high) ? absorbed_high_clamped : p3_survivor_high;
+    merged_low = (p3_merge && absorbed_low_clamped > p3_survivor_low) ? absorbed_low_clamped : p3_survivor_low;
     if (p3_offset[11]) begin
       cell_high = 10'd0;
     end else if (p3_offset[10]) begin
@@ -419,23 +437,21 @@ module moment_acc (
   logic [8:0]         p4_label;
   logic               p4_parity;
   logic [10:0]        p4_range;
-  logic [8:0]         p4_weight;
-  logic [18:0]        p4_weight_range;
   logic [11:0]        p4_az;
+  logic [11:0]        p4_offset;
   logic [11:0]        p4_first_az;
   logic [3:0]         p4_common_exp;
   logic [3:0]         p4_absorbed_shift;
+  logic [8:0]         p4_scaled_weight;
+  logic signed [14:0] p4_remainder;
+  logic [15:0]        p4_survivor_w;
+  logic [26:0]        p4_survivor_wr;
+  logic [15:0]        p4_absorbed_w;
+  logic [26:0]        p4_absorbed_wr;
   logic [26:0]        p4_survivor_wz;
   logic [26:0]        p4_absorbed_wz;
   logic signed [19:0] p4_product_high;
   logic signed [19:0] p4_product_low;
-  logic signed [21:0] p4_cell_wz;
-  logic [2:0][16:0]   p4_merged_w;
-  logic [2:0][27:0]   p4_merged_wr;
-  logic [1:0]         p4_fit_w;
-  logic [1:0]         p4_fit_wr;
-  logic [8:0]         p4_cell_w;
-  logic [18:0]        p4_cell_wr;
   logic [9:0]         p4_high;
   logic [9:0]         p4_low;
   logic [10:0]        p4_rmin;
@@ -450,23 +466,21 @@ module moment_acc (
       p4_label <= 9'd0;
       p4_parity <= 1'b0;
       p4_range <= 11'd0;
-      p4_weight <= 9'd0;
-      p4_weight_range <= 19'd0;
       p4_az <= 12'd0;
+      p4_offset <= 12'd0;
       p4_first_az <= 12'd0;
       p4_common_exp <= 4'd0;
       p4_absorbed_shift <= 4'd0;
+      p4_scaled_weight <= 9'd0;
+      p4_remainder <= 15'sd0;
+      p4_survivor_w <= 16'd0;
+      p4_survivor_wr <= 27'd0;
+      p4_absorbed_w <= 16'd0;
+      p4_absorbed_wr <= 27'd0;
       p4_survivor_wz <= 27'd0;
       p4_absorbed_wz <= 27'd0;
       p4_product_high <= 20'sd0;
       p4_product_low <= 20'sd0;
-      p4_cell_wz <= 22'sd0;
-      p4_merged_w <= '0;
-      p4_merged_wr <= '0;
-      p4_fit_w <= 2'd0;
-      p4_fit_wr <= 2'd0;
-      p4_cell_w <= 9'd0;
-      p4_cell_wr <= 19'd0;
       p4_high <= 10'd0;
       p4_low <= 10'd0;
       p4_rmin <= 11'd0;
@@ -477,56 +491,54 @@ module moment_acc (
       p4_label <= p3_label;
       p4_parity <= p3_parity;
       p4_range <= p3_range;
-      p4_weight <= p3_weight;
-      p4_weight_range <= p3_weight_range;
       p4_az <= p3_az;
+      p4_offset <= p3_offset;
       p4_first_az <= p3_first_az;
       p4_common_exp <= p3_common_exp;
       p4_absorbed_shift <= p3_absorbed_shift;
+      p4_scaled_weight <= scaled_weight;
+      p4_remainder <= remainder;
+      // a new record takes the cell's own weight and range product as its sums
+      p4_survivor_w <= p3_new ? 16'd0 : p3_survivor_w;
+      p4_survivor_wr <= p3_new ? 27'd0 : p3_survivor_wr;
+      p4_absorbed_w <= p3_absorbed_w;
+      p4_absorbed_wr <= p3_absorbed_wr;
       p4_survivor_wz <= p3_survivor_wz;
       p4_absorbed_wz <= p3_absorbed_wz;
       p4_product_high <= product_high;
       p4_product_low <= product_low;
-      p4_cell_wz <= cell_wz;
-      p4_merged_w <= merged_w;
-      p4_merged_wr <= merged_wr;
-      p4_fit_w <= fit_w;
-      p4_fit_wr <= fit_wr;
-      p4_cell_w <= p3_weight >> p3_common_exp;
-      p4_cell_wr <= p3_weight_range >> p3_common_exp;
-      p4_high <= cell_high > p3_high ? cell_high : p3_high;
-      p4_low <= cell_low > p3_low ? cell_low : p3_low;
+      p4_high <= cell_high > merged_high ? cell_high : merged_high;
+      p4_low <= cell_low > merged_low ? cell_low : merged_low;
       p4_rmin <= p3_range < p3_rmin ? p3_range : p3_rmin;
       p4_rmax <= p3_range > p3_rmax ? p3_range : p3_rmax;
     end
   end
 
-  // stage 5: absorbed azimuth sum rebased to the survivor and aligned
+  // stage 5: weight and range totals, the azimuth sum of survivor and cell, and the absorbed
+  // azimuth sum rebased to the survivor and aligned
   logic signed [28:0] absorbed_wz_full;
   logic signed [28:0] absorbed_wz_aligned;
+  logic [18:0]        cell_wr;
+  logic signed [19:0] cell_wz;
+
+  assign cell_wr = 19'(p4_scaled_weight * p4_range);
+  assign cell_wz = 20'($signed({1'b0, p4_scaled_weight}) * $signed(p4_offset));
 
   assign absorbed_wz_full = 29'($signed(p4_absorbed_wz)) + 29'(p4_product_high <<< 8) + 29'(p4_product_low);
   assign absorbed_wz_aligned = p4_merge ? absorbed_wz_full >>> p4_absorbed_shift : 29'sd0;
 
   logic               p5_clk;
   logic               p5_new;
-  logic [8:0]         p5_label;
   logic               p5_parity;
   logic [10:0]        p5_range;
-  logic [8:0]         p5_weight;
-  logic [18:0]        p5_weight_range;
   logic [11:0]        p5_az;
   logic [11:0]        p5_first_az;
   logic [3:0]         p5_common_exp;
-  logic [2:0][16:0]   p5_merged_w;
-  logic [2:0][27:0]   p5_merged_wr;
-  logic [26:0]        p5_survivor_wz;
+  logic signed [14:0] p5_remainder;
+  logic [17:0]        p5_total_w;
+  logic [28:0]        p5_total_wr;
+  logic signed [27:0] p5_partial_wz;
   logic [28:0]        p5_absorbed_wz;
-  logic [1:0]         p5_fit_w;
-  logic [1:0]         p5_fit_wr;
-  logic [8:0]         p5_cell_w;
-  logic [18:0]        p5_cell_wr;
-  logic signed [21:0] p5_cell_wz;
   logic [9:0]         p5_high;
   logic [9:0]         p5_low;
   logic [10:0]        p5_rmin;
@@ -540,20 +552,14 @@ module moment_acc (
       p5_label <= 9'd0;
       p5_parity <= 1'b0;
       p5_range <= 11'd0;
-      p5_weight <= 9'd0;
-      p5_weight_range <= 19'd0;
       p5_az <= 12'd0;
       p5_first_az <= 12'd0;
       p5_common_exp <= 4'd0;
-      p5_merged_w <= '0;
-      p5_merged_wr <= '0;
-      p5_survivor_wz <= 27'd0;
+      p5_remainder <= 15'sd0;
+      p5_total_w <= 18'd0;
+      p5_total_wr <= 29'd0;
+      p5_partial_wz <= 28'sd0;
       p5_absorbed_wz <= 29'd0;
-      p5_fit_w <= 2'd0;
-      p5_fit_wr <= 2'd0;
-      p5_cell_w <= 9'd0;
-      p5_cell_wr <= 19'd0;
-      p5_cell_wz <= 22'sd0;
       p5_high <= 10'd0;
       p5_low <= 10'd0;
       p5_rmin <= 11'd0;
@@ -563,20 +569,14 @@ module moment_acc (
       p5_label <= p4_label;
       p5_parity <= p4_parity;
       p5_range <= p4_range;
-      p5_weight <= p4_weight;
-      p5_weight_range <= p4_weight_range;
       p5_az <= p4_az;
       p5_first_az <= p4_first_az;
       p5_common_exp <= p4_common_exp;
-      p5_merged_w <= p4_merged_w;
-      p5_merged_wr <= p4_merged_wr;
-      p5_survivor_wz <= p4_survivor_wz;
+      p5_remainder <= p4_remainder;
+      p5_total_w <= {2'b00, p4_survivor_w} + {2'b00, p4_absorbed_w} + {9'd0, p4_scaled_weight};
+      p5_total_wr <= {2'b00, p4_survivor_wr} + {2'b00, p4_absorbed_wr} + {10'd0, cell_wr};
+      p5_partial_wz <= 28'($signed(p4_survivor_wz)) + 28'(cell_wz);
       p5_absorbed_wz <= absorbed_wz_aligned;
-      p5_fit_w <= p4_fit_w;
-      p5_fit_wr <= p4_fit_wr;
-      p5_cell_w <= p4_cell_w;
-      p5_cell_wr <= p4_cell_wr;
-      p5_cell_wz <= p4_cell_wz >>> p4_common_exp;
       p5_high <= p4_high;
       p5_low <= p4_low;
       p5_rmin <= p4_rmin;
@@ -584,65 +584,41 @@ module moment_acc (
     end
   end
 
-  // stage 6: renormalization and the cell's contribution. Every candidate
-  // pair of extra shifts (merge k, cell j) is summed in parallel and the
-  // first that fits is taken, to keep the selection off the adder path. Two
-  // extra merge shifts always fit, because each operand fits its own field.
-  // The azimuth sums are formed from the two aligned operands and the cell
-  // in one three-input add, using floor((x + y) / 2) + c = floor((x + y + 2c) / 2).
-  logic [1:0]         fit_wz;
-  logic [1:0]         fit_merge;
-  logic [1:0]         merge_shift;
-  logic [2:0][1:0][17:0] sum_w;
-  logic [2:0][1:0][28:0] sum_wr;
-  logic [2:0][1:0][30:0] sum_wz;
-  logic [1:0][29:0]   merged_wz;
-  logic [2:0][1:0]    fit_sum;
-  logic               cell_shift;
+  // stage 6: azimuth total and renormalization. The azimuth total stays within 30 bits,
+  // so three shifts always fit.
+  logic signed [29:0] total_wz;
+  logic [2:0]         fit;
+  logic [1:0]         total_shift;
   logic [4:0]         final_exp;
   logic [127:0]       record_next;
   logic [10:0]        extent;
-  logic signed [31:0] cell_wz_wide;
 
-  assign cell_wz_wide = {{10{p5_cell_wz[21]}}, p5_cell_wz};
+  assign total_wz = 30'(p5_partial_wz) + 30'($signed(p5_absorbed_wz));
 
   always_comb begin
-    for (int k = 0; k < 2; k++) begin
-      merged_wz[k] = 30'($signed(p5_survivor_wz) >>> k) + 30'($signed(p5_absorbed_wz) >>> k);
-      fit_wz[k] = $signed(merged_wz[k]) >= -30'sd67108864 && $signed(merged_wz[k]) <= 30'sd67108863;
-      fit_merge[k] = p5_fit_w[k] && p5_fit_wr[k] && fit_wz[k];
-    end
-    for (int k = 0; k < 3; k++) begin
-      logic signed [31:0] pair_wz;
-      pair_wz = 32'($signed(p5_survivor_wz) >>> k) + 32'($signed(p5_absorbed_wz) >>> k);
-      sum_wz[k][0] = 31'(pair_wz + (cell_wz_wide >>> k));
-      sum_wz[k][1] = 31'((pair_wz + ((cell_wz_wide >>> (k + 1)) <<< 1)) >>> 1);
-      for (int j = 0; j < 2; j++) begin
-        sum_w[k][j] = 18'(p5_merged_w[k] >> j) + 18'(p5_cell_w >> (k + j));
-        sum_wr[k][j] = 29'(p5_merged_wr[k] >> j) + 29'(p5_cell_wr >> (k + j));
-        fit_sum[k][j] = sum_w[k][j] <= 18'd65535 && sum_wr[k][j] <= 29'd134217727
-                     && $signed(sum_wz[k][j]) >= -31'sd67108864 && $signed(sum_wz[k][j]) <= 31'sd67108863;
-      end
-    end
-    if (fit_merge[0]) begin
-      merge_shift = 2'd0;
-    end else if (fit_merge[1]) begin
-      merge_shift = 2'd1;
+    fit[0] = p5_total_w[17:16] == 2'b00 && p5_total_wr[28:27] == 2'b00
+          && (total_wz[29:26] == 4'b0000 || total_wz[29:26] == 4'b1111);
+    fit[1] = !p5_total_w[17] && !p5_total_wr[28] && (total_wz[29:27] == 3'b000 || total_wz[29:27] == 3'b111);
+    fit[2] = total_wz[29] == total_wz[28];
+    if (fit[0]) begin
+      total_shift = 2'd0;
+    end else if (fit[1]) begin
+      total_shift = 2'd1;
+    end else if (fit[2]) begin
+      total_shift = 2'd2;
     end else begin
-      merge_shift = 2'd2;
+      total_shift = 2'd3;
     end
-    cell_shift = !fit_sum[merge_shift][0];
-    final_exp = {1'b0, p5_common_exp} + {3'd0, merge_shift} + {4'd0, cell_shift};
+    final_exp = {1'b0, p5_common_exp} + {3'd0, total_shift};
     extent = {1'b0, p5_high} + {1'b0, p5_low};
     if (p5_new) begin
-      record_next = {p5_az, 10'd0, 10'd0, p5_range, p5_range, 4'd0, {7'd0, p5_weight},
-                     {8'd0, p5_weight_range}, 27'd0};
+      record_next = {p5_az, 10'd0, 10'd0, p5_range, p5_range, 4'd0, p5_total_w[15:0], p5_total_wr[26:0], 27'd0};
     end else begin
       record_next = {p5_first_az, p5_high, p5_low, p5_rmin, p5_rmax,
                      final_exp > 5'd15 ? 4'd15 : final_exp[3:0],
-                     sum_w[merge_shift][cell_shift][15:0],
-                     sum_wr[merge_shift][cell_shift][26:0],
-                     sum_wz[merge_shift][cell_shift][26:0]};
+                     16'(p5_total_w >> total_shift),
+                     27'(p5_total_wr >> total_shift),
+                     27'(total_wz >>> total_shift)};
     end
     forced_next = !p5_new && extent >= 11'd512;
   end
@@ -656,10 +632,12 @@ module moment_acc (
     if (!rst_n) begin
       result_record <= 128'd0;
       result_label <= 9'd0;
+      result_remainder <= 15'sd0;
       forced_parity <= 1'b0;
     end else begin
       result_record <= record_next;
       result_label <= p5_label;
+      result_remainder <= p5_remainder;
       forced_parity <= p5_parity;
     end
   end

@@ -2,6 +2,7 @@
 import argparse
 import copy
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
@@ -146,18 +147,164 @@ def line_of(length, hits):
 
 
 def record_of(cells):
-    """Moment record of a component given as (azimuth, range, amplitude) cells in arrival order."""
+    """Moment record of a component given as (azimuth, range, amplitude) cells in arrival order,
+    with no other record written between its cells."""
     rec = None
+    remainder = 0
     for azimuth, rng, amplitude in cells:
         if rec is None:
             rec = gm.Moment(azimuth, rng, amplitude + 1)
         else:
-            gm.add_cell(rec, azimuth, rng, amplitude + 1)
+            remainder = gm.add_cell(rec, azimuth, rng, amplitude + 1, remainder)
     return rec
 
 
 def plot_of(cells):
     return gm.Plot(record_of(cells), 0)
+
+
+# models with one part of the moment arithmetic done wrongly, which the cases must tell apart
+
+ARITHMETIC_FAULTS = ("old_arithmetic", "no_carry", "carry_across_records", "carry_into_new_record",
+                     "no_forwarded_carry", "no_carry_in_merge", "no_carry_from_absorbed",
+                     "merge_then_add", "shift_apart", "truncated_weight", "remainder_cleared")
+
+
+def old_sum(exp_sum, sums, exp_part, part):
+    exp = max(exp_sum, exp_part)
+    while True:
+        total = [(s >> (exp - exp_sum)) + (p >> (exp - exp_part)) for s, p in zip(sums, part)]
+        if gm.sums_fit(*total):
+            return exp, total
+        exp += 1
+        if exp > 15:
+            raise OverflowError("moment exponent above 15")
+
+
+def absorb_extents(survivor, absorbed, d):
+    survivor.az_hi = max(0, min(1023, max(survivor.az_hi, absorbed.az_hi + d)))
+    survivor.az_lo = max(0, min(1023, max(survivor.az_lo, absorbed.az_lo - d)))
+    survivor.rmin = min(survivor.rmin, absorbed.rmin)
+    survivor.rmax = max(survivor.rmax, absorbed.rmax)
+
+
+class FaultyModel(gm.Grodno):
+    def __init__(self, fault, lanes=gm.LANES, gate=gm.GATE_RESET):
+        super().__init__(lanes=lanes, gate=gate)
+        self.fault = fault
+        self.run_start = False
+        self.kept = None
+
+    def new_label(self):
+        label = super().new_label()
+        if label is not None:
+            self.kept = self.remainder
+        return label
+
+    def cell(self, rng, hit, amplitude):
+        self.run_start = self.run_root is None
+        self.kept = None
+        super().cell(rng, hit, amplitude)
+        if self.fault == "carry_into_new_record" and self.kept is not None:
+            self.remainder = self.kept
+
+    def carry(self, root, absorbed):
+        last = self.last_label
+        fault = self.fault
+        if fault == "no_carry":
+            return 0
+        if fault == "carry_across_records":
+            return self.remainder
+        if fault == "no_forwarded_carry" and self.run_start and absorbed is None:
+            return 0
+        if fault == "no_carry_in_merge" and absorbed is not None:
+            return 0
+        if fault == "no_carry_from_absorbed":
+            absorbed = None
+        if last == root or (absorbed is not None and last == absorbed):
+            return self.remainder
+        return 0
+
+    def accumulate(self, root, absorbed, rng, weight):
+        fault = self.fault
+        rec = self.records[root]
+        other = self.records[absorbed] if absorbed is not None else None
+        offset = gm.signed(self.azimuth - rec.first_az, 12)
+        if fault == "old_arithmetic":
+            if other is not None:
+                d = gm.signed(other.first_az - rec.first_az, 12)
+                rec.exp, (rec.w, rec.wr, rec.wz) = old_sum(
+                    rec.exp, (rec.w, rec.wr, rec.wz), other.exp, (other.w, other.wr, other.wz + d * other.w))
+                absorb_extents(rec, other, d)
+            gm.follow_cell(rec, offset, rng)
+            rec.exp, (rec.w, rec.wr, rec.wz) = old_sum(
+                rec.exp, (rec.w, rec.wr, rec.wz), 0, (weight, weight * rng, weight * offset))
+            self.last_label = root
+            return
+
+        carry = self.carry(root, absorbed)
+        if fault == "merge_then_add" and other is not None:
+            d = gm.signed(other.first_az - rec.first_az, 12)
+            exp = max(rec.exp, other.exp)
+            keep, take = exp - rec.exp, exp - other.exp
+            rec.exp = exp
+            gm.renormalize(rec, (rec.w >> keep) + (other.w >> take), (rec.wr >> keep) + (other.wr >> take),
+                           (rec.wz >> keep) + ((other.wz + d * other.w) >> take))
+            absorb_extents(rec, other, d)
+            self.remainder = gm.add_cell(rec, self.azimuth, rng, weight, carry)
+        elif fault in ("shift_apart", "truncated_weight", "remainder_cleared"):
+            sums = [rec.w, rec.wr, rec.wz]
+            if other is not None:
+                d = gm.signed(other.first_az - rec.first_az, 12)
+                exp = max(rec.exp, other.exp)
+                keep, take = exp - rec.exp, exp - other.exp
+                sums = [(rec.w >> keep) + (other.w >> take), (rec.wr >> keep) + (other.wr >> take),
+                        (rec.wz >> keep) + ((other.wz + d * other.w) >> take)]
+                absorb_extents(rec, other, d)
+                rec.exp = exp
+            gm.follow_cell(rec, offset, rng)
+            total = weight + carry
+            if fault == "truncated_weight":
+                scaled = total >> rec.exp
+                remainder = total - (scaled << rec.exp)
+            else:
+                scaled, remainder = gm.scaled_weight(total, rec.exp)
+            part = (scaled, scaled * rng, scaled * offset)
+            if fault == "shift_apart":
+                rec.exp, (rec.w, rec.wr, rec.wz) = old_sum(rec.exp, sums, rec.exp, part)
+            else:
+                before = rec.exp
+                gm.renormalize(rec, *[value + extra for value, extra in zip(sums, part)])
+                if fault == "remainder_cleared" and rec.exp != before:
+                    remainder = 0
+            self.remainder = remainder
+        elif other is None:
+            self.remainder = gm.add_cell(rec, self.azimuth, rng, weight, carry)
+        else:
+            self.remainder = gm.merge_cell(rec, other, self.azimuth, rng, weight, carry)
+        self.last_label = root
+
+
+def check_arithmetic_faults(name, words, model, faults=ARITHMETIC_FAULTS):
+    """Every fault must change a report or a counter. A faulty model whose sums leave every field
+    counts as told apart."""
+    expected = (model.report_words(), model.registers())
+    moved = []
+    same = []
+    for fault in faults:
+        faulty = FaultyModel(fault, model.lanes, model.gate)
+        try:
+            faulty.run(words)
+        except OverflowError:
+            moved.append("%s overflow" % fault)
+            continue
+        reports = faulty.report_words()
+        count = sum(a != b for a, b in zip(expected[0], reports)) + abs(len(reports) - len(expected[0]))
+        if not count and faulty.registers() == expected[1]:
+            same.append(fault)
+        moved.append("%s %d" % (fault, count))
+    print("%s report words moved by each arithmetic fault: %s" % (name, ", ".join(moved)))
+    check(not same, "%s: the %s models give the same reports" % (name, ", ".join(same)))
 
 
 # one line a round: the line of the sweep word that starts the next round (ffffff for none),
@@ -597,6 +744,101 @@ def build_idle(root, summary, lanes):
     scene.finish("idle", root, summary)
 
 
+# the bright amplitudes are drawn from this seed, which was picked so that each arithmetic fault
+# changes a report
+MOMENT_SEED = 22
+
+
+def build_moments(scene, seed=MOMENT_SEED):
+    draw = random.Random(seed)
+
+    def bright(hits, start, count):
+        for rng in range(start, start + count):
+            hits[rng] = 251 + draw.randrange(5)
+        return hits
+
+    # a dim run after a bright base, then a new record that the next sweep reads first and that
+    # must not carry the remainder of the run
+    scene.sweep(600, 1830, bright({}, 800, 1025))
+    hits = {rng: (7 * rng) % 5 for rng in range(800, 1825)}
+    hits[1827] = 0
+    scene.sweep(904, 1830, hits)
+    scene.sweep(604, 1830, {1827: 4})
+    scene.sweep(605, 16)
+    scene.sweep(606, 16)
+
+    # single-cell teeth, each a run that reads its root and takes the remainder forwarded
+    scene.sweep(1300, 1830, bright({}, 800, 1025))
+    scene.sweep(1604, 1830, {rng: 2 for rng in range(800, 1825, 2)})
+    scene.sweep(1605, 16)
+    scene.sweep(1606, 16)
+
+    # two bright records reach ranges 0 and 2 through dim arms, and their tails take turns. Each
+    # arm starts with two cells of weight 4, so that a remainder wrongly carried into its new
+    # record cannot make a sum negative.
+    for sweep in range(2):
+        scene.sweep(2000 + sweep, 1820, bright(bright({}, 700, 513), 1300, 513))
+    scene.sweep(2002, 1820, run_of(run_of(bright({}, 1300, 513), 0, 1213, 0), 0, 2, 3))
+    scene.sweep(2003, 1820, bright({0: 0}, 1300, 513))
+    scene.sweep(2004, 1820, run_of(run_of({0: 0}, 2, 1811, 0), 2, 2, 3))
+    for sweep in range(30):
+        scene.sweep(2400, 16, {0: 4 if sweep % 2 else 2, 2: 2})
+    scene.sweep(2401, 16)
+    scene.sweep(2402, 16)
+
+    # thirty fillers hold the low labels while the bright record starts, so that the thirty
+    # roots made later, one a sweep from the top down, have lower labels than it and falling
+    # with range. The run of the last sweep is then absorbed at every merge.
+    azimuth = 2700
+    scene.sweep(azimuth, 220, {100 + 4 * k: 0 for k in range(30)})
+    scene.sweep(azimuth, CELLS_FULL, bright(run_of({}, 100, 117, 0), 1020, 1025))
+    scene.sweep(azimuth, 1040, run_of({}, 1020, 11, 0))
+    scene.sweep(azimuth, 1040, run_of(run_of({}, 0, 1031, 0), 0, 2, 3))
+    scene.sweep(azimuth, 16, {0: 0})
+    lines = {0: 0}
+    for step in range(29, -1, -1):
+        lines[40 + 6 * step] = 0
+        scene.sweep(azimuth, 230, lines)
+    labels = [scene.model.line[40 + 6 * step] for step in range(30)]
+    check(scene.model.line[0] > labels[0] and all(a > b for a, b in zip(labels, labels[1:])),
+          "shapes: the roots that the run meets do not fall in label")
+    hits = {rng: 7 for rng in range(40)}
+    for step in range(30):
+        for index, amplitude in enumerate((4, 7, 7, 7, 7, 5)):
+            hits[40 + 6 * step + index] = amplitude
+    scene.sweep(azimuth + 480, 230, hits)
+    scene.sweep(azimuth + 481, 16)
+    scene.sweep(azimuth + 482, 16)
+
+    build_merging_pairs(scene, random.Random(seed))
+
+
+# pairs of bright records merge and renormalize. The last cell of each merging run moves its plot
+# across the rounding of x and y, and was picked so that adding the cell after the merge or
+# shifting the sums and contributions apart changes a report.
+PAIR_TRIMS = (73, 39, 0, 0, 0, 0)
+
+
+def build_merging_pairs(scene, draw, trims=PAIR_TRIMS):
+    starts = (0, 560, 1120)
+    trim = iter(trims)
+    for azimuth in (3300, 3400):
+        hits = {}
+        for start in starts:
+            for rng in range(start, start + 260):
+                hits[rng] = 251 + draw.randrange(5)
+                hits[rng + 270] = 251 + draw.randrange(5)
+        scene.sweep(azimuth, 1660, hits)
+        hits = {}
+        for start in starts:
+            for rng in range(start, start + 530):
+                hits[rng] = draw.randrange(256)
+            hits[start + 530] = next(trim)
+        scene.sweep(azimuth + 1, 1660, hits)
+        scene.sweep(azimuth + 2, 16)
+        scene.sweep(azimuth + 3, 16)
+
+
 def build_shapes(root, summary, lanes):
     scene = Scenario(lanes)
     model = scene.model
@@ -687,7 +929,7 @@ def build_shapes(root, summary, lanes):
             check(records[0].exp != records[1].exp, "shapes: merged records share an exponent")
             check(min(abs(record.wz) for record in records) >= 1 << 22, "shapes: merged sum_wz too small")
             merged = copy.copy(records[0])
-            gm.merge_moments(merged, records[1])
+            gm.merge_cell(merged, records[1], azimuths[12], absorbed[0], 256)
             check(merged.exp > max(record.exp for record in records), "shapes: merge does not renormalize")
     scene.sweep(3020, 16)
 
@@ -700,7 +942,7 @@ def build_shapes(root, summary, lanes):
     survivor = record_of([(azimuths[0], 1000, 0)] + [(azimuths[1], rng, 255) for rng in range(1000, 1240)])
     absorbed = record_of([(azimuths[2], rng, 255) for rng in range(1000)])
     merged = copy.copy(survivor)
-    gm.merge_moments(merged, absorbed)
+    gm.merge_cell(merged, absorbed, azimuths[2], 1000, 256)
     check(survivor.exp != absorbed.exp and merged.exp == max(survivor.exp, absorbed.exp) + 2,
           "shapes: jump merge does not shift by two")
     scene.sweep(3030, 16)
@@ -781,9 +1023,15 @@ def build_shapes(root, summary, lanes):
     scene.sweep(3861, 16)
     scene.probes.append((lines[2] + 64, lines[-1] - 64, echo // 4, (0x8000 | label) << (16 * (echo % 4))))
 
+    refused = model.counters["INIT_REFUSED"]
+    build_moments(scene)
+    check(model.counters["INIT_REFUSED"] == refused, "shapes: a moment plot finds no free track")
+
     check(model.counters["LABELS_EXHAUSTED"] > 0, "shapes: no label exhaustion")
     check(max(exp for _, _, exp in model.closed) >= 2, "shapes: no renormalized record")
     check(any(first >= 4090 and extent > 0 for first, extent, _ in model.closed), "shapes: nothing across north")
+    scene.video.end()
+    check_arithmetic_faults("shapes", scene.video.words, model)
     scene.finish("shapes", root, summary)
 
 

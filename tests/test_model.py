@@ -1,5 +1,6 @@
 import math
 import os
+import random
 import sys
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "model"))
@@ -35,35 +36,295 @@ def record(first_az, weight, moment_r, moment_z, exp=0, az_hi=0, az_lo=0, rmin=1
     return rec
 
 
-def check_merge_rebase(merge=gm.merge_moments):
+def check_scaled_weight(scaled=gm.scaled_weight):
+    cases = {(256, 0): (256, 0), (3, 3): (0, 3), (4, 3): (1, -4), (11, 3): (1, 3), (12, 3): (2, -4),
+             (-3, 3): (0, -3), (1, 1): (1, -1), (255, 4): (16, -1), (256, 15): (0, 256)}
+    for (total, exp), expected in cases.items():
+        assert scaled(total, exp) == expected, (total, exp)
+    for exp in range(1, 16):
+        half = 1 << (exp - 1)
+        for total in list(range(1 - half, 257 + half, max(1, half // 8))) + [256 + half - 1]:
+            weight, remainder = scaled(total, exp)
+            assert weight * (1 << exp) + remainder == total and -half <= remainder < half, (total, exp)
+
+
+def check_merge_rebase(merge=gm.merge_cell):
+    # the merging cell follows the merge, in extents as in sums
     survivor = record(100, 10, 1000, 0, az_hi=3)
     absorbed = record(104, 5, 600, -10, az_hi=2, az_lo=5, rmin=8, rmax=30)
-    merge(survivor, absorbed)
-    assert (survivor.w, survivor.wr, survivor.wz, survivor.exp) == (15, 1600, 10, 0)
-    assert (survivor.az_hi, survivor.az_lo, survivor.rmin, survivor.rmax, survivor.first_az) == (6, 1, 8, 30, 100)
+    assert merge(survivor, absorbed, 108, 35, 4) == 0
+    assert (survivor.w, survivor.wr, survivor.wz, survivor.exp) == (19, 1740, 42, 0)
+    assert (survivor.az_hi, survivor.az_lo, survivor.rmin, survivor.rmax, survivor.first_az) == (8, 1, 8, 35, 100)
 
-    # d = -4 across north, and the absorbed sums shifted to the survivor's exponent
+    # d = -4 across north, the absorbed sums shifted to the survivor's exponent and the cell
+    # rounded at it
     survivor = record(2, 10, 1000, 0, exp=1)
     absorbed = record(4094, 5, 601, -11)
-    merge(survivor, absorbed)
-    assert (survivor.w, survivor.wr, survivor.wz, survivor.exp) == (12, 1300, -16, 1)
+    assert merge(survivor, absorbed, 3, 50, 7) == -1
+    assert (survivor.w, survivor.wr, survivor.wz, survivor.exp) == (16, 1500, -12, 1)
+
+    # the records and the cell in one sum, shifted once: adding the cell after a shifted merge
+    # would round it at exponent 3 and give 35,000
+    survivor = record(0, 40001, 4000100, 0, exp=2)
+    absorbed = record(0, 30000, 3000000, 0, exp=2)
+    assert merge(survivor, absorbed, 0, 100, 3) == -1
+    assert (survivor.w, survivor.wr, survivor.wz, survivor.exp) == (35001, 3500100, 0, 3)
+
+    # full records half a turn apart take the three shifts that the specification allows
+    for first_az, moment_z, expected in ((2048, -(1 << 26), -33619712), (2047, (1 << 26) - 1, 33611487)):
+        survivor = record(0, 65535, (1 << 27) - 1, moment_z)
+        absorbed = record(first_az, 65535, (1 << 27) - 1, moment_z)
+        merge(survivor, absorbed, first_az, 2047, 256)
+        assert (survivor.w, survivor.wr, survivor.wz, survivor.exp) == (16415, 33619935, expected, 3)
+
+    # a carried remainder joins the cell's weight
+    survivor = record(0, 100, 1000, 0, exp=3)
+    absorbed = record(0, 60, 600, 0, exp=3)
+    assert merge(survivor, absorbed, 0, 10, 3, 3) == -2
+    assert (survivor.w, survivor.wr) == (161, 1610)
 
 
 def check_renormalization(add=gm.add_cell):
-    # odd sums tell a shifted sum plus a shifted contribution from a shifted total
+    # the totals are shifted, not the sums and the contribution apart, which would give 32,877
     rec = record(0, 65501, 6550101, 0)
-    add(rec, 2, 101, 255)
-    assert (rec.w, rec.wr, rec.wz, rec.exp) == (32877, 3287927, 255, 1)
+    assert add(rec, 2, 101, 255) == 0
+    assert (rec.w, rec.wr, rec.wz, rec.exp) == (32878, 3287928, 255, 1)
 
     rec = record(0, 1000, 100000, -(1 << 26) + 10)
     add(rec, 4095, 100, 256)
     assert (rec.w, rec.wr, rec.wz, rec.exp) == (628, 62800, -(1 << 25) - 123, 1)
+
+    # the remainder is the one formed before the shift
+    rec = record(0, 65535, 6553500, 0, exp=1)
+    assert add(rec, 0, 100, 3) == -1
+    assert (rec.w, rec.wr, rec.exp) == (32768, 3276850, 2)
+
+    # one scaled weight for all three sums, with the carried remainder
+    rec = record(0, 1000, 100000, 0, exp=2)
+    assert add(rec, 3, 100, 255, 1) == 0
+    assert (rec.w, rec.wr, rec.wz) == (1064, 106400, 192)
+    assert add(rec, 3, 100, 255, -2) == 1
+    assert (rec.w, rec.wr, rec.wz) == (1127, 112700, 381)
+
+
+def play(model, hits, azimuth=None):
+    """Cells from the model's next range up to the last of the hits, a new sweep first if an
+    azimuth is given."""
+    if azimuth is not None:
+        model.word(gen_cases.sweep_word(azimuth))
+    for rng in range(model.range, max(hits) + 1):
+        model.word(gen_cases.cell_word(int(rng in hits), hits.get(rng, 0)))
+
+
+def run_of(start, count, amplitude):
+    return {rng: amplitude for rng in range(start, start + count)}
+
+
+def sums(model, label):
+    rec = model.records[label]
+    return rec.w, rec.wr, rec.wz
+
+
+def check_carry_rule(make=gm.Grodno):
+    # records are raised to exponent 3 by hand after their first cell, so that weights of 3 round
+    model = make()
+    play(model, {10: 255}, 100)
+    model.records[0].exp = 3
+
+    # cells of one run carry
+    play(model, {11: 2, 12: 2, 13: 2})
+    assert sums(model, 0) == (257, 2572, 0) and model.remainder == 1
+
+    # a new record starts from no remainder
+    play(model, {20: 0})
+    model.records[1].exp = 3
+    play(model, {21: 2})
+    assert sums(model, 1) == (1, 20, 0) and model.remainder == 3
+
+    # a run that reads a record formed before another one carries nothing, and one that reads
+    # the record formed last takes its remainder
+    play(model, {10: 2, 11: 2}, 101)
+    assert sums(model, 0) == (258, 2583, 1) and model.remainder == -2
+    play(model, {13: 4})
+    assert sums(model, 0) == (258, 2583, 1) and model.remainder == 3
+    play(model, {20: 2, 21: 2})
+    assert sums(model, 1) == (2, 41, 1) and model.remainder == -2
+
+    # a merge whose survivor is the run's own record carries its remainder
+    play(model, {**run_of(10, 4, 2), **run_of(14, 6, 7)}, 102)
+    assert sums(model, 0) == (266, 2706, 17) and model.remainder == -4
+    play(model, {20: 4})
+    assert sums(model, 0) == (268, 2747, 18) and model.remainder == 1 and model.file == {1: 0}
+
+    # two new records for the next sweep
+    play(model, {21: 7, 30: 255, 31: 2, 43: 9})
+    assert model.line[30] == 2 and model.line[43] == 3
+
+    # a first contact whose absorbed new record was formed last carries its remainder
+    play(model, {40: 255}, 103)
+    assert model.line[40] == 4
+    model.records[4].exp = 3
+    play(model, {41: 2, 42: 2})
+    assert sums(model, 4) == (257, 10282, 0) and model.remainder == -2
+    play(model, {43: 4})
+    assert model.records[3].exp == 3 and sums(model, 3) == (258, 10335, 257) and model.remainder == 3
+
+
+class Tracer:
+    """Keeps the cells and the number of runs of every component, and compares each plot with the
+    weighted centre of mass of its cells."""
+
+    def __init__(self, *args, **kwargs):
+        super().__init__(*args, **kwargs)
+        self.members = {}
+        self.runs = {}
+        self.outcomes = []
+        self.fresh = None
+        self.starts_run = False
+        self.current = None
+
+    def new_label(self):
+        label = super().new_label()
+        self.fresh = label
+        return label
+
+    def cell(self, rng, hit, amplitude):
+        self.fresh = None
+        self.starts_run = self.run_root is None
+        self.current = (self.azimuth, rng, amplitude + 1)
+        super().cell(rng, hit, amplitude)
+        if self.fresh is not None:
+            self.members[self.fresh] = [self.current]
+            self.runs[self.fresh] = 1
+
+    def accumulate(self, root, absorbed, rng, weight):
+        if absorbed is not None:
+            self.members[root] += self.members.pop(absorbed)
+            self.runs[root] += self.runs.pop(absorbed)
+        self.members[root].append(self.current)
+        self.runs[root] += self.starts_run
+        super().accumulate(root, absorbed, rng, weight)
+
+    def push(self, item):
+        if isinstance(item, gm.Plot):
+            self.outcomes.append(Outcome(item, self.records[item.label], self.members[item.label],
+                                         self.runs[item.label], self.sweep_index))
+        super().push(item)
+
+
+class TracedModel(Tracer, gm.Grodno):
+    pass
+
+
+class TracedOldModel(Tracer, gen_cases.FaultyModel):
+    def __init__(self):
+        super().__init__("old_arithmetic")
+
+
+class Outcome:
+    def __init__(self, plot, rec, members, runs, sweep):
+        self.plot = plot
+        self.exp, self.w, self.runs, self.sweep = rec.exp, rec.w, runs, sweep
+        total = sum(weight for _, _, weight in members)
+        self.true_range = sum(weight * rng for _, rng, weight in members) / total
+        self.true_offset = sum(weight * gm.signed(azimuth - rec.first_az, 12)
+                               for azimuth, _, weight in members) / total
+        angle = 2 * math.pi * (rec.first_az + self.true_offset) / 4096
+        self.true_x = 8 * self.true_range * math.sin(angle)
+        self.true_y = 8 * self.true_range * math.cos(angle)
+        self.distance = math.hypot(plot.x - self.true_x, plot.y - self.true_y) / 8
+        length = rec.rmax - rec.rmin + 1
+        self.limit = max(1.0, 0.01 * length)
+
+        # the bound of the specification, in cells and counts, before the divider
+        span = rec.extent() + 1
+        self.range_bound = (runs * length + 2 * (rec.rmax + 1)) / rec.w
+        self.offset_bound = (runs * span + 2 * (span + 1)) / rec.w
+        self.range_error = abs(rec.wr / rec.w - self.true_range)
+        self.offset_error = abs(rec.wz / rec.w - self.true_offset)
+        self.plot_range_error = abs(plot.range16 / 16 - self.true_range)
+        self.plot_offset_error = abs(gm.signed(plot.theta16 - 16 * rec.first_az, 16) / 16 - self.true_offset)
+
+        # az_hi and az_lo stop at 1,023, so the offsets of the cells are taken instead
+        offsets = [gm.signed(azimuth - rec.first_az, 12) for azimuth, _, _ in members]
+        self.inside = (rec.rmin <= rec.wr / rec.w <= rec.rmax
+                       and min(offsets) <= rec.wz / rec.w <= max(offsets))
+        self.clamped = max(offsets) > rec.az_hi or -min(offsets) > rec.az_lo
+
+    def passes(self):
+        return self.distance <= self.limit
+
+    def within_bound(self):
+        if self.exp == 0:
+            exact = self.range_error == 0 and self.offset_error == 0
+            return exact and self.plot_range_error < 1 / 16 and self.plot_offset_error < 1 / 16
+        return (self.w >= 16384 and self.range_error < self.range_bound
+                and self.offset_error < self.offset_bound
+                and self.plot_range_error < self.range_bound + 1 / 16
+                and self.plot_offset_error < self.offset_bound + 1 / 16)
+
+
+def area_words(first_azimuth, sweeps, start, count, amplitude, closing=3):
+    words = []
+    for sweep in range(sweeps):
+        words.append(gen_cases.sweep_word(first_azimuth + sweep))
+        hits = {rng: amplitude(sweep, rng) for rng in range(start, start + count)}
+        words.extend(gen_cases.line_of(start + count, hits))
+    words.extend([gen_cases.sweep_word(first_azimuth + sweeps)] * closing)
+    return words
+
+
+def bright(sweep, rng):
+    return 254
+
+
+def drawn(seed):
+    draw = random.Random(seed)
+    return lambda sweep, rng: draw.randrange(256)
+
+
+# name, video and the number of plots
+PLOT_CASES = (
+    ("a 30 sweeps", lambda: area_words(1000, 30, 1300, 100, bright), 1),
+    ("b 10 sweeps", lambda: area_words(1000, 10, 1300, 100, bright), 1),
+    ("c random", lambda: area_words(1000, 30, 1000, 100, drawn(1)), 1),
+    ("d rain", lambda: area_words(2000, 200, 0, 1024, bright), 1),
+    ("d rain random", lambda: area_words(2000, 200, 0, 1024, drawn(2)), 1),
+    ("d rain 520", lambda: area_words(2000, 520, 0, 1024, bright), 2),
+)
+
+
+def plot_cases(cases=PLOT_CASES, new=TracedModel, old=TracedOldModel):
+    rows = []
+    for name, build, plots in cases:
+        words = build()
+        for arithmetic, make in (("new", new), ("old", old)):
+            model = make()
+            model.run(words)
+            assert len(model.outcomes) == plots, (name, arithmetic, len(model.outcomes))
+            rows.append((name, arithmetic, model, model.outcomes[0]))
+    return rows
+
+
+def print_plot_cases(rows):
+    print("case           arith range16 theta16      x      y   range   offset  true x  true y  dist limit"
+          " exp  sum_w   R  range err/bound    offset err/bound  result")
+    for name, arithmetic, model, outcome in rows:
+        plot = outcome.plot
+        print("%-14s %-5s %7d %7d %6d %6d %7.2f %8.3f %7.1f %7.1f %5.2f %5.2f %3d %6d %3d "
+              "%7.4f/%-7.4f %7.4f/%-7.4f %s%s" % (
+                  name, arithmetic, plot.range16, plot.theta16, plot.x, plot.y, outcome.true_range,
+                  outcome.true_offset, outcome.true_x, outcome.true_y, outcome.distance, outcome.limit,
+                  outcome.exp, outcome.w, outcome.runs, outcome.range_error, outcome.range_bound,
+                  outcome.offset_error, outcome.offset_bound, "pass" if outcome.passes() else "FAIL",
+                  "" if outcome.within_bound() else " outside bound"))
 
 
 def check_centroid(centroid=gm.centroid):
     assert centroid(record(4095, 16, 1600, -17)) == (1600, 65503)
     assert centroid(record(0, 3, 300, -1)) == (1600, 65531)
     assert centroid(record(0, 0, 0, 0, rmin=7)) == (112, 0)
+    assert centroid(record(0, 1, 3000, 0)) == (32767, 0)
 
 
 def check_batches(lanes=gm.LANES):
@@ -101,6 +362,54 @@ def test_merge_rebase():
 
 def test_renormalization():
     check_renormalization()
+
+
+def test_scaled_weight():
+    check_scaled_weight()
+
+
+def test_carry_rule():
+    check_carry_rule()
+
+
+def test_plot_cases():
+    rows = plot_cases()
+    print_plot_cases(rows)
+    for name, arithmetic, model, outcome in rows:
+        if arithmetic == "new":
+            assert outcome.passes() and outcome.within_bound() and outcome.inside, name
+        else:
+            assert not outcome.passes() and not outcome.within_bound(), name
+
+    # the rain area closes after its first empty sweep with an extent of 199, or is forced closed
+    # in the sweep in which its extent reaches 512
+    closes = {name: (model.outcomes[0].sweep, model.counters["FORCED_CLOSES"], model.closed[0][1])
+              for name, arithmetic, model, _ in rows if arithmetic == "new"}
+    print("rain closes at the end of sweep, forced closes, extent: %s" % (
+        ", ".join("%s %d %d %d" % ((name,) + closes[name]) for name in closes if name.startswith("d"))))
+    assert closes["d rain"] == (200, 0, 199) and closes["d rain random"] == (200, 0, 199)
+    assert closes["d rain 520"] == (512, 1, 512)
+
+
+def test_bound_in_cases():
+    # every plot of the generated cases, against the centre of mass of its own cells
+    directory = os.path.join(os.path.dirname(os.path.abspath(__file__)), "cases")
+    names = sorted(name for name in os.listdir(directory)
+                   if os.path.exists(os.path.join(directory, name, "video.hex")))
+    assert names
+    misses = []
+    for name in names:
+        model = TracedModel()
+        model.run(gm.read_video(os.path.join(directory, name, "video.hex")))
+        scaled = [outcome for outcome in model.outcomes if outcome.exp > 0]
+        worst = max([max(outcome.range_error / outcome.range_bound,
+                         outcome.offset_error / outcome.offset_bound) for outcome in scaled] or [0])
+        clamped = sum(outcome.clamped for outcome in model.outcomes)
+        print("case %-12s plots %4d above exponent 0 %3d, largest error over bound %.3f, "
+              "extent past 1,023 %d" % (name, len(model.outcomes), len(scaled), worst, clamped))
+        misses += ["%s plot %d" % (name, index) for index, outcome in enumerate(model.outcomes)
+                   if not (outcome.within_bound() and outcome.inside)]
+    assert not misses, misses
 
 
 def test_centroid():
