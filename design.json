@@ -71,14 +71,14 @@
     "seconds": 40,
     "plusargs": [
       "+test=workload",
-      "+test=partial",
+      "+test=partial,plot_centroid",
       "+test=idle",
       "+test=reset_rst,reset_alone,reset_first",
       "+test=reset_soft,reset_traffic",
       "+test=reset_spi,reset_cycles",
       "+test=reset_random,reset_select,reset_combo +seed=1 +verilator+rand+reset+2 +verilator+seed+4",
       "+test=spi_regs,reset_min",
-      "+test=bist,test_mode",
+      "+test=bist,test_mode,bist_status",
       "+test=video_errors,reset_phase",
       "+test=shapes",
       "+test=tracks"

@@ -99,6 +99,7 @@ module host_regs (
   logic                irq_change;
   logic                error_rise;
   logic                bist_finished;
+  logic                bist_running;
   logic                memory_pending;
   logic                memory_issued;
   logic                memory_ready;
@@ -345,8 +346,11 @@ module host_regs (
   end
 
   // register read, sampled during the dummy byte
-  assign control = {24'd0, bist_inject, 2'd0, bist_busy, soft_busy};
-  assign status  = {26'd0, memory_pending, memory_ready, bist_finished & (bist_result == 9'd0), bist_finished, bist_busy, pipe_ready};
+  // bist busy holds over the done pulse, so that it falls on the edge that sets the done and pass bits
+  assign bist_running = bist_busy | bist_done;
+  assign control = {24'd0, bist_inject, 2'd0, bist_running, soft_busy};
+  assign status  = {26'd0, memory_pending, memory_ready, bist_finished & (bist_result == 9'd0), bist_finished,
+                    bist_running, pipe_ready};
 
   always_comb begin
     read_value = '0;

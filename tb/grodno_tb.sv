@@ -2620,6 +2620,241 @@ module grodno_tb;
     receiver.expect_nothing();
   endtask
 
+  // plots of hit areas against the centre of mass of their cells. The amplitudes have a generator
+  // and seed of their own, so the random cases repeat whatever +seed gives.
+  int unsigned amplitude_state = 32'h2545_f491;
+
+  function automatic logic [7:0] next_amplitude();
+    amplitude_state ^= amplitude_state << 13;
+    amplitude_state ^= amplitude_state >> 17;
+    amplitude_state ^= amplitude_state << 5;
+    return amplitude_state[7:0];
+  endfunction
+
+  // words from one sweep word to the next, for a sweep of N cells and at most one plot at its
+  // start. vid_clk may run 1,000 ppm fast, so the count covers the gap at that rate.
+  function automatic int sweep_words(input int cells);
+    int gap;
+    int words;
+    gap = ((4 * cells > 56) ? 4 * cells : 56) + 64;
+    words = int'($ceil(real'(gap) * 1.001 / 4.0));
+    return (words < cells + 17) ? cells + 17 : words;
+  endfunction
+
+  task automatic put_idle(input int words);
+    for (int i = 0; i < words; i++)
+      video.put(16'h0000);
+  endtask
+
+  task automatic plot_case(input string name, input int sweeps, input int first_az, input int cells,
+                           input int first_hit, input int hits, input bit random_amplitude);
+    real sum_w;
+    real sum_wr;
+    real sum_wz;
+    real centre_range;
+    real centre_az;
+    real angle;
+    real want_x;
+    real want_y;
+    real distance;
+    real tolerance;
+    real limit;
+    logic [95:0] record;
+    int seen_x;
+    int seen_y;
+    int close_az;
+
+    // video, with the true sums taken from the cells as they are put
+    video.clear();
+    sum_w = 0.0;
+    sum_wr = 0.0;
+    sum_wz = 0.0;
+    for (int k = 0; k < sweeps; k++) begin
+      video.put(SWEEP_WORD | 16'((first_az + k) % 4096));
+      for (int r = 0; r < cells; r++)
+        if (r >= first_hit && r < first_hit + hits) begin
+          logic [7:0] amplitude;
+          amplitude = random_amplitude ? next_amplitude() : 8'd254;
+          video.put(16'h1100 | 16'(amplitude));
+          sum_w += real'(amplitude) + 1.0;
+          sum_wr += (real'(amplitude) + 1.0) * real'(r);
+          sum_wz += (real'(amplitude) + 1.0) * real'(k);
+        end else
+          video.put(16'h1000);
+      put_idle(sweep_words(cells) - 1 - cells);
+    end
+    close_az = (first_az + sweeps) % 4096;
+    for (int i = 0; i < 3; i++) begin
+      video.put(SWEEP_WORD | 16'(close_az));
+      put_idle(sweep_words(0) - 1);
+    end
+
+    centre_range = sum_wr / sum_w;
+    centre_az = real'(first_az) + sum_wz / sum_w;
+    angle = centre_az * 2.0 * 3.14159265358979 / 4096.0;
+    want_x = 8.0 * centre_range * $sin(angle);
+    want_y = 8.0 * centre_range * $cos(angle);
+    tolerance = (0.01 * real'(hits) > 1.0) ? 0.01 * real'(hits) : 1.0;
+
+    // the plot starts a track, whose NEW report carries its position
+    receiver.captured.delete();
+    receiver.capture = 1;
+    extend_watchdog(real'(video.count) * vid_period_ns * 1.5 + 1.0e6);
+    video.start();
+    video.wait_done();
+    limit = $realtime + 5.0e5;
+    while (receiver.captured.size() == 0 && $realtime < limit)
+      #1000;
+    #(quiet_ns);
+    while (receiver.in_record())
+      #100;
+    receiver.capture = 0;
+
+    if (bad(receiver.captured.size() != 1, "plot_records"))
+      error($sformatf("plot %s: %0d records, expected one NEW", name, receiver.captured.size()));
+    if (receiver.captured.size() == 0)
+      return;
+    record = receiver.captured[0];
+    if (bad(record[95:92] != 4'd1, "plot_type"))
+      error($sformatf("plot %s: first record has type %0d, expected 1 (NEW)", name, record[95:92]));
+    seen_x = int'($signed(record[63:48]));
+    seen_y = int'($signed(record[47:32]));
+    distance = $sqrt((real'(seen_x) - want_x) * (real'(seen_x) - want_x)
+                     + (real'(seen_y) - want_y) * (real'(seen_y) - want_y)) / 8.0;
+    $display("%0.3f ns plot %s: centre range %0.3f azimuth %0.3f, expected x %0.2f y %0.2f, seen x %0d y %0d",
+             $realtime, name, centre_range, centre_az, want_x, want_y, seen_x, seen_y);
+    $display("%0.3f ns plot %s: distance %0.3f cells, tolerance %0.2f", $realtime, name, distance, tolerance);
+    if (bad(distance > tolerance, "plot_distance"))
+      error($sformatf("plot %s is %0.3f cells from the centre of mass, tolerance %0.2f", name, distance, tolerance));
+
+    expect_reg(COUNTERS + 7'd0, expected("plot_counters", 32'(sweeps + 3)), {"SWEEPS after plot ", name});
+    expect_reg(COUNTERS + 7'd3, 32'h0, {"VIDEO_OVERFLOW after plot ", name});
+    expect_reg(COUNTERS + 7'd7, 32'h0, {"FORCED_CLOSES after plot ", name});
+    expect_reg(COUNTERS + 7'd8, 32'h1, {"PLOTS after plot ", name});
+  endtask
+
+  task automatic next_plot_case();
+    pulse_rst(0);
+    wait_ready(2.0e5, "plot case");
+    receiver.allow_short = 0;
+  endtask
+
+  task automatic test_plot_centroid();
+    power_on();
+    plot_case("30 sweeps", 30, 1000, 1400, 1300, 100, 0);
+    next_plot_case();
+    plot_case("10 sweeps", 10, 1000, 1400, 1300, 100, 0);
+    next_plot_case();
+    plot_case("random amplitudes", 30, 3000, 1100, 1000, 100, 1);
+  endtask
+
+  task automatic test_plot_rain();
+    power_on();
+    plot_case("rain", 200, 2000, 1024, 0, 1024, 1);
+  endtask
+
+  // STATUS read with its sampling edge stepped across the end of BIST. Every run starts 1 ns
+  // after a rising clk edge, so a read placed a whole number of periods later samples on one edge
+  // of clk and the next read on the edge after it.
+  real bist_start_ns = 0.0;
+
+  task automatic start_bist_on_edge();
+    @(posedge clk);
+    #1.0;
+    bist_start_ns = $realtime;
+    spi.write(CONTROL, 32'h2);
+  endtask
+
+  task automatic read_status_at(input int cycles, output logic [31:0] status);
+    #(bist_start_ns + real'(cycles) * period_ns - $realtime);
+    spi.read(STATUS, status);
+  endtask
+
+  task automatic test_bist_status();
+    logic [31:0] status;
+    real before_ns;
+    real after_ns;
+    real limit;
+    int low;
+    int high;
+    int middle;
+    int busy_reads;
+    int done_reads;
+    bit done_seen;
+    int reads [logic [31:0]];
+    power_on();
+    extend_watchdog(5.0e6);
+
+    // first poll, frame after frame
+    start_bist_on_edge();
+    status = 32'h0;
+    before_ns = 0.0;
+    after_ns = 0.0;
+    limit = $realtime + 1.0e6;
+    while (!status[2] && $realtime < limit) begin
+      after_ns = $realtime - bist_start_ns;
+      spi.read(STATUS, status);
+      if (!status[2])
+        before_ns = after_ns;
+    end
+    if (!status[2])
+      fatal("bist_status: BIST did not end");
+
+    // the first start, in whole periods, whose read shows done
+    low = int'($floor(before_ns / period_ns)) - 1;
+    high = int'($ceil(after_ns / period_ns)) + 1;
+    while (high - low > 1) begin
+      middle = (low + high) / 2;
+      wait_ready(2.0e5, "bist_status");
+      start_bist_on_edge();
+      read_status_at(middle, status);
+      if (status[2])
+        high = middle;
+      else
+        low = middle;
+    end
+    $display("%0.3f ns bist_status: first read that shows done starts %0d clk periods after the CONTROL write",
+             $realtime, high);
+
+    // 48 reads, one period apart, from 24 periods before that start
+    busy_reads = 0;
+    done_reads = 0;
+    done_seen = 0;
+    for (int step = 0; step < 48; step++) begin
+      int offset;
+      offset = high - 24 + step;
+      wait_ready(2.0e5, "bist_status");
+      start_bist_on_edge();
+      read_status_at(offset, status);
+      if (reads.exists(status))
+        reads[status]++;
+      else
+        reads[status] = 1;
+      if (bad(!status[1] && !status[2], "bist_status_state"))
+        error($sformatf("bist_status: read at %0d periods shows STATUS %08h, neither BIST busy nor done", offset,
+                        status));
+      if (bad(status[2] && !status[3], "bist_status_pass"))
+        error($sformatf("bist_status: read at %0d periods shows STATUS %08h, done without pass", offset, status));
+      if (bad(status[0], "bist_status_ready"))
+        error($sformatf("bist_status: read at %0d periods shows STATUS %08h, ready in BIST", offset, status));
+      if (bad(done_seen && !status[2], "bist_status_order"))
+        error($sformatf("bist_status: read at %0d periods shows STATUS %08h after an earlier read showed done",
+                        offset, status));
+      done_seen |= status[2];
+      busy_reads += (status[1] && !status[2]);
+      done_reads += status[2];
+    end
+    foreach (reads[value])
+      $display("%0.3f ns bist_status: STATUS %08h in %0d of 48 reads", $realtime, value, reads[value]);
+    if (bad(busy_reads == 0 || done_reads == 0, "bist_status_span"))
+      error($sformatf("bist_status: %0d reads show busy and %0d done, so the reads do not span the end",
+                      busy_reads, done_reads));
+
+    wait_ready(2.0e5, "bist_status");
+    expect_reg(BIST_RESULT, 32'h0, "BIST_RESULT after the stepped reads");
+    expect_bits(STATUS, 32'h0f, 32'h0d, "STATUS after the stepped reads");
+  endtask
+
   // These runs start from processes of their own. The sign-off's simulator inlines every task
   // into the process that calls it, and the sequencer's process would take many minutes to compile.
   int apart = 0;
@@ -2690,6 +2925,27 @@ module grodno_tb;
     while (apart != 9)
       #100;
     test_reset_select();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 10)
+      #100;
+    test_plot_centroid();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 11)
+      #100;
+    test_plot_rain();
+    apart = 0;
+  end
+
+  initial begin
+    while (apart != 12)
+      #100;
+    test_bist_status();
     apart = 0;
   end
 
@@ -2793,6 +3049,9 @@ module grodno_tb;
         "reset_phase":   run_apart(7);
         "test_mode":     run_apart(8);
         "reset_select":  run_apart(9);
+        "plot_centroid": run_apart(10);
+        "plot_rain":     run_apart(11);
+        "bist_status":   run_apart(12);
         default:         error({"unknown test ", test});
       endcase
       if (assoc_watch && assoc_checks_run == 0)

@@ -20,6 +20,7 @@ module report_receiver (
   bit    allow_short = 0;
   bit    expect_none = 1;
   bit    ignore      = 0;
+  bit    capture     = 0;
   int    errors      = 0;
   string first_error = "";
 
@@ -33,6 +34,7 @@ module report_receiver (
   int    transfers_seen = 0;
   logic [11:0] parts [0:8];
   logic [31:0] last_words [0:2];
+  logic [95:0] captured [$];
   event  record_start;
   event  record_done;
 
@@ -105,6 +107,8 @@ module report_receiver (
     total++;
     if (ignore)
       ;
+    else if (capture)
+      captured.push_back({w[0], w[1], w[2]});
     else if (expect_none)
       error({"unexpected record ", describe(w[0], w[1], w[2])});
     else if (received >= expected_records) begin

@@ -79,6 +79,22 @@ module video_source (
     ok = 1;
   endtask
 
+  // lines written by a test, in place of a case file
+  task automatic clear();
+    playing = 0;
+    count = 0;
+    index = 0;
+  endtask
+
+  task automatic put(input logic [15:0] word);
+    if (count >= MAX_LINES - 1) begin
+      error($sformatf("more than %0d lines put", MAX_LINES - 1));
+      return;
+    end
+    lines[count] = word;
+    count++;
+  endtask
+
   task automatic start();
     index = 0;
     stop_at_sweep = 0;
