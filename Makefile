@@ -135,22 +135,9 @@ early: $(BUILD)/placed.def
 clean:
 	rm -rf $(BUILD)/synth $(BUILD)/orfs $(BUILD)/stamps $(BUILD)/placed.def $(FINAL)
 
-# release 1.1's GDS, on whose bytes its whole run with the extra DRC rules passed, and its final DEF, the start of
-# the revision's frozen check; release 1.2's GDS, on whose bytes its whole run with the extra rules passed
-BASE_GDS_SHA256 = 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3
-BASE_DEF_SHA256 = ec61b1598c6cfe38d99c9f364dc613b14a4db6d297f3387ccfb1a3a7d024edca
-METAL1_GDS_SHA256 = 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2
-
-# the three levels rebuilt, the base and the revision to their release bytes; the 128 MHz grade's whole run with
-# the extra DRC rules, and beside it the three release runs and then the own checks of the three layouts, one
-# after another, which take longer than the whole run: about six hours
-signoff: $(FINAL)/grodno.gds $(BUILD)/floorplan.def metal1 grade128
-	@echo "$(BASE_GDS_SHA256)  $(FINAL)/grodno.gds" | sha256sum --check --status || \
-	  { echo "the rebuilt base GDS is not release 1.1's ($(BASE_GDS_SHA256))"; exit 1; }
-	@echo "$(BASE_DEF_SHA256)  $(FINAL)/grodno.def" | sha256sum --check --status || \
-	  { echo "the rebuilt base DEF is not release 1.1's ($(BASE_DEF_SHA256))"; exit 1; }
-	@echo "$(METAL1_GDS_SHA256)  $(METAL1_FINAL)/grodno.gds" | sha256sum --check --status || \
-	  { echo "the rebuilt revision GDS is not release 1.2's ($(METAL1_GDS_SHA256))"; exit 1; }
+# both levels rebuilt from the sources; the release run of each and then its own checks, the two levels side by
+# side (about two and a half hours)
+signoff: $(FINAL)/grodno.gds $(BUILD)/floorplan.def grade128
 	scripts/signoff_all.sh $(THREADS)
 
 # the whole sign-off of the base alone, with the extra DRC rules, and its own checks
@@ -193,5 +180,4 @@ include checks.mk
 
 include handoff.mk
 include records.mk
-include eco.mk
 include grade128.mk

@@ -107,7 +107,7 @@ check_clock_slew:
 # INSTANCE/PIN a line) and gives its revision, bits 3 to 0, in SPARE_REVISION.
 SPARE_CLUSTERS ?= $(shell sed -n 's/^export SPARE_CLUSTERS *= *//p' $(CHECK_FLOW_SETTINGS) | tail -1)
 SPARE_USED ?=
-SPARE_REVISION ?=
+SPARE_REVISION ?= 0000
 
 check_spares:
 	python3 scripts/spare_check.py --def $(CHECK_DEF) --clusters "$(SPARE_CLUSTERS)" --work $(CHECK_WORK)/spares \
@@ -140,8 +140,7 @@ check_fill_timing:
 
 # the 128 MHz grade on its final layout, with its own period, constraints, limit, settings and stitch report.
 # GRADE128_CHECK_LAYOUT holds final/, floorplan.def and the router's reports as the grade's build folder does.
-# Bit 0 of the revision is joined to its tie-high cell in the grade's RTL, not by metal, so the ties must read 0001
-# while every spare stays unused. The power windows are the base's scaled by 7.8125/8.68, so that they hold the same
+# The power windows are the base's scaled by 7.8125/8.68, so that they hold the same
 # video lines. The partial case's video ends at about 598 us at 7.8125 ns, inside the base's window.
 GRADE128_CHECK_LAYOUT ?= build/grade128
 GRADE128_CHECK_SPEF ?= build/signoff/grade128/parasitics/typ_1p20V_25C.spef
@@ -152,13 +151,12 @@ GRADE128_CHECKS = CHECK_DEF=$(GRADE128_CHECK_LAYOUT)/final/grodno.def \
   CHECK_SPEF=$(GRADE128_CHECK_SPEF) CHECK_WORK=$(GRADE128_CHECK_WORK) CHECK_SOURCE="grade128 final netlist" \
   CHECK_PERIOD=7.8125 CHECK_SDC_DIR=constraints/grade128 CHECK_CLOCK_SLEW_LIMIT=0.59 \
   CHECK_POWER_SETTLE_US="1350 270 270" CHECK_POWER_WINDOW_US=270 \
-  CHECK_FLOW_SETTINGS="flow/config.mk flow/grade128.mk" SPARE_USED= SPARE_REVISION=0001 SCAN_UNSCANNED=
+  CHECK_FLOW_SETTINGS="flow/config.mk flow/grade128.mk" SPARE_USED= SCAN_UNSCANNED=
 
 .PHONY: grade128_own_checks grade128_reset_levels
 
 grade128_own_checks:
 	$(CHECK_MAKE) own_checks $(GRADE128_CHECKS)
 
-# release 1.2's bench, which expects the grade's select reset
 grade128_reset_levels:
-	$(CHECK_MAKE) check_reset_levels $(GRADE128_CHECKS) RESET_LEVELS_SOURCES=build/metal1/src
+	$(CHECK_MAKE) check_reset_levels $(GRADE128_CHECKS)

@@ -23,8 +23,7 @@ step() {
 step model python3 tests/test_model.py
 step function signoff run signoff/grodno.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step branch_cover make branch_cover
-step metal1_sources make metal1_sources
-step metal1_function signoff run signoff/grodno_metal1.toml --only lock,design,bench -j "$threads" --out build/ci/metal1
+step bench_long make bench_long
 step placement make placed
 step pad_table make check_pad_table
 step floorplan make check_floorplan
