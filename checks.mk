@@ -33,6 +33,7 @@ OWN_CHECKS = check_scan_shift check_bist_netlist check_four_state check_power ch
 # the final layout's GDS holds the metal fill, which sign-off's extraction does not read
 CHECK_GDS ?=
 OWN_CHECKS += $(if $(CHECK_GDS),check_fill_timing)
+OWN_CHECKS += check_cs_race
 
 .PHONY: own_checks $(OWN_CHECKS) check_spares_faults check_scan_chain_faults
 .DELETE_ON_ERROR:
@@ -123,6 +124,18 @@ check_spares_faults:
 check_scan_chain_faults:
 	@$(CHECK_MAKE) $(CHECK_NETLIST) || true
 	python3 tests/scan_chain_faults.py --netlist $(CHECK_NETLIST) --work $(CHECK_WORK)/scan_chain_faults
+
+# hold at the held registers and the frame logic from the rise of spi_cs_n at the rising spi_sclk edge, through the
+# frame reset's clear arcs, in func and bist at every corner
+check_cs_race:
+	python3 scripts/cs_race.py --def $(CHECK_DEF) $(SPEF_OPTION) --sdc-dir $(CHECK_SDC_DIR) --threads $(CHECK_THREADS) \
+	  --work $(CHECK_WORK)/cs_race --source "$(CHECK_SOURCE)"
+
+# broken constraints, parasitics and reports, on each of which check_cs_race must fail
+check_cs_race_faults:
+	tests/cs_race_faults.sh $(CHECK_WORK)/cs_race_faults $(CHECK_DEF) "$(CHECK_SPEF)" $(CHECK_SDC_DIR) $(CHECK_THREADS)
+
+.PHONY: check_cs_race check_cs_race_faults
 
 # reset_random from 300 random starts with cell models that hold a reset level from time zero; not in own_checks,
 # since it takes about a quarter of an hour
