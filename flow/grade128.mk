@@ -10,6 +10,8 @@ export TIMING_SDC = $(PROJECT)/constraints/grade128/func_flow.sdc
 # placement, which leaves room under the 0.59 ns limit for routing and the limits stage's 15% margin
 export CTS_REPAIR_TCL := $(POST_CTS_TCL)
 export LEAD_MAX_SLEW = 0.45
+# the Liberty fanout limit of the clock buffers, which the repair leaves to the tree on clock nets
+export LEAD_MAX_FANOUT = 8
 export POST_CTS_TCL = $(PROJECT)/flow/grade128_lead.tcl
 
 # capture registers at the macros' data pins ahead of the scan stitch

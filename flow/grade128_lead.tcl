@@ -35,6 +35,14 @@ proc lead_candidates {net} {
   return $nets
 }
 
+proc lead_loads {net} {
+  set loads 0
+  foreach iterm [$net getITerms] {
+    if {[$iterm isInputSignal]} { incr loads }
+  }
+  return $loads
+}
+
 proc lead_slack {args} {
   set paths [find_timing_paths -path_delay max -group_path_count 1 -sort_by_slack {*}$args]
   if {![llength $paths]} { return 1e9 }
@@ -55,11 +63,7 @@ proc lead_move {iterms net} {
 proc lead_prune {net} {
   set removed 0
   while {$net ne "NULL" && ![llength [$net getBTerms]]} {
-    set loads 0
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} { incr loads }
-    }
-    if {$loads} break
+    if {[lead_loads $net]} break
     set driver [lead_driver $net]
     if {$driver eq {}} break
     set inst [$driver getInst]
@@ -91,7 +95,8 @@ foreach inst $macros {
   set sta_pin [get_pins $name/A_CLK]
   set start [get_property $sta_pin arrival_max_rise]
 
-  # a net whose wire to the macro would slow the clock edge past the bound is passed over
+  # a net whose wire to the macro would slow the clock edge past the bound, or whose buffer would then drive more
+  # pins than the fanout limit, is passed over
   set best {}
   set level 0
   foreach net [lead_candidates $home] {
@@ -99,9 +104,11 @@ foreach inst $macros {
     set read [lead_slack -from $outputs]
     set pins [lead_slack -to $inputs]
     set slew [get_property $sta_pin slew_max_rise]
+    set loads [lead_loads $net]
     set score [expr {min($read, $pins)}]
-    puts [format "lead: %s level %d net %s read %.3f pins %.3f slew %.3f" $name $level [$net getName] $read $pins $slew]
-    if {$slew <= $::env(LEAD_MAX_SLEW) && ($best eq {} || $score > [lindex $best 1])} {
+    puts [format "lead: %s level %d net %s read %.3f pins %.3f slew %.3f loads %d" $name $level [$net getName] $read $pins \
+      $slew $loads]
+    if {$slew <= $::env(LEAD_MAX_SLEW) && $loads <= $::env(LEAD_MAX_FANOUT) && ($best eq {} || $score > [lindex $best 1])} {
       set best [list $net $score $level]
     }
     incr level
