@@ -52,7 +52,8 @@ $(eval $(call stamp,cts,$(RESULTS)/3_place.odb $(ROUTE_SETTINGS) $(CTS_SCRIPTS))
 $(eval $(call stamp,global_route,$(RESULTS)/4_cts.odb $(ROUTE_SETTINGS) flow/global_route.tcl))
 $(eval $(call stamp,detailed_route,$(RESULTS)/5_1_grt.odb $(ROUTE_SETTINGS)))
 $(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb $(CONSTRAINTS) $(ROUTE_ECO) $(ROUTE_SETTINGS)))
-$(eval $(call stamp,limits,$(RESULTS)/5_2_eco_timing.odb $(CONSTRAINTS) flow/eco_limits.tcl flow/loadless.tcl $(ROUTE_SETTINGS)))
+$(eval $(call stamp,limits,$(RESULTS)/5_2_eco_timing.odb $(CONSTRAINTS) flow/eco_limits.tcl flow/loadless.tcl $(ROUTE_SETTINGS) \
+  $(CLOCK_ECO)))
 $(eval $(call stamp,final,$(RESULTS)/5_2_eco.odb $(ROUTE_SETTINGS) flow/fill_cells.tcl $(FINAL_REPORT)))
 $(eval $(call stamp,gds,$(FINAL)/grodno.def flow/finish_gds.sh flow/activ_fill.py flow/metal_fill.py))
 
@@ -96,7 +97,9 @@ $(RESULTS)/5_2_eco_timing.odb: $(BUILD)/stamps/eco.sha
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_shift ECO_FROM=5_2_eco_func.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/shift.sdc ECO_TO=5_2_eco_shift.odb
 	$(ECO_RUN) RUN_LOG_NAME_STEM=5_2_eco_timing ECO_FROM=5_2_eco_shift.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/func_flow.sdc ECO_TO=5_2_eco_timing.odb
 
-# every slew, capacitance and fanout violation left, in each mode at both corners; fails while one is left
+# every slew, capacitance and fanout violation left, in each mode at both corners; fails while one is left. A
+# level may add a step on the clock tree's drivers (CLOCK_ECO).
+CLOCK_ECO ?=
 LIMITS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_limits.tcl
 $(RESULTS)/5_2_eco.odb: $(BUILD)/stamps/limits.sha
 	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_func ECO_FROM=5_2_eco_timing.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/func_flow.sdc \
@@ -104,7 +107,9 @@ $(RESULTS)/5_2_eco.odb: $(BUILD)/stamps/limits.sha
 	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_shift ECO_FROM=5_2_limits_func.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/shift.sdc \
 	  ECO_TO=5_2_limits_shift.odb
 	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_bist ECO_FROM=5_2_limits_shift.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/bist.sdc \
-	  ECO_TO=5_2_eco.odb
+	  ECO_TO=$(if $(CLOCK_ECO),5_2_limits_bist.odb,5_2_eco.odb)
+	$(if $(CLOCK_ECO),$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(CLOCK_ECO) RUN_LOG_NAME_STEM=5_2_clock_slew ECO_FROM=5_2_limits_bist.odb \
+	  ECO_SDC=$(CURDIR)/$(SDC_DIR)/func_flow.sdc ECO_TO=5_2_eco.odb)
 
 # fill cells, then the netlist, DEF and an extracted timing report
 $(FINAL)/grodno.def: $(BUILD)/stamps/final.sha

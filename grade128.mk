@@ -4,7 +4,7 @@ GRADE = build/grade128
 GRADE_RTL = $(RTL)
 GRADE_MAKE = $(MAKE) --no-print-directory BUILD=$(GRADE) FLOW_CONFIG=flow/grade128.mk SDC_DIR=constraints/grade128 \
   FLOW_SETTINGS="flow/config.mk flow/grade128.mk" ROUTE_SETTINGS="flow/route.mk flow/grade128.mk" \
-  PLACE_SCRIPTS="$(GRADE_PLACE_SCRIPTS)" CTS_SCRIPTS="$(GRADE_CTS_SCRIPTS)" RTL="$(GRADE_RTL)" SIGNOFF_CONFIG=signoff/grodno128.toml
+  PLACE_SCRIPTS="$(GRADE_PLACE_SCRIPTS)" CTS_SCRIPTS="$(GRADE_CTS_SCRIPTS)" CLOCK_ECO=flow/grade128_clock_slew.tcl RTL="$(GRADE_RTL)" SIGNOFF_CONFIG=signoff/grodno128.toml
 GRADE_PLACE_SCRIPTS = flow/scan_stitch.tcl flow/grade128_capture.tcl
 GRADE_CTS_SCRIPTS = flow/clock_tree.tcl tools/post_cts.tcl flow/grade128_lead.tcl
 

@@ -17,3 +17,8 @@ export POST_CTS_TCL = $(PROJECT)/flow/grade128_lead.tcl
 # capture registers at the macros' data pins ahead of the scan stitch
 export SCAN_STITCH_TCL := $(POST_GLOBAL_PLACE_TCL)
 export POST_GLOBAL_PLACE_TCL = $(PROJECT)/flow/grade128_capture.tcl
+
+# register clock pins after the limits stage, by the router's extraction at the slow corner. Sign-off holds the
+# typical corner to 0.15 ns, and read 0.155 ns there at a pin that the router read at 0.173 ns, so 0.155 ns here
+# keeps about 0.01 ns in hand.
+export CLOCK_SINK_SLEW = 0.155
