@@ -28,11 +28,16 @@ report_tns -digits 3
 
 # the last misses, routed and extracted again round by round; bad rounds are undone. Sign-off extracts its
 # slow corner with 12% more capacitance than this extraction, which the margins allow for. Limits are
-# repaired in the first session alone and in two rounds at most: a later round of that repair, which changes
-# few cells, stopped with the internal error above on this design.
+# repaired in the first session alone and in one round: a later round of that repair, which changes few cells,
+# stopped with the internal error above (the second round after an undone first one, in the 115.2 MHz layout of
+# base revision 0x12). The limits stage repairs what is left.
 set limits [list -design_args [list -slew_margin $::env(ECO_LIMIT_MARGIN) -cap_margin $::env(ECO_LIMIT_MARGIN)]]
-if {![info exists ::env(ECO_LIMITS)] || !$::env(ECO_LIMITS)} { set limits -skip_design }
-repair_routed_timing -rounds 2 -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
+set rounds 1
+if {![info exists ::env(ECO_LIMITS)] || !$::env(ECO_LIMITS)} {
+  set limits -skip_design
+  set rounds 2
+}
+repair_routed_timing -rounds $rounds -setup_margin $::env(ECO_SETUP_MARGIN) -hold_margin $::env(ECO_HOLD_MARGIN) \
   {*}$limits -extract_args $extraction -route_args [list -output_drc $::env(REPORTS_DIR)/5_2_eco_drc.rpt]
 
 extract_parasitics {*}$extraction
