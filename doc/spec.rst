@@ -155,11 +155,11 @@ The weight of a cell is its amplitude plus one (1 to 256). Its azimuth offset is
 
 The first cell of a new label writes the record afresh: first_az is the cell's azimuth, az_hi and az_lo are 0, rmin and rmax are its range, exp is 0, sum_w is w, sum_wr is w times r and sum_wz is 0, and its remainder is 0. So a record never needs clearing.
 
-A later cell adds one scaled weight to all three sums, so that they keep one common weighting. At exponent e its scaled weight is q = floor((t + 2^(e-1)) / 2^e) (q = t at exponent 0), where t is the cell's weight plus the carried remainder, and it leaves the remainder t - 2^e q, which lies from -2^(e-1) to 2^(e-1) - 1. The accumulator keeps the remainder of the record that it formed last. The next cell that adds to that record, alone or through a merge with it, carries that remainder, and every other cell carries 0. The cell's contributions are q, q r and q z. They are added to the sums, and while any of the three totals leaves its field (sum_w above 65,535, sum_wr above 2^27 - 1, sum_wz outside -2^26 to 2^26 - 1), all three totals are shifted right by one (arithmetically for sum_wz, rounding towards minus infinity) and exp is increased by one. The contributions are not formed again, and the remainder, a weight in the units of w, is kept as it is. rmin, rmax, az_hi and az_lo follow the cell, with az_hi and az_lo limited to 1,023.
+A later cell adds one scaled weight to all three sums, so that they keep one common weighting. At exponent e its scaled weight is q = floor((t + 2^(e-1)) / 2^e) (q = t at exponent 0), where t is the cell's weight plus the carried remainder, and it leaves the remainder t - 2^e q, which lies from -2^(e-1) to 2^(e-1) - 1. The accumulator keeps the remainder of the record that it formed last. The next cell that adds to that record, alone or through a merge with it, carries that remainder, and every other cell carries 0. The cell's contributions are q, q r and q z. They are added to the sums, and while any of the three totals leaves its field (sum_w above 65,535, sum_wr above 2^27 - 1, sum_wz outside -2^26 to 2^26 - 1), all three totals are shifted right by one (arithmetically for sum_wz, rounding towards minus infinity) and exp is increased by one. The contributions are not formed again, and the remainder, a weight in the units of w, is kept as it is. exp stops at 15. A component bounded by the forced close holds at most about 2^28 of weight and stays below exponent 14, so only a component whose azimuth stops advancing can reach it, and later shifts then halve the three sums together, which keeps their ratios but weighs the later cells more. rmin, rmax, az_hi and az_lo follow the cell, with az_hi and az_lo limited to 1,023.
 
-When root a is absorbed into root s, d is first_az(a) minus first_az(s) modulo 4,096, read as signed. sum_wz(a) becomes sum_wz(a) + d sum_w(a). The record with the smaller exponent has its sums shifted right (arithmetically for sum_wz) by the difference of the exponents. The cell that makes the merge forms its scaled weight at the larger exponent, and the two aligned records and the cell's contributions are added in one sum, which is then renormalized as above (at most three shifts). az_hi becomes the larger of az_hi(s) and az_hi(a) + d, az_lo the larger of az_lo(s) and az_lo(a) - d (each limited to 0 to 1,023), rmin and rmax the smaller and larger of the two, and all four then follow the cell. first_az stays that of s. The absorbed record is left as it is.
+When root a is absorbed into root s, d is first_az(a) minus first_az(s) modulo 4,096, read as signed. sum_wz(a) becomes sum_wz(a) + d sum_w(a). The record with the smaller exponent has its sums shifted right (arithmetically for sum_wz) by the difference k of the exponents. The weight that this shift drops from its sum_w, the fraction f = (sum_w mod 2^k) / 2^k of one unit, is dropped from its other two sums too, as if it lay at the cell: floor(f r) is subtracted from its shifted sum_wr and floor(f z) (rounding towards minus infinity) from its shifted and rebased sum_wz, r and z being the cell's range and azimuth offset from first_az(s). A sum_wr total that this would take below 0 is 0. Without that the shift would keep the dropped weight's moments and move the plot outward at every merge. The cell that makes the merge forms its scaled weight at the larger exponent, and the two aligned records and the cell's contributions are added in one sum, which is then renormalized as above (at most three shifts). az_hi becomes the larger of az_hi(s) and az_hi(a) + d, az_lo the larger of az_lo(s) and az_lo(a) - d (each limited to 0 to 1,023), rmin and rmax the smaller and larger of the two, and all four then follow the cell. first_az stays that of s. The absorbed record is left as it is.
 
-At exponent 0 the sums are exact. Above it, every sum is in units of 2^e, and the rounding of each cell's weight and the shifts of the sums move the plot away from the centre of mass of the cells (weighted by w). Because each cell carries the remainder of the one before it in the same record, the weight lost or gained over a chain of such cells never exceeds 2^(e-1). The plot's range then differs from the range of the centre of mass by less than (R L + 2 (rmax + 1)) / sum_w cells and its azimuth offset from the centre's by less than (R A + 2 (A + 1)) / sum_w counts. R is the number of runs of the component, L is rmax - rmin + 1, A is the azimuth extent plus one, and sum_w is that of the closed record, which is at least 16,384 above exponent 0. A component whose runs span whole sweeps over tens of sweeps therefore lands well within a cell, and the divider adds its own truncation of 1/16 of a cell or count. Because all three sums take the same weights, the plot lies within the ranges and azimuth offsets of the component's cells, up to the truncation of the shifts.
+At exponent 0 the sums are exact. Above it, every sum is in units of 2^e, and the rounding of each cell's weight and the shifts of the sums move the plot away from the centre of mass of the cells (weighted by w). Because each cell carries the remainder of the one before it in the same record, the weight lost or gained over a chain of such cells never exceeds 2^(e-1). The plot's range then differs from the range of the centre of mass by less than (R L + 2 (rmax + 1)) / sum_w cells and its azimuth offset from the centre's by less than (R A + 2 (A + 1)) / sum_w counts. R is the number of runs of the component plus the number of merges that it took, L is rmax - rmin + 1, A is the azimuth extent plus one, and sum_w is that of the closed record, which is at least 16,384 above exponent 0. A component whose runs span whole sweeps over tens of sweeps therefore lands well within a cell, and the divider adds its own truncation of 1/16 of a cell or count. Because all three sums take the same weights, the plot lies within the ranges and azimuth offsets of the component's cells, up to the truncation of the shifts.
 
 Centroid and conversion
 -----------------------
@@ -485,12 +485,12 @@ In idle, every branch gate but the host's stays closed. The clk network then tog
 RTL freeze
 ----------
 
-The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The branch gates were added after the freeze, because the power report of the final layout put idle standard-cell power at 46.3% and partial-load power at 51.3% of full load, against limits of 15% and 40%. The pipeline clocks in reset and the masking of spi_miso by the frame's armed flag were added after it, because the testbench's run from random start states (reset_random) failed on 10 of 24 seeds with registers that kept their start values through rst_n. The REVISION register and its metal revision bits were added after it, because release 1.0.1 gave the host no way to tell one revision of the chip from the next and left no base for a change of metal alone. REVISION (0x07) reads the base revision 0x11 in bits 15 to 8 and the metal revision in bits 3 to 0. Each metal revision bit is the output of a tie cell of a pair ``u_rev_bit<n>_lo`` and ``u_rev_bit<n>_hi`` (n = 0 to 3) in the chip top, joined to the low cell on the base layout, so the base layout reads 0x0000_1100. The reset of the SPI frame's start flags by rst_n came with metal revision 1, because a frame after rst_n with spi_cs_n held low through it could be ignored (Metal revisions).
+The RTL was frozen at commit 7862030. At that netlist (70,931 cells after synthesis at LANES = 5) a starting utilization of 52% of the core less the keep-out gives a core of 2,083.20 by 2,082.78 um and a die of 2,808.96 by 2,808.54 um. A later RTL change needs a reason from a report, a review or a failing test, recorded in its commit and in runs/. The branch gates were added after the freeze, because the power report of the final layout put idle standard-cell power at 46.3% and partial-load power at 51.3% of full load, against limits of 15% and 40%. The pipeline clocks in reset and the masking of spi_miso by the frame's armed flag were added after it, because the testbench's run from random start states (reset_random) failed on 10 of 24 seeds with registers that kept their start values through rst_n. The REVISION register and its metal revision bits were added after it, because release 1.0.1 gave the host no way to tell one revision of the chip from the next and left no base for a change of metal alone. REVISION (0x07) reads the base revision in bits 15 to 8 and the metal revision in bits 3 to 0. Each metal revision bit is the output of a tie cell of a pair ``u_rev_bit<n>_lo`` and ``u_rev_bit<n>_hi`` (n = 0 to 3) in the chip top, joined to the low cell on a base layout. The reset of the SPI frame's start flags by rst_n came with metal revision 1 of base revision 0x11, because a frame after rst_n with spi_cs_n held low through it could be ignored (Metal revisions), and is in the RTL of base revision 0x12. Base revision 0x12 (release 1.4, REVISION 0x0000_1200 on both of its layouts) also changed the moment record's arithmetic, because the plot of a large component lay outward of its centre of mass (41 cells at range 1,350 for 30 sweeps of 100 cells at amplitude 254), and made BIST busy in STATUS and CONTROL fall on the edge that sets the done and pass bits, because one read at the end of BIST showed neither busy nor done (Moment record; Grodno interface, Registers).
 
 Metal revisions
 ---------------
 
-A metal revision changes metal and vias alone on the layout of release 1.1 and sets its number in REVISION bits 3 to 0 by joining a bit to the high cell of its tie pair.
+A metal revision changes metal and vias alone on a base layout and sets its number in REVISION bits 3 to 0 by joining a bit to the high cell of its tie pair. The table gives the revisions of base revision 0x11 (release 1.1). Release 1.4 (base revision 0x12) has none yet, and its layouts read metal revision 0.
 
 .. list-table::
    :header-rows: 1
@@ -517,14 +517,14 @@ Revision 1 joins the functional input of the select reset mux ``u_core.u_spi_sla
 128 MHz speed grade
 -------------------
 
-Release 1.3 is a speed grade for radars whose range cells come at 32 MHz. It runs the core clock at 128 MHz, again four times the cell rate, on a new layout of every layer with the function of release 1.2. Its sign-off level is ``grodno128``. Every budget of this specification that is written in core cycles keeps its count in the grade, and only its time follows the period.
+The 128 MHz speed grade serves radars whose range cells come at 32 MHz. It runs the core clock at 128 MHz, again four times the cell rate, on a layout of every layer of its own. Release 1.3 was the grade of release 1.2's function. Release 1.4 lays out the same sources at both speeds. The grade's sign-off level is ``grodno128``. Every budget of this specification that is written in core cycles keeps its count in the grade, and only its time follows the period.
 
 .. list-table::
    :header-rows: 1
 
    * - Item
-     - 128 MHz grade (release 1.3)
-     - Releases 1.1 and 1.2
+     - 128 MHz grade (releases 1.3 and 1.4)
+     - 115.2 MHz (releases 1.1, 1.2 and 1.4)
    * - clk in func and bist
      - 7.8125 ns (128 MHz)
      - 8.68 ns (115.2 MHz)
@@ -559,8 +559,8 @@ Release 1.3 is a speed grade for radars whose range cells come at 32 MHz. It run
      - 0.59 ns
      - 0.64 ns
    * - Function and registers
-     - release 1.2's, REVISION 0x0000_1101
-     - 1.1 reads 0x0000_1100, 1.2 reads 0x0000_1101
+     - 1.3 has release 1.2's and reads 0x0000_1101, 1.4 reads 0x0000_1200
+     - 1.1 reads 0x0000_1100, 1.2 reads 0x0000_1101, 1.4 reads 0x0000_1200
    * - Association time bound
      - 1,000 cycles
      - the same
@@ -574,6 +574,6 @@ Release 1.3 is a speed grade for radars whose range cells come at 32 MHz. It run
      - release 1.1's plan
      - release 1.1's plan
 
-The grade reads REVISION 0x0000_1101, because its function is release 1.2's, and a host treats it as metal revision 1. A host cannot tell the grade from release 1.2 by a register. The two are told apart by the marking on the part. A later fix of the function takes the same metal revision number on both layouts.
+A grade reads the REVISION of the function it carries: 0x0000_1101 on release 1.3 and 0x0000_1200 on release 1.4, as at 115.2 MHz. A host cannot tell a grade from the 115.2 MHz layout of the same function by a register, and the marking on the part tells them apart. A later fix of the function takes the same metal revision number on both layouts.
 
-Release 1.2's testbench runs on the grade at a core period of 7.8125 ns, with vid_clk at four core periods. The bench run of the grade's sign-off level passed 17 of 17 items, with an association time of 993 cycles against the bound of 1,000 (``runs/grade128.rst``, Bench at 7.8125 ns). For a board the grade changes the clock frequencies and the timing of the report port alone (Integration notes, Board timing).
+The testbench runs on the grade at a core period of 7.8125 ns, with vid_clk at four core periods, and its bench run of the grade's sign-off level gives the same association time of 993 cycles as at 8.68 ns, against the bound of 1,000. For a board the grade changes the clock frequencies and the timing of the report port alone (Integration notes, Board timing).

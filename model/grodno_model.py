@@ -105,19 +105,30 @@ def add_cell(rec, az, rng, weight, carry=0):
     return remainder
 
 
-def merge_cell(survivor, absorbed, az, rng, weight, carry=0):
+# the weight that the shift drops from sum_w leaves the other two sums as if it lay at the
+# merging cell, or the kept moments would pull the plot outward at every merge
+def aligned(w, wr, wz, shift, rng, offset):
+    dropped = w & ((1 << shift) - 1)
+    return (w >> shift, (wr >> shift) - ((dropped * rng) >> shift),
+            (wz >> shift) - ((dropped * offset) >> shift))
+
+
+def aligned_sums(survivor, absorbed, rng, offset):
     # the rebased sum_wz of the absorbed record is held at full width until the shift
     d = signed(absorbed.first_az - survivor.first_az, 12)
     exp = max(survivor.exp, absorbed.exp)
-    keep = exp - survivor.exp
-    take = exp - absorbed.exp
+    own = aligned(survivor.w, survivor.wr, survivor.wz, exp - survivor.exp, rng, offset)
+    other = aligned(absorbed.w, absorbed.wr, absorbed.wz + d * absorbed.w, exp - absorbed.exp,
+                    rng, offset)
+    return exp, d, [a + b for a, b in zip(own, other)]
+
+
+def merge_cell(survivor, absorbed, az, rng, weight, carry=0):
     offset = signed(az - survivor.first_az, 12)
+    exp, d, (w, wr, wz) = aligned_sums(survivor, absorbed, rng, offset)
     scaled, remainder = scaled_weight(weight + carry, exp)
-    w = (survivor.w >> keep) + (absorbed.w >> take) + scaled
-    wr = (survivor.wr >> keep) + (absorbed.wr >> take) + scaled * rng
-    wz = (survivor.wz >> keep) + ((absorbed.wz + d * absorbed.w) >> take) + scaled * offset
     survivor.exp = exp
-    renormalize(survivor, w, wr, wz)
+    renormalize(survivor, w + scaled, wr + scaled * rng, wz + scaled * offset)
 
     survivor.az_hi = max(0, min(1023, max(survivor.az_hi, absorbed.az_hi + d)))
     survivor.az_lo = max(0, min(1023, max(survivor.az_lo, absorbed.az_lo - d)))

@@ -254,6 +254,8 @@ module moment_acc (
   logic [3:0]   common_exp;
   logic [3:0]   survivor_shift;
   logic [3:0]   absorbed_shift;
+  logic [3:0]   aligned_shift;
+  logic [15:0]  aligned_w;
   logic [11:0]  offset;
   logic [11:0]  delta;
 
@@ -271,6 +273,10 @@ module moment_acc (
   assign common_exp = (p2_merge && absorbed_exp > survivor_exp) ? absorbed_exp : survivor_exp;
   assign survivor_shift = common_exp - survivor_exp;
   assign absorbed_shift = common_exp - absorbed_exp;
+
+  // at most one record of a merge is aligned; the weight that its shift drops goes with its moments
+  assign aligned_shift = p2_merge ? survivor_shift | absorbed_shift : 4'd0;
+  assign aligned_w = survivor_shift != 4'd0 ? survivor[69:54] : absorbed[69:54];
   assign offset = p2_az - survivor_az;
   assign delta = absorbed[127:116] - survivor_az;
 
@@ -288,6 +294,8 @@ module moment_acc (
   logic [11:0]  p3_first_az;
   logic [3:0]   p3_common_exp;
   logic [3:0]   p3_absorbed_shift;
+  logic [3:0]   p3_aligned_shift;
+  logic [14:0]  p3_dropped_w;
   logic [15:0]  p3_survivor_w;
   logic [26:0]  p3_survivor_wr;
   logic [26:0]  p3_survivor_wz;
@@ -319,6 +327,8 @@ module moment_acc (
       p3_first_az <= 12'd0;
       p3_common_exp <= 4'd0;
       p3_absorbed_shift <= 4'd0;
+      p3_aligned_shift <= 4'd0;
+      p3_dropped_w <= 15'd0;
       p3_survivor_w <= 16'd0;
       p3_survivor_wr <= 27'd0;
       p3_survivor_wz <= 27'd0;
@@ -346,6 +356,8 @@ module moment_acc (
       p3_first_az <= survivor_az;
       p3_common_exp <= common_exp;
       p3_absorbed_shift <= absorbed_shift;
+      p3_aligned_shift <= aligned_shift;
+      p3_dropped_w <= 15'(aligned_w & 16'((17'd1 << aligned_shift) - 17'd1));
       p3_survivor_w <= survivor[69:54] >> survivor_shift;
       p3_survivor_wr <= survivor[53:27] >> survivor_shift;
       p3_survivor_wz <= 27'($signed(survivor[26:0]) >>> survivor_shift);
@@ -381,6 +393,8 @@ module moment_acc (
   logic [9:0]         cell_high;
   logic [9:0]         cell_low;
   logic signed [12:0] negative_offset;
+  logic [25:0]        dropped_wr_full;
+  logic signed [27:0] dropped_wz_full;
 
   // a new record is exact, so its weight is taken at exponent 0 with no carry
   assign scale_exp = p3_new ? 4'd0 : p3_common_exp;
@@ -397,6 +411,10 @@ module moment_acc (
   assign absorbed_high = $signed({3'b000, p3_absorbed_high}) + $signed({p3_delta[11], p3_delta});
   assign absorbed_low = $signed({3'b000, p3_absorbed_low}) - $signed({p3_delta[11], p3_delta});
   assign negative_offset = -$signed({p3_offset[11], p3_offset});
+
+  // the dropped weight's moments at the cell's range and offset, in units of the larger exponent
+  assign dropped_wr_full = p3_dropped_w * p3_range;
+  assign dropped_wz_full = $signed({1'b0, p3_dropped_w}) * $signed(p3_offset);
 
   always_comb begin
     if (absorbed_high < 0) begin
@@ -444,6 +462,8 @@ module moment_acc (
   logic [3:0]         p4_absorbed_shift;
   logic [8:0]         p4_scaled_weight;
   logic signed [14:0] p4_remainder;
+  logic [10:0]        p4_dropped_wr;
+  logic signed [11:0] p4_dropped_wz;
   logic [15:0]        p4_survivor_w;
   logic [26:0]        p4_survivor_wr;
   logic [15:0]        p4_absorbed_w;
@@ -473,6 +493,8 @@ module moment_acc (
       p4_absorbed_shift <= 4'd0;
       p4_scaled_weight <= 9'd0;
       p4_remainder <= 15'sd0;
+      p4_dropped_wr <= 11'd0;
+      p4_dropped_wz <= 12'sd0;
       p4_survivor_w <= 16'd0;
       p4_survivor_wr <= 27'd0;
       p4_absorbed_w <= 16'd0;
@@ -498,6 +520,8 @@ module moment_acc (
       p4_absorbed_shift <= p3_absorbed_shift;
       p4_scaled_weight <= scaled_weight;
       p4_remainder <= remainder;
+      p4_dropped_wr <= 11'(dropped_wr_full >> p3_aligned_shift);
+      p4_dropped_wz <= 12'(dropped_wz_full >>> p3_aligned_shift);
       // a new record takes the cell's own weight and range product as its sums
       p4_survivor_w <= p3_new ? 16'd0 : p3_survivor_w;
       p4_survivor_wr <= p3_new ? 27'd0 : p3_survivor_wr;
@@ -536,7 +560,7 @@ module moment_acc (
   logic [3:0]         p5_common_exp;
   logic signed [14:0] p5_remainder;
   logic [17:0]        p5_total_w;
-  logic [28:0]        p5_total_wr;
+  logic signed [29:0] p5_total_wr;
   logic signed [27:0] p5_partial_wz;
   logic [28:0]        p5_absorbed_wz;
   logic [9:0]         p5_high;
@@ -557,7 +581,7 @@ module moment_acc (
       p5_common_exp <= 4'd0;
       p5_remainder <= 15'sd0;
       p5_total_w <= 18'd0;
-      p5_total_wr <= 29'd0;
+      p5_total_wr <= 30'sd0;
       p5_partial_wz <= 28'sd0;
       p5_absorbed_wz <= 29'd0;
       p5_high <= 10'd0;
@@ -574,8 +598,9 @@ module moment_acc (
       p5_common_exp <= p4_common_exp;
       p5_remainder <= p4_remainder;
       p5_total_w <= {2'b00, p4_survivor_w} + {2'b00, p4_absorbed_w} + {9'd0, p4_scaled_weight};
-      p5_total_wr <= {2'b00, p4_survivor_wr} + {2'b00, p4_absorbed_wr} + {10'd0, cell_wr};
-      p5_partial_wz <= 28'($signed(p4_survivor_wz)) + 28'(cell_wz);
+      p5_total_wr <= $signed({3'b000, p4_survivor_wr}) + $signed({3'b000, p4_absorbed_wr}) + $signed({11'd0, cell_wr})
+                   - $signed({19'd0, p4_dropped_wr});
+      p5_partial_wz <= 28'($signed(p4_survivor_wz)) + 28'(cell_wz) - 28'(p4_dropped_wz);
       p5_absorbed_wz <= absorbed_wz_aligned;
       p5_high <= p4_high;
       p5_low <= p4_low;
@@ -587,6 +612,7 @@ module moment_acc (
   // stage 6: azimuth total and renormalization. The azimuth total stays within 30 bits,
   // so three shifts always fit.
   logic signed [29:0] total_wz;
+  logic [28:0]        total_wr;
   logic [2:0]         fit;
   logic [1:0]         total_shift;
   logic [4:0]         final_exp;
@@ -595,10 +621,13 @@ module moment_acc (
 
   assign total_wz = 30'(p5_partial_wz) + 30'($signed(p5_absorbed_wz));
 
+  // the dropped moment can exceed what a tiny aligned record holds when no weight of the cell is added
+  assign total_wr = p5_total_wr[29] ? 29'd0 : p5_total_wr[28:0];
+
   always_comb begin
-    fit[0] = p5_total_w[17:16] == 2'b00 && p5_total_wr[28:27] == 2'b00
+    fit[0] = p5_total_w[17:16] == 2'b00 && total_wr[28:27] == 2'b00
           && (total_wz[29:26] == 4'b0000 || total_wz[29:26] == 4'b1111);
-    fit[1] = !p5_total_w[17] && !p5_total_wr[28] && (total_wz[29:27] == 3'b000 || total_wz[29:27] == 3'b111);
+    fit[1] = !p5_total_w[17] && !total_wr[28] && (total_wz[29:27] == 3'b000 || total_wz[29:27] == 3'b111);
     fit[2] = total_wz[29] == total_wz[28];
     if (fit[0]) begin
       total_shift = 2'd0;
@@ -612,12 +641,12 @@ module moment_acc (
     final_exp = {1'b0, p5_common_exp} + {3'd0, total_shift};
     extent = {1'b0, p5_high} + {1'b0, p5_low};
     if (p5_new) begin
-      record_next = {p5_az, 10'd0, 10'd0, p5_range, p5_range, 4'd0, p5_total_w[15:0], p5_total_wr[26:0], 27'd0};
+      record_next = {p5_az, 10'd0, 10'd0, p5_range, p5_range, 4'd0, p5_total_w[15:0], total_wr[26:0], 27'd0};
     end else begin
       record_next = {p5_first_az, p5_high, p5_low, p5_rmin, p5_rmax,
                      final_exp > 5'd15 ? 4'd15 : final_exp[3:0],
                      16'(p5_total_w >> total_shift),
-                     27'(p5_total_wr >> total_shift),
+                     27'(total_wr >> total_shift),
                      27'(total_wz >>> total_shift)};
     end
     forced_next = !p5_new && extent >= 11'd512;

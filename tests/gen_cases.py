@@ -167,7 +167,8 @@ def plot_of(cells):
 
 ARITHMETIC_FAULTS = ("old_arithmetic", "no_carry", "carry_across_records", "carry_into_new_record",
                      "no_forwarded_carry", "no_carry_in_merge", "no_carry_from_absorbed",
-                     "merge_then_add", "shift_apart", "truncated_weight", "remainder_cleared")
+                     "merge_then_add", "shift_apart", "truncated_weight", "remainder_cleared",
+                     "merge_keeps_dropped_moments")
 
 
 def old_sum(exp_sum, sums, exp_part, part):
@@ -186,6 +187,22 @@ def absorb_extents(survivor, absorbed, d):
     survivor.az_lo = max(0, min(1023, max(survivor.az_lo, absorbed.az_lo - d)))
     survivor.rmin = min(survivor.rmin, absorbed.rmin)
     survivor.rmax = max(survivor.rmax, absorbed.rmax)
+
+
+def kept_merge(survivor, absorbed, az, rng, weight, carry=0):
+    """Merge whose alignment shift drops weight from sum_w alone."""
+    d = gm.signed(absorbed.first_az - survivor.first_az, 12)
+    exp = max(survivor.exp, absorbed.exp)
+    keep, take = exp - survivor.exp, exp - absorbed.exp
+    offset = gm.signed(az - survivor.first_az, 12)
+    scaled, remainder = gm.scaled_weight(weight + carry, exp)
+    survivor.exp = exp
+    gm.renormalize(survivor, (survivor.w >> keep) + (absorbed.w >> take) + scaled,
+                   (survivor.wr >> keep) + (absorbed.wr >> take) + scaled * rng,
+                   (survivor.wz >> keep) + ((absorbed.wz + d * absorbed.w) >> take) + scaled * offset)
+    absorb_extents(survivor, absorbed, d)
+    gm.follow_cell(survivor, offset, rng)
+    return remainder
 
 
 class FaultyModel(gm.Grodno):
@@ -244,24 +261,17 @@ class FaultyModel(gm.Grodno):
 
         carry = self.carry(root, absorbed)
         if fault == "merge_then_add" and other is not None:
-            d = gm.signed(other.first_az - rec.first_az, 12)
-            exp = max(rec.exp, other.exp)
-            keep, take = exp - rec.exp, exp - other.exp
-            rec.exp = exp
-            gm.renormalize(rec, (rec.w >> keep) + (other.w >> take), (rec.wr >> keep) + (other.wr >> take),
-                           (rec.wz >> keep) + ((other.wz + d * other.w) >> take))
+            rec.exp, d, sums = gm.aligned_sums(rec, other, rng, offset)
+            gm.renormalize(rec, *sums)
             absorb_extents(rec, other, d)
             self.remainder = gm.add_cell(rec, self.azimuth, rng, weight, carry)
+        elif fault == "merge_keeps_dropped_moments" and other is not None:
+            self.remainder = kept_merge(rec, other, self.azimuth, rng, weight, carry)
         elif fault in ("shift_apart", "truncated_weight", "remainder_cleared"):
             sums = [rec.w, rec.wr, rec.wz]
             if other is not None:
-                d = gm.signed(other.first_az - rec.first_az, 12)
-                exp = max(rec.exp, other.exp)
-                keep, take = exp - rec.exp, exp - other.exp
-                sums = [(rec.w >> keep) + (other.w >> take), (rec.wr >> keep) + (other.wr >> take),
-                        (rec.wz >> keep) + ((other.wz + d * other.w) >> take)]
+                rec.exp, d, sums = gm.aligned_sums(rec, other, rng, offset)
                 absorb_extents(rec, other, d)
-                rec.exp = exp
             gm.follow_cell(rec, offset, rng)
             total = weight + carry
             if fault == "truncated_weight":
@@ -839,6 +849,55 @@ def build_merging_pairs(scene, draw, trims=PAIR_TRIMS):
         scene.sweep(azimuth + 3, 16)
 
 
+class MergeLog(gm.Grodno):
+    """Model that notes at every merge the exponents of both records, the weight that the
+    alignment drops and whether the shifted record's sum_wr goes below zero."""
+
+    def __init__(self, lanes=gm.LANES, gate=gm.GATE_RESET):
+        super().__init__(lanes=lanes, gate=gate)
+        self.merges = []
+
+    def accumulate(self, root, absorbed, rng, weight):
+        if absorbed is not None:
+            survivor, other = self.records[root], self.records[absorbed]
+            lower = min(survivor, other, key=lambda rec: rec.exp)
+            shift = abs(survivor.exp - other.exp)
+            offset = gm.signed(self.azimuth - survivor.first_az, 12)
+            aligned = gm.aligned(lower.w, lower.wr, lower.wz, shift, rng, offset)
+            self.merges.append((survivor.exp, other.exp, lower.w & ((1 << shift) - 1), aligned[1] < 0))
+        super().accumulate(root, absorbed, rng, weight)
+
+
+# a bright record, teeth below it, and then pairs of cells that each open a label on a gap between
+# the teeth and give it up at the first contact. Every such merge shifts a lower-exponent record
+# into the bright one and drops part of its weight, so the plot moves if that weight keeps its
+# moments. A dim cell on every other gap takes its record's shifted sum_wr below zero before the
+# add, which an unsigned intermediate would wrap.
+def build_dropped_weight(scene, azimuth=3700, teeth=100):
+    model = scene.model
+    first = len(scene.video.words)
+    length = 3 * teeth + 1
+    scene.sweep(azimuth, length, run_of({}, 0, 3 * teeth, 255))
+    scene.sweep(azimuth + 37, length, {3 * tooth: 255 for tooth in range(teeth)})
+    hits = {}
+    for tooth in range(1, teeth):
+        hits.update({3 * tooth - 1: 254 if tooth % 2 else 0, 3 * tooth: 255})
+    scene.sweep(azimuth - 41, length, hits)
+    scene.sweep(azimuth + 100, 16)
+    scene.sweep(azimuth + 101, 16)
+
+    words = scene.video.words[first:]
+    alone = MergeLog(model.lanes, model.gate)
+    alone.run(words)
+    dropped = [merge for merge in alone.merges if merge[0] > merge[1] and merge[2]]
+    check(len(dropped) == teeth - 1, "shapes: %d merges drop weight into a higher exponent" % len(dropped))
+    check(any(merge[3] for merge in dropped), "shapes: no shifted sum_wr below zero")
+    faulty = FaultyModel("merge_keeps_dropped_moments", model.lanes, model.gate)
+    faulty.run(words)
+    check(faulty.report_words() != alone.report_words(), "shapes: kept moments of the dropped weight "
+          "give the same reports")
+
+
 def build_shapes(root, summary, lanes):
     scene = Scenario(lanes)
     model = scene.model
@@ -1025,6 +1084,7 @@ def build_shapes(root, summary, lanes):
 
     refused = model.counters["INIT_REFUSED"]
     build_moments(scene)
+    build_dropped_weight(scene)
     check(model.counters["INIT_REFUSED"] == refused, "shapes: a moment plot finds no free track")
 
     check(model.counters["LABELS_EXHAUSTED"] > 0, "shapes: no label exhaustion")

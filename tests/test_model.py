@@ -57,11 +57,11 @@ def check_merge_rebase(merge=gm.merge_cell):
     assert (survivor.az_hi, survivor.az_lo, survivor.rmin, survivor.rmax, survivor.first_az) == (8, 1, 8, 35, 100)
 
     # d = -4 across north, the absorbed sums shifted to the survivor's exponent and the cell
-    # rounded at it
+    # rounded at it. The shift drops half a unit of weight, and 25 of sum_wr with it.
     survivor = record(2, 10, 1000, 0, exp=1)
     absorbed = record(4094, 5, 601, -11)
     assert merge(survivor, absorbed, 3, 50, 7) == -1
-    assert (survivor.w, survivor.wr, survivor.wz, survivor.exp) == (16, 1500, -12, 1)
+    assert (survivor.w, survivor.wr, survivor.wz, survivor.exp) == (16, 1475, -12, 1)
 
     # the records and the cell in one sum, shifted once: adding the cell after a shifted merge
     # would round it at exponent 3 and give 35,000
@@ -82,6 +82,22 @@ def check_merge_rebase(merge=gm.merge_cell):
     absorbed = record(0, 60, 600, 0, exp=3)
     assert merge(survivor, absorbed, 0, 10, 3, 3) == -2
     assert (survivor.w, survivor.wr) == (161, 1610)
+
+
+def check_dropped_weight(merge=gm.merge_cell):
+    # an absorbed record two exponents below drops 3/4 of a unit at the merging cell's range and
+    # offset, 38 of sum_wr and 2 of sum_wz
+    survivor = record(0, 40000, 4000000, 0, exp=2)
+    absorbed = record(10, 7, 350, -7)
+    assert merge(survivor, absorbed, 3, 51, 1) == 1
+    assert (survivor.w, survivor.wr, survivor.wz, survivor.exp) == (40001, 4000049, 13, 2)
+
+    # a survivor one exponent below drops half a unit, and floor(-1/2) takes one count back from
+    # its sum_wz
+    survivor = record(0, 7, 350, -5)
+    absorbed = record(4094, 40000, 2000000, 0, exp=1)
+    assert merge(survivor, absorbed, 4095, 49, 1) == -1
+    assert (survivor.w, survivor.wr, survivor.wz, survivor.exp) == (40004, 2000200, -80003, 1)
 
 
 def check_renormalization(add=gm.add_cell):
@@ -160,24 +176,26 @@ def check_carry_rule(make=gm.Grodno):
     play(model, {21: 7, 30: 255, 31: 2, 43: 9})
     assert model.line[30] == 2 and model.line[43] == 3
 
-    # a first contact whose absorbed new record was formed last carries its remainder
+    # a first contact whose absorbed new record was formed last carries its remainder. The
+    # survivor's shift to exponent 3 drops 2/8 of a unit, and 10 of sum_wr at range 43.
     play(model, {40: 255}, 103)
     assert model.line[40] == 4
     model.records[4].exp = 3
     play(model, {41: 2, 42: 2})
     assert sums(model, 4) == (257, 10282, 0) and model.remainder == -2
     play(model, {43: 4})
-    assert model.records[3].exp == 3 and sums(model, 3) == (258, 10335, 257) and model.remainder == 3
+    assert model.records[3].exp == 3 and sums(model, 3) == (258, 10325, 257) and model.remainder == 3
 
 
 class Tracer:
-    """Keeps the cells and the number of runs of every component, and compares each plot with the
-    weighted centre of mass of its cells."""
+    """Keeps the cells and the numbers of runs and merges of every component, and compares each
+    plot with the weighted centre of mass of its cells."""
 
     def __init__(self, *args, **kwargs):
         super().__init__(*args, **kwargs)
         self.members = {}
         self.runs = {}
+        self.merges = {}
         self.outcomes = []
         self.fresh = None
         self.starts_run = False
@@ -196,11 +214,13 @@ class Tracer:
         if self.fresh is not None:
             self.members[self.fresh] = [self.current]
             self.runs[self.fresh] = 1
+            self.merges[self.fresh] = 0
 
     def accumulate(self, root, absorbed, rng, weight):
         if absorbed is not None:
             self.members[root] += self.members.pop(absorbed)
             self.runs[root] += self.runs.pop(absorbed)
+            self.merges[root] += self.merges.pop(absorbed) + 1
         self.members[root].append(self.current)
         self.runs[root] += self.starts_run
         super().accumulate(root, absorbed, rng, weight)
@@ -208,7 +228,7 @@ class Tracer:
     def push(self, item):
         if isinstance(item, gm.Plot):
             self.outcomes.append(Outcome(item, self.records[item.label], self.members[item.label],
-                                         self.runs[item.label], self.sweep_index))
+                                         self.runs[item.label], self.merges[item.label], self.sweep_index))
         super().push(item)
 
 
@@ -221,10 +241,15 @@ class TracedOldModel(Tracer, gen_cases.FaultyModel):
         super().__init__("old_arithmetic")
 
 
+class TracedKeptModel(Tracer, gen_cases.FaultyModel):
+    def __init__(self):
+        super().__init__("merge_keeps_dropped_moments")
+
+
 class Outcome:
-    def __init__(self, plot, rec, members, runs, sweep):
+    def __init__(self, plot, rec, members, runs, merges, sweep):
         self.plot = plot
-        self.exp, self.w, self.runs, self.sweep = rec.exp, rec.w, runs, sweep
+        self.exp, self.w, self.runs, self.merges, self.sweep = rec.exp, rec.w, runs, merges, sweep
         total = sum(weight for _, _, weight in members)
         self.true_range = sum(weight * rng for _, rng, weight in members) / total
         self.true_offset = sum(weight * gm.signed(azimuth - rec.first_az, 12)
@@ -238,8 +263,9 @@ class Outcome:
 
         # the bound of the specification, in cells and counts, before the divider
         span = rec.extent() + 1
-        self.range_bound = (runs * length + 2 * (rec.rmax + 1)) / rec.w
-        self.offset_bound = (runs * span + 2 * (span + 1)) / rec.w
+        steps = runs + merges
+        self.range_bound = (steps * length + 2 * (rec.rmax + 1)) / rec.w
+        self.offset_bound = (steps * span + 2 * (span + 1)) / rec.w
         self.range_error = abs(rec.wr / rec.w - self.true_range)
         self.offset_error = abs(rec.wz / rec.w - self.true_offset)
         self.plot_range_error = abs(plot.range16 / 16 - self.true_range)
@@ -264,12 +290,13 @@ class Outcome:
                 and self.plot_offset_error < self.offset_bound + 1 / 16)
 
 
-def area_words(first_azimuth, sweeps, start, count, amplitude, closing=3):
+def area_words(first_azimuth, sweeps, start, count, amplitude, closing=3, slope=0):
     words = []
     for sweep in range(sweeps):
         words.append(gen_cases.sweep_word(first_azimuth + sweep))
-        hits = {rng: amplitude(sweep, rng) for rng in range(start, start + count)}
-        words.extend(gen_cases.line_of(start + count, hits))
+        low = start - slope * sweep
+        hits = {rng: amplitude(sweep, rng) for rng in range(low, low + count)}
+        words.extend(gen_cases.line_of(low + count, hits))
     words.extend([gen_cases.sweep_word(first_azimuth + sweeps)] * closing)
     return words
 
@@ -293,12 +320,25 @@ PLOT_CASES = (
     ("d rain 520", lambda: area_words(2000, 520, 0, 1024, bright), 2),
 )
 
+# each run starts one cell below the one before, so its first cell opens a label that the second
+# merges into the component
+SLANT_CASES = (
+    ("e slant", lambda: area_words(1000, 300, 1300, 100, bright, slope=1), 1),
+    ("e slant 1900", lambda: area_words(1000, 300, 1900, 100, bright, slope=1), 1),
+)
 
-def plot_cases(cases=PLOT_CASES, new=TracedModel, old=TracedOldModel):
+# cases in which a wrong model is expected to fail and does not, with the reason
+LISTED_MISSES = {
+    ("e slant", "kept"): "the kept moments move the plot less than 1% of the range length and "
+                         "stay inside the bound once R counts the merges",
+}
+
+
+def plot_cases(cases=PLOT_CASES, models=(("new", TracedModel), ("old", TracedOldModel))):
     rows = []
     for name, build, plots in cases:
         words = build()
-        for arithmetic, make in (("new", new), ("old", old)):
+        for arithmetic, make in models:
             model = make()
             model.run(words)
             assert len(model.outcomes) == plots, (name, arithmetic, len(model.outcomes))
@@ -308,14 +348,14 @@ def plot_cases(cases=PLOT_CASES, new=TracedModel, old=TracedOldModel):
 
 def print_plot_cases(rows):
     print("case           arith range16 theta16      x      y   range   offset  true x  true y  dist limit"
-          " exp  sum_w   R  range err/bound    offset err/bound  result")
+          " exp  sum_w runs merges  range err/bound    offset err/bound  result")
     for name, arithmetic, model, outcome in rows:
         plot = outcome.plot
-        print("%-14s %-5s %7d %7d %6d %6d %7.2f %8.3f %7.1f %7.1f %5.2f %5.2f %3d %6d %3d "
+        print("%-14s %-5s %7d %7d %6d %6d %7.2f %8.3f %7.1f %7.1f %5.2f %5.2f %3d %6d %4d %6d "
               "%7.4f/%-7.4f %7.4f/%-7.4f %s%s" % (
                   name, arithmetic, plot.range16, plot.theta16, plot.x, plot.y, outcome.true_range,
                   outcome.true_offset, outcome.true_x, outcome.true_y, outcome.distance, outcome.limit,
-                  outcome.exp, outcome.w, outcome.runs, outcome.range_error, outcome.range_bound,
+                  outcome.exp, outcome.w, outcome.runs, outcome.merges, outcome.range_error, outcome.range_bound,
                   outcome.offset_error, outcome.offset_bound, "pass" if outcome.passes() else "FAIL",
                   "" if outcome.within_bound() else " outside bound"))
 
@@ -360,6 +400,15 @@ def test_merge_rebase():
     check_merge_rebase()
 
 
+def test_dropped_weight():
+    check_dropped_weight()
+    try:
+        check_dropped_weight(gen_cases.kept_merge)
+    except AssertionError:
+        return
+    raise AssertionError("a merge that keeps the dropped weight's moments passes")
+
+
 def test_renormalization():
     check_renormalization()
 
@@ -389,6 +438,21 @@ def test_plot_cases():
         ", ".join("%s %d %d %d" % ((name,) + closes[name]) for name in closes if name.startswith("d"))))
     assert closes["d rain"] == (200, 0, 199) and closes["d rain random"] == (200, 0, 199)
     assert closes["d rain 520"] == (512, 1, 512)
+
+
+def test_slanted_case():
+    rows = plot_cases(SLANT_CASES, (("new", TracedModel), ("kept", TracedKeptModel)))
+    print_plot_cases(rows)
+    for name, arithmetic, model, outcome in rows:
+        assert outcome.merges == 299, (name, arithmetic, outcome.merges)
+        told_apart = not (outcome.passes() and outcome.within_bound())
+        if arithmetic == "new":
+            assert outcome.passes() and outcome.within_bound() and outcome.inside, name
+        elif (name, arithmetic) in LISTED_MISSES:
+            assert not told_apart, "%s %s now fails, so it leaves the listed misses" % (name, arithmetic)
+            print("MISS %s %s: %s" % (name, arithmetic, LISTED_MISSES[(name, arithmetic)]))
+        else:
+            assert told_apart, (name, arithmetic)
 
 
 def test_bound_in_cases():
