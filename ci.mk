@@ -11,6 +11,7 @@ ci:
 branch_cover:
 	scripts/branch_cover.sh build/branch_cover
 
-# the rain area of 200 sweeps of 1,024 cells, too long for the sign-off's bench
+# the rain area of 200 sweeps of 1,024 cells and the slanted component of 300 sweeps, too long for the
+# sign-off's bench
 bench_long:
-	$(RTL_BENCH) build/bench_long +test=plot_rain +seed=1
+	$(RTL_BENCH) build/bench_long +test=plot_rain,plot_slant +seed=1

@@ -2646,8 +2646,10 @@ module grodno_tb;
       video.put(16'h0000);
   endtask
 
-  task automatic plot_case(input string name, input int sweeps, input int first_az, input int cells,
-                           input int first_hit, input int hits, input bit random_amplitude);
+  // Sweep k has its hits from range first_hit - slope k on. The break names of a case start with id.
+  task automatic plot_case(input string name, input string id, input int sweeps, input int first_az,
+                           input int cells, input int first_hit, input int hits, input int slope,
+                           input bit random_amplitude);
     real sum_w;
     real sum_wr;
     real sum_wz;
@@ -2662,7 +2664,28 @@ module grodno_tb;
     logic [95:0] record;
     int seen_x;
     int seen_y;
-    int close_az;
+    int lowest_hit;
+    int range_length;
+    int sweep_gap;
+    int close_gap;
+
+    // case against the rules of the range cells and labeling
+    lowest_hit = first_hit - slope * (sweeps - 1);
+    range_length = first_hit + hits - lowest_hit;
+    if (sweeps - 1 >= 512)
+      fatal($sformatf("plot %s: azimuth extent %0d reaches the forced close at 512", name, sweeps - 1));
+    if (lowest_hit < 0 || first_hit + hits > cells || cells > 2048)
+      fatal($sformatf("plot %s: hits from %0d to %0d do not fit sweeps of %0d cells", name, lowest_hit,
+                      first_hit + hits - 1, cells));
+    if (ppm > 1000.0)
+      fatal($sformatf("plot %s: vid_clk runs %0.0f ppm fast, above the limit of 1,000", name, ppm));
+    sweep_gap = ((4 * cells > 56) ? 4 * cells : 56) + 64;
+    close_gap = 56 + 64;
+    if (real'(sweep_words(cells)) * vid_period_ns < real'(sweep_gap) * period_ns
+        || real'(sweep_words(0)) * vid_period_ns < real'(close_gap) * period_ns
+        || sweep_words(cells) - 1 - cells < 16)
+      fatal($sformatf("plot %s: %0d and %0d words a sweep leave less than %0d and %0d cycles or 16 idle words",
+                      name, sweep_words(cells), sweep_words(0), sweep_gap, close_gap));
 
     // video, with the true sums taken from the cells as they are put
     video.clear();
@@ -2670,9 +2693,11 @@ module grodno_tb;
     sum_wr = 0.0;
     sum_wz = 0.0;
     for (int k = 0; k < sweeps; k++) begin
+      int start;
+      start = first_hit - slope * k;
       video.put(SWEEP_WORD | 16'((first_az + k) % 4096));
       for (int r = 0; r < cells; r++)
-        if (r >= first_hit && r < first_hit + hits) begin
+        if (r >= start && r < start + hits) begin
           logic [7:0] amplitude;
           amplitude = random_amplitude ? next_amplitude() : 8'd254;
           video.put(16'h1100 | 16'(amplitude));
@@ -2683,9 +2708,8 @@ module grodno_tb;
           video.put(16'h1000);
       put_idle(sweep_words(cells) - 1 - cells);
     end
-    close_az = (first_az + sweeps) % 4096;
     for (int i = 0; i < 3; i++) begin
-      video.put(SWEEP_WORD | 16'(close_az));
+      video.put(SWEEP_WORD | 16'((first_az + sweeps + i) % 4096));
       put_idle(sweep_words(0) - 1);
     end
 
@@ -2694,7 +2718,7 @@ module grodno_tb;
     angle = centre_az * 2.0 * 3.14159265358979 / 4096.0;
     want_x = 8.0 * centre_range * $sin(angle);
     want_y = 8.0 * centre_range * $cos(angle);
-    tolerance = (0.01 * real'(hits) > 1.0) ? 0.01 * real'(hits) : 1.0;
+    tolerance = (0.01 * real'(range_length) > 1.0) ? 0.01 * real'(range_length) : 1.0;
 
     // the plot starts a track, whose NEW report carries its position
     receiver.captured.delete();
@@ -2710,12 +2734,12 @@ module grodno_tb;
       #100;
     receiver.capture = 0;
 
-    if (bad(receiver.captured.size() != 1, "plot_records"))
+    if (bad(receiver.captured.size() != 1, {id, "_records"}))
       error($sformatf("plot %s: %0d records, expected one NEW", name, receiver.captured.size()));
     if (receiver.captured.size() == 0)
       return;
     record = receiver.captured[0];
-    if (bad(record[95:92] != 4'd1, "plot_type"))
+    if (bad(record[95:92] != 4'd1, {id, "_type"}))
       error($sformatf("plot %s: first record has type %0d, expected 1 (NEW)", name, record[95:92]));
     seen_x = int'($signed(record[63:48]));
     seen_y = int'($signed(record[47:32]));
@@ -2724,11 +2748,13 @@ module grodno_tb;
     $display("%0.3f ns plot %s: centre range %0.3f azimuth %0.3f, expected x %0.2f y %0.2f, seen x %0d y %0d",
              $realtime, name, centre_range, centre_az, want_x, want_y, seen_x, seen_y);
     $display("%0.3f ns plot %s: distance %0.3f cells, tolerance %0.2f", $realtime, name, distance, tolerance);
-    if (bad(distance > tolerance, "plot_distance"))
+    if (bad(distance > tolerance, {id, "_distance"}))
       error($sformatf("plot %s is %0.3f cells from the centre of mass, tolerance %0.2f", name, distance, tolerance));
 
-    expect_reg(COUNTERS + 7'd0, expected("plot_counters", 32'(sweeps + 3)), {"SWEEPS after plot ", name});
+    expect_reg(COUNTERS + 7'd0, expected({id, "_counters"}, 32'(sweeps + 3)), {"SWEEPS after plot ", name});
     expect_reg(COUNTERS + 7'd3, 32'h0, {"VIDEO_OVERFLOW after plot ", name});
+    expect_reg(COUNTERS + 7'd5, 32'h0, {"LABELS_EXHAUSTED after plot ", name});
+    expect_reg(COUNTERS + 7'd6, 32'h0, {"MERGES_REFUSED after plot ", name});
     expect_reg(COUNTERS + 7'd7, 32'h0, {"FORCED_CLOSES after plot ", name});
     expect_reg(COUNTERS + 7'd8, 32'h1, {"PLOTS after plot ", name});
   endtask
@@ -2741,16 +2767,22 @@ module grodno_tb;
 
   task automatic test_plot_centroid();
     power_on();
-    plot_case("30 sweeps", 30, 1000, 1400, 1300, 100, 0);
+    plot_case("30 sweeps", "plot", 30, 1000, 1400, 1300, 100, 0, 0);
     next_plot_case();
-    plot_case("10 sweeps", 10, 1000, 1400, 1300, 100, 0);
+    plot_case("10 sweeps", "plot", 10, 1000, 1400, 1300, 100, 0, 0);
     next_plot_case();
-    plot_case("random amplitudes", 30, 3000, 1100, 1000, 100, 1);
+    plot_case("random amplitudes", "plot", 30, 3000, 1100, 1000, 100, 0, 1);
   endtask
 
   task automatic test_plot_rain();
     power_on();
-    plot_case("rain", 200, 2000, 1024, 0, 1024, 1);
+    plot_case("rain", "plot", 200, 2000, 1024, 0, 1024, 0, 1);
+  endtask
+
+  // each run starts one cell lower than the run before, so every sweep's new label is absorbed
+  task automatic test_plot_slant();
+    power_on();
+    plot_case("slant", "plot_slant", 300, 1000, 1400, 1300, 100, 1, 0);
   endtask
 
   // STATUS read with its sampling edge stepped across the end of BIST. Every run starts 1 ns
@@ -2949,6 +2981,13 @@ module grodno_tb;
     apart = 0;
   end
 
+  initial begin
+    while (apart != 13)
+      #100;
+    test_plot_slant();
+    apart = 0;
+  end
+
   // a run that follows another in the same simulation starts from quiet pins
   task automatic settle();
     poll_stop();
@@ -3052,6 +3091,7 @@ module grodno_tb;
         "plot_centroid": run_apart(10);
         "plot_rain":     run_apart(11);
         "bist_status":   run_apart(12);
+        "plot_slant":    run_apart(13);
         default:         error({"unknown test ", test});
       endcase
       if (assoc_watch && assoc_checks_run == 0)
