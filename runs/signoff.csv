@@ -1,18 +1,18 @@
 name,figure,value
 grodno,bench_assoc_cycles,993
-grodno,cell_area_um2,1.37043e+06
+grodno,cell_area_um2,1.39621e+06
 grodno,core_area_um2,4.33885e+06
 grodno,die_area_um2,7.88908e+06
 grodno,excepted_endpoints,1292
 grodno,exceptions,20
-grodno,hold_slack_ns,0.086395
+grodno,hold_slack_ns,0.081327
 grodno,max_delays_ns,8.68
 grodno,period_ns,8.68
-grodno,power_mw,7.19773
-grodno,setup_slack_ns,0.725401
-grodno,synth_cells,68740
-grodno,timed_endpoints,101455
-grodno,wire_length_um,4.94732e+06
+grodno,power_mw,7.12648
+grodno,setup_slack_ns,0.718016
+grodno,synth_cells,71002
+grodno,timed_endpoints,101842
+grodno,wire_length_um,4.99798e+06
 grodno-metal1,bench_assoc_cycles,993
 grodno-metal1,cell_area_um2,1.40478e+06
 grodno-metal1,core_area_um2,4.33885e+06
