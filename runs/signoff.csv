@@ -28,16 +28,16 @@ grodno-metal1,synth_cells,70883
 grodno-metal1,timed_endpoints,103762
 grodno-metal1,wire_length_um,4.98369e+06
 grodno128,bench_assoc_cycles,993
-grodno128,cell_area_um2,1.43033e+06
+grodno128,cell_area_um2,1.41345e+06
 grodno128,core_area_um2,4.33885e+06
 grodno128,die_area_um2,7.88908e+06
 grodno128,excepted_endpoints,1292
 grodno128,exceptions,20
-grodno128,hold_slack_ns,0.096352
+grodno128,hold_slack_ns,0.092707
 grodno128,max_delays_ns,7.8125
 grodno128,period_ns,7.8125
-grodno128,power_mw,7.81261
-grodno128,setup_slack_ns,0.55573
-grodno128,synth_cells,71258
-grodno128,timed_endpoints,103762
-grodno128,wire_length_um,5.09319e+06
+grodno128,power_mw,7.61901
+grodno128,setup_slack_ns,0.409921
+grodno128,synth_cells,71277
+grodno128,timed_endpoints,101842
+grodno128,wire_length_um,5.03414e+06
