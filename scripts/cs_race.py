@@ -21,6 +21,8 @@ BOARD_EARLIEST_NS = 0.0
 ENDPOINT = re.compile(r"RACE endpoint (\w+) (-?\d+\.\d+) (\S+) (\S+)$")
 WORST = re.compile(r"RACE worst (-?\d+\.\d+) (\S+) (\S+)$")
 END = re.compile(r"RACE end (\d+)$")
+HELD = re.compile(r"RACE held (\d+)$")
+UNREACHED = re.compile(r"RACE unreached (\S+)$")
 
 # lines of report_checks -format full_clock_expanded -fields {slew cap fanout}
 NUMBER = r"-?\d+\.\d+"
@@ -40,6 +42,8 @@ def parse_log(text, log):
     endpoints = []
     worst = None
     total = None
+    held = None
+    unreached = []
     for line in text.splitlines():
         if not line.startswith("RACE"):
             if line.startswith(("Error", "[ERROR")):
@@ -57,11 +61,24 @@ def parse_log(text, log):
         if match and total is None:
             total = int(match.group(1))
             continue
+        match = HELD.match(line)
+        if match and held is None:
+            held = int(match.group(1))
+            continue
+        match = UNREACHED.match(line)
+        if match:
+            unreached.append(match.group(1))
+            continue
         raise Miss("line not understood in %s: %s" % (log, line))
     if total is None:
         raise Miss("no closing line in %s" % log)
     if total != len(endpoints):
         raise Miss("%s lists %d endpoints of %d paths" % (log, len(endpoints), total))
+    if not held:
+        raise Miss("no held register behind the held gate in %s" % log)
+    if unreached:
+        raise Miss("%d of %d held registers not reached through a clear arc, first %s (%s)" %
+                   (len(unreached), held, unreached[0], log))
     return endpoints, worst
 
 

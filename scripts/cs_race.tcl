@@ -160,4 +160,31 @@ if {$worst ne ""} {
   sta::redirect_file_end
   puts [format "RACE worst %.4f %s %s" [expr {[lindex $worst 1] * 1e9}] [lindex $worst 0] [lindex $worst 2]]
 }
+# the data pin of every held register of the write (held_write, reg_addr, reg_wdata) behind the held gate must be
+# reached through a clear arc, so that a constraint or arc that hides some of them fails the check. The gate's
+# toggle takes the write by its enable, which the gate kind covers.
+set held_registers {}
+set nets [list [get_nets -of_objects [get_pins $held_gate/GCLK]]]
+while {[llength $nets]} {
+  set net [lindex $nets 0]
+  set nets [lrange $nets 1 end]
+  foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+    set cell [get_cells -of_objects $load]
+    if {[regexp {^sg13g2_(buf|inv)_} [get_property $cell ref_name]]} {
+      lappend nets [get_nets -of_objects [get_pins -of_objects $cell -filter "direction == output"]]
+    } elseif {[dict exists $data_pins [get_full_name $cell]/D]
+              && [regexp {^u_core\.u_spi_slave\.(held_write|reg_addr|reg_wdata)} [get_full_name $cell]]} {
+      lappend held_registers [get_full_name $cell]
+    }
+  }
+}
+set reached {}
+foreach entry $found {
+  lassign $entry pin clock role slack via
+  if {$via ne "-" && $role eq "hold"} { dict set reached $pin 1 }
+}
+foreach register $held_registers {
+  if {![dict exists $reached $register/D]} { puts "RACE unreached $register/D" }
+}
+puts "RACE held [llength $held_registers]"
 puts "RACE end [llength $found]"

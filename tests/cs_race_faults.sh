@@ -39,6 +39,9 @@ with_line() {
 with_line early_cs "set_input_delay -clock spi_sclk -min -1.0 [get_ports spi_cs_n]"
 with_line late_cs "set_input_delay -clock spi_sclk -min 1.0 [get_ports spi_cs_n]"
 with_line no_path "set_false_path -hold -from [get_ports spi_cs_n]"
+# hold checks of eleven held data registers hidden, and every clear arc of the frame logic left out
+with_line hidden_hold "set_disable_timing -from CLK -to D [get_cells {u_core.u_spi_slave.reg_wdata[1*}]"
+with_line no_clear_arcs "set_disable_timing -from RESET_B -to Q [get_cells -filter {ref_name =~ sg13g2_sdfrbp*} u_core.u_spi_slave.*]"
 
 # the held registers' clock net after u_held_gate with ten thousand times its resistance, and without parasitics
 python3 - "$spef" "$work/held_clock_late.spef" "$work/held_clock_bare.spef" <<'EOF'
@@ -102,6 +105,10 @@ expect_fail held_clock_bare "on a timed path has no parasitics" --spef "$work/he
   --sdc-dir "$sdc_dir" --modes func --corners fast
 expect_fail no_path "no hold path from the rise of spi_cs_n" --spef "$spef" --sdc-dir "$work/no_path" \
   --modes func --corners fast
+expect_fail hidden_hold "11 of 40 held registers not reached through a clear arc" --spef "$spef" \
+  --sdc-dir "$work/hidden_hold" --modes func --corners fast
+expect_fail no_clear_arcs "no hold path from the rise of spi_cs_n" --spef "$spef" \
+  --sdc-dir "$work/no_clear_arcs" --modes func --corners fast
 expect_fail typical_only "did not run: no $work/typical_only/slow_1p08V_125C.spef" \
   --spef "$work/typical_only/typ_1p20V_25C.spef" --sdc-dir "$sdc_dir"
 
