@@ -386,3 +386,73 @@ The 128 MHz grade (release 1.3, level ``grodno128``) was reviewed by a reader wh
      - low
      - No change. Every bound in ``constraints/grade128`` follows 7.8125 ns (the crossings, rst_n and irq, the clock-slew limit of 0.59 ns), shift stays at 40 ns, and the layout-only constraints only tighten (0.9 ns data edges, 7 ns at the report port). The locked limits and the configuration carry the same periods, and the own checks get 7.8125 ns, 0.59 ns and the scaled power windows from ``checks.mk``. The reset time of 125 ns, the walk ends of 4.03 and 4.17 us, the write delay of 39.06 ns, the BIST time of 40.2 us, the report window of -2.91 to +3.72 ns, the 17.25 ns of the video port and the half sums of the lead table recompute as written.
      - the documents; ``make grade128_own_checks``
+
+Review of release 1.4
+---------------------
+
+Release 1.4 (base revision 0x12, REVISION 0x0000_1200, levels ``grodno`` and ``grodno128``) was reviewed by a reader who had no part in the change. The reader was given commits 00cba5c to 81572a7 (``git log ea5889f..HEAD``) with their messages, the diffs of ``rtl/moment_acc.sv``, ``rtl/centroid.sv``, ``rtl/host_regs.sv``, ``model/grodno_model.py``, ``tests/test_model.py``, the bist_status run of ``tb/grodno_tb.sv``, ``scripts/cs_race.py``, ``scripts/cs_race.tcl``, ``tests/cs_race_faults.sh``, ``checks.mk``, the Makefile, ``grade128.mk``, ``flow/grade128.mk``, ``flow/grade128_lead.tcl``, ``flow/grade128_clock_slew.tcl``, ``scripts/ci.sh`` and ``scripts/signoff_all.sh``, the Moment record and RTL freeze sections of the specification, the Registers section of the interface chapter, the Revisions section of the integration notes, and ``README.md``, ``doc/release_notes.rst`` and ``runs/release14.rst`` as they stood in the working tree at the end of the review, while the first two were still being rewritten. ``python3 tests/test_model.py`` was run and passed (11 of 11, 8.5 s). Two scripts of this review drove the model's traced copy from that test with shapes of its own: a component whose run starts one cell lower in every sweep, the same component without the slant, and discs of random and full amplitude. No make target, bench, simulation of the RTL, layout or timing run was made in this review. The figures of the released sources, of the bench and of the spi_cs_n check are those of the commits and the run record, and were not reproduced. The release runs of both layouts were still going when the review ended (the base's had passed 14 of its checks in ``build/signoff/base.log`` with none failed, and the grade's had not started), so no sign-off result of release 1.4 was read. Rows whose fix column starts with "No change" were examined and found to hold, and rows that start with "Open" need a change of the RTL, the flow, a check or a document.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 30 8 32 30
+
+   * - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - A merge still truncates sum_w and sum_wr apart. When a run's first cell finds no label above it, it opens a new record, and the run's second cell merges that record into the label above. The new record (one cell, exponent 0) is shifted to the survivor's exponent, so at exponent 7 a cell of weight 255 keeps 1 unit of sum_w but 1.99 r of sum_wr. A component whose runs start one cell lower in every sweep, 100 cells at amplitude 254 over 300 sweeps, closes 5.65 cells outward of its centre of mass at range 1,800 in the model (bound 2.08 cells, exponent 7, sum_w 59,531), and 4.09 cells over 200 sweeps (bound 1.61). Both miss the bench's own limit of 1% of the range length. The same component without the slant closes 0.007 cells off, and discs of radius 50 and 100 cells stay within 0.23 cells and inside the bound, since they grow outward only while the exponent is low. The specification's bound counts the rounding of cell weights and the renormalizing shifts, but not the alignment of an absorbed record, which costs up to (rmax + 1) / sum_w for each merge.
+     - high
+     - Fixed (commit 87176dd), in another way than proposed here: adding the dropped weight to the merging cell would have kept the dropped weight's moments in sum_wr and sum_wz as well and counted them twice. The shifted record now drops the same weight from its moments, at the merging cell's range and offset (floor(f r) and floor(f z), f the dropped fraction of a unit), and the bound counts merges with the runs (Moment record). The model, the RTL and the specification changed together. The slanted case of this row closes 0.45 cells off its centre from range 1,300 and 0.46 cells from 1,900 in the model (3.75 and 5.76 before), and the bench's plot_slant gives 0.452 cells on the RTL (488.9 on the released sources, 3.746 on the first repair). A scene of 99 first-contact merges in the shapes case fails the model without the rule.
+     - a slanted case in ``test=shapes`` and ``tests/test_model.py`` (none of the present cases has a run that opens a label and merges above exponent 0 over many sweeps)
+   * - The exponent saturates at 15 in the RTL, which still shifts the three sums while exp stays at 15, while the model raises OverflowError and the specification gives no limit. Because a shift happens only above 65,535 units, exponent e needs more than 65,535 times 2^(e-1) of weight. A component bounded by the forced close at 512 counts holds at most about 513 times 2,048 cells of weight 256 (about 2^28), which stops at exponent 12. A component that never closes because its azimuth does not advance (an antenna that has stopped while sweep words still come) reaches 15 after about 4.2 million cells at weight 256, about 2,050 full sweeps.
+     - low
+     - Open in part. The specification now says what the RTL does: exp stops at 15, and later shifts halve the three sums together, which keeps their ratios but weighs later cells more, and only a component whose azimuth stops advancing can get there. The model still raises OverflowError at that point, and no case reaches it. A forced close at exponent 15 would be a change of the function and was not made.
+     - a ``test=shapes`` scene at a fixed azimuth, once the rule is written
+   * - The remainder might not fit its 15 bits at the highest exponent, or the rounding might go wrong for a negative carry.
+     - medium
+     - No change. The remainder lies from -2^(e-1) to 2^(e-1) - 1, which at e = 15 is exactly the range of a 15-bit signed value. The sum t + 2^(e-1) stays within 17 bits and is never negative (a weight of at least 1 with a carry of at least -2^(e-1)), q is at most 256 at exponent 0 and 128 above it, and the masked low bits minus half wrap correctly in 15 bits even at e = 15, where the mask covers bit 14. A new record takes exponent 0 and no carry.
+     - ``tests/test_model.py`` (test_scaled_weight over every exponent); ``test=shapes`` against the model
+   * - The RTL carries the remainder on every merge (``carry`` in stage 2), while the model carries it only when the record formed last is the survivor or the absorbed record. A merge whose operands are both other records would take a stranger's remainder.
+     - medium
+     - No change. Every merge involves the current run's record, which the cell before it formed, whether that record survives or is absorbed (``p2_keep_previous`` selects which), so both rules give the same carry. The comment at ``carry`` states it, and the shapes case, which has merges of the run's own record both ways, agrees with the model in the bench.
+     - ``test=shapes`` (17 of 17 in the bench of commit 6c67936, not run here)
+   * - Commands closer than 4 cycles would read a stale result record or remainder, since the record is forwarded at stage 3 and the remainder is read at stage 4.
+     - medium
+     - No change. The labeler takes a cell only with ``slot_wait`` at 0 and sets it to 3 on each, so commands are at least 4 cycles apart. The record forward needs 4 and the remainder 3. No assertion in the bench checks the spacing, which follows from the labeler alone.
+     - the structure of ``rtl/labeler.sv``
+   * - A host read or a close between two cells of one record could replace the remainder, or a freed label could inherit it.
+     - low
+     - No change. Host reads and closes use the macro port only, and the result register and its remainder load only when a cell command leaves stage 5. A reused label starts a new record, which carries 0, and a read of the same label in a later sweep carries it, as the specification's rule says.
+     - ``test=spi_regs`` (host reads of every macro); ``test=shapes``
+   * - range16 might still wrap for a record whose ratio passes 2,048 cells.
+     - low
+     - No change. ``rtl/centroid.sv`` sets range16 to 32,767 when any bit of the numerator above bit 14 is set, as the model's min does, and the specification says so.
+     - ``test=plot_rain`` in ``make bench_long``; the rain cases of ``tests/test_model.py``
+   * - The new runs might not fail on the released sources.
+     - medium
+     - No change, on the evidence of commit df19e82 and the run record, not reproduced here. On a copy of release 1.1's sources plot_centroid was 41.4, 9.1 and 14.1 cells out, plot_rain 1,109 cells and bist_status had one read of 48 at 0x00, and the old RTL failed shapes from report 45. On the repaired sources they gave 0.025 to 0.185 cells, 0.100 cells and every read busy or done. The copy was of release 1.1, not of 1.2 or 1.3, whose moment and host logic are the same. plot_rain runs only in ``make bench_long`` in CI, not in sign-off's bench.
+     - ``test=plot_centroid`` and ``test=bist_status`` in the bench; ``make bench_long`` in CI
+   * - STATUS and CONTROL bit 1 could still show neither busy nor done, or stay high after done.
+     - low
+     - No change. Bit 1 is bist_busy or the one-cycle bist_done pulse, and the pulse sets bist_finished on the same edge that ends it, so bit 1 falls as bits 2 and 3 rise. bist_finished clears on a BIST start, as the interface chapter says. bist_status asserts that no read shows both bit 1 and bit 2 at 0.
+     - ``test=bist_status``
+   * - The spi_cs_n race check passes when it finds one held register through a clear arc, whatever the others do. A constraint or an arc that hid the paths to some of the held data pins would leave it passing. Its fault cases cover the input delay, the parasitics, a false path, missing corners and the reports, but no input on which the guards for no held path or for a search cut short at 100,000 paths fire, so those guards have not been seen to fail. On the grade the worst decisive endpoint is the D pin of a scan lock-up latch (``scan_lockup_2_10/D``, +0.457 ns), which the record gives in place of the held registers' own figure.
+     - medium
+     - Fixed in part (commit f6fe31c). The check walks the held gate's clock tree to the 40 held registers of the write (held_write, reg_addr, reg_wdata) and fails unless each data pin is reached through a clear arc in every mode and corner; the gate's toggle takes the write by its enable, which the gate kind covers. Two fault cases were added, the hold checks of eleven reg_wdata bits disabled (fails, 11 of 40 not reached) and every clear arc of the frame flops left out (fails, no hold path), and ``make check_cs_race_faults`` ends 11 of 11 as expected on the 115.2 MHz layout. Open: the guard for a search cut short at 100,000 paths has no fault case, the summary does not give the worst held slack beside the worst decisive one, and the fault cases are not in CI.
+     - ``make check_cs_race`` and ``make check_cs_race_faults`` (the faults are not in CI)
+   * - The clock-edge step of the grade is calibrated from one pin: 0.155 ns at the slow corner in the router's extraction is taken to leave about 0.01 ns under sign-off's 150 ps at the typical corner, from the pin that read 0.173 and 0.155 ns. After sizing, it fails only on a flop clock pin still over the limit. It prints the worst setup and hold slack without judging them, and it does not look again at the macro clock pins or at the nets above the sized buffers, whose load grew, and nothing after it repairs timing.
+     - medium
+     - Open: the step fails on negative setup or hold slack at the slow and fast corners, and on a macro clock pin over ``LEAD_MAX_SLEW`` or a net over the Liberty slew limit after sizing. The calibration of ``CLOCK_SINK_SLEW`` is checked on more than one pin. The commit gives 12 pins over before and 0 after, with the router's setup at +0.439 ns and hold at +0.105 ns.
+     - sign-off clocks, slack and electrical on the grade (its release run had not started)
+   * - The grade's clock lead might still break the fanout limit, or skip nets wrongly.
+     - low
+     - No change. The lead counts the input pins of a candidate net after the move, one macro after another, so a later macro on the same net sees the earlier ones, and it skips a net above ``LEAD_MAX_FANOUT`` of 8, the Liberty limit. It counts pins and not fanout loads, which is the same here, since the cell library gives every pin the default fanout load of 1. The commit gives a clean limits stage in func, shift and bist.
+     - the limits stage of the grade; sign-off electrical
+   * - REVISION might read differently from what the documents give, or the two layouts might differ.
+     - low
+     - No change. ``rtl/host_regs.sv`` sets base revision 0x12 and both layouts tie the metal bits low, so both read 0x0000_1200. The specification (RTL freeze, Metal revisions, 128 MHz speed grade), the interface chapter, the integration notes (Revisions) and the release notes give the same value and say that a marking tells the two layouts apart.
+     - the bench's REVISION read on each level; the spare check with revision 0000
+   * - The documents contradict the tree. The specification states an accuracy bound that the slanted component of the first row breaks. ``README.md`` has no row for release 1.4 in its release table, still gives ``make gds`` and ``make metal1`` in that table as the builds of releases 1.1 and 1.2, and still says that ``make gds`` builds the 1.1 GDS byte for byte, while ``eco.mk`` is no longer included and the base now builds release 1.4. Further down it says these builds run at commit ea5889f. The 1.3 section of the release notes still says that releases 1.1 and 1.2 build byte for byte, and the 1.4 section holds the placeholder ``SIGNOFF_RESULTS_14``.
+     - low
+     - Fixed with this section's commit: the bound counts merges (first row), the README's release table names commit ea5889f for the builds of releases 1.1 to 1.3 and carries both layouts of release 1.4, and the release notes give the sign-off results of release 1.4.
+     - the documents

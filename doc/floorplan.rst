@@ -205,7 +205,7 @@ The instances are named ``spare_<cluster>_<role>``. Every input is held low by a
 
 The spare flop's clock pin is driven by the cluster's spare clock gate, whose CLK, GATE and SCE are tied low like the other inputs. Its clock is therefore off for good and costs no power in any mode, and the timer gives it no clock, as it does any register behind a gate held closed. The first layout of this release left the flops' clock pins unconnected, which sign-off's structure check reported as undriven and its constrained check as registers clocked in no mode. The next one hung the spare gates on the centroid branch, which is closed in idle: the 119 gates then took 25 tree buffers and 24 mm of clock wire, about 0.42 mW at full load (estimate from the power check), and the tree builder moved the centroid branch gate by 750 um, while the timer still gave the spare flops no clock. With the gate tied off, the cluster keeps a clock gate for a new enable, and the power, clock-gating and idle-select checks read the spare flops as gated flops without activity.
 
-The spare flops stay out of the scan chains, whose lengths stay at 2,772 and 2,773 flops. A metal change that uses a spare flop works as follows:
+The spare flops stay out of the scan chains, whose lengths a metal change keeps (Integration notes, Scan test). A metal change that uses a spare flop works as follows:
 
 - Clock: the flop's CLK is moved from the spare gate to a leaf net of the register-group gate of the unit that the fix belongs to, one that opens whenever the fix needs an edge. For a new enable, the spare gate's CLK goes instead onto the unit's clock nets between its branch gate and its register-group gates, and its GATE to the enable, so that the power check still finds every register-group gate below a branch gate. Leaf nets drive at most eight sinks, the library's fanout limit, and 706 leaf nets of an earlier layout of this release had fewer than eight, the nearest a median 52 um from a spare flop. Where the nearest leaf of the right gate already drives eight, the cluster's spare buffer is put on that leaf's driver net in place of one of its sinks, and it drives that sink and the spare flop. That sink then moves by one buffer delay, so the change must be timed again, and so must every use of a spare on a clock.
 - Reset: RESET_B is moved from the tie-low net to the tie-high cell for a flop without reset, or to a reset net of its unit, with the same rule for a net that already drives eight loads.

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Grodno is delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, a seal ring and fill. It takes range cells from the radar's video FPGA on the west side, sends track reports to a receiver on the east side, and is controlled by a host over SPI on the south side. These notes give what the chip integrator, the board designer and the test engineer need beyond the specification and the interface description (Grodno interface). The 128 MHz grade (release 1.3) is the same die, pad ring and pin order laid out again for a core clock of 128 MHz. Where its figures differ from release 1.2's, both are given.
+Grodno is delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, a seal ring and fill. It takes range cells from the radar's video FPGA on the west side, sends track reports to a receiver on the east side, and is controlled by a host over SPI on the south side. These notes give what the chip integrator, the board designer and the test engineer need beyond the specification and the interface description (Grodno interface). The 128 MHz grade is the same die, pad ring and pin order laid out again for a core clock of 128 MHz (release 1.3 with release 1.2's function, release 1.4 with its own). Where its figures differ from the 115.2 MHz layout's, both are given. Release 1.4 (REVISION 0x0000_1200) is the current release at both speeds, and releases 1.1 to 1.3 have the faults listed under Revisions.
 
 Views
 -----
 
-``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of release 1.1 in ``build/handoff``, and ``make handoff_metal1`` those of release 1.2 (metal revision 1) in ``build/handoff_metal1``, with the same files and checks; the LEF of both is the same, and the timing models of release 1.2 differ at rst_n and spi_cs_n (Metal revision 1, Hand-off views). ``make grade128_handoff`` builds the views of the 128 MHz grade in ``build/handoff_grade128`` with the same checks, all of which pass. Its LEF has release 1.1's header, size and 42 pins byte for byte, and differs only in the obstruction shapes, which are the grade's own wires.
+``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of the 115.2 MHz layout in ``build/handoff`` and ``make grade128_handoff`` those of the 128 MHz grade in ``build/handoff_grade128``, with the same files and checks, from the extraction of a sign-off run of the layout (``HANDOFF_WHOLE_RUN``, ``GRADE128_HANDOFF_RUN``). The views of release 1.4 have not been built yet, so no view of it is handed off. The views of releases 1.1 to 1.3 are built at commit ea5889f (``make handoff``, ``make handoff_metal1``, ``make grade128_handoff``). Their LEF has release 1.1's header, size and 42 pins, and a new layout differs only in the obstruction shapes, which are its own wires; the timing models of release 1.2 differ from 1.1's at rst_n and spi_cs_n (Metal revision 1, Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -227,25 +227,30 @@ Full scan has four chains, each entering on a vid_d pad and leaving on the rpt_d
    * - Chain
      - Scan in
      - Scan out
-     - Flops
+     - Flops, release 1.4 (both layouts)
+     - Flops, releases 1.1 and 1.2
    * - 0
      - vid_d[0]
      - rpt_d[0]
+     - 2,718
      - 2,772
    * - 1
      - vid_d[1]
      - rpt_d[1]
+     - 2,719
      - 2,773
    * - 2
      - vid_d[2]
      - rpt_d[2]
+     - 2,718
      - 2,772
    * - 3
      - vid_d[3]
      - rpt_d[3]
+     - 2,718
      - 2,772
 
-test_mode is 1 for the whole test, scan_en is 1 to shift and 0 to capture, and clk runs at 25 MHz for both. The tester changes its inputs 0 to 10 ns after a rising edge of clk and strobes rpt_d[3:0] in the 10 ns before the next rising edge. rst_n is held high through every clocked shift and capture cycle and changes only while clk is stopped. The pins of each phase and the behaviour of capture are given in the Grodno interface, Scan protocol. The chain lengths are those of the project's scan check on the final netlist of the fourth whole run, which flushed every chain in simulation without cell delays. The 128 MHz grade shifts at the same 25 MHz, and its chains are stitched by its own placement. Their lengths are not given here.
+test_mode is 1 for the whole test, scan_en is 1 to shift and 0 to capture, and clk runs at 25 MHz for both. The tester changes its inputs 0 to 10 ns after a rising edge of clk and strobes rpt_d[3:0] in the 10 ns before the next rising edge. rst_n is held high through every clocked shift and capture cycle and changes only while clk is stopped. The pins of each phase and the behaviour of capture are given in the Grodno interface, Scan protocol. The chain lengths are those of the project's scan check on the final netlists, which flushed every chain in simulation without cell delays (releases 1.1 and 1.2: the fourth whole run; release 1.4: its own checks on both layouts, whose chains have the same lengths though each layout stitches its own order). The 128 MHz grade shifts at the same 25 MHz.
 
 Memory BIST
 -----------
@@ -254,7 +259,7 @@ The host runs the self-test of all nine SRAMs over SPI.
 
 1. Write CONTROL (0x01) with bit 1 set and bits 7 to 4 at 0. A macro number 1 to 9 in bits 7 to 4 instead inverts bit 0 of that macro's writes, and that macro must then fail. A fault-injection number outside 1 to 9 injects no fault.
 2. STATUS (0x02) bit 1 reads 1 while BIST runs, and the pipeline is held in reset.
-3. At the end STATUS bit 2 (done) is set, bit 3 tells pass, and IRQ_STATUS bit 0 is set, which raises irq if IRQ_ENABLE bit 0 is set.
+3. At the end STATUS bit 2 (done) is set on the clk edge on which bit 1 falls, bit 3 tells pass, and IRQ_STATUS bit 0 is set, which raises irq if IRQ_ENABLE bit 0 is set.
 4. BIST_RESULT (0x06) has bit n - 1 set for each failing macro n. The macro numbers are those of the Grodno specification, Memories.
 
 A run takes 5,142 clk cycles (44.6 us, or 40.2 us on the 128 MHz grade) from the start to done: March C- makes ten accesses to each of 512 words, and the controller adds 22 cycles to enter and leave. The initialization walk of 512 cycles (4.4 us, or 4.0 us on the grade) follows before STATUS bit 0 returns. These times were counted from the RTL of the BIST controller and were not measured at the pins.
@@ -295,7 +300,7 @@ The analog block may take its supplies from the ring on the north and east and f
 Revisions
 ---------
 
-The host tells revisions of the chip apart by REVISION (0x07): the base revision 0x11 in bits 15 to 8 and the metal revision in bits 3 to 0 (Grodno interface, Registers). ID reads 0x4752_4F31 on every revision. A later revision that changes metal and vias alone keeps the masks of the other layers, the pad ring and every pin of release 1.1, and sets its number in the metal revision bits. It draws on 132 clusters of spare cells spread over the core, none of them in the analog keep-out (Floorplan, Spare cells). Their flops are on no scan chain, so the four chains keep their lengths of 2,772 and 2,773 flops, and a revision that puts a spare flop on a chain says so with the chain's new length.
+The host tells revisions of the chip apart by REVISION (0x07): the base revision in bits 15 to 8 (0x12 on release 1.4, 0x11 before) and the metal revision in bits 3 to 0 (Grodno interface, Registers). ID reads 0x4752_4F31 on every revision. A later revision that changes metal and vias alone keeps the masks of the other layers, the pad ring and every pin of its base, and sets its number in the metal revision bits. It draws on 132 clusters of spare cells spread over the core, none of them in the analog keep-out (Floorplan, Spare cells). Their flops are on no scan chain, so a metal revision keeps the four chains' lengths of its base (Scan test), and a revision that puts a spare flop on a chain says so with the chain's new length.
 
 .. list-table::
    :header-rows: 1
@@ -316,10 +321,20 @@ The host tells revisions of the chip apart by REVISION (0x07): the base revision
      - 1.3 (128 MHz grade)
      - Release 1.2's function on a new layout at a core clock of 128 MHz (Grodno specification, 128 MHz speed grade).
      - As for release 1.2, with the clock frequencies and report port timing of Board timing.
+   * - 0x0000_1200
+     - 1.4, at 115.2 MHz and as the 128 MHz grade
+     - A new layout of every layer of both, with release 1.2's function and three repairs: the plot lies at the component's centre of mass, STATUS bit 1 stays set until bits 2 and 3 are, and the end of a write frame is timed against the rise of spi_cs_n.
+     - As for release 1.2 (1.3 for the grade). The host needs none of the workarounds below.
 
-The 128 MHz grade reads the same REVISION as release 1.2, and the marking on the part tells the two apart. A later fix of the function takes the same metal revision number on both layouts.
+The 128 MHz grade of release 1.3 reads the same REVISION as release 1.2, and the two layouts of release 1.4 read the same REVISION as each other. The marking on the part tells them apart.
 
-The testbench shows the fault and the workaround on the release 1.1 sources (``runs/metal1.rst``). Its reset_random run holds spi_cs_n low from time zero, and the first frame after rst_n reads 0 where a start flag powered up at 1. Its reset_select run holds spi_cs_n low through rst_n after four histories, raises it for 40 ns after the rise and then reads ID and writes and reads back GATE, which revision 0 serves. Revision 1 serves the first frame without the rise.
+Releases 1.1 to 1.3 have three faults that release 1.4 repairs:
+
+- The plot of a component whose moment record has reached an exponent above 0 lies outward of its centre of mass, because the record's weight sum lost up to one unit a cell against the weighted range sum. 30 sweeps of 100 cells at amplitude 254 put it 41 cells beyond its centre at range 1,350, and a rain area of 1,024 cells over 200 sweeps wraps its range and lands about 1,100 cells off. Components of cells at amplitude 255 alone are not affected. No setting of the chip avoids it, so a tracker behind those releases should not trust plots of large components.
+- STATUS read in the one clk cycle after BIST ends shows neither bit 1 (busy) nor bit 2 (done). A host on those releases that sees bit 1 fall reads STATUS again before it takes bits 2 and 3.
+- The hold of the write at the end of a frame against a rise of spi_cs_n 0 ns after the last spi_sclk edge was not timed. On release 1.1's layout it has +0.43 ns at the fast corner (the own check below, run on that layout after its release); releases 1.2 and 1.3 were not timed. A board for those releases that can raise spi_cs_n within a few ns of the last edge can delay it to be safe; release 1.4 times it on both layouts.
+
+The testbench shows the fault of revision 0 and the workaround on the release 1.1 sources (``runs/metal1.rst``). Its reset_random run holds spi_cs_n low from time zero, and the first frame after rst_n reads 0 where a start flag powered up at 1. Its reset_select run holds spi_cs_n low through rst_n after four histories, raises it for 40 ns after the rise and then reads ID and writes and reads back GATE, which revision 0 serves. Revision 1 serves the first frame without the rise.
 
 Known limitations
 -----------------

@@ -218,8 +218,8 @@ Addresses are 7 bits. Unused addresses read 0 and ignore writes. Read-only regis
    * - 0x07
      - REVISION
      - RO
-     - 0x0000_1101
-     - 15:8 base revision (0x11), 3:0 metal revision (1, and 0 on the base layout of release 1.1), other bits 0
+     - 0x0000_1200
+     - 15:8 base revision, 3:0 metal revision, other bits 0
    * - 0x08
      - MEM_ADDR
      - RW
@@ -318,11 +318,23 @@ Addresses are 7 bits. Unused addresses read 0 and ignore writes. Read-only regis
 
 Bits that the table does not list read 0 and ignore writes. A write of MEM_ADDR while a read is pending is ignored. A batch in progress when GATE is written can test its candidates against either value.
 
-ID is the same on every revision of the chip. REVISION tells the revisions apart. Its base revision is fixed in the RTL and changes only with a new mask set, so REVISION never reads 0 like an unused address. Its four metal revision bits are each driven by a pair of tie cells in the layout, and a change of metal and vias alone sets them. The base layout of release 1.1 reads 0x0000_1100, and metal revision 1 reads 0x0000_1101. The 128 MHz grade has release 1.2's function and reads 0x0000_1101 too. A host cannot tell it from release 1.2 by a register, and the marking on the part tells them apart. A later fix of the function takes the same metal revision number on both layouts.
+ID is the same on every revision of the chip. REVISION tells the revisions apart. Its base revision is fixed in the RTL and changes only with a new mask set, so REVISION never reads 0 like an unused address. Its four metal revision bits are each driven by a pair of tie cells in the layout, and a change of metal and vias alone sets them. A fix of the function takes the same number on the 115.2 MHz layout and on the 128 MHz grade, which a host cannot tell apart by a register. The marking on the part tells them apart.
+
+.. list-table::
+   :header-rows: 1
+
+   * - REVISION
+     - Releases
+   * - 0x0000_1200
+     - 1.4 (115.2 MHz) and 1.4 at 128 MHz
+   * - 0x0000_1101
+     - 1.2 (metal revision 1 of 1.1) and 1.3 (128 MHz)
+   * - 0x0000_1100
+     - 1.1
 
 Counters at 0x10 to 0x1C are 16 bits, saturate at 65,535 and are cleared only by rst_n, as are ASSOC_LAST and ASSOC_MAX. The counters at 0x11 to 0x17, 0x19, 0x1A, 0x1B and 0x1C are error counters, and a rise of any sets IRQ_STATUS bit 1. irq is high while any bit of IRQ_STATUS is set together with its bit in IRQ_ENABLE, and follows IRQ_STATUS and IRQ_ENABLE one clk edge later (the fifth clk edge after the last data bit of a write, or the sixth). Writing 1 to an IRQ_STATUS bit clears it. If an event sets a bit in the cycle of the write that clears it, the bit stays set.
 
-Writing 1 to CONTROL bit 0 starts a soft reset, and the bit reads 1 until the reset and the initialization walk have ended. Writing 1 to CONTROL bit 1 starts BIST with the fault injection of bits 7 to 4, and is ignored while BIST or a soft reset is in progress. Bit 1 reads 1 while BIST runs. If both bits are written as 1 together, BIST is started. A soft reset written during BIST is ignored. A soft reset written during a soft reset or its walk starts it again. A fault-injection number outside 1 to 9 injects no fault. STATUS bit 2 is cleared when BIST starts. STATUS bit 0 is 1 while the pipeline runs, and 0 during any reset, BIST and initialization walk.
+Writing 1 to CONTROL bit 0 starts a soft reset, and the bit reads 1 until the reset and the initialization walk have ended. Writing 1 to CONTROL bit 1 starts BIST with the fault injection of bits 7 to 4, and is ignored while BIST or a soft reset is in progress. Bit 1 of CONTROL and of STATUS reads 1 while BIST runs and falls on the clk edge that sets STATUS bits 2 and 3, so every read shows BIST busy or done. If both bits are written as 1 together, BIST is started. A soft reset written during BIST is ignored. A soft reset written during a soft reset or its walk starts it again. A fault-injection number outside 1 to 9 injects no fault. STATUS bit 2 is cleared when BIST starts. STATUS bit 0 is 1 while the pipeline runs, and 0 during any reset, BIST and initialization walk.
 
 A write of MEM_ADDR with bit 31 set posts a read of one macro word. The owning unit serves it at the next cycle in which its macro is free, a host read of u_tt0 or u_tt1 between batches. STATUS bit 5 is then 1 until the data lands in MEM_DATA_LO and MEM_DATA_HI, and bit 4 is set when it lands and cleared by the next posted read. A read posted while one is pending is ignored. A read posted while the pipeline is in reset, BIST or its initialization walk waits and is served after the walk. Macro numbers are those of doc/spec.rst, Memories, and a number outside 1 to 9 returns 0 at once.
 
@@ -371,7 +383,7 @@ This section gives the behaviour after a reset and in the capture cycles of scan
      - on edge 8
      - at the fall of rst_n
    * - first SPI frame served
-     - the first whose first spi_sclk edge comes 10 ns or more after the rise of rst_n (metal revision 1; SPI after a reset)
+     - the first whose first spi_sclk edge comes 10 ns or more after the rise of rst_n (SPI after a reset)
      - SPI is not reset
      - bits sampled on clk edges 1 to 48
 
@@ -425,14 +437,14 @@ When rst_n falls in func mode, the transmitter's sequencer is cleared at once, s
 SPI after a reset
 ~~~~~~~~~~~~~~~~~
 
-The SPI frame logic is reset by rst_n and spi_cs_n directly, without a synchronizer, and its reset paths take at most one core period (8.68 ns, or 7.8125 ns on the 128 MHz grade). spi_sclk edges while rst_n is low are not counted, no write takes effect and spi_miso stays 0. A frame whose first rising spi_sclk edge comes 10 ns or more after the rise of rst_n is served in full, whether spi_cs_n fell before or after rst_n rose, from any start state. Every frame whose spi_cs_n falls 10 ns or more after the rise of rst_n is therefore served. The table gives the first frame after rst_n for each history of spi_cs_n, on metal revision 1 (REVISION 0x0000_1101) and on revision 0 (0x0000_1100, release 1.1).
+The SPI frame logic is reset by rst_n and spi_cs_n directly, without a synchronizer, and its reset paths take at most one core period (8.68 ns, or 7.8125 ns on the 128 MHz grade). spi_sclk edges while rst_n is low are not counted, no write takes effect and spi_miso stays 0. A frame whose first rising spi_sclk edge comes 10 ns or more after the rise of rst_n is served in full, whether spi_cs_n fell before or after rst_n rose, from any start state. Every frame whose spi_cs_n falls 10 ns or more after the rise of rst_n is therefore served. The table gives the first frame after rst_n for each history of spi_cs_n, on releases 1.2 to 1.4 (REVISION 0x0000_1101 and 0x0000_1200) and on release 1.1 (0x0000_1100).
 
 .. list-table::
    :header-rows: 1
 
    * - spi_cs_n before the rise of rst_n
-     - Revision 1
-     - Revision 0
+     - 1.2 to 1.4
+     - 1.1
    * - high
      - served
      - served
@@ -449,7 +461,7 @@ The SPI frame logic is reset by rst_n and spi_cs_n directly, without a synchroni
      - taken from its first edge after the rise
      - ignored until spi_cs_n rises, where the flags started known
 
-A frame with rising spi_sclk edges while rst_n is low and spi_cs_n low across the rise is therefore decoded on revision 1 from its first edge after the rise, as a frame of its own. Its rest can write a register that the host never addressed: a read of CONTROL (0x01) with a dummy byte of 0xFF whose first edge falls in rst_n writes 0xFE00_0000 to GATE. The host must not clock spi_sclk while rst_n is low unless it raises spi_cs_n before its next frame. On revision 0 a board that cannot keep spi_cs_n high through rst_n must raise it for at least 40 ns after rst_n rises, before its first frame (Integration notes, Revisions). The host registers are out of reset from edge 3, long before a frame's request reaches them, so the first frame is served during the walk. A register write takes effect on the fourth clk edge after the spi_sclk edge that samples its last data bit (edge 4 in the numbering of a soft reset).
+A frame with rising spi_sclk edges while rst_n is low and spi_cs_n low across the rise is therefore decoded from its first edge after the rise, as a frame of its own. Its rest can write a register that the host never addressed: a read of CONTROL (0x01) with a dummy byte of 0xFF whose first edge falls in rst_n writes 0xFE00_0000 to GATE. The host must not clock spi_sclk while rst_n is low unless it raises spi_cs_n before its next frame. On release 1.1 a board that cannot keep spi_cs_n high through rst_n must raise it for at least 40 ns after rst_n rises, before its first frame (Integration notes, Revisions). The host registers are out of reset from edge 3, long before a frame's request reaches them, so the first frame is served during the walk. A register write takes effect on the fourth clk edge after the spi_sclk edge that samples its last data bit (edge 4 in the numbering of a soft reset).
 
 Capture in test mode
 ~~~~~~~~~~~~~~~~~~~~

@@ -3,10 +3,71 @@ Grodno release notes
 
 Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock, and as a 128 MHz speed grade on a layout of its own.
 
+Release 1.4
+-----------
+
+Release 1.4 is base revision 0x12 (REVISION 0x0000_1200), a new layout of every layer at 115.2 MHz and a new layout of the 128 MHz grade, both from the same sources and on release 1.1's die, pad ring, pin order, keep-out, macro positions, power grid, spare clusters and revision tie pairs. Its function is release 1.2's, with metal revision 1's select reset now in the RTL, and three repairs:
+
+- The plot is the component's centre of mass. The moment record now adds one scaled weight to all three sums and carries the rounding remainder from one cell to the next of the same record, so sum_w and the weighted sums keep one weighting at every exponent (Grodno specification, Moment record, with the accuracy stated there). On releases 1.1 to 1.3 a component of 30 sweeps of 100 cells at amplitude 254 closed 41 cells beyond its centre at range 1,350, and a rain area of 1,024 cells over 200 sweeps wrapped its range and closed about 1,100 cells off. The testbench now finds those cases within 0.03 to 0.19 cells. range16 is limited to 32,767.
+- STATUS bit 1 (and CONTROL bit 1) stays set until the clk edge that sets STATUS bits 2 and 3, so every read shows BIST busy or done. On releases 1.1 to 1.3 one read in the cycle after BIST ends shows 0x00, which a host that waits for bit 1 to fall and takes the result from the same read takes for a failed BIST.
+- The hold of the end of a write against a rise of spi_cs_n 0 ns after the last spi_sclk edge, through the clear arcs of the frame reset, is timed on the final layout at every corner by an own check of ``make signoff``. It has +0.494 ns on the 115.2 MHz layout and +0.457 ns on the grade, and needed no change. On release 1.1's layout it has +0.428 ns; releases 1.2 and 1.3 were not timed.
+
+For a board nothing changes from release 1.2 (115.2 MHz) or 1.3 (128 MHz): pins, pin order, clocks, SPI, video and report timing rules are the same, and no workaround is needed for the three faults (Integration notes, Revisions). A host tells release 1.4 from earlier releases by REVISION, and its two layouts apart by the marking.
+
+The flow of the 115.2 MHz layout is release 1.1's. The grade's adds a fanout bound to its macro clock lead and a step after the limits stage that sizes up tree drivers of flops whose clock edge is slow, because its first layout of these sources broke the Liberty fanout limit at one leaf and sign-off's clock-edge bound of 150 ps at the typical corner at four flops (``runs/release14.rst``). The ECO of release 1.2 and its patches stay in the tree and apply to release 1.1 alone.
+
+Sign-off: the release runs of both layouts (``signoff run signoff/grodno.toml --release`` and ``signoff run signoff/grodno128.toml --release``, layouts of commit 87176dd, side by side at commit 64277e9 on 26 December) ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128, each with 30 checks passed and record 16 of 16, and every own check passed on both layouts, the spi_cs_n race, the timing with the metal fill and 300 of 300 reset-level starts among them (``runs/release14.rst``). The whole run with the deck's extra DRC rules has not been made on release 1.4.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Target
+     - 1.4, 115.2 MHz
+     - 1.4, 128 MHz grade
+     - 1.2 (8.68 ns)
+     - 1.3 (7.8125 ns)
+   * - Setup, slow corner with 5% OCV / hold, fast corner
+     - +0.718 / +0.081 ns
+     - +0.410 / +0.093 ns
+     - +0.952 / +0.082 ns
+     - +0.556 / +0.096 ns
+   * - Timing with the metal fill, setup all nets / one clock branch
+     - +0.645 / +0.592 ns
+     - +0.239 / +0.165 ns
+     - +0.925 / +0.843 ns
+     - +0.434 / +0.361 ns
+   * - Timing with the metal fill, hold all nets / one clock branch
+     - +0.077 / +0.053 ns
+     - +0.090 / +0.062 ns
+     - +0.073 / +0.043 ns
+     - +0.101 / +0.056 ns
+   * - Cells after synthesis
+     - 71,002
+     - 71,277
+     - 70,883
+     - 71,326
+   * - Power at sign-off's workload (estimate), IR drop
+     - 7.127 mW, 0.572 mV
+     - 7.619 mW, 0.850 mV
+     - 7.234 mW, 0.71 mV
+     - 7.813 mW, 0.746 mV
+   * - Idle and partial-load power (estimate)
+     - 11.1%, 30.1%
+     - 10.9%, 29.9%
+     - 10.7%, 29.9%
+     - 11.4%, 30.2%
+   * - Scan chains
+     - 2,718 and 2,719 flops
+     - 2,718 and 2,719 flops
+     - 2,772 and 2,773 flops
+     - 2,772 and 2,773 flops
+
+SHA-256 of the ``grodno.gds`` of release 1.4, as built by ``make gds THREADS=8`` and ``make grade128 THREADS=8`` in the working checkout from the inputs of commit 87176dd: @BASE_GDS@ (115.2 MHz) and @GRADE_GDS@ (128 MHz grade). No clean clone has built them yet.
+
 Release 1.3
 -----------
 
-Release 1.3 is the 128 MHz speed grade: release 1.2's function (REVISION 0x0000_1101) on a layout of every layer of its own, at a core clock of 7.8125 ns, for radars whose range cells run at 32 MHz. It keeps release 1.1's die, core, pad ring, pin order, keep-out, macro positions, power grid, spare clusters and revision tie pairs, so it is a base for changes of metal too. Releases 1.1 and 1.2 are unchanged and still build byte for byte.
+Release 1.3 is the 128 MHz speed grade: release 1.2's function (REVISION 0x0000_1101) on a layout of every layer of its own, at a core clock of 7.8125 ns, for radars whose range cells run at 32 MHz. It keeps release 1.1's die, core, pad ring, pin order, keep-out, macro positions, power grid, spare clusters and revision tie pairs, so it is a base for changes of metal too. It has the three faults that release 1.4 repairs, and builds at commit ea5889f.
 
 For a board the grade changes the clock frequencies (clk 128 MHz, vid_clk 32 MHz, rpt_clk 64 MHz while a record is sent) and the timing of the report port: rpt_d and rpt_valid change 3.906 ns after the rise of rpt_clk at the output registers (4.34 ns on release 1.2), which leaves -2.91 to +3.72 ns for the data's delay less rpt_clk's delay to the receiver, chip and board together (Integration notes, Board timing). The SPI, video and test timing at the pins is that of release 1.2, and the reset and SPI rules counted in clk cycles keep their counts (Grodno interface, Test mode and reset timing at the pins). The grade reads the same REVISION as release 1.2, and the marking on the part tells the two apart.
 
@@ -130,7 +191,7 @@ Delivered
    * - Records
      - the run records of the runs folder, among them Whole sign-off on the final layout and Hand-off views
 
-The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release commit: 8b5439b for the layout, whose ``grodno.gds`` has the SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3 when built by ``make gds`` from a clean checkout of it or of any later commit of release 1.1. The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes. The hand-off views were built from this layout (Hand-off views, Release 1.1 layout). The previous release, 1.0.1, is built from commit cf6fc35 (GDS SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8). Release 1.2, metal revision 1, is built by ``make metal1`` from layout commit 8a5299d or any later commit of it (GDS SHA-256 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2); its hand-off views were not built again, and its pins, pin order and outline are release 1.1's by the frozen check.
+The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release 1.4 is built from commit 87176dd or any later commit of it: ``make gds THREADS=8`` for the 115.2 MHz layout and ``make grade128 THREADS=8`` for the 128 MHz grade (SHA-256 in Release 1.4). Its hand-off views have not been built yet. Releases 1.1 to 1.3 are built at commit ea5889f, the last whose sources are release 1.2's: ``make gds`` gives release 1.1 (layout commit 8b5439b, ``grodno.gds`` SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3), ``make metal1`` release 1.2 (layout commit 8a5299d, 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2) and ``make grade128`` release 1.3 (layout commit 22b397c, 9db7dcfce2d49ef0adb6c9a834f43d088630c16bdb4d512dbe85378559113184). The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes. The previous base, 1.0.1, is built from commit cf6fc35 (GDS SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8).
 
 Sign-off
 --------
