@@ -62,7 +62,7 @@ Sign-off: the release runs of both layouts (``signoff run signoff/grodno.toml --
      - 2,772 and 2,773 flops
      - 2,772 and 2,773 flops
 
-SHA-256 of the ``grodno.gds`` of release 1.4, as built by ``make gds THREADS=8`` and ``make grade128 THREADS=8`` in the working checkout from the inputs of commit 87176dd: @BASE_GDS@ (115.2 MHz) and @GRADE_GDS@ (128 MHz grade). No clean clone has built them yet.
+SHA-256 of the ``grodno.gds`` of release 1.4, as built by ``make gds THREADS=8`` and ``make grade128 THREADS=8`` in the working checkout from the inputs of commit 87176dd and again in a clean clone of commit f6fe31c: 56c20c531ef0d7a529e46b2df0ab37c8888522e65a7f2746ac0976ddf97f3378 (115.2 MHz) and 7d4d0bb7daf0c0e347506f87b46efb39670af58a62d4da680aabde1fab749854 (128 MHz grade). The DEF files came out equal too.
 
 Release 1.3
 -----------

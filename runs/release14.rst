@@ -82,7 +82,7 @@ About 0.75 ns of the margin on release 1.1 is in the buffers that the removal re
 Layouts
 -------
 
-The final layouts are pictured in ``runs/grodno_layout.png`` (115.2 MHz) and ``runs/release14_grade128_layout.png`` (128 MHz grade).
+A clean clone of commit f6fe31c built both layouts to the same GDS (56c20c53... at 115.2 MHz, 7d4d0bb7... for the grade) and DEF bytes as the working checkout. The final layouts are pictured in ``runs/grodno_layout.png`` (115.2 MHz) and ``runs/release14_grade128_layout.png`` (128 MHz grade).
 
 The 115.2 MHz layout needed one change of the routed repair: its first session's second round, after an undone first round, stopped with the router's internal error among buffer sites, so that session now repairs limits in one round (commit 4f5704f). The grade needed two steps of its own:
 
