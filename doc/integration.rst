@@ -6,7 +6,7 @@ Grodno is delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad
 Views
 -----
 
-``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of the 115.2 MHz layout in ``build/handoff`` and ``make grade128_handoff`` those of the 128 MHz grade in ``build/handoff_grade128``, with the same files and checks, from the extraction of a sign-off run of the layout (``HANDOFF_WHOLE_RUN``, ``GRADE128_HANDOFF_RUN``). The views of release 1.4 have not been built yet, so no view of it is handed off. The views of releases 1.1 to 1.3 are built at commit ea5889f (``make handoff``, ``make handoff_metal1``, ``make grade128_handoff``). Their LEF has release 1.1's header, size and 42 pins, and a new layout differs only in the obstruction shapes, which are its own wires; the timing models of release 1.2 differ from 1.1's at rst_n and spi_cs_n (Metal revision 1, Hand-off views).
+``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of the 115.2 MHz layout in ``build/handoff`` and ``make grade128_handoff`` those of the 128 MHz grade in ``build/handoff_grade128``, with the same files and checks, from the extraction of a sign-off run of the layout (``HANDOFF_WHOLE_RUN``, ``GRADE128_HANDOFF_RUN``). The views of release 1.4 were built from the extraction of each layout's release run and pass every check (netlists, LEF with 42 pins, keep-out, 97 arcs a corner within 0.01 ps of full timing). The views of releases 1.1 to 1.3 are built at commit ea5889f (``make handoff``, ``make handoff_metal1``, ``make grade128_handoff``). Their LEF has release 1.1's header, size and 42 pins, and a new layout differs only in the obstruction shapes, which are its own wires; the timing models of release 1.2 differ from 1.1's at rst_n and spi_cs_n (Metal revision 1, Hand-off views).
 
 .. list-table::
    :header-rows: 1

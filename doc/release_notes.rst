@@ -191,7 +191,7 @@ Delivered
    * - Records
      - the run records of the runs folder, among them Whole sign-off on the final layout and Hand-off views
 
-The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release 1.4 is built from commit 87176dd or any later commit of it: ``make gds THREADS=8`` for the 115.2 MHz layout and ``make grade128 THREADS=8`` for the 128 MHz grade (SHA-256 in Release 1.4). Its hand-off views have not been built yet. Releases 1.1 to 1.3 are built at commit ea5889f, the last whose sources are release 1.2's: ``make gds`` gives release 1.1 (layout commit 8b5439b, ``grodno.gds`` SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3), ``make metal1`` release 1.2 (layout commit 8a5299d, 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2) and ``make grade128`` release 1.3 (layout commit 22b397c, 9db7dcfce2d49ef0adb6c9a834f43d088630c16bdb4d512dbe85378559113184). The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes. The previous base, 1.0.1, is built from commit cf6fc35 (GDS SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8).
+The views are described in the Integration notes, Views, and the checks that hold them to the layout in the run record Hand-off views. Release 1.4 is built from commit 87176dd or any later commit of it: ``make gds THREADS=8`` for the 115.2 MHz layout and ``make grade128 THREADS=8`` for the 128 MHz grade (SHA-256 in Release 1.4). Its hand-off views are built by ``make handoff`` and ``make grade128_handoff`` from the extraction of each layout's release run, and pass every check of theirs. Releases 1.1 to 1.3 are built at commit ea5889f, the last whose sources are release 1.2's: ``make gds`` gives release 1.1 (layout commit 8b5439b, ``grodno.gds`` SHA-256 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3), ``make metal1`` release 1.2 (layout commit 8a5299d, 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2) and ``make grade128`` release 1.3 (layout commit 22b397c, 9db7dcfce2d49ef0adb6c9a834f43d088630c16bdb4d512dbe85378559113184). The fill steps write the GDS without time stamps and in a fixed order, so the same commit gives the same bytes. The previous base, 1.0.1, is built from commit cf6fc35 (GDS SHA-256 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8).
 
 Sign-off
 --------

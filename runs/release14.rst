@@ -187,7 +187,12 @@ The own checks ran on the same layouts with the recorded runs' extraction, which
 
 Global routing left 240 gcell edges over the adjusted capacity on the 115.2 MHz layout and 458 on the grade (release 1.1: 114, release 1.3: 154), and detailed routing ended with 0 violations on both.
 
+Hand-off views
+--------------
+
+``make handoff HANDOFF_WHOLE_RUN=build/signoff/base THREADS=2`` and ``make grade128_handoff GRADE128_HANDOFF_RUN=build/signoff/grade128 THREADS=2`` built the views of both layouts from their release runs' extraction (16:16 to 16:58 UTC, side by side). Every check passed on both: the timing netlist equals the final netlist cell by cell and pin by pin (86,712 and 88,155 cells), the LEF has 42 pins with their bond pads and the die size, no shape lies in the keep-out, and the Liberty models of the slow, typical and fast corners, each written in a session of its own, give 97 arcs within 0.01 ps of full timing at 10 pF. The two LEF files are equal up to the obstruction shapes.
+
 What was not run
 ----------------
 
-The whole run with the deck's extra DRC rules was not made on either layout of release 1.4 (about four and a half hours each). The hand-off views of release 1.4 were not built (``make handoff`` and ``make grade128_handoff``, about 50 minutes each). CI (``.ci/run`` on a clean clone of commit 81572a7, empty HOME, THREADS=4) passed 19 steps in 27 min 32 s on a machine that was building both layouts and running sign-off beside it; later commits add the slanted bench run, the merge rule and the check's held-register count.
+The whole run with the deck's extra DRC rules was not made on either layout of release 1.4 (about four and a half hours each). CI (``.ci/run`` on a clean clone of commit 81572a7, empty HOME, THREADS=4) passed 19 steps in 27 min 32 s on a machine that was building both layouts and running sign-off beside it; later commits add the slanted bench run, the merge rule and the check's held-register count.

@@ -63,13 +63,15 @@ Signed off: release 1.4 at both speeds. The release runs of the 115.2 MHz layout
 
 The repairs are shown by the testbench on the released sources and on release 1.4 (`runs/release14.rst`): plot_centroid (41.4, 9.1 and 14.1 cells off on release 1.1's sources, 0.025 to 0.185 cells now), plot_rain (1,109 cells, now 0.100) and plot_slant (489 cells, now 0.452) against the centre of mass that the testbench computes from the cells, and bist_status (one read of 48 at 0x00 on release 1.1's sources, none now). The spi_cs_n race check fails on 11 of 11 broken inputs and passes on both layouts with +0.631 and +0.502 ns.
 
+The hand-off views of both layouts (`make handoff HANDOFF_WHOLE_RUN=build/signoff/base` and `make grade128_handoff GRADE128_HANDOFF_RUN=build/signoff/grade128`, with the release runs' extraction) pass every check of theirs: netlists equal to the final netlists, LEF with 42 pins and the die size, nothing in the keep-out, and 97 arcs a corner within 0.01 ps of full timing at the slow, typical and fast corners; the two LEF files are equal up to the obstruction shapes.
+
 A clean clone of commit f6fe31c built both layouts with `make gds THREADS=8` and `make grade128 THREADS=8` to the same GDS and DEF bytes as the working checkout (GDS SHA-256 in the release table; DEF 8afc19ff... and da98e1f7...).
 
 CI (`.ci/run` on a clean clone of commit f6fe31c with an empty HOME and THREADS=4) passed 19 steps in 32 min 25 s, on a machine that was running both release runs and the own checks at the same time; later commits change documents and records only.
 
 Open and known weaknesses:
 
-- Release 1.4: no whole run with the deck's extra DRC rules has been made on either layout (about four and a half hours each, one core for its part extra0); the release runs leave those rules out at this size. The hand-off views of release 1.4 (`make handoff`, `make grade128_handoff`) have not been built, so no view of it is handed off yet.
+- Release 1.4: no whole run with the deck's extra DRC rules has been made on either layout (about four and a half hours each, one core for its part extra0); the release runs leave those rules out at this size.
 - Release 1.4: global routing left 240 gcell edges over the adjusted capacity on the 115.2 MHz layout and 458 on the grade (114 and 154 on releases 1.1 and 1.3); detailed routing ended with 0 violations on both.
 - Release 1.4, from its design review (`doc/design_review.rst`): at exponent 15 the model raises where the RTL keeps shifting with exp held, which no case reaches; the spi_cs_n check has no fault case for a search cut short, and its fault cases are not in CI; the grade's clock-edge step is calibrated from one pin and judges neither slack nor the macro clock pins after it sizes drivers.
 - Release 1.4: the slanted bench case's 1% limit (3.99 cells) also passes the first repair (3.75 cells), so only the released sources fail it; the model's check of the same case is listed as a miss for that reason. Some wrong forms of the merge rule (rounding of f z towards zero, the range of the cell before) would still pass the bench.
