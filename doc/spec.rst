@@ -157,7 +157,7 @@ The first cell of a new label writes the record afresh: first_az is the cell's a
 
 A later cell adds one scaled weight to all three sums, so that they keep one common weighting. At exponent e its scaled weight is q = floor((t + 2^(e-1)) / 2^e) (q = t at exponent 0), where t is the cell's weight plus the carried remainder, and it leaves the remainder t - 2^e q, which lies from -2^(e-1) to 2^(e-1) - 1. The accumulator keeps the remainder of the record that it formed last. The next cell that adds to that record, alone or through a merge with it, carries that remainder, and every other cell carries 0. The cell's contributions are q, q r and q z. They are added to the sums, and while any of the three totals leaves its field (sum_w above 65,535, sum_wr above 2^27 - 1, sum_wz outside -2^26 to 2^26 - 1), all three totals are shifted right by one (arithmetically for sum_wz, rounding towards minus infinity) and exp is increased by one. The contributions are not formed again, and the remainder, a weight in the units of w, is kept as it is. exp stops at 15. A component bounded by the forced close holds at most about 2^28 of weight and stays below exponent 14, so only a component whose azimuth stops advancing can reach it, and later shifts then halve the three sums together, which keeps their ratios but weighs the later cells more. rmin, rmax, az_hi and az_lo follow the cell, with az_hi and az_lo limited to 1,023.
 
-When root a is absorbed into root s, d is first_az(a) minus first_az(s) modulo 4,096, read as signed. sum_wz(a) becomes sum_wz(a) + d sum_w(a). The record with the smaller exponent has its sums shifted right (arithmetically for sum_wz) by the difference k of the exponents. The weight that this shift drops from its sum_w, the fraction f = (sum_w mod 2^k) / 2^k of one unit, is dropped from its other two sums too, as if it lay at the cell: floor(f r) is subtracted from its shifted sum_wr and floor(f z) (rounding towards minus infinity) from its shifted and rebased sum_wz, r and z being the cell's range and azimuth offset from first_az(s). A sum_wr total that this would take below 0 is 0. Without that the shift would keep the dropped weight's moments and move the plot outward at every merge. The cell that makes the merge forms its scaled weight at the larger exponent, and the two aligned records and the cell's contributions are added in one sum, which is then renormalized as above (at most three shifts). az_hi becomes the larger of az_hi(s) and az_hi(a) + d, az_lo the larger of az_lo(s) and az_lo(a) - d (each limited to 0 to 1,023), rmin and rmax the smaller and larger of the two, and all four then follow the cell. first_az stays that of s. The absorbed record is left as it is.
+When root a is absorbed into root s, d is first_az(a) minus first_az(s) modulo 4,096, read as signed. sum_wz(a) becomes sum_wz(a) + d sum_w(a). The record with the smaller exponent has its sums shifted right (arithmetically for sum_wz) by the difference k of the exponents. The weight that this shift drops from its sum_w, the fraction f = (sum_w mod 2^k) / 2^k of one unit, is dropped from its other two sums too, as if it lay at the cell: floor(f r) is subtracted from its shifted sum_wr and floor(f z) (rounding towards minus infinity) from its shifted and rebased sum_wz, r and z being the cell's range and azimuth offset from first_az(s). The shifted sum_wr can fall below 0 by this and is added as it is. A merged sum_wr total below 0 is 0. Without the drop the shift would keep the dropped weight's moments and move the plot outward at every merge. The cell that makes the merge forms its scaled weight at the larger exponent, and the two aligned records and the cell's contributions are added in one sum, which is then renormalized as above (at most three shifts). az_hi becomes the larger of az_hi(s) and az_hi(a) + d, az_lo the larger of az_lo(s) and az_lo(a) - d (each limited to 0 to 1,023), rmin and rmax the smaller and larger of the two, and all four then follow the cell. first_az stays that of s. The absorbed record is left as it is.
 
 At exponent 0 the sums are exact. Above it, every sum is in units of 2^e, and the rounding of each cell's weight and the shifts of the sums move the plot away from the centre of mass of the cells (weighted by w). Because each cell carries the remainder of the one before it in the same record, the weight lost or gained over a chain of such cells never exceeds 2^(e-1). The plot's range then differs from the range of the centre of mass by less than (R L + 2 (rmax + 1)) / sum_w cells and its azimuth offset from the centre's by less than (R A + 2 (A + 1)) / sum_w counts. R is the number of runs of the component plus the number of merges that it took, L is rmax - rmin + 1, A is the azimuth extent plus one, and sum_w is that of the closed record, which is at least 16,384 above exponent 0. A component whose runs span whole sweeps over tens of sweeps therefore lands well within a cell, and the divider adds its own truncation of 1/16 of a cell or count. Because all three sums take the same weights, the plot lies within the ranges and azimuth offsets of the component's cells, up to the truncation of the shifts.
 

@@ -128,7 +128,8 @@ def merge_cell(survivor, absorbed, az, rng, weight, carry=0):
     exp, d, (w, wr, wz) = aligned_sums(survivor, absorbed, rng, offset)
     scaled, remainder = scaled_weight(weight + carry, exp)
     survivor.exp = exp
-    renormalize(survivor, w + scaled, wr + scaled * rng, wz + scaled * offset)
+    # a shifted record's sum_wr may be below 0 and is added as it is; only the total is limited
+    renormalize(survivor, w + scaled, max(0, wr + scaled * rng), wz + scaled * offset)
 
     survivor.az_hi = max(0, min(1023, max(survivor.az_hi, absorbed.az_hi + d)))
     survivor.az_lo = max(0, min(1023, max(survivor.az_lo, absorbed.az_lo - d)))
