@@ -406,7 +406,7 @@ Release 1.4 (base revision 0x12, REVISION 0x0000_1200, levels ``grodno`` and ``g
      - a slanted case in ``test=shapes`` and ``tests/test_model.py`` (none of the present cases has a run that opens a label and merges above exponent 0 over many sweeps)
    * - The exponent saturates at 15 in the RTL, which still shifts the three sums while exp stays at 15, while the model raises OverflowError and the specification gives no limit. Because a shift happens only above 65,535 units, exponent e needs more than 65,535 times 2^(e-1) of weight. A component bounded by the forced close at 512 counts holds at most about 513 times 2,048 cells of weight 256 (about 2^28), which stops at exponent 12. A component that never closes because its azimuth does not advance (an antenna that has stopped while sweep words still come) reaches 15 after about 4.2 million cells at weight 256, about 2,050 full sweeps.
      - low
-     - Open in part. The specification now says what the RTL does: exp stops at 15, and later shifts halve the three sums together, which keeps their ratios but weighs later cells more, and only a component whose azimuth stops advancing can get there. The model still raises OverflowError at that point, and no case reaches it. A forced close at exponent 15 would be a change of the function and was not made.
+     - Open in part. The specification now says what the RTL does: exp stops at 15, and later shifts halve the three sums together, which keeps their ratios but weighs later cells more, and only a component whose azimuth stops advancing can get there. The model now holds exp at 15 and still shifts the sums, as the RTL does; the model's test of renormalization adds a cell at exponent 15, which the raising model failed. No bench case reaches exponent 15 on the RTL. A forced close at exponent 15 would be a change of the function and was not made.
      - a ``test=shapes`` scene at a fixed azimuth, once the rule is written
    * - The remainder might not fit its 15 bits at the highest exponent, or the rounding might go wrong for a negative carry.
      - medium

@@ -80,13 +80,12 @@ def scaled_weight(total, exp):
     return scaled, total - (scaled << exp)
 
 
+# exp stops at 15; a shift beyond it still halves the three sums together
 def renormalize(rec, w, wr, wz):
     exp = rec.exp
     while not sums_fit(w, wr, wz):
         w, wr, wz = w >> 1, wr >> 1, wz >> 1
-        exp += 1
-        if exp > 15:
-            raise OverflowError("moment exponent above 15")
+        exp = min(15, exp + 1)
     rec.exp, rec.w, rec.wr, rec.wz = exp, w, wr, wz
 
 

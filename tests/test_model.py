@@ -122,6 +122,16 @@ def check_renormalization(add=gm.add_cell):
     assert add(rec, 3, 100, 255, -2) == 1
     assert (rec.w, rec.wr, rec.wz) == (1127, 112700, 381)
 
+    # exp stops at 15, and the shift still halves the three sums (the remainder 16,383 and a
+    # weight of 256 give one unit at exponent 15)
+    rec = record(0, 65535, 6553500, -301, exp=15)
+    try:
+        remainder = add(rec, 0, 100, 256, 16383)
+    except OverflowError as error:
+        raise AssertionError("exponent 15: %s" % error)
+    assert remainder == -16129
+    assert (rec.w, rec.wr, rec.wz, rec.exp) == (32768, 3276800, -151, 15)
+
 
 def play(model, hits, azimuth=None):
     """Cells from the model's next range up to the last of the hits, a new sweep first if an
