@@ -132,7 +132,8 @@ def run(args, mode, corner, spef):
         if os.path.exists(stale):
             os.remove(stale)
     environment = dict(os.environ, CHECK_DEF=args.def_file, CHECK_SPEF=spef, CHECK_CORNER=corner,
-                       CHECK_SDC=os.path.join(args.sdc_dir, mode + ".sdc"), CHECK_TABLE=table, CHECK_REPORT=report)
+                       CHECK_SDC=os.path.join(args.sdc_dir, mode + ".sdc"), CHECK_TABLE=table, CHECK_REPORT=report,
+                       CHECK_PATH_LIMIT=str(args.path_limit))
     with open(log, "w") as out:
         status = subprocess.run(["openroad", "-no_init", "-no_splash", "-threads", "1", "-exit", "scripts/cs_race.tcl"],
                                 stdout=out, stderr=subprocess.STDOUT, env=environment, timeout=1800).returncode
@@ -163,6 +164,8 @@ def main():
     parser.add_argument("--threads", type=int, default=3)
     parser.add_argument("--source", required=True, help="what the layout is, for the figure")
     parser.add_argument("--work", required=True)
+    parser.add_argument("--path-limit", type=int, default=100000,
+                        help="a search that finds this many paths is cut short and fails; lower only to see it fail")
     args = parser.parse_args()
 
     def miss(text):
@@ -224,8 +227,11 @@ def main():
                                                               BOARD_EARLIEST_NS))
 
     worst = min(results, key=lambda result: result["worst"][0])
-    figure = "worst hold slack %+.3f ns at %s in %s at %s, path in %s (%s, %s)" % (
-        worst["worst"][0], worst["worst"][1], worst["mode"], worst["corner"], worst["report"], args.source, basis)
+    held = min(((end[1], end[2], result["mode"], result["corner"]) for result in results
+                for end in result["endpoints"] if end[0] == "held"))
+    figure = "worst hold slack %+.3f ns at %s in %s at %s, path in %s; held registers %+.3f ns at worst at %s " \
+             "in %s at %s (%s, %s)" % (worst["worst"][0], worst["worst"][1], worst["mode"], worst["corner"],
+                                       worst["report"], held[0], held[1], held[2], held[3], args.source, basis)
     if failures:
         return miss("; ".join(failures) + "; " + figure)
     print("CHECK cs_race: PASS " + figure)

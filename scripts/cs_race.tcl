@@ -52,7 +52,7 @@ proc instance_of {name} {
 
 # hold paths from the rise of spi_cs_n, one for each endpoint. A path end is freed by the next search, so
 # every figure is read here.
-set limit 100000
+set limit $::env(CHECK_PATH_LIMIT)
 set ends [find_timing_paths -path_delay min -rise_from $port -group_path_count $limit -endpoint_path_count 1 \
   -unique_paths_to_endpoint]
 if {[llength $ends] >= $limit} {

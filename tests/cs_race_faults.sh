@@ -109,6 +109,9 @@ expect_fail hidden_hold "11 of 40 held registers not reached through a clear arc
   --sdc-dir "$work/hidden_hold" --modes func --corners fast
 expect_fail no_clear_arcs "no hold path from the rise of spi_cs_n" --spef "$spef" \
   --sdc-dir "$work/no_clear_arcs" --modes func --corners fast
+# a search limit below the layout's 137 endpoints, so that the guard for a search cut short must fire
+expect_fail cut_short "100 paths or more, the search was cut short" --spef "$spef" --sdc-dir "$sdc_dir" \
+  --modes func --corners fast --path-limit 100
 expect_fail typical_only "did not run: no $work/typical_only/slow_1p08V_125C.spef" \
   --spef "$work/typical_only/typ_1p20V_25C.spef" --sdc-dir "$sdc_dir"
 
