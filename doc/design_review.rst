@@ -438,7 +438,7 @@ Release 1.4 (base revision 0x12, REVISION 0x0000_1200, levels ``grodno`` and ``g
      - ``test=bist_status``
    * - The spi_cs_n race check passes when it finds one held register through a clear arc, whatever the others do. A constraint or an arc that hid the paths to some of the held data pins would leave it passing. Its fault cases cover the input delay, the parasitics, a false path, missing corners and the reports, but no input on which the guards for no held path or for a search cut short at 100,000 paths fire, so those guards have not been seen to fail. On the grade the worst decisive endpoint is the D pin of a scan lock-up latch (``scan_lockup_2_10/D``, +0.457 ns), which the record gives in place of the held registers' own figure.
      - medium
-     - Fixed in part (commit f6fe31c). The check walks the held gate's clock tree to the 40 held registers of the write (held_write, reg_addr, reg_wdata) and fails unless each data pin is reached through a clear arc in every mode and corner; the gate's toggle takes the write by its enable, which the gate kind covers. Two fault cases were added, the hold checks of eleven reg_wdata bits disabled (fails, 11 of 40 not reached) and every clear arc of the frame flops left out (fails, no hold path), and ``make check_cs_race_faults`` ends 11 of 11 as expected on the 115.2 MHz layout. Open: the guard for a search cut short at 100,000 paths has no fault case, the summary does not give the worst held slack beside the worst decisive one, and the fault cases are not in CI.
+     - Fixed in part (commit f6fe31c). The check walks the held gate's clock tree to the 40 held registers of the write (held_write, reg_addr, reg_wdata) and fails unless each data pin is reached through a clear arc in every mode and corner; the gate's toggle takes the write by its enable, which the gate kind covers. Two fault cases were added, the hold checks of eleven reg_wdata bits disabled (fails, 11 of 40 not reached) and every clear arc of the frame flops left out (fails, no hold path), and ``make check_cs_race_faults`` ends 11 of 11 as expected on the 115.2 MHz layout. Later (commit b82def7), the path limit became an option of the check (100,000 by default), and a fault case at 100, below the 137 endpoints of the 115.2 MHz layout, sees the guard for a search cut short fire; the check's figure now gives the worst held slack beside the worst decisive one; ``make check_cs_race_faults`` ends 12 of 12 as expected on that layout with its release run's extraction. Open: the fault cases are not in CI, which builds no routed layout.
      - ``make check_cs_race`` and ``make check_cs_race_faults`` (the faults are not in CI)
    * - The clock-edge step of the grade is calibrated from one pin: 0.155 ns at the slow corner in the router's extraction is taken to leave about 0.01 ns under sign-off's 150 ps at the typical corner, from the pin that read 0.173 and 0.155 ns. After sizing, it fails only on a flop clock pin still over the limit. It prints the worst setup and hold slack without judging them, and it does not look again at the macro clock pins or at the nets above the sized buffers, whose load grew, and nothing after it repairs timing.
      - medium

@@ -77,7 +77,7 @@ A rise of spi_cs_n 0 ns after the spi_sclk edge that samples the 32nd data bit c
      - +0.502 ns
      - reg_addr[4]
 
-About 0.75 ns of the margin on release 1.1 is in the buffers that the removal repair puts on spi_cs_n, and the check guards the margin of every later layout. It fails unless each of the 40 held registers of the write (held_write, reg_addr, reg_wdata) is reached through a clear arc. The fault cases (``make check_cs_race_faults``) end as they should in 11 of 11 on the 115.2 MHz layout: spi_cs_n 1 ns early or late, a held clock at 10,000 times its resistance or without parasitics, a false path, the hold checks of eleven held registers disabled, every clear arc of the frame flops left out, missing corners, a foreign line and a missing report section. The first layouts of these sources (commit 6c67936) had +0.494 and +0.457 ns, the grade's worst at a scan lockup latch, before the check required every held register. Releases 1.2 and 1.3 were not timed.
+About 0.75 ns of the margin on release 1.1 is in the buffers that the removal repair puts on spi_cs_n, and the check guards the margin of every later layout. It fails unless each of the 40 held registers of the write (held_write, reg_addr, reg_wdata) is reached through a clear arc. The fault cases (``make check_cs_race_faults``) end as they should in 11 of 11 on the 115.2 MHz layout: spi_cs_n 1 ns early or late, a held clock at 10,000 times its resistance or without parasitics, a false path, the hold checks of eleven held registers disabled, every clear arc of the frame flops left out, missing corners, a foreign line and a missing report section. A twelfth case (commit b82def7) runs the check with a path limit of 100, below the layout's 137 endpoints, and sees the guard for a search cut short fire: 12 of 12 as expected on the same layout with its release run's extraction, 9 min 28 s at two threads. The first layouts of these sources (commit 6c67936) had +0.494 and +0.457 ns, the grade's worst at a scan lockup latch, before the check required every held register. Releases 1.2 and 1.3 were not timed.
 
 Layouts
 -------

@@ -73,7 +73,7 @@ Open and known weaknesses:
 
 - Release 1.4: no whole run with the deck's extra DRC rules has been made on either layout (about four and a half hours each, one core for its part extra0); the release runs leave those rules out at this size.
 - Release 1.4: global routing left 240 gcell edges over the adjusted capacity on the 115.2 MHz layout and 458 on the grade (114 and 154 on releases 1.1 and 1.3); detailed routing ended with 0 violations on both.
-- Release 1.4, from its design review (`doc/design_review.rst`): no bench case reaches exponent 15, where the RTL keeps shifting with exp held (the model now does the same); the spi_cs_n check has no fault case for a search cut short, and its fault cases are not in CI; the grade's clock-edge step is calibrated from one pin and judges neither slack nor the macro clock pins after it sizes drivers.
+- Release 1.4, from its design review (`doc/design_review.rst`): no bench case reaches exponent 15, where the RTL keeps shifting with exp held (the model now does the same); the spi_cs_n check's fault cases are not in CI, which builds no routed layout; the grade's clock-edge step is calibrated from one pin and judges neither slack nor the macro clock pins after it sizes drivers.
 - Release 1.4: the slanted bench case's 1% limit (3.99 cells) also passes the first repair (3.75 cells), so only the released sources fail it; the model's check of the same case is listed as a miss for that reason. Some wrong forms of the merge rule (rounding of f z towards zero, the range of the cell before) would still pass the bench.
 - Release 1.4: the sign-off's bench runs take 46 to 62 s together, over its 40 s guideline, so netlist simulation and mutants run longer; the rain-area and slanted runs run in `make bench_long` and not in the sign-off's bench.
 - The own checks of both levels write the same rows of `signoff/pending`, so a pass on one level clears a miss of the other.
