@@ -2,6 +2,7 @@
 # usage: tools/reset_levels.sh level|kit NETLIST|rtl WORK_DIR SEED...
 # RESET_LEVELS_SOURCES=DIR takes design.json and the testbench from a patched copy (scripts/eco_sources.py)
 # RESET_LEVELS_PERIOD_NS=NS runs the bench's clk at that period instead of its default
+# RESET_LEVELS_RESET_NS=NS holds rst_n low for that long instead of the bench's default
 set -euo pipefail
 
 models=$1
@@ -31,6 +32,11 @@ fi
 period=${RESET_LEVELS_PERIOD_NS:-}
 if [ -n "$period" ] && ! [[ "$period" =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
   echo "CHECK reset_levels: FAIL did not run: clk period '$period' is no number of ns"
+  exit 1
+fi
+reset_ns=${RESET_LEVELS_RESET_NS:-}
+if [ -n "$reset_ns" ] && ! [[ "$reset_ns" =~ ^[0-9]+(\.[0-9]+)?$ ]]; then
+  echo "CHECK reset_levels: FAIL did not run: rst_n low time '$reset_ns' is no number of ns"
   exit 1
 fi
 if [ -n "${RESET_LEVELS_SOURCES:-}" ] && [ ! -f "$RESET_LEVELS_SOURCES/design.json" ]; then
@@ -87,6 +93,9 @@ plusargs=(+test=reset_random +seed=1)
 if [ -n "$period" ]; then
   plusargs+=("+period_ns=$period")
 fi
+if [ -n "$reset_ns" ]; then
+  plusargs+=("+reset_ns=$reset_ns")
+fi
 
 # one run per seed of the random two-state start of grodno
 summary=$work/summary.txt
@@ -101,6 +110,7 @@ for seed in "$@"; do
   levels=$(sed -n 's/^LEVELS end of rst_n at [0-9.]* ns: \(rpt_valid .*\)$/\1/p' "$log")
   bench=$(grep -m1 '^BENCH ' "$log" || true)
   clocked=$(sed -n 's/^grodno_tb reset_random: clk \([0-9.]*\) ns.*/\1/p' "$log" | head -1)
+  held=$(sed -n 's/^grodno_tb reset_random: .* rst_n low \([0-9.]*\) ns.*/\1/p' "$log" | head -1)
   if [ -z "$levels" ] || [ -z "$bench" ]; then
     verdict=FAIL
     levels="no figure (exit $status, see $log)"
@@ -108,6 +118,10 @@ for seed in "$@"; do
       'BEGIN { exit !(a ~ /^[0-9.]+$/ && a - b < 0.001 && b - a < 0.001) }'; then
     verdict=FAIL
     levels="clk at ${clocked:-no stated period} ns, not $period ns (see $log)"
+  elif [ -n "$reset_ns" ] && ! awk -v a="${held:-x}" -v b="$reset_ns" \
+      'BEGIN { exit !(a ~ /^[0-9.]+$/ && a - b < 0.001 && b - a < 0.001) }'; then
+    verdict=FAIL
+    levels="rst_n low ${held:+$held ns}${held:-for no stated time}, not $reset_ns ns (see $log)"
   elif [[ "$levels" == "rpt_valid 0, started 0, ignored 0,"* ]] && [ "$bench" = "BENCH PASS" ] && [ $status -eq 0 ]; then
     verdict=PASS
   else
@@ -121,7 +135,7 @@ source_name=$design
 [ "$design" = rtl ] || source_name="netlist $design"
 count=$#
 if [ ${#failed[@]} -eq 0 ]; then
-  echo "CHECK reset_levels: PASS $count of $count seeds end rst_n with rpt_valid, started and ignored at 0 ($models models, $source_name)" | tee -a "$summary"
+  echo "CHECK reset_levels: PASS $count of $count seeds end rst_n with rpt_valid, started and ignored at 0 ($models models, $source_name${reset_ns:+, rst_n low $reset_ns ns})" | tee -a "$summary"
   exit 0
 fi
 echo "CHECK reset_levels: FAIL ${#failed[@]} of $count seeds (${failed[*]}) ($models models, $source_name)" | tee -a "$summary"
