@@ -155,3 +155,14 @@ Not checked by these runs:
 - shift mode and the scan protocol, since the RTL has no scan chains, and a soft reset or BIST in test mode.
 - the soft reset's report pins in every cycle of a record (one position only) and rst_n in each cycle of a record in test mode.
 - random starts other than seed 4 in the sign-off (those above were run by hand).
+
+rst_n at 125 ns on the 128 MHz grade's clocks
+---------------------------------------------
+
+The Grodno interface (Test mode and reset timing at the pins) gives the least rst_n low time as 16 clk and 4 vid_clk periods: 140 ns at 8.68 ns and 125 ns on the 128 MHz grade. The sign-off's bench holds rst_n low for 140 ns in every run at both levels. The bench takes the low time from ``+reset_ns=`` (140 ns when it is not given), and ``make bench_long`` adds two simulations of the RTL with clk at 7.8125 ns, vid_clk at four clk periods and rst_n low for 125 ns: the reset runs reset_rst, reset_alone, reset_first, reset_soft, reset_traffic, reset_spi, reset_cycles, reset_min, reset_phase and reset_combo one after the other, and reset_random and reset_select from a random start (``+verilator+seed+4``). Both end in BENCH PASS.
+
+Played in one simulation, reset_rst and reset_soft first failed at both periods and at 140 ns as well (``2 records discarded at the soft reset, expected 1``): they counted the receiver's discarded records from the start of the simulation, so a run before them added its own. They now count from their own power-on. The sign-off's bench plays each of them first in its simulation and was not affected.
+
+Shorter pulses were tried once to see that the runs depend on the low time, and are not part of any target: at 60 ns reset_min fails (``read that started in rst_n gives 47524f31``, and MEM_ADDR keeps a write after all three resets), and at 20 ns reset_traffic stops at the watchdog. reset_random and reset_select pass at 60 and 20 ns.
+
+The reset-level check of the grade (``make grade128_reset_levels``) now holds rst_n low for 125 ns on the grade's final netlist with level-holding cell models, and checks that each seed's log states that time; the base's check keeps 140 ns. On the release 1.4 grade's final netlist (layout of commit 87176dd) it gave ``CHECK reset_levels: PASS 300 of 300 seeds end rst_n with rpt_valid, started and ignored at 0 (level models, ..., rst_n low 125 ns)`` in 10 min 41 s at one thread. A testbench without the setting fails every seed (``rst_n low for no stated time, not 125 ns``).

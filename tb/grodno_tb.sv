@@ -23,7 +23,6 @@ module grodno_tb;
   localparam logic [31:0] GATE_RESET = 32'h0000_1000;
   localparam logic [31:0] MEM_ADDR_MASK = 32'h0f00_01ff;
   localparam logic [35:0] EMPTY      = 36'hf_0000_0000;
-  localparam real RESET_NS   = 140.0;
   localparam int  ASSOC_BOUND = 1000;
   localparam int  CANDIDATES = 48;
   localparam int  MAX_ROUNDS = 4096;
@@ -42,6 +41,7 @@ module grodno_tb;
 
   // settings
   real   period_ns     = 8.68;
+  real   reset_ns      = 140.0;   // rst_n low, at least 16 clk and 4 vid_clk periods
   real   ppm           = 0.0;
   real   vid_phase_ns  = 3.1;
   real   vid_period_ns = 34.72;
@@ -836,7 +836,7 @@ module grodno_tb;
     // rst_n falls after time 0, so that every asynchronous reset sees an edge
     #5.0;
     rst_n = 1'b0;
-    #(RESET_NS + 10.0);
+    #(reset_ns + 10.0);
     receiver.enabled = 1;
     checks_on = 1;
     if (irq !== 1'b0)
@@ -855,10 +855,10 @@ module grodno_tb;
     real release_ns;
     receiver.allow_short = 1;
     rst_n = 1'b0;
-    $display("%0.3f ns rst_n asserted for %0.0f ns", $realtime, RESET_NS);
-    release_ns = $realtime + RESET_NS;
+    $display("%0.3f ns rst_n asserted for %0.0f ns", $realtime, reset_ns);
+    release_ns = $realtime + reset_ns;
     video.send_at(SWEEP_WORD, HIT_CELL, vid_edge_after(release_ns));
-    #(RESET_NS);
+    #(reset_ns);
     rst_n = 1'b1;
     video.abort();
     clear_baseline();
@@ -951,8 +951,10 @@ module grodno_tb;
   task automatic test_reset_rst();
     bit found;
     int transfers;
+    int discarded;
     logic [31:0] status;
     power_on();
+    discarded = receiver.discarded;
     spi.write(IRQ_ENABLE, 32'h7);
     irq_allowed = 1;
     spi.write(GATE, 32'h0000_1000);
@@ -980,8 +982,8 @@ module grodno_tb;
       error("irq is high after rst_n");
     wait_ready(2.0e5, "reset_rst");
     expect_reg(STATUS, 32'h1, "STATUS after the walk");
-    if (receiver.discarded != 1)
-      error($sformatf("%0d records discarded at the reset, expected 1", receiver.discarded));
+    if (receiver.discarded - discarded != 1)
+      error($sformatf("%0d records discarded at the reset, expected 1", receiver.discarded - discarded));
     else if (receiver.last_discard_length < transfers || receiver.last_discard_length > transfers + 1)
       error($sformatf("record cut after %0d transfers, %0d were received when rst_n fell",
                       receiver.last_discard_length, transfers));
@@ -993,9 +995,11 @@ module grodno_tb;
     bit found;
     int transfers;
     int early;
+    int discarded;
     logic [31:0] value;
     logic [31:0] interrupts;
     power_on();
+    discarded = receiver.discarded;
     spi.write(IRQ_ENABLE, 32'h6);
     irq_allowed = 1;
     scratch = 32'h0300_0155;
@@ -1019,8 +1023,8 @@ module grodno_tb;
     expect_reg(CONTROL, 32'h0, "CONTROL after the soft reset");
     expect_bits(IRQ_STATUS, interrupts, interrupts, "IRQ_STATUS after the soft reset");
     video.wait_done();
-    if (receiver.discarded != 1)
-      error($sformatf("%0d records discarded at the soft reset, expected 1", receiver.discarded));
+    if (receiver.discarded - discarded != 1)
+      error($sformatf("%0d records discarded at the soft reset, expected 1", receiver.discarded - discarded));
     else if (receiver.last_discard_length < transfers)
       error($sformatf("record cut after %0d transfers, %0d were received before the reset",
                       receiver.last_discard_length, transfers));
@@ -1089,18 +1093,18 @@ module grodno_tb;
     spi.read(ID, value);
     if (value != 32'h0)
       error($sformatf("read in rst_n gives %08h", value));
-    #(RESET_NS);
+    #(reset_ns);
     rst_n = 1'b1;
     scratch = 32'h0;
     expect_reg(MEM_ADDR, 32'h0, "MEM_ADDR after a write in rst_n");
 
     // a write in progress when rst_n rises is ignored
     rst_n = 1'b0;
-    #(RESET_NS / 2.0);
+    #(reset_ns / 2.0);
     fork
       spi.write(MEM_ADDR, 32'h0200_0022);
     join_none
-    #(RESET_NS / 2.0);
+    #(reset_ns / 2.0);
     rst_n = 1'b1;
     wait_spi_idle();
     expect_reg(MEM_ADDR, 32'h0, "MEM_ADDR after a write across the end of rst_n");
@@ -1111,7 +1115,7 @@ module grodno_tb;
     join_none
     #100;
     rst_n = 1'b0;
-    #(RESET_NS);
+    #(reset_ns);
     rst_n = 1'b1;
     wait_spi_idle();
     if (fork_value != 32'h0)
@@ -1132,12 +1136,12 @@ module grodno_tb;
         stop = (cut == 0) ? 48 : edge_number + 12 + 4 * cut;
         want = (cut == 0) ? GATE_RESET >> edge_number : 32'h0;
         rst_n = 1'b0;
-        #(RESET_NS / 2.0);
+        #(reset_ns / 2.0);
         fork
           spi.read_bits(bits, stop, fork_value);
         join_none
         hold_frame_at(edge_number + 1);
-        #(RESET_NS);
+        #(reset_ns);
         rst_n = 1'b1;
         #(period_ns / 2.0);
         spi.hold_edge = 0;
@@ -1151,7 +1155,7 @@ module grodno_tb;
 
     // first frame after rst_n, a write and then a read
     rst_n = 1'b0;
-    #(RESET_NS);
+    #(reset_ns);
     rst_n = 1'b1;
     #(period_ns / 2.0);
     spi.write(MEM_ADDR, 32'h0500_0155);
@@ -1833,7 +1837,7 @@ module grodno_tb;
     if (bad(irq !== 1'b0, {id, "_irq"}))
       error($sformatf("%s: irq is %b in rst_n", what, irq));
     rpt_quiet = 1;
-    #(fall_ns + RESET_NS - $realtime);
+    #(fall_ns + reset_ns - $realtime);
     rst_n = 1'b1;
     video.abort();
     clear_baseline();
@@ -1893,10 +1897,10 @@ module grodno_tb;
     // rst_n at its minimum length clears every register and the track table
     make_state("rst_n alone");
     rst_n = 1'b0;
-    #(RESET_NS / 2.0);
+    #(reset_ns / 2.0);
     if (bad(irq !== 1'b0 || rpt_clk !== 1'b0 || rpt_valid !== 1'b0 || spi_miso !== 1'b0, "alone_rst_pins"))
       error($sformatf("irq %b, rpt_clk %b, rpt_valid %b, spi_miso %b in rst_n", irq, rpt_clk, rpt_valid, spi_miso));
-    #(RESET_NS / 2.0);
+    #(reset_ns / 2.0);
     rst_n = 1'b1;
     clear_baseline();
     scratch = 32'h0;
@@ -2061,8 +2065,8 @@ module grodno_tb;
     // falls in rst_n is served if its first spi_sclk edge follows the rise
     receiver.allow_short = 1;
     rst_n = 1'b0;
-    video.send_at(16'h3123, HIT_CELL, vid_edge_after($realtime + RESET_NS));
-    #(RESET_NS - 15.0);
+    video.send_at(16'h3123, HIT_CELL, vid_edge_after($realtime + reset_ns));
+    #(reset_ns - 15.0);
     fork
       spi.write(MEM_ADDR, 32'h0400_0044);
     join_none
@@ -2124,7 +2128,7 @@ module grodno_tb;
       receiver.allow_short = 1;
       start_cells(0);
       rst_n = 1'b0;
-      #(RESET_NS);
+      #(reset_ns);
       @(clk_counted);
       if (clk_total % 2 != i % 2)
         @(clk_counted);
@@ -2196,7 +2200,7 @@ module grodno_tb;
     #0.01;
     if (rpt_clk !== 1'b0 || rpt_valid !== 1'b0 || rpt_d !== 12'(expected("mode_clear", 64'h0)))
       error($sformatf("rpt_clk %b, rpt_valid %b, rpt_d %03h as rst_n falls in test mode", rpt_clk, rpt_valid, rpt_d));
-    #(RESET_NS);
+    #(reset_ns);
     rst_n = 1'b1;
     count_edges_from_here(-1);
     #40.0;
@@ -2291,9 +2295,9 @@ module grodno_tb;
     period_ns = func_period_ns;
     receiver.period_ns = period_ns;
     video.stride = 1;
-    #(RESET_NS);
+    #(reset_ns);
     clk_stop = 0;
-    #(RESET_NS);
+    #(reset_ns);
     rst_n = 1'b1;
     irq_allowed = 0;
     clear_baseline();
@@ -2320,7 +2324,7 @@ module grodno_tb;
     join_none
     @(posedge spi_cs_n);
     rst_n = 1'b0;
-    #(RESET_NS);
+    #(reset_ns);
     rst_n = 1'b1;
     clear_baseline();
     wait_spi_idle();
@@ -2344,7 +2348,7 @@ module grodno_tb;
         @(posedge clk);
       #1.0;
       rst_n = 1'b0;
-      #(RESET_NS);
+      #(reset_ns);
       rst_n = 1'b1;
       clear_baseline();
       wait_spi_idle();
@@ -2363,7 +2367,7 @@ module grodno_tb;
     join_none
     @(posedge spi_cs_n);
     rst_n = 1'b0;
-    #(RESET_NS);
+    #(reset_ns);
     rst_n = 1'b1;
     clear_baseline();
     wait_spi_idle();
@@ -2410,7 +2414,7 @@ module grodno_tb;
         #1.0;
       end
       rst_n = 1'b0;
-      #(RESET_NS);
+      #(reset_ns);
       rst_n = 1'b1;
       wait_spi_idle();
       expect_reg(GATE, expected("cycles_write", GATE_RESET), $sformatf("GATE after rst_n at point %0d of a write", point));
@@ -2441,7 +2445,7 @@ module grodno_tb;
       end
       want = (kept == 0) ? 32'h0 : ID_VALUE & ~((33'h1_0000_0000 >> kept) - 1);
       rst_n = 1'b0;
-      #(RESET_NS);
+      #(reset_ns);
       rst_n = 1'b1;
       wait_spi_idle();
       if (fork_value != expected("cycles_read", want))
@@ -2459,7 +2463,7 @@ module grodno_tb;
     logic [63:0] data;
     #5.0;
     rst_n = 1'b0;
-    #(RESET_NS - 0.01);
+    #(reset_ns - 0.01);
     if (bad(rpt_clk !== 1'b0 || rpt_valid !== 1'b0 || irq !== 1'b0 || spi_miso !== 1'b0, "random_pins"))
       error($sformatf("rpt_clk %b, rpt_valid %b, irq %b, spi_miso %b at the end of rst_n", rpt_clk, rpt_valid, irq,
                       spi_miso));
@@ -2518,12 +2522,12 @@ module grodno_tb;
     receiver.allow_short = 1;
     rst_n = 1'b0;
     select_watch = 1;
-    #(RESET_NS / 2.0);
+    #(reset_ns / 2.0);
     spi.write(GATE, 32'h00a5_a5a5);
     spi.read(GATE, value);
     if (bad(value != 32'h0, "select_rst_read"))
       error($sformatf("read of GATE in rst_n gives %08h", value));
-    #(RESET_NS / 2.0);
+    #(reset_ns / 2.0);
     rst_n = 1'b1;
     select_watch = 0;
     clear_baseline();
@@ -2554,13 +2558,13 @@ module grodno_tb;
         default: begin
           what = $sformatf("after %0d spi_sclk edges in rst_n", history - 1);
           rst_n = 1'b0;
-          #(RESET_NS / 2.0);
+          #(reset_ns / 2.0);
           spi.keep_select = 1;
           spi.read_cut(ID, history - 1, value);
           spi.keep_select = 0;
         end
       endcase
-      #(RESET_NS);
+      #(reset_ns);
       rst_n = 1'b1;
       select_watch = 0;
       clear_baseline();
@@ -2581,12 +2585,12 @@ module grodno_tb;
       fork_data = want;
       rst_n = 1'b0;
       select_watch = 1;
-      #(RESET_NS / 2.0);
+      #(reset_ns / 2.0);
       fork
         spi.write_late(late_edges, late_bits, GATE, fork_data);
       join_none
       hold_frame_until(late + 1);
-      #(RESET_NS);
+      #(reset_ns);
       rst_n = 1'b1;
       select_watch = 0;
       clear_baseline();
@@ -2598,12 +2602,12 @@ module grodno_tb;
       late_bits = {random32(), random32()};
       rst_n = 1'b0;
       select_watch = 1;
-      #(RESET_NS / 2.0);
+      #(reset_ns / 2.0);
       fork
         spi.read_late(late_edges, late_bits, ID, fork_value);
       join_none
       hold_frame_until(late + 1);
-      #(RESET_NS);
+      #(reset_ns);
       rst_n = 1'b1;
       select_watch = 0;
       clear_baseline();
@@ -3012,6 +3016,8 @@ module grodno_tb;
     string name;
     if ($value$plusargs("period_ns=%f", period_ns) == 0)
       period_ns = 8.68;
+    if ($value$plusargs("reset_ns=%f", reset_ns) == 0)
+      reset_ns = 140.0;
     if ($value$plusargs("test=%s", test) == 0)
       test = "workload";
     if ($value$plusargs("seed=%d", seed) == 0)
@@ -3043,8 +3049,8 @@ module grodno_tb;
     vid_phase_ns = 1.0 + random_fraction() * vid_period_ns;
     receiver.period_ns = period_ns;
     video.period_ns = vid_period_ns;
-    $display("grodno_tb %s: clk %0.3f ns, vid_clk %0.4f ns (%0.0f ppm), seed %0d", test, period_ns,
-             vid_period_ns, ppm, seed);
+    $display("grodno_tb %s: clk %0.3f ns, vid_clk %0.4f ns (%0.0f ppm), rst_n low %0.3f ns, seed %0d", test,
+             period_ns, vid_period_ns, ppm, reset_ns, seed);
 
     fork
       run_clk();

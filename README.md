@@ -52,7 +52,7 @@ Figures are those of release 1.4 (layouts of commit 87176dd). Sign-off figures c
 | Release run | SIGNOFF PASS | SIGNOFF PASS grodno, 30 passed, record 16 of 16 (14:23:27 to 15:57:31 UTC, 26 December) | SIGNOFF PASS grodno128, 30 passed, record 16 of 16 (14:27:46 to 16:05:07 UTC) | met; whole run with the extra DRC rules not made |
 | Spare cells | about 1.5% of the cell area; every placed cell within 150 um of a spare of each kind | 132 clusters, 2,508 cells, 2.47% of the final cell area; farthest cell 143.0 um from a spare (sg13g2_a21oi_1) | 2.44%; farthest 142.7 um (sg13g2_a21oi_1) | reach met, area above |
 | Metal revision | REVISION readable, bits set by metal alone | 0x0000_1200, all four bits on their low ties (spare check with revision 0000) | the same | met |
-| SPI after rst_n with spi_cs_n held low | first frame served from any start | bench 12 of 12 runs, 300 of 300 level-model starts of the final netlist | 300 of 300 at 7.8125 ns | met |
+| SPI after rst_n with spi_cs_n held low | first frame served from any start | bench 12 of 12 runs, 300 of 300 level-model starts of the final netlist | 300 of 300 at 7.8125 ns with rst_n low 140 ns and again with 125 ns | met |
 | Coverage | 90% lines and branches | 98.704% lines, 96.484% branches | the same | met |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | the same | met |
 | Scan shift, BIST and four-state runs on the final netlist | pass | pass (four chains of 2,718 and 2,719 flops in the stitch report's order, 132 unused spare flops off the chains, BIST with 9 of 9 faults, four-state) | pass (the same lengths in the grade's own order) | met |
@@ -77,7 +77,7 @@ Open and known weaknesses:
 - Release 1.4: the slanted bench case's 1% limit (3.99 cells) also passes the first repair (3.75 cells), so only the released sources fail it; the model's check of the same case is listed as a miss for that reason. Some wrong forms of the merge rule (rounding of f z towards zero, the range of the cell before) would still pass the bench.
 - Release 1.4: the sign-off's bench runs take 46 to 62 s together, over its 40 s guideline, so netlist simulation and mutants run longer; the rain-area and slanted runs run in `make bench_long` and not in the sign-off's bench.
 - The own checks of both levels write the same rows of `signoff/pending`, so a pass on one level clears a miss of the other.
-- The minimum rst_n low time of 16 clk and 4 vid_clk periods is 125 ns at 128 MHz; the bench holds rst_n low for 140 ns in every run and never tries 125 ns.
+- The grade's least rst_n low time of 125 ns (16 clk and 4 vid_clk periods) is tried on the RTL by the reset runs of `make bench_long` and on the grade's final netlist by `make grade128_reset_levels` (`runs/bench_resets.rst`); the sign-off's bench and netlist simulation of the grade hold rst_n low for 140 ns.
 - A frame that rst_n releases in its middle is decoded from its first spi_sclk edge after the rise, and its rest can write a register (a read of CONTROL with a dummy byte of 0xFF writes 0xFE00_0000 to GATE). The documents say so and tell the host to keep spi_sclk low in rst_n (Grodno specification, Metal revisions).
 - Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit. The locked limit of 62,000 is twice the estimate, so the size check passes; the project lists this in `signoff/pending` (limit_cells) as a note, not as a sign-off item.
 - The spare cells take 2.47% of the final cell area, not the 1.5% aimed at, because the 150 um reach for every kind needs 132 clusters (`runs/spares.rst`). A Metal2 track is not kept free over each tie-high pin, the clusters have no spare antenna diode, no bench run forces a metal revision bit to 1, and the recipes for clocking, resetting and scanning a spare flop are written and not tried.
@@ -117,7 +117,7 @@ The repository builds from its own checkout and the tools installed on the machi
 | `make own_checks CHECK_DEF=... CHECK_SPEF=... CHECK_GDS=...` | the project's own checks on a layout (`checks.mk`), among them `check_cs_race`, the hold of the end of a write against the rise of spi_cs_n |
 | `make grade128_own_checks`, `make grade128_reset_levels` | the own checks and the 300-seed reset run on the grade's layout at 7.8125 ns (`GRADE128_CHECK_SPEF` names the parasitics) |
 | `make check_cs_race_faults`, `make check_spares_faults`, `make check_scan_chain_faults` | the own checks on broken inputs, each of which must fail |
-| `make bench_long` | the testbench's rain-area and slanted-component runs (`plot_rain`, `plot_slant`) on the RTL, too long for the sign-off's bench |
+| `make bench_long` | the testbench's rain-area and slanted-component runs (`plot_rain`, `plot_slant`) on the RTL, too long for the sign-off's bench, and the reset runs at the grade's clocks with rst_n low for 125 ns |
 | `make signoff_base` | the whole sign-off run of the 115.2 MHz layout, with the extra DRC rules, and its own checks (`SIGNOFF_FLAGS=--record` to record) |
 | `make check_reset_levels CHECK_DEF=build/flow/final/grodno.def CHECK_WORK=build/checks/final` | reset_random from 300 random starts on the final netlist with level-holding cell models (about 15 minutes) |
 | `make handoff`, `make grade128_handoff` | the hand-off views in `build/handoff` and `build/handoff_grade128` (integration notes, Views) |
