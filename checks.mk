@@ -16,8 +16,11 @@ CHECK_LIBERTY = $(FLOW_HOME)/platforms/ihp-sg13g2/lib/sg13g2_stdcell_typ_1p20V_2
 SPEF_OPTION = $(if $(CHECK_SPEF),--spef $(CHECK_SPEF))
 CHECK_MAKE := $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 
-# the level under check: its clk period, rst_n low time (the stated minimum: 140 ns, 125 ns on the grade), mode SDCs,
-# clock-path limit and flow settings (a later file overriding an earlier one)
+# the level under check: its name in the rows of signoff/pending (none for the base), its clk period, rst_n low
+# time (the stated minimum: 140 ns, 125 ns on the grade), mode SDCs, clock-path limit and flow settings (a later
+# file overriding an earlier one)
+CHECK_LEVEL ?=
+export CHECK_LEVEL
 CHECK_PERIOD ?= 8.68
 CHECK_RESET_NS ?= 140
 CHECK_SDC_DIR ?= constraints
@@ -163,7 +166,7 @@ GRADE128_CHECKS = CHECK_DEF=$(GRADE128_CHECK_LAYOUT)/final/grodno.def \
   CHECK_FLOORPLAN_DEF=$(GRADE128_CHECK_LAYOUT)/floorplan.def CHECK_GDS=$(GRADE128_CHECK_LAYOUT)/final/grodno.gds \
   CHECK_STITCH=$(GRADE128_CHECK_LAYOUT)/orfs/reports/ihp-sg13g2/grodno/base/scan_chains.txt \
   CHECK_SPEF=$(GRADE128_CHECK_SPEF) CHECK_WORK=$(GRADE128_CHECK_WORK) CHECK_SOURCE="grade128 final netlist" \
-  CHECK_PERIOD=7.8125 CHECK_RESET_NS=125 CHECK_SDC_DIR=constraints/grade128 CHECK_CLOCK_SLEW_LIMIT=0.59 \
+  CHECK_LEVEL=grade128 CHECK_PERIOD=7.8125 CHECK_RESET_NS=125 CHECK_SDC_DIR=constraints/grade128 CHECK_CLOCK_SLEW_LIMIT=0.59 \
   CHECK_POWER_SETTLE_US="1350 270 270" CHECK_POWER_WINDOW_US=270 \
   CHECK_FLOW_SETTINGS="flow/config.mk flow/grade128.mk" SPARE_USED= SCAN_UNSCANNED=
 

@@ -21,6 +21,7 @@ step() {
 }
 
 step model python3 tests/test_model.py
+step pending_levels python3 tests/pending_levels.py
 step function signoff run signoff/grodno.toml --only lock,design,bench,coverage,mutants -j "$threads" --out build/ci/function
 step branch_cover make branch_cover
 step bench_long make bench_long

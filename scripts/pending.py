@@ -3,9 +3,14 @@ import os
 
 PENDING = os.environ.get("PENDING_FILE", "signoff/pending")
 PREFIX = "own_"
+# the level under check (empty for the base); another level's rows carry its name, so that a pass on one level
+# does not clear a miss of another
+LEVEL = os.environ.get("CHECK_LEVEL", "")
 
 
 def _rewrite(key, text):
+    if LEVEL:
+        key = "%s_%s" % (key, LEVEL)
     os.makedirs("build/checks", exist_ok=True)
     with open("build/checks/pending.lock", "w") as lock:
         fcntl.flock(lock, fcntl.LOCK_EX)

@@ -76,7 +76,6 @@ Open and known weaknesses:
 - Release 1.4, from its design review (`doc/design_review.rst`): no bench case reaches exponent 15, where the RTL keeps shifting with exp held (the model now does the same); the spi_cs_n check's fault cases are not in CI, which builds no routed layout; the grade's clock-edge step is calibrated from one pin and judges neither slack nor the macro clock pins after it sizes drivers.
 - Release 1.4: the slanted bench case's 1% limit (3.99 cells) also passes the first repair (3.75 cells), so only the released sources fail it; the model's check of the same case is listed as a miss for that reason. Some wrong forms of the merge rule (rounding of f z towards zero, the range of the cell before) would still pass the bench.
 - Release 1.4: the sign-off's bench runs take 46 to 62 s together, over its 40 s guideline, so netlist simulation and mutants run longer; the rain-area and slanted runs run in `make bench_long` and not in the sign-off's bench.
-- The own checks of both levels write the same rows of `signoff/pending`, so a pass on one level clears a miss of the other.
 - The grade's least rst_n low time of 125 ns (16 clk and 4 vid_clk periods) is tried on the RTL by the reset runs of `make bench_long` and on the grade's final netlist by `make grade128_reset_levels` (`runs/bench_resets.rst`); the sign-off's bench and netlist simulation of the grade hold rst_n low for 140 ns.
 - A frame that rst_n releases in its middle is decoded from its first spi_sclk edge after the rise, and its rest can write a register (a read of CONTROL with a dummy byte of 0xFF writes 0xFE00_0000 to GATE). The documents say so and tell the host to keep spi_sclk low in rst_n (Grodno specification, Metal revisions).
 - Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit. The locked limit of 62,000 is twice the estimate, so the size check passes; the project lists this in `signoff/pending` (limit_cells) as a note, not as a sign-off item.
