@@ -358,8 +358,8 @@ Known limitations
      - sign-off's extraction reads no fill; the project's extraction with the fill grounded gives setup +0.663 ns and hold +0.072 ns as bounds in every mode, against +0.953 and +0.079 ns without fill
      - Timing with the metal fill, release 1.0.1 layout
    * - The deck's extra DRC rules
-     - signed off on the release 1.0.1 GDS with no marker in any of their six parts; sign-off runs them on one core over the flat die, so a whole run with them takes over 4 hours, 3 hours 47 minutes of it in the part extra0 (179 front-end and remaining rules)
-     - seventh whole run of Whole sign-off on the final layout
+     - signed off on the release 1.0.1 GDS and on both GDS of release 1.4 with no marker in any of their six parts; sign-off runs them on one core over the flat die, so a whole run with them takes over 4 hours, 3 hours 47 minutes of it in the part extra0 (179 front-end and remaining rules)
+     - seventh whole run of Whole sign-off on the final layout; whole runs of release 1.4 (``runs/release14.rst``)
    * - Antennas at the inputs of the output pads and at the bond pads
      - not checked, because their LEF has no gate area
      - every whole run and the release run
@@ -370,8 +370,8 @@ Known limitations
      - typical Liberty, typical-only SRAM model, activity without cell delays (no glitch power): estimates
      - the project's power check, fourth whole run
    * - Figures of the 128 MHz grade
-     - the grade's release run passed; its whole run with the deck's extra DRC rules has not been made, so the extra rules are not yet judged on its GDS; the video margin is scaled from release 1.1's
-     - release run of the grade (``runs/grade128.rst``)
+     - the grade's release run and, on release 1.4, its whole run with the deck's extra DRC rules passed; the video margin is scaled from release 1.1's
+     - release run of the grade (``runs/grade128.rst``), whole run of release 1.4 (``runs/release14.rst``)
    * - Start from a random state in simulation
      - the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 random starts; the final netlist, with cell models that hold the reset level from time zero and with the kit's models, passes 300 of 300; with spi_cs_n held low from time zero the 1.1 final netlist keeps the SPI flag started or ignored at 1 in 226 of 300 starts, and its first frame reads 0 (fixed in metal revision 1, where the reset levels pass with that case)
      - Reset levels from random start states, release 1.0.1 netlist; ``runs/metal1.rst``

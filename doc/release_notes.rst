@@ -16,7 +16,7 @@ For a board nothing changes from release 1.2 (115.2 MHz) or 1.3 (128 MHz): pins,
 
 The flow of the 115.2 MHz layout is release 1.1's. The grade's adds a fanout bound to its macro clock lead and a step after the limits stage that sizes up tree drivers of flops whose clock edge is slow, because its first layout of these sources broke the Liberty fanout limit at one leaf and sign-off's clock-edge bound of 150 ps at the typical corner at four flops (``runs/release14.rst``). The ECO of release 1.2 and its patches stay in the tree and apply to release 1.1 alone.
 
-Sign-off: the release runs of both layouts (``signoff run signoff/grodno.toml --release`` and ``signoff run signoff/grodno128.toml --release``, layouts of commit 87176dd, side by side at commit 64277e9 on 26 December) ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128, each with 30 checks passed and record 16 of 16, and every own check passed on both layouts, the spi_cs_n race, the timing with the metal fill and 300 of 300 reset-level starts among them (``runs/release14.rst``). The whole run with the deck's extra DRC rules has not been made on release 1.4.
+Sign-off: the release runs of both layouts (``signoff run signoff/grodno.toml --release`` and ``signoff run signoff/grodno128.toml --release``, layouts of commit 87176dd, side by side at commit 64277e9 on 26 December) ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128, each with 30 checks passed and record 16 of 16, and every own check passed on both layouts, the spi_cs_n race, the timing with the metal fill and 300 of 300 reset-level starts among them (``runs/release14.rst``). The whole runs with the deck's extra DRC rules on the same GDS and DEF (``signoff run signoff/grodno.toml`` and ``signoff run signoff/grodno128.toml``, side by side at commit 28f4246 on 26 December) ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128 as well, with no marker in the main rules, the density rules or the six parts of the extra rules; the 794 Pad.fR markers where the kit's bond pads meet their I/O cells were noted and not counted.
 
 .. list-table::
    :header-rows: 1

@@ -187,6 +187,29 @@ The own checks ran on the same layouts with the recorded runs' extraction, which
 
 Global routing left 240 gcell edges over the adjusted capacity on the 115.2 MHz layout and 458 on the grade (release 1.1: 114, release 1.3: 154), and detailed routing ended with 0 violations on both.
 
+Whole runs with the deck's extra rules
+--------------------------------------
+
+The whole runs of both layouts, side by side in the working checkout at commit 28f4246 (layout inputs of commit 87176dd; the same GDS, DEF and synthesized netlists as the release runs, by the SHA-256 in each report), on 26 December:
+
+.. code-block:: text
+
+   $ signoff run signoff/grodno.toml -j 6 --out build/signoff/whole_grodno          # 18:04:27 to 21:44:31 UTC
+   PASS  mutants      2 of 2 items passed, 5503 s
+   PASS  drc          3 of 3 items passed, 13188 s
+           note: not counted: 794 markers inside black boxes, where a bond pad meets its I/O cell (Pad.fR_M2, ...)
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS grodno: 30 passed; not applicable: frozen, rebuilt, levels, faults
+   $ signoff run signoff/grodno128.toml -j 6 --out build/signoff/whole_grodno128    # 18:04:29 to 21:45:59 UTC
+   PASS  mutants      2 of 2 items passed, 5810 s
+   PASS  drc          3 of 3 items passed, 13274 s
+   PASS  record       16 of 16 items passed, 0 s
+   SIGNOFF PASS grodno128: 30 passed; not applicable: frozen, rebuilt, levels, faults
+
+Each drc ran 863 KLayout rules and the density rules, and found no marker in the front-end, back-end, well and density parts or in any of the six parts of the extra rules (extra0 to extra5). The 794 Pad.fR markers, all where the kit's bond pads meet their I/O cells, were noted and not counted, as on releases 1.1 to 1.3. Every other figure equals its release run's: setup +0.718 and +0.410 ns, hold +0.081 and +0.093 ns, power 7.127 and 7.619 mW, IR drop 0.572 and 0.850 mV, clock edge 121.8 and 98.7 ps, coverage 98.704% of lines and 96.484% of branches, mutants 86.7% and 85%, netlist simulation 24 of 24, equivalence 6 of 6, RTL check 7 of 7, LVS 27 of 27. The part extra0 took most of the time on one core each. Up to 10.7 GB of swap was in use, and at 18:35 UTC, the lowest point seen, 2.5 GB of memory was available.
+
+During the runs, later commits changed the reference model, the race check, the reset-level script and the testbench. The design check ran before any of them, and the design file and the RTL did not change; the testbench change (commit fb6917b) reached the working checkout after both runs' bench, coverage, mutants, netlist simulation and RTL checks had ended, and the checks that ran after it read the GDS, the figures and ``runs/signoff.csv``, none of which changed.
+
 Hand-off views
 --------------
 
@@ -195,4 +218,4 @@ Hand-off views
 What was not run
 ----------------
 
-The whole run with the deck's extra DRC rules was not made on either layout of release 1.4 (about four and a half hours each). CI (``.ci/run`` on a clean clone of commit 81572a7, empty HOME, THREADS=4) passed 19 steps in 27 min 32 s on a machine that was building both layouts and running sign-off beside it; later commits add the slanted bench run, the merge rule and the check's held-register count.
+``make signoff`` was not run as one command on release 1.4: its release runs and own checks ran as separate commands, side by side. CI (``.ci/run`` on a clean clone of commit 81572a7, empty HOME, THREADS=4) passed 19 steps in 27 min 32 s on a machine that was building both layouts and running sign-off beside it; later commits add the slanted bench run, the merge rule and the check's held-register count. CI on a clean clone of commit c506f1c (empty HOME, THREADS=6), which adds the reset runs at 125 ns and the pending-rows test, passed 20 steps in 22 min 38 s beside the DRC of both whole runs.

@@ -178,20 +178,20 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 154 gcell edges over the adjusted capacity at global route, 0 routing violations after detailed route
      - 0 (main rules and density, release run; extra rules not run; 794 Pad.fR noted)
      - 1,430,330
-   * - :doc:`release14` (release 1.4 at 115.2 MHz, layout of 87176dd; recorded run at cab6878, release run at 64277e9)
-     - new layout of all layers with the moment record's new arithmetic, STATUS repair and the sources of metal revision 1, GDS, recorded run and release run: SIGNOFF PASS grodno (30 passed, record 16 of 16); whole run with the extra DRC rules not made
+   * - :doc:`release14` (release 1.4 at 115.2 MHz, layout of 87176dd; recorded run at cab6878, release run at 64277e9, whole run at 28f4246)
+     - new layout of all layers with the moment record's new arithmetic, STATUS repair and the sources of metal revision 1, GDS, recorded run and release run: SIGNOFF PASS grodno (30 passed, record 16 of 16); whole run with the extra DRC rules: SIGNOFF PASS grodno (30 passed, record 16 of 16)
      - +0.718 (sign-off, slow corner)
      - 0
      - +0.081 (fast corner)
      - 240 gcell edges over the adjusted capacity at global route, 0 routing violations after detailed route
-     - 0 (main rules and density, release run; extra rules not run)
+     - 0 (main rules and density in the release run; main rules, density and the six parts of the extra rules in the whole run; 794 Pad.fR noted)
      - 1,396,213
-   * - :doc:`release14` (release 1.4, 128 MHz grade, layout of 87176dd; recorded run at 64277e9, release run at 64277e9)
-     - new layout of all layers at 7.8125 ns with the clock lead's fanout bound and the clock-edge step, GDS, recorded run and release run: SIGNOFF PASS grodno128 (30 passed, record 16 of 16); whole run with the extra DRC rules not made
+   * - :doc:`release14` (release 1.4, 128 MHz grade, layout of 87176dd; recorded run at 64277e9, release run at 64277e9, whole run at 28f4246)
+     - new layout of all layers at 7.8125 ns with the clock lead's fanout bound and the clock-edge step, GDS, recorded run and release run: SIGNOFF PASS grodno128 (30 passed, record 16 of 16); whole run with the extra DRC rules: SIGNOFF PASS grodno128 (30 passed, record 16 of 16)
      - +0.410 (sign-off, slow corner)
      - 0
      - +0.093 (fast corner)
      - 458 gcell edges over the adjusted capacity at global route, 0 routing violations after detailed route
-     - 0 (main rules and density, release run; extra rules not run)
+     - 0 (main rules and density in the release run; main rules, density and the six parts of the extra rules in the whole run; 794 Pad.fR noted)
      - 1,413,452
 :doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`fill_timing`, :doc:`bench_resets`, :doc:`reset_levels`, :doc:`power_levels`, :doc:`handoff_views`, :doc:`revision_bench` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.

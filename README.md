@@ -25,7 +25,7 @@ Metal revision 1's select reset is in the RTL of release 1.4, so its RTL and ben
 
 ## Targets and results
 
-Figures are those of release 1.4 (layouts of commit 87176dd). Sign-off figures come from the release runs `signoff run signoff/grodno.toml --release -j 4` (14:23:27 to 15:57:31 UTC on 26 December) and `signoff run signoff/grodno128.toml --release -j 4` (14:27:46 to 16:05:07 UTC) in the working checkout at commit 64277e9, run side by side, each after its recorded run (commits cab6878 and 64277e9). The own-check figures come from `make own_checks` and `make grade128_own_checks` on the same layouts with the parasitics of the recorded runs, which are the release runs' extraction of the same layout, and from `make check_reset_levels` and `make grade128_reset_levels`. Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates. Release 1.1 to 1.3 figures stand in their run records and the release notes.
+Figures are those of release 1.4 (layouts of commit 87176dd). Sign-off figures come from the release runs `signoff run signoff/grodno.toml --release -j 4` (14:23:27 to 15:57:31 UTC on 26 December) and `signoff run signoff/grodno128.toml --release -j 4` (14:27:46 to 16:05:07 UTC) in the working checkout at commit 64277e9, run side by side, each after its recorded run (commits cab6878 and 64277e9); the whole runs with the deck's extra DRC rules (`signoff run signoff/grodno.toml -j 6` and `signoff run signoff/grodno128.toml -j 6`, 18:04 to 21:46 UTC on 26 December, working checkout at commit 28f4246, same GDS and DEF) gave the same figures. The own-check figures come from `make own_checks` and `make grade128_own_checks` on the same layouts with the parasitics of the recorded runs, which are the release runs' extraction of the same layout, and from `make check_reset_levels` and `make grade128_reset_levels`. Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates. Release 1.1 to 1.3 figures stand in their run records and the release notes.
 
 | Target | Limit | 115.2 MHz layout | 128 MHz grade | Status |
 |---|---|---|---|---|
@@ -46,10 +46,11 @@ Figures are those of release 1.4 (layouts of commit 87176dd). Sign-off figures c
 | Idle standard-cell power | at most 15% of full load | 11.1% (estimate) | 10.9% (estimate) | met |
 | Partial-load power, cells and SRAMs | at most 40% of full load | 30.1% (estimate; full load 6.00 mW cells and 2.67 mW SRAMs) | 29.9% (estimate; 6.41 and 2.96 mW) | met |
 | Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.572 mV (0.048%) at sign-off's 7.127 mW (estimate) | 0.850 mV (0.071%) at sign-off's 7.619 mW (estimate) | met |
-| DRC, main rules, density on | no marker | no marker in the main rules and density (release run) | no marker in the main rules and density (release run) | met; the extra rules not run on release 1.4 |
+| DRC, main rules, density on | no marker | no marker in the main rules and density (release run), nor in the six parts of the extra rules (whole run) | the same (release run and whole run) | met |
 | LVS, routing, antennas, crossings, equivalence | clean | clean (LVS 27 of 27, routing 6 of 6, antenna 1 of 1, crossings 13 of 13, equiv 6 of 6, rtl 7 of 7) | clean (the same counts) | met |
 | Timing with the metal fill (own extraction, fill grounded) | setup and hold met in every mode | setup +0.645 ns, hold +0.077 ns (fill on all nets); on one clock branch setup +0.592 ns, hold +0.053 ns | setup +0.239 ns, hold +0.090 ns; on one clock branch setup +0.165 ns, hold +0.062 ns | met |
-| Release run | SIGNOFF PASS | SIGNOFF PASS grodno, 30 passed, record 16 of 16 (14:23:27 to 15:57:31 UTC, 26 December) | SIGNOFF PASS grodno128, 30 passed, record 16 of 16 (14:27:46 to 16:05:07 UTC) | met; whole run with the extra DRC rules not made |
+| Release run | SIGNOFF PASS | SIGNOFF PASS grodno, 30 passed, record 16 of 16 (14:23:27 to 15:57:31 UTC, 26 December) | SIGNOFF PASS grodno128, 30 passed, record 16 of 16 (14:27:46 to 16:05:07 UTC) | met |
+| Whole run with the extra DRC rules | SIGNOFF PASS | SIGNOFF PASS grodno, 30 passed, record 16 of 16 (18:04:27 to 21:44:31 UTC, 26 December) | SIGNOFF PASS grodno128, 30 passed, record 16 of 16 (18:04:29 to 21:45:59 UTC) | met |
 | Spare cells | about 1.5% of the cell area; every placed cell within 150 um of a spare of each kind | 132 clusters, 2,508 cells, 2.47% of the final cell area; farthest cell 143.0 um from a spare (sg13g2_a21oi_1) | 2.44%; farthest 142.7 um (sg13g2_a21oi_1) | reach met, area above |
 | Metal revision | REVISION readable, bits set by metal alone | 0x0000_1200, all four bits on their low ties (spare check with revision 0000) | the same | met |
 | SPI after rst_n with spi_cs_n held low | first frame served from any start | bench 12 of 12 runs, 300 of 300 level-model starts of the final netlist | 300 of 300 at 7.8125 ns with rst_n low 140 ns and again with 125 ns | met |
@@ -59,19 +60,18 @@ Figures are those of release 1.4 (layouts of commit 87176dd). Sign-off figures c
 
 ## Status
 
-Signed off: release 1.4 at both speeds. The release runs of the 115.2 MHz layout and of the 128 MHz grade (layouts of commit 87176dd, run side by side at commit 64277e9) ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128, each with 30 checks passed and record 16 of 16: bench and netlist simulation (at 7.8125 ns on the grade), equivalence, the RTL check, slack in func, shift and bist at every corner, clocks, electrical, LVS, DRC main rules and density, IR and power among them. Every own check passed on both layouts, with the parasitics of the recorded runs that preceded the release runs, which extract the same DEF: scan shift, BIST, four-state, power, clock gating, idle SRAM selects, layout figures, clock slew, spares with revision 0000, timing with the metal fill, the spi_cs_n race and 300 of 300 reset-level starts (`runs/signoff_release14_excerpt.txt`). `make signoff` runs the same release runs and own checks one after the other; it was not run as one command, since the own checks were started on the recorded runs' extraction beside the release runs to fit the session. Releases 1.1 and 1.2 stay signed off by their earlier runs, and release 1.3 by its release run alone.
+Signed off: release 1.4 at both speeds. The release runs of the 115.2 MHz layout and of the 128 MHz grade (layouts of commit 87176dd, run side by side at commit 64277e9) ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128, each with 30 checks passed and record 16 of 16: bench and netlist simulation (at 7.8125 ns on the grade), equivalence, the RTL check, slack in func, shift and bist at every corner, clocks, electrical, LVS, DRC main rules and density, IR and power among them. The whole runs with the deck's extra DRC rules on the same GDS and DEF (working checkout at commit 28f4246) ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128 as well, 30 checks passed and record 16 of 16 each, with no DRC marker in the main rules, the density rules or any of the six parts of the extra rules (794 Pad.fR markers where the kit's bond pads meet their I/O cells noted and not counted, as on releases 1.1 to 1.3). Every own check passed on both layouts, with the parasitics of the recorded runs that preceded the release runs, which extract the same DEF: scan shift, BIST, four-state, power, clock gating, idle SRAM selects, layout figures, clock slew, spares with revision 0000, timing with the metal fill, the spi_cs_n race and 300 of 300 reset-level starts (`runs/signoff_release14_excerpt.txt`). `make signoff` runs the same release runs and own checks one after the other; it was not run as one command, since the own checks were started on the recorded runs' extraction beside the release runs to fit the session. Releases 1.1 and 1.2 stay signed off by their earlier runs, and release 1.3 by its release run alone.
 
-The repairs are shown by the testbench on the released sources and on release 1.4 (`runs/release14.rst`): plot_centroid (41.4, 9.1 and 14.1 cells off on release 1.1's sources, 0.025 to 0.185 cells now), plot_rain (1,109 cells, now 0.100) and plot_slant (489 cells, now 0.452) against the centre of mass that the testbench computes from the cells, and bist_status (one read of 48 at 0x00 on release 1.1's sources, none now). The spi_cs_n race check fails on 11 of 11 broken inputs and passes on both layouts with +0.631 and +0.502 ns.
+The repairs are shown by the testbench on the released sources and on release 1.4 (`runs/release14.rst`): plot_centroid (41.4, 9.1 and 14.1 cells off on release 1.1's sources, 0.025 to 0.185 cells now), plot_rain (1,109 cells, now 0.100) and plot_slant (489 cells, now 0.452) against the centre of mass that the testbench computes from the cells, and bist_status (one read of 48 at 0x00 on release 1.1's sources, none now). The spi_cs_n race check fails on 12 of 12 broken inputs and passes on both layouts with +0.631 and +0.502 ns.
 
 The hand-off views of both layouts (`make handoff HANDOFF_WHOLE_RUN=build/signoff/base` and `make grade128_handoff GRADE128_HANDOFF_RUN=build/signoff/grade128`, with the release runs' extraction) pass every check of theirs: netlists equal to the final netlists, LEF with 42 pins and the die size, nothing in the keep-out, and 97 arcs a corner within 0.01 ps of full timing at the slow, typical and fast corners; the two LEF files are equal up to the obstruction shapes.
 
 A clean clone of commit f6fe31c built both layouts with `make gds THREADS=8` and `make grade128 THREADS=8` to the same GDS and DEF bytes as the working checkout (GDS SHA-256 in the release table; DEF 8afc19ff... and da98e1f7...).
 
-CI (`.ci/run` on a clean clone of commit f6fe31c with an empty HOME and THREADS=4) passed 19 steps in 32 min 25 s, on a machine that was running both release runs and the own checks at the same time; later commits change documents and records only.
+CI (`.ci/run` on a clean clone of commit c506f1c with an empty HOME and THREADS=6) passed 20 steps in 22 min 38 s, on a machine that was running the DRC of both whole runs at the same time; later commits change documents and records only.
 
 Open and known weaknesses:
 
-- Release 1.4: no whole run with the deck's extra DRC rules has been made on either layout (about four and a half hours each, one core for its part extra0); the release runs leave those rules out at this size.
 - Release 1.4: global routing left 240 gcell edges over the adjusted capacity on the 115.2 MHz layout and 458 on the grade (114 and 154 on releases 1.1 and 1.3); detailed routing ended with 0 violations on both.
 - Release 1.4, from its design review (`doc/design_review.rst`): no bench case reaches exponent 15, where the RTL keeps shifting with exp held (the model now does the same); the spi_cs_n check's fault cases are not in CI, which builds no routed layout; the grade's clock-edge step is calibrated from one pin and judges neither slack nor the macro clock pins after it sizes drivers.
 - Release 1.4: the slanted bench case's 1% limit (3.99 cells) also passes the first repair (3.75 cells), so only the released sources fail it; the model's check of the same case is listed as a miss for that reason. Some wrong forms of the merge rule (rounding of f z towards zero, the range of the cell before) would still pass the bench.
