@@ -165,4 +165,4 @@ Played in one simulation, reset_rst and reset_soft first failed at both periods 
 
 Shorter pulses were tried once to see that the runs depend on the low time, and are not part of any target: at 60 ns reset_min fails (``read that started in rst_n gives 47524f31``, and MEM_ADDR keeps a write after all three resets), and at 20 ns reset_traffic stops at the watchdog. reset_random and reset_select pass at 60 and 20 ns.
 
-The reset-level check of the grade (``make grade128_reset_levels``) now holds rst_n low for 125 ns on the grade's final netlist with level-holding cell models, and checks that each seed's log states that time; the base's check keeps 140 ns. On the release 1.4 grade's final netlist (layout of commit 87176dd) it gave ``CHECK reset_levels: PASS 300 of 300 seeds end rst_n with rpt_valid, started and ignored at 0 (level models, ..., rst_n low 125 ns)`` in 10 min 41 s at one thread. A testbench without the setting fails every seed (``rst_n low for no stated time, not 125 ns``).
+The reset-level check of the grade (``make grade128_reset_levels``) now holds rst_n low for 125 ns on the grade's final netlist with level-holding cell models, and checks that each seed's log states that time; the base's check keeps 140 ns. On the release 1.4 grade's final netlist (layout of commit 87176dd) it gave ``CHECK reset_levels: PASS 300 of 300 seeds end rst_n with rpt_valid, started and ignored at 0 (level models, ..., rst_n low 125 ns)`` in 10 min 41 s at one thread. With the testbench of commit 1c11ccd, which has no such setting, seed 1 fails (``rst_n low for no stated time, not 125 ns``).
