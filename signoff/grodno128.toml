@@ -188,3 +188,5 @@ sources.VSS = [["TopMetal2", 1104.0, 353.38], ["TopMetal1", 2458.94, 501.0], ["T
 # the whole run takes the deck's extra rules too, which a release run over 10,000 cells leaves out
 [decks]
 extra_rules = true
+# TM2.bR once more, with no shielding: the kit deck takes a gap between two wide lines as shielded by their own edges
+own = ["scripts/tm2_wide_space.drc"]
