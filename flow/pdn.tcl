@@ -9,8 +9,9 @@ global_connect
 set_voltage_domain -name CORE -power VDD -ground VSS
 
 # core grid: ring fed by the pads, straps on the two top metals, rails on Metal1
+# the two 10 um ring lines stand 5 um apart, the kit's recommended space beside a TopMetal2 line over 5 um wide
 define_pdn_grid -name core -voltage_domains CORE -pins {TopMetal1 TopMetal2}
-add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 2.0 -core_offsets 4.5 -connect_to_pads
+add_pdn_ring -grid core -layers {TopMetal1 TopMetal2} -widths 10.0 -spacings 5.0 -core_offsets 4.5 -connect_to_pads
 add_pdn_stripe -grid core -layer Metal1 -width 0.44 -followpins -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal1 -width 3.2 -pitch 60.48 -offset 15.12 -extend_to_core_ring
 add_pdn_stripe -grid core -layer TopMetal2 -width 3.2 -pitch 60.48 -offset 15.12 -extend_to_core_ring
