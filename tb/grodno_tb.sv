@@ -29,6 +29,8 @@ module grodno_tb;
   localparam logic [67:0] ROUND_EMPTY = 68'hf_0000_0000_0000_0000;
   localparam int  MAX_PROBES = 16;
   localparam logic [131:0] PROBE_EMPTY = {4'hf, 128'h0};
+  localparam int  MAX_MOMENTS = 16;
+  localparam logic [147:0] MOMENT_EMPTY = {4'hf, 144'h0};
 
   // video words of the bench's own
   localparam logic [15:0] SWEEP_WORD = 16'h2000;
@@ -134,6 +136,8 @@ module grodno_tb;
   bit    probe_active = 0;
   int    probe_reads  = 0;
   int    probe_windows = 0;
+  logic [147:0] moments [0:MAX_MOMENTS + 1];
+  int    moment_count = 0;
   string case_name     = "";
   logic [31:0] baseline [0:12];
   logic [31:0] counter_values [0:15];
@@ -397,6 +401,7 @@ module grodno_tb;
       fatal({"cannot use ", path, "reports.hex"});
     load_rounds({path, "rounds.hex"});
     load_probes({path, "probes.hex"});
+    load_moments({path, "moments.hex"});
     case_name = name;
     index_slots();
     $display("%0.3f ns case %s: %0d video lines, %0d records", $realtime, name, meta[0][31:0],
@@ -435,6 +440,26 @@ module grodno_tb;
     for (int p = 1; p <= probe_count + 1; p++)
       if ((probes[p] === PROBE_EMPTY) != (p > probe_count))
         fatal($sformatf("%s does not hold exactly %0d probes", path, probe_count));
+  endtask
+
+  task automatic load_moments(input string path);
+    int fd;
+    fd = $fopen(path, "r");
+    if (fd == 0)
+      fatal({"missing ", path});
+    $fclose(fd);
+    for (int i = 0; i <= MAX_MOMENTS + 1; i++)
+      moments[i] = MOMENT_EMPTY;
+    $readmemh(path, moments);
+    moment_count = int'(moments[0][31:0]);
+    if (moments[0][147:32] != 116'h0 || moment_count > MAX_MOMENTS)
+      fatal({path, " has no valid record count"});
+    for (int m = 1; m <= moment_count + 1; m++)
+      if ((moments[m] === MOMENT_EMPTY) != (m > moment_count))
+        fatal($sformatf("%s does not hold exactly %0d records", path, moment_count));
+    for (int m = 1; m <= moment_count; m++)
+      if (moments[m][147:137] != 11'h0)
+        fatal($sformatf("%s line %0d names label %0d", path, m, moments[m][143:128]));
   endtask
 
   task automatic index_slots();
@@ -647,6 +672,24 @@ module grodno_tb;
     probe_active = 0;
   endtask
 
+  // the moment records of the listed labels, read from u_ma0 and u_ma1 once the case is over
+  task automatic check_moments(input string what);
+    logic [63:0] low;
+    logic [63:0] high;
+    int label;
+    if (moment_count == 0)
+      return;
+    for (int m = 1; m <= moment_count; m++) begin
+      label = int'(moments[m][136:128]);
+      posted_read_idle(4, label, 1, low);
+      posted_read_idle(5, label, 1, high);
+      if ({high, low} !== moments[m][127:0])
+        error($sformatf("%s: label %0d holds moment record %032h, expected %032h", what, label, {high, low},
+                        moments[m][127:0]));
+    end
+    $display("%0.3f ns %s: %0d moment records read", $realtime, what, moment_count);
+  endtask
+
   task automatic probe_start();
     probe_reads = 0;
     probe_windows = 0;
@@ -823,6 +866,7 @@ module grodno_tb;
     watch_stop(what);
     poll_stop();
     check_counters(what);
+    check_moments(what);
   endtask
 
   task automatic play_case(input string name, input bit tracks);

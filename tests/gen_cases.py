@@ -317,6 +317,53 @@ def check_arithmetic_faults(name, words, model, faults=ARITHMETIC_FAULTS):
     check(not same, "%s: the %s models give the same reports" % (name, ", ".join(same)))
 
 
+# moment accumulators with a fault that moves no plot and shows only in a record read back. In
+# rmax_of_result an update takes the larger rmax of its record and of the record formed last, and
+# a merge takes the absorbed rmax. In absorbed_az_lo_halved a merge rebases half the absorbed az_lo.
+RECORD_FAULTS = ("rmax_of_result", "absorbed_az_lo_halved")
+
+
+class RecordFaultModel(gm.Grodno):
+    def __init__(self, fault, lanes=gm.LANES, gate=gm.GATE_RESET):
+        super().__init__(lanes=lanes, gate=gate)
+        self.fault = fault
+
+    def accumulate(self, root, absorbed, rng, weight):
+        rec = self.records[root]
+        other = self.records[absorbed] if absorbed is not None else None
+        result = self.records[self.last_label] if self.last_label is not None else None
+        if self.fault == "absorbed_az_lo_halved" and other is not None:
+            whole = other.az_lo
+            other.az_lo >>= 1
+            super().accumulate(root, absorbed, rng, weight)
+            other.az_lo = whole
+            return
+        super().accumulate(root, absorbed, rng, weight)
+        if self.fault == "rmax_of_result":
+            if other is not None:
+                rec.rmax = max(other.rmax, rng)
+            elif result is not None:
+                rec.rmax = max(rec.rmax, result.rmax)
+
+
+def packed(record):
+    return record.pack() if record is not None else 0
+
+
+def check_record_faults(name, words, model, labels, faults=RECORD_FAULTS):
+    """Every record fault must change a record of the listed labels."""
+    expected = model.report_words()
+    for fault in faults:
+        faulty = RecordFaultModel(fault, model.lanes, model.gate)
+        faulty.run(words)
+        moved = [label for label in labels if packed(faulty.records[label]) != packed(model.records[label])]
+        reports = faulty.report_words()
+        count = sum(a != b for a, b in zip(expected, reports)) + abs(len(reports) - len(expected))
+        print("%s %s moves the moment records of labels %s and %d report words" % (
+            name, fault, " ".join(str(label) for label in moved) or "-", count))
+        check(moved, "%s: %s leaves the moment records of labels %s" % (name, fault, labels))
+
+
 # one line a round: the line of the sweep word that starts the next round (ffffff for none),
 # the records made up to the end of the round, its batches, plots and conflicts
 def round_lines_of(model, round_lines):
@@ -341,7 +388,16 @@ def probe_lines(probes):
     return lines
 
 
-def write_case(root, name, words, model, summary, probes=()):
+# one line a label whose moment record the host reads back after the case: label and record
+def moment_lines(model, labels):
+    lines = ["%08x" % len(labels)]
+    for label in labels:
+        check(0 <= label < gm.LABELS, "moment label %d out of range" % label)
+        lines.append("%04x%032x" % (label, packed(model.records[label])))
+    return lines
+
+
+def write_case(root, name, words, model, summary, probes=(), readback=()):
     round_lines = check_video(name, words, model)
     directory = os.path.join(root, name)
     os.makedirs(directory, exist_ok=True)
@@ -362,6 +418,9 @@ def write_case(root, name, words, model, summary, probes=()):
     with open(os.path.join(directory, "probes.hex"), "w") as handle:
         handle.write(HEADER + "\n")
         handle.writelines(line + "\n" for line in probe_lines(probes))
+    with open(os.path.join(directory, "moments.hex"), "w") as handle:
+        handle.write(HEADER + "\n")
+        handle.writelines(line + "\n" for line in moment_lines(model, readback))
     rounds = len(model.rounds)
     summary.append((name, len(words), len(model.reports), model.counters["PLOTS"], rounds))
 
@@ -708,6 +767,7 @@ class Scenario:
         self.model = gm.Grodno(lanes=lanes)
         self.video = Video(self.model)
         self.probes = []
+        self.readback = []
 
     def sweep(self, azimuth, length, hits=None, period=None):
         self.video.sweep(azimuth, line_of(length, hits or {}), period)
@@ -716,7 +776,7 @@ class Scenario:
         self.video.end()
         print_rounds(name, self.model)
         no_hazards(name, self.model)
-        write_case(root, name, self.video.words, self.model, summary, self.probes)
+        write_case(root, name, self.video.words, self.model, summary, self.probes, self.readback)
 
 
 def run_of(hits, start, count, amplitude):
@@ -896,6 +956,30 @@ def build_dropped_weight(scene, azimuth=3700, teeth=100):
     faulty.run(words)
     check(faulty.report_words() != alone.report_words(), "shapes: kept moments of the dropped weight "
           "give the same reports")
+
+
+# A component turns back in azimuth and is then absorbed by one that starts later with a lower
+# label, so that the merged az_lo comes from the absorbed record. The echo at the larger range is
+# the record formed last when the next sweep starts with the turning component. The host reads
+# the records of these labels back after the case.
+def build_readback(scene, azimuth=2800, turn=9):
+    model = scene.model
+    scene.sweep(azimuth, 80, run_of({10: 40, 60: 40}, 40, 3, 90))
+    labels = {model.line[rng] for rng in (10, 40, 60)}
+    scene.sweep(azimuth - turn, 80, run_of({}, 40, 3, 90))
+    scene.sweep(azimuth + 5, 80, run_of({}, 40, 3, 90))
+    scene.sweep(azimuth + 5, 80, run_of(run_of({}, 20, 3, 90), 40, 3, 90))
+    survivor, absorbed = model.line[20], model.line[40]
+    check(survivor < absorbed, "shapes: the later start has label %d, above %d" % (survivor, absorbed))
+    low, turned = model.records[survivor], model.records[absorbed]
+    shift = gm.signed(turned.first_az - low.first_az, 12)
+    check(turned.az_lo > 0 and turned.az_lo - shift > low.az_lo,
+          "shapes: the absorbed az_lo %d does not reach past the survivor" % turned.az_lo)
+    scene.sweep(azimuth + 6, 80, run_of({}, 20, 23, 90))
+    check(model.records[survivor].az_lo == turned.az_lo - shift, "shapes: merged az_lo is not the absorbed one")
+    scene.sweep(azimuth + 7, 16)
+    scene.sweep(azimuth + 8, 16)
+    scene.readback.extend(sorted(labels | {survivor}))
 
 
 def build_shapes(root, summary, lanes):
@@ -1086,12 +1170,14 @@ def build_shapes(root, summary, lanes):
     build_moments(scene)
     build_dropped_weight(scene)
     check(model.counters["INIT_REFUSED"] == refused, "shapes: a moment plot finds no free track")
+    build_readback(scene)
 
     check(model.counters["LABELS_EXHAUSTED"] > 0, "shapes: no label exhaustion")
     check(max(exp for _, _, exp in model.closed) >= 2, "shapes: no renormalized record")
     check(any(first >= 4090 and extent > 0 for first, extent, _ in model.closed), "shapes: nothing across north")
     scene.video.end()
     check_arithmetic_faults("shapes", scene.video.words, model)
+    check_record_faults("shapes", scene.video.words, model, scene.readback)
     scene.finish("shapes", root, summary)
 
 
