@@ -6,6 +6,8 @@ import sys
 from collections import namedtuple
 from concurrent.futures import ThreadPoolExecutor
 
+import pending
+
 parser = argparse.ArgumentParser()
 parser.add_argument("--def", dest="def_file", required=True)
 parser.add_argument("--gds", required=True)
@@ -279,5 +281,10 @@ figures = "; ".join(f"one clock branch {check} " + ", ".join(f"{mode} {branches[
 result = "FAIL" if failures else "PASS"
 detail = "; ".join(failures) if failures else \
     "setup and hold met in every mode with grounded fill, on clock and data nets alone and on one clock branch"
-print(f"CHECK fill_timing: {result} {detail}; {figures} ({args.source})")
+line = f"{result} {detail}; {figures} ({args.source})"
+print(f"CHECK fill_timing: {line}")
+if failures:
+    pending.update("own_fill_timing", "timing with the metal fill: " + line)
+else:
+    pending.clear("own_fill_timing")
 sys.exit(1 if failures else 0)
