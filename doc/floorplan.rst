@@ -221,7 +221,7 @@ REVISION bits 3 to 0 come from four tie pairs in the chip top, ``u_rev_bit<n>_lo
 Power grid
 ----------
 
-A core ring on TopMetal1 and TopMetal2 is fed from the ten core supply pads. TopMetal1 and TopMetal2 straps cross the core, Metal5 straps cross the SRAMs' Metal4 supply pins, and the standard-cell rails are on Metal1. Nothing of the grid enters the keep-out. The static drop is to stay under 2% at 1.25 times full-load power, which is 1.6% at full load. Signals route on Metal2 to TopMetal1, with no signal on TopMetal2.
+A core ring on TopMetal1 and TopMetal2 is fed from the ten core supply pads. Its VSS line lies 4.5 um outside the core edge and its VDD line 5 um beyond, each 10 um wide. The 5 um are the kit's recommended space beside a TopMetal2 line wider than 5 um over a parallel run of more than 50 um (TM2.bR), and the kit deck's form of that rule does not see a gap between two such lines, so the sign-off runs the rule once more as an own deck (``scripts/tm2_wide_space.drc``). TopMetal1 and TopMetal2 straps cross the core, Metal5 straps cross the SRAMs' Metal4 supply pins, and the standard-cell rails are on Metal1. Nothing of the grid enters the keep-out. The static drop is to stay under 2% at 1.25 times full-load power, which is 1.6% at full load. Signals route on Metal2 to TopMetal1, with no signal on TopMetal2.
 
 Clocks
 ------

@@ -1,12 +1,12 @@
 Integration notes
 =================
 
-Grodno is delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, a seal ring and fill. It takes range cells from the radar's video FPGA on the west side, sends track reports to a receiver on the east side, and is controlled by a host over SPI on the south side. These notes give what the chip integrator, the board designer and the test engineer need beyond the specification and the interface description (Grodno interface). The 128 MHz grade is the same die, pad ring and pin order laid out again for a core clock of 128 MHz (release 1.3 with release 1.2's function, release 1.4 with its own). Where its figures differ from the 115.2 MHz layout's, both are given. Release 1.4 (REVISION 0x0000_1200) is the current release at both speeds, and releases 1.1 to 1.3 have the faults listed under Revisions.
+Grodno is delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, a seal ring and fill. It takes range cells from the radar's video FPGA on the west side, sends track reports to a receiver on the east side, and is controlled by a host over SPI on the south side. These notes give what the chip integrator, the board designer and the test engineer need beyond the specification and the interface description (Grodno interface). The 128 MHz grade is the same die, pad ring and pin order laid out again for a core clock of 128 MHz (release 1.3 with release 1.2's function, release 1.4 with its own). Where its figures differ from the 115.2 MHz layout's, both are given. Release 1.4.1 (REVISION 0x0000_1200) is the current release at both speeds. It replaces the layouts of release 1.4, whose core ring breaks the kit's rule TM2.bR, and releases 1.1 to 1.3 have the faults listed under Revisions.
 
 Views
 -----
 
-``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of the 115.2 MHz layout in ``build/handoff`` and ``make grade128_handoff`` those of the 128 MHz grade in ``build/handoff_grade128``, with the same files and checks, from the extraction of a sign-off run of the layout (``HANDOFF_WHOLE_RUN``, ``GRADE128_HANDOFF_RUN``). The views of release 1.4 were built from the extraction of each layout's release run and pass every check (netlists, LEF with 42 pins, keep-out, 97 arcs a corner within 0.01 ps of full timing). The views of releases 1.1 to 1.3 are built at commit ea5889f (``make handoff``, ``make handoff_metal1``, ``make grade128_handoff``). Their LEF has release 1.1's header, size and 42 pins, and a new layout differs only in the obstruction shapes, which are its own wires; the timing models of release 1.2 differ from 1.1's at rst_n and spi_cs_n (Metal revision 1, Hand-off views).
+``make handoff`` builds every view from the final layout that sign-off judges and checks each against that layout, as the run record Hand-off views describes. ``make handoff`` builds the views of the 115.2 MHz layout in ``build/handoff`` and ``make grade128_handoff`` those of the 128 MHz grade in ``build/handoff_grade128``, with the same files and checks, from the extraction of a sign-off run of the layout (``HANDOFF_WHOLE_RUN``, ``GRADE128_HANDOFF_RUN``). The views of release 1.4.1 were built from the extraction of each layout's release run and pass every check (netlists, LEF with 42 pins, keep-out, 97 arcs a corner within 0.01 ps of full timing). The views of releases 1.1 to 1.3 are built at commit ea5889f (``make handoff``, ``make handoff_metal1``, ``make grade128_handoff``). Their LEF has release 1.1's header, size and 42 pins, and a new layout differs only in the obstruction shapes, which are its own wires; the timing models of release 1.2 differ from 1.1's at rst_n and spi_cs_n (Metal revision 1, Hand-off views).
 
 .. list-table::
    :header-rows: 1
@@ -287,7 +287,7 @@ The 300 um square at the north-east corner of the core, from (2,146.08, 2,145.66
    * - Edge
      - Supply shapes at the edge
    * - North
-     - the core ring: VSS 4.5 um outside the edge and VDD 2 um beyond it, each 10 um wide on TopMetal2; TopMetal1 strap stubs between the edge and the ring
+     - the core ring: VSS 4.5 um outside the edge and VDD 5 um beyond it, each 10 um wide on TopMetal2; TopMetal1 strap stubs between the edge and the ring
    * - East
      - the same ring on TopMetal1; TopMetal2 strap stubs and Metal1 rail stubs between the edge and the ring
    * - South
@@ -295,7 +295,7 @@ The 300 um square at the north-east corner of the core, from (2,146.08, 2,145.66
    * - West
      - ends of the TopMetal2 straps, 3.2 um wide: VDD at y = 2,162.16, 2,222.64, 2,283.12, 2,343.60 and 2,404.08 um, VSS at y = 2,192.40, 2,252.88, 2,313.36, 2,373.84 and 2,434.32 um; ends of the Metal1 rails of the rows up to about y = 2,232 um
 
-The analog block may take its supplies from the ring on the north and east and from the TopMetal1 and TopMetal2 strap ends on the south and west. The Metal1 rails carry only their rows' current and must not feed it. These positions were read from the final DEF of the second whole run, and the keep-out check of the hand-off views lists the same strap ends on the layout of the fourth whole run (Hand-off views).
+The analog block may take its supplies from the ring on the north and east and from the TopMetal1 and TopMetal2 strap ends on the south and west. The Metal1 rails carry only their rows' current and must not feed it. These positions were read from the final DEF of the second whole run, and the keep-out check of the hand-off views lists the same strap ends on the layout of the fourth whole run and on the 115.2 MHz layout of release 1.4.1 (Hand-off views).
 
 Revisions
 ---------
@@ -325,8 +325,12 @@ The host tells revisions of the chip apart by REVISION (0x07): the base revision
      - 1.4, at 115.2 MHz and as the 128 MHz grade
      - A new layout of every layer of both, with release 1.2's function and three repairs: the plot lies at the component's centre of mass, STATUS bit 1 stays set until bits 2 and 3 are, and the end of a write frame is timed against the rise of spi_cs_n.
      - As for release 1.2 (1.3 for the grade). The host needs none of the workarounds below.
+   * - 0x0000_1200
+     - 1.4.1, at 115.2 MHz and as the 128 MHz grade
+     - Both layouts of release 1.4 again, with the two lines of the core ring 5 um apart, for the kit's rule TM2.bR; function and RTL are release 1.4's.
+     - As for release 1.4. Release 1.4's GDS must not be used.
 
-The 128 MHz grade of release 1.3 reads the same REVISION as release 1.2, and the two layouts of release 1.4 read the same REVISION as each other. The marking on the part tells them apart.
+The 128 MHz grade of release 1.3 reads the same REVISION as release 1.2, and the two layouts of release 1.4.1 read the same REVISION as each other and as release 1.4. The marking on the part tells them apart.
 
 Releases 1.1 to 1.3 have three faults that release 1.4 repairs:
 
@@ -358,8 +362,14 @@ Known limitations
      - sign-off's extraction reads no fill; the project's extraction with the fill grounded gives setup +0.663 ns and hold +0.072 ns as bounds in every mode, against +0.953 and +0.079 ns without fill
      - Timing with the metal fill, release 1.0.1 layout
    * - The deck's extra DRC rules
-     - signed off on the release 1.0.1 GDS and on both GDS of release 1.4 with no marker in any of their six parts; sign-off runs them on one core over the flat die, so a whole run with them takes over 4 hours, 3 hours 47 minutes of it in the part extra0 (179 front-end and remaining rules)
-     - seventh whole run of Whole sign-off on the final layout; whole runs of release 1.4 (``runs/release14.rst``)
+     - signed off on the release 1.0.1 GDS and on both GDS of release 1.4 with no marker in any of their six parts; sign-off runs them on one core over the flat die, so a whole run with them takes over 4 hours, 3 hours 47 minutes of it in the part extra0 (179 front-end and remaining rules). On release 1.4.1 a DRC run alone found no marker in extra1 to extra5 of the 115.2 MHz GDS, and extra0 and the grade's run did not end, so the extra rules are not signed off on it
+     - seventh whole run of Whole sign-off on the final layout; whole runs of release 1.4 (``runs/release14.rst``); DRC run of release 1.4.1 (``runs/release141.rst``)
+   * - The kit's TM2.bR in the sign-off's DRC
+     - the kit deck's form of the rule takes the gap between two TopMetal2 lines over 5 um wide as shielded by their own edges and finds none; the own deck ``scripts/tm2_wide_space.drc`` measures it without shielding in every sign-off run (2 markers on each GDS of release 1.4, none on release 1.4.1)
+     - release runs of release 1.4.1 (``runs/release141.rst``)
+   * - Timing with the metal fill on the grade
+     - on release 1.4.1's grade the setup bound with fill on one clock branch is -0.028 ns at u_ma0's A_DIN[16], on the path from init_walk; not repaired
+     - own checks of release 1.4.1 (``runs/release141.rst``)
    * - Antennas at the inputs of the output pads and at the bond pads
      - not checked, because their LEF has no gate area
      - every whole run and the release run
@@ -370,7 +380,7 @@ Known limitations
      - typical Liberty, typical-only SRAM model, activity without cell delays (no glitch power): estimates
      - the project's power check, fourth whole run
    * - Figures of the 128 MHz grade
-     - the grade's release run and, on release 1.4, its whole run with the deck's extra DRC rules passed; the video margin is scaled from release 1.1's
+     - the grade's release run and, on release 1.4, its whole run with the deck's extra DRC rules passed; on release 1.4.1 the release run passed and the extra rules were not run to the end; the video margin is scaled from release 1.1's
      - release run of the grade (``runs/grade128.rst``), whole run of release 1.4 (``runs/release14.rst``)
    * - Start from a random state in simulation
      - the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 random starts; the final netlist, with cell models that hold the reset level from time zero and with the kit's models, passes 300 of 300; with spi_cs_n held low from time zero the 1.1 final netlist keeps the SPI flag started or ignored at 1 in 226 of 300 starts, and its first frame reads 0 (fixed in metal revision 1, where the reset levels pass with that case)

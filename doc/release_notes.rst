@@ -3,6 +3,65 @@ Grodno release notes
 
 Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock, and as a 128 MHz speed grade on a layout of its own.
 
+Release 1.4.1
+-------------
+
+Release 1.4.1 replaces both layouts of release 1.4. The two 10 um lines of the core ring now stand 5 um apart, where they stood 2 um apart. On TopMetal2 they run side by side along the north and south sides, and the kit's rule TM2.bR asks for 5 um beside a line wider than 5 um over a parallel run of more than 50 um. The sign-off's DRC did not report the gaps, because the kit deck's form of the rule takes them as shielded by the lines' own edges, so the sign-off now runs the rule once more as an own deck. It finds both gaps on each GDS of release 1.4 and none on release 1.4.1's (``runs/release141.rst``). The VDD line lies 3 um further out, and both layouts are new on every layer. The RTL, the function and REVISION (0x0000_1200) are release 1.4's, so a host cannot tell the two releases apart, and release 1.4's GDS must not be used.
+
+The testbench now reads moment records back over SPI after a case and compares them with the reference model. This catches two faults of the moment accumulator that move no plot word and passed every earlier test (``runs/mutants.rst``).
+
+For a board nothing changes from release 1.4. The integrator takes the new GDS, LEF and timing views. The LEF keeps the die size and its 42 pins, and the VDD line of the ring along the north and east edges of the analog keep-out lies 3 um further from the core (Integration notes, Analog keep-out).
+
+Sign-off: the release runs of both layouts (``signoff run signoff/grodno.toml --release`` and ``signoff run signoff/grodno128.toml --release``, layouts of commit 9ed2f1d, working checkout at commit 9f422aa on 27 December) ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128, each with 30 checks passed and record 16 of 16, with no marker in the main rules, the density rules or the own TM2.bR deck (the 794 Pad.fR markers where the kit's bond pads meet their I/O cells noted and not counted). Every own check passed on the 115.2 MHz layout. On the grade every own check passed but the timing with the metal fill on one clock branch (below). A DRC run alone with the extra rules on the 115.2 MHz layout found no marker in five of their six parts, and the sixth (extra0) had not ended when the release was landed; the grade's was stopped to make room in memory, and no whole run was made.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4.1, 115.2 MHz
+     - 1.4.1, 128 MHz grade
+     - 1.4, 115.2 MHz
+     - 1.4, 128 MHz grade
+   * - Setup, slow corner with 5% OCV / hold, fast corner
+     - +0.813 / +0.042 ns
+     - +0.408 / +0.097 ns
+     - +0.718 / +0.081 ns
+     - +0.410 / +0.093 ns
+   * - Timing with the metal fill on every net, setup / hold
+     - +0.779 / +0.063 ns
+     - +0.031 / +0.095 ns
+     - +0.645 / +0.077 ns
+     - +0.239 / +0.090 ns
+   * - Timing with the metal fill on one clock branch, setup / hold
+     - +0.712 / +0.005 ns
+     - -0.028 (not met) / +0.062 ns
+     - +0.592 / +0.053 ns
+     - +0.165 / +0.062 ns
+   * - Power at sign-off's workload (estimate), IR drop
+     - 7.123 mW, 0.570 mV
+     - 7.943 mW, 0.842 mV
+     - 7.127 mW, 0.572 mV
+     - 7.619 mW, 0.850 mV
+   * - Idle and partial-load power (estimate)
+     - 11.1%, 30.1%
+     - 13.1%, 31.1%
+     - 11.1%, 30.1%
+     - 10.9%, 29.9%
+   * - Utilization at the floorplan, final
+     - 52.68%, 55.00%
+     - 52.60%, 55.56%
+     - 52.68%, 55.15%
+     - 52.60%, 55.55%
+   * - Global route, gcell edges over the adjusted capacity
+     - 249
+     - 519
+     - 240
+     - 458
+
+The grade's setup bound with the metal fill on one clock branch misses by 0.028 ns at u_ma0's A_DIN[16], on the path from init_walk that is the grade's worst in sign-off. On the 115.2 MHz layout the hold bound with fill on the clock nets alone is +0.029 ns. Release 1.4's figures in this table are its run record's, except the utilization at its floorplan, which its run read from an earlier build's floorplan (51.98%).
+
+SHA-256 of the ``grodno.gds`` of release 1.4.1, as built by ``make gds THREADS=8`` and ``make grade128 THREADS=6`` in the working checkout from the inputs of commit 9ed2f1d: b0417346909fe0cb6ecfdc994313a40723000ba07a613a04e4daa5c6d126ea5e (115.2 MHz) and bcf2d395d259e37fb90d7189c211c39080780979ab95f9d28122c0273a0ff454 (128 MHz grade). A clean clone of commit 9f422aa built both with THREADS=8 to the same GDS and DEF bytes.
+
 Release 1.4
 -----------
 

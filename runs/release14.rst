@@ -1,7 +1,7 @@
 Release 1.4: three repairs on new layouts
 =========================================
 
-Release 1.4 is base revision 0x12 (REVISION 0x0000_1200), laid out on every layer at 115.2 MHz (level ``grodno``) and as the 128 MHz grade (level ``grodno128``), on release 1.1's die, pads, pin order, keep-out, macro positions, grid and spare clusters. Its sources are those of release 1.2 (metal revision 1's select reset is now in the RTL) with three repairs. The figures below name the run and commit that made them.
+Release 1.4 is base revision 0x12 (REVISION 0x0000_1200), laid out on every layer at 115.2 MHz (level ``grodno``) and as the 128 MHz grade (level ``grodno128``), on release 1.1's die, pads, pin order, keep-out, macro positions, grid and spare clusters. Its sources are those of release 1.2 (metal revision 1's select reset is now in the RTL) with three repairs. The figures below name the run and commit that made them. Both layouts break the kit's rule TM2.bR at the core ring, which the sign-off's DRC did not report, and are replaced by release 1.4.1 (``runs/release141.rst``).
 
 Plot off the centre of mass
 ---------------------------
@@ -82,7 +82,7 @@ About 0.75 ns of the margin on release 1.1 is in the buffers that the removal re
 Layouts
 -------
 
-A clean clone of commit f6fe31c built both layouts to the same GDS (56c20c53... at 115.2 MHz, 7d4d0bb7... for the grade) and DEF bytes as the working checkout. The final layouts are pictured in ``runs/grodno_layout.png`` (115.2 MHz) and ``runs/release14_grade128_layout.png`` (128 MHz grade).
+A clean clone of commit f6fe31c built both layouts to the same GDS (56c20c53... at 115.2 MHz, 7d4d0bb7... for the grade) and DEF bytes as the working checkout. The pictures in ``runs/`` now show the layouts of release 1.4.1, which replace these (``runs/release141.rst``).
 
 The 115.2 MHz layout needed one change of the routed repair: its first session's second round, after an undone first round, stopped with the router's internal error among buffer sites, so that session now repairs limits in one round (commit 4f5704f). The grade needed two steps of its own:
 
@@ -167,7 +167,7 @@ The own checks ran on the same layouts with the recorded runs' extraction, which
      - 99.65% of 11,005 flops, 0 in 79,992 cycles
      - 99.65%, 0 in 79,997 cycles
    * - Utilization, floorplan and final
-     - 51.98%, 55.15%
+     - 52.68%, 55.15% (the run read a floorplan DEF of an earlier build and printed 51.98%; see ``runs/release141.rst``)
      - 52.60%, 55.55%
    * - Clock slew, slow corner
      - 0.304 ns (limit 0.64)

@@ -194,4 +194,21 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 458 gcell edges over the adjusted capacity at global route, 0 routing violations after detailed route
      - 0 (main rules and density in the release run; main rules, density and the six parts of the extra rules in the whole run; 794 Pad.fR noted)
      - 1,413,452
+   * - :doc:`release141` (release 1.4.1 at 115.2 MHz, layout of 9ed2f1d; recorded run at c8f8a54, release run at 9f422aa)
+     - release 1.4's sources on a new layout of all layers with the core ring's lines 5 um apart (TM2.bR), GDS, recorded run and release run: SIGNOFF PASS grodno (30 passed, record 16 of 16)
+     - +0.813 (sign-off, slow corner)
+     - 0
+     - +0.042 (fast corner)
+     - 249 gcell edges over the adjusted capacity at global route, 0 routing violations after detailed route
+     - 0 (main rules, density and the own TM2.bR deck in the release run; extra1 to extra5 of the extra rules without marker in a DRC run alone, extra0 not ended; 794 Pad.fR noted)
+     - 1,390,215
+   * - :doc:`release141` (release 1.4.1, 128 MHz grade, layout of 9ed2f1d; recorded run at c8f8a54, release run at 9f422aa)
+     - the same change on the grade, GDS, recorded run and release run: SIGNOFF PASS grodno128, 30 passed, record 16 of 16 (13:32:17 to 15:07:28 UTC)
+     - +0.408 (sign-off, slow corner)
+     - 0
+     - +0.097 (fast corner)
+     - 519 gcell edges over the adjusted capacity at global route, 0 routing violations after detailed route
+     - 0 (main rules, density and the own TM2.bR deck in the release run; extra rules not run; 794 Pad.fR noted)
+     - 1,413,739
+
 :doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`fill_timing`, :doc:`bench_resets`, :doc:`reset_levels`, :doc:`power_levels`, :doc:`handoff_views`, :doc:`revision_bench` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.

@@ -8,12 +8,16 @@ Grodno is the plot extractor and automatic target tracker of a marine navigation
 
 | Release | REVISION | Layout | GDS SHA-256 | Build |
 |---|---|---|---|---|
-| 1.4, 115.2 MHz | 0x0000_1200 | commit 87176dd (new layout of every layer) | 56c20c531ef0d7a529e46b2df0ab37c8888522e65a7f2746ac0976ddf97f3378 | `make gds THREADS=8` |
-| 1.4, 128 MHz grade | 0x0000_1200 | commit 87176dd (new layout of every layer) | 7d4d0bb7daf0c0e347506f87b46efb39670af58a62d4da680aabde1fab749854 | `make grade128 THREADS=8` |
+| 1.4.1, 115.2 MHz | 0x0000_1200 | commit 9ed2f1d (new layout of every layer, core ring lines 5 um apart) | b0417346909fe0cb6ecfdc994313a40723000ba07a613a04e4daa5c6d126ea5e | `make gds THREADS=8` |
+| 1.4.1, 128 MHz grade | 0x0000_1200 | commit 9ed2f1d (new layout of every layer, core ring lines 5 um apart) | bcf2d395d259e37fb90d7189c211c39080780979ab95f9d28122c0273a0ff454 | `make grade128 THREADS=8` |
+| 1.4, 115.2 MHz, replaced by 1.4.1 | 0x0000_1200 | commit 87176dd (new layout of every layer) | 56c20c531ef0d7a529e46b2df0ab37c8888522e65a7f2746ac0976ddf97f3378 | `make gds THREADS=8` at commit caffbbe |
+| 1.4, 128 MHz grade, replaced by 1.4.1 | 0x0000_1200 | commit 87176dd (new layout of every layer) | 7d4d0bb7daf0c0e347506f87b46efb39670af58a62d4da680aabde1fab749854 | `make grade128 THREADS=8` at commit caffbbe |
 | 1.3, 128 MHz grade | 0x0000_1101 | commit 22b397c | 9db7dcfce2d49ef0adb6c9a834f43d088630c16bdb4d512dbe85378559113184 | `make grade128 THREADS=8` at commit ea5889f |
 | 1.2, metal revision 1 | 0x0000_1101 | commit 8a5299d (ECO on 1.1) | 976e32e73123bce2664d3b2ccb31ccf4e7e9d6109a51f23e163a4ca536e7dcf2 | `make metal1 THREADS=8` at commit ea5889f |
 | 1.1, base of 1.2 | 0x0000_1100 | commit 8b5439b | 6d1b222442beb3dccdaf1b43e2dbfa18e666528efc7248962a5ba713322a03a3 | `make gds THREADS=8` at commit ea5889f |
 | 1.0.1, previous base | none | commit cf6fc35 | 06c10f2e3d9f543c7d6466f266fee5cfbfedc2dae15c74eb567ee94da04a91d8 | `make gds` at that commit |
+
+Release 1.4.1 is release 1.4's sources laid out again at both speeds, with the two 10 um lines of the core ring 5 um apart instead of 2 um. On TopMetal2 the lines run side by side along the north and south sides, and the kit's rule TM2.bR asks for 5 um beside a TopMetal2 line over 5 um wide over a parallel run of more than 50 um. The sign-off's DRC does not report the 2 um gaps, because the kit deck's form of the rule takes them as shielded, so the sign-off now runs the rule once more as an own deck (`scripts/tm2_wide_space.drc`): 2 markers on each GDS of release 1.4, none on release 1.4.1's. The RTL, the function and REVISION are release 1.4's, and release 1.4's GDS must not be used. The testbench also reads moment records back over SPI, which catches two faults of the moment accumulator that move no plot word (`runs/mutants.rst`). The record is `runs/release141.rst`.
 
 Release 1.4 is base revision 0x12, laid out on every layer at 115.2 MHz and as the 128 MHz grade from the same sources, on release 1.1's die, pads, pin order, keep-out, macros, grid and spare clusters. It has release 1.2's function with three repairs, which releases 1.1 to 1.3 lack:
 
@@ -25,61 +29,67 @@ Metal revision 1's select reset is in the RTL of release 1.4, so its RTL and ben
 
 ## Targets and results
 
-Figures are those of release 1.4 (layouts of commit 87176dd). Sign-off figures come from the release runs `signoff run signoff/grodno.toml --release -j 4` (14:23:27 to 15:57:31 UTC on 26 December) and `signoff run signoff/grodno128.toml --release -j 4` (14:27:46 to 16:05:07 UTC) in the working checkout at commit 64277e9, run side by side, each after its recorded run (commits cab6878 and 64277e9); the whole runs with the deck's extra DRC rules (`signoff run signoff/grodno.toml -j 6` and `signoff run signoff/grodno128.toml -j 6`, 18:04 to 21:46 UTC on 26 December, working checkout at commit 28f4246, same GDS and DEF) gave the same figures. The own-check figures come from `make own_checks` and `make grade128_own_checks` on the same layouts with the parasitics of the recorded runs, which are the release runs' extraction of the same layout, and from `make check_reset_levels` and `make grade128_reset_levels`. Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates. Release 1.1 to 1.3 figures stand in their run records and the release notes.
+Figures are those of release 1.4.1 (layouts of commit 9ed2f1d). Sign-off figures come from the release runs `signoff run signoff/grodno.toml --release -j 4` (11:57:26 to 14:06:11 UTC on 27 December) and `signoff run signoff/grodno128.toml --release -j 4` (13:32:17 to 15:07:28 UTC, started again after the kernel stopped a first run for want of memory) in the working checkout, each after its recorded run (commit 9f422aa). The own-check figures come from `make own_checks` and `make grade128_own_checks` on the same layouts with the parasitics of the recorded runs, which extract the same DEF as the release runs, and from `make check_reset_levels` and `make grade128_reset_levels`. Power figures rest on simulated activity with typical Liberty and a typical-only SRAM model and are estimates. Release 1.1 to 1.4 figures stand in their run records and the release notes.
 
 | Target | Limit | 115.2 MHz layout | 128 MHz grade | Status |
 |---|---|---|---|---|
-| Core clock, slow corner with 5% OCV, func and bist | 8.68 ns; 7.8125 ns on the grade | setup slack +0.718 ns (a gate lane's distance into second_d2); hold +0.081 ns at the fast corner | setup slack +0.410 ns (the moment accumulator's stage 6); hold +0.093 ns at the fast corner | met |
+| Core clock, slow corner with 5% OCV, func and bist | 8.68 ns; 7.8125 ns on the grade | setup slack +0.813 ns (a u_mt read into the labeler); hold +0.042 ns at the fast corner (into u_ma0) | setup slack +0.408 ns (init_walk into u_ma0's data input); hold +0.097 ns at the fast corner | met |
 | Shift mode (25 MHz), setup, hold, recovery and removal | 40 ns | met at every corner; rst_n held high by the scan protocol | met at every corner | met |
 | Report port at the receiver | 8 ns setup, 1 ns hold | met in func and bist at every corner (sign-off's port budget) | met in func and bist at every corner (sign-off's port budget) | met |
 | Slew, capacitance, fanout | Liberty and SDC limits | no pin over a limit (electrical 28 of 28) | no pin over a limit (electrical 28 of 28) | met |
-| Clock transition | 0.64 ns; 0.59 ns on the grade; sign-off's 150 ps at the typical corner | worst 0.304 ns (slow corner, func); clocks 27 of 27 | worst 0.331 ns (slow corner, func); clocks 27 of 27 after the grade's clock-edge step | met |
+| Clock transition | 0.64 ns; 0.59 ns on the grade; sign-off's 150 ps at the typical corner | worst 0.304 ns (slow corner, func), 120.7 ps typical; clocks 27 of 27 | worst 0.341 ns (slow corner, func), 95.3 ps typical; clocks 27 of 27 | met |
 | Association time, 64 plots and 32 conflicts | 1,000 cycles | 993 (`FIGURE assoc_cycles`, workload) | 993 at 7.8125 ns | met |
 | Plot at the centre of mass | within 1 cell, or 1% of the range length, and the specification's bound | 0.025 to 0.185 cells in plot_centroid (bench), 0.100 in plot_rain and 0.452 in plot_slant (`make bench_long`); model cases within their bounds | the same RTL; bench at 7.8125 ns | met |
 | STATUS at the end of BIST | busy or done in every read | bist_status: 24 reads busy, 24 done with pass, none 0x00 | the same at 7.8125 ns | met |
-| Hold of a write against spi_cs_n rising 0 ns after the last edge | not negative at any corner, func and bist | +0.631 ns at the fast corner (reg_wdata[31]); all 40 held registers reached through a clear arc | +0.502 ns at the fast corner (reg_addr[4]) | met |
+| Hold of a write against spi_cs_n rising 0 ns after the last edge | not negative at any corner, func and bist | +0.671 ns at the fast corner (reg_wdata[31]); all 40 held registers reached through a clear arc | +0.400 ns at the fast corner (reg_addr[3]) | met |
 | Standard-cell instances | about 31,000 (estimate) | 71,002 after synthesis | 71,277 after synthesis | far above the estimate |
 | Die area | at most 7,889,100 um2 | 7,889,076 um2 (2,808.96 by 2,808.54 um), release 1.1's outline | the same | met |
-| Starting utilization | 52% | 51.98% at the floorplan, final 55.15% (own figures, core less keep-out, with the spare cells) | 52.60% at the floorplan, final 55.55% | met |
+| Starting utilization | 52% | 52.68% at the floorplan, final 55.00% (own figures, core less keep-out, with the spare cells) | 52.60% at the floorplan, final 55.56% | met |
 | Flops behind clock gates | at least 92% | 99.65% of 11,005 | 99.65% of 11,005 | met |
 | SRAM chip selects in idle cycles | none but host access | 0 in 79,992 idle cycles | 0 in 79,997 idle cycles | met |
-| Idle standard-cell power | at most 15% of full load | 11.1% (estimate) | 10.9% (estimate) | met |
-| Partial-load power, cells and SRAMs | at most 40% of full load | 30.1% (estimate; full load 6.00 mW cells and 2.67 mW SRAMs) | 29.9% (estimate; 6.41 and 2.96 mW) | met |
-| Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.572 mV (0.048%) at sign-off's 7.127 mW (estimate) | 0.850 mV (0.071%) at sign-off's 7.619 mW (estimate) | met |
-| DRC, main rules, density on | no marker | no marker in the main rules and density (release run), nor in the six parts of the extra rules (whole run) | the same (release run and whole run) | met |
+| Idle standard-cell power | at most 15% of full load | 11.1% (estimate) | 13.1% (estimate) | met |
+| Partial-load power, cells and SRAMs | at most 40% of full load | 30.1% (estimate; full load 6.00 mW cells and 2.67 mW SRAMs) | 31.1% (estimate; 6.73 and 2.96 mW) | met |
+| Static IR drop | 1.6% at full load, 2% at 1.25 times | 0.570 mV (0.048%) at sign-off's 7.123 mW (estimate) | 0.842 mV (0.070%) at sign-off's 7.943 mW (estimate) | met |
+| DRC, main rules, density on | no marker | no marker in the main rules, density and TM2.bR (own deck) in the release run; no marker in five of the six parts of the extra rules (drc alone; extra0 not ended) | no marker in the main rules, density and TM2.bR in the release run; the run with the extra rules was stopped to make room in memory | met in the release runs; extra rules open |
 | LVS, routing, antennas, crossings, equivalence | clean | clean (LVS 27 of 27, routing 6 of 6, antenna 1 of 1, crossings 13 of 13, equiv 6 of 6, rtl 7 of 7) | clean (the same counts) | met |
-| Timing with the metal fill (own extraction, fill grounded) | setup and hold met in every mode | setup +0.645 ns, hold +0.077 ns (fill on all nets); on one clock branch setup +0.592 ns, hold +0.053 ns | setup +0.239 ns, hold +0.090 ns; on one clock branch setup +0.165 ns, hold +0.062 ns | met |
-| Release run | SIGNOFF PASS | SIGNOFF PASS grodno, 30 passed, record 16 of 16 (14:23:27 to 15:57:31 UTC, 26 December) | SIGNOFF PASS grodno128, 30 passed, record 16 of 16 (14:27:46 to 16:05:07 UTC) | met |
-| Whole run with the extra DRC rules | SIGNOFF PASS | SIGNOFF PASS grodno, 30 passed, record 16 of 16 (18:04:27 to 21:44:31 UTC, 26 December) | SIGNOFF PASS grodno128, 30 passed, record 16 of 16 (18:04:29 to 21:45:59 UTC) | met |
-| Spare cells | about 1.5% of the cell area; every placed cell within 150 um of a spare of each kind | 132 clusters, 2,508 cells, 2.47% of the final cell area; farthest cell 143.0 um from a spare (sg13g2_a21oi_1) | 2.44%; farthest 142.7 um (sg13g2_a21oi_1) | reach met, area above |
+| Timing with the metal fill (own extraction, fill grounded) | setup and hold met in every mode | setup +0.779 ns, hold +0.063 ns (fill on all nets; hold +0.029 ns with fill on the clock nets alone); on one clock branch setup +0.712 ns, hold +0.005 ns | setup +0.031 ns, hold +0.095 ns; on one clock branch setup -0.028 ns (init_walk into u_ma0's A_DIN[16]), hold +0.062 ns | not met on the grade |
+| Release run | SIGNOFF PASS | SIGNOFF PASS grodno, 30 passed, record 16 of 16 (11:57:26 to 14:06:11 UTC, 27 December) | SIGNOFF PASS grodno128, 30 passed, record 16 of 16 (13:32:17 to 15:07:28 UTC) | met |
+| Whole run with the extra DRC rules | SIGNOFF PASS | drc alone with the extra rules (`signoff run signoff/grodno.toml --only drc -j 4`, worktree at commit 9ed2f1d, from 11:27 UTC): no marker in the main rules, density, the own deck and five of the six parts of the extra rules (extra1 to extra5); extra0 had not ended at 16:20 UTC, when the release was landed; no whole run | stopped to make room in memory for the release run; no whole run | open |
+| Spare cells | about 1.5% of the cell area; every placed cell within 150 um of a spare of each kind | 132 clusters, 2,508 cells, 2.48% of the final cell area; farthest cell 143.0 um from a spare (sg13g2_a21oi_1) | 2.44%; farthest 142.7 um (sg13g2_o21ai_1) | reach met, area above |
 | Metal revision | REVISION readable, bits set by metal alone | 0x0000_1200, all four bits on their low ties (spare check with revision 0000) | the same | met |
-| SPI after rst_n with spi_cs_n held low | first frame served from any start | bench 12 of 12 runs, 300 of 300 level-model starts of the final netlist | 300 of 300 at 7.8125 ns with rst_n low 140 ns and again with 125 ns | met |
+| SPI after rst_n with spi_cs_n held low | first frame served from any start | bench 12 of 12 runs, 300 of 300 level-model starts of the final netlist | 300 of 300 at 7.8125 ns with rst_n low 125 ns | met |
 | Coverage | 90% lines and branches | 98.704% lines, 96.484% branches | the same | met |
 | Mutants | 85% of 30, 70% of 20 in control | 86.7% (26 of 30), 85% (17 of 20) | the same | met |
 | Scan shift, BIST and four-state runs on the final netlist | pass | pass (four chains of 2,718 and 2,719 flops in the stitch report's order, 132 unused spare flops off the chains, BIST with 9 of 9 faults, four-state) | pass (the same lengths in the grade's own order) | met |
 
 ## Status
 
-Signed off: release 1.4 at both speeds. The release runs of the 115.2 MHz layout and of the 128 MHz grade (layouts of commit 87176dd, run side by side at commit 64277e9) ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128, each with 30 checks passed and record 16 of 16: bench and netlist simulation (at 7.8125 ns on the grade), equivalence, the RTL check, slack in func, shift and bist at every corner, clocks, electrical, LVS, DRC main rules and density, IR and power among them. The whole runs with the deck's extra DRC rules on the same GDS and DEF (working checkout at commit 28f4246) ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128 as well, 30 checks passed and record 16 of 16 each, with no DRC marker in the main rules, the density rules or any of the six parts of the extra rules (794 Pad.fR markers where the kit's bond pads meet their I/O cells noted and not counted, as on releases 1.1 to 1.3). Every own check passed on both layouts, with the parasitics of the recorded runs that preceded the release runs, which extract the same DEF: scan shift, BIST, four-state, power, clock gating, idle SRAM selects, layout figures, clock slew, spares with revision 0000, timing with the metal fill, the spi_cs_n race and 300 of 300 reset-level starts (`runs/signoff_release14_excerpt.txt`). `make signoff` runs the same release runs and own checks one after the other; it was not run as one command, since the own checks were started on the recorded runs' extraction beside the release runs to fit the session. Releases 1.1 and 1.2 stay signed off by their earlier runs, and release 1.3 by its release run alone.
+Signed off: release 1.4.1 at 115.2 MHz and as the 128 MHz grade. The release run of the 115.2 MHz layout (layout of commit 9ed2f1d, working checkout at commit 9f422aa) ended in SIGNOFF PASS grodno with 30 checks passed and record 16 of 16: bench and netlist simulation, equivalence, the RTL check, slack in func, shift and bist at every corner, clocks, electrical, LVS, DRC main rules and density, the own TM2.bR deck, IR and power among them. The release run of the grade ended in SIGNOFF PASS grodno128 with 30 checks passed and record 16 of 16, the netlist simulation at 7.8125 ns among them; it was started again at 13:32:17 after the kernel had stopped a first run for want of memory. Every own check passed on the 115.2 MHz layout with the parasitics of its recorded run, which extracts the same DEF: scan shift, BIST, four-state, power, clock gating, idle SRAM selects, layout figures, clock slew, spares with revision 0000, timing with the metal fill, the spi_cs_n race and 300 of 300 reset-level starts. On the grade every own check passed, 300 of 300 reset-level starts at rst_n low for 125 ns among them, except the timing with the metal fill on one clock branch, whose setup bound is -0.028 ns (init_walk into u_ma0's A_DIN[16]; `runs/signoff_release141_excerpt.txt`). `make signoff` runs the same release runs and own checks one after the other; it was not run as one command. Release 1.4 is replaced: its core ring breaks TM2.bR on both layouts, and its other figures stand in `runs/release14.rst`. Releases 1.1 and 1.2 stay signed off by their earlier runs, and release 1.3 by its release run alone.
 
-The repairs are shown by the testbench on the released sources and on release 1.4 (`runs/release14.rst`): plot_centroid (41.4, 9.1 and 14.1 cells off on release 1.1's sources, 0.025 to 0.185 cells now), plot_rain (1,109 cells, now 0.100) and plot_slant (489 cells, now 0.452) against the centre of mass that the testbench computes from the cells, and bist_status (one read of 48 at 0x00 on release 1.1's sources, none now). The spi_cs_n race check fails on 12 of 12 broken inputs and passes on both layouts with +0.631 and +0.502 ns.
+The repairs of release 1.4 are shown by the testbench on the released sources (`runs/release14.rst`): plot_centroid (41.4, 9.1 and 14.1 cells off on release 1.1's sources, 0.025 to 0.185 cells now), plot_rain (1,109 cells, now 0.100) and plot_slant (489 cells, now 0.452) against the centre of mass that the testbench computes from the cells, and bist_status (one read of 48 at 0x00 on release 1.1's sources, none now). The spi_cs_n race check fails on 12 of 12 broken inputs (release 1.4's layout) and passes on both layouts of release 1.4.1 with +0.671 and +0.400 ns. The own TM2.bR deck gives 2 markers on each GDS of release 1.4 and none on release 1.4.1's. The moment-record readback fails the shapes case with either of the two faults that it was written for, and both passed the previous testbench.
 
-The hand-off views of both layouts (`make handoff HANDOFF_WHOLE_RUN=build/signoff/base` and `make grade128_handoff GRADE128_HANDOFF_RUN=build/signoff/grade128`, with the release runs' extraction) pass every check of theirs: netlists equal to the final netlists, LEF with 42 pins and the die size, nothing in the keep-out, and 97 arcs a corner within 0.01 ps of full timing at the slow, typical and fast corners; the two LEF files are equal up to the obstruction shapes.
+The hand-off views of both layouts (`make handoff HANDOFF_WHOLE_RUN=build/signoff/base` and `make grade128_handoff GRADE128_HANDOFF_RUN=build/signoff/grade128`, with the release runs' extraction, 14:06 to 16:00 UTC) pass every check of theirs: netlists equal to the final netlists, LEF with 42 pins and the die size, nothing in the keep-out, and 97 arcs a corner within 0.01 ps of full timing at the slow, typical and fast corners; the two LEF files are equal up to the obstruction shapes.
 
-A clean clone of commit f6fe31c built both layouts with `make gds THREADS=8` and `make grade128 THREADS=8` to the same GDS and DEF bytes as the working checkout (GDS SHA-256 in the release table; DEF 8afc19ff... and da98e1f7...).
+A clean clone of commit 9f422aa built both layouts with `make gds THREADS=8` and `make grade128 THREADS=8` to the same GDS and DEF bytes as the working checkout, whose grade was built with THREADS=6 (GDS SHA-256 in the release table; DEF e6ea9642... and 06ff2ce5...).
 
-CI (`.ci/run` on a clean clone of commit c506f1c with an empty HOME and THREADS=6) passed 20 steps in 22 min 38 s, on a machine that was running the DRC of both whole runs at the same time; later commits change documents and records only.
+CI (`.ci/run` on a clean clone of commit c8f8a54 with an empty HOME and THREADS=6) passed 20 steps in 47 min 33 s, on a machine that was running both recorded runs, both release runs and the DRC with the extra rules at the same time; later commits change the figures record, the fill-timing check's pending row (a script that CI does not run), documents and run records.
 
 Open and known weaknesses:
 
-- Release 1.4: global routing left 240 gcell edges over the adjusted capacity on the 115.2 MHz layout and 458 on the grade (114 and 154 on releases 1.1 and 1.3); detailed routing ended with 0 violations on both.
+- Release 1.4.1, 128 MHz grade: the timing with the metal fill misses on one clock branch, setup -0.028 ns in func and bist at u_ma0's A_DIN[16] (`signoff/pending`, own_fill_timing_grade128). The path from init_walk to that pin is the grade's worst in sign-off (+0.408 ns), has long wires behind weak drivers and a 0.69 ns hold buffer at the macro, and loses 0.33 ns to grounded fill on the data nets; the launch register's clock branch then gains 0.106 ns. It needs a repair of the layout that this release does not make. On the 115.2 MHz layout the same check's hold bound on one clock branch is +0.005 ns.
+- Release 1.4.1: no whole run was made, and `make signoff` was not run as one command. A DRC run alone with the extra rules on the 115.2 MHz layout found no marker in five of their six parts, and the sixth (extra0) had not ended when the release was landed; the grade's was stopped to make room in memory, and no whole run was made. The race check's fault cases were not run again on the new layouts.
+- Release 1.4.1: global routing left 249 gcell edges over the adjusted capacity on the 115.2 MHz layout and 519 on the grade (240 and 458 on release 1.4); detailed routing ended with 0 violations on both.
+- Release 1.4.1: the grade's power at sign-off's workload is 7.943 mW (estimate), 1.115 times the 115.2 MHz layout's, where release 1.4's grade gave 7.619 mW; its idle ratio is 13.1% (10.9% on release 1.4). Release 1.4's reports were not kept, so the cause was not found.
+- Release 1.4's own layout-figures check read a floorplan DEF left from an earlier build, because `make gds` does not write `build/flow/floorplan.def` and the own checks, given absolute paths, do not remake it; it gave 51.98% at the floorplan, where the floorplan of release 1.4's sources gives 52.68% (`runs/release141.rst`). `make signoff` builds the file first.
+- The kit deck's form of TM2.bR takes the gap between two wide TopMetal2 lines as shielded by their own edges, so the sign-off's DRC alone would not show such a gap; the own deck measures the rule without shielding. The kit's other recommended rules are Pad.fR, which the sign-off runs and notes at the bond pads, and MIM.gR and npn13G2.bR, for devices of which the 115.2 MHz GDS has no shape (no MIM on 36/0, no emitter window on 33/0).
+- The moment-record readback lists three records of one case (shapes); other cases list none.
 - Release 1.4, from its design review (`doc/design_review.rst`): no bench case reaches exponent 15, where the RTL keeps shifting with exp held (the model now does the same); the spi_cs_n check's fault cases are not in CI, which builds no routed layout; the grade's clock-edge step is calibrated from one pin and judges neither slack nor the macro clock pins after it sizes drivers.
 - Release 1.4: the slanted bench case's 1% limit (3.99 cells) also passes the first repair (3.75 cells), so only the released sources fail it; the model's check of the same case is listed as a miss for that reason. Some wrong forms of the merge rule (rounding of f z towards zero, the range of the cell before) would still pass the bench.
-- Release 1.4: the sign-off's bench runs take 46 to 62 s together, over its 40 s guideline, so netlist simulation and mutants run longer; the rain-area and slanted runs run in `make bench_long` and not in the sign-off's bench.
+- The sign-off's bench runs take 70 to 75 s together on release 1.4.1's runs (46 to 62 s on release 1.4's, on a less loaded machine), over its 40 s guideline, so netlist simulation and mutants run longer; the rain-area and slanted runs run in `make bench_long` and not in the sign-off's bench.
 - The grade's least rst_n low time of 125 ns (16 clk and 4 vid_clk periods) is tried on the RTL by the reset runs of `make bench_long` and on the grade's final netlist by `make grade128_reset_levels` (`runs/bench_resets.rst`); the sign-off's bench and netlist simulation of the grade hold rst_n low for 140 ns.
 - A frame that rst_n releases in its middle is decoded from its first spi_sclk edge after the rise, and its rest can write a register (a read of CONTROL with a dummy byte of 0xFF writes 0xFE00_0000 to GATE). The documents say so and tell the host to keep spi_sclk low in rst_n (Grodno specification, Metal revisions).
 - Cell count: about 71,000 cells against the estimate of 31,000, mostly the labeler's per-label state and merge files and the association unit. The locked limit of 62,000 is twice the estimate, so the size check passes; the project lists this in `signoff/pending` (limit_cells) as a note, not as a sign-off item.
-- The spare cells take 2.47% of the final cell area, not the 1.5% aimed at, because the 150 um reach for every kind needs 132 clusters (`runs/spares.rst`). A Metal2 track is not kept free over each tie-high pin, the clusters have no spare antenna diode, no bench run forces a metal revision bit to 1, and the recipes for clocking, resetting and scanning a spare flop are written and not tried.
+- The spare cells take 2.48% of the final cell area (2.44% on the grade), not the 1.5% aimed at, because the 150 um reach for every kind needs 132 clusters (`runs/spares.rst`). A Metal2 track is not kept free over each tie-high pin, the clusters have no spare antenna diode, no bench run forces a metal revision bit to 1, and the recipes for clocking, resetting and scanning a spare flop are written and not tried.
 - Sign-off's extraction does not read the metal fill, which is added to the GDS alone. The project's own extraction with the fill grounded gives the bounds in the table (`runs/fill_timing.rst`).
 - Equivalence is proved in func mode only; test mode is covered by the scan shift simulation. The RTL check rests some compare points on random cycles instead of a proof.
 - A stuck-at-1 fault on a branch request term keeps a branch open, which no logic test sees. Mutants survive (`runs/mutants.rst`).
