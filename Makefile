@@ -1,4 +1,6 @@
 include tools/tools.mk
+# settings of the drivers stage, which it alone reads
+include flow/drivers.mk
 
 BUILD = build/flow
 FLOW_CONFIG = flow/config.mk
@@ -17,7 +19,7 @@ FLOORPLAN_INPUTS = $(FLOW_SETTINGS) flow/pin_order.csv flow/floorplan.tcl flow/p
                    flow/keepout.tcl flow/spares.tcl flow/pdn.tcl flow/tapcell.tcl flow/scan_replace.tcl flow/scan_cells.tcl flow/tracks.tcl
 
 .PHONY: all synth floorplan global_place detailed_place placed placed_timing classes check_floorplan check_grid early ci clean FORCE \
-        cts global_route detailed_route eco limits final gds signoff signoff_base picture handoff
+        cts global_route detailed_route eco limits drivers final gds signoff signoff_base picture handoff
 .DELETE_ON_ERROR:
 
 all: placed
@@ -31,7 +33,8 @@ cts: $(RESULTS)/4_cts.odb
 global_route: $(RESULTS)/5_1_grt.odb
 detailed_route: $(RESULTS)/5_2_route.odb
 eco: $(RESULTS)/5_2_eco_timing.odb
-limits: $(RESULTS)/5_2_eco.odb
+limits: $(RESULTS)/5_2_limits.odb
+drivers: $(RESULTS)/5_2_eco.odb
 final: $(FINAL)/grodno.def
 gds: $(FINAL)/grodno.gds
 
@@ -54,6 +57,7 @@ $(eval $(call stamp,detailed_route,$(RESULTS)/5_1_grt.odb $(ROUTE_SETTINGS)))
 $(eval $(call stamp,eco,$(RESULTS)/5_2_route.odb $(CONSTRAINTS) $(ROUTE_ECO) $(ROUTE_SETTINGS)))
 $(eval $(call stamp,limits,$(RESULTS)/5_2_eco_timing.odb $(CONSTRAINTS) flow/eco_limits.tcl flow/loadless.tcl $(ROUTE_SETTINGS) \
   $(CLOCK_ECO)))
+$(eval $(call stamp,drivers,$(RESULTS)/5_2_limits.odb $(CONSTRAINTS) flow/eco_drivers.tcl flow/drivers.mk))
 $(eval $(call stamp,final,$(RESULTS)/5_2_eco.odb $(ROUTE_SETTINGS) flow/fill_cells.tcl $(FINAL_REPORT)))
 $(eval $(call stamp,gds,$(FINAL)/grodno.def flow/finish_gds.sh flow/activ_fill.py flow/metal_fill.py))
 
@@ -101,15 +105,20 @@ $(RESULTS)/5_2_eco_timing.odb: $(BUILD)/stamps/eco.sha
 # level may add a step on the clock tree's drivers (CLOCK_ECO).
 CLOCK_ECO ?=
 LIMITS_RUN = $(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_limits.tcl
-$(RESULTS)/5_2_eco.odb: $(BUILD)/stamps/limits.sha
+$(RESULTS)/5_2_limits.odb: $(BUILD)/stamps/limits.sha
 	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_func ECO_FROM=5_2_eco_timing.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/func_flow.sdc \
 	  ECO_TO=5_2_limits_func.odb
 	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_shift ECO_FROM=5_2_limits_func.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/shift.sdc \
 	  ECO_TO=5_2_limits_shift.odb
 	$(LIMITS_RUN) RUN_LOG_NAME_STEM=5_2_limits_bist ECO_FROM=5_2_limits_shift.odb ECO_SDC=$(CURDIR)/$(SDC_DIR)/bist.sdc \
-	  ECO_TO=$(if $(CLOCK_ECO),5_2_limits_bist.odb,5_2_eco.odb)
+	  ECO_TO=$(if $(CLOCK_ECO),5_2_limits_bist.odb,5_2_limits.odb)
 	$(if $(CLOCK_ECO),$(ORFS) run RUN_SCRIPT=$(CURDIR)/$(CLOCK_ECO) RUN_LOG_NAME_STEM=5_2_clock_slew ECO_FROM=5_2_limits_bist.odb \
-	  ECO_SDC=$(CURDIR)/$(SDC_DIR)/func_flow.sdc ECO_TO=5_2_eco.odb)
+	  ECO_SDC=$(CURDIR)/$(SDC_DIR)/func_flow.sdc ECO_TO=5_2_limits.odb)
+
+# weak drivers of long wires on the worst paths into the macros sized up or buffered, where the metal fill costs most
+$(RESULTS)/5_2_eco.odb: $(BUILD)/stamps/drivers.sha
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/eco_drivers.tcl RUN_LOG_NAME_STEM=5_2_drivers ECO_FROM=5_2_limits.odb \
+	  ECO_SDC=$(CURDIR)/$(SDC_DIR)/func_flow.sdc ECO_TO=5_2_eco.odb
 
 # fill cells, then the netlist, DEF and an extracted timing report
 $(FINAL)/grodno.def: $(BUILD)/stamps/final.sha
