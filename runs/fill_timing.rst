@@ -1,7 +1,7 @@
 Timing with the metal fill
 ==========================
 
-The GDS stage adds about 1.5 million floating metal squares on Metal1 to TopMetal2 (``flow/metal_fill.py``). They are added to the GDS alone, and sign-off extracts its parasitics from the database that the DEF gives, so its timing does not see them. This record measures what the fill costs and gives the check that now holds it.
+The GDS stage adds about 1.5 million floating metal squares on Metal1 to TopMetal2 (``flow/metal_fill.py``). They are added to the GDS alone, and sign-off extracts its parasitics from the database that the DEF gives, so its timing does not see them. This record measures what the fill costs and gives the check that now holds it. Its figures are those of the release 1.0 and 1.0.1 layouts; those of the current layouts, and the drivers stage that keeps weak drivers off the long wires into the SRAMs, stand in :doc:`release142`.
 
 Sign-off's extraction and fill
 ------------------------------

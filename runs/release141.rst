@@ -58,7 +58,7 @@ Detailed routing ended with 0 violations on both. ``make gds THREADS=8`` and ``m
 
 Both recorded runs (``--only bench,size,placement,routing,power,slack,sdc,constrained,exceptions,electrical,clocks --record -j 4``, commit c8f8a54, 11:33 to 11:56 UTC on 27 December) passed 11 of 11 checks. The grade's power at sign-off's workload is 1.115 times the 115.2 MHz layout's, near the clock ratio of 1.111, and every group of cells (clock tree and gates, flops, pads, other cells, SRAMs) is 1.09 to 1.16 times its counterpart. Release 1.4's grade gave 1.069 times; its power reports were not kept, so the cause of the difference was not found.
 
-The pictures ``runs/grodno_layout.png`` and ``runs/release141_grade128_layout.png`` show the final layouts.
+The pictures of these layouts were replaced by those of release 1.4.2 (``runs/grodno_layout.png`` and ``runs/release142_grade128_layout.png``), which differ from them only by the drivers stage's cells. Release 1.4.1 is replaced by release 1.4.2 (:doc:`release142`), because its grade misses timing with the metal fill on one clock branch (below).
 
 Moment record readback
 ----------------------

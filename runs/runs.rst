@@ -210,5 +210,21 @@ Timing is func mode at the slow corner with 5% OCV and 0.26 ns setup uncertainty
      - 519 gcell edges over the adjusted capacity at global route, 0 routing violations after detailed route
      - 0 (main rules, density and the own TM2.bR deck in the release run; extra rules not run; 794 Pad.fR noted)
      - 1,413,739
+   * - :doc:`release142` (release 1.4.2 at 115.2 MHz, layout of 8cb8da0; recorded run at 8cb8da0, release run in ``make signoff`` at 40029b4)
+     - release 1.4.1's layout to the limits stage, then the drivers stage (weak drivers of long wires into the SRAMs sized up or buffered), GDS, recorded run and release run: SIGNOFF PASS grodno (30 passed, record 16 of 16); every own check passed
+     - +0.811 (sign-off, slow corner)
+     - 0
+     - +0.042 (fast corner)
+     - 249 gcell edges over the adjusted capacity at global route (release 1.4.1's), 0 routing violations after detailed route and the stage
+     - 0 (main rules, density and the own TM2.bR deck in the release run; extra rules not run; 794 Pad.fR noted)
+     - 1,392,488
+   * - :doc:`release142` (release 1.4.2, 128 MHz grade, layout of 8cb8da0; recorded run at 8cb8da0, release run in ``make signoff`` at 40029b4)
+     - the same stage on the grade: 103 cells sized up, 54 buffers; SIGNOFF PASS grodno128 (30 passed, record 16 of 16); every own check passed, fill timing on one clock branch setup +0.505 ns (-0.028 ns on release 1.4.1)
+     - +0.591 (sign-off, slow corner)
+     - 0
+     - +0.097 (fast corner)
+     - 519 gcell edges over the adjusted capacity at global route (release 1.4.1's), 0 routing violations after detailed route and the stage
+     - 0 (main rules, density and the own TM2.bR deck in the release run; extra rules not run; 794 Pad.fR noted)
+     - 1,414,651
 
 :doc:`floorplan_check_case` records the floorplan check failing on a bad input. :doc:`metal_fill`, :doc:`fill_timing`, :doc:`bench_resets`, :doc:`reset_levels`, :doc:`power_levels`, :doc:`handoff_views`, :doc:`revision_bench` and :doc:`records` record the fill, the reset runs, power by clock level, the hand-off views and the generated pictures.
