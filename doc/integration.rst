@@ -329,8 +329,12 @@ The host tells revisions of the chip apart by REVISION (0x07): the base revision
      - 1.4.1, at 115.2 MHz and as the 128 MHz grade
      - Both layouts of release 1.4 again, with the two lines of the core ring 5 um apart, for the kit's rule TM2.bR; function and RTL are release 1.4's.
      - As for release 1.4. Release 1.4's GDS must not be used.
+   * - 0x0000_1200
+     - 1.4.2, at 115.2 MHz and as the 128 MHz grade
+     - Both layouts of release 1.4.1 to the limits stage, then weak drivers of long wires into the SRAMs sized up or buffered, for timing with the metal fill; function and RTL are release 1.4's.
+     - As for release 1.4. Release 1.4.1's GDS must not be used.
 
-The 128 MHz grade of release 1.3 reads the same REVISION as release 1.2, and the two layouts of release 1.4.1 read the same REVISION as each other and as release 1.4. The marking on the part tells them apart.
+The 128 MHz grade of release 1.3 reads the same REVISION as release 1.2, and the layouts of releases 1.4, 1.4.1 and 1.4.2 all read the same REVISION. The marking on the part tells them apart.
 
 Releases 1.1 to 1.3 have three faults that release 1.4 repairs:
 
@@ -359,17 +363,14 @@ Known limitations
      - the report port's arcs come from full timing, not from the timer, and fire at every edge of clk of their kind while the port changes at every second; output transitions are the pads' 10 to 90% slews under the models' 20 and 80% thresholds; one table for each output edge; func mode only
      - Hand-off views, report port in the timing models
    * - Metal fill in timing
-     - sign-off's extraction reads no fill; the project's extraction with the fill grounded gives setup +0.663 ns and hold +0.072 ns as bounds in every mode, against +0.953 and +0.079 ns without fill
-     - Timing with the metal fill, release 1.0.1 layout
+     - sign-off's extraction reads no fill; the project's extraction with the fill grounded bounds setup and hold in every mode, on every net and on one clock branch: on release 1.4.2 setup +0.778 and hold +0.029 ns at 115.2 MHz (one clock branch +0.710 and +0.005 ns), +0.563 and +0.090 ns on the grade (+0.505 and +0.062 ns), against +0.811 / +0.042 and +0.591 / +0.097 ns without fill
+     - own checks of release 1.4.2 (``runs/release142.rst``); method in Timing with the metal fill
    * - The deck's extra DRC rules
-     - signed off on the release 1.0.1 GDS and on both GDS of release 1.4 with no marker in any of their six parts; sign-off runs them on one core over the flat die, so a whole run with them takes over 4 hours, 3 hours 47 minutes of it in the part extra0 (179 front-end and remaining rules). On release 1.4.1 a DRC run alone found no marker in extra1 to extra5 of the 115.2 MHz GDS, and extra0 and the grade's run did not end, so the extra rules are not signed off on it
+     - signed off on the release 1.0.1 GDS and on both GDS of release 1.4 with no marker in any of their six parts; sign-off runs them on one core over the flat die, so a whole run with them takes over 4 hours, 3 hours 47 minutes of it in the part extra0 (179 front-end and remaining rules). They were not run to the end on releases 1.4.1 and 1.4.2, so they are not signed off on the current layouts
      - seventh whole run of Whole sign-off on the final layout; whole runs of release 1.4 (``runs/release14.rst``); DRC run of release 1.4.1 (``runs/release141.rst``)
    * - The kit's TM2.bR in the sign-off's DRC
-     - the kit deck's form of the rule takes the gap between two TopMetal2 lines over 5 um wide as shielded by their own edges and finds none; the own deck ``scripts/tm2_wide_space.drc`` measures it without shielding in every sign-off run (2 markers on each GDS of release 1.4, none on release 1.4.1)
-     - release runs of release 1.4.1 (``runs/release141.rst``)
-   * - Timing with the metal fill on the grade
-     - on release 1.4.1's grade the setup bound with fill on one clock branch is -0.028 ns at u_ma0's A_DIN[16], on the path from init_walk; not repaired
-     - own checks of release 1.4.1 (``runs/release141.rst``)
+     - the kit deck's form of the rule takes the gap between two TopMetal2 lines over 5 um wide as shielded by their own edges and finds none; the own deck ``scripts/tm2_wide_space.drc`` measures it without shielding in every sign-off run (2 markers on each GDS of release 1.4, none on releases 1.4.1 and 1.4.2)
+     - release runs of releases 1.4.1 and 1.4.2 (``runs/release141.rst``, ``runs/release142.rst``)
    * - Antennas at the inputs of the output pads and at the bond pads
      - not checked, because their LEF has no gate area
      - every whole run and the release run
@@ -380,8 +381,8 @@ Known limitations
      - typical Liberty, typical-only SRAM model, activity without cell delays (no glitch power): estimates
      - the project's power check, fourth whole run
    * - Figures of the 128 MHz grade
-     - the grade's release run and, on release 1.4, its whole run with the deck's extra DRC rules passed; on release 1.4.1 the release run passed and the extra rules were not run to the end; the video margin is scaled from release 1.1's
-     - release run of the grade (``runs/grade128.rst``), whole run of release 1.4 (``runs/release14.rst``)
+     - the grade's release run and, on release 1.4, its whole run with the deck's extra DRC rules passed; on release 1.4.2 the release run and every own check passed and the extra rules were not run; the video margin is scaled from release 1.1's
+     - release run of the grade (``runs/grade128.rst``), whole run of release 1.4 (``runs/release14.rst``), release 1.4.2 (``runs/release142.rst``)
    * - Start from a random state in simulation
      - the RTL leaves rpt_valid at 1 at the end of rst_n in 4 of 300 random starts; the final netlist, with cell models that hold the reset level from time zero and with the kit's models, passes 300 of 300; with spi_cs_n held low from time zero the 1.1 final netlist keeps the SPI flag started or ignored at 1 in 226 of 300 starts, and its first frame reads 0 (fixed in metal revision 1, where the reset levels pass with that case)
      - Reset levels from random start states, release 1.0.1 netlist; ``runs/metal1.rst``

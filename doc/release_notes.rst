@@ -3,10 +3,65 @@ Grodno release notes
 
 Grodno is the plot extractor and target tracker of a marine navigation radar processor, delivered as one IHP SG13G2 die of 2,808.96 by 2,808.54 um with 72 pad positions, nine SRAMs and a 115.2 MHz core clock, and as a 128 MHz speed grade on a layout of its own.
 
+Release 1.4.2
+-------------
+
+Release 1.4.2 replaces both layouts of release 1.4.1. They are release 1.4.1's layouts up to the limits stage, followed by a new stage that sizes up or buffers the weak drivers of long wires on the worst setup paths into the SRAMs, and the fill cells, final netlist and GDS built again. A cell on such a path whose output edge at the slow corner is over 0.3 ns gets the smallest stronger cell of its kind that brings the edge within that bound, or a buffer after it where it stays slow, as long as that gains setup and keeps the hold slack through the cell at 0.1 ns or, where it was below, does not lower it. These are the stages where the metal fill, which sign-off's extraction does not see, costs most delay. On the grade 103 cells were sized up and 54 buffers added, and at 115.2 MHz 155 and 133. The RTL, the function and REVISION (0x0000_1200) are release 1.4's, so a host cannot tell the releases apart. Release 1.4.1's grade does not meet timing with the metal fill, and release 1.4.1's GDS must not be used.
+
+For a board nothing changes from release 1.4. The integrator takes the new GDS and timing views; the LEF keeps the die size, the 42 pins and release 1.4.1's ring.
+
+Sign-off: one ``make signoff THREADS=8`` (working checkout at commit 40029b4, 18:13:09 to 20:17:56 UTC on 27 December) ran the release runs of both layouts side by side, ``signoff run signoff/grodno.toml --release`` and ``signoff run signoff/grodno128.toml --release``. They ended in SIGNOFF PASS grodno and SIGNOFF PASS grodno128, each with 30 checks passed and record 16 of 16, with no marker in the main rules, the density rules or the own TM2.bR deck (the 794 Pad.fR markers where the kit's bond pads meet their I/O cells noted and not counted). Every own check that followed passed on both layouts, the timing with the metal fill on one clock branch among them, and 300 of 300 reset-level starts. The deck's extra DRC rules were not run on release 1.4.2, and no whole run was made (``runs/release142.rst``).
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - 1.4.2, 115.2 MHz
+     - 1.4.2, 128 MHz grade
+     - 1.4.1, 115.2 MHz
+     - 1.4.1, 128 MHz grade
+   * - Setup, slow corner with 5% OCV / hold, fast corner
+     - +0.811 / +0.042 ns
+     - +0.591 / +0.097 ns
+     - +0.813 / +0.042 ns
+     - +0.408 / +0.097 ns
+   * - Timing with the metal fill, bound over every net, clock nets alone and data nets alone, setup / hold
+     - +0.778 / +0.029 ns
+     - +0.563 / +0.090 ns
+     - +0.779 / +0.029 ns
+     - +0.031 / +0.095 ns
+   * - Timing with the metal fill on one clock branch, setup / hold
+     - +0.710 / +0.005 ns
+     - +0.505 / +0.062 ns
+     - +0.712 / +0.005 ns
+     - -0.028 (not met) / +0.062 ns
+   * - Power at sign-off's workload (estimate), IR drop
+     - 7.130 mW, 0.706 mV
+     - 7.942 mW, 0.842 mV
+     - 7.123 mW, 0.570 mV
+     - 7.943 mW, 0.842 mV
+   * - Idle and partial-load power (estimate)
+     - 11.1%, 30.1%
+     - 13.1%, 31.1%
+     - 11.1%, 30.1%
+     - 13.1%, 31.1%
+   * - Utilization at the floorplan, final
+     - 52.68%, 55.06%
+     - 52.60%, 55.58%
+     - 52.68%, 55.00%
+     - 52.60%, 55.56%
+   * - Cell area at sign-off
+     - 1,392,488 um2
+     - 1,414,651 um2
+     - 1,390,215 um2
+     - 1,413,739 um2
+
+SHA-256 of the ``grodno.gds`` of release 1.4.2, as built by ``make gds THREADS=7`` and ``make grade128 THREADS=7`` in the working checkout at commit 8cb8da0: ba3450168edf5637a4cf3d265c20c9d4567ab88e3f2f31257308ebf88ec4252f (115.2 MHz) and 6674877c64526fb81d2a64744ad7d3747136ba41f9b952b3b2a0b7ed9a95125d (128 MHz grade). A clean clone of commit 8cb8da0 built both with THREADS=3 to the same GDS and DEF bytes.
+
 Release 1.4.1
 -------------
 
-Release 1.4.1 replaces both layouts of release 1.4. The two 10 um lines of the core ring now stand 5 um apart, where they stood 2 um apart. On TopMetal2 they run side by side along the north and south sides, and the kit's rule TM2.bR asks for 5 um beside a line wider than 5 um over a parallel run of more than 50 um. The sign-off's DRC did not report the gaps, because the kit deck's form of the rule takes them as shielded by the lines' own edges, so the sign-off now runs the rule once more as an own deck. It finds both gaps on each GDS of release 1.4 and none on release 1.4.1's (``runs/release141.rst``). The VDD line lies 3 um further out, and both layouts are new on every layer. The RTL, the function and REVISION (0x0000_1200) are release 1.4's, so a host cannot tell the two releases apart, and release 1.4's GDS must not be used.
+Release 1.4.1 is replaced by release 1.4.2. It replaced both layouts of release 1.4. The two 10 um lines of the core ring now stand 5 um apart, where they stood 2 um apart. On TopMetal2 they run side by side along the north and south sides, and the kit's rule TM2.bR asks for 5 um beside a line wider than 5 um over a parallel run of more than 50 um. The sign-off's DRC did not report the gaps, because the kit deck's form of the rule takes them as shielded by the lines' own edges, so the sign-off now runs the rule once more as an own deck. It finds both gaps on each GDS of release 1.4 and none on release 1.4.1's (``runs/release141.rst``). The VDD line lies 3 um further out, and both layouts are new on every layer. The RTL, the function and REVISION (0x0000_1200) are release 1.4's, so a host cannot tell the two releases apart, and release 1.4's GDS must not be used.
 
 The testbench now reads moment records back over SPI after a case and compares them with the reference model. This catches two faults of the moment accumulator that move no plot word and passed every earlier test (``runs/mutants.rst``).
 

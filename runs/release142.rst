@@ -231,6 +231,11 @@ The own checks of ``make signoff`` (``make own_checks`` with the base's absolute
 
 The grade's fill-timing check passed, and it took its row own_fill_timing_grade128 out of ``signoff/pending`` itself (``pending.clear``), so the list keeps only limit_cells.
 
+Hand-off views
+--------------
+
+``make handoff HANDOFF_WHOLE_RUN=build/signoff/base THREADS=2`` and ``make grade128_handoff GRADE128_HANDOFF_RUN=build/signoff/grade128 THREADS=2`` (from 19:55 UTC, side by side with the last own checks) built the views of both layouts from their release runs' extraction. Every check passed on both: the timing netlist equals the final netlist cell by cell and pin by pin (85,993 and 88,009 cells), the LEF has 42 pins with their bond pads and the die size, no shape lies in the keep-out, and the Liberty models of the slow, typical and fast corners give 97 arcs within 0.01 ps of full timing at 10 pF. The two LEF files are equal up to the obstruction shapes.
+
 What was not run
 ----------------
 
