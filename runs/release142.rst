@@ -36,7 +36,7 @@ The path was timed again in a session of OpenROAD with the project's hand-off lo
                            9.851 ^ u_core.u_moment_acc.u_ma0.u_macro/A_DIN[16]
                            0.078   slack (MET)
 
-The path carries init_walk to the write data of the moment record memory: a chain of repair buffers with a buf_2 on 0.272 pF, then the and2_1 of the write data's select on 0.121 pF to a buf_1 254 um away and a 0.70 ns hold buffer at the macro pin. The two weak drivers on long wires make edges of 0.87 and 0.77 ns, and grounded fill adds to a stage about the driver's resistance times the fill's capacitance, so these two stages took most of the 0.33 ns that the fill cost the path. The same pattern ran through the paths into the macros on both layouts: the fill took more than 0.2 ns from 211 of the grade's 1,040 timed macro inputs and from 285 of the 115.2 MHz layout's. The router's extraction sees only about half of that net's capacitance before the later repair stages route it again (0.05 pF at detailed route, 0.10 pF in the final database), and it timed the path at +0.792 ns, above the routed repair's margin, so no stage mended it.
+The path carries init_walk to the write data of the moment record memory: a chain of repair buffers with a buf_2 on 0.272 pF, then the and2_1 of the write data's select on 0.121 pF to a buf_1 254 um away and a 0.70 ns hold buffer at the macro pin. The two weak drivers on long wires make edges of 0.87 and 0.77 ns, and grounded fill adds to a stage about the driver's resistance times the fill's capacitance, so these two stages took most of the 0.33 ns that the fill cost the path. The same pattern ran through the paths into the macros on both layouts: the fill took more than 0.2 ns from 211 of the grade's 1,040 timed macro inputs and from 285 of the 115.2 MHz layout's. The router's extraction gave the and2_1's net 0.05 pF of wire at detailed route and 0.10 pF in the final database, after the later repair stages had routed it again, and it timed the path at +0.792 ns (sign-off's extraction +0.408 ns), above the routed repair's setup margin of 0.6 ns, so no stage mended it.
 
 The launch register's clock runs through the gate of the clock and reset unit and arrives 1.38 ns after the macro's clock, which the grade's clock lead moves up its branch. That skew is the grade's design and was left alone.
 
@@ -64,7 +64,7 @@ A new stage, ``make drivers`` (``flow/eco_drivers.tcl``, settings in ``flow/driv
      - 54 (buf_2 43, buf_4 10, buf_8 1)
      - setup +0.579 to +0.578 ns, hold +0.107 ns
 
-On the grade's path the buf_2 became a buf_8 (edge 0.21 ns), the and2_1 an and2_2 with a buf_4 after it, and the repair buffer rebuffer11496 a buf_2. The drivers left over 0.3 ns are those where no change gained setup within the hold floor: 25 on the 115.2 MHz layout and 2 on the grade, all on paths with at least 2.54 ns of setup slack at the router's extraction (a survey of the stage's output database with the same search). The stage ran in 7 s on the grade.
+On the grade's path the buf_2 became a buf_8 (edge 0.21 ns), the and2_1 an and2_2 with a buf_4 after it, and the repair buffer rebuffer11496 a buf_2. The drivers left over 0.3 ns are those where no change gained setup within the hold floor: 25 on the 115.2 MHz layout and 2 on the grade, all on paths with at least 2.54 ns of setup slack at the router's extraction (a survey of the stage's output database with the same search).
 
 ``make gds THREADS=7`` and ``make grade128 THREADS=7`` at commit 8cb8da0 gave GDS ba3450168edf5637a4cf3d265c20c9d4567ab88e3f2f31257308ebf88ec4252f (115.2 MHz) and 6674877c64526fb81d2a64744ad7d3747136ba41f9b952b3b2a0b7ed9a95125d (grade), DEF c494bb2e... and 27f8b834.... A clean clone of commit 8cb8da0 built both with THREADS=3 to the same GDS and DEF bytes. Global routing is before the stage and keeps release 1.4.1's overflow (249 and 519 gcell edges); detailed routing and the stage's incremental routes ended with 0 violations.
 
