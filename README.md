@@ -76,7 +76,7 @@ The hand-off views of both layouts (`make handoff HANDOFF_WHOLE_RUN=build/signof
 
 A clean clone of commit 8cb8da0 built both layouts with `make gds THREADS=3` and `make grade128 THREADS=3` to the same GDS and DEF bytes as the working checkout, which built them with THREADS=7 (GDS SHA-256 in the release table; DEF c494bb2e... and 27f8b834...).
 
-CI (`.ci/run` on a clean clone of commit c8f8a54 with an empty HOME and THREADS=6) passed 20 steps in 47 min 33 s, on a machine that was running both recorded runs, both release runs and the DRC with the extra rules at the same time; later commits change the figures record, the fill-timing check's pending row (a script that CI does not run), documents and run records.
+CI (`.ci/run` on a clean clone of commit 40029b4 with an empty HOME and THREADS=6) passed 20 steps in 22 min 32 s, beside the last own checks of `make signoff` and the hand-off views; later commits change the run records, `signoff/pending` (the grade's fill-timing row, which the check took out) and documents.
 
 Open and known weaknesses:
 
