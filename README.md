@@ -76,7 +76,7 @@ The hand-off views of both layouts (`make handoff HANDOFF_WHOLE_RUN=build/signof
 
 A clean clone of commit 8cb8da0 built both layouts with `make gds THREADS=3` and `make grade128 THREADS=3` to the same GDS and DEF bytes as the working checkout, which built them with THREADS=7 (GDS SHA-256 in the release table; DEF c494bb2e... and 27f8b834...).
 
-CI (`.ci/run` on a clean clone of commit 40029b4 with an empty HOME and THREADS=6) passed 20 steps in 22 min 32 s, beside the last own checks of `make signoff` and the hand-off views; later commits change the run records, `signoff/pending` (the grade's fill-timing row, which the check took out) and documents.
+CI (`.ci/run` on a clean clone of commit 83d260c with an empty HOME and THREADS=8) passed 20 steps in 19 min 41 s; a clean clone of commit 40029b4 with THREADS=6 passed the same 20 in 22 min 32 s beside the last own checks of `make signoff`. The later commit changes this paragraph alone.
 
 Open and known weaknesses:
 
